@@ -1,0 +1,59 @@
+# ==========================================================================
+# Makefile
+# Build, test and sign-off targets of mau
+# ==========================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/mau.toml
+THREADS ?= 8
+
+.PHONY: all cases model-test bench mutants check-cases synth floorplan pdn place \
+        early check-floorplan ci signoff clean
+
+all: place
+
+# --------------------------------------------------------------------------
+# Reference model and bench data
+# --------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/mau_model.py --write tests/cases
+
+model-test:
+	$(PYTHON) model/mau_model.py --self-test
+
+check-cases:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/mau_model.py --write build/cases
+	diff -r tests/cases build/cases --exclude='array_*'
+
+# --------------------------------------------------------------------------
+# Function
+# --------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+# --------------------------------------------------------------------------
+# Flow stages
+# --------------------------------------------------------------------------
+
+include flow/flow.mk
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early build/flow/mau/3_place.odb
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/*

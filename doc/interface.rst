@@ -1,0 +1,323 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, command set, registers and resets of mau
+.. ==========================================================================
+
+=====================================
+Backing-MAU interface specification
+=====================================
+
+1. Overview
+===========
+
+``mau`` executes modular arithmetic for the eight hardware threads of one
+core. A thread writes operands into its own operand slots and queues commands
+through the core port. The unit runs one operation at a time on the
+Montgomery array, picks the next context round-robin after each hand-over, and
+raises the thread's completion interrupt when the command asked for it. Control
+and status are reached through an APB3 slave on its own clock.
+
+Every number that the testbench needs is stated once in this document. The
+parameter S is the digit-stage count of the build (2 in the released design).
+
+2. Ports
+========
+
+All ports are registered at the boundary. The only combinational path from an
+input to an output is none: ``req_ready`` comes from a register.
+
+The ports are listed below by interface.
+
+======================= ===== ===== ======= ===============================================
+Port                    Dir   Width Clock   Function
+======================= ===== ===== ======= ===============================================
+``clk``                 in    1     --      Core clock, 800 MHz
+``rst_n``               in    1     --      Core reset, active low
+``req_valid``           in    1     clk     Request word valid
+``req_thread``          in    3     clk     Requesting thread
+``req_addr``            in    8     clk     Port address (table 3)
+``req_data``            in    64    clk     Operand or command word
+``req_ready``           out   1     clk     The unit accepts a word at this edge
+``rsp_valid``           out   1     clk     Result word valid
+``rsp_thread``          out   3     clk     Thread that issued the READ
+``rsp_data``            out   64    clk     Result word
+``irq``                 out   8     clk     Completion interrupt, one per thread, level
+``pclk``                in    1     --      APB clock, 100 MHz, asynchronous to clk
+``presetn``             in    1     --      APB reset, active low
+``psel``                in    1     pclk    APB select
+``penable``             in    1     pclk    APB enable
+``pwrite``              in    1     pclk    APB write
+``paddr``               in    12    pclk    APB byte address
+``pwdata``              in    32    pclk    APB write data
+``prdata``              out   32    pclk    APB read data
+``pready``              out   1     pclk    APB ready
+``pslverr``             out   1     pclk    APB error
+``test_mode``           in    1     --      Scan test mode, static in every mode
+``scan_en``             in    1     --      Scan shift enable
+``scan_in``             in    9     --      Scan chain inputs
+``scan_out``            out   9     --      Scan chain outputs, 0 while test_mode is 0
+======================= ===== ===== ======= ===============================================
+
+3. Core port
+============
+
+3.1 Request handshake
+---------------------
+
+A request word is accepted at a rising edge of ``clk`` at which ``req_valid``
+and ``req_ready`` are both 1. ``req_thread``, ``req_addr`` and ``req_data``
+are sampled at that edge. Words are processed in the order in which they are
+accepted, whatever their thread. ``req_ready`` can fall while a word is
+offered, and the sender must then hold the word until it is accepted or
+withdraw it. ``req_ready`` is low for a bounded time only, because every
+conflict that holds it low ends by itself (section 6.4).
+
+3.2 Port address map
+--------------------
+
+Each thread t owns operand banks 2t (even words) and 2t+1 (odd words). The
+port address selects one word of the thread's own storage.
+
+=============== ===================== ==================================================
+``req_addr``    Target                Effect
+=============== ===================== ==================================================
+0 to 237        Slot s, word w        Written to bank 2t + addr[0], row addr[7:1],
+                                      where addr = 34 s + w (s = 0 to 6, w = 0 to 33)
+238 to 254      Reserved              Word discarded, ERROR.RSV[t] set
+255             Command queue t       Command appended to context t (section 4)
+=============== ===================== ==================================================
+
+An operand of n words occupies words 0 to n of its slot (e = n + 1 words, the
+top word holding the bits above 64n). Word 33 of a slot is never read by a
+command.
+
+3.3 Result return
+-----------------
+
+A READ command returns its words on ``rsp_data`` with ``rsp_valid`` high, one
+word per cycle in consecutive cycles, word 0 first, with ``rsp_thread`` equal
+to the context that issued the READ. There is no back-pressure. ``rsp_valid``
+is 0 in every other cycle.
+
+4. Commands
+===========
+
+4.1 Command word
+----------------
+
+A command is one 64-bit word written to port address 255. Its fields are
+given below.
+
+======== ========= ===============================================================
+Bits     Field     Meaning
+======== ========= ===============================================================
+2:0      OP        0 MUL, 1 SQR, 2 ADD, 3 SUB, 4 READ; 5 to 7 illegal
+3        IRQ       Set IRQ_PENDING of the issuing thread when the command completes
+9:4      SIZE      n, modulus size in 64-bit words, 4 to 32
+12:10    DST       Destination slot of the issuing context, 0 to 6
+15:13    A_CTX     Context of source A
+18:16    A_SLOT    Slot of source A, 0 to 6
+21:19    B_CTX     Context of source B
+24:22    B_SLOT    Slot of source B, 0 to 6
+27:25    N_CTX     Context of the modulus
+30:28    N_SLOT    Slot of the modulus, 0 to 6
+63:31    --        Ignored
+======== ========= ===============================================================
+
+The fields that each opcode uses are listed below. Unused fields are ignored.
+
+========= ======================= ===========================================
+OP        Fields used             Result in DST (e words)
+========= ======================= ===========================================
+MUL       SIZE, DST, A, B, N      A B R\ :sup:`-1` mod N, below 2N
+SQR       SIZE, DST, A, N         A A R\ :sup:`-1` mod N, below 2N
+ADD       SIZE, DST, A, B, N      A + B mod N, below 2N
+SUB       SIZE, DST, A, B, N      A - B mod N, below 2N
+READ      SIZE, A                 e words of slot A on the result return port
+========= ======================= ===========================================
+
+A command with an illegal OP, a SIZE outside 4 to 32, or slot 7 in a field
+that its opcode uses is discarded when it is written and sets ERROR.ILL of
+the issuing thread. A command written while the thread's queue holds four
+commands is discarded and sets ERROR.OVF of the thread. Software checks the
+queue level in CTX_STATUS before it writes a fifth command. Neither case
+stalls the port.
+
+4.2 Arithmetic
+--------------
+
+Operands and results are held in e = n + 1 words. Every input must be below
+2N, N must be odd and at least 2\ :sup:`64(n-1)`, and results are then below
+2N. Inputs outside these ranges give an undefined result with the normal
+cycle count.
+
+The Montgomery radix is R = 2\ :sup:`16D`, where D is 4n + 1 rounded up to a
+multiple of S. R exceeds 4N at every size and stage count, so no final
+subtraction is needed. Software reads S from CONFIG to form R\ :sup:`2` mod N.
+
+ADD computes A + B - 2N and writes A + B if that borrowed, else A + B - 2N.
+SUB computes A - B and writes A - B + 2N if that borrowed, else A - B. With
+inputs below 2N both results are below 2N and congruent to the true sum or
+difference.
+
+4.3 Ordering and hazards
+------------------------
+
+A command is handed over to the load engine when all of the following hold:
+its context is enabled in CTX_ENABLE, it is at the head of its queue, the
+context has no command in flight, no source that the opcode uses equals the
+destination (context, slot) of a command in flight, and the load engine and
+array can take it (section 5). Among the contexts that qualify, the one after
+the last context handed over, in increasing order modulo 8, is taken.
+
+A command is in flight from its hand-over until it completes. MUL, SQR, ADD
+and SUB complete when their last result word is written into the
+destination bank. READ completes when its last word is on ``rsp_data``. A
+thread's commands therefore complete in queue order.
+
+A source may name another context's slot. Such a read returns the slot's
+contents, and the other context need not be enabled.
+
+5. Cycle counts
+===============
+
+The cycle count of an operation runs from the cycle in which the scheduler
+hands the command to the load engine to the cycle in which the last result
+word is written into the destination bank (for READ, placed on
+``rsp_data``). It depends only on OP, n and S. The hand-over is made only at a
+time at which the load, the array and the store can run without a wait, so
+that waits for a free array, a hazard or a port conflict come before the count
+starts.
+
+The count is
+
+    C = L\ :sub:`load`\ (e) + P x max(e, L\ :sub:`chain`\ (S)) + F
+
+for MUL and SQR, where P = D / S passes, and C = L\ :sub:`load`\ (e) + 2e + F\ :sub:`add`
+for ADD and SUB. The constants and the full table by n and S are given in
+the plan. At S = 2 a 1,024-bit MUL takes at most 650 cycles and a 2,048-bit
+MUL at most 2,350 cycles.
+
+6. Registers
+============
+
+6.1 Access
+----------
+
+The register file is reached over APB3 on ``pclk``. Each access crosses to
+the core clock and back, so ``pready`` is low for a few pclk cycles in every
+access. Only word accesses are defined, and paddr[1:0] is ignored. An access
+to an unmapped address completes with PSLVERR, reads as 0 and has no effect.
+While the core is in reset every access completes with PSLVERR, reads as 0
+and has no effect.
+
+6.2 Register map
+----------------
+
+The registers are listed below. W1C bits clear where a 1 is written.
+
+======= =============== ===== ============ =========================================
+Offset  Name            Type  Reset        Fields
+======= =============== ===== ============ =========================================
+0x000   ID              RO    0x4D415501   Block identifier and version
+0x004   CONFIG          RO    S            [1:0] digit stages S, [7:4] threads (8)
+0x008   CTX_ENABLE      RW    0x00         [7:0] context t may be scheduled
+0x00C   IRQ_ENABLE      RW    0x00         [7:0] IRQ_PENDING[t] drives irq[t]
+0x010   IRQ_PENDING     W1C   0x00         [7:0] a command of t with IRQ set completed
+0x014   ERROR           W1C   0x000000     [7:0] OVF, [15:8] ILL, [23:16] RSV, by thread
+0x018   BUSY            RO    0x00         [7:0] context t has a command in flight
+0x020+4t CTX_STATUS t   RO    0x00000000   [2:0] queue level, [3] in flight,
+                                           [15:8] completed commands, modulo 256
+======= =============== ===== ============ =========================================
+
+6.3 Interrupts
+--------------
+
+``irq[t]`` is IRQ_PENDING[t] AND IRQ_ENABLE[t], from a register. IRQ_PENDING[t]
+is set by the completion of a command of context t whose IRQ bit is 1, and
+``irq[t]`` is high at most 4 cycles after the last result word is written.
+A set and a clear of the same bit in one cycle leave it set. The same holds
+for ERROR.
+
+6.4 Requests that meet
+----------------------
+
+The outcome, or the freedom of order, wherever requests meet on one address or
+resource is given below.
+
+=================================================== =====================================================
+Case                                                Outcome
+=================================================== =====================================================
+Port write to a source slot of a command that is    Each word is read either before or after the write;
+queued or loading                                   the order is free
+Port write to the destination slot of a command     Each word ends as either value; the order is free
+in flight
+Operand writes, then a command, from one thread     The command sees every earlier operand word
+Source equal to the destination of a command in     The command waits until that destination is written
+flight
+Source equal to the destination of a queued command The order is free (round-robin decides)
+of another context
+Port write to a bank that the store or load uses    The store, then the load, then the port: the port
+in that cycle                                       word waits with ``req_ready`` low
+Command to a full queue                             Discarded, ERROR.OVF[t] set, port not stalled
+Command while the context is disabled               Queued; not handed over until enabled
+CTX_ENABLE cleared while a command is in flight     The command completes; queued ones wait
+W1C in the cycle that sets the same bit             The bit stays set
+Core port word in the same cycle as a hand-over     Both take effect; the queue level counts both
+from the same queue
+=================================================== =====================================================
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is synchronized on both edges by two flip-flops on ``clk`` before any
+use, so the core reset asserts at the second rising edge after ``rst_n``
+falls and releases at the second rising edge after it rises. The core reset
+clears every queue, context, the scheduler, the load engine, the array, the
+register file and ``req_ready``, ``rsp_valid`` and ``irq``. The operand and
+working banks keep their contents, which are undefined after power-up. A word
+accepted in the cycles between the fall of ``rst_n`` and the core reset is
+dropped with the rest of the core's state. ``req_ready`` is 0 while the core
+reset is asserted, and rises no earlier than the second edge after release.
+
+The APB side sees the core reset through a synchronizer on pclk and answers
+PSLVERR from then until the core reset has been released and seen. The
+clock-domain response register is not reset by the core reset, so an APB
+read in flight completes either with its data or with PSLVERR, never with a
+cleared value and OKAY.
+
+The minimum length of ``rst_n`` low is 6 pclk periods (60 ns, 48 clk
+cycles). It covers 2 clk cycles of synchronizer, up to 3 pclk periods for the
+pclk side to see the reset, one pclk period to complete an access in flight
+and one for the request to return low, which is 52.5 ns, rounded up to whole
+pclk periods.
+
+7.2 APB reset
+-------------
+
+``presetn`` is synchronized on both edges by two flip-flops on ``pclk``. It
+clears the APB bridge only. The core keeps running, and the registers and
+``irq`` keep their state. An APB write in flight completes in the core as
+issued or not at all. After release the bridge starts no new request until it
+has seen the core's acknowledge low.
+
+The minimum length of ``presetn`` low is 4 pclk periods (40 ns). It covers 2
+pclk periods of synchronizer, 3 clk cycles for the core to see the request
+fall and drop its acknowledge, and 2 pclk periods for the bridge to see the
+acknowledge low, rounded up.
+
+7.3 Both resets
+---------------
+
+The resets can be asserted in any order and overlap. With both asserted for
+their minimum lengths, the unit is in its reset state once both are released.
+
+7.4 Test mode
+-------------
+
+With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
+and ``presetn`` act directly, and every clock gate is enabled while
+``scan_en`` is high. ``scan_out`` is 0 whenever ``test_mode`` is 0.

@@ -1,0 +1,30 @@
+// ==========================================================================
+// mau_sync.sv
+// Two-flop synchronizer
+// ==========================================================================
+
+module mau_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1 <= '0;
+      stage2 <= '0;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
