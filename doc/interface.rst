@@ -23,8 +23,8 @@ parameter S is the digit-stage count of the build (2 in the released design).
 2. Ports
 ========
 
-All ports are registered at the boundary. The only combinational path from an
-input to an output is none: ``req_ready`` comes from a register.
+All ports are registered at the boundary, and no combinational path runs from
+an input to an output.
 
 The ports are listed below by interface.
 
@@ -140,8 +140,9 @@ A command with an illegal OP, a SIZE outside 4 to 32, or slot 7 in a field
 that its opcode uses is discarded when it is written and sets ERROR.ILL of
 the issuing thread. A command written while the thread's queue holds four
 commands is discarded and sets ERROR.OVF of the thread. Software checks the
-queue level in CTX_STATUS before it writes a fifth command. Neither case
-stalls the port.
+queue level in CTX_STATUS before it writes a fifth command. A command that is
+both illegal and sent to a full queue sets both bits. Neither case stalls the
+port.
 
 4.2 Arithmetic
 --------------
@@ -165,10 +166,14 @@ difference.
 
 A command is handed over to the load engine when all of the following hold:
 its context is enabled in CTX_ENABLE, it is at the head of its queue, the
-context has no command in flight, no source that the opcode uses equals the
-destination (context, slot) of a command in flight, and the load engine and
-array can take it (section 5). Among the contexts that qualify, the one after
-the last context handed over, in increasing order modulo 8, is taken.
+context has no command in flight, no source that the opcode uses lies in a
+context whose command in flight has not completed (each source is checked on
+its own), and the load engine and array can take it (section 5). Among the
+contexts that qualify, the one after the last context handed over, in
+increasing order modulo 8, is taken. The source rule covers both the hazard
+on a slot that is still being written and the collision of a load with the
+store of the command in the array, which share the destination context's
+banks.
 
 A command is in flight from its hand-over until it completes. MUL, SQR, ADD
 and SUB complete when their last result word is written into the
@@ -181,22 +186,49 @@ contents, and the other context need not be enabled.
 5. Cycle counts
 ===============
 
-The cycle count of an operation runs from the cycle in which the scheduler
+The cycle count C of an operation runs from the cycle in which the scheduler
 hands the command to the load engine to the cycle in which the last result
-word is written into the destination bank (for READ, placed on
-``rsp_data``). It depends only on OP, n and S. The hand-over is made only at a
-time at which the load, the array and the store can run without a wait, so
-that waits for a free array, a hazard or a port conflict come before the count
-starts.
+word is written into the destination bank, both counted. It depends only on
+OP, n and S. The hand-over is made only at a time at which the load, the
+array and the store can run without a wait, so waits for a free array, a
+hazard or a port conflict come before the count starts.
 
-The count is
+The count is built from the load, the array and the store. With e = n + 1,
+D = 4n + 1 rounded up to a multiple of S, and P = D / S passes:
 
-    C = L\ :sub:`load`\ (e) + P x max(e, L\ :sub:`chain`\ (S)) + F
+============================ ==============================================
+Part                         Cycles
+============================ ==============================================
+Load of A, B and N           3 ceil(e/2), one even and one odd word a cycle
+Hand-over to array start     3 ceil(e/2) + 3
+Array, MUL and SQR           (P - 1) max(e, 3S + 3) + e + 3S + 4
+Array, ADD and SUB           2e + 3S + 7
+Store of the last word       1
+============================ ==============================================
 
-for MUL and SQR, where P = D / S passes, and C = L\ :sub:`load`\ (e) + 2e + F\ :sub:`add`
-for ADD and SUB. The constants and the full table by n and S are given in
-the plan. At S = 2 a 1,024-bit MUL takes at most 650 cycles and a 2,048-bit
-MUL at most 2,350 cycles.
+So C = 3 ceil(e/2) + 4 + A, where A is the array's part. The chain latency
+L(S) = 3S + 3 paces the passes of small sizes. The counts at the main sizes
+are given below.
+
+====== ====== ========== ========== ========== ==========
+S      n      MUL, SQR   ADD, SUB   Bound MUL  Bound MUL
+                                    n = 16     n = 32
+====== ====== ========== ========== ========== ==========
+1      16     1,143      75         1,300
+1      32     4,319      131                   4,700
+2      16     602        78         650
+2      32     2,210      134                   2,350
+2      4      100        36
+3      16     418        81         433
+3      32     1,487      137                   1,566
+====== ====== ========== ========== ========== ==========
+
+A READ places word 0 on ``rsp_data`` 5 cycles after its hand-over and the
+last word e - 1 cycles later. On an idle unit a command accepted at the port
+at edge a is handed over at edge a + 3. In a dependent stream of one thread,
+the next command is handed over 3 cycles after the previous one completes, so
+consecutive last words are C + 3 cycles apart (605 cycles for a 1,024-bit MUL
+and 2,213 for a 2,048-bit MUL at S = 2).
 
 6. Registers
 ============
@@ -205,8 +237,10 @@ MUL at most 2,350 cycles.
 ----------
 
 The register file is reached over APB3 on ``pclk``. Each access crosses to
-the core clock and back, so ``pready`` is low for a few pclk cycles in every
-access. Only word accesses are defined, and paddr[1:0] is ignored. An access
+the core clock and back, so an access lasts 5 pclk cycles with its setup phase,
+and 6 when it starts straight after the previous one. An access refused while
+the core is in reset lasts 2 cycles. Writes to
+read-only registers complete normally and have no effect. Only word accesses are defined, and paddr[1:0] is ignored. An access
 to an unmapped address completes with PSLVERR, reads as 0 and has no effect.
 While the core is in reset every access completes with PSLVERR, reads as 0
 and has no effect.
