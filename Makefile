@@ -44,9 +44,19 @@ mutants:
 # --------------------------------------------------------------------------
 
 include flow/flow.mk
+-include flow/backend.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/mau/3_place.odb
+
+# --------------------------------------------------------------------------
+# Project checks
+# --------------------------------------------------------------------------
+
+include scripts/checks.mk
+
+check-floorplan: place
+	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,230 @@
+.. ==========================================================================
+.. plan.rst
+.. Implementation plan of mau: units, floorplan, clocking
+.. ==========================================================================
+
+==========================
+Backing-MAU implementation
+==========================
+
+1. Design
+=========
+
+Backing-MAU (``mau``) is the modular arithmetic unit of one core of a 16-core
+server processor, shared by the core's eight hardware threads. It is one flat
+block in ASAP7 at 800 MHz, with about 48,000 standard cells and 20 SRAM
+macros. The behaviour seen at the ports and registers is specified in the
+interface specification. This document gives the structure behind it, the
+floorplan and the clocking, with the sizes and margins derived.
+
+There is no hardened partition, so ``mau`` is the only sign-off level. The
+late security change is a second configuration of the same level,
+``mau_eco``.
+
+2. Units
+========
+
+The units are listed below, one module per file. S is the digit-stage count,
+a parameter of ``mau`` (1 to 3, released at 2).
+
+============================ ========================== ===============================================
+Unit                         Module                     Contents
+============================ ========================== ===============================================
+Core port                    ``mau_core_port``          Boundary registers, two-entry skid buffer,
+                                                        decode, command checks, bank arbitration
+Thread context, x8           ``mau_context``            Four-entry command queue, level, in-flight flag
+Scheduler                    ``mau_scheduler``          Round-robin hand-over, source and timing rules
+Operand bank, x16            ``mau_operand_bank``       ``fakeram7_128x64``, write multiplexer, read
+                                                        register
+Load and store engine        ``mau_load_store``         Load into the working banks, n', store, READ
+Working bank, x4             ``mau_working_bank``       ``fakeregfile_128x64`` (A, B, N, T)
+Montgomery array             ``mau_array``,             Pass and word sequencer, quotient digit, S
+                             ``mau_array_quotient``,    chained 16 x 64 stages, add and subtract passes
+                             ``mau_digit_stage``
+APB side                     ``mau_apb_bridge``,        APB3 slave on pclk, four-phase crossing,
+                             ``mau_regfile``            registers and interrupts on clk
+Library                      ``mau_clock_gate``,        ICG, two-flop synchronizer, reset synchronizer
+                             ``mau_sync``,
+                             ``mau_reset_sync``
+============================ ========================== ===============================================
+
+3. Datapath
+===========
+
+3.1 Digit stage
+---------------
+
+A stage takes one 16-bit digit b\ :sub:`i` and runs over the words j of A, N
+and T, one word a cycle:
+
+    u\ :sub:`j` = t\ :sub:`j` + a\ :sub:`j` b\ :sub:`i` + n\ :sub:`j` m\ :sub:`i` + c\ :sub:`j`,
+    t'\ :sub:`j-1` = { u\ :sub:`j`\ [15:0], u\ :sub:`j-1`\ [63:16] }
+
+The stage has three register levels. The word inputs are registered first. The
+product level builds the 33 partial-product rows of the two 16 x 64 products
+and t\ :sub:`j` and reduces them with a 3:2 tree to carry-save form, so the
+loop level holds only a 3:2 compressor with the incoming carry, the 82-bit
+carry-propagate adder and the carry register. The rows are written as plain
+logic because synthesis turns a ``*`` into a binary product, which would
+put the carry-propagate adder of each product into the cycle. The output level
+forms the shifted word for the next stage.
+
+One quotient unit serves all stages, because no two stages need a quotient
+digit in the same cycle. The product a\ :sub:`0` b\ :sub:`i` is formed one
+cycle ahead, so the next pass's digit is ready when its first word arrives
+and passes run back to back.
+
+3.2 Passes and cycle counts
+---------------------------
+
+A MUL runs P = D / S passes of S digits. A T word read by stage 1 is written
+by stage S 3S + 2 edges later, so the chain latency is L(S) = 3S + 3 and
+passes are spaced max(e, L(S)). Sizes with e below 3S + 3 are paced by L(S).
+ADD and SUB run two passes of e + 3 cycles through the first stage's word
+adder, the second waiting for the borrow of the first.
+
+The load reads one even and one odd word a cycle through the two lanes and
+sends them to different working banks. Its 3 ceil(e/2) cycles exceed the
+plan's ceil(1.5e) by one cycle when e is odd. The counts of every opcode are
+given in the interface specification (section 5). At S = 2 a 1,024-bit MUL
+takes 602 cycles and a 2,048-bit MUL 2,210, against 650 and 2,350.
+
+3.3 Hand-over rule
+------------------
+
+The scheduler registers each context's eligibility and hands over one cycle
+later, with no pick in a hand-over cycle. An array command is handed over only
+when the array's remaining busy time (``free_in``) is at most the load length,
+so the array always takes the start in the cycle that the load ends. A
+command whose source lies in a context with a command in flight waits, which
+also keeps a load off the banks that the store of that command writes. The
+count from hand-over to the last word is thus a constant of the opcode, n and
+S.
+
+4. Memories
+===========
+
+The memories are kit macros behind wrappers. Their Liberty views are typical
+only, so they carry a 10% derate and every figure that rests on them is an
+estimate. The kit ships no usable model of either, so both models are written
+from the LEF pins.
+
+================ ====================== ===== =============== ===========================
+Use              Macro                  Count Size (um)       Pins
+================ ====================== ===== =============== ===========================
+Operand banks    ``fakeram7_128x64``    16    16.72 x 21.60   West edge, M4, one port
+Working banks    ``fakeregfile_128x64`` 4     8.36 x 33.60    West edge, M4, read + write
+================ ====================== ===== =============== ===========================
+
+Each operand bank's read register loads when its bank is read and clears to
+zero otherwise, and the load engine ORs the registers of each lane, so the
+sixteen read buses converge as an AND-OR tree. The read-register load
+condition has a separate enable term, which the late change extends with a
+grant.
+
+5. Clocks, resets and modes
+===========================
+
+The clocks are listed below.
+
+======== ====== ============ ============= ====================
+Clock    Port   Func period  Shift period  Setup / hold unc.
+======== ====== ============ ============= ====================
+``clk``  clk    1.25 ns      10 ns         40 / 8 ps
+``pclk`` pclk   10 ns        10 ns         300 / 8 ps
+======== ====== ============ ============= ====================
+
+The clocks are asynchronous. Every crossing is a two-flop synchronizer or a
+bus held stable behind one, bounded by set_max_delay of one core period with
+the hold check removed. Derates are 5% early and late on cells and nets, and
+10% on the SRAMs.
+
+Both resets are synchronized on both edges before any use, so that assertion
+reaches every register on the same edge. ``req_ready`` and the operand-bank
+write enables are cleared by the synchronized core reset. The reset lengths
+and their derivation are in the interface specification (section 7).
+
+The modes are ``func`` (test_mode 0, scan_en 0) and ``shift`` (test_mode 1,
+scan_en 1, both clocks at 100 MHz). Clock gates take scan_en as their test
+enable. Scan is full: every flop but the synchronizer and reset-synchronizer
+flops is swapped for SDFH after the floorplan, and nine chains are stitched
+by location after global placement, chains 0 to 7 on clk and chain 8 on
+pclk. Each scan_out is the last flop of its chain ANDed with test_mode.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The core area follows from the cells after scan, the macros and the
+keep-out:
+
+    A = (6,673 + 6,902) / 0.52 + 576 = 26,682 um\ :sup:`2`
+
+The operand zone must hold two facing pairs and their halos, so W is at least
+(2 (2 x 16.72 + 16) + 3 x 1.08) / 0.58 = 176 um. The working-bank column needs
+a height of at least 138 um. At an aspect ratio near 1.25, rounded up to the
+site and row grid, the core is 182.736 x 146.880 um (26,840 um\ :sup:`2`, aspect
+1.24) inside a die of 187.056 x 151.200 um. The starting utilization is
+(6,673 + 6,902) / (26,840 - 576) = 51.7%.
+
+6.2 Zones
+---------
+
+The zones below run from west to east, in fractions of the core width W.
+
+================ ============= ==================================================
+Zone             x (of W)      Contents
+================ ============= ==================================================
+Operand banks    0 to 0.58     Threads 0 to 3 south of the keep-out, 4 to 7
+                               north, each group two rows of two facing pairs
+Keep-out         centre 1/3    24 x 24 um, placement blockage and M1 to M7
+                               obstructions, centred north to south
+Load and store   0.42 to 0.58  Band between the groups, east of the keep-out
+Working banks    0.58 to 0.64  One column of four, pins facing east
+Array            0.64 to 0.91  Stage 1 against the working banks
+Control          0.91 to 1.0   Contexts, scheduler, register file, APB bridge
+================ ============= ==================================================
+
+A pair is a thread's two banks, mirrored so that their pins face a 16 um
+channel, which holds both read registers, the write multiplexers and the
+macro hold buffers. The core-port registers sit along the south edge under
+their pins, between 0.55 W and 0.85 W.
+
+6.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the macros to reach their
+M4 pins, M7 straps, and M8 and M9 straps with the block's supply pins on M9.
+The 3% static drop is shared out as 2.0% in M8 and M9, 0.7% from M7 down to
+the rails and 0.3% of margin. M1 to M7 are cut around the keep-out, and M8
+and M9 pass over it. Sign-off feeds each rail at both ends of every M9 strap.
+
+6.4 Clock trees
+---------------
+
+The clk tree starts at the south pin and runs a trunk with a non-default rule
+to the array. It aims at 30 ps of skew at the port registers and 300 ps of
+insertion. The SRAM clock pins are joined to the register tree after it is
+built, to avoid a separate macro tree clocked ahead of the flops. The pclk
+tree stays in the control zone.
+
+7. Cell budget
+==============
+
+The synthesized cells at S = 2, counted as the sign-off size check counts
+them, are recorded by unit in the run records. The stage count was chosen
+from those counts (runs/cell_counts.rst).
+
+8. Late change
+==============
+
+The change makes each bank's read register load only when the requesting
+context owns the bank and is enabled. A foreign or disabled source then reads
+as zeros, and the operation completes with its normal cycle count and an
+undefined result. It adds one term to each read register's load condition, a
+grant for each bank formed from the requesting context and its enable bit,
+and the nets that carry them from the load engine and the register file. The
+channels stay below 60% density and keep room for spare cells, so that the
+change moves no existing cell.

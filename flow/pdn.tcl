@@ -1,0 +1,89 @@
+# ==========================================================================
+# pdn.tcl
+# Power grid from the rails to the M9 supply pins
+# ==========================================================================
+
+set root    $::env(MAU_ROOT)
+set results $::env(MAU_RESULTS)
+
+source $root/flow/setup.tcl
+read_db $results/2_floorplan.odb
+setup_design
+
+# --------------------------------------------------------------------------
+# Supplies
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+
+# The 3% drop is shared as 0.7% from the rails to M7, 2.0% in M8 and M9 and
+# 0.3% of margin. The M9 straps are fed at both ends, so a strap of width w
+# every p drops I p rho H / (8 W w) at mid-height. At 47 mW (22.4 mW of
+# macros, about 25 mW of logic) and 0.7 V, with rho = 0.4 ohm/sq, 1.6 um
+# straps every 7.2 um drop about 12 mV (1.7%) over the 147 um height.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 7.2  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 7.2  -offset 1.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default V6 and V8 arrays break the cut spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------------------
+# Macro grid
+# --------------------------------------------------------------------------
+
+# The M5 straps cross every macro and land on its M4 supply pins.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram7_128x64 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# --------------------------------------------------------------------------
+# Keep-out
+# --------------------------------------------------------------------------
+
+# M1 to M7 must stop at the keep-out, and M8 and M9 pass over it.
+set block [ord::get_db_block]
+set keepouts [$block getBlockages]
+if {[llength $keepouts] != 1} {
+  error "pdn: expected one keep-out blockage, found [llength $keepouts]"
+}
+set keepout [[lindex $keepouts 0] getBBox]
+
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] > 7} continue
+      if {[$wire xMax] <= [$keepout xMin] || [$wire xMin] >= [$keepout xMax] ||
+          [$wire yMax] <= [$keepout yMin] || [$wire yMin] >= [$keepout yMax]} continue
+      error "pdn: [$net getName] on [$layer getName] at ([$wire xMin] [$wire yMin]) crosses the keep-out"
+    }
+  }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/2_pdn.odb
