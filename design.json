@@ -54,7 +54,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=addsub",
+      "+test=shared",
+      "+test=queue",
+      "+test=errors",
+      "+test=hazards",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_core",
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/interface.rst",

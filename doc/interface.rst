@@ -187,8 +187,10 @@ contents, and the other context need not be enabled.
 ===============
 
 The cycle count C of an operation runs from the cycle in which the scheduler
-hands the command to the load engine to the cycle in which the last result
-word is written into the destination bank, both counted. It depends only on
+hands the command to the load engine to the cycle that presents the last
+result word to the destination bank, both counted. The bank takes the word at
+the clock edge that ends that cycle, so with the hand-over in the cycle after
+edge h the last word is written at edge h + C. It depends only on
 OP, n and S. The hand-over is made only at a time at which the load, the
 array and the store can run without a wait, so waits for a free array, a
 hazard or a port conflict come before the count starts.
@@ -203,10 +205,10 @@ Load of A, B and N           3 ceil(e/2), one even and one odd word a cycle
 Hand-over to array start     3 ceil(e/2) + 3
 Array, MUL and SQR           (P - 1) max(e, 3S + 3) + e + 3S + 4
 Array, ADD and SUB           2e + 3S + 7
-Store of the last word       1
+Store of the last word       2
 ============================ ==============================================
 
-So C = 3 ceil(e/2) + 4 + A, where A is the array's part. The chain latency
+So C = 3 ceil(e/2) + 5 + A, where A is the array's part. The chain latency
 L(S) = 3S + 3 paces the passes of small sizes. The counts at the main sizes
 are given below.
 
@@ -214,20 +216,21 @@ are given below.
 S      n      MUL, SQR   ADD, SUB   Bound MUL  Bound MUL
                                     n = 16     n = 32
 ====== ====== ========== ========== ========== ==========
-1      16     1,143      75         1,300
-1      32     4,319      131                   4,700
-2      16     602        78         650
-2      32     2,210      134                   2,350
-2      4      100        36
-3      16     418        81         433
-3      32     1,487      137                   1,566
+1      16     1,144      76         1,300
+1      32     4,320      132                   4,700
+2      16     603        79         650
+2      32     2,211      135                   2,350
+2      4      101        37
+3      16     419        82         433
+3      32     1,488      138                   1,566
 ====== ====== ========== ========== ========== ==========
 
-A READ places word 0 on ``rsp_data`` 5 cycles after its hand-over and the
-last word e - 1 cycles later. On an idle unit a command accepted at the port
-at edge a is handed over at edge a + 3. In a dependent stream of one thread,
-the next command is handed over 3 cycles after the previous one completes, so
-consecutive last words are C + 3 cycles apart (605 cycles for a 1,024-bit MUL
+On an idle unit a command accepted at the port at edge a is handed over in
+the cycle after edge a + 3, so its last word is written at edge a + 3 + C. A
+READ places word 0 on ``rsp_data`` in the cycle after edge h + 5 and the last
+word e - 1 cycles later. In a dependent stream of one thread, the next command
+is handed over in the cycle after the second edge that follows the last
+write, so consecutive last words are C + 2 cycles apart (605 cycles for a 1,024-bit MUL
 and 2,213 for a 2,048-bit MUL at S = 2).
 
 6. Registers

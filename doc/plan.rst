@@ -87,7 +87,7 @@ The load reads one even and one odd word a cycle through the two lanes and
 sends them to different working banks. Its 3 ceil(e/2) cycles exceed the
 plan's ceil(1.5e) by one cycle when e is odd. The counts of every opcode are
 given in the interface specification (section 5). At S = 2 a 1,024-bit MUL
-takes 602 cycles and a 2,048-bit MUL 2,210, against 650 and 2,350.
+takes 603 cycles and a 2,048-bit MUL 2,211, against 650 and 2,350.
 
 3.3 Hand-over rule
 ------------------

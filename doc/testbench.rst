@@ -1,0 +1,216 @@
+.. ==========================================================================
+.. testbench.rst
+.. Top-level testbench runs and figures
+.. ==========================================================================
+
+==========================
+Backing-MAU testbench plan
+==========================
+
+1. Testbench
+============
+
+``mau_tb`` (tb/mau_tb.sv) drives ``mau`` at its ports as the core's load-store
+unit and software would, and checks every response against data from the
+reference model. It was written from the interface specification and the
+plan, not from the RTL. The design is instantiated once, as ``dut``, with no
+parameter override.
+
+``clk`` runs at the period given by ``+period_ns`` and ``pclk`` at 10 ns,
+started 3.37 ns after time zero so that the two clocks keep a fractional phase.
+Every run starts with ``rst_n`` and ``presetn`` low from time zero. No output is
+judged before ``req_ready`` has risen after that reset, because a gate-level
+run starts from random flop states.
+
+The bench sees the design at its ports only, with one exception. The
+operand-bank model publishes ``mau_bank_trace_pkg::write_time``, the time of
+the latest write of each {row, data} pair into any operand bank, and the bench
+reads it to find the cycle in which a command wrote its last result word.
+
+2. Reference model and case files
+=================================
+
+model/mau_model.py is the reference model, in Python with the standard library
+only. It holds the arithmetic of the specification (digit-serial Montgomery
+product with R = 2\ :sup:`16D`, ADD and SUB with the borrow rules of section
+4.2) and an untimed model of the unit: storage by port address, command
+legality, the four-entry queues, round-robin hand-over, IRQ_PENDING and ERROR.
+The model generates the stimulus and expected data of each run from fixed
+seeds:
+
+.. code-block:: sh
+
+   python3 model/mau_model.py --write tests/cases
+   python3 model/mau_model.py --self-test
+
+The self-test checks each Montgomery result against ``pow()`` and the modular
+inverse at every size and stage count, and the ADD and SUB results against
+their congruence and range. With ``--inject-fault`` one operand is flipped
+and the self-test must fail.
+
+Each case file starts with a line that names the generating command. The files
+are listed below.
+
+============== ================ ==========================================================
+File           Run              Records
+============== ================ ==========================================================
+sizes.hex      sizes            MUL and SQR at every size, random and boundary operands
+addsub.hex     addsub           ADD and SUB at every size, eight operand classes
+workload.hex   workload         Dependent MUL streams, eight-thread command streams
+shared.hex     shared           Shared modulus, foreign sources, foreign READ
+queue.hex      queue            Full queue, enable in flight, round-robin order
+errors.hex     errors           Reserved addresses, illegal and legal field values
+hazards.hex    hazards          In-flight destinations, bank conflicts
+basic.hex      registers,       Small commands of every thread and slot contents kept
+               resets,          across resets
+               reset_core
+============== ================ ==========================================================
+
+A record holds the command word, the issuing thread, flags, and the A, B, N
+and expected words (e = n + 1 each). The bench writes each source into the
+slot that the command names, by the thread that owns it. The model's results
+depend on S, so each file carries the S it was made for, and a run fails when
+CONFIG reads another value.
+
+3. Runs
+=======
+
+Each run is selected by ``+test=NAME``. The table gives what each run checks
+and the review finding it covers.
+
+============== ======================================================================= ==========
+Run            Checks                                                                  Finding
+============== ======================================================================= ==========
+workload       Dependent MUL streams on one thread at n = 16 (six commands) and        R2
+               n = 32 (four), each taking the previous result as A. Then all eight
+               threads at once (n = 32, 16, 8, 24, 4, 12, 20, 28), eleven commands
+               each, at most four queued ahead, with interrupt service and status
+               polling over APB. Every READ is compared, and a command may wait at
+               the head of its queue for no more than 20,000 cycles.
+sizes          MUL (four per size) and SQR (two per size) at every n from 4 to 32      R8, R1
+               on random, boundary and foreign operands. Result, cycle count per
+               operand and interrupt latency.
+addsub         ADD with A + B below, equal to and above 2N, A = B and random, SUB      R3
+               with A < B, A = B and A > B, at every size. Result, cycle count and
+               interrupt latency.
+shared         One modulus in context 0 used by all contexts, foreign A and B from     R1
+               a disabled context, a foreign operand copied by ADD and read back,
+               foreign READ at n = 4, 17 and 32.
+queue          Four commands queued in disabled context 3 and a fifth discarded        C2
+               with ERROR.OVF[3], an illegal command to the full queue setting
+               OVF and ILL, other threads' words accepted within 8 cycles,
+               CTX_ENABLE cleared in flight, round-robin order after context 5.
+errors         Reserved addresses, OP 5 to 7, SIZE 0, 3, 33 and 63, slot 7 in a used
+               field. ERROR bits set and nothing else changed. Slot 7 in unused
+               fields and bits 63:31 set are legal.
+hazards        Sources equal to another context's in-flight destination at n = 32
+               and 4, port writes into an in-flight destination, port writes into
+               banks that the load and store use, with words withdrawn while
+               req_ready is low.
+registers      Reset values, read-write and read-only registers, paddr[1:0]
+               ignored, unmapped addresses, a 5-cycle access, IRQ_PENDING and irq,
+               ERROR W1C, BUSY and CTX_STATUS during a long command, a W1C landing
+               around the set in 80 phases.
+resets         Both resets at minimum length from power-up, each alone in              R10, C1
+               mid-traffic, the first core port word and APB access after each,
+               both at minimum length in three orders, APB accesses refused in 2
+               pclk cycles during a long core reset, rst_n in test mode.
+reset_core     rst_n falling while each word of an eight-word burst is on the port,    R9, C1
+               at minimum length.
+reset_apb      rst_n, presetn and both, at minimum length, in each clk cycle of an     R10, C1
+               APB read and of an APB write, and presetn 0.1 ns before each pclk
+               edge of an access.
+============== ======================================================================= ==========
+
+The boundary operands are 0, 1, N - 1, N, 2N - 1, all-ones words below 2N,
+B = 0 and 1, and the smallest and largest moduli of each size. Sizes without a
+class of their own take the next class in turn, so every class appears at
+several sizes.
+
+4. Measurements
+===============
+
+A word is accepted at the rising edge at which ``req_valid`` and ``req_ready``
+are both 1. The last result word of a command into slot s at size n is word n,
+so it is written to row (34 s + n) >> 1 with the value that the model gives.
+The bench polls the trace at each falling edge of ``clk`` and takes the
+preceding rising edge as the cycle of the write. ``irq`` is sampled on the same
+falling edges.
+
+A measured command runs on an idle unit. Its sources are written, 8 cycles
+pass, the command is issued with IRQ set, and the result is read back with
+READ once ``irq`` has risen. Its cycle count runs from acceptance to the last
+write of the result word, and it must be the same for every operand of one
+opcode and size.
+
+The count is also held to the specification. A command accepted at edge a is
+handed over at edge a + 3, and its C cycles are counted with both ends, so its
+last word is due at edge a + C + 2, with C from the table of section 5 of the
+interface specification. The READ that follows must place word 0 on
+``rsp_data`` at edge a + 8 of its own acceptance.
+
+The figures are listed below. A run fails when its figure misses the bound.
+
+====================== ============= ======================================================= =========
+Figure                 Runs          Definition                                              Bound
+====================== ============= ======================================================= =========
+mul1024_cycles         workload      Longest interval between last-word writes of            1300 / S
+                                     consecutive MULs in the n = 16 dependent stream
+mul2048_cycles         workload      The same at n = 32                                      4700 / S
+digit_stages           workload      S, read from CONFIG[1:0]
+irq_latency_cycles     sizes,        Longest time from a last-word write to the rise of      4
+                       addsub,       ``irq``
+                       registers
+cycle_spread           sizes,        Largest difference between the longest and shortest     0
+                       addsub,       cycle count over the operands of one opcode and size
+                       registers
+ops_per_mcycle         workload      Commands completed per million cycles, eight threads
+workload_start_ns,     workload      Window of the eight-thread part, for power
+workload_end_ns
+====================== ============= ======================================================= =========
+
+The runs also print each cycle count (CYCLES lines), the stream intervals
+(STREAM lines), the round-robin completion order, and the outcome counts of
+the reset sweeps.
+
+5. Checks in every run
+======================
+
+Every run checks the items below throughout:
+
+* Result words are compared in order for each thread, each READ in
+  consecutive cycles, and a word with no READ outstanding fails.
+* ``scan_out`` is 0 while ``test_mode`` is 0.
+* Each core port word and READ must complete within 30,000 cycles and each APB
+  access within 200 pclk cycles, and a watchdog ends a run that overruns.
+* At the end BUSY is 0, every queue is empty, each completed count equals the
+  commands issued, and ERROR holds only the bits that the run set.
+
+The last line of a run is ``BENCH PASS`` or ``BENCH FAIL`` with the number of
+failed checks and the first.
+
+6. Cases left out
+=================
+
+The bench avoids the cases where the specification leaves the order free: a
+port write into a source of a queued or loading command, and a source equal
+to the destination of a queued command of another context. An ERROR bit set in
+the cycle of its W1C cannot be seen at the ports, so only the IRQ_PENDING case
+is swept. Zero reads of foreign and disabled sources belong to the late
+change and its own bench. Shift mode and the scan chains are covered by the
+scan shift simulation.
+
+7. Running the bench
+====================
+
+The bench builds with Verilator as sign-off builds it, from the project root,
+with the RTL file list of design.json, the memory and trace models and the
+bench:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module mau_tb \
+     models/*.sv <RTL files> tb/mau_tb.sv
+   obj_dir/Vmau_tb +test=workload +period_ns=1.25
+
+The ASAP7 clock gate cell needs a simulation model in such a build.
