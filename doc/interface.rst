@@ -253,19 +253,19 @@ and has no effect.
 
 The registers are listed below. W1C bits clear where a 1 is written.
 
-======= =============== ===== ============ =========================================
-Offset  Name            Type  Reset        Fields
-======= =============== ===== ============ =========================================
-0x000   ID              RO    0x4D415501   Block identifier and version
-0x004   CONFIG          RO    S            [1:0] digit stages S, [7:4] threads (8)
-0x008   CTX_ENABLE      RW    0x00         [7:0] context t may be scheduled
-0x00C   IRQ_ENABLE      RW    0x00         [7:0] IRQ_PENDING[t] drives irq[t]
-0x010   IRQ_PENDING     W1C   0x00         [7:0] a command of t with IRQ set completed
-0x014   ERROR           W1C   0x000000     [7:0] OVF, [15:8] ILL, [23:16] RSV, by thread
-0x018   BUSY            RO    0x00         [7:0] context t has a command in flight
-0x020+4t CTX_STATUS t   RO    0x00000000   [2:0] queue level, [3] in flight,
-                                           [15:8] completed commands, modulo 256
-======= =============== ===== ============ =========================================
+======== =============== ===== ============ =========================================
+Offset   Name            Type  Reset        Fields
+======== =============== ===== ============ =========================================
+0x000    ID              RO    0x4D415501   Block identifier and version
+0x004    CONFIG          RO    S            [1:0] digit stages S, [7:4] threads (8)
+0x008    CTX_ENABLE      RW    0x00         [7:0] context t may be scheduled
+0x00C    IRQ_ENABLE      RW    0x00         [7:0] IRQ_PENDING[t] drives irq[t]
+0x010    IRQ_PENDING     W1C   0x00         [7:0] a command of t with IRQ set completed
+0x014    ERROR           W1C   0x000000     [7:0] OVF, [15:8] ILL, [23:16] RSV, by thread
+0x018    BUSY            RO    0x00         [7:0] context t has a command in flight
+0x020+4t CTX_STATUS t    RO    0x00000000   [2:0] queue level, [3] in flight,
+                                            [15:8] completed commands, modulo 256
+======== =============== ===== ============ =========================================
 
 6.3 Interrupts
 --------------
