@@ -37,7 +37,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # --------------------------------------------------------------------------
 # Flow stages
