@@ -79,7 +79,16 @@ The density over the free area is 35%, 42% in the array zone and 10% in the
 working-bank column. The eight pair channels are at 28% to 42%, below the 60%
 that the late change and the hold buffers need.
 
-6. Not run
+6. Spare cells
+==============
+
+A later placement added the spare clusters of the late change after global
+placement: 13 cells (12 gates and a tie) in each of the eight pair channels,
+beside the load engine and in the control zone, 130 cells in all, with their
+inputs tied low and marked do-not-touch. The timing and density figures
+above did not move (densest channel 42.5%).
+
+7. Not run
 ==========
 
 No clock tree, hold repair, routing or static IR analysis was run in these
