@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of the implementation runs of mau
+.. ==========================================================================
+
+=========
+Run table
+=========
+
+The runs that decided something are listed below, newest last. Timing is at
+the SS corner with the specification's uncertainties and derates. Area is the
+standard-cell area without taps and fill. A dash marks a figure that the
+stage does not give.
+
+=========== ============== ============= ======== ======== ========= ========= === ===================
+Run         Commit         Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow  DRC Area (um2)
+=========== ============== ============= ======== ======== ========= ========= === ===================
+digit stage f7b6499        synthesis     +661     0        --        --        --  1,626 (one stage)
+place-1     before e40f993 placement     --       --       --        --        --  SLVT 31.7%, dropped
+place-2     e40f993        placement     +49.6    0        -7.5      0 (trial) --  6,669
+place-3     e3e96d4        placement     +49.6    0        -7.5      --        --  6,834 (with spares)
+=========== ============== ============= ======== ======== ========= ========= === ===================
+
+The records are digit_stage_timing.rst, first_placement.rst and
+cell_counts.rst in this folder. Hold before the clock tree is shown for
+completeness only, since hold is repaired after the tree is built.

@@ -56,6 +56,10 @@ Open (see signoff/pending):
   run in the func and shift modes.
 - Static IR drop with sign-off fed at both ends of every M9 strap.
 - The late change (`mau_eco`) and the hand-off views.
+- `signoff run --early` on the synthesized netlist fails exceptions, because
+  the two func-mode exceptions on `scan_in` match no path until the chains
+  are stitched after global placement. On the placed database they match and
+  the early run passes.
 
 ## Use
 
