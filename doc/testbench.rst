@@ -110,11 +110,14 @@ hazards        Sources equal to another context's in-flight destination at n = 3
 registers      Reset values, read-write and read-only registers, paddr[1:0]
                ignored, unmapped addresses, a 5-cycle access, IRQ_PENDING and irq,
                ERROR W1C, BUSY and CTX_STATUS during a long command, a W1C landing
-               around the set in 80 phases.
+               around the set in 80 phases, and a W1C of a bit already pending
+               with the next set in each of 48 cycles around it. One write clears
+               once, so irq may fall and rise again but must then stay high.
 resets         Both resets at minimum length from power-up, each alone in              R10, C1
                mid-traffic, the first core port word and APB access after each,
                both at minimum length in three orders, APB accesses refused in 2
-               pclk cycles during a long core reset, rst_n in test mode.
+               pclk cycles during a long core reset, rst_n and register accesses
+               in test mode.
 reset_core     rst_n falling while each word of an eight-word burst is on the port,    R9, C1
                at minimum length.
 reset_apb      rst_n, presetn and both, at minimum length, in each clk cycle of an     R10, C1
@@ -199,6 +202,20 @@ the cycle of its W1C cannot be seen at the ports, so only the IRQ_PENDING case
 is swept. Zero reads of foreign and disabled sources belong to the late
 change and its own bench. Shift mode and the scan chains are covered by the
 scan shift simulation.
+
+Two mutants of the sign-off mutant check change no output under any legal
+input sequence, so no run is meant to catch them:
+
+* ``seq_lead`` of the array held low in the logic of ``n_raddr`` only. The
+  address then takes the value of the first pass one cycle early, in the lead
+  cycle, while ``n_ren`` is low. ``n_ren`` is set only in the branch that also
+  writes ``n_raddr``, so the N working bank reads the same row at every enabled
+  edge.
+* ``newton_busy`` of the load engine held high after reset. The n' iteration
+  y = y (2 + N0 y) then keeps running after its three steps, but once N0 y = -1
+  mod 2\ :sup:`16` each further step gives t = 1 and leaves y unchanged, and
+  every load restarts the iteration. n' can differ only for an even modulus,
+  whose result the interface specification leaves undefined (section 4.2).
 
 7. Running the bench
 ====================

@@ -1736,6 +1736,7 @@ module mau_tb;
 
     // W1C of IRQ_PENDING landing around the cycle that sets it
     irq_set_sweep();
+    irq_clear_sweep();
     report_latency();
     check_idle('0, "registers");
   endtask
@@ -1795,6 +1796,62 @@ module mau_tb;
     end
     $display("REGISTERS W1C sweep: %0d of 80 completions without an irq", missed);
     check(missed == 0, $sformatf("IRQ_PENDING set lost to a W1C in %0d of 80 steps", missed));
+    apb_write(REG_IRQ_ENABLE, 32'h00);
+  endtask
+
+  // The same W1C on a bit that is already pending, with the next completion
+  // in each of 48 clk cycles around the write. One write clears the bit once,
+  // so irq[0] may fall and rise again but must then stay high.
+  task automatic irq_clear_sweep();
+    int    list[$];
+    case_t add;
+    int    id;
+    int    rises;
+    int    outcomes[4] = '{0, 0, 0, 0};
+    select_tag(1, list);
+    add = cases[list[0]];
+    apb_write(REG_IRQ_ENABLE, 32'h01);
+    for (int step = 0; step < 48; step++) begin
+      logic level   = 1'b1;
+      int   changes = 0;
+      rises = irq_rises[0];
+      void'(issue(0, add.command));
+      wait_irq(0, rises, "W1C of a pending bit");
+
+      // Push on a rising edge, because a push on a falling edge races the
+      // port driver and two steps would then land on the same cycle
+      @(negedge pclk);
+      repeat (step % 8) @(posedge clk);
+      id = issue(0, add.command);
+      port_wait(id);
+      repeat (step / 8) @(negedge pclk);
+      check(irq[0] === 1'b1, $sformatf("W1C of a pending bit, step %0d: irq[0] low before the write",
+                                       step));
+      fork
+        apb_write(REG_IRQ_PENDING, 32'h01);
+        repeat (96) begin
+          @(negedge clk);
+          if ((irq[0] === 1'b1) != level) begin
+            level = !level;
+            changes++;
+          end
+        end
+      join
+      if (verbose)
+        $display("SWEEP  pending step %0d: accepted %0d, W1C psel %0d, irq changes %0d", step,
+                 port_accept_cycle[id], psel_rise_cycle, changes);
+      outcomes[changes > 3 ? 3 : changes]++;
+      check(changes <= 2, $sformatf("W1C of a pending bit, step %0d: irq[0] changed %0d times",
+                                    step, changes));
+      expect_register(REG_IRQ_PENDING, 32'(level), 32'h01,
+                      $sformatf("W1C of a pending bit, step %0d, irq[0] %b", step, level));
+      apb_write(REG_IRQ_PENDING, 32'h01);
+      wait_cycles(4);
+      check(irq[0] === 1'b0, $sformatf("W1C of a pending bit, step %0d: irq[0] still high", step));
+    end
+    $display("REGISTERS W1C of a pending bit: kept %0d, cleared %0d, set again %0d, cleared twice %0d",
+             outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    check(outcomes[1] > 0 && outcomes[2] > 0, "W1C of a pending bit: the sweep missed the write");
     apb_write(REG_IRQ_ENABLE, 32'h00);
   endtask
 
@@ -2034,12 +2091,19 @@ module mau_tb;
     wait_cycles(2);
     rst_n = 1'b1;
     wait_ready("test mode");
+
+    // Register accesses in test mode, where presetn acts directly
+    wait_apb_ready("test mode");
+    clear_counts();
+    check_reset_state("reset in test mode");
+    apb_write(REG_IRQ_ENABLE, 32'h5A);
+    expect_register(REG_IRQ_ENABLE, 32'h5A, 32'hFF, "IRQ_ENABLE written in test mode");
+    apb_write(REG_IRQ_ENABLE, 32'h00);
     @(negedge clk);
     test_mode = 1'b0;
     wait_cycles(4);
     recover_core("test mode");
-    clear_counts();
-    check_reset_state("reset in test mode");
+    expect_register(REG_IRQ_ENABLE, 32'h00, 32'hFF, "IRQ_ENABLE after test mode");
 
     // Normal operation afterwards
     apb_write(REG_CTX_ENABLE, 32'hFF);
