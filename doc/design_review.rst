@@ -33,7 +33,9 @@ run that covers it. Rows marked open have no covering result yet.
      - None in the frozen design, whose foreign read is the behaviour that the
        late change removes. The specification states both behaviours, and the
        floorplan keeps room for the grant nets and spare cells.
-     - Bench run ``test=shared`` (frozen design). ECO bench run: open.
+     - Bench run ``test=shared`` passes (frozen design). Spare clusters in
+       every pair channel, beside the load engine and in the control zone
+       (runs/first_placement.rst). ECO bench run: open.
    * - R2
      - A dependent 1,024-bit stream on one thread completes every 656 to 665
        cycles against 650, while a count taken from dispatch to the array
@@ -42,36 +44,37 @@ run that covers it. Rows marked open have no covering result yet.
      - The count runs from hand-over to the load engine to the last result
        word, load included. The load pairs the even and odd lanes on
        different working banks, and passes run back to back.
-     - Bench run ``test=workload``, dependent streams at n = 16 and 32
+     - Bench run ``test=workload``, dependent streams at n = 16 and 32:
+       605 and 2,213 cycles between last words
    * - R3
      - SUB with N = 11, A = 20, B = 3 forms A - B + 2N = 39 and never borrows,
        so 39 is written where 17 is due. With A = 3, B = 20 the output wraps.
      - Medium
      - ADD forms A + B - 2N and keeps A + B on a borrow. SUB forms A - B and
        adds 2N on a borrow.
-     - Bench run ``test=addsub``, every size
+     - Bench run ``test=addsub``, every size, passes
    * - R4
      - A 2 x 2 working-bank group needs 16.7 um plus a pin channel in a zone
        10.6 um wide, so the banks overlap their neighbours.
      - High
      - One column of four with pins facing the array, core height at least
        138 um.
-     - Floorplan check in CI
+     - Floorplan check in CI, passes (one column of four facing east)
    * - R5
      - A 10 um pair channel holds the read registers, write multiplexers and up
        to 730 hold buffers at 61% before spares.
      - High
      - 16 um channels, operand zone widened to 0.58 W, load and store engine
        between the bank groups.
-     - Placed run: channel density map and hold-buffer count in runs/ (open
-       until the tree and hold repair are run)
+     - Placed run: pair channels at 28% to 42.5% (runs/first_placement.rst).
+       Hold-buffer count at the SRAM inputs: open until the routed run
    * - R6
      - The cell ceiling of 96,000 lets synthesis hold three times the planned
        48,000 cells.
      - Medium
      - None. The ceiling guards against a runaway netlist. The 48,000 target
        is held by the count at the first synthesis and the choice of S.
-     - Cell counts by unit at each stage count tried, in runs/
+     - Cell counts by unit at S = 1, 2 and 3 (runs/cell_counts.rst)
    * - R7
      - The upper straps are pitched for the whole 3% drop while M7, the via
        stacks and the rails add drop in series, and feeding whole M9 straps
@@ -85,7 +88,8 @@ run that covers it. Rows marked open have no covering result yet.
        last stage writes it at cycle 10.
      - High
      - Passes are spaced max(e, L(S)).
-     - Bench run ``test=sizes``, every n from 4 to 32
+     - Bench run ``test=sizes``, every n from 4 to 32, passes with the exact
+       count of the specification
    * - R9
      - req_valid and a registered req_ready are high when rst_n falls
        mid-cycle, and the next edge retires a word into a register being
@@ -93,7 +97,8 @@ run that covers it. Rows marked open have no covering result yet.
      - High
      - Superseded by C1 below. Both edges of rst_n are synchronized and
        req_ready comes from a register cleared by the synchronized reset.
-     - Bench run ``test=reset_core``, rst_n falling in each cycle of a burst
+     - Bench run ``test=reset_core``, rst_n falling in each cycle of a burst,
+       passes
    * - R10
      - A core reset during an APB read clears the response before the APB side
        sees the acknowledge, so the read completes OKAY with zero data. A 20
@@ -103,7 +108,7 @@ run that covers it. Rows marked open have no covering result yet.
        request taken only after it was seen low, rst_n of at least 6 pclk
        periods.
      - Bench run ``test=reset_apb``, resets in each cycle of an APB read and
-       write at minimum length
+       write at minimum length, passes
    * - R11
      - In the shift mode every boundary flop shifts with no output delay, and
        gates with SE held at 1 leave shift hold unrepaired in the flow.
@@ -122,7 +127,8 @@ run that covers it. Rows marked open have no covering result yet.
      - Both edges of each reset are synchronized in its own domain before any
        use, the req_ready gating included. The minimum lengths include the
        two synchronizer cycles.
-     - Bench runs ``test=reset_apb`` and ``test=reset_core``
+     - Bench runs ``test=reset_apb`` (presetn 0.1 ns before each pclk edge)
+       and ``test=reset_core``, pass
    * - C2
      - Context 3 is disabled and holds four commands. A fifth command held at
        the head of the shared skid buffer blocks the port for every thread
@@ -131,4 +137,4 @@ run that covers it. Rows marked open have no covering result yet.
      - High
      - A command to a full queue is accepted and discarded, and sets
        ERROR.OVF of its thread. Software reads the queue level first.
-     - Bench run ``test=queue``, with a disabled context
+     - Bench run ``test=queue``, with a disabled context, passes
