@@ -397,6 +397,8 @@ module mau_tb;
     end
   end
 
+  logic test_mode_previous = 1'b0;
+
   always @(negedge clk) begin : irq_watch
     if (monitors_armed) begin
       for (int t = 0; t < THREADS; t++) begin
@@ -405,12 +407,15 @@ module mau_tb;
           irq_rises[t]++;
         end
       end
-      if (test_mode === 1'b0 && scan_out !== '0 && !scan_reported) begin
+      // test_mode changes at a falling edge too, so it must have been low
+      // at the edge before, or a netlist's AND gate races the check
+      if (test_mode === 1'b0 && test_mode_previous === 1'b0 && scan_out !== '0 && !scan_reported) begin
         fail($sformatf("scan_out %h with test_mode low", scan_out));
         scan_reported = 1'b1;
       end
     end
     irq_previous = irq;
+    test_mode_previous = test_mode;
   end
 
   function automatic logic [70:0] result_key(input int slot, input int size, input logic [63:0] top);
