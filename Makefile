@@ -10,7 +10,7 @@ CONFIG  := signoff/mau.toml
 THREADS ?= 8
 
 .PHONY: all cases model-test bench mutants check-cases synth floorplan pdn place \
-        early check-floorplan ci signoff clean
+        early check-floorplan ci signoff own-checks clean
 
 all: place
 
@@ -57,6 +57,28 @@ include scripts/checks.mk
 
 check-floorplan: place
 	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Sign-off of the final layout
+# --------------------------------------------------------------------------
+
+FINAL_DB := build/flow/mau/6_final.odb
+
+# Every own check runs, and the target fails if any of them failed.
+own-checks: final
+	failed=0; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) || failed=1; \
+	$(MAKE) --no-print-directory reset-xprop || failed=1; \
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(FINAL_DB) || failed=1; \
+	$(MAKE) --no-print-directory utilization || failed=1; \
+	$(MAKE) --no-print-directory check-clocks || failed=1; \
+	exit $$failed
+
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Continuous integration

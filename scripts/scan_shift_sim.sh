@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 work=build/checks/scan
-database=build/flow/mau/3_place.odb
+database="${SCAN_DB:-build/flow/mau/3_place.odb}"
 netlist="${1:-}"
 chain_list="${2:-build/flow/mau/3_place.scan}"
 threads=4
@@ -31,7 +31,7 @@ mkdir -p "$work"
 
 if [ -z "$netlist" ]; then
   [ -f "$database" ] || fail "$database is missing"
-  netlist="$work/mau_3_place.v"
+  netlist="$work/mau_$(basename "$database" .odb).v"
   echo "scan_shift_sim: writing $netlist from $database"
   openroad -exit -no_init -threads "$threads" > "$work/write_verilog.log" 2>&1 <<EOF || fail "write_verilog failed, see $work/write_verilog.log"
 read_db $database
