@@ -1,0 +1,398 @@
+# ==========================================================================
+# cts.tcl
+# Clock trees, timing repair and legalization of mau
+# ==========================================================================
+
+set root     $::env(MAU_ROOT)
+set results  $::env(MAU_RESULTS)
+set reports  $::env(MAU_REPORTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+# --------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------
+
+# The placement set-up reads the slow corner only. The same libraries are
+# read here for each corner, because repair must see hold at the fast one.
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach flavour {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*]
+    }
+  }
+  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*]
+  read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+}
+
+read_db $results/3_place.odb
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform's clock wire (51 ohm/um) is an M2 figure. The tree is routed
+# on M4 to M7, so it is sized for M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+set sdc $root/constraints/mau_flow.sdc
+if {[info exists ::env(MAU_SDC)]} {
+  set sdc $::env(MAU_SDC)
+}
+read_sdc $sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would put the 20 macros on a tree of their own, clocked
+# well before the flops. Their clock pins leave the net here and join the
+# register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off clk"
+
+# --------------------------------------------------------------------------
+# Trunk
+# --------------------------------------------------------------------------
+
+# The trunk runs north from the clk pin to the centre of the array's
+# registers, where the tree starts.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+set array_x 0.0
+set array_y 0.0
+set array_count 0
+foreach cell [all_registers -clock clk -cells] {
+  if {![string match u_array/* [get_full_name $cell]]} continue
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set array_x [expr {$array_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set array_y [expr {$array_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr array_count
+}
+if {!$array_count} {
+  error "cts: no clk register found in u_array"
+}
+set array_x [expr {$array_x / $array_count}]
+set array_y [expr {$array_y / $array_count}]
+
+# One BUFx24 every 100 um at most, the last at the array and the first just
+# inside the core above the pin. The tree builder skips any net that one of
+# its own buffers drives, so the trunk uses a cell outside the tree's list.
+set trunk_cell BUFx24_ASAP7_75t_L
+set tree_cell  BUFx16f_ASAP7_75t_L
+set trunk_start_y [expr {$port_y + 4.0}]
+set trunk_length [expr {abs($array_x - $port_x) + abs($array_y - $trunk_start_y)}]
+set trunk_stages [expr {max(2, int(ceil($trunk_length / 100.0)) + 1)}]
+
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+
+# Each buffer goes in at the port, so that it drives the one before it.
+# insert_buffer renames the nets it splits, so each is found by its pin.
+set trunk_nets {}
+for {set stage [expr {$trunk_stages - 1}]} {$stage >= 0} {incr stage -1} {
+  set fraction [expr {double($stage) / ($trunk_stages - 1)}]
+  set x [expr {$port_x + $fraction * ($array_x - $port_x)}]
+  set y [expr {$trunk_start_y + $fraction * ($array_y - $trunk_start_y)}]
+  set port_net [[$block findBTerm clk] getNet]
+  set buffer [insert_buffer -net [$port_net getName] -buffer_cell $trunk_cell -location [list $x $y] \
+    -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
+  lappend trunk_nets [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+}
+foreach net [lrange $trunk_nets 1 end] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts [format "cts: trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f)" \
+  $trunk_stages $trunk_cell $port_x $trunk_start_y $array_x $array_y]
+
+# --------------------------------------------------------------------------
+# Trees
+# --------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -buf_list             $tree_cell \
+  -root_buf             $tree_cell \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr            none
+
+# --------------------------------------------------------------------------
+# Register tree delay
+# --------------------------------------------------------------------------
+
+# Nets reached from a net through buffers alone, short of any clock gate or
+# register. The tree's dummy loads leave their outputs open.
+proc buffered_nets {start} {
+  set pending [list $start]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean late arrival at the flops on ungated and on gated clk nets
+proc flop_arrivals {} {
+  set ungated [dict create]
+  foreach net [buffered_nets [[[ord::get_db_block] findBTerm clk] getNet]] {
+    dict set ungated [$net getName] 1
+  }
+  set arrivals [dict create ungated {} gated {}]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set side [expr {[dict exists $ungated [$net getName]] ? "ungated" : "gated"}]
+    dict lappend arrivals $side [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {side values} $arrivals {
+    dict set means $side [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# The tree builder delays the ungated register tree by a chain of its delay
+# buffers (delaybuf_*) to match its estimate of the gated branches, and
+# overshoots: the ungated flops came 60 to 80 ps after the array's gated
+# ones, which cost hold at every SRAM input and as much insertion. Buffers
+# are taken off the head of the chain that leads to flops until the two
+# means agree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set chain {}
+foreach net [buffered_nets [[$block findBTerm clk] getNet]] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} continue
+  foreach iterm [$net getITerms] {
+    set next [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match delaybuf* [$next getName]]} continue
+    set links {}
+    while {[string match delaybuf* [$next getName]]} {
+      lappend links [$next getName]
+      set output [[$next findITerm Y] getNet]
+      set loads [lsearch -all -inline -not [$output getITerms] [$next findITerm Y]]
+      if {[llength $loads] != 1} break
+      set next [[lindex $loads 0] getInst]
+    }
+    set flops 0
+    foreach below [buffered_nets $output] {
+      foreach load [$below getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          incr flops
+        }
+      }
+    }
+    if {$flops} {
+      set chain $links
+    }
+  }
+}
+
+set means [flop_arrivals]
+set before [expr {[dict get $means ungated] - [dict get $means gated]}]
+set removed 0
+if {[llength $chain] && $before > 0} {
+  set step [expr {([get_property [get_pins [lindex $chain end]/Y] arrival_max_rise] - \
+    [get_property [get_pins [lindex $chain 0]/A] arrival_max_rise]) / [llength $chain]}]
+  set removed [expr {min([llength $chain], int(round($before / $step)))}]
+  if {$removed} {
+    remove_buffers {*}[lrange $chain 0 [expr {$removed - 1}]]
+    estimate_parasitics -placement
+  }
+}
+set means [flop_arrivals]
+puts [format "cts: ungated flops %.1f ps after gated ones, %d of %d delay buffers removed, now %.1f ps" \
+  $before $removed [llength $chain] [expr {[dict get $means ungated] - [dict get $means gated]}]]
+
+# --------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# --------------------------------------------------------------------------
+
+# Each macro is clocked with the registers that write and read it. Its pins
+# go onto the ungated net, within 60 um, whose arrival plus 1 ps/um of wire
+# to the 25 fF pins is nearest the mean arrival at those registers. A gated
+# net would stop the SRAM with its clock gate.
+set register_pins [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+set candidates {}
+foreach net [buffered_nets [[$block findBTerm clk] getNet]] {
+  set sta_net [get_nets -quiet [string map {\\ ""} [$net getName]]]
+  if {![llength $sta_net]} continue
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] ne "output"} continue
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    lappend candidates [list $driver [get_property $pin arrival_max_rise] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {![llength $candidates]} {
+  error "cts: clk has no ungated net for the SRAM clock pins"
+}
+
+set macros [dict create]
+foreach iterm $macro_clock_pins {
+  dict lappend macros [$iterm getInst] $iterm
+}
+set taps [dict create]
+set tap_report [open $reports/4_cts_sram_clocks.rpt w]
+puts $tap_report [format "%-36s %-44s %8s %8s %8s" "# SRAM" "Clock net" "Target" "Arrival" "Distance"]
+dict for {inst iterms} $macros {
+  set cell [get_cells [string map {\\ ""} [$inst getName]]]
+  set inputs  {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[lsearch -exact $iterms [sta::sta_to_db_pin $pin]] >= 0} continue
+    switch [get_property $pin direction] {
+      input  { lappend inputs $pin }
+      output { lappend outputs $pin }
+    }
+  }
+  set arrivals {}
+  foreach neighbour [concat \
+      [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
+      [get_fanout -from $outputs -flat -only_cells -endpoints_only]] {
+    set name [get_full_name $neighbour]
+    if {[dict exists $register_pins $name]} {
+      lappend arrivals [get_property [dict get $register_pins $name] arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts: [$inst getName] has no clk register on its data pins"
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate driver arrival driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set cost [expr {$distance <= 60.0 ? abs($arrival + $distance - $target) : 1e6 + $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $driver $arrival $distance]
+    }
+  }
+
+  lassign $best cost driver arrival distance
+  dict set taps $inst $driver
+  puts $tap_report [format "%-36s %-44s %8.1f %8.1f %8.1f" \
+    [$inst getName] [[[$driver findITerm Y] getNet] getName] $target $arrival $distance]
+}
+close $tap_report
+
+# Pins join their nets once every choice is made, so that each choice reads
+# the same tree.
+dict for {inst driver} $taps {
+  foreach iterm [dict get $macros $inst] {
+    $iterm connect [[$driver findITerm Y] getNet]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which the SDC measures
+# only once it sees a built tree.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set timing_report $reports/4_cts_timing.rpt
+file delete $timing_report $reports/4_cts_clock.rpt
+proc report_corners {report label} {
+  foreach corner {slow fast} {
+    set line [format "%-12s %-5s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    puts $line
+    set file [open $report a]
+    puts $file $line
+    close $file
+  }
+}
+report_corners $timing_report "tree"
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+# Setup keeps 20 ps for routing. Hold keeps 10 ps, because the fast corner
+# reads a few ps worse once the wires are extracted. The SRAM inputs alone
+# need about 7,400 hold buffers, which is more than the default cap of 20%
+# of the instances leaves once the scan chains are served.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+report_corners $timing_report "setup repair"
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+report_corners $timing_report "hold repair"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners $timing_report "legalized"
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -digits 1    >> $reports/4_cts_clock.rpt
+  report_clock_latency -scenes $corner -digits 1 >> $reports/4_cts_clock.rpt
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -digits 1 -fields {slew cap fanout} >> $timing_report
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -digits 1 >> $timing_report
+}
+report_cts -out_file $reports/4_cts_tree.rpt
+report_design_area
+
+# Extent of the pclk tree against the control zone
+set core [$block getCoreArea]
+set control_x [expr {([$core xMin] + 0.91 * [$core dx]) / double($dbu)}]
+set tree_x {}
+foreach net [buffered_nets [[$block findBTerm pclk] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_x [expr {[[[$iterm getInst] getBBox] xMin] / double($dbu)}]
+    }
+  }
+}
+set file [open $reports/4_cts_clock.rpt a]
+puts $file [format "pclk tree and sinks from x = %.1f to %.1f um, control zone from %.1f um" \
+  [tcl::mathfunc::min {*}$tree_x] [tcl::mathfunc::max {*}$tree_x] $control_x]
+close $file
+
+write_db $results/4_cts.odb
