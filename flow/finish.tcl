@@ -47,11 +47,26 @@ if {$mode eq ""} {
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
 
-  # The spare clusters are created after the grid, so their supply pins are
-  # tied here with the fill, by the grid's own rules.
-  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
+
+  # The spare clusters are created after the grid and are do-not-touch, which
+  # global_connect passes over, so their supply pins are tied here by hand.
+  set block [ord::get_db_block]
+  set supply(POWER)  [$block findNet VDD]
+  set supply(GROUND) [$block findNet VSS]
+  set tied 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {($kind ne "POWER" && $kind ne "GROUND") || [$iterm getNet] ne "NULL"} continue
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $supply($kind)
+      $inst setDoNotTouch $held
+      incr tied
+    }
+  }
+  puts "finish: $tied supply pins tied by hand"
   report_design_area
 
   # ------------------------------------------------------------------------

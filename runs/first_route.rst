@@ -290,3 +290,29 @@ No IR drop, power, KLayout DRC, LVS or routing check of the sign-off
 command was run on this layout. The GDS was streamed with the platform's
 layer map and holds 621,304 via instances. The two SRAMs have no layout and
 stay empty cells in it.
+
+7. Supply pins of the spare cells
+=================================
+
+The sign-off grid check then failed on the spare clusters::
+
+   fail pins: 260 supply pins are on no net of their kind (global_connect
+   ties cells that were added late): spare_channel_0_0/VDD, ...
+
+The spares are created after the grid and are do-not-touch, which
+global_connect passes over. The finish stage now ties their supply pins by
+hand (260 pins), after which grid passed 7 of 7, power 4 of 4, and the
+static drop was measured with sign-off fed at both ends of every M9 strap:
+
+================ =========================================================
+Net              Result
+================ =========================================================
+VSS              Within 3%
+VDD              3.38% (23.7 mV), worst at a clock delay buffer at (63.07,
+                 87.75) um, on the north edge of the keep-out
+================ =========================================================
+
+The workload draws 97.9 mW, twice the 47 mW for which the strap pitch was
+derived, and the cells at the keep-out's edges are fed from its sides only,
+because M1 to M7 are cut around it. The per-layer breakdown of the drop
+against the plan's split was not made.
