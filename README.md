@@ -38,7 +38,7 @@ the run that gave it and the commit of that run.
 | SLVT share | at most 32% | 0.8% routed (492 of 64,169) | route-1 | 700b511 |
 | Starting utilization | 52% | 51.7% | place-3 | e3e96d4 |
 | Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um) | place-3 | e3e96d4 |
-| Static IR drop | 3% per rail | VDD 3.38%, VSS within 3% (97.9 mW workload) | route-1, signoff ir | this commit |
+| Static IR drop | 3% per rail | VDD 3.38%, VSS within 3% (97.9 mW workload) | route-1, signoff ir | ffe87bb |
 | DRC, LVS | no error | pass (kit deck, 61 of 304 windows; LVS 7 of 7) | route-1 | 700b511 |
 
 ## Closed and open
