@@ -217,7 +217,28 @@ input sequence, so no run is meant to catch them:
   every load restarts the iteration. n' can differ only for an even modulus,
   whose result the interface specification leaves undefined (section 4.2).
 
-7. Running the bench
+7. Coverage
+===========
+
+Line and branch coverage is taken by the sign-off coverage check over all
+eleven runs together, on the RTL at S = 2, and CI runs it on every landing.
+No line or branch is excluded and no coverage pragma is used. The whole
+sign-off run signoff-1 gave the figures below.
+
+=========== ========== ========= ======
+Measure     Covered    Total     Limit
+=========== ========== ========= ======
+Lines       626        626       90%
+Branches    263        264       90%
+=========== ========== ========= ======
+
+The branch left open is the saturation of ``free_in`` in ``mau_array``
+(``busy_count[12]`` set). The busy count passes 4,095 cycles only at one
+digit stage with 32-word operands, so the branch cannot be reached at the
+built stage count of two. Five points in constant functions, or in code that
+the stage count switches off, are not counted by the check.
+
+8. Running the bench
 ====================
 
 The bench builds with Verilator as sign-off builds it, from the project root,
