@@ -47,7 +47,7 @@ include flow/flow.mk
 -include flow/backend.mk
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early build/flow/mau/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # --------------------------------------------------------------------------
 # Project checks
@@ -62,7 +62,7 @@ check-floorplan: place
 # Sign-off of the final layout
 # --------------------------------------------------------------------------
 
-FINAL_DB := build/flow/mau/6_final.odb
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 
 # Every own check runs, and the target fails if any of them failed.
 own-checks: final
@@ -74,10 +74,12 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	exit $$failed
 
+# The drop by layer reads the sign-off run's instance power and drop.
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory ir-layers IR_DB=$(FINAL_DB) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

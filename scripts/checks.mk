@@ -7,15 +7,15 @@ CHECKS_OPENROAD := openroad -exit -no_init -threads 4
 
 # With no netlist given, one is written from the placed database
 SCAN_NETLIST ?=
-SCAN_CHAINS  ?= build/flow/mau/3_place.scan
+SCAN_CHAINS  ?= $(FLOW_RESULTS)/3_place.scan
 XPROP_RTL    ?= rtl
-SLVT_DB      ?= build/flow/mau/3_place.odb
-FLOORPLAN_DB ?= build/flow/mau/2_floorplan.odb
+SLVT_DB      ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 
 .PHONY: scan-sim reset-xprop slvt-share utilization
 
 scan-sim:
-	bash scripts/scan_shift_sim.sh $(if $(SCAN_NETLIST),$(SCAN_NETLIST) $(SCAN_CHAINS))
+	SCAN_CHAINS=$(SCAN_CHAINS) bash scripts/scan_shift_sim.sh $(if $(SCAN_NETLIST),$(SCAN_NETLIST) $(SCAN_CHAINS))
 
 reset-xprop:
 	bash scripts/reset_xprop.sh $(XPROP_RTL)
@@ -25,3 +25,14 @@ slvt-share:
 
 utilization:
 	MAU_DB=$(FLOORPLAN_DB) $(CHECKS_OPENROAD) scripts/check_utilization.tcl
+
+# Static drop by layer group, on the database and power of a sign-off run
+IR_DB      ?= $(FLOW_RESULTS)/6_final.odb
+IR_SIGNOFF ?= build/signoff/mau
+IR_OUT     ?= build/ir_layers
+
+.PHONY: ir-layers
+
+ir-layers:
+	MAU_DB=$(IR_DB) MAU_SIGNOFF=$(IR_SIGNOFF) MAU_IR_OUT=$(IR_OUT) \
+	  $(CHECKS_OPENROAD) scripts/ir_layers.tcl

@@ -11,7 +11,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 work=build/checks/scan
 database="${SCAN_DB:-build/flow/mau/3_place.odb}"
 netlist="${1:-}"
-chain_list="${2:-build/flow/mau/3_place.scan}"
+chain_list="${2:-${SCAN_CHAINS:-build/flow/mau/3_place.scan}}"
 threads=4
 start=$SECONDS
 

@@ -1,0 +1,189 @@
+.. ==========================================================================
+.. ir_layers.rst
+.. Static drop of route-1 by layer group
+.. ==========================================================================
+
+==========================
+Static drop by layer group
+==========================
+
+1. Method
+=========
+
+The grid of mau has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7
+straps every 10.8 um, and M8 and M9 straps 1.6 um wide every 7.2 um with the
+supply pins on M9. M1 to M7 are cut around the 24 x 24 um keep-out, and M8
+and M9 pass over it. The plan shares the 3% limit on static drop as 2.0% in
+M8 and M9, 0.7% from M7 down to the rails and 0.3% of margin (Backing-MAU
+implementation, section 6.3). For route-1, the first routed layout, with the
+spare cells' supply pins tied, the sign-off IR analysis reports 3.38% on VDD
+(23.7 mV of 0.7 V) and 2.89% on VSS (20.2 mV).
+
+``scripts/ir_layers.tcl`` solves each rail with PSM on the final database of
+route-1, as copied by the whole sign-off run signoff-1 (runs/signoff_1.rst). Each rail is fed at both ends of every M9 strap, at the points of
+the ``[power]`` sources of the sign-off configuration, each a 1.6 um square
+on M9 given to the solver as a source file. The script stops if a feed point
+is not on the rail's top layer or on none of its M9 wires. Every instance
+gets the power of the workload at the sign-off corner from the power report
+of the same sign-off run, and the drop of each rail is read from its report. That report totals 75.5 mW and holds the SRAMs' pin power
+alone, so the array power of the sign-off limits is added to each macro
+(1.0 mW per operand bank, 1.6 mW per working bank, 22.4 mW in all), as the
+sign-off IR analysis does. The solved total is 97.9 mW.
+
+The sheet and cut resistances below are those of the sign-off IR analysis.
+They are set on every layer, because the platform LEF gives M8 and M9 0.336
+and 0.356 ohm/sq.
+
+=============== ======================= =============== ==================
+Layer           Ohm/sq                  Cut layer       Ohm per cut
+=============== ======================= =============== ==================
+M1              1.268                   V1 to V3        17.2
+M2              0.832                   V4, V5          11.8
+M3              0.654                   V6, V7          8.2
+M4              0.487                   V8, V9          6.3
+M5              0.463
+M6              0.38
+M7 to M9        0.401
+=============== ======================= =============== ==================
+
+The groups are made ideal one after another from the top, at 1e-6 ohm
+because the solver refuses zero. The share of a group is the drop before it
+is made ideal less the drop after, taken at the worst instance of the case
+with every layer real. A group's share is therefore measured with the layers
+above it ideal, and a different order would split the total differently.
+
+With every layer real, the script gives 23.68 mV on VDD and 20.21 mV on VSS,
+the sign-off figures to the last digit, and the same worst VDD instance::
+
+   ir_layers: VDD case a 23.68 mV, sign-off IR analysis 23.7 mV
+   ir_layers: VSS case a 20.21 mV, sign-off IR analysis 20.2 mV
+
+2. Breakdown
+============
+
+The worst drop of each case is given below. Each case keeps the layers of
+the one above it ideal.
+
+====== ============================== ============ ============
+Case   Made ideal                     VDD worst    VSS worst
+====== ============================== ============ ============
+a      Nothing                        23.68 mV     20.21 mV
+b      M8, M9, V8                     8.67 mV      8.33 mV
+c      M7, V6, V7 as well             8.57 mV      8.08 mV
+d      M5, M6, V5 as well             8.27 mV      7.23 mV
+e      M3, M4, V2 to V4 as well       7.70 mV      6.49 mV
+====== ============================== ============ ============
+
+The worst VDD instance is ``delaybuf_25_clk`` at (63.07, 87.75) um, a clock
+delay buffer in the first row north of the keep-out. The worst VSS instance
+is the working bank ``u_working_b/u_macro`` at (113.64, 94.32) um. The shares
+at those two instances are set against the plan below.
+
+======================== ================= ================= ==========
+Group                    VDD               VSS               Plan
+======================== ================= ================= ==========
+M8, M9, V8               15.00 mV, 2.14%   14.63 mV, 2.09%   2.0%
+M7, V6, V7               0.11 mV, 0.02%    0.80 mV, 0.11%
+M5, M6, V5               0.34 mV, 0.05%    2.89 mV, 0.41%
+M3, M4, V2 to V4         0.59 mV, 0.08%    1.89 mV, 0.27%
+Rails M1, M2 and V1      7.64 mV, 1.09%    0, no rail
+M7 down to the rails     8.67 mV, 1.24%    5.58 mV, 0.80%    0.7%
+Total                    23.68 mV, 3.38%   20.21 mV, 2.89%   2.7%, 0.3%
+                                                             margin
+======================== ================= ================= ==========
+
+M8 and M9 take close to their 2.0%, although the workload draws 97.9 mW
+against the 47 mW of the grid's derivation. The strap formula of the grid
+script gives 25 mV for M9 alone at this power, and M8 carries part of the
+current. The excess on VDD lies below M8, and almost all of it in the rails.
+The VDD rail under the worst instance has no stack from M2 to M5 over the
+keep-out's width, because the M5 straps north of the keep-out start at
+y = 88.27 um, one rail above it. That rail is fed from the stacks at
+x = 45.8 and 78.2 um, 17 and 15 um from the buffer. Away from the keep-out the
+rails are still the largest group below M8. On VSS, with M8 and M9 ideal, the
+worst moves to the clock buffer ``clkbuf_4_0__f_clk_trunk_16110_regs`` at
+(41.42, 50.76) um, where the rails alone take 6.49 mV (0.93%).
+
+The working bank draws its VSS current through its M4 pins, V4 and the M5
+and M6 straps, so no rail share appears there and the M5 and M6 straps take
+0.41%.
+
+3. Grid changes
+===============
+
+Two changes were modelled once, each on a copy of route-1's database held
+in memory, by an earlier form of the script with the edits below. That form
+is not kept, since its figures served only to choose the grid of the next
+layout.
+
+Wider straps
+   Every M8 and M9 strap grows from 1.6 to 2.4 um on the side away from its
+   partner of the other rail, at the same 7.2 um pitch. The gap inside a
+   pair stays 0.8 um, the gap between pairs drops from 3.2 to 1.6 um, and no
+   via moves. A second case models the larger V7 and V8 arrays of such
+   straps by scaling the resistance per cut by 0.677 (V7) and 0.444 (V8).
+
+Denser M7
+   A copy of every M7 strap is placed 5.4 um east of it, with the V6 and V7
+   vias that land on M6 and M8 of its own rail, so M7 runs every 5.4 um.
+   Copies stop at the keep-out. In all, 39 straps and 1,530 vias are added.
+
+The results are given below, against route-1 as routed.
+
+=============================== ================= ================= ==============
+Grid                            VDD worst         VSS worst         M8, M9, V8 on
+                                                                    VDD
+=============================== ================= ================= ==============
+Route-1                         23.68 mV, 3.38%   20.21 mV, 2.89%   15.00 mV
+M8, M9 2.4 um, vias as placed   19.28 mV, 2.75%   16.99 mV, 2.43%   10.61 mV
+M8, M9 2.4 um, larger arrays    18.92 mV, 2.70%   16.71 mV, 2.39%   10.25 mV
+M7 every 5.4 um                 21.88 mV, 3.13%   17.67 mV, 2.52%   13.31 mV
+=============================== ================= ================= ==============
+
+The wider straps bring both rails under 3% and leave 0.25 to 0.30% of
+margin on VDD. The worst VDD instance stays ``delaybuf_25_clk``, and the
+8.7 mV below M8 is untouched. The denser M7 alone leaves VDD at 3.13%.
+
+The technology LEF asks 1.0 um of spacing between M8 or M9 wires over 1 um
+wide, and M8 may be 2.0 um wide at most, so the 2.4 um straps at 0.8 um of
+spacing are not legal, and neither are route-1's 1.6 um straps at 0.8 um.
+Route-2 therefore takes 2.0 um straps every 6.0 um with 1.0 um of spacing,
+which gives the straps the same third of each layer as 2.4 um every 7.2 um.
+The rail feed north of the keep-out is the next largest term and is left as
+it is.
+
+4. Runs
+=======
+
+The breakdown is one openroad session on 4 threads, run by ``make signoff``
+after the sign-off run, or alone on any sign-off run's folder::
+
+   make ir-layers IR_DB=build/signoff/whole-0/layout/final.odb IR_SIGNOFF=build/signoff/whole-0
+
+It took 5 min 30 s and 2.1 GB. Most of the time goes into building the
+resistance network of each rail, about 50 s, and each further case takes
+about 15 s.
+
+The script stops with a nonzero exit if an input is missing, a feed point
+is off the rail's top layer, the power report names an instance that is not
+in the database, a solve fails, or the case with every layer real misses a
+sign-off figure by more than 10%. Two bad inputs were tried, and both runs
+ended with exit code 1 from openroad. A sign-off folder with no power report
+stops the run before the database is read::
+
+   Error: ir_layers.tcl, 39 ir_layers: build/signoff/none/power/instances.tsv is missing
+
+A copy of the configuration with one VDD feed point moved to M8 stopped it
+once the power was set::
+
+   ir_layers: 410791 instances, 97.9 mW with the SRAM array power
+   Error: ir_layers.tcl, 330 ir_layers: VDD feed point (178.360, 2.951) is on M8, and the top layer of VDD is M9
+
+5. Not checked
+==============
+
+The added M7 straps overlap signal wires on M7, whose rerouting was not
+tried. The larger via arrays are modelled by resistance alone. Both changes
+together, a stack on the rail north of the keep-out and a denser M5 were not
+modelled. The analysis is static, at the sign-off corner only, and no
+electromigration limit was checked.
