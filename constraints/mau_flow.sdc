@@ -84,7 +84,8 @@ set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[8]}]
 # Test controls. They are left free, so that the scan inputs and the clock
 # gates are timed and shift paths get hold repair. The sign-off modes hold
 # them by case analysis.
-set_input_delay  0 -clock clk [get_ports {test_mode scan_en}]
+set_input_delay  {*}$core_clock -max 0 [get_ports {test_mode scan_en}]
+set_input_delay  {*}$core_clock -min 0 [get_ports {test_mode scan_en}]
 
 # test_mode is timed against clk here, and scan_out[8] against pclk with
 # half its period outside, so their one-gate path would read as a crossing
@@ -96,23 +97,22 @@ set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[8]}]
 # Resets
 # --------------------------------------------------------------------------
 
-set_input_delay 0 -clock clk  [get_ports rst_n]
-set_input_delay 0 -clock pclk [get_ports presetn]
+# rst_n and presetn are asynchronous in the func mode and synchronous
+# inputs of the shift mode, where the reset synchronizers are bypassed. The
+# shift budget's hold is kept here, so that repair serves both modes.
+set_input_delay  {*}$core_clock -max 0 [get_ports rst_n]
+set_input_delay  {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay  {*}$apb_clock  -max 0 [get_ports presetn]
+set_input_delay  {*}$apb_clock  -min 0 [get_ports presetn]
 
-# rst_n is asynchronous to clk. It reaches the first stage of its reset
-# synchronizer, the gate on req_ready and, through the test bypass, every
-# register, and is bounded to one core period.
+# rst_n reaches the first stage of its reset synchronizer, the gate on
+# req_ready and, through the test bypass, every register, and is bounded to
+# one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 
-# The synchronizer resolves rst_n, so it has no hold requirement.
-set_false_path -hold -from [get_ports rst_n]
-
-# presetn is asynchronous to pclk. It reaches its reset synchronizer and,
-# through the test bypass, every pclk register.
+# presetn reaches its reset synchronizer and, through the test bypass, every
+# pclk register.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
-
-# The synchronizer resolves presetn, so it has no hold requirement.
-set_false_path -hold -from [get_ports presetn]
 
 # --------------------------------------------------------------------------
 # Clock-domain crossings

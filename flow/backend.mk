@@ -18,7 +18,7 @@ BACK_MODES := func shift
 # up to date before it is read.
 BACK_CTS_INPUTS   := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_ROOT)/flow/cts.tcl
 BACK_ROUTE_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC) $(FLOW_ROOT)/flow/route.tcl
-BACK_FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/finish.tcl
+BACK_FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/flow/density.tcl
 
 $(eval $(call flow_digest,4_cts,$(BACK_CTS_INPUTS)))
 $(eval $(call flow_digest,5_route,$(BACK_ROUTE_INPUTS)))

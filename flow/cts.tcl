@@ -237,10 +237,15 @@ puts [format "cts: ungated flops %.1f ps after gated ones, %d of %d delay buffer
 # SRAM clock pins onto the register tree
 # --------------------------------------------------------------------------
 
-# Each macro is clocked with the registers that write and read it. Its pins
-# go onto the ungated net, within 60 um, whose arrival plus 1 ps/um of wire
-# to the 25 fF pins is nearest the mean arrival at those registers. A gated
-# net would stop the SRAM with its clock gate.
+# Each macro is clocked 30 ps ahead of the registers that write and read
+# it, because its inputs need 50 ps of hold and its outputs have 200 ps of
+# clock-to-output. Its pins get a buffer of their own, driven from the
+# ungated net within 60 um whose arrival, plus the buffer and 1 ps/um of
+# wire, is nearest that target. A gated net would stop the SRAM with its
+# clock gate, and the 25 fF pins on a leaf would slow its flops' edges.
+set sram_lead         30.0
+set sram_buffer_delay 20.0
+set sram_buffer_cell  BUFx6f_ASAP7_75t_L
 set register_pins [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin
@@ -292,7 +297,7 @@ dict for {inst iterms} $macros {
   if {![llength $arrivals]} {
     error "cts: [$inst getName] has no clk register on its data pins"
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_lead}]
 
   set box [[lindex $iterms 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -301,26 +306,38 @@ dict for {inst iterms} $macros {
   foreach candidate $candidates {
     lassign $candidate driver arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set cost [expr {$distance <= 60.0 ? abs($arrival + $distance - $target) : 1e6 + $distance}]
+    set cost [expr {$distance <= 60.0 ? abs($arrival + $sram_buffer_delay + $distance - $target) : 1e6 + $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $driver $arrival $distance]
     }
   }
 
   lassign $best cost driver arrival distance
-  dict set taps $inst $driver
+  dict set taps $inst [list $driver $x $y]
   puts $tap_report [format "%-36s %-44s %8.1f %8.1f %8.1f" \
     [$inst getName] [[[$driver findITerm Y] getNet] getName] $target $arrival $distance]
 }
 close $tap_report
 
-# Pins join their nets once every choice is made, so that each choice reads
-# the same tree.
-dict for {inst driver} $taps {
+# Pins join their buffers once every choice is made, so that each choice
+# reads the same tree. Each buffer starts at its clock pin and is legalized
+# with the repair buffers.
+set sram_master [[ord::get_db] findMaster $sram_buffer_cell]
+dict for {inst tap} $taps {
+  lassign $tap driver x y
+  set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set buffer [odb::dbInst_create $block $sram_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
   foreach iterm [dict get $macros $inst] {
-    $iterm connect [[$driver findITerm Y] getNet]
+    $iterm connect $net
   }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
+global_connect
 
 # --------------------------------------------------------------------------
 # Constraints on the built tree
@@ -352,13 +369,17 @@ report_corners $timing_report "tree"
 # Timing repair
 # --------------------------------------------------------------------------
 
-# Setup keeps 20 ps for routing. Hold keeps 10 ps, because the fast corner
-# reads a few ps worse once the wires are extracted. The SRAM inputs alone
+# Setup keeps 20 ps for routing. Hold keeps 15 ps, because the fast corner
+# read up to 13 ps worse once the wires were extracted. The SRAM inputs alone
 # need about 7,400 hold buffers, which is more than the default cap of 20%
 # of the instances leaves once the scan chains are served.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 report_corners $timing_report "setup repair"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+# The delay cells are barred with the other *xp* cells, but serve hold best.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+set_dont_use $delay_cells
 report_corners $timing_report "hold repair"
 
 detailed_placement

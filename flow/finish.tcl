@@ -75,7 +75,7 @@ if {$mode eq ""} {
 
   # Repair names each hold buffer hold<n> inside the module of its load. The
   # buffers ahead of an SRAM input are found back from the pin through
-  # buffers and inverters. A buffer ahead of a fanout serves several pins,
+  # buffers, delay cells and inverters. A buffer ahead of a fanout serves several pins,
   # so buffers are counted once, and by the pair of operand banks it serves.
   set block [ord::get_db_block]
   set hold_pattern {(^|/)hold[0-9]+$}
@@ -100,7 +100,7 @@ if {$mode eq ""} {
       incr macro_inputs
       set chain 0
       set driver [[$iterm getNet] getFirstOutput]
-      while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
         set name [[$driver getInst] getName]
         if {[regexp $hold_pattern $name]} {
           incr chain
@@ -124,6 +124,9 @@ if {$mode eq ""} {
     puts $file [format "%-40s %8d" "Hold buffers at the banks of thread $pair" [dict size [dict get $pairs $pair]]]
   }
   close $file
+
+  source $root/flow/density.tcl
+  write_density_report $reports/6_final_density.rpt
 
   # ------------------------------------------------------------------------
   # Layout views

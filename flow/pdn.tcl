@@ -26,9 +26,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The 3% drop is shared as 0.7% from the rails to M7, 2.0% in M8 and M9 and
 # 0.3% of margin. The M9 straps are fed at both ends, so a strap of width w
-# every p drops I p rho H / (8 W w) at mid-height. At 47 mW (22.4 mW of
-# macros, about 25 mW of logic) and 0.7 V, with rho = 0.4 ohm/sq, 1.6 um
-# straps every 7.2 um drop about 12 mV (1.7%) over the 147 um height.
+# every p drops I p rho H / (8 W w) at mid-height. The workload draws
+# 98 mW at 0.7 V, and with rho = 0.4 ohm/sq, 2.0 um straps every 6.0 um
+# drop at most 17 mV (2.4%) over the 147 um height, against 25 mV with
+# route-1's 1.6 um every 7.2 um, before the M8 straps share the current.
+# Straps over 1 um wide need 1.0 um of spacing, and M8 allows 2.0 um at
+# most.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -36,8 +39,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 7.2  -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 7.2  -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

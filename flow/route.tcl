@@ -77,11 +77,16 @@ report_corners $timing_report "global route"
 # --------------------------------------------------------------------------
 
 # The routed wires replace the placement estimate, so setup and hold are
-# repaired again and only the nets that changed are rerouted.
+# repaired again and only the nets that changed are rerouted. Detailed
+# routing took 13 ps of hold and 0.6 fF of load back from route-1's repair,
+# hence the margins.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt

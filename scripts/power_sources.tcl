@@ -21,8 +21,9 @@ foreach net_name {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       set x      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set bottom [expr {[$box yMin] / double($dbu) + 0.8}]
-      set top    [expr {[$box yMax] / double($dbu) - 0.8}]
+      set half   [expr {([$box xMax] - [$box xMin]) / 2.0 / $dbu}]
+      set bottom [expr {[$box yMin] / double($dbu) + $half}]
+      set top    [expr {[$box yMax] / double($dbu) - $half}]
       lappend points [format {["M9", %.3f, %.3f]} $x $bottom]
       lappend points [format {["M9", %.3f, %.3f]} $x $top]
     }
