@@ -16,31 +16,35 @@ BACK_MODES := func shift
 # stage is redone when the database it reads changes and not for its date.
 # The database is an order-only prerequisite of its digest, which makes it
 # up to date before it is read.
-BACK_CTS_INPUTS   := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_ROOT)/flow/cts.tcl
-BACK_ROUTE_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC) $(FLOW_ROOT)/flow/route.tcl
-BACK_FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/flow/density.tcl
+BACK_CTS_INPUTS   := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,cts.tcl corners.tcl)
+BACK_ROUTE_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,route.tcl corners.tcl)
+BACK_ECO_INPUTS   := $(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,eco.tcl corners.tcl)
+BACK_FINAL_INPUTS := $(FLOW_RESULTS)/5_eco.odb $(addprefix $(FLOW_ROOT)/flow/,finish.tcl corners.tcl density.tcl)
 
 $(eval $(call flow_digest,4_cts,$(BACK_CTS_INPUTS)))
 $(eval $(call flow_digest,5_route,$(BACK_ROUTE_INPUTS)))
+$(eval $(call flow_digest,5_eco,$(BACK_ECO_INPUTS)))
 $(eval $(call flow_digest,6_final,$(BACK_FINAL_INPUTS)))
 
 $(FLOW_DIGESTS)/4_cts.sha256:   | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_DIGESTS)/5_route.sha256: | $(FLOW_RESULTS)/4_cts.odb
-$(FLOW_DIGESTS)/6_final.sha256: | $(FLOW_RESULTS)/5_route.odb
+$(FLOW_DIGESTS)/5_eco.sha256:   | $(FLOW_RESULTS)/5_route.odb
+$(FLOW_DIGESTS)/6_final.sha256: | $(FLOW_RESULTS)/5_eco.odb
 
 $(foreach mode,$(BACK_MODES),$(eval $(call flow_digest,6_report_$(mode), \
   $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-  $(FLOW_ROOT)/constraints/mau_$(mode).sdc $(FLOW_ROOT)/flow/finish.tcl)))
+  $(FLOW_ROOT)/constraints/mau_$(mode).sdc $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/flow/corners.tcl)))
 $(foreach mode,$(BACK_MODES),$(FLOW_DIGESTS)/6_report_$(mode).sha256): | $(FLOW_RESULTS)/6_final.spef
 
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: cts route final check-clocks
+.PHONY: cts route eco final check-clocks
 
 cts:   $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco:   $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.png \
        $(foreach mode,$(BACK_MODES),$(FLOW_REPORTS)/6_final_$(mode).rpt)
 
@@ -49,6 +53,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIGESTS)/4_cts.sha256
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/5_route.sha256
 	$(call flow_run,5_route,$(FLOW_OPENROAD) flow/route.tcl)
+
+# Slew misses on the extracted wires are repaired on the routed database.
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_DIGESTS)/5_eco.sha256
+	$(call flow_run,5_eco,$(FLOW_OPENROAD) flow/eco.tcl)
 
 # One session writes the database, DEF, GDS, SPEF and picture.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/6_final.sha256

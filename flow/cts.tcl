@@ -6,33 +6,16 @@
 set root     $::env(MAU_ROOT)
 set results  $::env(MAU_RESULTS)
 set reports  $::env(MAU_REPORTS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir  $platform/lib/NLDM
 
 # --------------------------------------------------------------------------
 # Corners
 # --------------------------------------------------------------------------
 
-# The placement set-up reads the slow corner only. The same libraries are
-# read here for each corner, because repair must see hold at the fast one.
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
-  foreach flavour {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*]
-    }
-  }
-  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*]
-  read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
-  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-}
+source $root/flow/corners.tcl
 
 read_db $results/3_place.odb
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+setup_back_end
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The platform's clock wire (51 ohm/um) is an M2 figure. The tree is routed

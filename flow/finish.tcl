@@ -6,8 +6,6 @@
 set root     $::env(MAU_ROOT)
 set results  $::env(MAU_RESULTS)
 set reports  $::env(MAU_REPORTS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir  $platform/lib/NLDM
 
 # A run without MAU_MODE writes the layout and its parasitics. Each timing
 # mode then needs a session of its own, because OpenSTA can't replace the
@@ -21,17 +19,7 @@ if {[info exists ::env(MAU_MODE)]} {
 # Corners
 # --------------------------------------------------------------------------
 
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
-  foreach flavour {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*]
-    }
-  }
-  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*]
-  read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
-  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-}
+source $root/flow/corners.tcl
 
 if {$mode eq ""} {
 
@@ -39,7 +27,7 @@ if {$mode eq ""} {
   # Fill
   # ------------------------------------------------------------------------
 
-  read_db $results/5_route.odb
+  read_db $results/5_eco.odb
 
   # Fillers only: decap after routing can break spacing to the wires, and
   # the static drop needs none. Each flavour takes its own filler, since

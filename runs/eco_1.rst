@@ -1,0 +1,61 @@
+.. ==========================================================================
+.. eco_1.rst
+.. Slew repair on the routed database of route-2
+.. ==========================================================================
+
+========================
+Slew repair on route-2
+========================
+
+1. Cause
+========
+
+The whole sign-off run signoff-2 on route-2 left one miss, five load pins
+over the 320 ps slew limit at the slow corner.
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst place4577/A 0.3445 ns (at most 0.32),
+   place4579/A 0.3399 ns (at most 0.32)
+
+All five hang on one net, ``result_data[27]`` of the second digit stage,
+driven by an INVx1 (``_13494_``) whose own output reads 336 ps. Repair on
+global routes had kept 10% of slew margin on it, and detailed routing added
+the rest.
+
+2. Stage
+========
+
+flow/eco.tcl is the stage between routing and the finish, on the routed
+database (5_route.odb to 5_eco.odb). It extracts the routed wires with the
+platform's rules, lists the load pins over 300 ps at the slow corner, and
+gives each of their drivers the next drive strength of the same function
+and flavour. Only the resized cells may move in legalization. The stage
+found 5 pins and resized one driver, INVx1 to INVx2.
+
+The detailed router of this OpenROAD reads the wires of unchanged nets as
+shorts once a net has been rerouted, and routes again every net that has
+guides. A first try that rerouted only the two nets of the resized cell
+reached 598,217 violations at 30% of the first pass and was stopped, as was
+a second try that kept guides on those two nets alone. The stage therefore
+takes up every signal wire and routes the design again along the kept
+global-route guides, which took 40 minutes, as long as route-2's own
+detailed routing.
+
+3. Result
+=========
+
+The stage's own extraction gives the figures below.
+
+========================== ============ ============
+Figure                     Routed       After ECO
+========================== ============ ============
+Setup WNS, slow            +33.5 ps     +35.3 ps
+Hold WNS, slow             +18.3 ps     +25.2 ps
+Hold WNS, fast             +7.0 ps      +7.9 ps
+Load pins over 300 ps      5            --
+Load pins over 320 ps      5            0
+Router violations          0            0
+========================== ============ ============
+
+The whole sign-off run on the result is signoff-3 (runs/runs.rst).
