@@ -130,6 +130,13 @@ dict for {name change} $resized {
 close $file
 puts "eco: [dict size $resized] drivers to resize"
 
+# The extraction above dropped the router's patches in memory, so with
+# nothing to change the routed database is passed on as it is.
+if {![dict size $resized]} {
+  file copy -force $results/5_route.odb $results/5_eco.odb
+  exit
+}
+
 # --------------------------------------------------------------------------
 # Edit and reroute
 # --------------------------------------------------------------------------
@@ -204,6 +211,9 @@ if {[dict size $resized]} {
 # Result
 # --------------------------------------------------------------------------
 
+# Extraction drops the router's patches, so the database is written first.
+write_db $results/5_eco.odb
+
 extract_routed $results/5_eco_after.spef
 report_corners $timing_report "eco"
 set left [slow_pins $reports/5_eco_slew_after.rpt 320.0]
@@ -212,5 +222,3 @@ set file [open $timing_report a]
 puts $file "Load pins over $margin_limit ps before: [dict size $slow], drivers resized: [dict size $resized]"
 puts $file "Load pins over 320 ps after: [dict size $left], detailed route violations: $violations"
 close $file
-
-write_db $results/5_eco.odb

@@ -58,4 +58,16 @@ Load pins over 320 ps      5            0
 Router violations          0            0
 ========================== ============ ============
 
-The whole sign-off run on the result is signoff-3 (runs/runs.rst).
+The first complete run of the stage wrote its database after the closing
+extraction, which drops the router's patches. The whole sign-off run on
+that layout failed LVS on it:
+
+.. code-block:: text
+
+   fail gds/wires: 12 wires, vias or pins of the database are missing from
+   the GDS: on M2 at 146.496 32.823 um, on M2 at 70.674 52.803 um, ...
+
+The run was stopped there, and the stage now writes the database before it
+extracts, as the finish stage does. With nothing to resize it passes the
+routed database on unchanged. The stage ran again, and the whole sign-off
+run on its result is signoff-3 (runs/runs.rst).
