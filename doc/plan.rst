@@ -201,14 +201,34 @@ The 3% static drop is shared out as 2.0% in M8 and M9, 0.7% from M7 down to
 the rails and 0.3% of margin. M1 to M7 are cut around the keep-out, and M8
 and M9 pass over it. Sign-off feeds each rail at both ends of every M9 strap.
 
+The table below gives the straps. The workload draws about 98 mW, so the M8
+and M9 straps take a third of each layer. Wider straps would break the
+technology LEF, which allows 2.0 um at most on M8 and asks 1.0 um of spacing
+beside any strap over 1 um wide.
+
+===== ========== ========== ========== ===================
+Layer Width (um) Pitch (um) Direction  Purpose
+===== ========== ========== ========== ===================
+M1    0.018      0.54       horizontal rails
+M2    0.018      0.54       horizontal rails
+M5    0.12       5.4        vertical   macro pins, rails
+M6    0.288      5.4        horizontal
+M7    0.544      10.8       vertical
+M8    2.0        6.0        horizontal
+M9    2.0        6.0        vertical   supply pins
+===== ========== ========== ========== ===================
+
 6.4 Clock trees
 ---------------
 
 The clk tree starts at the south pin and runs a trunk with a non-default rule
 to the array. It aims at 30 ps of skew at the port registers and 300 ps of
 insertion. The SRAM clock pins are joined to the register tree after it is
-built, to avoid a separate macro tree clocked ahead of the flops. The pclk
-tree stays in the control zone.
+built, to avoid a separate macro tree clocked ahead of the flops. Each SRAM
+gets a clock buffer of its own, and is clocked 30 ps ahead of the registers
+that write and read it. Its inputs need 50 ps of hold while its outputs have
+about 200 ps of clock-to-output, so the lead saves hold buffers at the
+inputs and costs no path. The pclk tree stays in the control zone.
 
 7. Cell budget
 ==============
@@ -228,3 +248,15 @@ grant for each bank formed from the requesting context and its enable bit,
 and the nets that carry them from the load engine and the register file. The
 channels stay below 60% density and keep room for spare cells, so that the
 change moves no existing cell.
+
+9. RTL freeze
+=============
+
+The RTL of rtl/ and the SRAM models of models/ are frozen at commit f7b6499.
+The whole sign-off runs of the first full pass (signoff-1 on route-1,
+signoff-2 on route-2 and signoff-3 after its ECO stage) called for no RTL
+change. Every miss they found was in the constraints, the flow or the power
+grid. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit message. The late change is made as a patch on a copy of the
+frozen RTL and leaves these files as they are.

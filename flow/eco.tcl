@@ -130,82 +130,85 @@ dict for {name change} $resized {
 close $file
 puts "eco: [dict size $resized] drivers to resize"
 
-# The extraction above dropped the router's patches in memory, so with
-# nothing to change the routed database is passed on as it is.
-if {![dict size $resized]} {
-  file copy -force $results/5_route.odb $results/5_eco.odb
-  exit
-}
 
 # --------------------------------------------------------------------------
 # Edit and reroute
 # --------------------------------------------------------------------------
 
 # Only the resized cells may move, and only their nets are rerouted.
-set violations 0
-if {[dict size $resized]} {
-  global_route -start_incremental
+global_route -start_incremental
 
-  set db [ord::get_db]
-  dict for {name change} $resized {
-    [$block findInst $name] swapMaster [$db findMaster [lindex $change 1]]
-  }
+set db [ord::get_db]
+dict for {name change} $resized {
+  [$block findInst $name] swapMaster [$db findMaster [lindex $change 1]]
+}
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $resized [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $resized [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-  set rerouted [dict create]
-  dict for {name change} $resized {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict set rerouted [$net getName] 1
-    }
-  }
-  puts "eco: [dict size $rerouted] nets unrouted"
-
-  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-
-  # This detailed router reads the wires of the other nets as shorts, and
-  # routes every net that has guides on top of its wires. Every signal wire
-  # is therefore taken up and routed again along the kept guides.
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+set rerouted [dict create]
+dict for {name change} $resized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    dict set rerouted [$net getName] 1
   }
-
-  detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -or_seed    7 \
-    -verbose    1
-
-  if {[file exists $reports/5_eco_drc.rpt]} {
-    set file [open $reports/5_eco_drc.rpt r]
-    while {[gets $file line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-      }
-    }
-    close $file
-  }
-  puts "eco: $violations detailed route violations"
 }
+puts "eco: [dict size $rerouted] nets unrouted"
+
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# The trunk's rule doubles the wire width, and 48 nm is missing from the
+# width table of M4 (M4.W.3 in the kit's deck). The trunk keeps the double
+# spacing and is routed again at the default width.
+create_ndr -name clock_trunk_spacing -spacing {*2}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    assign_ndr -ndr clock_trunk_spacing -net [$net getName]
+  }
+}
+
+# This detailed router reads the wires of the other nets as shorts, and
+# routes every net that has guides on top of its wires. Every signal wire
+# is therefore taken up and routed again along the kept guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+detailed_route \
+  -output_drc $reports/5_eco_drc.rpt \
+  -or_seed    7 \
+  -verbose    1
+
+set violations 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+  set file [open $reports/5_eco_drc.rpt r]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+}
+puts "eco: $violations detailed route violations"
 
 # --------------------------------------------------------------------------
 # Result

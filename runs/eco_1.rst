@@ -71,3 +71,26 @@ The run was stopped there, and the stage now writes the database before it
 extracts, as the finish stage does. With nothing to resize it passes the
 routed database on unchanged. The stage ran again, and the whole sign-off
 run on its result is signoff-3 (runs/runs.rst).
+
+4. Sign-off of the repaired layout
+==================================
+
+signoff-3 (``signoff run signoff/mau.toml -D flow=build/flow2 --record``)
+took 15.5 minutes on eight cores. The slew miss, LVS and every timing item
+pass in both modes, and the kit's deck finds two markers.
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer
+   multiple of its minimum width' at (126.52, 67.21) in mau, (126.13, 67.21)
+   in mau; stock blocks have none
+   SIGNOFF FAIL mau (not signed off): 27 passed; failed: drc
+
+Both markers lie on an M4 jog of ``clk_trunk_06363``, the trunk's second
+segment, from x = 126.156 to 126.492 um at y = 67.212 um. The trunk's
+non-default rule doubles the wire width, which gives 48 nm on M4, and M4's
+width table allows 24, 120, 216, 312 and 408 nm only. Route-1 and route-2
+had the same rule; their trunks ran through windows that the deck did not
+sample, or took no M4 jog there. The ECO stage now gives the trunk nets a
+rule with double spacing at the default width before it routes again. That
+run is eco-2.

@@ -179,7 +179,34 @@ once the power was set::
    ir_layers: 410791 instances, 97.9 mW with the SRAM array power
    Error: ir_layers.tcl, 330 ir_layers: VDD feed point (178.360, 2.951) is on M8, and the top layer of VDD is M9
 
-5. Not checked
+5. Route-2
+==========
+
+Route-2 took 2.0 um straps every 6.0 um on M8 and M9, and the whole
+sign-off run signoff-2 gave VDD 2.61% (18.3 mV) and VSS 2.20% (15.4 mV). The
+breakdown on that run's database and power gives the figures below, with
+the full solve within 2% of the sign-off figures (18.68 and 15.45 mV), since
+the script feeds 1.6 um squares on the 2.0 um straps.
+
+======================== ================= ================= ==========
+Group                    VDD               VSS               Plan
+======================== ================= ================= ==========
+M8, M9, V8               10.08 mV, 1.44%   10.06 mV, 1.44%   2.0%
+M7, V6, V7               0.05 mV, 0.01%    0.61 mV, 0.09%
+M5, M6, V5               0.33 mV, 0.05%    2.89 mV, 0.41%
+M3, M4, V2 to V4         0.59 mV, 0.08%    1.89 mV, 0.27%
+Rails M1, M2 and V1      7.62 mV, 1.09%    0, no rail
+M7 down to the rails     8.60 mV, 1.23%    5.39 mV, 0.77%    0.7%
+Total                    18.68 mV, 2.67%   15.45 mV, 2.21%   3.0%
+======================== ================= ================= ==========
+
+The worst points are the same instances as in route-1. M8 and M9 now take
+1.44% against the plan's 2.0%, and the layers below M8 still take 1.23% on
+VDD against 0.7%, almost all of it in the rails north of the keep-out. The
+total meets the limit with 0.33% of margin on VDD, so the split differs from
+the plan's while the sum holds.
+
+6. Not checked
 ==============
 
 The added M7 straps overlap signal wires on M7, whose rerouting was not

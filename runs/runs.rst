@@ -20,10 +20,18 @@ place-1     before e40f993     placement      --       --       --        --    
 place-2     e40f993            placement      +49.6    0        -7.5      0 (trial) --  6,669
 place-3     e3e96d4            placement      +49.6    0        -7.5      --        --  6,834 (with spares)
 route-1     e3e96d4 + back end GDS, extracted +17.8    0        -9.6 (FF) 0         0   8,032
+signoff-1   5a14e90 (route-1)  whole sign-off +17.8    0        -72.3     --        0   8,032
+route-2     c5f1e0d            GDS, extracted +33.5    0        +7.0 (FF) 0         0   7,440
+signoff-2   c5f1e0d (route-2)  whole sign-off +33.5    0        +7.0      --        0   7,440
+eco-1       c3d2165            GDS, extracted +35.3    0        +7.9 (FF) 0         0   7,440
+signoff-3   c3d2165 (eco-1)    whole sign-off +35.3    0        +7.9      --        2   7,440
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 The records are digit_stage_timing.rst, first_placement.rst,
-cell_counts.rst and first_route.rst in this folder. The DRC entry of route-1
-is the router's count. The kit's deck and LVS, run by the sign-off command on
-the GDS, passed as well. Hold before the clock tree is shown for
-completeness only, since hold is repaired after the tree is built.
+cell_counts.rst, first_route.rst, signoff_1.rst, ir_layers.rst,
+second_route.rst and eco_1.rst in this folder. The DRC entry of a layout
+run is the router's count, and that of a sign-off run the kit's deck. Hold
+of a sign-off run is the worst over both modes and all corners. Hold before
+the clock tree is shown for completeness only, since hold is repaired after
+the tree is built. The sign-off figures of the latest whole run are kept in
+signoff.csv, written by ``signoff run --record``.

@@ -1,0 +1,26 @@
+name,figure,value
+mau,bench_cycle_spread,0
+mau,bench_digit_stages,2
+mau,bench_irq_latency_cycles,1
+mau,bench_mul1024_cycles,605
+mau,bench_mul2048_cycles,2213
+mau,bench_ops_per_mcycle,1984
+mau,bench_workload_cycles,44348
+mau,bench_workload_end_ns,71684
+mau,bench_workload_operations,88
+mau,bench_workload_start_ns,16249
+mau,cell_area_um2,7440
+mau,core_area_um2,26840.3
+mau,die_area_um2,28282.9
+mau,excepted_endpoints,294
+mau,exceptions,18
+mau,hold_slack_ns,0.007854
+mau,max_delays_ns,11.25
+mau,mul1024_stage_cycles,1210
+mau,mul2048_stage_cycles,4426
+mau,period_ns,1.25
+mau,power_mw,97.088
+mau,setup_slack_ns,0.035255
+mau,synth_cells,47747
+mau,timed_endpoints,28243
+mau,wire_length_um,370445

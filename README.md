@@ -10,15 +10,14 @@ and an APB register file. It is implemented flat in ASAP7 at 800 MHz, with
 
 ![Routed layout](runs/mau_routed.png)
 
-The picture is the routed database of run route-1 (runs/first_route.rst),
-made from the placement of commit e3e96d4 with the back-end stages of
-commit 700b511.
+The picture is the final layout of run route-2 after its ECO stage (eco-1),
+built by `make final` at commit c3d2165.
 
-**Status: not signed off.** The design is routed to GDS with no router
-violation, and the kit's DRC deck, LVS and the supply grid pass. Hold misses at the fast
-corner and in the shift mode, and a few slew, capacitance and port-buffer
-items, stand open in signoff/pending. No whole sign-off run has been made
-yet: the checks were run by group.
+**Status: not signed off.** The whole sign-off run signoff-3 of that layout
+gives 27 passed and one failed: the kit's DRC deck finds two M4.W.3 markers on the clk trunk, whose double-width rule gives M4 a 48 nm width that M4's width table lacks (signoff/pending). Of the project's own checks, only the clock report
+fails, on clk insertion at the slow corner (460 ps against the plan's
+300 ps), and that miss stands in signoff/pending. The RTL is frozen at
+commit f7b6499 (doc/plan.rst, section 9).
 
 ## Targets
 
@@ -27,54 +26,61 @@ the run that gave it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, SS with OCV, func | 0 ps | +17.8 ps | route-1, signoff timing | 700b511 |
-| Hold, SS and FF, func | 0 ps | +5.1 ps SS, -9.6 ps FF (29 endpoints) | route-1, signoff timing | 700b511 |
-| Hold, shift | 0 ps | -72 ps SS on rst_n | route-1, signoff timing | 700b511 |
-| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | `signoff --only bench` | 1e9a496 |
-| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | `signoff --only bench` | 1e9a496 |
-| Interrupt after last result word | 4 cycles | 1 | `signoff --only bench` | 1e9a496 |
-| Cycle spread over operands | 0 | 0 | `signoff --only bench` | 1e9a496 |
+| Setup, SS with OCV, func | 0 ps | +35.3 ps (FF +517 ps) | signoff-3 | c3d2165 |
+| Hold, SS and FF, func | 0 ps | +25.2 ps SS, +18.3 ps TT, +7.9 ps FF | signoff-3 | c3d2165 |
+| Setup and hold, shift | 0 ps | setup +6.02 ns, hold +25.2 ps SS, +7.9 ps FF | signoff-3 | c3d2165 |
+| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | signoff-3, bench | c3d2165 |
+| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | signoff-3, bench | c3d2165 |
+| Interrupt after last result word | 4 cycles | 1 | signoff-3, bench | c3d2165 |
+| Cycle spread over operands | 0 | 0 | signoff-3, bench | c3d2165 |
 | Cells | about 48,000 | 45,185 at S = 2 (buffers aside) | runs/cell_counts.rst | e40f993 |
-| SLVT share | at most 32% | 0.8% routed (492 of 64,169) | route-1 | 700b511 |
-| Starting utilization | 52% | 51.7% | place-3 | e3e96d4 |
-| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um) | place-3 | e3e96d4 |
-| Static IR drop | 3% per rail | VDD 3.38%, VSS within 3% (97.9 mW workload) | route-1, signoff ir | ffe87bb |
-| DRC, LVS | no error | pass (kit deck, 61 of 304 windows; LVS 7 of 7) | route-1 | 700b511 |
+| SLVT share | at most 32% | 0.66% (of 54,162 cells) | own check on eco-1 | c3d2165 |
+| Starting utilization | 52% | 51.7% | own check on eco-1 | c3d2165 |
+| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um, 26,840 um2) | own check on eco-1 | c3d2165 |
+| Static IR drop | 3% per rail | VDD 2.61% (18.3 mV), VSS 2.20% (15.4 mV) at 97.1 mW | signoff-3 | c3d2165 |
+| DRC, LVS | no error | LVS pass; DRC 2 markers of M4.W.3 on the clk trunk (61 of 304 windows) | signoff-3 | c3d2165 |
+
+The die is 187.06 x 151.20 um (28,283 um2), and the core 182.74 x 146.88 um
+(26,840 um2), from a starting utilization of 51.7%.
 
 ## Closed and open
 
 Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst) and review table
-  (doc/design_review.rst).
-- RTL of every unit at full size, reference model, self-checking bench of
-  eleven runs; `signoff run signoff/mau.toml --only lock,design,bench` passes.
-- Coverage of lines and branches (signoff coverage check).
-- Constraints by mode, synthesis, floorplan, power grid, scan swap and
-  stitching, placement; `signoff run --early` passes on the placed database.
-- Own checks: floorplan rules, scan shift through every chain, four-state
-  reset simulation, SLVT share, starting utilization, clock report.
-- Clock trees, routing (0 overflow, 0 router violations), fill, GDS and
-  extraction; the kit's DRC deck and LVS pass. Gate-level simulation and
-  equivalence pass on the placed netlist.
+  (doc/design_review.rst), every review row with its covering test or run.
+- RTL of every unit at full size, frozen at f7b6499; reference model and a
+  self-checking bench of eleven runs; coverage of 100% of lines and 99.6%
+  of branches, and mutants, in CI.
+- Constraints by mode, synthesis, floorplan, power grid, scan, placement,
+  clock trees, routing, the ECO stage, fill, GDS and extraction, all by
+  `make final`.
+- Whole sign-off runs of the level in both modes (signoff-1 on route-1,
+  signoff-2 on route-2, signoff-3 after the ECO), with the figures recorded
+  in runs/signoff.csv.
+- Own checks, run by `make signoff`: scan shift through every chain,
+  four-state reset simulation, SLVT share, starting utilization, clock
+  report and the static drop by layer group (runs/ir_layers.rst).
 
-Open (see signoff/pending):
-- Static drop on VDD of 3.38% against 3%, at the north edge of the keep-out,
-  with the workload at 97.9 mW against the 47 mW of the grid's derivation.
-- Hold at the fast corner (-9.6 ps) and in the shift mode (-72 ps on the
-  reset inputs, whose hold the flow SDC drops), one clock pin at 92 ps of
-  slew, three slew pins and one capacitance pin in the load engine, and
-  eight ports without a buffer.
-- Clock insertion (500 ps against the plan's 300 ps) and port-register skew
-  at the slow corner (38.7 ps against 30 ps), from the project's clock
-  report.
-- 14,706 hold buffers, 9,913 of them at the SRAM inputs, against the plan's
-  estimate of 7,400.
-- A whole sign-off run in one go, RTL freeze, the late change (`mau_eco`)
-  and the hand-off views.
+Open:
+- Two M4.W.3 markers of the kit's DRC deck on an M4 jog of the clk trunk,
+  whose double-width rule gives M4 a width that its width table lacks. The
+  ECO stage now routes the trunk at the default width with double spacing
+  (runs/eco_1.rst).
+- clk insertion of 460 ps at the slow corner against the plan's 300 ps
+  (signoff/pending). The trunk takes about 80 ps, and each digit stage gates
+  its 750 flops with one clock gate, below which the tree has three levels.
+- The static drop splits as 1.44% in M8 and M9 and 1.23% below on VDD,
+  against the plan's 2.0% and 0.7%. The rails north of the keep-out, fed
+  from via stacks 15 to 17 um away, take most of the lower share. The sum
+  meets the limit.
+- The ECO stage routes the whole design again along the kept guides (40
+  minutes), because this detailed router reads the wires of unchanged nets
+  as shorts after a partial rip-up (runs/eco_1.rst).
 - `signoff run --early` on the synthesized netlist fails exceptions, because
   the two func-mode exceptions on `scan_in` match no path until the chains
   are stitched after global placement. On the placed database they match and
-  the early run passes.
+  the early run passes, which CI checks.
+- The late change (`mau_eco`) and the hand-off views.
 
 ## Use
 
@@ -84,22 +90,24 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench data, function sign-off with mutants, flow to placement, early sign-off, floorplan check |
+| `bash .ci/run` | The test command: model self-test, bench data, function sign-off with coverage and mutants, flow to placement, early sign-off, floorplan check |
 | `make place` | Synthesis to the placed database in build/flow/mau |
-| `make final` | Clock trees, routing, fill, GDS, SPEF and timing reports |
+| `make final` | Clock trees, routing, the ECO stage, fill, GDS, SPEF and timing reports |
 | `make signoff` | The whole sign-off run and every own check on the final layout |
 | `make bench` | `signoff run signoff/mau.toml --only lock,design,bench` |
-| `make scan-sim reset-xprop slvt-share utilization` | The project's own checks |
+| `make scan-sim reset-xprop slvt-share utilization check-clocks ir-layers` | The project's own checks |
 | `make cases` | Regenerates the bench data in tests/cases from the reference model |
 
 The build folder `build/` may be a link to a cache folder. Every stage is
-redone when the content of its inputs changes.
+redone when the content of its inputs changes. `FLOW_BUILD` moves the flow's
+folder, and `make signoff` passes it to the sign-off run as the variable
+`flow`.
 
 ## Documents
 
 - doc/interface.rst: ports, command set, registers, cycle counts and resets.
-- doc/plan.rst: units, datapath, floorplan and clocking, with the sizes
-  derived.
+- doc/plan.rst: units, datapath, floorplan, power grid and clocking, with the
+  sizes derived, and the RTL freeze.
 - doc/design_review.rst: the faults found in the plan and their coverage.
-- doc/testbench.rst: the bench runs and what each covers.
-- runs/: the run records and the layout picture.
+- doc/testbench.rst: the bench runs, what each covers, and coverage.
+- runs/: the run table, the run records and the layout picture.
