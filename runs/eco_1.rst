@@ -94,3 +94,17 @@ had the same rule; their trunks ran through windows that the deck did not
 sample, or took no M4 jog there. The ECO stage now gives the trunk nets a
 rule with double spacing at the default width before it routes again. That
 run is eco-2.
+
+5. Second run of the stage
+==========================
+
+eco-2 (commit 212d9cb) took 30 minutes. The trunk now runs straight up M5
+at the default width from y = 4.2 to 91.2 um, with no M4 jog. The stage's
+figures equal eco-1's: setup +35.3 ps, hold +25.2 ps at the slow corner and
++7.9 ps at the fast one, no load pin over 320 ps, and no router violation.
+
+The whole sign-off run signoff-4 on it found no marker in any judged rule of
+the kit's deck. It failed only on the pending row of M4.W.3, under which
+nothing failed any more. With that row removed, signoff-5 is the whole run
+of record (runs/runs.rst). A run of the deck alone with ``--seed 2``, which
+draws other windows, is listed there too.

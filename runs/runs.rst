@@ -25,6 +25,10 @@ route-2     c5f1e0d            GDS, extracted +33.5    0        +7.0 (FF) 0     
 signoff-2   c5f1e0d (route-2)  whole sign-off +33.5    0        +7.0      --        0   7,440
 eco-1       c3d2165            GDS, extracted +35.3    0        +7.9 (FF) 0         0   7,440
 signoff-3   c3d2165 (eco-1)    whole sign-off +35.3    0        +7.9      --        2   7,440
+eco-2       212d9cb            GDS, extracted +35.3    0        +7.9 (FF) 0         0   7,440
+signoff-4   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
+signoff-5   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
+drc seed 2  212d9cb (eco-2)    deck only      --       --       --        --        0   --
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 The records are digit_stage_timing.rst, first_placement.rst,
@@ -34,4 +38,6 @@ run is the router's count, and that of a sign-off run the kit's deck. Hold
 of a sign-off run is the worst over both modes and all corners. Hold before
 the clock tree is shown for completeness only, since hold is repaired after
 the tree is built. The sign-off figures of the latest whole run are kept in
-signoff.csv, written by ``signoff run --record``.
+signoff.csv, written by ``signoff run --record``. signoff-4 failed only on
+a pending row under which nothing failed any more, and signoff-5, with that
+row removed, gave SIGNOFF PASS (28 checks).

@@ -14,13 +14,13 @@ mau,core_area_um2,26840.3
 mau,die_area_um2,28282.9
 mau,excepted_endpoints,294
 mau,exceptions,18
-mau,hold_slack_ns,0.007854
+mau,hold_slack_ns,0.007885
 mau,max_delays_ns,11.25
 mau,mul1024_stage_cycles,1210
 mau,mul2048_stage_cycles,4426
 mau,period_ns,1.25
-mau,power_mw,97.088
-mau,setup_slack_ns,0.035255
+mau,power_mw,97.0882
+mau,setup_slack_ns,0.035263
 mau,synth_cells,47747
 mau,timed_endpoints,28243
-mau,wire_length_um,370445
+mau,wire_length_um,370459
