@@ -181,7 +181,8 @@ destination bank. READ completes when its last word is on ``rsp_data``. A
 thread's commands therefore complete in queue order.
 
 A source may name another context's slot. Such a read returns the slot's
-contents, and the other context need not be enabled.
+contents, and the other context need not be enabled. This holds for ``mau``.
+In ``mau_eco`` such a read returns zeros (section 8).
 
 5. Cycle counts
 ===============
@@ -358,3 +359,131 @@ their minimum lengths, the unit is in its reset state once both are released.
 With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
 and ``presetn`` act directly, and every clock gate is enabled while
 ``scan_en`` is high. ``scan_out`` is 0 whenever ``test_mode`` is 0.
+
+8. Late change
+==============
+
+This section describes the design after the late change, the ``mau_eco``
+configuration. Sections 1 to 7 hold for ``mau_eco`` except where this section
+replaces them. The frozen design, ``mau``, behaves as sections 1 to 7 give,
+and nothing in this section applies to it.
+
+8.1 Read grant
+--------------
+
+In ``mau_eco`` a read of an operand bank returns zeros unless the requesting
+context owns that bank and is active. Context t owns banks 2t and 2t+1
+(section 3.2), so a read is granted only when the context named by the source
+field equals the requesting context. A context is active while its bit in
+CTX_ENABLE is 1. The requesting context always has its command in flight
+while its words are read, so its CTX_ENABLE bit is the only activity term
+that can be 0.
+
+The grant is applied to every word on its own, at the bank's read register.
+A word read without grant reaches the load engine as 0. The bank contents,
+the operand writes from the core port and the store of results are not
+gated. The grant changes no control signal, so the hand-over, every wait of
+section 4.3 and the cycle counts of section 5 are those of ``mau`` whatever
+the grants and the operand values.
+
+The grant is formed from register state. In test mode (section 7.4) the scan
+chains set and read every register, so the grant is not enforced while
+``test_mode`` is 1.
+
+8.2 Requesting context
+----------------------
+
+The load engine is the only reader of the operand banks. The core port has
+no read address (section 3.2), and the APB registers have no path to the
+banks. The issuing context of a command is the thread that wrote it to port
+address 255. The requesting context of each kind of bank read is given below.
+
+=================================== ============================== ====================
+Bank read                           Words read                     Requesting context
+=================================== ============================== ====================
+Operand load of MUL, SQR, ADD, SUB  Every word of A, B and N, with The issuing context
+                                    A read again in place of B for
+                                    SQR
+READ command                        Every word of slot A           The issuing context,
+                                                                   as given on
+                                                                   ``rsp_thread``
+=================================== ============================== ====================
+
+8.3 Foreign sources
+-------------------
+
+A source is foreign when its context field (A_CTX, B_CTX or N_CTX) differs
+from the issuing context. Every word of a foreign source reads as 0. The
+command is otherwise treated exactly as in ``mau``, and the outcome is given
+below.
+
+================= ===========================================================
+Item              Outcome
+================= ===========================================================
+Acceptance        Accepted and queued as in section 4.1, with no new check
+Hand-over         As in section 4.3, including the wait on a source context
+                  that has a command in flight
+Result            That of ``mau`` with every word of a foreign source
+                  replaced by 0 (below)
+READ return       e words on ``rsp_data`` at the times of section 5, each 0
+                  for a foreign slot A, with ``rsp_thread`` the issuing
+                  context
+Cycle count       As in section 5
+Status            BUSY[t] and CTX_STATUS t as in ``mau``, so the command
+                  counts as completed
+IRQ_PENDING       Set at completion when the IRQ bit is 1, and ``irq[t]``
+                  follows section 6.3
+ERROR             Unchanged, since no ERROR bit marks a foreign source
+================= ===========================================================
+
+The result depends on the granted words alone, so the contents of a foreign
+bank never reach a destination slot, ``rsp_data`` or a register. Where the
+operands, with zeros in place of the foreign ones, meet the ranges of section
+4.2, the result follows section 4.2. For example, an ADD with a foreign B
+writes A, and a MUL with a foreign A writes a multiple of N below 2N. A
+foreign modulus reads as N = 0, which is outside those ranges, so the result
+is undefined.
+
+8.4 Disable and reset during a load
+-----------------------------------
+
+The grant samples CTX_ENABLE[t] once for each word, in the cycle after the
+load engine addresses that word. With the hand-over in the cycle after edge h
+(section 5), the words of an operation are addressed in the cycles after
+edges h to h + 3 ceil(e/2) - 1, and word w of a READ in the cycle after edge
+h + w. A READ word is therefore gated by the value that CTX_ENABLE[t] holds
+four cycles before the word is on ``rsp_data``. A write to CTX_ENABLE takes
+effect in the core at a cycle that the APB crossing sets (section 6.1).
+
+The outcomes of a change to CTX_ENABLE[t] or a reset while context t's
+command is loading are given below. The unit has no reset of a single
+context.
+
+====================================== =======================================
+Case                                   Outcome
+====================================== =======================================
+CTX_ENABLE[t] cleared before hand-over The command is not handed over until
+                                       the bit is set again (section 6.4)
+CTX_ENABLE[t] cleared during the load  Words sampled before the clear read
+                                       their contents, and words sampled after
+                                       it read as 0. The command completes
+                                       with the count, status and interrupt of
+                                       section 8.3. The result of MUL, SQR,
+                                       ADD and SUB is undefined. A READ
+                                       returns the slot's words up to some
+                                       word and zeros from there on.
+CTX_ENABLE[t] set again in the load    Each word is gated by the bit's value
+                                       when that word is sampled
+CTX_ENABLE[t] cleared after the load   No effect on the result, since the
+                                       array and the store read no operand
+                                       bank
+Core reset during the load             The command is dropped with the rest of
+                                       the core state (section 7.1). No
+                                       further result word is written or
+                                       returned, the command does not complete
+                                       and no interrupt follows. CTX_ENABLE is
+                                       0 after the reset, so every context
+                                       must be enabled again.
+APB reset during the load              No effect, since CTX_ENABLE keeps its
+                                       value (section 7.2)
+====================================== =======================================
