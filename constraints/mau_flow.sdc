@@ -105,13 +105,13 @@ set_input_delay  {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay  {*}$apb_clock  -max 0 [get_ports presetn]
 set_input_delay  {*}$apb_clock  -min 0 [get_ports presetn]
 
-# rst_n reaches the first stage of its reset synchronizer, the gate on
-# req_ready and, through the test bypass, every register, and is bounded to
-# one core period.
+# rst_n reaches the first stage of its reset synchronizer and, through the
+# test bypass, every clk register. The func mode takes it asynchronously, so
+# its paths are bounded to one core period rather than timed to an edge.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 
-# presetn reaches its reset synchronizer and, through the test bypass, every
-# pclk register.
+# presetn reaches the first stage of its reset synchronizer and, through the
+# test bypass, every pclk register. It is bounded in the same way.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 
 # --------------------------------------------------------------------------

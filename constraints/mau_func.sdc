@@ -92,8 +92,8 @@ set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[8]}]
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
-# rst_n is asynchronous to clk. It reaches the first stage of its reset
-# synchronizer and the gate on req_ready, and is bounded to one core period.
+# rst_n is asynchronous to clk. With test_mode low it reaches only the first
+# stage of its reset synchronizer, and is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 
 # The synchronizer resolves rst_n, so it has no hold requirement.

@@ -52,6 +52,108 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off clk"
 
 # --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+
+# One gate for each enable left a digit stage's 725 flops three tree levels
+# below a gate of the weakest drive, and the tree builder delayed every
+# other branch to match. Each gate is cloned here once for every 16 flops,
+# split by location, and each clone sits at the centre of its flops and
+# drives them directly. The clones take the gate's enable and test enable,
+# so each is the same enable for equivalence.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set clone_size  16
+
+proc sink_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+}
+
+# Halves across the longer side until no group is larger than size
+proc split_sinks {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend points [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set low  {}
+  set high {}
+  foreach point [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend low [lindex $point 0]
+  }
+  foreach point [lrange $sorted $half end] {
+    lappend high [lindex $point 0]
+  }
+  return [concat [split_sinks $low $size] [split_sinks $high $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clone_count 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  $gate swapMaster $gate_master
+  set index 0
+  foreach group [split_sinks $sinks $clone_size] {
+    set clone $gate
+    if {$index} {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    lassign [sink_centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+puts "cts: [llength $gates] clock gates as [$gate_master getName], $clone_count clones"
+
+# The enables now fan out to the clones.
+estimate_parasitics -placement
+repair_design
+
+# --------------------------------------------------------------------------
 # Trunk
 # --------------------------------------------------------------------------
 
@@ -80,13 +182,17 @@ set array_y [expr {$array_y / $array_count}]
 # One BUFx24 every 100 um at most, the last at the array and the first just
 # inside the core above the pin. The tree builder skips any net that one of
 # its own buffers drives, so the trunk uses a cell outside the tree's list.
-set trunk_cell BUFx24_ASAP7_75t_L
-set tree_cell  BUFx16f_ASAP7_75t_L
+# The trunk and tree are SLVT, because LVT buffers left the insertion about
+# 35 ps over the plan's 300 ps.
+set trunk_cell BUFx24_ASAP7_75t_SL
+set tree_cell  BUFx16f_ASAP7_75t_SL
 set trunk_start_y [expr {$port_y + 4.0}]
 set trunk_length [expr {abs($array_x - $port_x) + abs($array_y - $trunk_start_y)}]
 set trunk_stages [expr {max(2, int(ceil($trunk_length / 100.0)) + 1)}]
 
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Double spacing only, because twice the width is not in the width table of
+# M4 (M4.W.3).
+create_ndr -name clock_trunk -spacing {*2}
 
 # Each buffer goes in at the port, so that it drives the one before it.
 # insert_buffer renames the nets it splits, so each is found by its pin.
@@ -110,7 +216,10 @@ puts [format "cts: trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f)" \
 # Trees
 # --------------------------------------------------------------------------
 
+# Only the trunk's last net and pclk get trees, so that each gate clone
+# drives its flops directly and is balanced as a sink of the register tree.
 clock_tree_synthesis \
+  -clk_nets             [list [[lindex $trunk_nets 0] getName] [[[$block findBTerm pclk] getNet] getName]] \
   -buf_list             $tree_cell \
   -root_buf             $tree_cell \
   -sink_clustering_enable \
@@ -223,12 +332,12 @@ puts [format "cts: ungated flops %.1f ps after gated ones, %d of %d delay buffer
 # Each macro is clocked 30 ps ahead of the registers that write and read
 # it, because its inputs need 50 ps of hold and its outputs have 200 ps of
 # clock-to-output. Its pins get a buffer of their own, driven from the
-# ungated net within 60 um whose arrival, plus the buffer and 1 ps/um of
-# wire, is nearest that target. A gated net would stop the SRAM with its
+# ungated net that has a pin within 60 um whose arrival, plus the buffer and
+# 1 ps/um of wire, is nearest that target. A gated net would stop the SRAM with its
 # clock gate, and the 25 fF pins on a leaf would slow its flops' edges.
 set sram_lead         30.0
-set sram_buffer_delay 20.0
-set sram_buffer_cell  BUFx6f_ASAP7_75t_L
+set sram_buffer_delay 35.0
+set sram_buffer_cell  BUFx12f_ASAP7_75t_SL
 set register_pins [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin
@@ -238,10 +347,13 @@ set candidates {}
 foreach net [buffered_nets [[$block findBTerm clk] getNet]] {
   set sta_net [get_nets -quiet [string map {\\ ""} [$net getName]]]
   if {![llength $sta_net]} continue
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
   foreach pin [get_pins -of_objects $sta_net] {
-    if {[get_property $pin direction] ne "output"} continue
-    set driver [[$net getFirstOutput] getInst]
-    set box [$driver getBBox]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
     lappend candidates [list $driver [get_property $pin arrival_max_rise] \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
@@ -250,13 +362,27 @@ if {![llength $candidates]} {
   error "cts: clk has no ungated net for the SRAM clock pins"
 }
 
+# Tap whose arrival, plus the buffer and 1 ps/um of wire, is nearest the
+# target within 60 um
+proc pick_tap {x y target delay} {
+  global candidates dbu
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate driver arrival driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set cost [expr {$distance <= 60.0 ? abs($arrival + $delay + $distance - $target) : 1e6 + $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $driver $arrival $distance]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 set macros [dict create]
 foreach iterm $macro_clock_pins {
   dict lappend macros [$iterm getInst] $iterm
 }
 set taps [dict create]
-set tap_report [open $reports/4_cts_sram_clocks.rpt w]
-puts $tap_report [format "%-36s %-44s %8s %8s %8s" "# SRAM" "Clock net" "Target" "Arrival" "Distance"]
 dict for {inst iterms} $macros {
   set cell [get_cells [string map {\\ ""} [$inst getName]]]
   set inputs  {}
@@ -281,33 +407,20 @@ dict for {inst iterms} $macros {
     error "cts: [$inst getName] has no clk register on its data pins"
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_lead}]
-
   set box [[lindex $iterms 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate driver arrival driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set cost [expr {$distance <= 60.0 ? abs($arrival + $sram_buffer_delay + $distance - $target) : 1e6 + $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $driver $arrival $distance]
-    }
-  }
-
-  lassign $best cost driver arrival distance
-  dict set taps $inst [list $driver $x $y]
-  puts $tap_report [format "%-36s %-44s %8.1f %8.1f %8.1f" \
-    [$inst getName] [[[$driver findITerm Y] getNet] getName] $target $arrival $distance]
+  set delay [expr {$sram_buffer_delay + 15.0 * ([llength $iterms] - 1)}]
+  dict set taps $inst [list $x $y $target $delay {*}[pick_tap $x $y $target $delay]]
 }
-close $tap_report
 
 # Pins join their buffers once every choice is made, so that each choice
 # reads the same tree. Each buffer starts at its clock pin and is legalized
 # with the repair buffers.
 set sram_master [[ord::get_db] findMaster $sram_buffer_cell]
+set sram_buffers [dict create]
 dict for {inst tap} $taps {
-  lassign $tap driver x y
+  lassign $tap x y target delay driver
   set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
   set buffer [odb::dbInst_create $block $sram_master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -319,7 +432,38 @@ dict for {inst tap} $taps {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  dict set sram_buffers $inst $buffer
 }
+global_connect
+
+# The buffer's delay and its wire depend on the tap and the load, so each
+# choice is made again twice from the arrival that the last one gave.
+proc sram_arrival {inst} {
+  set pin [lindex [dict get $::macros $inst] 0]
+  return [get_property [get_pins [string map {\\ ""} [$inst getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
+}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  dict for {inst tap} $taps {
+    lassign $tap x y target delay driver arrival distance
+    set delay [expr {[sram_arrival $inst] - $arrival - $distance}]
+    set choice [pick_tap $x $y $target $delay]
+    dict set taps $inst [list $x $y $target $delay {*}$choice]
+    set input [[dict get $sram_buffers $inst] findITerm A]
+    $input disconnect
+    $input connect [[[lindex $choice 0] findITerm Y] getNet]
+  }
+}
+estimate_parasitics -placement
+
+set tap_report [open $reports/4_cts_sram_clocks.rpt w]
+puts $tap_report [format "%-36s %-44s %8s %8s %8s %8s" "# SRAM" "Clock net" "Target" "Tap" "Distance" "Arrival"]
+dict for {inst tap} $taps {
+  lassign $tap x y target delay driver arrival distance
+  puts $tap_report [format "%-36s %-44s %8.1f %8.1f %8.1f %8.1f" \
+    [$inst getName] [[[$driver findITerm Y] getNet] getName] $target $arrival $distance [sram_arrival $inst]]
+}
+close $tap_report
 global_connect
 
 # --------------------------------------------------------------------------

@@ -131,6 +131,17 @@ close $file
 puts "eco: [dict size $resized] drivers to resize"
 
 
+# With no driver to resize, the routed database is kept as it is.
+if {![dict size $resized]} {
+  write_db $results/5_eco.odb
+  set left [slow_pins $reports/5_eco_slew_after.rpt 320.0]
+  set file [open $timing_report a]
+  puts $file "Load pins over $margin_limit ps before: [dict size $slow], drivers resized: 0, routed database kept"
+  puts $file "Load pins over 320 ps after: [dict size $left]"
+  close $file
+  exit
+}
+
 # --------------------------------------------------------------------------
 # Edit and reroute
 # --------------------------------------------------------------------------
@@ -170,17 +181,6 @@ dict for {name change} $resized {
 puts "eco: [dict size $rerouted] nets unrouted"
 
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-
-# The trunk's rule doubles the wire width, and 48 nm is missing from the
-# width table of M4 (M4.W.3 in the kit's deck). The trunk keeps the double
-# spacing and is routed again at the default width.
-create_ndr -name clock_trunk_spacing -spacing {*2}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    assign_ndr -ndr clock_trunk_spacing -net [$net getName]
-  }
-}
 
 # This detailed router reads the wires of the other nets as shorts, and
 # routes every net that has guides on top of its wires. Every signal wire

@@ -47,6 +47,24 @@ module ICGx1_ASAP7_75t_SL (
 
 endmodule
 
+module ICGx4_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK)
+      enable <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
+
 // --------------------------------------------------------------------------
 // Scan flops
 // --------------------------------------------------------------------------
