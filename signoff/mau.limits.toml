@@ -90,3 +90,9 @@ max    = 4
 [[goal]]
 figure = "bench_max_cycle_spread"    # cycles of one size, over random and boundary operands
 max    = 0
+
+# Outline, fixed at RTL freeze from the 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"              # die of 187.06 x 151.20 um at 51.7% starting utilization
+max    = 28300
