@@ -45,6 +45,7 @@ mutants:
 
 include flow/flow.mk
 -include flow/backend.mk
+include eco/eco.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
