@@ -12,7 +12,7 @@ ECO_RELATIVE  := $(patsubst $(FLOW_ROOT)/%,%,$(ECO_BUILD))
 ECO_DIGESTS   := $(ECO_BUILD)/digests
 ECO_TB_FILES  := $(sort $(shell cd $(FLOW_ROOT) && find tb -type f))
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-synth eco-synth-check
 
 # --------------------------------------------------------------------------
 # Patched copy
@@ -87,3 +87,73 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/rtl.done $(ECO_BUILD)/tb.done $(ECO_DIGES
 	           None if len(moved) == len(design["files"]) else "eco: RTL left outside the copy")' \
 	  $@.new $(ECO_RELATIVE)
 	mv -f $@.new $@
+
+# --------------------------------------------------------------------------
+# Synthesis of the patched copy
+# --------------------------------------------------------------------------
+
+ECO_FLOW         := $(ECO_BUILD)/flow
+ECO_RESULTS      := $(ECO_FLOW)/mau
+ECO_REPORTS      := $(ECO_FLOW)/reports
+ECO_LOGS         := $(ECO_FLOW)/logs
+ECO_ORFS_WORK    := $(ECO_FLOW)/orfs
+ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/mau/base
+ECO_ORFS_REPORTS := $(ECO_ORFS_WORK)/reports/asap7/mau/base
+
+# The frozen synthesis call of flow/flow.mk with only the work folder, the
+# thread count and the RTL changed. Yosys takes no thread count here.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	MAU_ROOT=$(FLOW_ROOT) \
+	WORK_HOME=$(ECO_ORFS_WORK) \
+	NUM_CORES=$(ECO_THREADS) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+eco-synth: $(ECO_RESULTS)/1_synth.v
+
+$(ECO_DIGESTS)/1_synth.sha256: $(ECO_BUILD)/rtl.done FORCE
+	@mkdir -p $(ECO_DIGESTS)
+	@cd $(FLOW_ROOT) && sha256sum $(ECO_RELATIVE)/rtl/*.sv $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_SDC)) flow/config.mk > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_RESULTS)/1_synth.v: $(ECO_DIGESTS)/1_synth.sha256
+	rm -f $(ECO_ORFS_RESULTS)/1_*
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "eco: 1_synth of $(ECO_RELATIVE)/rtl"
+	@cd $(FLOW_ROOT) && files="$$(LC_ALL=C ls $(ECO_BUILD)/rtl/*.sv | tr '\n' ' ')" && \
+	  TMPDIR=/tmp /usr/bin/time -f '1_synth %e s, %M kB' -a -o $(ECO_LOGS)/stage_times.txt \
+	  $(ECO_ORFS) "VERILOG_FILES=$$files" $(ECO_ORFS_RESULTS)/1_2_yosys.v > $(ECO_LOGS)/1_synth.log 2>&1 || \
+	  { tail -40 $(ECO_LOGS)/1_synth.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_LOGS)/stage_times.txt
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ECO_ORFS_REPORTS)/synth_stat.txt $(ECO_REPORTS)/1_synth_stat.txt
+
+# --------------------------------------------------------------------------
+# Same synthesis as the frozen design
+# --------------------------------------------------------------------------
+
+# The unpatched RTL goes through eco-synth into its own folder, and its cell
+# count and area must equal those of the frozen synthesis report.
+ECO_FROZEN_STAT ?= $(FLOW_REPORTS)/1_synth_stat.txt
+ECO_SAME_BUILD  := $(ECO_BUILD)/unpatched
+
+ECO_CELLS = awk '/=== design hierarchy ===/ { found = 1 } found && $$3 == "mau" && $$1 ~ /^[0-9]+$$/ { print $$1; exit }'
+ECO_AREA  = awk -F': ' '/Chip area for top module/ { print $$2; exit }'
+
+eco-synth-check:
+	$(MAKE) --no-print-directory eco-synth ECO_BUILD=$(ECO_SAME_BUILD) ECO_RTL_PATCH=/dev/null
+	@status=0; \
+	for file in $(ECO_FROZEN_STAT) $(ECO_SAME_BUILD)/flow/reports/1_synth_stat.txt; do \
+	  cells=$$($(ECO_CELLS) $$file); area=$$($(ECO_AREA) $$file); \
+	  if [ -z "$$cells" ] || [ -z "$$area" ]; then echo "eco: no cell count or area in $$file"; status=1; fi; \
+	  echo "eco: $$cells cells, $$area um2 in $$file"; \
+	  result="$$result $$cells/$$area"; \
+	done; \
+	set -- $$result; \
+	if [ $$status -eq 0 ] && [ "$$1" = "$$2" ]; then \
+	  echo "eco: unpatched synthesis equals the frozen one"; \
+	else \
+	  echo "eco: unpatched synthesis differs from the frozen one, or a report is unreadable"; exit 1; \
+	fi
