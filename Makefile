@@ -10,7 +10,7 @@ CONFIG  := signoff/mau.toml
 THREADS ?= 8
 
 .PHONY: all cases model-test bench mutants check-cases synth floorplan pdn place \
-        early check-floorplan ci signoff own-checks clean
+        early check-floorplan ci signoff own-checks handoff clean
 
 all: place
 
@@ -82,6 +82,12 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(FINAL_DB) || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+include flow/handoff.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration
