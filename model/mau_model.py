@@ -9,6 +9,7 @@ import os
 import random
 import sys
 from collections import deque
+from functools import partial
 
 # ==========================================================================
 # Constants
@@ -114,10 +115,22 @@ def to_words(value, count):
 
 
 def from_words(words):
+    if None in words:
+        return None
     value = 0
     for i, word in enumerate(words):
         value |= word << (WORD_BITS * i)
     return value
+
+
+def in_range(op, a, b, modulus, size):
+    """Inputs below 2N, N odd and at least 2^(64(n-1)), as the arithmetic needs."""
+    inputs = (a,) if op == OP_SQR else (a, b)
+    if modulus is None or None in inputs:
+        return False
+    if modulus % 2 == 0 or modulus < 1 << (WORD_BITS * (size - 1)):
+        return False
+    return all(value < 2 * modulus for value in inputs)
 
 
 def chain_latency(stages):
@@ -193,10 +206,16 @@ class Unit:
     Commands run one at a time. At each hand-over the context after the
     last one handed over, in increasing order modulo 8, is taken among the
     enabled contexts with a queued command.
+
+    With grant set the unit is mau_eco: a source of another context reads as
+    zeros, and a result whose operands leave the ranges of the interface
+    specification (section 4.2) is undefined (None), as is every word stored
+    from it.
     """
 
-    def __init__(self, stages=DEFAULT_STAGES):
+    def __init__(self, stages=DEFAULT_STAGES, grant=False):
         self.stages = stages
+        self.grant = grant
         self.storage = [[0] * 256 for _ in range(THREADS)]
         self.reset()
 
@@ -226,6 +245,10 @@ class Unit:
             self.queues[thread].append(data & WORD_MASK)
 
     def write_slot(self, context, slot, value, count):
+        if value is None:
+            base = SLOT_WORDS * slot
+            self.storage[context][base:base + count] = [None] * count
+            return
         for word, data in enumerate(to_words(value, count)):
             self.port_write(context, SLOT_WORDS * slot + word, data)
 
@@ -235,6 +258,15 @@ class Unit:
 
     def slot_value(self, context, slot, count):
         return from_words(self.slot_words(context, slot, count))
+
+    # Words of a source as the load engine of the requesting context sees them
+    def granted_words(self, context, source, count):
+        if self.grant and source[0] != context:
+            return [0] * count
+        return self.slot_words(*source, count)
+
+    def granted_value(self, context, source, count):
+        return from_words(self.granted_words(context, source, count))
 
     # Registers
 
@@ -270,13 +302,16 @@ class Unit:
         fields = decode(word)
         op = fields["op"]
         count = words_of(fields["size"])
-        a = self.slot_value(*fields["a"], count)
         if op == OP_READ:
-            self.responses[context].extend(to_words(a, count))
+            self.responses[context].extend(self.granted_words(context, fields["a"], count))
         else:
-            b = self.slot_value(*fields["b"], count)
-            modulus = self.slot_value(*fields["n"], count)
-            result = operate(op, a, b, modulus, fields["size"], self.stages)
+            a = self.granted_value(context, fields["a"], count)
+            b = self.granted_value(context, fields["b"], count)
+            modulus = self.granted_value(context, fields["n"], count)
+            if self.grant and not in_range(op, a, b, modulus, fields["size"]):
+                result = None
+            else:
+                result = operate(op, a, b, modulus, fields["size"], self.stages)
             self.write_slot(context, fields["dst"], result, count)
         self.completed[context] += 1
         if fields["irq"]:
@@ -317,6 +352,11 @@ FLAG_RESPONSE = 1 << 5
 FLAG_RESULT   = 1 << 6
 FLAG_NO_ISSUE = 1 << 7
 
+# Both result flags together mark a result that the interface specification
+# leaves undefined. Its words are written as zeros and the bench does not
+# compare them.
+FLAG_UNDEFINED = FLAG_RESULT | FLAG_RESPONSE
+
 FILE_MAGIC   = 0x4D415543
 RECORD_MAGIC = 0xCA5E
 FILE_VERSION = 1
@@ -341,7 +381,7 @@ class CaseFile:
             if flags & flag:
                 self.words += to_words(value, count)
         if flags & (FLAG_RESULT | FLAG_RESPONSE):
-            self.words += to_words(result, count)
+            self.words += to_words(0 if result is None else result, count)
         self.count += 1
 
     def operation(self, thread, word, a=None, b=None, n=None, flags=0, tag=0):
@@ -368,6 +408,8 @@ class CaseFile:
         else:
             result = self.unit.slot_value(thread, fields["dst"], count)
             flags |= FLAG_RESULT
+        if result is None:
+            flags |= FLAG_UNDEFINED
         self.add(thread, word, flags, a, b, n, result, tag)
         return result
 
@@ -424,10 +466,14 @@ SQR_CLASSES = ["random", "a_zero", "a_one", "n_minus_one", "a_n",
                "two_n_minus_one", "ones", "n_min", "n_max"]
 
 
-def generate_sizes(stages):
+def case_name(name, grant):
+    return "eco_" + name if grant else name
+
+
+def generate_sizes(stages, grant=False):
     """MUL and SQR at every size on random and boundary operands."""
     rng = random.Random(0x5121)
-    cases = CaseFile("sizes", Unit(stages))
+    cases = CaseFile(case_name("sizes", grant), Unit(stages, grant))
     measured = FLAG_MEASURE | FLAG_CHECK
     for size in range(SIZE_MIN, SIZE_MAX + 1):
         thread = size % THREADS
@@ -553,11 +599,11 @@ def generate_workload(stages):
     return cases
 
 
-def generate_shared(stages):
+def generate_shared(stages, grant=False):
     """Shared modulus, foreign sources and foreign READ, as frozen."""
     rng = random.Random(0x5AED)
-    unit = Unit(stages)
-    cases = CaseFile("shared", unit)
+    unit = Unit(stages, grant)
+    cases = CaseFile(case_name("shared", grant), unit)
     size = 8
     modulus = random_modulus(rng, size)
 
@@ -734,11 +780,11 @@ def generate_errors(stages):
     return cases
 
 
-def generate_hazards(stages):
+def generate_hazards(stages, grant=False):
     """Waits on in-flight destinations, writes meeting commands, bank conflicts."""
     rng = random.Random(0x4A2A)
-    unit = Unit(stages)
-    cases = CaseFile("hazards", unit)
+    unit = Unit(stages, grant)
+    cases = CaseFile(case_name("hazards", grant), unit)
 
     # Context 0 MUL into (0,5); contexts 1, 2, 3 then read (0,5) (tag 1).
     # The old contents of (0,5) differ from the product.
@@ -812,8 +858,129 @@ def generate_basic(stages):
     return cases
 
 
+def nonzero_value(rng, count):
+    """Operand with no zero word, so that a zero word on return is a gated one."""
+    return from_words([rng.getrandbits(WORD_BITS) | 1 for _ in range(count)])
+
+
+# Gated commands of the grant run: opcode, size, foreign fields, issuer,
+# owner of the foreign slots, owners disabled
+GRANT_PAIRS = [
+    (OP_MUL, 16, "n",   1, 0, False),
+    (OP_MUL, 4,  "n",   2, 7, True),
+    (OP_MUL, 17, "n",   5, 3, False),
+    (OP_MUL, 32, "n",   6, 1, True),
+    (OP_MUL, 8,  "a",   3, 4, False),
+    (OP_MUL, 8,  "b",   4, 3, True),
+    (OP_MUL, 5,  "abn", 7, 6, True),
+    (OP_SQR, 8,  "a",   0, 5, False),
+    (OP_SQR, 12, "n",   1, 2, True),
+    (OP_ADD, 8,  "a",   2, 1, True),
+    (OP_ADD, 8,  "b",   5, 0, False),
+    (OP_ADD, 10, "n",   7, 4, False),
+    (OP_SUB, 8,  "a",   6, 2, False),
+    (OP_SUB, 8,  "b",   0, 6, True),
+    (OP_SUB, 9,  "n",   3, 5, True),
+]
+
+GRANT_OWN_SLOTS = {"a": 1, "b": 2, "n": 0}
+
+
+def generate_grant(stages):
+    """Foreign and disabled sources, reads of every kind, disable and reset in a load."""
+    rng = random.Random(0x6A47)
+    unit = Unit(stages, grant=True)
+    cases = CaseFile("eco_grant", unit)
+    measured = FLAG_MEASURE | FLAG_CHECK
+
+    # Each gated command follows its twin, the same command with own sources
+    # and zeros in place of the foreign ones (tag 0x10). The gated one is
+    # tagged 0x11 with every context enabled and 0x12 with the owner disabled.
+    for op, size, foreign, issuer, owner, disabled in GRANT_PAIRS:
+        count = words_of(size)
+        modulus = random_modulus(rng, size)
+        values = {"a": random_below(rng, 2 * modulus), "b": random_below(rng, 2 * modulus),
+                  "n": modulus}
+        used = [field for field in ("a", "b", "n") if op != OP_SQR or field != "b"]
+        own = {field: (issuer, GRANT_OWN_SLOTS[field]) for field in used}
+        twin_values = {field: 0 if field in foreign else values[field] for field in used}
+        twin = command(op, size, 6, irq=True, **own)
+        cases.operation(issuer, twin, flags=measured, tag=0x10, **twin_values)
+        gated_sources = {field: (owner if field in foreign else issuer, GRANT_OWN_SLOTS[field])
+                         for field in used}
+        gated = command(op, size, 6, irq=True, **gated_sources)
+        cases.operation(issuer, gated, flags=measured, tag=0x12 if disabled else 0x11,
+                        **{field: values[field] for field in used})
+        if foreign == "n" and size == 16:
+            other = random_modulus(rng, size, "high")
+            cases.operation(issuer, gated, flags=measured, tag=0x12,
+                            **{field: other if field == "n" else values[field] for field in used})
+
+    # A source in a context whose command is in flight: the writer (tag 0x20)
+    # and two readers of its destination (tag 0x21)
+    size = 32
+    modulus = random_modulus(rng, size)
+    word = command(OP_MUL, size, 5, a=(2, 1), b=(2, 2), n=(2, 0), irq=True)
+    cases.operation(2, word, random_below(rng, 2 * modulus), random_below(rng, 2 * modulus),
+                    modulus, flags=FLAG_CHECK, tag=0x20)
+    for reader, op, dst in ((6, OP_ADD, 3), (7, OP_SUB, 4)):
+        modulus = random_modulus(rng, size)
+        sources = ((2, 5), (reader, 1)) if op == OP_ADD else ((reader, 1), (2, 5))
+        word = command(op, size, dst, a=sources[0], b=sources[1], n=(reader, 0), irq=True)
+        own = random_below(rng, 2 * modulus)
+        values = {"a": own} if op == OP_SUB else {"b": own}
+        cases.operation(reader, word, n=modulus, flags=FLAG_CHECK, tag=0x21, **values)
+
+    # READ of slot 6 of every owner by every requester at n = 4: data
+    # (tag 0x30), then the READs by requester (tag 0x31)
+    size = 4
+    for owner in range(THREADS):
+        cases.data(owner, 6, size, nonzero_value(rng, words_of(size)), 0x30)
+    for requester in range(THREADS):
+        for owner in range(THREADS):
+            cases.operation(requester, command(OP_READ, size, a=(owner, 6)), tag=0x31)
+
+    # READ of context 3 for the disable sweep (tag 0x40)
+    size = 16
+    cases.data(3, 4, size, nonzero_value(rng, words_of(size)), 0x40)
+    cases.operation(3, command(OP_READ, size, a=(3, 4)), tag=0x40)
+
+    # MUL of context 4 for disables in and after its load, and an ADD queued
+    # while the context is disabled (tag 0x41)
+    size = 32
+    modulus = random_modulus(rng, size)
+    word = command(OP_MUL, size, 6, a=(4, 1), b=(4, 2), n=(4, 0), irq=True)
+    cases.operation(4, word, random_below(rng, 2 * modulus), random_below(rng, 2 * modulus),
+                    modulus, flags=measured, tag=0x41)
+    word = command(OP_ADD, size, 5, a=(4, 1), b=(4, 2), n=(4, 0), irq=True)
+    cases.operation(4, word, flags=FLAG_CHECK, tag=0x41)
+
+    # Core reset in the load of a MUL of context 2: its destination holds a
+    # pattern that must survive (tag 0x42), the MUL is not run by the model
+    size = 32
+    count = words_of(size)
+    modulus = random_modulus(rng, size)
+    cases.data(2, 6, size, nonzero_value(rng, count), 0x42)
+    sources = {"a": random_below(rng, 2 * modulus), "b": random_below(rng, 2 * modulus),
+               "n": modulus}
+    word = command(OP_MUL, size, 6, a=(2, 1), b=(2, 2), n=(2, 0), irq=True)
+    for field in ("a", "b", "n"):
+        unit.write_slot(2, GRANT_OWN_SLOTS[field], sources[field], count)
+    cases.add(2, word, FLAG_WRITE_A | FLAG_WRITE_B | FLAG_WRITE_N, tag=0x42, **sources)
+
+    # Own and foreign READ of that A operand (tags 0x43 and 0x44)
+    cases.operation(2, command(OP_READ, size, a=(2, 1)), tag=0x43)
+    cases.operation(5, command(OP_READ, size, a=(2, 1)), tag=0x44)
+    cases.operation(0, command(OP_READ, size, a=(2, 1)), tag=0x44)
+    return cases
+
+
 GENERATORS = [generate_sizes, generate_addsub, generate_workload, generate_shared,
               generate_queue, generate_errors, generate_hazards, generate_basic]
+
+# Case files of mau_eco, made with the read grant
+ECO_GENERATORS = [partial(generate_sizes, grant=True), partial(generate_shared, grant=True),
+                  partial(generate_hazards, grant=True), generate_grant]
 
 # ==========================================================================
 # Self-test
@@ -915,6 +1082,41 @@ def self_test(stages_list, fault):
     check(unit.irq() == 0x02, "irq is IRQ_PENDING AND IRQ_ENABLE")
     check(unit.ctx_status(1) == 0x0100, "CTX_STATUS of context 1 after one command")
 
+    # Read grant of mau_eco: foreign sources read as zeros
+    for grant in (False, True):
+        unit = Unit(grant=grant)
+        size = 6
+        count = words_of(size)
+        modulus = random_modulus(rng, size)
+        a, b = random_below(rng, 2 * modulus), random_below(rng, 2 * modulus)
+        for context in (1, 2):
+            unit.write_slot(context, 0, modulus, count)
+            unit.write_slot(context, 1, a, count)
+            unit.write_slot(context, 2, b, count)
+        unit.ctx_enable = 0x02
+        for word in (command(OP_ADD, size, 3, a=(1, 1), b=(2, 2), n=(1, 0)),
+                     command(OP_SUB, size, 4, a=(2, 1), b=(1, 2), n=(1, 0)),
+                     command(OP_MUL, size, 5, a=(1, 1), b=(1, 2), n=(2, 0)),
+                     command(OP_SQR, size, 6, a=(2, 1), n=(1, 0)),
+                     command(OP_READ, size, a=(2, 1)),
+                     command(OP_READ, size, a=(1, 1))):
+            unit.port_write(1, ADDR_COMMAND, word)
+            unit.run()
+        text = "grant %s: " % ("on" if grant else "off")
+        frozen = operate(OP_MUL, a, b, modulus, size, DEFAULT_STAGES)
+        check(unit.slot_value(1, 3, count) == modular_add(a, 0 if grant else b, modulus, size),
+              text + "ADD with foreign B")
+        check(unit.slot_value(1, 4, count) == modular_sub(0 if grant else a, b, modulus, size),
+              text + "SUB with foreign A")
+        check(unit.slot_value(1, 5, count) == (None if grant else frozen),
+              text + "MUL with foreign N")
+        check(unit.slot_value(1, 6, count) == (0 if grant else montgomery(a, a, modulus, size,
+                                                                          DEFAULT_STAGES)),
+              text + "SQR with foreign A")
+        check(unit.responses[1] == [0] * count * grant + to_words(a, count) * (2 - grant),
+              text + "foreign and own READ")
+        check(unit.completed[1] == 6 and unit.error == 0, text + "completed, ERROR clear")
+
     print("%d checks, %d failed" % (checks, failures))
     return failures == 0
 
@@ -956,7 +1158,7 @@ def main():
         generator = "python3 model/mau_model.py --write tests/cases"
         if args.stages != DEFAULT_STAGES:
             generator += " --stages %d" % args.stages
-        for function in GENERATORS:
+        for function in GENERATORS + ECO_GENERATORS:
             cases = function(args.stages)
             path = cases.write(args.write, args.stages, generator)
             print("%-28s %5d records %7d words" % (path, cases.count, len(cases.words)))
