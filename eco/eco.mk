@@ -73,11 +73,21 @@ $(ECO_BUILD)/tb.done: $(ECO_DIGESTS)/tb.sha256
 	touch $@
 
 # Design file of the patched copy: the frozen one with rtl/ and, once the
-# bench is patched, tb/ moved under the copy
+# bench is patched, tb/ moved under the copy and the grant run added. The
+# grant run holds all its parts, because the bench check takes at most
+# twelve runs and the frozen bench has eleven.
+ECO_BENCH_RUNS := +test=grant
+
 $(ECO_BUILD)/design.json: $(ECO_BUILD)/rtl.done $(ECO_BUILD)/tb.done $(ECO_DIGESTS)/design.sha256
 	@moves="-e s#\"rtl/#\"$(ECO_RELATIVE)/rtl/#"; \
 	if [ -d $(ECO_BUILD)/tb ]; then moves="$$moves -e s#\"tb/#\"$(ECO_RELATIVE)/tb/#"; fi; \
 	sed $$moves $(FLOW_ROOT)/design.json > $@.new
+	@if [ -d $(ECO_BUILD)/tb ]; then \
+	  $(PYTHON) -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] += sys.argv[2:]; \
+	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $@.new $(ECO_BENCH_RUNS); \
+	fi
 	@cd $(FLOW_ROOT) && $(PYTHON) -c 'import json, os, sys; \
 	  design = json.load(open(sys.argv[1])); \
 	  files = design["files"] + design["bench"]["files"]; \
