@@ -227,7 +227,7 @@
      apb_write(REG_CTX_ENABLE, 32'hFF);
  
      // Sources equal to the destination of another context's command in flight
-@@ -2337,6 +2407,707 @@
+@@ -2337,6 +2407,709 @@
    endtask
  
    // ========================================================================
@@ -580,8 +580,9 @@
 +        int delay = port_accept_cycle[id] + 4 + kept - psel_cycle;
 +        if (enable_delay < 0)
 +          enable_delay = delay;
-+        check(delay == enable_delay, $sformatf("%s: clear %0d cycles after psel, %0d before",
-+                                               text, delay, enable_delay));
++        check(delay == enable_delay,
++              $sformatf("%s: clear %0d cycles after psel, %0d in the first split READ", text,
++                        delay, enable_delay));
 +        check(psel_cycle + delay <= done_cycle,
 +              $sformatf("%s: clear at cycle %0d, after the write completed at %0d", text,
 +                        psel_cycle + delay, done_cycle));
@@ -592,16 +593,17 @@
 +    end
 +
 +    // Reads that kept every word or none lie on the right side of the clear
-+    foreach (kept_words[k]) begin
-+      int clear = psels[k] + enable_delay;
-+      if (kept_words[k] == words)
-+        check(accepts[k] + 3 + words < clear,
-+              $sformatf("READ accepted at %0d kept every word, clear at %0d", accepts[k], clear));
-+      else if (kept_words[k] == 0)
-+        check(accepts[k] + 4 >= clear,
-+              $sformatf("READ accepted at %0d kept no word, clear at %0d", accepts[k], clear));
-+    end
 +    check(enable_delay > 0, "CTX_ENABLE cleared in a READ: no step split a READ");
++    if (enable_delay > 0)
++      foreach (kept_words[k]) begin
++        int clear = psels[k] + enable_delay;
++        if (kept_words[k] == words)
++          check(accepts[k] + 3 + words < clear,
++                $sformatf("READ accepted at %0d kept every word, clear at %0d", accepts[k], clear));
++        else if (kept_words[k] == 0)
++          check(accepts[k] + 4 >= clear,
++                $sformatf("READ accepted at %0d kept no word, clear at %0d", accepts[k], clear));
++      end
 +    for (int kept = 1; kept <= words; kept++)
 +      check(kept_seen.exists(kept), $sformatf("CTX_ENABLE cleared in a READ: no step kept %0d words",
 +                                              kept));
@@ -717,8 +719,8 @@
 +      string text = $sformatf("CTX_ENABLE[%0d] cleared at +%0d%s", multiply.thread, offsets[trial],
 +                              choose(sets[trial], " and set again", ""));
 +      disable_in_load(multiply, offsets[trial], sets[trial], duration, cleared, set);
-+      $display("GRANT  %s: cleared at +%0d, set at +%0d, load sampled +4 to +%0d, %0d cycles", text,
-+               cleared, set, load + 3, duration);
++      $display("GRANT  %s: cleared at +%0d%s, load sampled +4 to +%0d, %0d cycles", text, cleared,
++               choose(sets[trial], $sformatf(", set at +%0d", set), ""), load + 3, duration);
 +      if (trial == 0) begin
 +        own = duration;
 +        check(cleared > load + 3, $sformatf("%s: not after the load", text));
@@ -935,7 +937,7 @@
    // Main
    // ========================================================================
  
-@@ -2352,6 +3123,7 @@
+@@ -2352,6 +3125,7 @@
        "sizes":      watchdog_ns = 400000.0;
        "addsub":     watchdog_ns = 200000.0;
        "reset_apb":  watchdog_ns = 400000.0;
@@ -943,7 +945,7 @@
        default:      watchdog_ns = 150000.0;
      endcase
      watchdog_ns = watchdog_ns * period_ns / 1.25;
-@@ -2364,7 +3136,7 @@
+@@ -2364,7 +3138,7 @@
  
      case (test_name)
        "workload":   run_workload();
@@ -952,7 +954,7 @@
        "addsub":     run_measured("addsub");
        "shared":     run_shared();
        "queue":      run_queue();
-@@ -2377,6 +3149,8 @@
+@@ -2377,6 +3151,8 @@
                        run_reset_core();
                      end
        "reset_apb":  run_reset_apb();
