@@ -66,9 +66,10 @@ run that covers it. Rows marked open have no covering result yet.
      - High
      - 16 um channels, operand zone widened to 0.58 W, load and store engine
        between the bank groups.
-     - Routed run route-2 (runs/second_route.rst): 1,617 hold buffers at the
-       SRAM inputs, 145 to 270 for a pair and at most three ahead of one
-       input, with the pair channels at 35.6% to 54.4% density
+     - Routed run route-3, rebuilt from a clean checkout at a25e719
+       (runs/signoff_6.rst): 1,514 hold buffers at the SRAM inputs, 57 to
+       281 for a pair and at most three ahead of one input, with the pair
+       channels at 34.8% to 51.4% density
    * - R6
      - The cell ceiling of 96,000 lets synthesis hold three times the planned
        48,000 cells.
@@ -83,10 +84,11 @@ run that covers it. Rows marked open have no covering result yet.
      - Medium
      - 2.0% in M8 and M9, 0.7% below, 0.3% margin. Sign-off feeds each rail at
        both ends of every M9 strap.
-     - Whole sign-off run signoff-2 with those sources: VDD 2.61%, VSS
-       2.20%. By layer (runs/ir_layers.rst), M8 and M9 take 1.44% and the
-       layers below 1.23% on VDD, mostly the rails north of the keep-out,
-       so the split differs from the plan while the sum holds
+     - Whole sign-off run signoff-6 with those sources: VDD 2.30%, VSS
+       2.65%. By layer (runs/ir_layers.rst), M8 and M9 take 1.57% and the
+       layers below 0.79% on VDD, and 1.15% and 1.51% on VSS, where the
+       rails under the SLVT clock buffers west of the array carry most of
+       the lower share. The split differs from the plan while the sum holds
    * - R8
      - At n = 4 and S = 2 the next pass reads T word 0 at cycle 7, before the
        last stage writes it at cycle 10.
@@ -119,8 +121,8 @@ run that covers it. Rows marked open have no covering result yet.
      - Medium
      - Every port carries the 3.0 ns budget in shift. The flow repairs with
        scan_en and test_mode free, and sign-off modes apply case analysis.
-     - Whole sign-off run signoff-2 in the shift mode on route-2: hold
-       +18.3 ps at SS and +7.0 ps at FF, setup +6.0 ns. The scan shift
+     - Whole sign-off run signoff-6 in the shift mode on route-3: hold
+       +31.5 ps at SS and +7.3 ps at FF, setup +6.21 ns. The scan shift
        simulation passes through all nine chains of the routed netlist
    * - C1
      - The core runs and presetn falls about 100 ps before the pclk edge that

@@ -221,14 +221,39 @@ M9    2.0        6.0        vertical   supply pins
 6.4 Clock trees
 ---------------
 
-The clk tree starts at the south pin and runs a trunk with a non-default rule
-to the array. It aims at 30 ps of skew at the port registers and 300 ps of
-insertion. The SRAM clock pins are joined to the register tree after it is
-built, to avoid a separate macro tree clocked ahead of the flops. Each SRAM
-gets a clock buffer of its own, and is clocked 30 ps ahead of the registers
-that write and read it. Its inputs need 50 ps of hold while its outputs have
-about 200 ps of clock-to-output, so the lead saves hold buffers at the
-inputs and costs no path. The pclk tree stays in the control zone.
+The clk tree starts at the south pin and runs a trunk of two BUFx24 buffers
+to the centre of the array's registers. The trunk net has a non-default rule
+of double spacing at the default width, because twice the width is not a
+legal M4 width. It aims at 30 ps of skew at the port registers and 300 ps of
+insertion at every corner.
+
+Each clock gate is cloned after placement once for every 16 flops, grouped
+by location, and each clone is placed at the centre of its group and drives
+it directly. The clones share the enable and test enable of their gate, so
+each is the same enable for equivalence. A single register tree is then
+built from the trunk, with the clones as sinks beside the ungated flops.
+With one gate per enable, a digit stage's 725 flops sat three levels below
+an ICGx1, and the tree builder delayed every other branch to match it by up
+to seven buffers.
+
+The trunk, tree buffers, clock gates and SRAM clock buffers are SLVT. With
+the same structure in LVT, the insertion at the slow corner was about 35 ps
+over the target at placement estimate, before routing adds to it. These
+cells are about 1% of the cells, against the 32% SLVT cap.
+
+The SRAM clock pins are joined to the register tree after it is built, to
+avoid a separate macro tree clocked ahead of the flops. Each SRAM gets a
+BUFx12f of its own, and is clocked 30 ps ahead of the registers that write
+and read it. Its inputs need 50 ps of hold while its outputs have about
+200 ps of clock-to-output, so the lead saves hold buffers at the inputs and
+costs no path. The buffer taps the ungated net with a pin within 60 um whose
+arrival comes nearest the target, and the choice is made again twice from
+the arrival that the last choice gave. The pclk tree stays in the control
+zone.
+
+On route-3, rebuilt from a clean checkout at commit a25e719, the clk
+insertion is 257.9 ps at the slow corner and 189.7 ps at the fast corner,
+with 18.3 ps of skew at the port registers (runs/clock_tree.rst).
 
 7. Cell budget
 ==============
@@ -253,10 +278,9 @@ change moves no existing cell.
 =============
 
 The RTL of rtl/ and the SRAM models of models/ are frozen at commit f7b6499.
-The whole sign-off runs of the first full pass (signoff-1 on route-1,
-signoff-2 on route-2 and signoff-3 after its ECO stage) called for no RTL
-change. Every miss they found was in the constraints, the flow or the power
-grid. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit message. The late change is made as a patch on a copy of the
+The whole sign-off runs (signoff-1 on route-1, signoff-2 on route-2,
+signoff-3 after its ECO stage and signoff-6 on the clean rebuild route-3)
+called for no RTL change. Every miss they found was in the constraints, the
+flow or the power grid. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, named in its commit message. The late change is made as a patch on a copy of the
 frozen RTL and leaves these files as they are.

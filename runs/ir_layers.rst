@@ -214,3 +214,38 @@ tried. The larger via arrays are modelled by resistance alone. Both changes
 together, a stack on the rail north of the keep-out and a denser M5 were not
 modelled. The analysis is static, at the sign-off corner only, and no
 electromigration limit was checked.
+
+6. Route-3
+==========
+
+Route-3, with the cloned clock gates and the SLVT clock tree
+(runs/clock_tree.rst), was solved by ``make signoff`` after the whole
+sign-off run signoff-6, which gave VDD 2.30% (16.1 mV) and VSS 2.65%
+(18.5 mV) at 97.7 mW. The shares below are taken at the worst instance of
+each rail with every layer real, the working bank ``u_working_b/u_macro``
+on VDD and the clock buffer ``clkbuf_4_1__f_clk_trunk_16392_regs`` at
+(43.79, 50.76) um on VSS.
+
+======================== ================= ================= ==========
+Group                    VDD               VSS               Plan
+======================== ================= ================= ==========
+M8, M9, V8               10.96 mV, 1.57%   8.06 mV, 1.15%    2.0%
+M7, V6, V7               0.57 mV, 0.08%    0.22 mV, 0.03%
+M5, M6, V5               3.06 mV, 0.44%    1.52 mV, 0.22%
+M3, M4, V2 to V4         1.91 mV, 0.27%    1.33 mV, 0.19%
+Rails M1, M2 and V1      0, no rail        7.47 mV, 1.07%
+M7 down to the rails     5.54 mV, 0.79%    10.54 mV, 1.51%   0.7%
+Total                    16.50 mV, 2.36%   18.60 mV, 2.66%   3.0%
+======================== ================= ================= ==========
+
+.. code-block:: text
+
+   VDD  a  All layers real   16.50  2.357  u_working_b/u_macro                  113.6380  94.7040  16.50
+   VSS  a  All layers real   18.60  2.657  clkbuf_4_1__f_clk_trunk_16392_regs  43.7940   50.7600  18.60
+   VSS  e  M1, M2, V1 alone real  7.52  1.075  clkbuf_leaf_3_clk_trunk_16392  42.4440  50.7600  7.47
+
+VDD now splits close to the plan, with the working bank drawing through its
+M4 pins and the M5 and M6 straps. On VSS the SLVT tree buffers west of the
+array, where route-1 already had its second-worst VSS point, draw enough
+that the rails alone take 1.07%. Both rails meet 3% with 0.34 to 0.70
+points to spare, so the split is recorded and the grid is unchanged.

@@ -29,15 +29,20 @@ eco-2       212d9cb            GDS, extracted +35.3    0        +7.9 (FF) 0     
 signoff-4   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
 signoff-5   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
 drc seed 2  212d9cb (eco-2)    deck only      --       --       --        --        0   --
+tree-3      047c483            clock trees    +16.1    0        +8.4 (FF) --        --  --
+route-3     a25e719, clean     GDS, extracted +35.9    0        +7.3 (FF) 0         0   7,314
+signoff-6   a25e719 (route-3)  whole sign-off +35.9    0        +7.3      --        0   7,314
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 The records are digit_stage_timing.rst, first_placement.rst,
 cell_counts.rst, first_route.rst, signoff_1.rst, ir_layers.rst,
-second_route.rst and eco_1.rst in this folder. The DRC entry of a layout
-run is the router's count, and that of a sign-off run the kit's deck. Hold
+second_route.rst, eco_1.rst, clock_tree.rst and signoff_6.rst in this
+folder. The DRC entry of a layout run is the router's count, and that of a
+sign-off run the kit's deck. Hold
 of a sign-off run is the worst over both modes and all corners. Hold before
 the clock tree is shown for completeness only, since hold is repaired after
 the tree is built. The sign-off figures of the latest whole run are kept in
 signoff.csv, written by ``signoff run --record``. signoff-4 failed only on
 a pending row under which nothing failed any more, and signoff-5, with that
-row removed, gave SIGNOFF PASS (28 checks).
+row removed, gave SIGNOFF PASS (28 checks). route-3 and signoff-6 are one
+``make signoff`` from a clean clone, which also ran every own check.

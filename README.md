@@ -10,15 +10,15 @@ and an APB register file. It is implemented flat in ASAP7 at 800 MHz, with
 
 ![Routed layout](runs/mau_routed.png)
 
-The picture is the final layout of run route-2 after its second ECO stage
-(eco-2), built by `make final` at commit 212d9cb.
+The picture is the final layout of route-3, rebuilt by `make signoff` from a
+clean checkout of commit a25e719.
 
-**Status: not signed off.** The whole sign-off run signoff-5 of that layout
-gives `SIGNOFF PASS mau: 28 passed` in both modes. Of the project's own
-checks, which sign-off also needs, the clock report fails on clk insertion
-at the slow corner (460 ps against the plan's 300 ps), and that miss stands
-in signoff/pending. The RTL is frozen at commit f7b6499 (doc/plan.rst,
-section 9).
+**Status: `mau` is signed off at commit a25e719.** One `make signoff` from a
+clean checkout rebuilt the layout to GDS and gave `SIGNOFF PASS mau: 28
+passed` (signoff-6) in both modes, and every own check passed
+(runs/signoff_6.rst). signoff/pending has no row. The RTL is frozen at commit
+f7b6499 (doc/plan.rst, section 9). The late change (`mau_eco`), the hand-off
+views of both configurations and the release are not finished (see Open).
 
 ## Targets
 
@@ -27,19 +27,22 @@ the run that gave it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, SS with OCV, func | 0 ps | +35.3 ps (FF +517 ps) | signoff-5 | 212d9cb |
-| Hold, SS and FF, func | 0 ps | +25.2 ps SS, +18.3 ps TT, +7.9 ps FF | signoff-5 | 212d9cb |
-| Setup and hold, shift | 0 ps | setup +6.02 ns, hold +25.2 ps SS, +7.9 ps FF | signoff-5 | 212d9cb |
-| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | signoff-5, bench | 212d9cb |
-| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | signoff-5, bench | 212d9cb |
-| Interrupt after last result word | 4 cycles | 1 | signoff-5, bench | 212d9cb |
-| Cycle spread over operands | 0 | 0 | signoff-5, bench | 212d9cb |
-| Cells | about 48,000 | 45,185 at S = 2 (buffers aside) | runs/cell_counts.rst | e40f993 |
-| SLVT share | at most 32% | 0.66% (of 54,162 cells) | own check on eco-2 | 212d9cb |
-| Starting utilization | 52% | 51.7% | own check on eco-2 | 212d9cb |
-| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um, 26,840 um2) | own check on eco-2 | 212d9cb |
-| Static IR drop | 3% per rail | VDD 2.61% (18.3 mV), VSS 2.20% (15.4 mV) at 97.1 mW | signoff-5 | 212d9cb |
-| DRC, LVS | no error | pass (kit deck on 61 of 304 windows, again on 61 drawn with seed 2; LVS 7 of 7) | signoff-5 | 212d9cb |
+| Setup, SS with OCV, func | 0 ps | +35.9 ps (FF +526 ps) | signoff-6 | a25e719 |
+| Hold, SS and FF, func | 0 ps | +31.5 ps SS, +19.8 ps TT, +7.3 ps FF | signoff-6 | a25e719 |
+| Setup and hold, shift | 0 ps | setup +6.21 ns, hold +31.5 ps SS, +7.3 ps FF | signoff-6 | a25e719 |
+| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | signoff-6, bench | a25e719 |
+| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | signoff-6, bench | a25e719 |
+| Interrupt after last result word | 4 cycles | 1 | signoff-6, bench | a25e719 |
+| Cycle spread over operands | 0 | 0 | signoff-6, bench | a25e719 |
+| Cells | about 48,000 | 45,185 at S = 2 (buffers aside), 53,258 placed | signoff-6 | a25e719 |
+| Die area | at most 28,300 um2 | 28,283 um2 (187.06 x 151.20 um) | signoff-6 | a25e719 |
+| clk insertion | 300 ps | 257.9 ps SS, 189.7 ps FF | own check on route-3 | a25e719 |
+| clk skew at port registers | 30 ps | 18.3 ps SS, 19.4 ps FF | own check on route-3 | a25e719 |
+| SLVT share | at most 32% | 1.40% (of 53,258 cells) | own check on route-3 | a25e719 |
+| Starting utilization | 52% | 51.7% | own check on route-3 | a25e719 |
+| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um, 26,840 um2) | own check on route-3 | a25e719 |
+| Static IR drop | 3% per rail | VDD 2.30% (16.1 mV), VSS 2.65% (18.5 mV) at 97.7 mW | signoff-6 | a25e719 |
+| DRC, LVS | no error | pass (kit deck, 0 violations; LVS 7 of 7) | signoff-6 | a25e719 |
 
 The die is 187.06 x 151.20 um (28,283 um2), and the core 182.74 x 146.88 um
 (26,840 um2), from a starting utilization of 51.7%.
@@ -48,38 +51,49 @@ The die is 187.06 x 151.20 um (28,283 um2), and the core 182.74 x 146.88 um
 
 Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst) and review table
-  (doc/design_review.rst), every review row with its covering test or run.
+  (doc/design_review.rst), every review row but R1's late-change run with
+  its covering test or run.
 - RTL of every unit at full size, frozen at f7b6499; reference model and a
   self-checking bench of eleven runs; coverage of 100% of lines and 99.6%
   of branches, and mutants, in CI.
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement,
-  clock trees, routing, the ECO stage, fill, GDS and extraction, all by
-  `make final`.
-- Whole sign-off runs of the level in both modes, from signoff-1 on route-1
-  to signoff-5 after the ECO stage, which passes, with its figures recorded
-  in runs/signoff.csv.
-- Own checks, run by `make signoff`: scan shift through every chain,
-  four-state reset simulation, SLVT share, starting utilization, clock
-  report and the static drop by layer group (runs/ir_layers.rst).
+  clock trees with cloned clock gates, routing, the ECO stage, fill, GDS and
+  extraction, all rebuilt by `make signoff` from a clean checkout.
+- Whole sign-off run signoff-6 on route-3, which passes, with its figures
+  recorded in runs/signoff.csv, and every own check on the same layout:
+  scan shift through every chain, four-state reset simulation, SLVT share,
+  starting utilization, clock report and the static drop by layer group.
+- clk insertion of 257.9 ps at the slow corner against the plan's 300 ps
+  (runs/clock_tree.rst), after each clock gate was cloned once for every 16
+  flops and the tree made SLVT.
 
 Open:
-- clk insertion of 460 ps at the slow corner against the plan's 300 ps
-  (signoff/pending). The trunk takes about 80 ps, and each digit stage gates
-  its 750 flops with one clock gate, below which the tree has three levels.
-- The static drop splits as 1.44% in M8 and M9 and 1.23% below on VDD,
-  against the plan's 2.0% and 0.7%. The rails north of the keep-out, fed
-  from via stacks 15 to 17 um away, take most of the lower share. The sum
-  meets the limit.
-- The ECO stage routes the whole design again along the kept guides (30 to
-  40 minutes), because this detailed router reads the wires of unchanged
-  nets as shorts after a partial rip-up. It also gives the clk trunk a
-  spacing-only rule, since the double width that flow/cts.tcl assigns is
-  missing from M4's width table (runs/eco_1.rst).
+- The late change (`mau_eco`): its specification (doc/interface.rst,
+  section 8), RTL patch, patched synthesis (`make eco-synth`) and bench
+  data are in; its testbench patch, the physical ECO on route-3, its
+  sign-off configuration and R1's bench run are in progress.
+- Hand-off views: `make handoff` builds GDS, LEF, a Liberty model per
+  corner (one corner per session), netlists, SPEF and SDC by mode and the
+  pin order from a final database. The views are not yet committed under
+  views/ nor compared by sign-off ([[rebuilt]]), and `make signoff` does
+  not yet call it. Integration notes and release 1.0 are not written.
+- The static drop splits as 1.57% in M8 and M9 and 0.79% below on VDD,
+  and 1.15% and 1.51% on VSS, where the rails under the SLVT clock buffers
+  west of the array take 1.07% (runs/ir_layers.rst). The plan gives 2.0%
+  and 0.7%. Both sums meet 3%.
+- Four SRAMs of the north bank rows (banks 8, 9, 13 and 15) are clocked
+  after the mean of their registers (up to 22 ps at placement estimate),
+  because no tap within 60 um arrives early enough. The plan's lead is
+  30 ps, and the mean lead is 20.8 ps. Every SRAM input carries at most
+  three hold buffers.
+- The ECO stage routes the whole design again along the kept guides (31
+  minutes on route-3) whenever extraction finds a slow pin, because this
+  detailed router reads the wires of unchanged nets as shorts after a
+  partial rip-up. On route-3 it resized one driver.
 - `signoff run --early` on the synthesized netlist fails exceptions, because
   the two func-mode exceptions on `scan_in` match no path until the chains
   are stitched after global placement. On the placed database they match and
   the early run passes, which CI checks.
-- The late change (`mau_eco`) and the hand-off views.
 
 ## Use
 
