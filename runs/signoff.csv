@@ -9,18 +9,18 @@ mau,bench_workload_cycles,44348
 mau,bench_workload_end_ns,71684
 mau,bench_workload_operations,88
 mau,bench_workload_start_ns,16249
-mau,cell_area_um2,7440
+mau,cell_area_um2,7313.77
 mau,core_area_um2,26840.3
 mau,die_area_um2,28282.9
 mau,excepted_endpoints,294
 mau,exceptions,18
-mau,hold_slack_ns,0.007885
+mau,hold_slack_ns,0.00727
 mau,max_delays_ns,11.25
 mau,mul1024_stage_cycles,1210
 mau,mul2048_stage_cycles,4426
 mau,period_ns,1.25
-mau,power_mw,97.0882
-mau,setup_slack_ns,0.035263
+mau,power_mw,97.69
+mau,setup_slack_ns,0.03586
 mau,synth_cells,47747
-mau,timed_endpoints,28243
-mau,wire_length_um,370459
+mau,timed_endpoints,28725
+mau,wire_length_um,372700
