@@ -75,9 +75,12 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	exit $$failed
 
-# The drop by layer reads the sign-off run's instance power and drop.
+# The hand-off views come first, because sign-off compares the committed
+# ones with them. The drop by layer reads the sign-off run's instance power
+# and drop.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(FINAL_DB) || status=1; \
