@@ -35,7 +35,12 @@ run that covers it. Rows marked open have no covering result yet.
        floorplan keeps room for the grant nets and spare cells.
      - Bench run ``test=shared`` passes (frozen design). Spare clusters in
        every pair channel, beside the load engine and in the control zone
-       (runs/first_placement.rst). ECO bench run: open.
+       (runs/first_placement.rst). ECO bench run ``test=grant``, part
+       ``grant_modulus``, on the patched RTL: a foreign modulus reads as
+       zeros, the result equals that of the same command with its own
+       modulus slot holding zeros, and the cycle count is the normal one
+       (``grant_cycle_delta`` 0). The specification leaves that result
+       undefined, since N = 0 is outside the ranges of its section 4.2.
    * - R2
      - A dependent 1,024-bit stream on one thread completes every 656 to 665
        cycles against 650, while a count taken from dispatch to the array

@@ -386,9 +386,9 @@ gated. The grant changes no control signal, so the hand-over, every wait of
 section 4.3 and the cycle counts of section 5 are those of ``mau`` whatever
 the grants and the operand values.
 
-The grant is formed from register state. In test mode (section 7.4) the scan
-chains set and read every register, so the grant is not enforced while
-``test_mode`` is 1.
+The grant is formed from register state and has no test-mode term, so it
+applies in test mode (section 7.4) as well. In that mode the scan chains set
+and read every register, the read registers of the banks included.
 
 8.2 Requesting context
 ----------------------

@@ -252,3 +252,51 @@ bench:
    obj_dir/Vmau_tb +test=workload +period_ns=1.25
 
 The ASAP7 clock gate cell needs a simulation model in such a build.
+
+9. Late change
+==============
+
+The bench of ``mau_eco`` is the frozen bench with eco/tb.patch applied, built
+by ``make eco-rtl`` under build/eco/tb beside the patched RTL. It is written
+from section 8 of the interface specification, and the reference model takes
+the read grant as an option (``Unit(grant=True)``), off for ``mau``. The runs
+``sizes``, ``shared`` and ``hazards`` hold foreign sources, so in ``mau_eco``
+they read the case files ``eco_sizes``, ``eco_shared`` and ``eco_hazards``,
+whose own-slot records equal the frozen ones. The other eight runs are
+unchanged. One new run, ``test=grant``, holds the parts below, each of which
+can also be run alone.
+
+================ ==============================================================
+Part             Cases
+================ ==============================================================
+grant_modulus    MUL at n = 4, 16, 17 and 32, SQR, ADD and SUB with a foreign
+                 modulus, each against a twin with its own modulus slot holding
+                 zeros: equal result and equal cycle count, also with other
+                 foreign contents
+grant_sources    Foreign A, B and all three sources, with the owner enabled,
+                 disabled or with a command in flight, against the model; SQR
+                 reading a foreign A twice
+grant_reads      Every requester reads slot 6 of every owner, with all contexts
+                 enabled, with the requester alone, and queued together so that
+                 hand-overs alternate; a pass in test mode
+grant_load       READ with CTX_ENABLE cleared at every word of the load; MUL with
+                 the bit cleared after, during, and cleared and set again in the
+                 load; an ADD queued behind a disabled context; presetn during
+                 own and foreign READs; a core reset in a MUL load and in a READ
+================ ==============================================================
+
+The bench prints ``FIGURE grant_zero_reads`` (foreign or inactive words seen
+to read as zero) and ``FIGURE grant_cycle_delta`` (the largest difference
+between a gated command's count and its twin's, which must be 0). The run
+``signoff run signoff/mau_eco.toml --only lock,design,bench,coverage,mutants``
+at commit 73eda83 gave 12 of 12 runs passing, ``grant_zero_reads`` 209, ``grant_cycle_delta``
+0, lines 626 of 626, branches 263 of 264 and mutants 30 of 30 (control 18 of
+20, the same two survivors as in section 6). On the frozen RTL the patched
+bench fails ``grant``, ``shared`` and ``hazards``, and with the enable term
+removed from a copy of the patched RTL ``grant_load`` fails 18 checks.
+
+In test mode the bench requires own words to be correct and accepts either
+zeros or contents for foreign words, so it does not check that the grant
+applies in that mode, as section 8.1 states. A write to CTX_ENABLE reaches
+the grant through the APB crossing, so only a constant offset between the
+write and the first gated word is checked, not its absolute cycle.
