@@ -1,0 +1,406 @@
+.. ==========================================================================
+.. integration.rst
+.. Integration notes of mau for the core
+.. ==========================================================================
+
+=============================
+Backing-MAU integration notes
+=============================
+
+1. Design
+=========
+
+``mau`` is the modular arithmetic unit of one core, placed in the core as a
+hard block. It is one flat block in ASAP7 of 187.056 x 151.200 um
+(28,283 um\ :sup:`2`) with 20 SRAM macros and 53,258 placed standard cells.
+It runs ``clk`` at 800 MHz and the APB clock ``pclk`` at 100 MHz, and every
+port is registered at the boundary (interface specification, section 2).
+Signals are routed on M1 to M7. M8 and M9 carry the supply only, and the
+supply pins are on M9.
+
+The signed-off layout is route-3, rebuilt by ``make signoff`` from a clean
+checkout of commit a25e719. Its whole sign-off run, signoff-6, gave SIGNOFF
+PASS in the func and shift modes. Figures in this document come from
+signoff-6 and from the own checks of the same ``make signoff``, unless
+another run is named. The kit's slow corner (SS) is 0.63 V at 100 C, the
+typical corner (TT) 0.70 V at 25 C and the fast corner (FF) 0.77 V at 0 C.
+
+The other runs on route-3 that this document uses are listed below.
+
+=================== ========================================================= ===========================
+Run                 Command                                                   Gives
+=================== ========================================================= ===========================
+power-ss, power-tt, ``signoff run signoff/mau.toml --only power`` with        Workload power per corner
+power-ff            ``-D power_corner=SS``, TT or FF, on route-3
+clock-tt            The project's clock report with the typical libraries     Latency at TT of the port
+                    loaded in place of the slow and fast ones, outside        registers and the SRAMs
+                    sign-off
+``make handoff``    Hand-off views from route-3's final database, the file    Section 11
+                    that signoff-6 read
+=================== ========================================================= ===========================
+
+2. Clocks
+=========
+
+2.1 Clock pins
+--------------
+
+The two clocks enter at the pins below. They are asynchronous to each other.
+
+======== ========== ============= ============ ============ =================
+Clock    Pin        Side, layer   Position     Func period  Uncertainty
+                                                            setup / hold
+======== ========== ============= ============ ============ =================
+``clk``  ``clk``    South, M5     x = 131.580  1.25 ns      40 / 8 ps
+``pclk`` ``pclk``   East, M4      y = 33.804   10 ns        300 / 8 ps
+======== ========== ============= ============ ============ =================
+
+Both clocks run at 10 ns in the shift mode. The ``clk`` tree drives 6,156
+registers and the clock pins of the 20 SRAMs, and the ``pclk`` tree drives 84
+registers in the control zone at the east edge.
+
+2.2 Insertion latency
+---------------------
+
+The latency of a sink is the mid-point of its early and late arrival from the
+clock pin on the extracted layout, so the 5% derates cancel. It is given
+below in picoseconds, with the number of sinks in parentheses. The SS and FF
+columns come from the project's clock report of signoff-6's ``make signoff``.
+At TT the registers come from signoff-6's clock figures, and the port
+registers and SRAMs from clock-tt, whose register rows equal signoff-6's to
+0.1 ps.
+
+=============================== ============== ============== ==============
+Sinks                           SS             TT             FF
+=============================== ============== ============== ==============
+``clk`` registers (6,156), mean 229.9          185.2          163.2
+``clk`` registers, range        204.1 to 257.9 161.2 to 211.8 139.5 to 189.7
+``clk`` port registers (153),   218.8          175.6          154.1
+mean
+``clk`` port registers, range   208.7 to 227.0 164.4 to 183.0 142.1 to 161.5
+SRAM clock pins (20), range     156.0 to 257.0 124.3 to 211.3 108.0 to 189.1
+``pclk`` registers (84), mean   71.0           54.5           46.8
+``pclk`` registers, range       68.0 to 73.0   51.5 to 56.5   43.6 to 48.9
+``pclk`` port registers (78),   68.0 to 73.0   51.5 to 56.4   43.6 to 48.9
+range
+=============================== ============== ============== ==============
+
+The port budgets of section 3 count from the mean arrival at the registers,
+so the core balances its registers that face ``mau`` to the clock at the
+``clk`` pin plus that mean (229.9, 185.2 and 163.2 ps), and to the ``pclk``
+pin plus 71.0, 54.5 and 46.8 ps. The ``clk`` port registers lie 9 to 11 ps
+ahead of the mean on average. Signoff-6 found the farthest port register
+21.3 ps from the mean at SS, 20.8 ps at TT and 21.1 ps at FF, against
+sign-off's limit of 62.5 ps. That offset is part of the block's own timing, and
+the core does not add it again.
+
+3. Port timing
+==============
+
+3.1 Reference, drive and load
+-----------------------------
+
+Every budget is an input or output delay against the register whose clock
+arrival is nearest the mean of its clock, found again at each corner
+(``at_mean_arrival`` in constraints/mau_func.sdc and mau_shift.sdc, as
+``signoff help timing`` describes). An input delay is the time that the core
+takes from its clock edge at that reference to the block's pin. An output
+delay is the time that the core needs from the pin to its own capturing edge.
+A minimum of 0 means that the block meets hold with no delay outside, so the
+core needs no hold delay at the boundary while its registers are clocked at
+the reference. Every input, the clocks included, is driven by a
+BUFx4_ASAP7_75t_R, and every output drives 10 fF.
+
+3.2 Functional mode
+-------------------
+
+The budgets of the func mode are listed below by interface, in picoseconds.
+
+============== ========================================= ======== ============ ============
+Interface      Ports                                     Clock    Input        Output
+                                                                  max / min    max / min
+============== ========================================= ======== ============ ============
+Core port      ``req_valid``, ``req_thread``,            clk      500 / 0
+               ``req_addr``, ``req_data``
+Core port      ``req_ready``, ``rsp_valid``,             clk                   500 / 0
+               ``rsp_thread``, ``rsp_data``
+Interrupts     ``irq``                                   clk                   625 / 0
+APB            ``psel``, ``penable``, ``pwrite``,        pclk     5,000 / 0
+               ``paddr``, ``pwdata``
+APB            ``prdata``, ``pready``, ``pslverr``       pclk                  5,000 / 0
+Scan outputs   ``scan_out[0]`` to ``scan_out[7]``        clk                   500 / 0
+Scan outputs   ``scan_out[8]``                           pclk                  5,000 / 0
+============== ========================================= ======== ============ ============
+
+The other inputs have no budget in this mode. ``rst_n`` and ``presetn`` are
+asynchronous, and their paths to the first stage of each reset synchronizer
+are bounded to 1,250 ps with no hold check. ``scan_in`` is bounded in the
+same way, because no flop captures it while ``scan_en`` is 0. ``test_mode``
+and ``scan_en`` are held at 0 by case analysis, and ``scan_out`` is then 0.
+
+Signoff-6 met every budget at every corner. Its worst setup slack (+35.9 ps
+at SS) and worst hold slack (+7.3 ps at FF) are both on paths inside the
+block.
+
+3.3 Shift mode
+--------------
+
+In the shift mode (``test_mode`` and ``scan_en`` at 1, both clocks at
+100 MHz), every port has 3,000 ps as input and as output, with a minimum of 0,
+against the mean arrival of its clock. That clock is ``pclk`` for the APB
+ports, ``presetn``, ``scan_in[8]`` and ``scan_out[8]``, and ``clk`` for every
+other port.
+
+4. Pins
+=======
+
+The pins are summarized below by interface and side. Positions are the
+centres of the pin shapes in um from the die's lower-left corner, and bits
+run from west to east on the south side and from south to north on the east
+side. No pin is on the west side. Every pin with its layer, position and order
+along its side is listed in the pin order view, views/mau/mau_pin_order.txt.
+
+================ ====== ====== ===== ====================== ================================================
+Interface        Side   Layer  Pins  Extent (um)            Order along the side
+================ ====== ====== ===== ====================== ================================================
+Core port, clk   South  M5     147   x = 102.828 to 157.308 ``req_valid``, ``req_thread``, ``req_addr``,
+and rst_n                                                   ``req_data``, ``req_ready``, ``clk``,
+                                                            ``rst_n``, ``rsp_valid``, ``rsp_thread``,
+                                                            ``rsp_data``
+Interrupts       East   M4     8     y = 24.780 to 32.652   ``irq[0]`` to ``irq[7]``
+APB, pclk and    East   M4     83    y = 33.804 to 126.444  ``pclk``, ``presetn``, ``psel``, ``penable``,
+presetn                                                     ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+                                                            ``pready``, ``pslverr``
+Scan and test    North  M5     20    x = 24.012 to 184.236  ``scan_in[i]`` then ``scan_out[i]`` for chains 0
+                                                            to 3, ``test_mode``, ``scan_en``, chains 4 to 8
+Supply           Area   M9     2     x = 3.160 to 183.160   ``VSS`` and ``VDD`` straps in turn from the west
+                                                            (section 5)
+================ ====== ====== ===== ====================== ================================================
+
+5. Supply
+=========
+
+5.1 Supply pins and feed points
+-------------------------------
+
+The supply pins are the block's M9 straps, 2.0 um wide, which run north to
+south from y = 2.151 to 149.049 um. The straps of each net are 6.0 um apart,
+and the two nets alternate every 3.0 um. The core's grid must feed each net at
+both ends of every M9 strap, at the points where the sign-off IR analysis
+feeds it (the power sources of signoff/mau.toml). The straps and feed points
+are listed below.
+
+===== ====== ======================= ======= ============ ======================
+Net   Straps Strap centres x (um)    Pitch   Feed points  Feed points y (um)
+===== ====== ======================= ======= ============ ======================
+VDD   30     6.160 to 180.160        6.0 um  60           3.151 and 148.049
+VSS   31     3.160 to 183.160        6.0 um  62           3.151 and 148.049
+===== ====== ======================= ======= ============ ======================
+
+5.2 Static drop
+---------------
+
+Signoff-6 solved each rail at the workload power of 97.7 mW at TT, with ideal
+supplies at those feed points. The drop of the block and the drop of the
+core's grid add, so the core's grid may take only what the block leaves of the
+specification's 3% (21.0 mV of 0.70 V) between the core's supply and the feed
+points. The shares per rail are given below.
+
+===== ================== ========================================== ===================
+Rail  Block's drop       Worst point (um)                           Left to the core
+===== ================== ========================================== ===================
+VDD   16.1 mV (2.30%)    ``u_working_b/u_macro`` (113.638, 94.704)  4.9 mV (0.70%)
+VSS   18.5 mV (2.65%)    ``clkbuf_4_1__f_clk_trunk_16392_regs``     2.5 mV (0.35%)
+                         (43.794, 50.760)
+===== ================== ========================================== ===================
+
+The drop was solved at the TT power only and rests on the SRAM power
+estimate (section 10). It is static, and no current density limit was
+checked.
+
+6. Power
+========
+
+The power of the bench's workload run (88 operations in 55.4 us) is given
+below per corner, in mW. Signoff-6 gives it at TT, the power corner of
+signoff/mau.toml. Power-ss and power-ff read the same activity with that
+corner's libraries, and power-tt reproduced signoff-6's 97.69 mW.
+
+====== ========= ================ ============ ============ ======== ==================
+Corner Total     Standard cells   of which     of which     SRAMs    Run
+                                  leakage      clock tree
+====== ========= ================ ============ ============ ======== ==================
+SS     94.74     17.97            0.745        4.81         76.76    power-ss
+TT     97.69     20.93            0.087        5.38         76.76    signoff-6, power-tt
+FF     104.81    28.04            0.050        7.60         76.77    power-ff
+====== ========= ================ ============ ============ ======== ==================
+
+The standard cells leak 8.6 times as much at SS as at TT. The SRAMs have a
+typical model only, so their 54.4 mW of pin power (2.58 mW of it leakage)
+and the 22.4 mW of array power that the specification's limits add (1.0 mW
+per operand bank and 1.6 mW per working bank) are the same at every corner.
+The SS total is therefore below the TT total, since the cells run at 0.63 V
+there. Glitch power is not counted, because the activity comes from a run
+without cell delays.
+
+7. Keep-out
+===========
+
+A keep-out of 24 x 24 um lies a third of the core width in from the west edge,
+centred north to south, from (51.084, 63.720) to (75.084, 87.720) um of the
+die (Backing-MAU implementation, section 6). It holds a placement blockage and
+obstructions on M1 to M7, and the block's grid on M1 to M7 is cut around it.
+The block therefore places no cell and routes no signal there, and its M8 and
+M9 supply straps pass over it.
+
+Neither the specification nor the plan states what the core places in the
+keep-out, so its use is for the core's floorplan to set, on M7 and below. The
+LEF abstract (section 11) obstructs M1 to M9 over the whole block, keep-out
+included, so a core that uses the keep-out needs an abstract with an opening
+there.
+
+8. Scan
+=======
+
+Every flop but the ten synchronizer and reset-synchronizer flops is a scan
+flop, stitched into nine chains by location after global placement. The
+chains are listed below from the placement's chain report, with the polarity
+that the scan shift simulation of signoff-6's ``make signoff`` found on the
+final netlist. An inverting chain gives on ``scan_out`` the complement of the
+bit that entered ``scan_in`` one chain length earlier.
+
+=========== ====== ============= ====================== ======================== ==========
+Chain       Clock  Flops         Scan input             Scan output              Polarity
+=========== ====== ============= ====================== ======================== ==========
+0 to 7      clk    769 each      ``scan_in[0]`` to [7]  ``scan_out[0]`` to [7]   Inverting
+8           pclk   78            ``scan_in[8]``         ``scan_out[8]``          True
+=========== ====== ============= ====================== ======================== ==========
+
+The test controls are used in this order (interface specification,
+sections 5 and 7.4):
+
+1. ``test_mode`` is set to 1 and held as a static level for the whole test.
+   It bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` act
+   directly, and it opens the ``scan_out`` gates.
+2. ``rst_n`` and ``presetn`` are held high while the chains shift.
+3. ``scan_en`` at 1 shifts. Every scan flop takes its scan input and every
+   clock gate is open. Each clock shifts at 100 MHz at most. No chain crosses
+   between the clocks, and the simulation shifted the ``clk`` chains and the
+   ``pclk`` chain apart, each with the other clock held low.
+4. ``scan_en`` at 0 with ``test_mode`` at 1 captures. Capture is not a
+   sign-off mode, and its timing was not checked.
+5. ``test_mode`` returns to 0 for functional use, and ``scan_out`` is then 0.
+
+9. Resets
+=========
+
+Both resets are active low and are synchronized on both edges by two flops
+on their own clock. Their minimum lengths count cycles of both clocks, so
+both clocks must run while a reset is held. They can be asserted in any order
+and can overlap (interface specification, section 7).
+
+=========== ====== ===================== =============================================
+Reset       Clock  Minimum low           Clears
+=========== ====== ===================== =============================================
+``rst_n``   clk    60 ns (6 pclk         Queues, contexts, scheduler, load engine,
+                   periods, 48 clk       array, register file, ``req_ready``,
+                   cycles)               ``rsp_valid`` and ``irq``. The operand and
+                                         working banks keep their contents, which are
+                                         undefined after power-up. APB accesses end
+                                         with PSLVERR until the reset has been seen
+                                         released.
+``presetn`` pclk   40 ns (4 pclk         The APB bridge only. The core, the registers
+                   periods)              and ``irq`` keep their state.
+=========== ====== ===================== =============================================
+
+10. Estimates
+=============
+
+The SRAMs ``fakeram7_128x64`` (16 operand banks) and ``fakeregfile_128x64``
+(4 working banks) have a typical Liberty model only, and every corner times
+them with a 10% derate early and late. These figures rest on those models and
+are estimates:
+
+- the timing of every path into or out of an SRAM, at every corner, which
+  includes the worst hold path of both modes (+7.3 ps at FF, into the address
+  of the SRAM of ``g_bank[5]``),
+- the SRAM power of 76.8 mW at every corner, and so each corner's total in
+  section 6,
+- the static drop of section 5, which is solved at that power.
+
+The port budgets, the latency at the registers and the port arcs of the
+hand-off models pass through no SRAM.
+
+11. Hand-off views
+==================
+
+``make handoff`` builds the views from a final database (by default
+build/flow/mau/6_final.odb) into build/flow/handoff/mau/, in openroad sessions
+of 4 threads, each redone when the content of its inputs changes. ``make
+handoff-views`` copies the LEF, the models and the pin order to views/mau/,
+where they are committed, and sign-off compares them with a fresh build. The
+views are listed below.
+
+========================= ================================================ =========================
+File                      Contents                                         Written by
+========================= ================================================ =========================
+mau.lef                   Abstract with the outline, signal pins on M4     flow/handoff.tcl
+                          and M5, supply pins on M9 and obstructions on
+                          M1 to M9
+mau.v, mau_pg.v           Netlist without the physical-only cells, and     flow/handoff.tcl
+                          netlist of every cell with supply pins for LVS
+mau_func.sdc,             Constraints of each mode, written out resolved   flow/handoff_sdc.tcl
+mau_shift.sdc             with the reference pin of every budget
+mau_ss.spef, mau_tt.spef, Parasitics of the final layout                   flow/handoff.mk
+mau_ff.spef
+mau_ss.lib, mau_tt.lib,   Timing model of each corner                      flow/timing_model.tcl
+mau_ff.lib
+mau_pin_order.txt         Side, layer, position and order of every pin     flow/pin_order.tcl
+mau.gds                   Layout                                           flow/handoff.mk (copy)
+========================= ================================================ =========================
+
+Note the following when the views are used:
+
+- Each model is written in a session of its own with that corner's libraries
+  only. With several corners loaded, the fast model takes the slow
+  clock-to-output and hides hold misses at the core level.
+- The models read a copy of the resolved func constraints without
+  ``set_driving_cell``, because ``write_timing_model`` would add the clock
+  port's driving cell (about 25 ps) to every arc. Their arcs start at the
+  pins, and the core times its own drivers on top. The hand-off SDCs keep
+  BUFx4_ASAP7_75t_R as the driving cell of every input, as sign-off did.
+- Each of the 111 functional outputs has one clock-to-output table, from the
+  rising edge of its clock. Each data input of the core port and the APB has
+  a setup and a hold table, except ``paddr[1:0]``, which the block ignores.
+- The 5% derates and the SRAMs' 10% are already inside the model tables, so
+  the core must not derate the model again.
+- The models hold the func mode only. ``scan_out`` has no arc, and
+  ``scan_in``, ``rst_n`` and ``presetn`` carry only the setup check of their
+  1,250 ps bound. Shift timing at the core level needs the netlist, the SPEF
+  and mau_shift.sdc.
+- The three SPEF files hold the same extraction, because the kit has one set
+  of extraction rules. The corners differ in the cells only.
+- The SRAM cells are empty in mau.gds (``fakeram7_128x64`` and
+  ``fakeregfile_128x64`` hold no shape), and their layout must be supplied
+  when the GDS is merged.
+- The model session of each corner gives signoff-6's worst slacks, setup
+  +35.9, +369.1 and +525.8 ps and hold +31.5, +19.8 and +7.3 ps at SS, TT
+  and FF.
+
+12. Late change
+===============
+
+In ``mau_eco`` (interface specification, section 8) each operand bank's read
+register loads only under a grant of the bank's own context while that
+context is enabled. A foreign or disabled source reads as zeros, and a READ
+of a foreign slot returns zeros on ``rsp_data``. No port is added and no cycle
+count changes, so the pins, the protocol and the budgets of section 3 stay as
+they are. The physical change is made on route-3 and keeps its outline, pins
+and macro placement, moving no existing cell (Backing-MAU implementation,
+section 8), so the pin view, the keep-out and the supply pins also stay as
+given here.
+
+The physical change is in progress, and its own sign-off run has not run
+yet. The latency, timing, power and drop of ``mau_eco`` and its hand-off
+views are to be confirmed by that run, and every figure above is that of
+``mau``.

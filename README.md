@@ -123,4 +123,5 @@ folder, and `make signoff` passes it to the sign-off run as the variable
   sizes derived, and the RTL freeze.
 - doc/design_review.rst: the faults found in the plan and their coverage.
 - doc/testbench.rst: the bench runs, what each covers, and coverage.
+- doc/integration.rst: clocks, budgets, pins, supply, power and hand-off views.
 - runs/: the run table, the run records and the layout picture.
