@@ -253,11 +253,10 @@ obstructions on M1 to M7, and the block's grid on M1 to M7 is cut around it.
 The block therefore places no cell and routes no signal there, and its M8 and
 M9 supply straps pass over it.
 
-Neither the specification nor the plan states what the core places in the
-keep-out, so its use is for the core's floorplan to set, on M7 and below. The
-LEF abstract (section 11) obstructs M1 to M9 over the whole block, keep-out
-included, so a core that uses the keep-out needs an abstract with an opening
-there.
+The keep-out is for the core's thermal diode and ring-oscillator monitor,
+which the core places and routes there on M7 and below. The LEF abstract
+(section 11) leaves it open on the implant layers and on M1 to M7, and
+obstructs M8 and M9 over it, where the block's supply straps run.
 
 8. Scan
 =======
@@ -346,7 +345,7 @@ File                      Contents                                         Writt
 ========================= ================================================ =========================
 mau.lef                   Abstract with the outline, signal pins on M4     flow/handoff.tcl
                           and M5, supply pins on M9 and obstructions on
-                          M1 to M9
+                          M1 to M9, open over the keep-out on M1 to M7
 mau.v, mau_pg.v           Netlist without the physical-only cells, and     flow/handoff.tcl
                           netlist of every cell with supply pins for LVS
 mau_func.sdc,             Constraints of each mode, written out resolved   flow/handoff_sdc.tcl

@@ -157,8 +157,9 @@ pclk. Each scan_out is the last flop of its chain ANDed with test_mode.
 6.1 Outline
 -----------
 
-The core area follows from the cells after scan, the macros and the
-keep-out:
+The core area follows from the cells after scan, the macros and the 24 x
+24 um keep-out, which holds the core's thermal diode and ring-oscillator
+monitor:
 
     A = (6,673 + 6,902) / 0.52 + 576 = 26,682 um\ :sup:`2`
 
