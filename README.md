@@ -69,14 +69,21 @@ Closed:
 
 Open:
 - The late change (`mau_eco`): its specification (doc/interface.rst,
-  section 8), RTL patch, patched synthesis (`make eco-synth`) and bench
-  data are in; its testbench patch, the physical ECO on route-3, its
-  sign-off configuration and R1's bench run are in progress.
+  section 8), RTL patch, patched synthesis (`make eco-synth`), reference
+  model option and bench patch are in, and its function sign-off passes in
+  CI (bench run `test=grant`, `grant_zero_reads` 209, `grant_cycle_delta`
+  0; coverage and mutants as the frozen design's, doc/testbench.rst
+  section 9). The physical ECO on route-3 and its whole sign-off run are
+  not finished.
 - Hand-off views: `make handoff` builds GDS, LEF, a Liberty model per
   corner (one corner per session), netlists, SPEF and SDC by mode and the
-  pin order from a final database. The views are not yet committed under
-  views/ nor compared by sign-off ([[rebuilt]]), and `make signoff` does
-  not yet call it. Integration notes and release 1.0 are not written.
+  pin order from a final database, and `make signoff` now builds them
+  before the sign-off run. The LEF, models and pin order of route-3 are
+  committed under views/mau and pass [[rebuilt]] against a build from
+  route-3, but no clean `make signoff` has run with them yet. The views of
+  `mau_eco` and release 1.0 are not made. The integration notes
+  (doc/integration.rst) give the figures of route-3; their late-change
+  section waits for the ECO's own sign-off run.
 - The static drop splits as 1.57% in M8 and M9 and 0.79% below on VDD,
   and 1.15% and 1.51% on VSS, where the rails under the SLVT clock buffers
   west of the array take 1.07% (runs/ir_layers.rst). The plan gives 2.0%
