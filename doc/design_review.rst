@@ -151,3 +151,162 @@ run that covers it. Rows marked open have no covering result yet.
      - A command to a full queue is accepted and discarded, and sets
        ERROR.OVF of its thread. Software reads the queue level first.
      - Bench run ``test=queue``, with a disabled context, passes
+
+1.1 Late change
+---------------
+
+The specification of the late change (interface specification, section 8)
+was broken in the same way, with only the requirements and that
+specification at hand, against concrete cases (disables, resets and APB
+writes at each point of a load, foreign sources of every opcode, reads
+across contexts and in flight, test mode and scan enable, the result port
+between READs, the register crossing after each reset and the cycle
+arithmetic of section 5), and its findings are listed below with the sections
+of the interface specification that were changed.
+
+.. list-table:: Late change review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A write of CTX_ENABLE = 0x00 is in its access phase when presetn
+       falls, during the load of a MUL of context 2. The specification said
+       both that an APB reset leaves the load alone and that the write can
+       still land.
+     - Medium
+     - A write in flight lands at one clk edge or not at all, an APB reset
+       has no effect of its own on a load, and the rows on CTX_ENABLE then
+       apply (sections 7.2 and 8.4).
+     - Bench run ``test=reset_apb`` on ``mau`` and ``mau_eco``, presetn in
+       each cycle of an APB write: the register ends with its old or its new
+       value, and the first read after presetn is correct. Open for a
+       CTX_ENABLE write caught by presetn in a load, which no run makes.
+   * - E2
+     - Context 1 reads slot 3 of context 0. Whether the bank's read register
+       then holds 0 or context 0's word was not stated, and the register can
+       be shifted out.
+     - Medium
+     - The grant enters the bank's read enable, which selects the data input
+       of the read register, so the register is loaded with 0. The macro
+       output still holds the word but reaches no register in functional
+       mode (section 8.1).
+     - Open. No run observes the read register. ECO bench run
+       ``test=grant``, part ``grant_reads``, checks only that such words
+       reach ``rsp_data`` as 0.
+   * - E3
+     - A thread's word stays in its bank through rst_n. In test mode a
+       capture with the read enable loaded by the chains puts any bank word
+       on ``scan_out``, so the grant protects nothing there.
+     - Medium
+     - None in the design. The specification states that the requirement
+       holds in functional mode only and that test_mode is raised only while
+       no bank holds data private to a thread (sections 7.4 and 8.1).
+     - Open. No run captures a bank word through the chains, and the scan
+       shift simulation checks shifting only.
+   * - E4
+     - scan_en is high for one cycle with test_mode low during a load. Every
+       scan flop and clock gate takes scan_en with no test_mode term, so
+       every flop takes its predecessor's value and words move between
+       contexts.
+     - Medium
+     - None in the design. scan_en held at 0 whenever test_mode is 0 is a
+       rule of the port (ports table and section 7.4).
+     - Open. The functional mode of sign-off holds scan_en at 0 by case
+       analysis, and no bench run raises scan_en.
+   * - E5
+     - presetn rises and the master's setup phase ends while the bridge is
+       still in reset, so the bridge first sees the access phase. The outputs
+       during the bridge reset, the outcome of the access and its length were
+       not given.
+     - Medium
+     - pready, pslverr and prdata are 0 from the third pclk edge after
+       presetn falls to the third after it rises. The bridge then takes the
+       access in its access phase, and it completes normally in at most 7
+       pclk cycles (section 7.2).
+     - Bench run ``test=reset_apb``, every step with presetn alone: the
+       first read, started in the first pclk cycle after presetn rises,
+       completes OKAY with the register's value. Open for the 7-cycle bound and the outputs
+       during the bridge reset, which no run checks.
+   * - E6
+     - A clear of CTX_ENABLE[t] at the hand-over edge, a clear between the
+       addressing and the sampling of a READ's last word, and the clk edge at
+       which an APB write lands each had two readings.
+     - Medium
+     - A hand-over needs the bit in the two cycles before it, the load is
+       the span of the sampling cycles, and a write lands at one clk edge
+       between the end of its setup phase and the rise of pready (sections
+       6.1 and 8.4).
+     - ECO bench run ``test=grant``, part ``grant_load``: each READ of the
+       sweep returns its words up to some word and zeros after it, every
+       split at one delay from psel (8 cycles) and before the write
+       completes, every kept count from 1 to e occurs, and a READ issued
+       after the clear waits for the enable. Open for the edge that stops a
+       hand-over, which is not checked.
+   * - E7
+     - Context 0's MUL loads after thread 1's READ. What ``rsp_data`` and
+       ``rsp_thread`` show while ``rsp_valid`` is 0 was not stated.
+     - Medium
+     - None in the design. They are loaded only with READ words and hold the
+       last one and its thread, through a core reset too, and the receiver
+       samples them only with ``rsp_valid`` (sections 3.3 and 7.1).
+     - Open. No run looks at ``rsp_data`` or ``rsp_thread`` while
+       ``rsp_valid`` is 0.
+   * - E8
+     - A MUL at n = 32 has CTX_ENABLE cleared in its load. Its result was
+       undefined, with no statement of which words read as 0.
+     - Low
+     - The order in which the words are sampled is given, and the result is
+       that of ``mau`` with every word that read as 0 replaced by 0 (section
+       8.4).
+     - Open. ECO bench run ``test=grant``, part ``grant_load``, checks the
+       count, BUSY, CTX_STATUS, IRQ_PENDING and ERROR of such MULs, not
+       their results.
+   * - E9
+     - A word accepted just after rst_n falls, a core reset during a store,
+       and the latest edge at which req_ready rises had no stated outcome.
+     - Low
+     - A word accepted at any edge after the fall never reaches its bank, a
+       cut store leaves words 0 up to some word new and the others old, and
+       req_ready rises at the second edge after release (section 7.1).
+     - Bench run ``test=reset_core`` on ``mau`` and ``mau_eco``, rst_n
+       falling in each cycle of a burst: every word accepted after the fall
+       reads back as the old word. Open for the cut store, which no run
+       makes, and for the edge of req_ready, since ``test=resets`` checks
+       only its earliest edge.
+   * - E10
+     - An APB access starting 1 to 3 pclk cycles after rst_n rises ends with
+       PSLVERR or normally with no stated window, and the response to a
+       write in flight at a core reset was not given.
+     - Low
+     - A setup phase that ends at the first or second pclk edge after the
+       rise is refused, at the fourth or later served, at the third either.
+       A write in flight ends with OKAY or PSLVERR and leaves its register at
+       the reset value (section 7.1).
+     - Bench run ``test=reset_apb``, rst_n in each cycle of an APB write:
+       OKAY or PSLVERR, and the register reads its reset value afterwards.
+       ``test=resets`` checks that the first write after rst_n rises takes
+       effect exactly when it ends OKAY. Open for the window, which no run
+       checks.
+   * - E11
+     - The derivation of the presetn minimum added up to 43.75 ns, which
+       rounds up to 5 pclk periods, against the stated 4.
+     - Low
+     - Derivation rewritten: the bridge reset lasts as long as presetn less
+       one pclk period of sampling and must cover 3 clk cycles and 2 pclk
+       periods, 33.75 ns in all (section 7.2).
+     - Bench runs ``test=resets`` and ``test=reset_apb`` with presetn at 40
+       ns, in each clk cycle of an access and 0.1 ns before each pclk edge:
+       the first read after presetn returns the register's value.
+   * - E12
+     - The interrupt bound ran from the last result word written, which a
+       READ does not have.
+     - Low
+     - For a READ the bound of 4 cycles runs from the cycle in which its last
+       word is on ``rsp_data`` (section 6.3).
+     - Open. The bench measures the interrupt delay of MUL, SQR, ADD and SUB
+       only.

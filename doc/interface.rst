@@ -53,7 +53,7 @@ Port                    Dir   Width Clock   Function
 ``pready``              out   1     pclk    APB ready
 ``pslverr``             out   1     pclk    APB error
 ``test_mode``           in    1     --      Scan test mode, static in every mode
-``scan_en``             in    1     --      Scan shift enable
+``scan_en``             in    1     --      Scan shift enable, 0 whenever test_mode is 0
 ``scan_in``             in    9     --      Scan chain inputs
 ``scan_out``            out   9     --      Scan chain outputs, 0 while test_mode is 0
 ======================= ===== ===== ======= ===============================================
@@ -98,6 +98,12 @@ A READ command returns its words on ``rsp_data`` with ``rsp_valid`` high, one
 word per cycle in consecutive cycles, word 0 first, with ``rsp_thread`` equal
 to the context that issued the READ. There is no back-pressure. ``rsp_valid``
 is 0 in every other cycle.
+
+``rsp_data`` and ``rsp_thread`` are loaded only with a READ word, so in every
+cycle with ``rsp_valid`` 0 they hold the last word returned and its thread.
+The core reset does not clear them, and they are undefined after power-up
+until the first READ. The receiver must sample them only with ``rsp_valid``
+high.
 
 4. Commands
 ===========
@@ -243,11 +249,13 @@ and 2,213 for a 2,048-bit MUL at S = 2).
 The register file is reached over APB3 on ``pclk``. Each access crosses to
 the core clock and back, so an access lasts 5 pclk cycles with its setup phase,
 and 6 when it starts straight after the previous one. An access refused while
-the core is in reset lasts 2 cycles. Writes to
-read-only registers complete normally and have no effect. Only word accesses are defined, and paddr[1:0] is ignored. An access
-to an unmapped address completes with PSLVERR, reads as 0 and has no effect.
-While the core is in reset every access completes with PSLVERR, reads as 0
-and has no effect.
+the core is in reset lasts 2 cycles. A write takes effect in the core at one
+clk edge, after the pclk edge that ends its setup phase and before the pclk
+edge at which ``pready`` rises. Writes to read-only registers complete
+normally and have no effect. Only word accesses are defined, and paddr[1:0]
+is ignored. An access to an unmapped address completes with PSLVERR, reads as
+0 and has no effect. While the core is in reset every access completes with
+PSLVERR, reads as 0 and has no effect.
 
 6.2 Register map
 ----------------
@@ -273,7 +281,9 @@ Offset   Name            Type  Reset        Fields
 
 ``irq[t]`` is IRQ_PENDING[t] AND IRQ_ENABLE[t], from a register. IRQ_PENDING[t]
 is set by the completion of a command of context t whose IRQ bit is 1, and
-``irq[t]`` is high at most 4 cycles after the last result word is written.
+``irq[t]`` is high at most 4 cycles after the last result word is written,
+or for a READ at most 4 cycles after the cycle in which its last word is on
+``rsp_data``.
 A set and a clear of the same bit in one cycle leave it set. The same holds
 for ERROR.
 
@@ -311,21 +321,35 @@ from the same queue
 7.1 Core reset
 --------------
 
-``rst_n`` is synchronized on both edges by two flip-flops on ``clk`` before any
-use, so the core reset asserts at the second rising edge after ``rst_n``
-falls and releases at the second rising edge after it rises. The core reset
-clears every queue, context, the scheduler, the load engine, the array, the
-register file and ``req_ready``, ``rsp_valid`` and ``irq``. The operand and
-working banks keep their contents, which are undefined after power-up. A word
-accepted in the cycles between the fall of ``rst_n`` and the core reset is
-dropped with the rest of the core's state. ``req_ready`` is 0 while the core
-reset is asserted, and rises no earlier than the second edge after release.
+``rst_n`` is synchronized on both edges by two flip-flops on ``clk`` before
+any use, so the core reset asserts at the second rising edge after ``rst_n``
+falls, takes effect from the next edge on, and releases at the second rising
+edge after ``rst_n`` rises. The core reset clears every queue, context, the
+scheduler, the load engine, the array, the register file and ``req_ready``,
+``rsp_valid`` and ``irq``. The operand and working banks keep their contents,
+which are undefined after power-up, and ``rsp_data`` and ``rsp_thread`` keep
+theirs (section 3.3).
+
+A bank write, from the core port or from the store, is made only when it is
+presented to the bank in the cycle in which ``rst_n`` falls or earlier. A word
+accepted at any edge after the fall therefore never reaches its bank, and the
+row keeps its old word. A word accepted earlier is written unless it still
+waits in the port in that cycle (section 6.4), in which case it is dropped as
+well. A store cut by the core reset leaves the destination words from word 0
+up to some word with the new result and the others with their old contents.
+``req_ready`` is 0 from the third edge after ``rst_n`` falls and rises at the
+second edge after release.
 
 The APB side sees the core reset through a synchronizer on pclk and answers
-PSLVERR from then until the core reset has been released and seen. The
-clock-domain response register is not reset by the core reset, so an APB
-read in flight completes either with its data or with PSLVERR, never with a
-cleared value and OKAY.
+PSLVERR from then until the core reset has been released and seen. After
+``rst_n`` rises, an access whose setup phase ends at the first or second pclk
+edge after the rise is refused with PSLVERR, one that ends at the fourth edge
+or later is served as in section 6.1, and one that ends at the third edge can
+end either way. An access in flight when the core reset asserts ends with
+OKAY or with PSLVERR. The clock-domain response register is not reset by the
+core reset, so a read completes either with its data or with PSLVERR, never
+with a cleared value and OKAY. A write leaves its register at the reset value
+once the core reset has ended, whatever its response.
 
 The minimum length of ``rst_n`` low is 6 pclk periods (60 ns, 48 clk
 cycles). It covers 2 clk cycles of synchronizer, up to 3 pclk periods for the
@@ -336,16 +360,31 @@ pclk periods.
 7.2 APB reset
 -------------
 
-``presetn`` is synchronized on both edges by two flip-flops on ``pclk``. It
-clears the APB bridge only. The core keeps running, and the registers and
-``irq`` keep their state. An APB write in flight completes in the core as
-issued or not at all. After release the bridge starts no new request until it
-has seen the core's acknowledge low.
+``presetn`` is synchronized on both edges by two flip-flops on ``pclk``, so
+the bridge reset asserts at the second pclk edge after ``presetn`` falls,
+takes effect from the next edge on, and releases at the second edge after
+``presetn`` rises. It clears the APB bridge only. The core keeps running, and
+the registers and ``irq`` are not reset. A write in flight when ``presetn``
+falls either takes effect in the core, at one clk edge as in section 6.1, or
+has no effect.
 
-The minimum length of ``presetn`` low is 4 pclk periods (40 ns). It covers 2
-pclk periods of synchronizer, 3 clk cycles for the core to see the request
-fall and drop its acknowledge, and 2 pclk periods for the bridge to see the
-acknowledge low, rounded up.
+From the third pclk edge after ``presetn`` falls until the third edge after it
+rises, ``pready``, ``pslverr`` and ``prdata`` are 0 and no access is taken.
+From that edge on, the bridge takes an access at the first edge at which
+``psel`` is 1, whether that edge ends the setup phase or falls in the access
+phase. An access whose setup phase ends before the third edge is thus held
+with ``pready`` low and completes normally, in at most 7 pclk cycles with its
+setup phase. The master must start no access before ``presetn`` rises. After
+release the bridge starts no new request until it has seen the core's
+acknowledge low, which at the minimum length below has already happened.
+
+The minimum length of ``presetn`` low is 4 pclk periods (40 ns). Since both
+edges pass the same synchronizer, the bridge stays in reset as long as
+``presetn`` is low, less up to one pclk period of sampling. In that time the
+core must see the request fall and drop its acknowledge (3 clk cycles) and
+the bridge must see the acknowledge low (2 pclk periods), 23.75 ns in all.
+With the period of sampling this gives 33.75 ns, rounded up to whole pclk
+periods.
 
 7.3 Both resets
 ---------------
@@ -357,8 +396,19 @@ their minimum lengths, the unit is in its reset state once both are released.
 -------------
 
 With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
-and ``presetn`` act directly, and every clock gate is enabled while
-``scan_en`` is high. ``scan_out`` is 0 whenever ``test_mode`` is 0.
+and ``presetn`` act directly. With ``scan_en`` low, test mode runs as
+functional mode. ``scan_out`` is 0 whenever ``test_mode`` is 0.
+
+``scan_en`` drives the scan enable of every scan flop and every clock gate
+with no ``test_mode`` term. While it is high every clock gate is enabled and
+every flop but the synchronizers takes the value of its predecessor in the
+chain, in functional mode as well. ``scan_en`` must therefore be held at 0
+whenever ``test_mode`` is 0.
+
+The chains set and read every flip-flop but the synchronizers, the read
+registers of the operand banks included. The banks keep their contents
+through ``rst_n`` and test mode, so a capture in test mode can load any bank
+word into a read register and shift it out on ``scan_out``.
 
 8. Late change
 ==============
@@ -379,16 +429,24 @@ CTX_ENABLE is 1. The requesting context always has its command in flight
 while its words are read, so its CTX_ENABLE bit is the only activity term
 that can be 0.
 
-The grant is applied to every word on its own, at the bank's read register.
-A word read without grant reaches the load engine as 0. The bank contents,
-the operand writes from the core port and the store of results are not
-gated. The grant changes no control signal, so the hand-over, every wait of
-section 4.3 and the cycle counts of section 5 are those of ``mau`` whatever
-the grants and the operand values.
+The grant is applied to every word on its own. It is registered with the
+bank's read enable in the cycle after the load engine addresses the word, and
+that enable selects the data input of the bank's read register. A word read
+without grant is thus loaded into the read register as 0 and reaches the load
+engine as 0. The bank macro is read either way, and its output holds the word
+until the bank's next read, but in functional mode that output reaches no
+register. The bank contents, the operand writes from the core port and the
+store of results are not gated. The grant changes no control signal, so the
+hand-over, every wait of section 4.3 and the cycle counts of section 5 are
+those of ``mau`` whatever the grants and the operand values.
 
-The grant is formed from register state and has no test-mode term, so it
-applies in test mode (section 7.4) as well. In that mode the scan chains set
-and read every register, the read registers of the banks included.
+The grant is formed from register state and has no test-mode term, so with
+``scan_en`` low it applies in test mode as well. The scan chains, however,
+set and read every flip-flop, the read enables and the grant terms included,
+and a capture can load any word of any bank into a read register and shift it
+out on ``scan_out`` (section 7.4). The grant therefore protects the bank
+contents in functional mode only, and ``test_mode`` must be raised only while
+no operand bank holds data that must stay private to its thread.
 
 8.2 Requesting context
 ----------------------
@@ -436,24 +494,35 @@ IRQ_PENDING       Set at completion when the IRQ bit is 1, and ``irq[t]``
 ERROR             Unchanged, since no ERROR bit marks a foreign source
 ================= ===========================================================
 
-The result depends on the granted words alone, so the contents of a foreign
-bank never reach a destination slot, ``rsp_data`` or a register. Where the
-operands, with zeros in place of the foreign ones, meet the ranges of section
-4.2, the result follows section 4.2. For example, an ADD with a foreign B
-writes A, and a MUL with a foreign A writes a multiple of N below 2N. A
-foreign modulus reads as N = 0, which is outside those ranges, so the result
-is undefined.
+The result depends on the granted words alone, so in functional mode the
+contents of a foreign bank never reach a destination slot, ``rsp_data`` or a
+register. Where the operands, with zeros in place of the foreign ones, meet
+the ranges of section 4.2, the result follows section 4.2. For example, an
+ADD with a foreign B writes A, and a MUL with a foreign A writes a multiple
+of N below 2N. A foreign modulus reads as N = 0, which is outside those
+ranges, so the result is undefined.
 
 8.4 Disable and reset during a load
 -----------------------------------
 
 The grant samples CTX_ENABLE[t] once for each word, in the cycle after the
 load engine addresses that word. With the hand-over in the cycle after edge h
-(section 5), the words of an operation are addressed in the cycles after
-edges h to h + 3 ceil(e/2) - 1, and word w of a READ in the cycle after edge
-h + w. A READ word is therefore gated by the value that CTX_ENABLE[t] holds
-four cycles before the word is on ``rsp_data``. A write to CTX_ENABLE takes
-effect in the core at a cycle that the APB crossing sets (section 6.1).
+(section 5), group g of an operation (g = 0 to ceil(e/2) - 1) is addressed in
+the cycles after edges h + 3g, h + 3g + 1 and h + 3g + 2, as N[2g] with
+A[2g+1], then A[2g] with B[2g+1], then B[2g] with N[2g+1]. The last group has
+no odd word when e is odd, and SQR reads A in place of B. Word w of a READ is
+addressed in the cycle after edge h + w. The load is the span of the sampling
+cycles, which follow edges h + 1 to L, where L = h + 3 ceil(e/2) for an
+operation and L = h + e for a READ. A READ word is therefore gated by the
+value that CTX_ENABLE[t] holds four cycles before the word is on
+``rsp_data``.
+
+A write to CTX_ENABLE takes effect at one clk edge k (section 6.1), and the
+bit reads its new value from the cycle after edge k on. A hand-over in the
+cycle after edge h needs CTX_ENABLE[t] at 1 in the cycles after edges h - 2
+and h - 1. A clear therefore falls before the hand-over when k is at most
+h - 1, in the load when k is from h to L, and after the load when k is after
+L.
 
 The outcomes of a change to CTX_ENABLE[t] or a reset while context t's
 command is loading are given below. The unit has no reset of a single
@@ -464,16 +533,21 @@ Case                                   Outcome
 ====================================== =======================================
 CTX_ENABLE[t] cleared before hand-over The command is not handed over until
                                        the bit is set again (section 6.4)
-CTX_ENABLE[t] cleared during the load  Words sampled before the clear read
-                                       their contents, and words sampled after
-                                       it read as 0. The command completes
-                                       with the count, status and interrupt of
-                                       section 8.3. The result of MUL, SQR,
-                                       ADD and SUB is undefined. A READ
-                                       returns the slot's words up to some
-                                       word and zeros from there on.
+CTX_ENABLE[t] cleared during the load  Words sampled before the cycle after
+                                       edge k read their contents, and the
+                                       others read as 0, so with k = h or
+                                       h + 1 every word reads 0. The command
+                                       completes with the count, status and
+                                       interrupt of section 8.3. The result
+                                       of MUL, SQR, ADD and SUB is that of
+                                       ``mau`` with every word that read as 0
+                                       replaced by 0, and section 4.2 decides
+                                       whether it is defined. A READ returns
+                                       the slot's words up to some word and
+                                       zeros from there on.
 CTX_ENABLE[t] set again in the load    Each word is gated by the bit's value
-                                       when that word is sampled
+                                       when that word is sampled, and the
+                                       result follows the row above
 CTX_ENABLE[t] cleared after the load   No effect on the result, since the
                                        array and the store read no operand
                                        bank
@@ -484,6 +558,8 @@ Core reset during the load             The command is dropped with the rest of
                                        and no interrupt follows. CTX_ENABLE is
                                        0 after the reset, so every context
                                        must be enabled again.
-APB reset during the load              No effect, since CTX_ENABLE keeps its
-                                       value (section 7.2)
+APB reset during the load              No effect of its own. A CTX_ENABLE
+                                       write in flight takes effect at one clk
+                                       edge or not at all (section 7.2), and
+                                       the rows above then apply.
 ====================================== =======================================
