@@ -290,6 +290,13 @@ sections 5 and 7.4):
    sign-off mode, and its timing was not checked.
 5. ``test_mode`` returns to 0 for functional use, and ``scan_out`` is then 0.
 
+``scan_en`` reaches every scan flop and clock gate without a ``test_mode``
+term, so the core must hold it at 0 whenever ``test_mode`` is 0. Bank words
+survive ``rst_n`` and can be captured and shifted out in test mode, so in
+``mau_eco`` the core raises ``test_mode`` only while no operand bank holds
+data that must stay private to its thread (interface specification,
+sections 7.4 and 8.1).
+
 9. Resets
 =========
 
@@ -311,6 +318,21 @@ Reset       Clock  Minimum low           Clears
 ``presetn`` pclk   40 ns (4 pclk         The APB bridge only. The core, the registers
                    periods)              and ``irq`` keep their state.
 =========== ====== ===================== =============================================
+
+The core keeps these rules at the resets and the ports (interface
+specification, sections 3.3, 7.1 and 7.2):
+
+- The APB master starts no access before ``presetn`` rises, and the first
+  access after it can take up to 7 ``pclk`` cycles.
+- After ``rst_n`` rises, an APB access in the first three ``pclk`` edges may
+  end with PSLVERR, so software polls a register (ID, for example) until an
+  access ends OKAY.
+- Port words accepted after ``rst_n`` falls are dropped, and so are earlier
+  ones still waiting for a busy bank. A register write in flight at a core
+  reset leaves the register at its reset value.
+- ``rsp_data`` and ``rsp_thread`` are sampled only while ``rsp_valid`` is
+  high. Between READs and through a core reset they hold the last word
+  returned and its thread.
 
 10. Estimates
 =============
