@@ -113,7 +113,9 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `bash .ci/run` | The test command: model self-test, bench data, function sign-off with coverage and mutants, flow to placement, early sign-off, floorplan check |
 | `make place` | Synthesis to the placed database in build/flow/mau |
 | `make final` | Clock trees, routing, the ECO stage, fill, GDS, SPEF and timing reports |
-| `make signoff` | The whole sign-off run and every own check on the final layout |
+| `make signoff` | The hand-off views, the whole sign-off run and every own check on the final layout |
+| `make handoff`, `make handoff-views` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode and pin order of a final layout; the LEF, models and pin order copied to views/ |
+| `make eco-rtl`, `make eco-synth` | The late change's patched copies of rtl/ and tb/ under build/eco, and their synthesis |
 | `make bench` | `signoff run signoff/mau.toml --only lock,design,bench` |
 | `make scan-sim reset-xprop slvt-share utilization check-clocks ir-layers` | The project's own checks |
 | `make cases` | Regenerates the bench data in tests/cases from the reference model |
