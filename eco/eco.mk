@@ -6,7 +6,7 @@
 ECO_BUILD     ?= $(FLOW_ROOT)/build/eco
 ECO_RTL_PATCH ?= $(FLOW_ROOT)/eco/rtl.patch
 ECO_TB_PATCH  ?= $(FLOW_ROOT)/eco/tb.patch
-ECO_THREADS   ?= 2
+ECO_THREADS   ?= 4
 
 ECO_RELATIVE  := $(patsubst $(FLOW_ROOT)/%,%,$(ECO_BUILD))
 ECO_DIGESTS   := $(ECO_BUILD)/digests
@@ -167,3 +167,66 @@ eco-synth-check:
 	else \
 	  echo "eco: unpatched synthesis differs from the frozen one, or a report is unreadable"; exit 1; \
 	fi
+
+# --------------------------------------------------------------------------
+# Layout of the late change
+# --------------------------------------------------------------------------
+
+# The change goes into the frozen final database, whose SPEF lies beside it.
+# Neither is a prerequisite, so that make never rebuilds or touches the
+# frozen flow from here. Their content enters the digest.
+ECO_START      ?= $(FLOW_RESULTS)/6_final.odb
+ECO_START_SPEF ?= $(basename $(ECO_START)).spef
+ECO_OPENROAD    = openroad -exit -no_init -threads $(ECO_THREADS)
+ECO_ENV         = MAU_ROOT=$(FLOW_ROOT) MAU_RESULTS=$(ECO_RESULTS) MAU_REPORTS=$(ECO_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+                  ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_RESULTS)/1_synth.v ECO_THREADS=$(ECO_THREADS)
+ECO_MODES      := func shift
+
+.PHONY: eco-layout eco-final
+
+# As flow_run, into the folder of the change
+define eco_run
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "eco: $(1)"
+	@cd $(FLOW_ROOT) && $(ECO_ENV) TMPDIR=/tmp /usr/bin/time -f '$(1) %e s, %M kB' -a -o $(ECO_LOGS)/stage_times.txt \
+		$(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -40 $(ECO_LOGS)/$(1).log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_LOGS)/stage_times.txt
+endef
+
+ECO_LAYOUT_INPUTS := $(ECO_START) $(ECO_START_SPEF) $(ECO_RESULTS)/1_synth.v $(FLOW_SDC) \
+                     $(addprefix $(FLOW_ROOT)/,eco/eco_layout.tcl eco/eco_cones.py eco/eco_extract.tcl flow/corners.tcl)
+ECO_FINAL_INPUTS  := $(ECO_RESULTS)/5_eco.odb $(addprefix $(FLOW_ROOT)/flow/,finish.tcl corners.tcl density.tcl)
+
+$(eval $(call eco_digest,5_eco,$(ECO_LAYOUT_INPUTS)))
+$(eval $(call eco_digest,6_final,$(ECO_FINAL_INPUTS)))
+$(foreach mode,$(ECO_MODES),$(eval $(call eco_digest,6_report_$(mode), \
+  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+  $(FLOW_ROOT)/constraints/mau_$(mode).sdc $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/flow/corners.tcl)))
+
+$(ECO_DIGESTS)/5_eco.sha256:   | $(ECO_RESULTS)/1_synth.v eco-start
+$(ECO_DIGESTS)/6_final.sha256: | $(ECO_RESULTS)/5_eco.odb
+$(foreach mode,$(ECO_MODES),$(ECO_DIGESTS)/6_report_$(mode).sha256): | $(ECO_RESULTS)/6_final.spef
+
+.PHONY: eco-start
+eco-start:
+	@for file in $(ECO_START) $(ECO_START_SPEF); do \
+	  test -f $$file || { echo "eco: $$file is missing, the frozen layout is built by make final"; exit 1; }; \
+	done
+
+eco-layout: $(ECO_RESULTS)/5_eco.odb
+eco-final:  $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.png \
+            $(foreach mode,$(ECO_MODES),$(ECO_REPORTS)/6_final_$(mode).rpt)
+
+# Patched cones, spares, repair of the touched paths, reroute and extraction
+$(ECO_RESULTS)/5_eco.odb: $(ECO_DIGESTS)/5_eco.sha256
+	$(call eco_run,5_eco,$(ECO_OPENROAD) eco/eco_layout.tcl)
+
+# The frozen flow's finish stage, in the folder of the change
+$(ECO_RESULTS)/6_final.odb: $(ECO_DIGESTS)/6_final.sha256
+	$(call eco_run,6_final,env QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) flow/finish.tcl)
+
+$(addprefix $(ECO_RESULTS)/6_final.,def gds spef png): $(ECO_RESULTS)/6_final.odb
+	@test -f $@ || { echo "eco: $@ is missing, remove $< to write it again"; exit 1; }
+
+$(ECO_REPORTS)/6_final_%.rpt: $(ECO_DIGESTS)/6_report_%.sha256
+	$(call eco_run,6_report_$*,env MAU_MODE=$* $(ECO_OPENROAD) flow/finish.tcl)

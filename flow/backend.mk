@@ -72,7 +72,11 @@ $(FLOW_REPORTS)/6_final_%.rpt: $(FLOW_DIGESTS)/6_report_%.sha256
 # Checks
 # --------------------------------------------------------------------------
 
-check-clocks: $(FLOW_RESULTS)/6_final.spef
-	@mkdir -p $(FLOW_REPORTS)
-	set -o pipefail; cd $(FLOW_ROOT) && $(FLOW_ENV) MAU_DB=$(FLOW_RESULTS)/6_final.odb \
-		$(FLOW_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final_clock.rpt
+# Another final layout, such as the late change's, is given by CLOCK_DB.
+CLOCK_DB     ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_REPORT ?= $(FLOW_REPORTS)/6_final_clock.rpt
+
+check-clocks: $(basename $(CLOCK_DB)).spef
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	set -o pipefail; cd $(FLOW_ROOT) && $(FLOW_ENV) MAU_DB=$(CLOCK_DB) \
+		$(FLOW_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT)
