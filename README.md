@@ -73,8 +73,10 @@ Open:
   model option and bench patch are in, and its function sign-off passes in
   CI (bench run `test=grant`, `grant_zero_reads` 209, `grant_cycle_delta`
   0; coverage and mutants as the frozen design's, doc/testbench.rst
-  section 9). The physical ECO on route-3 and its whole sign-off run are
-  not finished.
+  section 9). The physical ECO on route-3 (`make eco-layout eco-final`)
+  copies the changed cones into the routed database, but its detailed
+  routing still ends with 28 violations, so `mau_eco` has no layout, sign-off
+  run or views yet, and `make signoff` does not run it.
 - Hand-off views: `make handoff` builds GDS, LEF, a Liberty model per
   corner (one corner per session), netlists, SPEF and SDC by mode and the
   pin order from a final database, and `make signoff` now builds them
