@@ -25,7 +25,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 set timing_report $reports/5_eco_timing.rpt
-file delete $timing_report
+file delete {*}[glob -nocomplain $reports/5_eco_*]
 proc report_corners {report label} {
   foreach corner {slow fast} {
     set line [format "%-18s %-5s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $label $corner \
@@ -276,10 +276,11 @@ proc repair_changes {script} {
 }
 
 # The new branches of kept nets reach across the core, so slew and load
-# are repaired on placement estimates before routing.
+# are repaired on placement estimates before routing, with the route
+# stage's margins.
 estimate_parasitics -placement
 repair_changes {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 }
 
 # --------------------------------------------------------------------------
@@ -310,18 +311,31 @@ legalize
 # Routing
 # --------------------------------------------------------------------------
 
-proc count_violations {report} {
+# Markers of a router report, and of them those on a net of the given dict
+# or on a cell that the start lacks
+proc count_violations {report {nets {}}} {
+  global start_cells
   set violations 0
+  set own 0
   if {[file exists $report]} {
     set file [open $report r]
     while {[gets $file line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
+      set line [string trim $line]
+      if {[string match "violation type:*" $line]} {
         incr violations
+      } elseif {[string match "srcs:*" $line]} {
+        foreach source [lrange [split $line " "] 1 end] {
+          if {([string match "net:*" $source] && [dict exists $nets [string range $source 4 end]]) ||
+              ([string match "inst:*" $source] && ![dict exists $start_cells [string range $source 5 end]])} {
+            incr own
+            break
+          }
+        }
       }
     }
     close $file
   }
-  return $violations
+  return [list $violations $own]
 }
 
 # Nets whose pins changed or moved since the last route
@@ -338,12 +352,12 @@ proc changed_nets {} {
   return $nets
 }
 
-# Only the changed nets lose their wires. The router keeps every other
-# net's wires and routes the rest along the new global routes. Should it
-# fail on the kept wires, every signal wire is taken up and the design is
-# routed again along the kept guides, as the frozen ECO stage does.
+# Only the changed nets lose their wires. The router keeps the wires of
+# every other net and routes the rest along the new global routes. Should
+# it fail on the kept wires, every signal wire is taken up and the design
+# is routed again along the kept guides, as the frozen ECO stage does.
 proc route_changes {round} {
-  global block reports rerouted route_mode violations whole_route
+  global block reports rerouted route_mode violations own_markers whole_route
   global_route -end_incremental -congestion_report_file $reports/5_eco_congestion_$round.rpt
 
   set unrouted 0
@@ -369,28 +383,46 @@ proc route_changes {round} {
     dict set keep $net_name 1
   }
   set dropped {}
-  foreach net [$block getNets] {
-    if {[dict exists $keep [$net getName]]} continue
-    foreach guide [$net getGuides] {
-      lappend dropped [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-      odb::dbGuide_destroy $guide
-    }
-  }
-  puts "eco: round $round, [llength $dropped] guides of unchanged nets dropped"
-
-  # Once the changed nets alone failed, later rounds route every net.
+  set rules   {}
   if {!$whole_route} {
+    foreach net [$block getNets] {
+      if {[dict exists $keep [$net getName]]} continue
+      foreach guide [$net getGuides] {
+        lappend dropped [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+        odb::dbGuide_destroy $guide
+      }
+
+      # The router's checker marks the clk trunk's buffer pins against the
+      # rails under the trunk's double spacing, and tearing up the array
+      # around them left shorts that it could not clear. Kept nets are
+      # checked with the default rule while the changed nets are routed.
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        lappend rules [list $net $rule]
+        $net setNonDefaultRule NULL
+      }
+    }
+    puts "eco: round $round, [llength $dropped] guides of unchanged nets dropped,\
+      [llength $rules] kept nets on their default rule"
+
     set report $reports/5_eco_drc_$round.rpt
     set failed [catch {
       detailed_route -output_drc $report -or_seed 7 -verbose 1
     } message]
-    set violations [count_violations $report]
-    puts "eco: round $round, changed nets routed, $violations violations[expr {$failed ? ", router stopped: $message" : ""}]"
+    foreach item $rules {
+      [lindex $item 0] setNonDefaultRule [lindex $item 1]
+    }
+    lassign [count_violations $report $keep] violations own
+    set own_markers $own
+    puts "eco: round $round, changed nets routed, $violations markers, $own on changed nets\
+      [expr {$failed ? ", router stopped: $message" : ""}]"
     lappend route_mode [expr {$failed ? "round $round: changed nets, router stopped ($message)" : \
-      "round $round: changed nets, $violations violations"}]
+      "round $round: changed nets, $violations markers, $own on changed nets"}]
     if {!$failed && !$violations} {
       return
     }
+
+    # Once the changed nets alone failed, every later route takes every net.
     set whole_route 1
   }
 
@@ -407,7 +439,8 @@ proc route_changes {round} {
   }
   set report $reports/5_eco_drc_${round}_all.rpt
   detailed_route -output_drc $report -or_seed 7 -verbose 1
-  set violations [count_violations $report]
+  set violations [lindex [count_violations $report] 0]
+  set own_markers $violations
   puts "eco: round $round, every signal net routed, $violations violations"
   lappend route_mode "round $round: every signal net along the kept guides, $violations violations"
 }
@@ -440,6 +473,7 @@ proc slew_misses {report} {
 set rerouted    [dict create]
 set route_mode  {}
 set whole_route 0
+set own_markers 0
 route_changes 1
 extract_routed
 report_corners $timing_report "eco, extracted"
@@ -521,7 +555,8 @@ puts $file [format "%-40s %8d" "Cells resized"         [llength $resized]]
 puts $file [format "%-40s %8d" "Cells moved"           [llength $moved]]
 puts $file [format "%-40s %8d" "Cells removed"         [llength $removed]]
 puts $file [format "%-40s %8d" "Nets rerouted"         [dict size $rerouted]]
-puts $file [format "%-40s %8d" "Router violations"     $violations]
+puts $file [format "%-40s %8d" "Router markers"        $violations]
+puts $file [format "%-40s %8d" "  on changed nets or new cells" $own_markers]
 puts $file "\n# Routing"
 foreach line $route_mode { puts $file $line }
 puts $file "\n# Changed register pins"
@@ -539,4 +574,5 @@ puts $file "\n# Removed cell, master"
 foreach item $removed { puts $file [join $item " "] }
 close $file
 puts "eco: [llength $added] + [llength $repair_added] cells added, [llength $spares] spares used, [llength $resized] resized,\
-  [llength $moved] moved, [llength $removed] removed, [dict size $rerouted] nets rerouted, $violations violations"
+  [llength $moved] moved, [llength $removed] removed, [dict size $rerouted] nets rerouted,\
+  $violations router markers, $own_markers on changed nets"
