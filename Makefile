@@ -10,7 +10,7 @@ CONFIG  := signoff/mau.toml
 THREADS ?= 8
 
 .PHONY: all cases model-test bench mutants check-cases synth floorplan pdn place \
-        early check-floorplan ci signoff own-checks handoff clean
+        early check-floorplan ci signoff signoff-eco own-checks handoff clean
 
 all: place
 
@@ -84,6 +84,27 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The late change is made on the frozen final layout, and signed off with
+# the same own checks on its own final layout.
+ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
+
+signoff-eco:
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory eco-final ECO_START=$(FINAL_DB)
+	status=0; \
+	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=mau_eco HANDOFF_DB=$(ECO_FINAL_DB) \
+	  HANDOFF_DIR=$(ECO_FLOW)/handoff/mau_eco || status=1; \
+	$(SIGNOFF) run signoff/mau_eco.toml -D eco=$(ECO_FLOW) -D frozen=$(FLOW_BUILD) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(ECO_FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(ECO_BUILD)/rtl || status=1; \
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(ECO_FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(ECO_FINAL_DB) \
+	  CLOCK_REPORT=$(ECO_REPORTS)/6_final_clock.rpt || status=1; \
+	$(MAKE) --no-print-directory ir-layers IR_DB=$(ECO_FINAL_DB) IR_SIGNOFF=build/signoff/mau_eco \
+	  IR_OUT=build/ir_layers_eco || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

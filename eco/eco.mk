@@ -7,6 +7,11 @@ ECO_BUILD     ?= $(FLOW_ROOT)/build/eco
 ECO_RTL_PATCH ?= $(FLOW_ROOT)/eco/rtl.patch
 ECO_TB_PATCH  ?= $(FLOW_ROOT)/eco/tb.patch
 ECO_THREADS   ?= 4
+# Threads of the layout stages, pinned as the frozen flow's
+ECO_LAYOUT_THREADS ?= 8
+# Detailed routing of the change: whole (every signal wire again along the
+# kept guides) or changed (the changed nets on the kept wires)
+ECO_ROUTE     ?= whole
 
 ECO_RELATIVE  := $(patsubst $(FLOW_ROOT)/%,%,$(ECO_BUILD))
 ECO_DIGESTS   := $(ECO_BUILD)/digests
@@ -177,9 +182,10 @@ eco-synth-check:
 # frozen flow from here. Their content enters the digest.
 ECO_START      ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_SPEF ?= $(basename $(ECO_START)).spef
-ECO_OPENROAD    = openroad -exit -no_init -threads $(ECO_THREADS)
+ECO_OPENROAD    = openroad -exit -no_init -threads $(ECO_LAYOUT_THREADS)
 ECO_ENV         = MAU_ROOT=$(FLOW_ROOT) MAU_RESULTS=$(ECO_RESULTS) MAU_REPORTS=$(ECO_REPORTS) FLOW_HOME=$(FLOW_HOME) \
-                  ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_RESULTS)/1_synth.v ECO_THREADS=$(ECO_THREADS)
+                  ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_RESULTS)/1_synth.v ECO_THREADS=$(ECO_LAYOUT_THREADS) \
+                  ECO_ROUTE=$(ECO_ROUTE)
 ECO_MODES      := func shift
 
 .PHONY: eco-layout eco-final

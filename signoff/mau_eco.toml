@@ -3,28 +3,84 @@
 # Sign-off configuration of the late change, mau_eco
 # ==========================================================================
 
-include  = "signoff/mau.limits.toml"
+include  = ["signoff/mau.limits.toml", "signoff/mau_common.toml"]
 design   = "build/eco/design.json"
 patience = 4
 
-# --------------------------------------------------------------------------
-# Function
-# --------------------------------------------------------------------------
-
 # The design file is written by make eco-rtl. It names the patched copies
 # of rtl/ and tb/, and adds the bench run of the read grant to the frozen
-# runs.
+# runs. Modes, macros, scan, power and crossings are those of mau, in the
+# shared settings.
 
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["models/mau_bank_trace_pkg.sv", "models/fakeram7_128x64.sv"]
+[vars]
+eco          = "build/eco/flow"
+frozen       = "build/flow"
+power_corner = "TT"
 
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
+# --------------------------------------------------------------------------
+# Implementation files
+# --------------------------------------------------------------------------
 
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped after floorplan and stitched after global placement"
+# make eco-synth writes the patched synthesis, make eco-layout and make
+# eco-final the layout of the change on the frozen final database.
+
+[files]
+synth = "$eco/mau/1_synth.v"
+odb   = "$eco/mau/6_final.odb"
+gds   = "$eco/mau/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# Written by make handoff HANDOFF_DESIGN=mau_eco on the change's layout
+[[rebuilt]]
+committed = "views/mau_eco/mau_eco.lef"
+built     = "$eco/handoff/mau_eco/mau_eco.lef"
+
+[[rebuilt]]
+committed = "views/mau_eco/mau_eco_*.lib"
+built     = "$eco/handoff/mau_eco/mau_eco_*.lib"
+
+[[rebuilt]]
+committed = "views/mau_eco/mau_eco_pin_order.txt"
+built     = "$eco/handoff/mau_eco/mau_eco_pin_order.txt"
+
+# --------------------------------------------------------------------------
+# Frozen layout
+# --------------------------------------------------------------------------
+
+# The change starts from the frozen final database. Ports, pins, their
+# order, the outline and the clock tree stay as they are, and no start cell
+# moves, macros included. The exceptions are the dead gates that the
+# change removes (eco/flow/reports/5_eco_changes.rpt under build/).
+
+[frozen]
+start  = "$frozen/mau/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["g_bank*u_bank/_763_"]
+reason = "each operand bank's read register takes a four-input load gate from the patched synthesis, so the three-input load gate (_763_) of each of the 16 banks is dead and removed"
+
+# --------------------------------------------------------------------------
+# Goals of the late change
+# --------------------------------------------------------------------------
+
+# The grant run checks that every foreign or inactive read returns zeros,
+# and counts them: its cases make 209, so a case that stops reaching the
+# gate shows here. No command of that run takes a cycle more or less than
+# the same command with its own sources.
+[[goal]]
+figure = "bench_grant_zero_reads"
+min    = 209
+
+[[goal]]
+figure = "bench_max_grant_cycle_delta"
+max    = 0
+
+# The patched synthesis has 25 cells in the cones of the 16 changed read
+# registers, 10 of which land on spare cells. Slew repair of the grant nets,
+# which reach banks across the core, adds buffers. The bound is 0.2% of the
+# frozen layout's 53,258 cells.
+[[goal]]
+figure = "cells_added"
+max    = 106
