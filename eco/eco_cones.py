@@ -403,16 +403,13 @@ def main():
         if synth_sim.value(net) != layout_sim.value(layout_net):
             changed.append((layout_name, pin, net))
 
-    # Layout nets by value, for reuse. Constant-looking values are left out,
-    # since random patterns tell such nets apart poorly.
-    by_value = collections.defaultdict(list)
-    floor = PATTERNS // 64
-    for net in list(layout.drivers):
-        master = masters[layout.cells[layout.drivers[net][0]][0]]
-        value = layout_sim.value(net)
-        ones = bin(value).count("1")
-        if floor <= ones <= PATTERNS - floor:
-            by_value[value].append(net)
+    # Layout nets by name, for reuse. Random patterns alone once paired an
+    # enable with a gate that differs from it only on a rare register write,
+    # so a synthesized net is reused only where the layout has a net of the
+    # same name and value.
+    layout_by_name = {}
+    for net in list(layout.drivers) + [net for _, net in layout.ports.values() if net is not None]:
+        layout_by_name.setdefault(plain(net), net)
 
     def movable(cell):
         master_name = layout.cells[cell][0]
@@ -436,8 +433,9 @@ def main():
             cell_pin = masters[layout.cells[cell][0]].inputs[0]
         attach.append((register, pin, net, cell, cell_pin))
 
-    # Cone copy: a net of the patched synthesis that equals a layout net is
-    # taken from the layout, any other is rebuilt from its driver.
+    # Cone copy: a net of the patched synthesis that has a layout net of its
+    # name and value is taken from the layout, any other is rebuilt from its
+    # driver.
     copies = {}
     reused = {}
     order = []
@@ -447,9 +445,10 @@ def main():
             return
         if net in ("0", "1"):
             sys.exit("eco_cones: a changed cone needs a constant, which is not handled")
-        value = synth_sim.value(net)
-        if value in by_value:
-            reused[net] = by_value[value]
+        name = synth.names.get(net, net)
+        match = layout_by_name.get(name)
+        if match is not None and synth_sim.value(net) == layout_sim.value(match):
+            reused[net] = [match]
             return
         driver = synth.drivers.get(net)
         if driver is None:
