@@ -300,3 +300,9 @@ zeros or contents for foreign words, so it does not check that the grant
 applies in that mode, as section 8.1 states. A write to CTX_ENABLE reaches
 the grant through the APB crossing, so only a constant offset between the
 write and the first gated word is checked, not its absolute cycle.
+
+The grant run does not read a disabled context's bank in the cycle in which
+CTX_ENABLE is written. The late change's first layout (late-1) took a
+register-file gate for five contexts' enable bits that differs from them
+only in that cycle. Equivalence found it on 10 read registers, while the
+grant run passed on that netlist in gate simulation.

@@ -73,17 +73,32 @@ set ideal 1e-6
 # Feed points and macro power
 # --------------------------------------------------------------------------
 
+# The feed points and the macro power may stand in the configuration or in
+# any file that it includes.
 set channel [open $config]
 set lines [split [read $channel] \n]
 close $channel
+set files [list $config]
+foreach line $lines {
+  if {[regexp {^include\s*=\s*(.*)$} $line -> value]} {
+    foreach name [regexp -all -inline {"[^"]+"} $value] {
+      lappend files $root/[string trim $name \"]
+    }
+  }
+}
+set lines {}
+foreach file $files {
+  if {![file isfile $file]} {
+    error "ir_layers: '$file' named by $config is missing"
+  }
+  set channel [open $file]
+  lappend lines {*}[split [read $channel] \n]
+  close $channel
+}
 
 set sources [dict create VDD {} VSS {}]
-set limits ""
 set rail ""
 foreach line $lines {
-  if {[regexp {^include\s*=\s*"([^"]+)"} $line -> name]} {
-    set limits $root/$name
-  }
   if {[regexp {^sources\.(\w+)\s*=} $line -> rail]} continue
   if {$rail ne "" && [regexp {^\s*\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\]} $line -> layer x y]} {
     dict lappend sources $rail [list $layer $x $y]
@@ -93,23 +108,21 @@ foreach line $lines {
 }
 dict for {rail points} $sources {
   if {[llength $points] == 0} {
-    error "ir_layers: no sources.$rail in $config"
+    error "ir_layers: no sources.$rail in $config or its includes"
   }
-}
-if {![file isfile $limits]} {
-  error "ir_layers: limits file '$limits' named by $config is missing"
 }
 
 # The power report holds the SRAMs' pin power alone. Their array power comes
 # from the sign-off limits and is added to each macro.
 set macro_watts [dict create]
-set channel [open $limits]
-foreach line [split [read $channel] \n] {
+foreach line $lines {
   if {[regexp {^macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master milliwatts]} {
     dict set macro_watts $master [expr {$milliwatts * 1e-3}]
   }
 }
-close $channel
+if {[dict size $macro_watts] == 0} {
+  error "ir_layers: no macro_mw in $config or its includes"
+}
 
 # --------------------------------------------------------------------------
 # Database
