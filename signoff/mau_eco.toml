@@ -53,13 +53,14 @@ built     = "$eco/handoff/mau_eco/mau_eco_pin_order.txt"
 # The change starts from the frozen final database. Ports, pins, their
 # order, the outline and the clock tree stay as they are, and no start cell
 # moves, macros included. The exceptions are the dead gates that the
-# change removes (eco/flow/reports/5_eco_changes.rpt under build/).
+# change removes and one resized inverter that legalization moved, as the
+# change report lists them (build/eco/flow/reports/5_eco_changes.rpt).
 
 [frozen]
 start  = "$frozen/mau/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["g_bank*u_bank/_763_"]
-reason = "each operand bank's read register takes a four-input load gate from the patched synthesis, so the three-input load gate (_763_) of each of the 16 banks is dead and removed"
+except = ["g_bank*u_bank/_763_", "u_regfile/_0999_"]
+reason = "each operand bank's read register takes a four-input load gate from the patched synthesis, so the three-input load gate (_763_) of each of the 16 banks is dead and removed; the inverter that drives ctx_enable[6] now also drives the grant nets, and slew repair widened it from INVx1 to INVx2, which legalization then moved"
 
 # --------------------------------------------------------------------------
 # Goals of the late change
