@@ -41,6 +41,8 @@ run that covers it. Rows marked open have no covering result yet.
        modulus slot holding zeros, and the cycle count is the normal one
        (``grant_cycle_delta`` 0). The specification leaves that result
        undefined, since N = 0 is outside the ranges of its section 4.2.
+       The same run passes in gate simulation of the late change's final
+       netlist (signoff-8 on late-2, and signoff-11 with ``--release``).
    * - R2
      - A dependent 1,024-bit stream on one thread completes every 656 to 665
        cycles against 650, while a count taken from dispatch to the array

@@ -22,8 +22,11 @@ The signed-off layout is route-3, rebuilt by ``make signoff`` from a clean
 checkout of commit a25e719. Its whole sign-off run, signoff-6, gave SIGNOFF
 PASS in the func and shift modes. Figures in this document come from
 signoff-6 and from the own checks of the same ``make signoff``, unless
-another run is named. The kit's slow corner (SS) is 0.63 V at 100 C, the
-typical corner (TT) 0.70 V at 25 C and the fast corner (FF) 0.77 V at 0 C.
+another run is named. The clean rebuild of commit 074bfac (release-1)
+gave route-5, whose final database equals route-3's bit for bit, and its
+sign-off run signoff-13 passed with the same figures. The kit's slow corner
+(SS) is 0.63 V at 100 C, the typical corner (TT) 0.70 V at 25 C and the fast
+corner (FF) 0.77 V at 0 C.
 
 The other runs on route-3 that this document uses are listed below.
 
@@ -416,12 +419,39 @@ register loads only under a grant of the bank's own context while that
 context is enabled. A foreign or disabled source reads as zeros, and a READ
 of a foreign slot returns zeros on ``rsp_data``. No port is added and no cycle
 count changes, so the pins, the protocol and the budgets of section 3 stay as
-they are. The physical change is made on route-3 and keeps its outline, pins
-and macro placement, moving no existing cell (Backing-MAU implementation,
-section 8), so the pin view, the keep-out and the supply pins also stay as
-given here.
+they are.
 
-The physical change is in progress, and its own sign-off run has not run
-yet. The latency, timing, power and drop of ``mau_eco`` and its hand-off
-views are to be confirmed by that run, and every figure above is that of
-``mau``.
+The change is made on the final database of ``mau`` and keeps its outline,
+ports, pins, pin order, clock tree and the place of every other cell, macros
+included. It adds 40 cells, removes 16 and resizes 9, and every signal net is
+routed again along the kept global routes (runs/late_change.rst). Its
+figures below come from signoff-8 on late-2, confirmed by ``signoff run
+--release`` (signoff-11), and from the own checks of clean-2 on late-3,
+which equals late-2 bit for bit, and those of ``mau`` from signoff-13 on
+route-5. They differ from those of
+``mau`` by at most 1.1 ps of slack and 0.01 mW. The mean latency is that of
+sign-off's clock figures, and the skew that of the project's clock report.
+
+======================================= ===================== =====================
+Figure                                  ``mau``               ``mau_eco``
+======================================= ===================== =====================
+Setup, func, SS / TT / FF               +35.9 / +369.1 /      +35.0 / +368.0 /
+                                        +526.3 ps             +527.3 ps
+Hold, func and shift, SS / TT / FF      +31.5 / +19.8 /       +31.2 / +19.6 /
+                                        +7.3 ps               +7.1 ps
+``clk`` mean latency, SS / TT / FF      229.9 / 185.2 /       230.0 / 185.3 /
+                                        163.2 ps              163.2 ps
+``clk`` port register skew, SS / FF     18.3 / 19.4 ps        18.6 / 19.4 ps
+Workload power, TT                      97.69 mW              97.70 mW
+Static drop, VDD / VSS                  2.30% / 2.65%         2.30% / 2.63%
+Placed cells                            53,258                53,282
+======================================= ===================== =====================
+
+The LEF and the pin order of ``mau_eco`` equal those of ``mau`` but for the
+design's name, so the core's floorplan, keep-out and supply feeds stay as
+given here. Its views are under views/mau_eco and are built by ``make
+handoff HANDOFF_DESIGN=mau_eco`` from the change's final database, as part of
+``make signoff``. The core must take the Liberty models of ``mau_eco`` for
+its timing. Because every wire was routed again, their clock-to-output
+tables differ from those of ``mau`` by up to 8.1 ps at SS, 5.3 ps at TT and
+4.1 ps at FF (``prdata[17]``, ``rsp_data[8]`` and ``rsp_data[53]``).

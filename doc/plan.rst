@@ -275,13 +275,20 @@ and the nets that carry them from the load engine and the register file. The
 channels stay below 60% density and keep room for spare cells, so that the
 change moves no existing cell.
 
+The change was made on route-3's final database. It copied 28 cells, 12 of
+them onto spare cells, removed the 16 load gates that it left dead, and
+added 24 slew buffers on the grant nets. One inverter that slew repair
+widened was moved by legalization, and no other existing cell moved
+(runs/late_change.rst).
+
 9. RTL freeze
 =============
 
 The RTL of rtl/ and the SRAM models of models/ are frozen at commit f7b6499.
 The whole sign-off runs (signoff-1 on route-1, signoff-2 on route-2,
-signoff-3 after its ECO stage and signoff-6 on the clean rebuild route-3)
-called for no RTL change. Every miss they found was in the constraints, the
-flow or the power grid. From the freeze on, an RTL change needs a reason from
-a report, a review or a failing test, named in its commit message. The late change is made as a patch on a copy of the
-frozen RTL and leaves these files as they are.
+signoff-3 after its ECO stage, signoff-6 on the clean rebuild route-3 and
+signoff-13 on the release rebuild route-5) called for no RTL change. Every
+miss they found was in the constraints, the flow or the power grid. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. The late change is made as a patch on a
+copy of the frozen RTL and leaves these files as they are.
