@@ -52,17 +52,17 @@ committed after its sign-off run had started, so signoff-10 failed
 
 The stage times of clean-2 at 8 threads are listed below.
 
-=========================== ========== ========== ==================
+=========================== ========== =========== ===========
 Stage                       ``mau``    ``mau_eco`` Peak memory
-=========================== ========== ========== ==================
-Synthesis                   1.8 min    2.3 min    0.4 GB
-Floorplan and grid          1.1 min    --         1.2 GB
-Placement                   7.2 min    --         1.0 GB
-Clock trees                 3.9 min    --         1.2 GB
-Routing                     29.1 min   --         23.0 GB
-ECO stage or late change    26.0 min   34.4 min   23.6 GB
-Finish and timing reports   3.5 min    3.9 min    2.0 GB
-=========================== ========== ========== ==================
+=========================== ========== =========== ===========
+Synthesis                   1.8 min    2.3 min     0.4 GB
+Floorplan and grid          1.1 min    --          1.2 GB
+Placement                   7.2 min    --          1.0 GB
+Clock trees                 3.9 min    --          1.2 GB
+Routing                     29.1 min   --          23.0 GB
+ECO stage or late change    26.0 min   34.4 min    23.6 GB
+Finish and timing reports   3.5 min    3.9 min     2.0 GB
+=========================== ========== =========== ===========
 
 2. Release runs
 ===============
