@@ -10,10 +10,10 @@ Plan review findings
 1. Findings
 ===========
 
-The plan was broken against concrete cases before design work, by reviewers
-who had only the requirements and the plan. Each row below gives the failing
-case, its severity, the change made (or the reason for none) and the test or
-run that covers it. Rows marked open have no covering result yet.
+The plan was tested against concrete cases before design work, with only the
+requirements and the plan at hand. Each row below gives the failing case, its
+severity, the change made (or the reason for none) and the test or run that
+covers it. Rows marked open have no covering result yet.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -35,7 +35,7 @@ run that covers it. Rows marked open have no covering result yet.
        floorplan keeps room for the grant nets and spare cells.
      - Bench run ``test=shared`` passes (frozen design). Spare clusters in
        every pair channel, beside the load engine and in the control zone
-       (runs/first_placement.rst). ECO bench run ``test=grant``, part
+       (First placement runs, section 6). ECO bench run ``test=grant``, part
        ``grant_modulus``, on the patched RTL: a foreign modulus reads as
        zeros, the result equals that of the same command with its own
        modulus slot holding zeros, and the cycle count is the normal one
@@ -73,17 +73,18 @@ run that covers it. Rows marked open have no covering result yet.
      - High
      - 16 um channels, operand zone widened to 0.58 W, load and store engine
        between the bank groups.
-     - Routed run route-3, rebuilt from a clean checkout at a25e719
-       (runs/signoff_6.rst): 1,514 hold buffers at the SRAM inputs, 57 to
-       281 for a pair and at most three ahead of one input, with the pair
-       channels at 34.8% to 51.4% density
+     - Routed run route-3, rebuilt from a clean checkout at a25e719, has
+       1,514 hold buffers at the SRAM inputs, 57 to 281 for a pair and at
+       most three ahead of one input, with the pair channels at 34.8% to
+       51.4% density (Clean rebuild and sign-off (route-3), section 3)
    * - R6
      - The cell ceiling of 96,000 lets synthesis hold three times the planned
        48,000 cells.
      - Medium
      - None. The ceiling guards against a runaway netlist. The 48,000 target
        is held by the count at the first synthesis and the choice of S.
-     - Cell counts by unit at S = 1, 2 and 3 (runs/cell_counts.rst)
+     - Cell counts by unit at S = 1, 2 and 3 (Cell counts by stage count,
+       section 1)
    * - R7
      - The upper straps are pitched for the whole 3% drop while M7, the via
        stacks and the rails add drop in series, and feeding whole M9 straps
@@ -92,10 +93,11 @@ run that covers it. Rows marked open have no covering result yet.
      - 2.0% in M8 and M9, 0.7% below, 0.3% margin. Sign-off feeds each rail at
        both ends of every M9 strap.
      - Whole sign-off run signoff-6 with those sources: VDD 2.30%, VSS
-       2.65%. By layer (runs/ir_layers.rst), M8 and M9 take 1.57% and the
-       layers below 0.79% on VDD, and 1.15% and 1.51% on VSS, where the
-       rails under the SLVT clock buffers west of the array carry most of
-       the lower share. The split differs from the plan while the sum holds
+       2.65%. By layer (Static drop by layer group, section 6), M8 and M9
+       take 1.57% and the layers below 0.79% on VDD, and 1.15% and 1.51% on
+       VSS, where the rails under the SLVT clock buffers west of the array
+       carry most of the lower share. The split differs from the plan while
+       the sum holds.
    * - R8
      - At n = 4 and S = 2 the next pass reads T word 0 at cycle 7, before the
        last stage writes it at cycle 10.
@@ -157,14 +159,14 @@ run that covers it. Rows marked open have no covering result yet.
 1.1 Late change
 ---------------
 
-The specification of the late change (interface specification, section 8)
-was broken in the same way, with only the requirements and that
-specification at hand, against concrete cases (disables, resets and APB
-writes at each point of a load, foreign sources of every opcode, reads
-across contexts and in flight, test mode and scan enable, the result port
-between READs, the register crossing after each reset and the cycle
-arithmetic of section 5), and its findings are listed below with the sections
-of the interface specification that were changed.
+The specification of the late change (Backing-MAU interface specification,
+section 8) was tested in the same way, with only the requirements and that
+specification at hand. The cases covered disables, resets and APB writes at
+each point of a load, foreign sources of each opcode, reads across contexts
+and in flight, test mode and scan enable, the result port between READs, the
+register crossing after each reset and its cycle arithmetic (section 5).
+The findings are listed below with the sections of the specification that
+were changed.
 
 .. list-table:: Late change review findings
    :header-rows: 1
@@ -232,8 +234,8 @@ of the interface specification that were changed.
        pclk cycles (section 7.2).
      - Bench run ``test=reset_apb``, every step with presetn alone: the
        first read, started in the first pclk cycle after presetn rises,
-       completes OKAY with the register's value. Open for the 7-cycle bound and the outputs
-       during the bridge reset, which no run checks.
+       completes OKAY with the register's value. Open for the 7-cycle bound
+       and the outputs during the bridge reset, which no run checks.
    * - E6
      - A clear of CTX_ENABLE[t] at the hand-over edge, a clear between the
        addressing and the sampling of a READ's last word, and the clk edge at
@@ -298,9 +300,9 @@ of the interface specification that were changed.
      - The derivation of the presetn minimum added up to 43.75 ns, which
        rounds up to 5 pclk periods, against the stated 4.
      - Low
-     - Derivation rewritten: the bridge reset lasts as long as presetn less
-       one pclk period of sampling and must cover 3 clk cycles and 2 pclk
-       periods, 33.75 ns in all (section 7.2).
+     - The derivation was rewritten. The bridge reset lasts as long as
+       presetn less one pclk period of sampling and must cover 3 clk cycles
+       and 2 pclk periods, 33.75 ns in all (section 7.2).
      - Bench runs ``test=resets`` and ``test=reset_apb`` with presetn at 40
        ns, in each clk cycle of an access and 0.1 ns before each pclk edge:
        the first read after presetn returns the register's value.

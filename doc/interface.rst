@@ -17,8 +17,8 @@ Montgomery array, picks the next context round-robin after each hand-over, and
 raises the thread's completion interrupt when the command asked for it. Control
 and status are reached through an APB3 slave on its own clock.
 
-Every number that the testbench needs is stated once in this document. The
-parameter S is the digit-stage count of the build (2 in the released design).
+The parameter S is the digit-stage count of the build (2 in the released
+design).
 
 2. Ports
 ========
@@ -35,7 +35,7 @@ Port                    Dir   Width Clock   Function
 ``rst_n``               in    1     --      Core reset, active low
 ``req_valid``           in    1     clk     Request word valid
 ``req_thread``          in    3     clk     Requesting thread
-``req_addr``            in    8     clk     Port address (table 3)
+``req_addr``            in    8     clk     Port address (section 3.2)
 ``req_data``            in    64    clk     Operand or command word
 ``req_ready``           out   1     clk     The unit accepts a word at this edge
 ``rsp_valid``           out   1     clk     Result word valid
@@ -97,13 +97,12 @@ command.
 A READ command returns its words on ``rsp_data`` with ``rsp_valid`` high, one
 word per cycle in consecutive cycles, word 0 first, with ``rsp_thread`` equal
 to the context that issued the READ. There is no back-pressure. ``rsp_valid``
-is 0 in every other cycle.
+is 0 in all other cycles.
 
-``rsp_data`` and ``rsp_thread`` are loaded only with a READ word, so in every
-cycle with ``rsp_valid`` 0 they hold the last word returned and its thread.
-The core reset does not clear them, and they are undefined after power-up
-until the first READ. The receiver must sample them only with ``rsp_valid``
-high.
+``rsp_data`` and ``rsp_thread`` are loaded only with a READ word. While
+``rsp_valid`` is 0 they hold the last word returned and its thread. The core
+reset does not clear them, and they are undefined after power-up until the
+first READ. The receiver must sample them only with ``rsp_valid`` high.
 
 4. Commands
 ===========
@@ -117,7 +116,7 @@ given below.
 ======== ========= ===============================================================
 Bits     Field     Meaning
 ======== ========= ===============================================================
-2:0      OP        0 MUL, 1 SQR, 2 ADD, 3 SUB, 4 READ; 5 to 7 illegal
+2:0      OP        0 MUL, 1 SQR, 2 ADD, 3 SUB, 4 READ, and 5 to 7 illegal
 3        IRQ       Set IRQ_PENDING of the issuing thread when the command completes
 9:4      SIZE      n, modulus size in 64-bit words, 4 to 32
 12:10    DST       Destination slot of the issuing context, 0 to 6
@@ -199,8 +198,8 @@ result word to the destination bank, both counted. The bank takes the word at
 the clock edge that ends that cycle, so with the hand-over in the cycle after
 edge h the last word is written at edge h + C. It depends only on
 OP, n and S. The hand-over is made only at a time at which the load, the
-array and the store can run without a wait, so waits for a free array, a
-hazard or a port conflict come before the count starts.
+array and the store can run without a wait. Waits for a free array, a hazard
+or a port conflict therefore come before the count starts.
 
 The count is built from the load, the array and the store. With e = n + 1,
 D = 4n + 1 rounded up to a multiple of S, and P = D / S passes:
@@ -237,8 +236,8 @@ the cycle after edge a + 3, so its last word is written at edge a + 3 + C. A
 READ places word 0 on ``rsp_data`` in the cycle after edge h + 5 and the last
 word e - 1 cycles later. In a dependent stream of one thread, the next command
 is handed over in the cycle after the second edge that follows the last
-write, so consecutive last words are C + 2 cycles apart (605 cycles for a 1,024-bit MUL
-and 2,213 for a 2,048-bit MUL at S = 2).
+write, so consecutive last words are C + 2 cycles apart (605 cycles for a
+1,024-bit MUL and 2,213 for a 2,048-bit MUL at S = 2).
 
 6. Registers
 ============
@@ -246,15 +245,15 @@ and 2,213 for a 2,048-bit MUL at S = 2).
 6.1 Access
 ----------
 
-The register file is reached over APB3 on ``pclk``. Each access crosses to
-the core clock and back, so an access lasts 5 pclk cycles with its setup phase,
+The register file is reached over APB3 on ``pclk``. Each access crosses to the
+core clock and back, so an access lasts 5 pclk cycles with its setup phase,
 and 6 when it starts straight after the previous one. An access refused while
 the core is in reset lasts 2 cycles. A write takes effect in the core at one
 clk edge, after the pclk edge that ends its setup phase and before the pclk
 edge at which ``pready`` rises. Writes to read-only registers complete
-normally and have no effect. Only word accesses are defined, and paddr[1:0]
-is ignored. An access to an unmapped address completes with PSLVERR, reads as
-0 and has no effect. While the core is in reset every access completes with
+normally and have no effect. Only word accesses are defined, and paddr[1:0] is
+ignored. An access to an unmapped address completes with PSLVERR, reads as 0
+and has no effect. While the core is in reset each access completes with
 PSLVERR, reads as 0 and has no effect.
 
 6.2 Register map
@@ -279,13 +278,12 @@ Offset   Name            Type  Reset        Fields
 6.3 Interrupts
 --------------
 
-``irq[t]`` is IRQ_PENDING[t] AND IRQ_ENABLE[t], from a register. IRQ_PENDING[t]
-is set by the completion of a command of context t whose IRQ bit is 1, and
-``irq[t]`` is high at most 4 cycles after the last result word is written,
-or for a READ at most 4 cycles after the cycle in which its last word is on
-``rsp_data``.
-A set and a clear of the same bit in one cycle leave it set. The same holds
-for ERROR.
+``irq[t]`` is IRQ_PENDING[t] AND IRQ_ENABLE[t], from a register.
+IRQ_PENDING[t] is set by the completion of a command of context t whose IRQ
+bit is 1, and ``irq[t]`` is high at most 4 cycles after the last result word
+is written, or for a READ at most 4 cycles after the cycle in which its last
+word is on ``rsp_data``. A set and a clear of the same bit in one cycle leave
+it set. The same holds for ERROR.
 
 6.4 Requests that meet
 ----------------------
@@ -296,22 +294,23 @@ resource is given below.
 =================================================== =====================================================
 Case                                                Outcome
 =================================================== =====================================================
-Port write to a source slot of a command that is    Each word is read either before or after the write;
-queued or loading                                   the order is free
-Port write to the destination slot of a command     Each word ends as either value; the order is free
-in flight
+Port write to a source slot of a command that is    Each word is read either before or after the
+queued or loading                                   write, and the order is free
+Port write to the destination slot of a command     Each word ends as either value, and the order is
+in flight                                           free
 Operand writes, then a command, from one thread     The command sees every earlier operand word
 Source equal to the destination of a command in     The command waits until that destination is written
 flight
 Source equal to the destination of a queued command The order is free (round-robin decides)
 of another context
-Port write to a bank that the store or load uses    The store, then the load, then the port: the port
-in that cycle                                       word waits with ``req_ready`` low
+Port write to a bank that the store or load uses    The store goes first, the load second and the
+in that cycle                                       port last. The port word waits with
+                                                    ``req_ready`` low
 Command to a full queue                             Discarded, ERROR.OVF[t] set, port not stalled
-Command while the context is disabled               Queued; not handed over until enabled
-CTX_ENABLE cleared while a command is in flight     The command completes; queued ones wait
+Command while the context is disabled               Queued, and not handed over until enabled
+CTX_ENABLE cleared while a command is in flight     The command completes, and queued ones wait
 W1C in the cycle that sets the same bit             The bit stays set
-Core port word in the same cycle as a hand-over     Both take effect; the queue level counts both
+Core port word in the same cycle as a hand-over     Both take effect, and the queue level counts both
 from the same queue
 =================================================== =====================================================
 
@@ -324,7 +323,7 @@ from the same queue
 ``rst_n`` is synchronized on both edges by two flip-flops on ``clk`` before
 any use, so the core reset asserts at the second rising edge after ``rst_n``
 falls, takes effect from the next edge on, and releases at the second rising
-edge after ``rst_n`` rises. The core reset clears every queue, context, the
+edge after ``rst_n`` rises. The core reset clears all queues and contexts, the
 scheduler, the load engine, the array, the register file and ``req_ready``,
 ``rsp_valid`` and ``irq``. The operand and working banks keep their contents,
 which are undefined after power-up, and ``rsp_data`` and ``rsp_thread`` keep
@@ -395,17 +394,17 @@ their minimum lengths, the unit is in its reset state once both are released.
 7.4 Test mode
 -------------
 
-With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
+With ``test_mode`` high the reset synchronizers are bypassed, and ``rst_n``
 and ``presetn`` act directly. With ``scan_en`` low, test mode runs as
 functional mode. ``scan_out`` is 0 whenever ``test_mode`` is 0.
 
-``scan_en`` drives the scan enable of every scan flop and every clock gate
-with no ``test_mode`` term. While it is high every clock gate is enabled and
-every flop but the synchronizers takes the value of its predecessor in the
+``scan_en`` drives the scan enable of all scan flops and clock gates with no
+``test_mode`` term. While it is high, all clock gates are enabled and each
+flop except the synchronizers takes the value of its predecessor in the
 chain, in functional mode as well. ``scan_en`` must therefore be held at 0
 whenever ``test_mode`` is 0.
 
-The chains set and read every flip-flop but the synchronizers, the read
+The chains set and read all flip-flops except the synchronizers, the read
 registers of the operand banks included. The banks keep their contents
 through ``rst_n`` and test mode, so a capture in test mode can load any bank
 word into a read register and shift it out on ``scan_out``.
@@ -429,7 +428,7 @@ CTX_ENABLE is 1. The requesting context always has its command in flight
 while its words are read, so its CTX_ENABLE bit is the only activity term
 that can be 0.
 
-The grant is applied to every word on its own. It is registered with the
+The grant is applied to each word on its own. It is registered with the
 bank's read enable in the cycle after the load engine addresses the word, and
 that enable selects the data input of the bank's read register. A word read
 without grant is thus loaded into the read register as 0 and reaches the load
@@ -440,13 +439,13 @@ store of results are not gated. The grant changes no control signal, so the
 hand-over, every wait of section 4.3 and the cycle counts of section 5 are
 those of ``mau`` whatever the grants and the operand values.
 
-The grant is formed from register state and has no test-mode term, so with
-``scan_en`` low it applies in test mode as well. The scan chains, however,
-set and read every flip-flop, the read enables and the grant terms included,
-and a capture can load any word of any bank into a read register and shift it
-out on ``scan_out`` (section 7.4). The grant therefore protects the bank
-contents in functional mode only, and ``test_mode`` must be raised only while
-no operand bank holds data that must stay private to its thread.
+The grant is formed from register state and has no test-mode term. With
+``scan_en`` low it applies in test mode as well. The scan chains, however, set
+and read all flip-flops, the read enables and the grant terms included, and a
+capture can load any word of any bank into a read register and shift it out on
+``scan_out`` (section 7.4). The grant therefore protects the bank contents in
+functional mode only, and ``test_mode`` must be raised only while no operand
+bank holds data that must stay private to its thread.
 
 8.2 Requesting context
 ----------------------
@@ -471,7 +470,7 @@ READ command                        Every word of slot A           The issuing c
 -------------------
 
 A source is foreign when its context field (A_CTX, B_CTX or N_CTX) differs
-from the issuing context. Every word of a foreign source reads as 0. The
+from the issuing context. Each word of a foreign source reads as 0. The
 command is otherwise treated exactly as in ``mau``, and the outcome is given
 below.
 
@@ -494,13 +493,13 @@ IRQ_PENDING       Set at completion when the IRQ bit is 1, and ``irq[t]``
 ERROR             Unchanged, since no ERROR bit marks a foreign source
 ================= ===========================================================
 
-The result depends on the granted words alone, so in functional mode the
-contents of a foreign bank never reach a destination slot, ``rsp_data`` or a
+The result depends on the granted words alone. In functional mode the contents
+of a foreign bank therefore never reach a destination slot, ``rsp_data`` or a
 register. Where the operands, with zeros in place of the foreign ones, meet
-the ranges of section 4.2, the result follows section 4.2. For example, an
-ADD with a foreign B writes A, and a MUL with a foreign A writes a multiple
-of N below 2N. A foreign modulus reads as N = 0, which is outside those
-ranges, so the result is undefined.
+the ranges of section 4.2, the result follows section 4.2. For example, an ADD
+with a foreign B writes A, and a MUL with a foreign A writes a multiple of N
+below 2N. A foreign modulus reads as N = 0, which is outside those ranges, so
+the result is undefined.
 
 8.4 Disable and reset during a load
 -----------------------------------

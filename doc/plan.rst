@@ -1,6 +1,6 @@
 .. ==========================================================================
 .. plan.rst
-.. Implementation plan of mau: units, floorplan, clocking
+.. Units, floorplan and clocking of mau
 .. ==========================================================================
 
 ==========================
@@ -13,9 +13,8 @@ Backing-MAU implementation
 Backing-MAU (``mau``) is the modular arithmetic unit of one core of a 16-core
 server processor, shared by the core's eight hardware threads. It is one flat
 block in ASAP7 at 800 MHz, with about 48,000 standard cells and 20 SRAM
-macros. The behaviour seen at the ports and registers is specified in the
-interface specification. This document gives the structure behind it, the
-floorplan and the clocking, with the sizes and margins derived.
+macros. The behaviour at the ports and registers is given in the
+Backing-MAU interface specification.
 
 There is no hardened partition, so ``mau`` is the only sign-off level. The
 late security change is a second configuration of the same level,
@@ -84,10 +83,11 @@ ADD and SUB run two passes of e + 3 cycles through the first stage's word
 adder, the second waiting for the borrow of the first.
 
 The load reads one even and one odd word a cycle through the two lanes and
-sends them to different working banks. Its 3 ceil(e/2) cycles exceed the
-plan's ceil(1.5e) by one cycle when e is odd. The counts of every opcode are
-given in the interface specification (section 5). At S = 2 a 1,024-bit MUL
-takes 603 cycles and a 2,048-bit MUL 2,211, against 650 and 2,350.
+sends them to different working banks. It takes 3 ceil(e/2) cycles, one
+more than 1.5e rounded up when e is odd. The counts of each opcode are given
+in the Backing-MAU interface specification (section 5). At S = 2 a 1,024-bit
+MUL takes 603 cycles and a 2,048-bit MUL 2,211, against bounds of 650 and
+2,350.
 
 3.3 Hand-over rule
 ------------------
@@ -105,9 +105,9 @@ S.
 ===========
 
 The memories are kit macros behind wrappers. Their Liberty views are typical
-only, so they carry a 10% derate and every figure that rests on them is an
-estimate. The kit ships no usable model of either, so both models are written
-from the LEF pins.
+only. They carry a 10% derate, and any figure that rests on them is an
+estimate. Both simulation models are written from the LEF pins, because the
+kit ships no usable model of either. The macros are listed below.
 
 ================ ====================== ===== =============== ===========================
 Use              Macro                  Count Size (um)       Pins
@@ -142,14 +142,16 @@ the hold check removed. Derates are 5% early and late on cells and nets, and
 Both resets are synchronized on both edges before any use, so that assertion
 reaches every register on the same edge. ``req_ready`` and the operand-bank
 write enables are cleared by the synchronized core reset. The reset lengths
-and their derivation are in the interface specification (section 7).
+and their derivation are in the Backing-MAU interface specification
+(section 7).
 
 The modes are ``func`` (test_mode 0, scan_en 0) and ``shift`` (test_mode 1,
 scan_en 1, both clocks at 100 MHz). Clock gates take scan_en as their test
-enable. Scan is full: every flop but the synchronizer and reset-synchronizer
-flops is swapped for SDFH after the floorplan, and nine chains are stitched
-by location after global placement, chains 0 to 7 on clk and chain 8 on
-pclk. Each scan_out is the last flop of its chain ANDed with test_mode.
+enable. Scan is full. Each flop except the synchronizer and
+reset-synchronizer flops is swapped for SDFH after the floorplan, and nine
+chains are stitched by location after global placement, chains 0 to 7 on clk
+and chain 8 on pclk. Each scan_out is the last flop of its chain ANDed with
+test_mode.
 
 6. Floorplan
 ============
@@ -166,9 +168,9 @@ monitor:
 The operand zone must hold two facing pairs and their halos, so W is at least
 (2 (2 x 16.72 + 16) + 3 x 1.08) / 0.58 = 176 um. The working-bank column needs
 a height of at least 138 um. At an aspect ratio near 1.25, rounded up to the
-site and row grid, the core is 182.736 x 146.880 um (26,840 um\ :sup:`2`, aspect
-1.24) inside a die of 187.056 x 151.200 um. The starting utilization is
-(6,673 + 6,902) / (26,840 - 576) = 51.7%.
+site and row grid, the core is 182.736 x 146.880 um (26,840 um\ :sup:`2`,
+aspect 1.24) inside a die of 187.056 x 151.200 um. The starting utilization
+is (6,673 + 6,902) / (26,840 - 576) = 51.7%.
 
 6.2 Zones
 ---------
@@ -190,8 +192,10 @@ Control          0.91 to 1.0   Contexts, scheduler, register file, APB bridge
 
 A pair is a thread's two banks, mirrored so that their pins face a 16 um
 channel, which holds both read registers, the write multiplexers and the
-macro hold buffers. The core-port registers sit along the south edge under
-their pins, between 0.55 W and 0.85 W.
+macro hold buffers. The SRAM inputs are estimated to need about 7,400 hold
+buffers, and each pair channel is sized for 730 of them. The core-port
+registers sit along the south edge under their pins, between 0.55 W and
+0.85 W.
 
 6.3 Power grid
 --------------
@@ -202,8 +206,8 @@ The 3% static drop is shared out as 2.0% in M8 and M9, 0.7% from M7 down to
 the rails and 0.3% of margin. M1 to M7 are cut around the keep-out, and M8
 and M9 pass over it. Sign-off feeds each rail at both ends of every M9 strap.
 
-The table below gives the straps. The workload draws about 98 mW, so the M8
-and M9 straps take a third of each layer. Wider straps would break the
+The table below gives the straps. The M8 and M9 straps take a third of each
+layer, because the workload draws about 98 mW. Wider straps would break the
 technology LEF, which allows 2.0 um at most on M8 and asks 1.0 um of spacing
 beside any strap over 1 um wide.
 
@@ -226,7 +230,7 @@ The clk tree starts at the south pin and runs a trunk of two BUFx24 buffers
 to the centre of the array's registers. The trunk net has a non-default rule
 of double spacing at the default width, because twice the width is not a
 legal M4 width. It aims at 30 ps of skew at the port registers and 300 ps of
-insertion at every corner.
+insertion at each corner.
 
 Each clock gate is cloned after placement once for every 16 flops, grouped
 by location, and each clone is placed at the centre of its group and drives
@@ -254,14 +258,27 @@ zone.
 
 On route-3, rebuilt from a clean checkout at commit a25e719, the clk
 insertion is 257.9 ps at the slow corner and 189.7 ps at the fast corner,
-with 18.3 ps of skew at the port registers (runs/clock_tree.rst).
+with 18.3 ps of skew at the port registers (Clock tree and insertion,
+section 4).
 
 7. Cell budget
 ==============
 
+The budgets of the main units at S = 2 are given below.
+
+============================== ============
+Unit                           Cells
+============================== ============
+Digit stages                   22,000
+Operand bank slices            6,500
+Contexts and scheduler         7,000
+Core port                      2,000
+APB register file and bridge   3,000
+============================== ============
+
 The synthesized cells at S = 2, counted as the sign-off size check counts
 them, are recorded by unit in the run records. The stage count was chosen
-from those counts (runs/cell_counts.rst).
+from those counts (Cell counts by stage count, section 2).
 
 8. Late change
 ==============
@@ -279,7 +296,7 @@ The change was made on route-3's final database. It copied 28 cells, 12 of
 them onto spare cells, removed the 16 load gates that it left dead, and
 added 24 slew buffers on the grant nets. One inverter that slew repair
 widened was moved by legalization, and no other existing cell moved
-(runs/late_change.rst).
+(Late change layout and sign-off, section 4).
 
 9. RTL freeze
 =============

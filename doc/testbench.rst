@@ -12,15 +12,15 @@ Backing-MAU testbench plan
 
 ``mau_tb`` (tb/mau_tb.sv) drives ``mau`` at its ports as the core's load-store
 unit and software would, and checks every response against data from the
-reference model. It was written from the interface specification and the
-plan, not from the RTL. The design is instantiated once, as ``dut``, with no
-parameter override.
+reference model. It was written from the Backing-MAU interface specification
+and the Backing-MAU implementation, not from the RTL. The design is
+instantiated once, as ``dut``, with no parameter override.
 
 ``clk`` runs at the period given by ``+period_ns`` and ``pclk`` at 10 ns,
-started 3.37 ns after time zero so that the two clocks keep a fractional phase.
-Every run starts with ``rst_n`` and ``presetn`` low from time zero. No output is
-judged before ``req_ready`` has risen after that reset, because a gate-level
-run starts from random flop states.
+started 3.37 ns after time zero so that the two clocks keep a fractional
+phase. Every run starts with ``rst_n`` and ``presetn`` low from time zero. No
+output is judged before ``req_ready`` has risen after that reset, because a
+gate-level run starts from random flop states.
 
 The bench sees the design at its ports only, with one exception. The
 operand-bank model publishes ``mau_bank_trace_pkg::write_time``, the time of
@@ -149,8 +149,8 @@ opcode and size.
 The count is also held to the specification. A command accepted at edge a is
 handed over at edge a + 3, and its C cycles are counted with both ends, so its
 last word is due at edge a + C + 2, with C from the table of section 5 of the
-interface specification. The READ that follows must place word 0 on
-``rsp_data`` at edge a + 8 of its own acceptance.
+Backing-MAU interface specification. The READ that follows must place word 0
+on ``rsp_data`` at edge a + 8 of its own acceptance.
 
 The figures are listed below. A run fails when its figure misses the bound.
 
@@ -200,7 +200,7 @@ port write into a source of a queued or loading command, and a source equal
 to the destination of a queued command of another context. An ERROR bit set in
 the cycle of its W1C cannot be seen at the ports, so only the IRQ_PENDING case
 is swept. Zero reads of foreign and disabled sources belong to the late
-change and its own bench. Shift mode and the scan chains are covered by the
+change and its bench. Shift mode and the scan chains are covered by the
 scan shift simulation.
 
 Two mutants of the sign-off mutant check change no output under any legal
@@ -274,26 +274,28 @@ grant_modulus    MUL at n = 4, 16, 17 and 32, SQR, ADD and SUB with a foreign
                  zeros: equal result and equal cycle count, also with other
                  foreign contents
 grant_sources    Foreign A, B and all three sources, with the owner enabled,
-                 disabled or with a command in flight, against the model; SQR
+                 disabled or with a command in flight, against the model. SQR
                  reading a foreign A twice
 grant_reads      Every requester reads slot 6 of every owner, with all contexts
                  enabled, with the requester alone, and queued together so that
-                 hand-overs alternate; a pass in test mode
-grant_load       READ with CTX_ENABLE cleared at every word of the load; MUL with
-                 the bit cleared after, during, and cleared and set again in the
-                 load; an ADD queued behind a disabled context; presetn during
-                 own and foreign READs; a core reset in a MUL load and in a READ
+                 hand-overs alternate. A pass in test mode
+grant_load       READ with CTX_ENABLE cleared at every word of the load. MUL
+                 with the bit cleared after, during, and cleared and set again
+                 in the load. An ADD queued behind a disabled context.
+                 ``presetn`` during own and foreign READs. A core reset in a
+                 MUL load and in a READ
 ================ ==============================================================
 
 The bench prints ``FIGURE grant_zero_reads`` (foreign or inactive words seen
 to read as zero) and ``FIGURE grant_cycle_delta`` (the largest difference
 between a gated command's count and its twin's, which must be 0). The run
 ``signoff run signoff/mau_eco.toml --only lock,design,bench,coverage,mutants``
-at commit 73eda83 gave 12 of 12 runs passing, ``grant_zero_reads`` 209, ``grant_cycle_delta``
-0, lines 626 of 626, branches 263 of 264 and mutants 30 of 30 (control 18 of
-20, the same two survivors as in section 6). On the frozen RTL the patched
-bench fails ``grant``, ``shared`` and ``hazards``, and with the enable term
-removed from a copy of the patched RTL ``grant_load`` fails 18 checks.
+at commit 73eda83 gave 12 of 12 runs passing, ``grant_zero_reads`` 209,
+``grant_cycle_delta`` 0, lines 626 of 626, branches 263 of 264 and mutants
+30 of 30 (control 18 of 20, the same two survivors as in section 6). On the
+frozen RTL the patched bench fails ``grant``, ``shared`` and ``hazards``, and
+with the enable term removed from a copy of the patched RTL ``grant_load``
+fails 18 checks.
 
 In test mode the bench requires own words to be correct and accepts either
 zeros or contents for foreign words, so it does not check that the grant

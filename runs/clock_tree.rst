@@ -11,10 +11,11 @@ Clock tree and insertion
 ========
 
 The project's clock report failed on eco-2 with 460.0 ps of clk insertion at
-the slow corner, against the plan's 300 ps. The lines below are from paths to an
-ungated register and to a digit stage's gated register (eco-2, extracted,
-SS, late; fanout, capacitance, slew, delay, time, the gated one on the
-capture edge one period of 1,250 ps later):
+the slow corner, against the 300 ps target (Backing-MAU implementation,
+section 6.4). The lines below are from paths to an ungated register and to a
+gated register of a digit stage, on eco-2 extracted at SS (late). The columns
+are fanout, capacitance, slew, delay and time, and the gated path ends on the
+capture edge one period (1,250 ps) later.
 
 .. code-block:: text
 
@@ -26,11 +27,11 @@ capture edge one period of 1,250 ps later):
         1   11.7  148.4   68.6 1477.8 ^ u_array/g_stage[0].u_digit_stage/u_data_gate/u_icg/GCLK (ICGx1_ASAP7_75t_L)
         4   13.6   24.4   50.2 1527.9 ^ clkbuf_0_u_array/g_stage[0].u_digit_stage/data_clk/Y (BUFx16f_ASAP7_75t_L)
 
-Every branch carried delay buffers that the tree builder had inserted to
-match its longest one, the gated tree of a digit stage: 725 flops three
-levels below an ICGx1, whose output slew was 148 ps. The ungated registers
-went through seven of them (146 ps). Mean arrival was 402.5 ps and the
-spread across flops 94 ps.
+Every branch carried delay buffers that the tree builder had inserted to match
+its longest one, the gated tree of a digit stage. That tree has 725 flops
+three levels below an ICGx1, whose output slew was 148 ps. The ungated
+registers went through seven of them (146 ps). Mean arrival was 402.5 ps and
+the spread across flops 94 ps.
 
 2. Fix
 ======
@@ -92,9 +93,9 @@ the upper tree and raised the flops' insertion (trial v6).
 4. Result
 =========
 
-The clean rebuild route-3 (runs/signoff_6.rst) routed this tree. The
-project's clock report on its extracted layout gives the figures below,
-against eco-2.
+The clean rebuild route-3 routed this tree (Clean rebuild and sign-off
+(route-3), section 1). The project's clock report on its extracted layout
+gives the figures below, against eco-2.
 
 =========================== ============ ============
 Figure                      eco-2        route-3
@@ -115,7 +116,7 @@ Clock power (TT workload)   4.75 mW      5.38 mW
    PASS  clock_report: clk insertion at slow is 257.9 ps (target 300)
 
 The latest register, a bank's ``macro_data[13]``, is reached as below (SS,
-late, with the 5% derate): the port and trunk take 74 ps, the four tree
+late, with the 5% derate). The port and trunk take 74 ps, the four tree
 levels 172 ps, the gate clone 32 ps and its wire 2 ps. The third level
 drives 12 loads and 63 fF, and the leaf below it takes 81 ps with the wire
 to its five gate clones, so that level is where the next picoseconds lie.

@@ -87,15 +87,14 @@ SLVT share            45.8%        0%
 3. Cause and fix
 ================
 
-The first version formed each product with ``*`` and reduced the two
-products and t_j with one 3:2 row. Yosys resolves every product to binary,
-so the product cycle held two 80-bit carry-propagate adders, and it was the
-deepest path at 1,010 ps. The ABC speed script then relaxed every shorter
-path towards that depth. The 82-bit loop adder came out as about thirty
-gates in series at 921 ps, where a prefix adder needs about ten levels. Summing
-t + a b + n m in one multiply-accumulate removed the product adders but
-left one 82-bit adder in the product cycle, and the loop adder relaxed to
-it and missed by 55 ps.
+The first version formed each product with ``*`` and reduced the two products
+and t_j with one 3:2 row. Yosys resolves every product to binary, so the
+product cycle held two 80-bit carry-propagate adders, and it was the deepest
+path at 1,010 ps. The ABC speed script then relaxed every shorter path towards
+that depth. The 82-bit loop adder came out as about thirty gates in series at
+921 ps, where a prefix adder needs about ten levels. Summing t + a b + n m in
+one multiply-accumulate removed the product adders but left one 82-bit adder
+in the product cycle, and the loop adder relaxed to it and missed by 55 ps.
 
 The product cycle now builds the 33 partial-product rows itself and reduces
 them with a tree of 3:2 rows to carry-save form, without a carry-propagate
@@ -119,10 +118,11 @@ Booth rows and a 3:2 tree               12,938   1,549    +594 ps
 ========
 
 With both flavours offered, ABC puts 45.8% of the stage's cells in SLVT
-although LVT alone closes with 550 ps to spare, which is over the SLVT limit
-of 32% in the specification. Inside the whole array at two stages the share
-is 8.5%, because the array's deeper quotient path sets the depth that ABC
-relaxes to. The flavour list of the block's synthesis decides the share.
+although LVT alone closes with 550 ps to spare, which is over the SLVT cap of
+32% (Backing-MAU implementation, section 6.4). Inside the whole array at two
+stages the share is 8.5%, because the array's deeper quotient path sets the
+depth that ABC relaxes to. The flavour list of the block's synthesis decides
+the share.
 
 The stage alone keeps the A and N delay registers that feed a next stage.
 In the array, the last stage has no next stage and synthesis removes them.

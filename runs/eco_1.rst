@@ -19,7 +19,7 @@ over the 320 ps slew limit at the slow corner.
    place4579/A 0.3399 ns (at most 0.32)
 
 All five hang on one net, ``result_data[27]`` of the second digit stage,
-driven by an INVx1 (``_13494_``) whose own output reads 336 ps. Repair on
+driven by an INVx1 (``_13494_``) whose output reads 336 ps. Repair on
 global routes had kept 10% of slew margin on it, and detailed routing added
 the rest.
 
@@ -45,7 +45,7 @@ detailed routing.
 3. Result
 =========
 
-The stage's own extraction gives the figures below.
+The extraction of the stage gives the figures below.
 
 ========================== ============ ============
 Figure                     Routed       After ECO
@@ -70,7 +70,7 @@ that layout failed LVS on it:
 The run was stopped there, and the stage now writes the database before it
 extracts, as the finish stage does. With nothing to resize it passes the
 routed database on unchanged. The stage ran again, and the whole sign-off
-run on its result is signoff-3 (runs/runs.rst).
+run on its result is signoff-3 (Run table).
 
 4. Sign-off of the repaired layout
 ==================================
@@ -89,11 +89,11 @@ pass in both modes, and the kit's deck finds two markers.
 Both markers lie on an M4 jog of ``clk_trunk_06363``, the trunk's second
 segment, from x = 126.156 to 126.492 um at y = 67.212 um. The trunk's
 non-default rule doubles the wire width, which gives 48 nm on M4, and M4's
-width table allows 24, 120, 216, 312 and 408 nm only. Route-1 and route-2
-had the same rule; their trunks ran through windows that the deck did not
-sample, or took no M4 jog there. The ECO stage now gives the trunk nets a
-rule with double spacing at the default width before it routes again. That
-run is eco-2.
+width table allows 24, 120, 216, 312 and 408 nm only. Route-1 and route-2 had
+the same rule, but their trunks ran through windows that the deck did not
+sample, or took no M4 jog there. The ECO stage now gives the trunk nets a rule
+with double spacing at the default width before it routes again. That run is
+eco-2.
 
 5. Second run of the stage
 ==========================
@@ -106,5 +106,5 @@ figures equal eco-1's: setup +35.3 ps, hold +25.2 ps at the slow corner and
 The whole sign-off run signoff-4 on it found no marker in any judged rule of
 the kit's deck. It failed only on the pending row of M4.W.3, under which
 nothing failed any more. With that row removed, signoff-5 is the whole run
-of record (runs/runs.rst). A run of the deck alone with ``--seed 2``, which
+of record (Run table). A run of the deck alone with ``--seed 2``, which
 draws other windows, is listed there too.

@@ -10,10 +10,11 @@ First placement runs
 1. Runs
 =======
 
-Both runs placed the full design (S = 2, 20 macros) on the floorplan of the
-plan at 800 MHz, with scan flops swapped and nine chains stitched. Timing is
-at the SS corner with ideal clocks, 5% derates on cells and nets, 10% on the
-SRAMs and the specification's uncertainties.
+Both runs placed the full design (S = 2, 20 macros) on the planned floorplan
+(Backing-MAU implementation, section 6) at 800 MHz, with scan flops swapped
+and nine chains stitched. Timing is at the SS corner with ideal clocks, 5%
+derates on cells and nets, 10% on the SRAMs and the uncertainties of
+Backing-MAU implementation, section 5.
 
 2. SLVT in synthesis
 ====================
@@ -92,4 +93,4 @@ above did not move (densest channel 42.5%).
 ==========
 
 No clock tree, hold repair, routing or static IR analysis was run in these
-placements. The IR budget rests on the hand derivation in the grid script.
+placements. The IR budget rests on the strap formula of the grid script.

@@ -14,9 +14,10 @@ The clock tree, routing and finish stages ran once, in that order, on the
 placed database of commit e3e96d4 (S = 2, spare clusters, 20 macros), with
 the stage scripts of this commit and the committed flow SDC. Each stage ran
 in its own openroad session on 8 threads. Timing is given at the slow corner
-(SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C) with the
-specification's uncertainties and derates. The SRAMs have a typical view
-only, so every figure at their pins is an estimate.
+(SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C) with the
+uncertainties and derates of Backing-MAU implementation, section 5. The
+SRAMs have a typical view only, so every figure at their pins is an
+estimate.
 
 The stage settings are listed below.
 
@@ -117,11 +118,11 @@ registers on the macro's data pins.
 3.3 Delay ahead of the register tree
 ------------------------------------
 
-To match its estimate of the gated branches, the tree builder put nine
-delay buffers (about 165 ps) ahead of the ungated register tree, which left the
+To match its estimate of the gated branches, the tree builder put nine delay
+buffers (about 165 ps) ahead of the ungated register tree, which left the
 ungated flops 36.5 ps after the gated ones on average and 60 to 80 ps after
-the array's. Buffers are now taken off the head of that chain until the
-means agree::
+the array's. Buffers are now taken off the head of that chain until the means
+agree::
 
    cts: ungated flops 36.5 ps after gated ones, 2 of 9 delay buffers removed, now -2.8 ps
 
@@ -221,9 +222,10 @@ Hold buffers at SRAM inputs                  9,913 for 1,768 inputs, up to
 Hold buffers at one pair of operand banks    820 to 1,700
 ============================================ ==============================
 
-The hold buffers at the SRAM inputs exceed the plan's estimate of about
-7,400, and every pair of operand banks exceeds the 730 that its channel
-was sized for. The channel density after routing was not measured.
+The hold buffers at the SRAM inputs exceed the estimate of about 7,400
+(Backing-MAU implementation, section 6.2), and each pair of operand banks
+exceeds the 730 that its channel was sized for. The channel density after
+routing was not measured.
 
 The run time and peak memory of each stage are given below.
 
@@ -283,14 +285,6 @@ electrical       Slew 333 ps (320 ps) at 3 pins and 23.6 fF (23.0 fF) at one
                  them ``rst_n``, ``presetn``, ``psel`` and two ``scan_out``
 ================ ============================================================
 
-7. Not run
-==========
-
-No IR drop, power, KLayout DRC, LVS or routing check of the sign-off
-command was run on this layout. The GDS was streamed with the platform's
-layer map and holds 621,304 via instances. The two SRAMs have no layout and
-stay empty cells in it.
-
 7. Supply pins of the spare cells
 =================================
 
@@ -300,9 +294,10 @@ The sign-off grid check then failed on the spare clusters::
    ties cells that were added late): spare_channel_0_0/VDD, ...
 
 The spares are created after the grid and are do-not-touch, which
-global_connect passes over. The finish stage now ties their supply pins by
-hand (260 pins), after which grid passed 7 of 7, power 4 of 4, and the
-static drop was measured with sign-off fed at both ends of every M9 strap:
+global_connect passes over. The finish stage now ties their supply pins
+directly in the database (260 pins), after which grid passed 7 of 7, power
+4 of 4, and the static drop was measured with sign-off fed at both ends of
+every M9 strap:
 
 ================ =========================================================
 Net              Result
@@ -314,5 +309,15 @@ VDD              3.38% (23.7 mV), worst at a clock delay buffer at (63.07,
 
 The workload draws 97.9 mW, twice the 47 mW for which the strap pitch was
 derived, and the cells at the keep-out's edges are fed from its sides only,
-because M1 to M7 are cut around it. The per-layer breakdown of the drop
-against the plan's split was not made.
+because M1 to M7 are cut around it.
+
+8. Not run
+==========
+
+No KLayout DRC, LVS or routing check of the sign-off command was run on this
+layout. They ran later in signoff-1 (First whole sign-off run). The drop was
+not broken down by layer here. That breakdown was made later on the same
+layout (Static drop by layer group, section 2). The GDS was streamed with the
+platform's layer map and holds 621,304 via instances. The two SRAM masters
+(fakeram7_128x64 and fakeregfile_128x64) have no layout and stay empty cells
+in it.

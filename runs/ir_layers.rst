@@ -20,18 +20,20 @@ spare cells' supply pins tied, the sign-off IR analysis reports 3.38% on VDD
 (23.7 mV of 0.7 V) and 2.89% on VSS (20.2 mV).
 
 ``scripts/ir_layers.tcl`` solves each rail with PSM on the final database of
-route-1, as copied by the whole sign-off run signoff-1 (runs/signoff_1.rst). Each rail is fed at both ends of every M9 strap, at the points of
-the ``[power]`` sources of the sign-off configuration, each a 1.6 um square
-on M9 given to the solver as a source file. The script stops if a feed point
-is not on the rail's top layer or on none of its M9 wires. Every instance
-gets the power of the workload at the sign-off corner from the power report
-of the same sign-off run, and the drop of each rail is read from its report. That report totals 75.5 mW and holds the SRAMs' pin power
-alone, so the array power of the sign-off limits is added to each macro
-(1.0 mW per operand bank, 1.6 mW per working bank, 22.4 mW in all), as the
-sign-off IR analysis does. The solved total is 97.9 mW.
+route-1, as copied by the whole sign-off run signoff-1 (First whole sign-off
+run). Each rail is fed at both ends of every M9 strap, at the points of the
+``[power]`` sources of the sign-off configuration, each a 1.6 um square on M9
+given to the solver as a source file. The script stops if a feed point is not
+on the rail's top layer or on none of its M9 wires. Each instance gets the
+power of the workload at the sign-off corner from the power report of the same
+sign-off run, and the drop of each rail is read from its report. That report
+totals 75.5 mW and holds the SRAMs' pin power alone, so the array power of the
+sign-off limits is added to each macro (1.0 mW per operand bank, 1.6 mW per
+working bank, 22.4 mW in all), as the sign-off IR analysis does. The solved
+total is 97.9 mW.
 
 The sheet and cut resistances below are those of the sign-off IR analysis.
-They are set on every layer, because the platform LEF gives M8 and M9 0.336
+They are set on all layers, because the platform LEF gives M8 and M9 0.336
 and 0.356 ohm/sq.
 
 =============== ======================= =============== ==================
@@ -117,14 +119,14 @@ is not kept, since its figures served only to choose the grid of the next
 layout.
 
 Wider straps
-   Every M8 and M9 strap grows from 1.6 to 2.4 um on the side away from its
+   Each M8 and M9 strap grows from 1.6 to 2.4 um on the side away from its
    partner of the other rail, at the same 7.2 um pitch. The gap inside a
    pair stays 0.8 um, the gap between pairs drops from 3.2 to 1.6 um, and no
    via moves. A second case models the larger V7 and V8 arrays of such
    straps by scaling the resistance per cut by 0.677 (V7) and 0.444 (V8).
 
 Denser M7
-   A copy of every M7 strap is placed 5.4 um east of it, with the V6 and V7
+   A copy of each M7 strap is placed 5.4 um east of it, with the V6 and V7
    vias that land on M6 and M8 of its own rail, so M7 runs every 5.4 um.
    Copies stop at the keep-out. In all, 39 straps and 1,530 vias are added.
 
@@ -206,25 +208,16 @@ VDD against 0.7%, almost all of it in the rails north of the keep-out. The
 total meets the limit with 0.33% of margin on VDD, so the split differs from
 the plan's while the sum holds.
 
-6. Not checked
-==============
-
-The added M7 straps overlap signal wires on M7, whose rerouting was not
-tried. The larger via arrays are modelled by resistance alone. Both changes
-together, a stack on the rail north of the keep-out and a denser M5 were not
-modelled. The analysis is static, at the sign-off corner only, and no
-electromigration limit was checked.
-
 6. Route-3
 ==========
 
-Route-3, with the cloned clock gates and the SLVT clock tree
-(runs/clock_tree.rst), was solved by ``make signoff`` after the whole
-sign-off run signoff-6, which gave VDD 2.30% (16.1 mV) and VSS 2.65%
-(18.5 mV) at 97.7 mW. The shares below are taken at the worst instance of
-each rail with every layer real, the working bank ``u_working_b/u_macro``
-on VDD and the clock buffer ``clkbuf_4_1__f_clk_trunk_16392_regs`` at
-(43.79, 50.76) um on VSS.
+Route-3, with the cloned clock gates and the SLVT clock tree (Clock tree and
+insertion, section 2), was solved by ``make signoff`` after the whole sign-off
+run signoff-6, which gave VDD 2.30% (16.1 mV) and VSS 2.65% (18.5 mV) at
+97.7 mW. The shares below are taken at the worst instance of each rail with
+every layer real, the working bank ``u_working_b/u_macro`` on VDD and the
+clock buffer ``clkbuf_4_1__f_clk_trunk_16392_regs`` at (43.79, 50.76) um on
+VSS.
 
 ======================== ================= ================= ==========
 Group                    VDD               VSS               Plan
@@ -249,3 +242,12 @@ M4 pins and the M5 and M6 straps. On VSS the SLVT tree buffers west of the
 array, where route-1 already had its second-worst VSS point, draw enough
 that the rails alone take 1.07%. Both rails meet 3% with 0.34 to 0.70
 points to spare, so the split is recorded and the grid is unchanged.
+
+7. Not checked
+==============
+
+The added M7 straps overlap signal wires on M7, whose rerouting was not
+tried. The larger via arrays are modelled by resistance alone. Both changes
+together, a stack on the rail north of the keep-out and a denser M5 were not
+modelled. The analysis is static, at the sign-off corner only, and no
+electromigration limit was checked.

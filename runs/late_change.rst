@@ -10,18 +10,17 @@ Late change layout and sign-off
 1. Change
 =========
 
-The late change (interface specification, section 8) gates each operand
-bank's read register with a grant of the bank's own context. It is made on
-the frozen final database of route-3 by ``make eco-layout eco-final``
+The late change (Backing-MAU interface specification, section 8) gates each
+operand bank's read register with a grant of the bank's own context. It is
+made on the frozen final database of route-3 by ``make eco-layout eco-final``
 (eco/eco_layout.tcl, eco/eco_cones.py), with the patched synthesis from
 ``make eco-synth``. Random simulation of both netlists, with every register
 and macro output as a free input, finds the 16 changed read registers among
 8,092 compare points. Their cones are copied from the patched synthesis,
-placed on free spare cells of the same function within 30 um where there
-are any, else at the centre of their loads. The three-input load gate that
-each read register had (``_763_`` of each bank) becomes dead and is
-removed. Every cell of the start that keeps its master is locked during
-legalization.
+placed on free spare cells of the same function within 30 um where there are
+any, else at the centre of their loads. The three-input load gate that each
+read register had (``_763_`` of each bank) becomes dead and is removed. Every
+cell of the start that keeps its master is locked during legalization.
 
 2. Routing
 ==========
@@ -38,11 +37,11 @@ place.
      srcs: net:u_array/g_stage\[0\].u_digit_stage/_10061_ net:VSS
      bbox = (159.1050, 51.8560) - (159.1200, 51.8570) on Layer M3
 
-The stage now takes up every signal wire after the incremental global
-route and routes the design again along the kept guides, as the frozen ECO
-stage does (eco_1.rst). ``ECO_ROUTE=changed`` keeps the route of the
-changed nets alone. The whole route of late-1 took 22 minutes of detailed
-routing, ending with no marker.
+The stage now takes up every signal wire after the incremental global route
+and routes the design again along the kept guides, as the frozen ECO stage
+does (Slew repair on route-2, section 2). ``ECO_ROUTE=changed`` keeps the
+route of the changed nets alone. The whole route of late-1 took 22 minutes of
+detailed routing, ending with no marker.
 
 3. Wrong net in late-1
 ======================
@@ -63,7 +62,7 @@ that of a synthesized net, and took the one nearest the load. For
 enable bit's inverse and a decode that is low only in the cycle of a
 CTX_ENABLE write. The 4,096 random patterns never hit that cycle. The grant
 run passed on the same netlist in gate simulation, which is listed as a
-weakness of the bench (testbench description, section 9).
+weakness of the bench (Backing-MAU testbench plan, section 9).
 
 eco/eco_cones.py now reuses a layout net only where it has the synthesized
 net's own name and value, and rebuilds any other net from its driver. The
@@ -77,7 +76,7 @@ items).
 
 late-2 (commit a60d5ab, with the stage's frozen-placement exception for
 one inverter added at 091f87c) is the layout of record. Its change report
-(build/eco/flow/reports/5_eco_changes.rpt) and the stage's own extraction
+(build/eco/flow/reports/5_eco_changes.rpt) and the extraction of the stage
 give the figures below, against route-3.
 
 ============================== ============ ============ ============
@@ -95,13 +94,12 @@ Equivalence with synthesis     pass         10 fail      pass
 ============================== ============ ============ ============
 
 The grant nets now start at the enable bits' own inverters in the register
-file and at the hand-over context's in the scheduler, and slew repair
-widened six of the first (INVx1 to INVx2) and the three of the second
-(INVx1 to INVx3). Legalization
-moved one of them, the driver of ``ctx_enable[6]``, which the [frozen]
-table of signoff/mau_eco.toml lists with the 16 removed load gates. The
-stage took 34 minutes at 8 threads, 28 of them in detailed routing, which
-ran beside the clean rebuild's own routing.
+file and at the hand-over context's in the scheduler, and slew repair widened
+six of the first (INVx1 to INVx2) and the three of the second (INVx1 to
+INVx3). Legalization moved one of them, the driver of ``ctx_enable[6]``, which
+the [frozen] table of signoff/mau_eco.toml lists with the 16 removed load
+gates. The stage took 34 minutes at 8 threads, 28 of them in detailed routing,
+which ran beside the routing of the clean rebuild.
 
 The whole sign-off run signoff-8 on late-2
 (``signoff run signoff/mau_eco.toml --record``) gave SIGNOFF PASS in 14
@@ -120,3 +118,14 @@ The [frozen] figures are 40 cells added, 16 removed, 9 resized and 1 moved,
 and 21,104 nets whose wires changed. Setup is +35.0 ps at SS, hold +31.2 ps
 at SS, +19.6 ps at TT and +7.1 ps at FF in both modes, the workload takes
 97.70 mW at TT, and the static drop is 2.30% on VDD and 2.63% on VSS.
+
+5. Not checked
+==============
+
+No run observes a bank's read register. The grant run (part ``grant_reads``)
+checks only that words read without a grant reach ``rsp_data`` as 0 (Plan
+review findings, section 1.1). No run captures a bank word through the scan
+chains, and the scan shift simulation checks shifting only. No bench case
+reads a disabled context's bank in the cycle of a CTX_ENABLE write
+(Backing-MAU testbench plan, section 9). Capture timing is not checked,
+because the sign-off modes are func and shift only.

@@ -10,14 +10,15 @@ Second routed layout
 1. Run
 ======
 
-Route-2 rebuilt the layout from synthesis to GDS with the fixes that the
-first whole sign-off run called for (runs/signoff_1.rst). The RTL and the
-synthesized netlist are unchanged, and so are the floorplan, scan stitching
-and spare clusters. Every stage ran on 8 threads. The whole sign-off run
-signoff-2 then judged the result in both modes. Timing is at the slow corner
-(SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C) with the
-specification's uncertainties and derates, and every figure at an SRAM pin
-is an estimate, since the SRAMs have a typical view only.
+Route-2 rebuilt the layout from synthesis to GDS with the fixes that the first
+whole sign-off run called for (First whole sign-off run, section 3). The RTL
+and the synthesized netlist are unchanged, and so are the floorplan, scan
+stitching and spare clusters. Every stage ran on 8 threads. The whole sign-off
+run signoff-2 then judged the result in both modes. Timing is at the slow
+corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C) with the
+uncertainties and derates of Backing-MAU implementation, section 5. Every
+figure at an SRAM pin is an estimate, since the SRAMs have a typical view
+only.
 
 2. Changes
 ==========
@@ -25,26 +26,26 @@ is an estimate, since the SRAMs have a typical view only.
 The changes below went into one run, each with the report line that called
 for it.
 
-====================================== =========================================================
+====================================== =======================================================================
 Change                                 Report line of signoff-1
-====================================== =========================================================
-Flow SDC keeps hold on ``rst_n`` and   ``hold/shift/SS: -0.072307 ns, rst_n to
-``presetn`` against the mean arrival   u_reset_sync/stage1$_DFF_P_/D``
+====================================== =======================================================================
+Flow SDC keeps hold on ``rst_n`` and   ``hold/shift/SS: -0.072307 ns, rst_n to u_reset_sync/stage1$_DFF_P_/D``
+``presetn`` against the mean arrival
 ``test_mode`` and ``scan_en`` refer    359 ps of hold read at every SE pin after the tree
 to the mean arrival
 Delay cells HB1xp67 to HB4xp67 free    14,706 hold buffers, 9,913 at the SRAM inputs
 for hold repair
-Hold margin 15 ps after the tree and   ``hold/func/FF: -0.009561 ns ... 29 of 13991 endpoints
-on global routes (was 10 and 5)        miss``
+Hold margin 15 ps after the tree and   ``hold/func/FF: -0.009561 ns ... 29 of 13991 endpoints miss``
+on global routes (was 10 and 5)
 Slew and capacitance margin of 10%     ``u_load_store/_2711_/Y 23.62 fF (at most 23.04)``
 on global routes
 A buffer at every port after scan      ``8 ports meet logic with no buffer or pad between``
 stitching
-Each SRAM clock pin on a buffer of     ``slew/func/TT: 92.226 ps (at most 60),
-its own, 30 ps ahead of its registers  u_array/t_ren$_SDFF_PP0_/CLK``
-M8 and M9 straps 2.0 um every 6.0 um   ``drop/VDD: 3.3821 % (at most 3)``; M8 and M9 took
-(were 1.6 um every 7.2 um)             2.14% (runs/ir_layers.rst)
-====================================== =========================================================
+Each SRAM clock pin on a buffer of     ``slew/func/TT: 92.226 ps (at most 60), u_array/t_ren$_SDFF_PP0_/CLK``
+its own, 30 ps ahead of its registers
+M8 and M9 straps 2.0 um every 6.0 um   ``drop/VDD: 3.3821 % (at most 3)``, with 2.14% in M8 and M9
+(were 1.6 um every 7.2 um)             (Static drop by layer group, section 2)
+====================================== =======================================================================
 
 3. Stages
 =========
@@ -63,18 +64,18 @@ Repaired            +10.1 ps   +21.3 ps   +14.9 ps                276 hold cells
 Routed, extracted   +33.5 ps   +18.3 ps   +7.0 ps     1.3 min     0 router violations
 =================== ========== ========== =========== =========== ======================
 
-The outline is route-1's: a die of 187.06 x 151.20 um (28,283 um2) and a
-core of 182.74 x 146.88 um (26,840 um2, aspect 1.24), from a starting
+The outline is that of route-1, with a die of 187.06 x 151.20 um (28,283 um2)
+and a core of 182.74 x 146.88 um (26,840 um2, aspect 1.24), from a starting
 utilization of 51.7% of synthesized cells and macros. The routed layout has
-54,162 cells against route-1's 64,169, and 4,430 hold
-buffers against 14,706. At the SRAM inputs there are 1,617 against 9,913,
-with at most three ahead of one input. Global routing used 32.6% of M2 and
-30.5% of M3 with no overflow, and detailed routing ended with no violation.
-Wire length fell from 409 mm to 370 mm.
+54,162 cells against route-1's 64,169, and 4,430 hold buffers against 14,706.
+At the SRAM inputs there are 1,617 against 9,913, with at most three ahead of
+one input. Global routing used 32.6% of M2 and 30.5% of M3 with no overflow,
+and detailed routing ended with no violation. Wire length fell from 409 mm to
+370 mm.
 
 The cell density by zone, over the area that macros and the keep-out leave
-free and without fillers, is given below (report 6_final_density.rpt). Every
-pair channel stays under the plan's 60%.
+free and without fillers, is given below (report 6_final_density.rpt). Each
+pair channel stays under 60% (Backing-MAU implementation, section 8).
 
 ======================== ========== ==========
 Zone                     Placed     Routed
@@ -124,9 +125,9 @@ flow=build/flow2 --record``) took 24.5 minutes and ended as below.
 
 Every miss of route-1 was gone, so the failures of ir, slack and clocks are
 the pending rows under which nothing failed any more. The one real miss is
-electrical: five load pins of the net ``result_data[27]`` in the second digit
-stage at 337 to 345 ps of slew against 320 ps at the slow corner, driven by
-an INVx1. The figures are given below against signoff-1.
+electrical. Five load pins of the net ``result_data[27]`` in the second digit
+stage see 337 to 345 ps of slew against 320 ps at the slow corner, and the
+net is driven by an INVx1. The figures are given below against signoff-1.
 
 ============================== ================= =================
 Figure                         signoff-1         signoff-2
@@ -145,5 +146,6 @@ Power on the workload          97.9 mW           97.1 mW
 Cells                          64,169            54,162
 ============================== ================= =================
 
-The drop by layer group of route-2 is in runs/ir_layers.rst. The slew miss
-is repaired by the ECO stage (runs/eco_1.rst).
+The drop by layer group of route-2 is given in Static drop by layer group,
+section 5. The slew miss is repaired by the ECO stage (Slew repair on
+route-2).

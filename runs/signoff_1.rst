@@ -11,7 +11,7 @@ First whole sign-off run
 ======
 
 ``signoff run signoff/mau.toml -j 4`` ran once, whole, on the routed and
-extracted database of route-1 (runs/first_route.rst) with its GDS, in both
+extracted database of route-1 (First routed layout) with its GDS, in both
 modes (func and shift) at the SS, TT and FF corners. The run took 24 minutes
 on four cores and ended with the verdict below.
 

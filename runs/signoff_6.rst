@@ -1,6 +1,6 @@
 .. ==========================================================================
 .. signoff_6.rst
-.. Clean rebuild and whole sign-off of mau at commit a25e719
+.. Clean rebuild and sign-off of mau at a25e719
 .. ==========================================================================
 
 ==========================================
@@ -14,7 +14,7 @@ Clean rebuild and sign-off (route-3)
 ``build/`` linked to a new, empty folder and 8 threads. It rebuilt the
 layout from the committed files alone (synthesis, floorplan, grid, scan,
 placement, clock trees, routing, the ECO stage, fill, GDS and extraction),
-then ran the whole sign-off run in both modes and every own check. The
+then ran the whole sign-off run in both modes and all project checks. The
 layout is route-3 and the sign-off run signoff-6. The command ended with
 exit code 0 after 6,468 s.
 
@@ -33,8 +33,9 @@ exit code 0 after 6,468 s.
    ir_layers: VSS case a 18.60 mV, sign-off IR analysis 18.5 mV
 
 The lock check reads N/A in a clone that has no locked copy beside it, and
-passed in the working tree on the same commit. Nothing failed. runs/signoff.csv
-was then renewed by ``signoff run --record`` on the same database.
+passed in the working tree on the same commit. Nothing failed.
+runs/signoff.csv was then renewed by ``signoff run --record`` on the same
+database.
 
 2. Stage times
 ==============
@@ -53,7 +54,7 @@ Routing             36.2 min   23.0 GB
 ECO stage           31.0 min   23.2 GB
 Final and reports   4.1 min    1.9 GB
 Sign-off run        13.2 min
-Own checks          9.7 min
+Project checks      9.7 min
 =================== ========== ==========
 
 The ECO stage found five load pins over 300 ps at the slow corner, all on
@@ -65,7 +66,7 @@ over 320 ps afterwards.
 ====================
 
 The clock tree is the only change of structure since signoff-5 on eco-2
-(runs/clock_tree.rst). The figures below are those of the two whole
+(Clock tree and insertion). The figures below are those of the two whole
 sign-off runs.
 
 =============================== ================== ==================
@@ -92,9 +93,9 @@ Pair channel density            35.6% to 54.4%     34.8% to 51.4%
 =============================== ================== ==================
 
 The clock power grew by 0.63 mW with 241 more clock gates and SLVT clock
-cells, and the VSS drop moved to the clock buffers west of the array
-(runs/ir_layers.rst, section 6). Each SRAM input still has at most three
-hold buffers.
+cells, and the VSS drop moved to the clock buffers west of the array (Static
+drop by layer group, section 6). Each SRAM input still has at most three hold
+buffers.
 
 4. Worst paths
 ==============
@@ -128,14 +129,15 @@ shift hold  ``g_bank[6]`` ``read_data[11]``    ``g_bank[5]`` ``read_data[59]`` (
 shift hold  ``u_array/result_word[3]``         ``u_working_t`` write data               +11.8 ps
 =========== ================================== ======================================== ========
 
-Every func setup path is the quotient digit of the array: the quotient
-unit's chain of 14 XNOR2 gates (about 500 ps at SS) after the valid term's
-fanout. The capture register's clock reads 65 ps earlier than the launch
-register's (clock network delay 197.1 against 262.6 ps with the 5% derates,
-of which 14.4 ps comes back as reconvergence pessimism), which costs the
-path more than its margin. The next step would be to take the quotient registers
-onto a tap level with the digit stage's ``sum_valid``, or to balance the
-XNOR chain as a tree in synthesis (an RTL change, not made after freeze).
+The func setup paths all end in the quotient digit of the array. They pass
+through the quotient unit's chain of 14 XNOR2 gates (about 500 ps at SS) after
+the fanout of the valid term. The capture register's clock reads 65 ps earlier
+than the launch register's (clock network delay 197.1 against 262.6 ps with
+the 5% derates, of which 14.4 ps comes back as reconvergence pessimism), which
+costs the path more than its margin. The next step would be to take the
+quotient registers onto a tap level with the digit stage's ``sum_valid``, or
+to balance the XNOR chain as a tree in synthesis (an RTL change, not made
+after freeze).
 
 .. code-block:: text
 
@@ -144,22 +146,22 @@ XNOR chain as a tree in synthesis (an RTL change, not made after freeze).
                       197.1 1447.1   clock network delay (propagated)
                              35.9   slack (MET)
 
-The func hold paths are set by the SRAM's 50 ps hold and by skew between
-gated and ungated registers. The SRAM of ``g_bank[5]`` is clocked
-20.7 ps after the row register that drives its address (181.8 against
-161.1 ps at FF), although it leads the mean of its registers by 10.9 ps,
-and its address input carries an HB4xp67 delay cell. The core-port skid
-registers hang on gate clones clocked about 40 ps after ``in_word``. Each
-of these paths keeps the 15 ps hold margin of repair less the change from
-the placement estimate to extraction. The next step for the SRAM paths is
-an earlier tap for the SRAMs that lag, from a buffer of their own on an
-upper tree level. The shift setup paths are the reset bypass with the tester's
-3.0 ns budget and have over 6 ns to spare. The shift hold paths are the
-same SRAM address, scan-in pins between neighbouring flops and two data
-paths, each repaired to the same margin.
+The func hold paths are set by the SRAM's 50 ps hold and by skew between gated
+and ungated registers. The SRAM of ``g_bank[5]`` is clocked 20.7 ps after the
+row register that drives its address (181.8 against 161.1 ps at FF), although
+it leads the mean of its registers by 10.9 ps, and its address input carries
+an HB4xp67 delay cell. The core-port skid registers hang on gate clones
+clocked about 40 ps after ``in_word``. Each of these paths keeps the 15 ps
+hold margin of repair less the change from the placement estimate to
+extraction. The next step for the SRAM paths is an earlier tap for the SRAMs
+that lag, from a buffer of their own on an upper tree level. The shift setup
+paths are the reset bypass with the tester's 3.0 ns budget and have over 6 ns
+to spare. The shift hold paths are the same SRAM address, scan-in pins between
+neighbouring flops and two data paths, each repaired to the same margin.
 
 5. Not run
 ==========
 
 ``signoff run --early`` on the synthesized netlist was not part of this
-run. The drop-by-layer split against the plan is in runs/ir_layers.rst.
+run. The drop-by-layer split against the plan is given in Static drop by
+layer group, section 6.
