@@ -1,6 +1,6 @@
 # ==========================================================================
 # tb.patch
-# Bench runs of the read grant, on the patched bench copy
+# Bench runs of the read grant
 # ==========================================================================
 
 --- a/tb/mau_tb.sv

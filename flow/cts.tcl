@@ -183,7 +183,7 @@ set array_y [expr {$array_y / $array_count}]
 # inside the core above the pin. The tree builder skips any net that one of
 # its own buffers drives, so the trunk uses a cell outside the tree's list.
 # The trunk and tree are SLVT, because LVT buffers left the insertion about
-# 35 ps over the plan's 300 ps.
+# 35 ps over the 300 ps target.
 set trunk_cell BUFx24_ASAP7_75t_SL
 set tree_cell  BUFx16f_ASAP7_75t_SL
 set trunk_start_y [expr {$port_y + 4.0}]

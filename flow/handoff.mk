@@ -141,8 +141,9 @@ $(handoff_out).gds: $(handoff_digests)/gds.sha256
 	@echo "handoff: $(notdir $@)"
 	@cp $(handoff_final).gds $@.new && mv -f $@.new $@
 
-# The timing models read this copy of the resolved functional constraints,
-# which leaves out set_driving_cell (see flow/timing_model.tcl).
+# The timing models read this copy of the resolved functional constraints
+# without set_driving_cell, because write_timing_model adds the clock port's
+# driving cell to every arc.
 $(handoff_model_sdc): $(handoff_digests)/model_sdc.sha256
 	@mkdir -p $(handoff_work)
 	@echo "handoff: $(notdir $@)"

@@ -1,6 +1,6 @@
 # ==========================================================================
 # pdn.tcl
-# Power grid from the rails to the M9 supply pins
+# Power grid from the rails to the M9 pins
 # ==========================================================================
 
 set root    $::env(MAU_ROOT)

@@ -1,6 +1,6 @@
 # ==========================================================================
 # setup.tcl
-# Libraries, cell use and wire models for the flow stages
+# Libraries, cell use and wire models of the flow
 # ==========================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,6 +1,6 @@
 # ==========================================================================
 # timing_model.tcl
-# Liberty timing model of a final layout at one corner
+# Liberty model of a final layout at one corner
 # ==========================================================================
 
 set design  $::env(HANDOFF_DESIGN)

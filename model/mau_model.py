@@ -781,7 +781,7 @@ def generate_errors(stages):
 
 
 def generate_hazards(stages, grant=False):
-    """Waits on in-flight destinations, writes meeting commands, bank conflicts."""
+    """Waits on in-flight destinations, port writes against commands, bank conflicts."""
     rng = random.Random(0x4A2A)
     unit = Unit(stages, grant)
     cases = CaseFile(case_name("hazards", grant), unit)
@@ -1047,7 +1047,7 @@ def self_test(stages_list, fault):
     check(modular_add(20, 3, 11, SIZE_MIN) == 1, "ADD 20 + 3 mod 11")
     check(modular_add(3, 4, 11, SIZE_MIN) == 7, "ADD 3 + 4 mod 11")
 
-    # Cycle counts of the specification's table
+    # Cycle count table
     for op, size, stages, count in ((OP_MUL, 16, 1, 1144), (OP_MUL, 32, 1, 4320),
                                     (OP_MUL, 16, 2, 603), (OP_MUL, 32, 2, 2211),
                                     (OP_MUL, 4, 2, 101), (OP_MUL, 16, 3, 419),

@@ -1,11 +1,11 @@
 # ==========================================================================
 # clock_report.tcl
-# Clock skew and insertion against the plan's targets
+# Clock skew and insertion against their targets
 # ==========================================================================
 
-# The plan's clk targets bind here: 30 ps of skew at the port registers and
-# 300 ps of insertion, at every corner. Sign-off holds port registers to the
-# kit's own rule on distance from the mean arrival, which is not repeated.
+# The clk targets are 30 ps of skew at the port registers and 300 ps of
+# insertion at each corner. Sign-off's rule on distance from the mean arrival
+# at the port registers is not repeated here.
 
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7

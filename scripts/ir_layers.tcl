@@ -51,7 +51,7 @@ set ohms {
   V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2   V7 8.2    V8 6.3    V9 6.3
 }
 
-# Worst drop of each rail in the sign-off IR analysis, and the plan's split
+# Sign-off drop of each rail and the target split
 set channel [open $report_file]
 set report [read $channel]
 close $channel

@@ -662,7 +662,7 @@ module mau_tb;
     return command;
   endfunction
 
-  // Cycle count C of the interface specification, hand-over to last word
+  // Cycle count C, hand-over to last word
   function automatic int spec_cycles(input int op, input int size);
     int e      = size + 1;
     int digits = (4 * size + stages) / stages * stages;
@@ -680,7 +680,7 @@ module mau_tb;
   endfunction
 
   // ========================================================================
-  // Operand, command and READ helpers
+  // Operand, command and READ tasks
   // ========================================================================
 
   int issued [THREADS] = '{default: 0};
@@ -802,7 +802,7 @@ module mau_tb;
   endtask
 
   // ========================================================================
-  // Reset and status helpers
+  // Reset and status tasks
   // ========================================================================
 
   task automatic wait_ready(input string text);

@@ -506,7 +506,7 @@ module mau_apb_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // Reset helpers
+  // Reset tasks
   // ------------------------------------------------------------------------
 
   // Every register at its reset value, with the core events stopped
