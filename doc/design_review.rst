@@ -249,7 +249,9 @@ were changed.
        sweep returns its words up to some word and zeros after it, every
        split at one delay from psel (8 cycles) and before the write
        completes, every kept count from 1 to e occurs, and a READ issued
-       after the clear waits for the enable. Open for the edge that stops a
+       after the clear waits for the enable. Part ``grant_rewrite``: a
+       hand-over follows the edge that sets the bit by two cycles, at the
+       delay that the sweep finds. Open for the edge that stops a
        hand-over, which is not checked.
    * - E7
      - Context 0's MUL loads after thread 1's READ. What ``rsp_data`` and
@@ -267,9 +269,13 @@ were changed.
      - The order in which the words are sampled is given, and the result is
        that of ``mau`` with every word that read as 0 replaced by 0 (section
        8.4).
-     - Open. ECO bench run ``test=grant``, part ``grant_load``, checks the
-       count, BUSY, CTX_STATUS, IRQ_PENDING and ERROR of such MULs, not
-       their results.
+     - ECO bench run ``test=grant``, part ``grant_rewrite``: ADDs at n = 32
+       cleared 46 cycles after the hand-over edge, or at that edge and
+       written again in the load with the bit still 0, return the results
+       of twins with zeros in place of the words that read as 0. Open for
+       MUL, SQR and SUB, whose results no run compares after such a clear.
+       Part ``grant_load`` checks the count, BUSY, CTX_STATUS, IRQ_PENDING
+       and ERROR of such MULs.
    * - E9
      - A word accepted just after rst_n falls, a core reset during a store,
        and the latest edge at which req_ready rises had no stated outcome.

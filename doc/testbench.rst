@@ -284,27 +284,65 @@ grant_load       READ with CTX_ENABLE cleared at every word of the load. MUL
                  in the load. An ADD queued behind a disabled context.
                  ``presetn`` during own and foreign READs. A core reset in a
                  MUL load and in a READ
+grant_rewrite    ADD at n = 32 in each context, twice, with CTX_ENABLE written
+                 in its load. Released by setting the bit and cleared 46
+                 cycles after the hand-over edge, then cleared at that edge
+                 and written again 48 cycles later with the bit still 0.
+                 Each against a twin with zeros in place of the words that
+                 read as 0: equal result and equal cycle count
 ================ ==============================================================
 
-The bench prints ``FIGURE grant_zero_reads`` (foreign or inactive words seen
-to read as zero) and ``FIGURE grant_cycle_delta`` (the largest difference
-between a gated command's count and its twin's, which must be 0). The run
+The bench prints ``FIGURE grant_zero_reads`` (commands and READs that read
+words without a grant and returned what was expected) and ``FIGURE
+grant_cycle_delta`` (the largest difference between a gated command's count
+and its twin's, which must be 0). The run
 ``signoff run signoff/mau_eco.toml --only lock,design,bench,coverage,mutants``
 at commit 73eda83 gave 12 of 12 runs passing, ``grant_zero_reads`` 209,
 ``grant_cycle_delta`` 0, lines 626 of 626, branches 263 of 264 and mutants
 30 of 30 (control 18 of 20, the same two survivors as in section 6). On the
 frozen RTL the patched bench fails ``grant``, ``shared`` and ``hazards``, and
 with the enable term removed from a copy of the patched RTL ``grant_load``
-fails 18 checks.
+fails 18 checks. Part ``grant_rewrite`` adds one count for each of its 16
+ADDs, so ``grant_zero_reads`` is 225.
 
 In test mode the bench requires own words to be correct and accepts either
 zeros or contents for foreign words, so it does not check that the grant
 applies in that mode, as section 8.1 states. A write to CTX_ENABLE reaches
-the grant through the APB crossing, so only a constant offset between the
-write and the first gated word is checked, not its absolute cycle.
+the core through the APB crossing, so the bench finds the clk edge at which
+it lands as a fixed delay from ``psel`` (8 cycles).
 
-The grant run does not read a disabled context's bank in the cycle in which
-CTX_ENABLE is written. The late change's first layout (late-1) took a
-register-file gate for five contexts' enable bits that differs from them
-only in that cycle. Equivalence found it on 10 read registers, while the
-grant run passed on that netlist in gate simulation.
+Part ``grant_rewrite`` ties the grant to that edge. With the hand-over in
+the cycle after edge h, an ADD at n = 32 samples its words in the cycles
+after edges h + 1 to h + 51 (Backing-MAU interface specification, section
+8.4), and two APB writes land 48 cycles apart at the closest. In the first
+ADD of each context the command waits in its disabled context until a write
+sets the bit, and the next write clears it at h + 46, so words 30 to 32 of
+A, B and N must read as 0. The hand-over follows the setting edge by two
+cycles, which gives the delay without the grant. That delay must equal the
+one that the READ sweep of ``grant_load`` finds through the grant, and it
+places the writes of the second ADD. There the clear lands at h, so every
+word reads as 0, and a second write with the bit still 0 lands at h + 48.
+Its write cycle, in which the register file decodes the write, is the
+sampling cycle of A[30] and B[31]. Each result and cycle count must equal
+those of a twin, the same ADD with zeros in place of the words that read
+as 0.
+
+On copies of the patched RTL the grant run fails with each of the grants
+below. Without this part it passes with those of the first two items.
+
+* A grant that is also 1 in the cycle of a CTX_ENABLE write, in contexts 0
+  and 4 to 7, as the net that the first layout of the late change (late-1)
+  took. The second ADD of those five contexts fails.
+* A grant that reads the bit one cycle late, or one cycle early. The first
+  ADDs fail, and their delay differs from the sweep's by one cycle.
+* A grant of contexts 0 and 4 to 7 that reads ``ctx_enable[0]``, a grant without
+  the enable term, and no grant at all.
+
+The part compares ADD results only. MUL, SQR and SUB with CTX_ENABLE
+changed in the load are checked for count and status, not for their
+results. The READ sweep makes one write in each READ, so no READ meets a
+write while its bit is 0. A load holds two writes at most, so the write
+decode is met in one sampling cycle near the end of the load, and no write
+changes another context's bit during the load. The delay is measured at
+one clock ratio (8 clk cycles to a pclk cycle), and the part has not been
+run on the netlist of late-1.

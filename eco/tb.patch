@@ -227,7 +227,7 @@
      apb_write(REG_CTX_ENABLE, 32'hFF);
  
      // Sources equal to the destination of another context's command in flight
-@@ -2337,6 +2407,709 @@
+@@ -2337,6 +2407,897 @@
    endtask
  
    // ========================================================================
@@ -246,6 +246,9 @@
 +  localparam int TAG_RESET      = 8'h42;
 +  localparam int TAG_OWN_READ   = 8'h43;
 +  localparam int TAG_FOREIGN    = 8'h44;
++  localparam int TAG_LOAD_TWIN  = 8'h50;
++  localparam int TAG_RELEASE    = 8'h51;
++  localparam int TAG_REWRITE    = 8'h52;
 +
 +  int          grant_zero_reads  = 0;
 +  int          grant_cycle_delta = -1;
@@ -613,13 +616,15 @@
 +    apb_write(REG_CTX_ENABLE, 32'hFF);
 +  endtask
 +
-+  // MUL of context 4 with CTX_ENABLE[4] cleared offset cycles after its
-+  // acceptance, and set again by the next APB write when asked. The MUL is
-+  // issued at a pclk phase that puts the clear at that offset.
++  // Command with CTX_ENABLE[t] of its context cleared offset cycles after its
++  // acceptance, and written again by the next APB write when asked: set, or
++  // with the bit still 0. The command is issued at a pclk phase that puts
++  // the clear at that offset.
 +  int issue_lag = 2;
 +
 +  task automatic disable_in_load(input case_t record, input int offset, input bit set_again,
-+                                 output int duration, output int cleared, output int set);
++                                 output int duration, output int cleared, output int set,
++                                 input bit keep_clear = 1'b0);
 +    int    id;
 +    int    accept;
 +    int    done;
@@ -630,7 +635,9 @@
 +    int    thread = record.thread;
 +    int    size   = size_of(record.command);
 +    string text   = $sformatf("CTX_ENABLE[%0d] cleared %0d cycles into %s%s", thread, offset,
-+                              describe(record), choose(set_again, " and set again", ""));
++                              describe(record),
++                              choose(set_again, choose(keep_clear, " and written again",
++                                                       " and set again"), ""));
 +
 +    apb_write(REG_CTX_ENABLE, 32'hFF);
 +    write_sources(record);
@@ -656,7 +663,7 @@
 +        apb_write(REG_CTX_ENABLE, 32'hFF & ~(32'(1) << thread));
 +        cleared = psel_rise_cycle + enable_delay;
 +        if (set_again) begin
-+          apb_write(REG_CTX_ENABLE, 32'hFF);
++          apb_write(REG_CTX_ENABLE, keep_clear ? 32'hFF & ~(32'(1) << thread) : 32'hFF);
 +          set = psel_rise_cycle + enable_delay;
 +        end
 +      end
@@ -849,10 +856,178 @@
 +    expect_register(REG_CTX_ENABLE, 32'hFF, 32'hFF, "CTX_ENABLE after presetn");
 +  endtask
 +
++  // Edges of the CTX_ENABLE writes that the cases are made for: after a
++  // release the clear at h + 46, and in a rewrite the clear at a + 3, the
++  // hand-over edge, and the second write at a + 51
++  localparam int RELEASE_CLEAR = 46;
++  localparam int REWRITE_CLEAR = 3;
++  localparam int REWRITE_AGAIN = 51;
++
++  int handover_delay = -1;
++
++  // Words that a gated record must return: its own if its result is
++  // defined, else its twin's
++  function automatic void gated_words(input case_t record, input logic [63:0] twin_words[$],
++                                      ref logic [63:0] expected[$]);
++    expected.delete();
++    if (undefined_result(record))
++      expected = twin_words;
++    else
++      for (int w = 0; w < record.words; w++)
++        expected.push_back(case_memory[record.r_offset + w]);
++  endfunction
++
++  function automatic bit has_twin(input int index);
++    return index > 0 && cases[index - 1].tag == TAG_LOAD_TWIN
++           && cases[index - 1].thread == cases[index].thread;
++  endfunction
++
++  // ADD queued in its disabled context, released by setting the context's
++  // bit and cleared again by the next write. The hand-over follows the edge
++  // that sets the bit by two cycles, so the delay from psel to the edge of a
++  // CTX_ENABLE write is found here without the grant.
++  task automatic grant_release(input case_t record, input logic [63:0] expected[$]);
++    int          id;
++    int          job;
++    int          done;
++    int          rises;
++    int          handover;
++    int          delay;
++    int          set_psel;
++    int          clear_psel;
++    int          thread = record.thread;
++    int          size   = size_of(record.command);
++    logic [31:0] others = 32'hFF & ~(32'(1) << thread);
++    string       text   = $sformatf("CTX_ENABLE[%0d] set to hand over %s", thread, describe(record));
++
++    apb_write(REG_CTX_ENABLE, others);
++    write_sources(record);
++    rises = irq_rises[thread];
++    id = issue(thread, record.command);
++    port_wait(id);
++    wait_cycles(8);
++    apb_write(REG_CTX_ENABLE, 32'hFF);
++    set_psel = psel_rise_cycle;
++    apb_write(REG_CTX_ENABLE, others);
++    clear_psel = psel_rise_cycle;
++
++    while (irq_rises[thread] == rises && cycle - set_psel < JOB_TIMEOUT)
++      @(negedge clk);
++    check(irq_rises[thread] != rises, $sformatf("%s: irq[%0d] not raised", text, thread));
++    done     = last_row_write((SLOT_WORDS * dst_of(record.command) + size) >> 1, set_psel);
++    handover = done - spec_cycles(op_of(record.command), size);
++    delay    = handover - 2 - set_psel;
++    if (done < 0) begin
++      fail($sformatf("%s: no write of the last result word seen", text));
++    end else begin
++      check(clear_psel + delay - handover == RELEASE_CLEAR,
++            $sformatf("%s: clear at h + %0d, the case is made for h + %0d", text,
++                      clear_psel + delay - handover, RELEASE_CLEAR));
++      check(enable_delay < 0 || delay == enable_delay,
++            $sformatf("%s: the hand-over sees the write %0d cycles after psel, the grant %0d",
++                      text, delay, enable_delay));
++      check(handover_delay < 0 || delay == handover_delay,
++            $sformatf("%s: the hand-over sees the write %0d cycles after psel, before %0d", text,
++                      delay, handover_delay));
++      if (handover_delay < 0)
++        handover_delay = delay;
++    end
++
++    apb_write(REG_CTX_ENABLE, 32'hFF);
++    job = read_expect(thread, thread, dst_of(record.command), expected);
++    wait_job(job, text);
++    zero_read_seen(job);
++    apb_write(REG_IRQ_PENDING, 32'(1) << thread);
++    if (verbose)
++      $display("GRANT  %s: psel %0d cycles before the edge, clear at h + %0d", text, delay,
++               clear_psel + delay - handover);
++  endtask
++
++  // Each release after its twin, which runs with every context enabled
++  task automatic grant_releases();
++    logic [63:0] none[$];
++    logic [63:0] twin_words[$];
++    logic [63:0] expected[$];
++    int          list[$];
++
++    // A core reset in an earlier part leaves IRQ_ENABLE clear
++    apb_write(REG_IRQ_PENDING, 32'hFF);
++    apb_write(REG_IRQ_ENABLE, 32'hFF);
++    apb_write(REG_CTX_ENABLE, 32'hFF);
++    select_tag(TAG_RELEASE, list);
++    check(list.size() == THREADS, $sformatf("%0d releases, expected %0d", list.size(), THREADS));
++    foreach (list[k]) begin
++      int duration;
++      int job;
++      if (!has_twin(list[k])) begin
++        fail($sformatf("%s: no twin before it", describe(cases[list[k]])));
++        continue;
++      end
++      grant_measure(cases[list[k] - 1], none, duration, job);
++      returned_words(job, twin_words);
++      gated_words(cases[list[k]], twin_words, expected);
++      grant_release(cases[list[k]], expected);
++    end
++  endtask
++
++  // Each rewrite after its twin. The twin holds zeros only, so it goes
++  // through the same writes, and its ADD sets the issue lag for the gated
++  // one. Both are placed by the hand-over's delay, which the releases have
++  // checked against the grant's. The second write's cycle is the sampling
++  // cycle of A[30] and B[31], which a grant that took the write decode for
++  // the enable would pass.
++  task automatic grant_rewrites();
++    logic [63:0] twin_words[$];
++    logic [63:0] expected[$];
++    int          list[$];
++    int          twin_duration = 0;
++    select_tag(TAG_REWRITE, list);
++    check(list.size() == THREADS, $sformatf("%0d rewrites, expected %0d", list.size(), THREADS));
++    if (handover_delay < 0) begin
++      fail("CTX_ENABLE rewritten in a load: no delay from psel to the write");
++      return;
++    end
++    enable_delay = handover_delay;
++
++    foreach (list[k]) begin
++      if (!has_twin(list[k])) begin
++        fail($sformatf("%s: no twin before it", describe(cases[list[k]])));
++        continue;
++      end
++      for (int pass = 0; pass < 2; pass++) begin
++        case_t record = cases[list[k] - 1 + pass];
++        int    duration;
++        int    cleared;
++        int    again;
++        int    job;
++        disable_in_load(record, REWRITE_CLEAR, 1'b1, duration, cleared, again, 1'b1);
++        apb_write(REG_CTX_ENABLE, 32'hFF);
++        if (pass == 0) begin
++          twin_duration = duration;
++          job = read_result(record, record.thread, dst_of(record.command));
++        end else begin
++          check(cleared == REWRITE_CLEAR && again == REWRITE_AGAIN,
++                $sformatf("%s: writes at a + %0d and a + %0d, made for a + %0d and a + %0d",
++                          describe(record), cleared, again, REWRITE_CLEAR, REWRITE_AGAIN));
++          record_delta(duration, twin_duration, describe(record));
++          gated_words(record, twin_words, expected);
++          job = read_expect(record.thread, record.thread, dst_of(record.command), expected);
++        end
++        wait_job(job, describe(record));
++        if (pass == 0)
++          returned_words(job, twin_words);
++        else
++          zero_read_seen(job);
++      end
++    end
++    $display("GRANT  CTX_ENABLE in ADD loads: %0d releases, %0d rewrites, edge %0d cycles after psel",
++             THREADS, list.size(), handover_delay);
++  endtask
++
 +  // Each part runs in a process of its own, because Verilator inlines every
 +  // task into its caller, and one process that holds them all takes many
 +  // minutes to compile
-+  localparam int PARTS = 7;
++  localparam int PARTS = 9;
 +
 +  string grant_part;
 +  bit    grant_start [PARTS] = '{default: 1'b0};
@@ -867,7 +1042,8 @@
 +      "grant_sources": begin pair_modes[1] = 1'b1; parts = '{1, 2}; end
 +      "grant_reads":   parts = '{3};
 +      "grant_load":    parts = '{4, 5, 6};
-+      default:         begin pair_modes = '{1'b1, 1'b1}; parts = '{1, 2, 3, 4, 5, 6}; end
++      "grant_rewrite": parts = '{7, 8};
++      default:         begin pair_modes = '{1'b1, 1'b1}; parts = '{1, 2, 3, 4, 5, 6, 7, 8}; end
 +    endcase
 +    load_cases("eco_grant");
 +    apb_write(REG_CTX_ENABLE, 32'hFF);
@@ -927,6 +1103,18 @@
 +    grant_done[6] = 1'b1;
 +  end
 +
++  initial begin : grant_release_part
++    wait (grant_start[7]);
++    grant_releases();
++    grant_done[7] = 1'b1;
++  end
++
++  initial begin : grant_rewrite_part
++    wait (grant_start[8]);
++    grant_rewrites();
++    grant_done[8] = 1'b1;
++  end
++
 +  task automatic run_grant(input string part);
 +    grant_part     = part;
 +    grant_start[0] = 1'b1;
@@ -937,7 +1125,7 @@
    // Main
    // ========================================================================
  
-@@ -2352,6 +3125,7 @@
+@@ -2352,6 +3313,7 @@
        "sizes":      watchdog_ns = 400000.0;
        "addsub":     watchdog_ns = 200000.0;
        "reset_apb":  watchdog_ns = 400000.0;
@@ -945,7 +1133,7 @@
        default:      watchdog_ns = 150000.0;
      endcase
      watchdog_ns = watchdog_ns * period_ns / 1.25;
-@@ -2364,7 +3138,7 @@
+@@ -2364,7 +3326,7 @@
  
      case (test_name)
        "workload":   run_workload();
@@ -954,11 +1142,11 @@
        "addsub":     run_measured("addsub");
        "shared":     run_shared();
        "queue":      run_queue();
-@@ -2377,6 +3151,8 @@
+@@ -2377,6 +3339,8 @@
                        run_reset_core();
                      end
        "reset_apb":  run_reset_apb();
-+      "grant", "grant_modulus", "grant_sources", "grant_reads", "grant_load":
++      "grant", "grant_modulus", "grant_sources", "grant_reads", "grant_load", "grant_rewrite":
 +                    run_grant(test_name);
        default:      abort($sformatf("unknown run %s", test_name));
      endcase

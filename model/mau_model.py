@@ -195,6 +195,39 @@ def command_is_legal(word):
 def result_row(slot, size):
     return (SLOT_WORDS * slot + words_of(size) - 1) >> 1
 
+
+# Even and odd source words of the three phases of a load group
+LOAD_PHASES = (("n", "a"), ("a", "b"), ("b", "n"))
+
+
+def load_cycles(size):
+    """Source words of MUL, ADD and SUB by sampling cycle, the first at index 0."""
+    count = words_of(size)
+    cycles = []
+    for group in range((count + 1) // 2):
+        for even, odd in LOAD_PHASES:
+            words = [(even, 2 * group)]
+            if 2 * group + 1 < count:
+                words.append((odd, 2 * group + 1))
+            cycles.append(words)
+    return cycles
+
+
+def granted_load(size, sources, granted):
+    """Sources with 0 for every word whose sampling cycle is not granted.
+
+    Cycle j follows edge h + j of a hand-over in the cycle after edge h, and
+    granted holds the cycles in which the grant is 1 (interface
+    specification, section 8.4).
+    """
+    count = words_of(size)
+    words = {field: to_words(value, count) for field, value in sources.items()}
+    for cycle, sampled in enumerate(load_cycles(size), start=1):
+        if cycle not in granted:
+            for field, word in sampled:
+                words[field][word] = 0
+    return {field: from_words(value) for field, value in words.items()}
+
 # ==========================================================================
 # Unit model
 # ==========================================================================
@@ -972,6 +1005,28 @@ def generate_grant(stages):
     cases.operation(2, command(OP_READ, size, a=(2, 1)), tag=0x43)
     cases.operation(5, command(OP_READ, size, a=(2, 1)), tag=0x44)
     cases.operation(0, command(OP_READ, size, a=(2, 1)), tag=0x44)
+
+    # ADD of each context with CTX_ENABLE written in its load, each after its
+    # twin (tag 0x50), whose sources hold 0 in place of every word that reads
+    # as 0. Tag 0x51 is released by setting the context's bit and cleared by
+    # the next write at h + 46. Tag 0x52 is cleared at h and written again at
+    # h + 48 with the bit still 0, so no word is granted.
+    size = 32
+    count = words_of(size)
+    for context in range(THREADS):
+        modulus = random_modulus(rng, size)
+        sources = {"a": random_below(rng, 2 * modulus), "b": random_below(rng, 2 * modulus),
+                   "n": modulus}
+        word = command(OP_ADD, size, 6, a=(context, 1), b=(context, 2), n=(context, 0), irq=True)
+        for tag, granted in ((0x51, range(1, 46)), (0x52, ())):
+            gated = granted_load(size, sources, granted)
+            result = cases.operation(context, word, flags=measured, tag=0x50, **gated)
+            for field, value in sources.items():
+                unit.write_slot(context, GRANT_OWN_SLOTS[field], value, count)
+            unit.write_slot(context, 6, result, count)
+            flags = FLAG_WRITE_A | FLAG_WRITE_B | FLAG_WRITE_N | FLAG_CHECK | FLAG_RESULT
+            cases.add(context, word, flags | (FLAG_UNDEFINED if result is None else 0),
+                      result=result, tag=tag, **sources)
     return cases
 
 
@@ -1116,6 +1171,23 @@ def self_test(stages_list, fault):
         check(unit.responses[1] == [0] * count * grant + to_words(a, count) * (2 - grant),
               text + "foreign and own READ")
         check(unit.completed[1] == 6 and unit.error == 0, text + "completed, ERROR clear")
+
+    # Load order of the grant: N[0] and A[1] first, then A[0] and B[1]
+    size = 4
+    modulus = random_modulus(rng, size)
+    sources = {"a": random_below(rng, 2 * modulus), "b": random_below(rng, 2 * modulus),
+               "n": modulus}
+    cycles_of_load = len(load_cycles(size))
+    check(cycles_of_load == 9, "load of n=4 samples in 9 cycles")
+    check(granted_load(size, sources, range(1, cycles_of_load + 1)) == sources,
+          "every cycle granted keeps the sources")
+    count = words_of(size)
+    full = {field: to_words(value, count) for field, value in sources.items()}
+    kept = {field: to_words(value, count)
+            for field, value in granted_load(size, sources, (1, 2)).items()}
+    check(kept == {"n": full["n"][:1] + [0] * 4, "a": full["a"][:2] + [0] * 3,
+                   "b": [0, full["b"][1], 0, 0, 0]},
+          "cycles 1 and 2 keep N[0], A[1], A[0] and B[1]")
 
     print("%d checks, %d failed" % (checks, failures))
     return failures == 0

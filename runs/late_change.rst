@@ -61,8 +61,10 @@ that of a synthesized net, and took the one nearest the load. For
 ``ctx_enable[0]`` it took ``u_regfile/_0730_``, the output of a NAND2 of the
 enable bit's inverse and a decode that is low only in the cycle of a
 CTX_ENABLE write. The 4,096 random patterns never hit that cycle. The grant
-run passed on the same netlist in gate simulation, which is listed as a
-weakness of the bench (Backing-MAU testbench plan, section 9).
+run passed on the same netlist in gate simulation, because none of its
+writes of CTX_ENABLE fell in a cycle in which a disabled context's load
+sampled a nonzero word of a compared result. Part ``grant_rewrite`` now
+makes such a write (Backing-MAU testbench plan, section 9).
 
 eco/eco_cones.py now reuses a layout net only where it has the synthesized
 net's own name and value, and rebuilds any other net from its driver. The
@@ -125,7 +127,8 @@ at SS, +19.6 ps at TT and +7.1 ps at FF in both modes, the workload takes
 No run observes a bank's read register. The grant run (part ``grant_reads``)
 checks only that words read without a grant reach ``rsp_data`` as 0 (Plan
 review findings, section 1.1). No run captures a bank word through the scan
-chains, and the scan shift simulation checks shifting only. No bench case
-reads a disabled context's bank in the cycle of a CTX_ENABLE write
-(Backing-MAU testbench plan, section 9). Capture timing is not checked,
+chains, and the scan shift simulation checks shifting only. The grant run
+reads a disabled context's bank in the cycle of a CTX_ENABLE write in ADD
+loads only, and has not been run on the netlist of late-1 (Backing-MAU
+testbench plan, section 9). Capture timing is not checked,
 because the sign-off modes are func and shift only.

@@ -67,19 +67,19 @@ reason = "each operand bank's read register takes a four-input load gate from th
 # --------------------------------------------------------------------------
 
 # The grant run checks that every foreign or inactive read returns zeros,
-# and counts them: its cases make 209, so a case that stops reaching the
+# and counts them: its cases make 225, so a case that stops reaching the
 # gate shows here. No command of that run takes a cycle more or less than
 # the same command with its own sources.
 [[goal]]
 figure = "bench_grant_zero_reads"
-min    = 209
+min    = 225
 
 [[goal]]
 figure = "bench_max_grant_cycle_delta"
 max    = 0
 
-# The patched synthesis has 25 cells in the cones of the 16 changed read
-# registers, 10 of which land on spare cells. Slew repair of the grant nets,
+# The cones of the 16 changed read registers take 28 cells from the patched
+# synthesis, 12 of which land on spare cells. Slew repair of the grant nets,
 # which reach banks across the core, adds buffers. The bound is 0.2% of the
 # frozen layout's 53,258 cells.
 [[goal]]
