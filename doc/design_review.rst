@@ -42,7 +42,8 @@ covers it. Rows marked open have no covering result yet.
        (``grant_cycle_delta`` 0). The specification leaves that result
        undefined, since N = 0 is outside the ranges of its section 4.2.
        The same run passes in gate simulation of the late change's final
-       netlist (signoff-8 on late-2, and signoff-11 with ``--release``).
+       netlist (signoff-8 on late-2, signoff-19 on late-5 of the release
+       run, and signoff-11 and signoff-21 with ``--release``).
    * - R2
      - A dependent 1,024-bit stream on one thread completes every 656 to 665
        cycles against 650, while a count taken from dispatch to the array

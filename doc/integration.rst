@@ -14,19 +14,20 @@ Backing-MAU integration notes
 hard block. It is one flat block in ASAP7 of 187.056 x 151.200 um
 (28,283 um\ :sup:`2`) with 20 SRAM macros and 53,258 placed standard cells.
 It runs ``clk`` at 800 MHz and the APB clock ``pclk`` at 100 MHz, and every
-port is registered at the boundary (interface specification, section 2).
+port is registered at the boundary (Backing-MAU interface specification,
+section 2).
 Signals are routed on M1 to M7. M8 and M9 carry the supply only, and the
 supply pins are on M9.
 
 The signed-off layout is route-3, rebuilt by ``make signoff`` from a clean
 checkout of commit a25e719. Its whole sign-off run, signoff-6, gave SIGNOFF
 PASS in the func and shift modes. Figures in this document come from
-signoff-6 and from the own checks of the same ``make signoff``, unless
-another run is named. The clean rebuild of commit 074bfac (release-1)
-gave route-5, whose final database equals route-3's bit for bit, and its
-sign-off run signoff-13 passed with the same figures. The kit's slow corner
-(SS) is 0.63 V at 100 C, the typical corner (TT) 0.70 V at 25 C and the fast
-corner (FF) 0.77 V at 0 C.
+signoff-6 and from the project checks of the same ``make signoff``, unless
+another run is named. The release run of release 1.0 (release-3, commit
+49c749d) rebuilt it as route-7, whose final database equals route-3's bit
+for bit, and its sign-off run signoff-18 passed with the same figures. The
+kit's slow corner (SS) is 0.63 V at 100 C, the typical corner (TT) 0.70 V
+at 25 C and the fast corner (FF) 0.77 V at 0 C.
 
 The other runs on route-3 that this document uses are listed below.
 
@@ -190,7 +191,7 @@ The supply pins are the block's M9 straps, 2.0 um wide, which run north to
 south from y = 2.151 to 149.049 um. The straps of each net are 6.0 um apart,
 and the two nets alternate every 3.0 um. The core's grid must feed each net at
 both ends of every M9 strap, at the points where the sign-off IR analysis
-feeds it (the power sources of signoff/mau.toml). The straps and feed points
+feeds it (the power sources of signoff/mau_common.toml). The straps and feed points
 are listed below.
 
 ===== ====== ======================= ======= ============ ======================
@@ -279,7 +280,7 @@ Chain       Clock  Flops         Scan input             Scan output             
 =========== ====== ============= ====================== ======================== ==========
 
 The test controls are used in this order (interface specification,
-sections 5 and 7.4):
+section 7.4):
 
 1. ``test_mode`` is set to 1 and held as a static level for the whole test.
    It bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` act
@@ -306,7 +307,8 @@ sections 7.4 and 8.1).
 Both resets are active low and are synchronized on both edges by two flops
 on their own clock. Their minimum lengths count cycles of both clocks, so
 both clocks must run while a reset is held. They can be asserted in any order
-and can overlap (interface specification, section 7).
+and can overlap (interface specification, section 7). The resets are
+listed below.
 
 =========== ====== ===================== =============================================
 Reset       Clock  Minimum low           Clears
@@ -407,9 +409,10 @@ Note the following when the views are used:
 - The SRAM cells are empty in mau.gds (``fakeram7_128x64`` and
   ``fakeregfile_128x64`` hold no shape), and their layout must be supplied
   when the GDS is merged.
-- The model session of each corner gives signoff-6's worst slacks, setup
-  +35.9, +369.1 and +525.8 ps and hold +31.5, +19.8 and +7.3 ps at SS, TT
-  and FF.
+- The model session of each corner reads the constraints without the
+  driving cell. Its worst slacks are setup +35.9, +369.1 and +525.8 ps and
+  hold +31.5, +19.8 and +7.3 ps at SS, TT and FF, within 0.5 ps of
+  signoff-6's.
 
 12. Late change
 ===============
@@ -424,13 +427,13 @@ they are.
 The change is made on the final database of ``mau`` and keeps its outline,
 ports, pins, pin order, clock tree and the place of every other cell, macros
 included. It adds 40 cells, removes 16 and resizes 9, and every signal net is
-routed again along the kept global routes (runs/late_change.rst). Its
-figures below come from signoff-8 on late-2, confirmed by ``signoff run
---release`` (signoff-11), and from the own checks of clean-2 on late-3,
-which equals late-2 bit for bit, and those of ``mau`` from signoff-13 on
-route-5. They differ from those of
-``mau`` by at most 1.1 ps of slack and 0.01 mW. The mean latency is that of
-sign-off's clock figures, and the skew that of the project's clock report.
+routed again along the kept global routes (Late change layout and
+sign-off). The figures of both configurations below come from the release
+run release-3 at commit 49c749d, those of ``mau_eco`` from signoff-19 on
+late-5 and those of ``mau`` from signoff-18 on route-7, with the project
+checks of the same run. They differ by at most 1.1 ps of slack and
+0.01 mW. The mean latency is that of the sign-off clock figures, and the
+skew that of the project's clock report. The figures are compared below.
 
 ======================================= ===================== =====================
 Figure                                  ``mau``               ``mau_eco``

@@ -304,7 +304,7 @@ widened was moved by legalization, and no other existing cell moved
 The RTL of rtl/ and the SRAM models of models/ are frozen at commit f7b6499.
 The whole sign-off runs (signoff-1 on route-1, signoff-2 on route-2,
 signoff-3 after its ECO stage, signoff-6 on the clean rebuild route-3 and
-signoff-13 on the release rebuild route-5) called for no RTL change. Every
+signoff-18 on route-7 of the release run) called for no RTL change. Each
 miss they found was in the constraints, the flow or the power grid. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The late change is made as a patch on a

@@ -147,9 +147,9 @@ write of the result word, and it must be the same for every operand of one
 opcode and size.
 
 The count is also held to the specification. A command accepted at edge a is
-handed over at edge a + 3, and its C cycles are counted with both ends, so its
-last word is due at edge a + C + 2, with C from the table of section 5 of the
-Backing-MAU interface specification. The READ that follows must place word 0
+handed over in the cycle after edge a + 3, so its last word is due at edge
+a + 3 + C, with C from the table of section 5 of the Backing-MAU interface
+specification. The READ that follows must place word 0
 on ``rsp_data`` at edge a + 8 of its own acceptance.
 
 The figures are listed below. A run fails when its figure misses the bound.
@@ -303,7 +303,10 @@ at commit 73eda83 gave 12 of 12 runs passing, ``grant_zero_reads`` 209,
 frozen RTL the patched bench fails ``grant``, ``shared`` and ``hazards``, and
 with the enable term removed from a copy of the patched RTL ``grant_load``
 fails 18 checks. Part ``grant_rewrite`` adds one count for each of its 16
-ADDs, so ``grant_zero_reads`` is 225.
+ADDs. With it, the whole sign-off run of ``mau_eco`` at commit 142a4f1
+(signoff-22, on late-5) gave 12 of 12 runs passing, ``grant_zero_reads``
+225, ``grant_cycle_delta`` 0, the same coverage and mutant figures, and
+every run passing in gate simulation of the synthesized and final netlists.
 
 In test mode the bench requires own words to be correct and accepts either
 zeros or contents for foreign words, so it does not check that the grant

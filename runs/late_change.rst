@@ -121,6 +121,18 @@ and 21,104 nets whose wires changed. Setup is +35.0 ps at SS, hold +31.2 ps
 at SS, +19.6 ps at TT and +7.1 ps at FF in both modes, the workload takes
 97.70 mW at TT, and the static drop is 2.30% on VDD and 2.63% on VSS.
 
+Commit 142a4f1 adds part ``grant_rewrite`` to the grant run and changes
+no design file. Its whole sign-off run on late-5 (signoff-22, with
+``--record``) passed with ``grant_zero_reads`` at 225, against 209 before,
+and with the grant run passing in gate simulation of both netlists.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  gatesim      24 of 24 items passed, 620 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS mau_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
 5. Not checked
 ==============
 
@@ -130,5 +142,5 @@ review findings, section 1.1). No run captures a bank word through the scan
 chains, and the scan shift simulation checks shifting only. The grant run
 reads a disabled context's bank in the cycle of a CTX_ENABLE write in ADD
 loads only, and has not been run on the netlist of late-1 (Backing-MAU
-testbench plan, section 9). Capture timing is not checked,
-because the sign-off modes are func and shift only.
+testbench plan, section 9). Capture timing is not checked, because the
+sign-off modes are func and shift only.

@@ -7,6 +7,9 @@
 Run table
 =========
 
+1. Runs
+=======
+
 The runs that decided something are listed below, newest last. Timing is at
 the SS corner with the specification's uncertainties and derates, and hold
 is the worst over the corners. Area is the standard-cell area without taps
@@ -44,26 +47,75 @@ signoff-11  074bfac (late-3)   release run    +35.0    0        +7.1      --    
 signoff-12  074bfac (route-4)  release run    +35.9    0        +7.3      --        0   7,314
 route-5     074bfac, release-1 GDS, extracted +35.9    0        +7.3 (FF) 0         0   7,314
 signoff-13  074bfac (route-5)  whole sign-off +35.9    0        +7.3      --        0   7,314
+route-6     49c749d, release-2 GDS, extracted +35.9    0        +7.3 (FF) 0         0   7,314
+signoff-14  49c749d (route-6)  whole sign-off +35.9    0        +7.3      --        0   7,314
+late-4      49c749d, release-2 GDS, extracted +35.0    0        +7.1 (FF) 0         0   7,320
+signoff-15  49c749d (late-4)   whole sign-off +35.0    0        +7.1      --        0   7,320
+signoff-16  49c749d (route-6)  release run    +35.9    0        +7.3      --        0   7,314
+signoff-17  49c749d (late-4)   release run    +35.0    0        +7.1      --        0   7,320
+route-7     49c749d, release-3 GDS, extracted +35.9    0        +7.3 (FF) 0         0   7,314
+signoff-18  49c749d (route-7)  whole sign-off +35.9    0        +7.3      --        0   7,314
+late-5      49c749d, release-3 GDS, extracted +35.0    0        +7.1 (FF) 0         0   7,320
+signoff-19  49c749d (late-5)   whole sign-off +35.0    0        +7.1      --        0   7,320
+signoff-20  49c749d (route-7)  release run    +35.9    0        +7.3      --        0   7,314
+signoff-21  49c749d (late-5)   release run    +35.0    0        +7.1      --        0   7,320
+signoff-22  142a4f1 (late-5)   whole sign-off +35.0    0        +7.1      --        0   7,320
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
-The records are digit_stage_timing.rst, first_placement.rst,
-cell_counts.rst, first_route.rst, signoff_1.rst, ir_layers.rst,
-second_route.rst, eco_1.rst, clock_tree.rst, signoff_6.rst,
-late_change.rst and release_1.rst in this folder. The DRC entry of a layout run is the router's count, and that of a
-sign-off run the kit's deck. Hold
-of a sign-off run is the worst over both modes and all corners. Hold before
-the clock tree is shown for completeness only, since hold is repaired after
-the tree is built. The sign-off figures of the latest whole run are kept in
-signoff.csv, written by ``signoff run --record``. signoff-4 failed only on
-a pending row under which nothing failed any more, and signoff-5, with that
-row removed, gave SIGNOFF PASS (28 checks). route-3 and signoff-6 are one
-``make signoff`` from a clean clone, which also ran every own check.
-late-1 to late-4 are the late change (``mau_eco``) on route-3's final
-database, or on route-4's and route-5's, which equal it bit for bit. late-1
-failed equivalence on a wrongly reused net (late_change.rst). clean-2 was a
-clean ``make signoff`` whose clone took three fixes while it ran, and
-signoff-10 failed ``rebuilt`` and ``record`` only, on views and a record
-committed after it started. signoff-11 and signoff-12 are ``signoff run
---release`` on the layouts of clean-2. release-1, a clean ``make signoff``
-of commit 074bfac, had finished ``mau`` but not the late change when the
-table was last written (release_1.rst).
+2. Notes
+========
+
+The DRC entry of a layout run is the router's count, and that of a sign-off
+run the kit's deck. Hold of a sign-off run is the worst over both modes and
+all corners. Hold before the clock tree is shown for completeness only,
+because hold is repaired after the tree is built. The sign-off figures of
+the latest whole run are kept in signoff.csv, written by ``signoff run
+--record``.
+
+Sign-off reports some checks as not applicable, each with its reason. The
+lock check has no locked copy to compare in a clone (it passes in the
+working tree), the frozen check has no frozen start in ``mau``, the kit has
+no antenna rules, no macro is a hardened block with a level of its own, and
+no planted fault is configured.
+
+signoff-4 failed only on a pending row under which nothing failed any more,
+and signoff-5, with that row removed, gave SIGNOFF PASS (28 checks). route-3
+and signoff-6 are one ``make signoff`` from a clean clone, which also ran
+the project checks. late-1 to late-5 are the late change (``mau_eco``) on
+the final database of route-3, or on those of route-4, route-6 and route-7,
+which equal it bit for bit. late-1 failed equivalence on a wrongly reused
+net (Late change layout and sign-off, section 3). clean-2 was a clean ``make
+signoff`` whose clone took three fixes while it ran, and signoff-10 failed
+``rebuilt`` and ``record`` only, on views and a record committed after it
+started. signoff-11 and signoff-12 are ``signoff run --release`` on the
+layouts of clean-2. release-1, a clean ``make signoff`` of commit 074bfac,
+was stopped in its late change. release-2, a clean ``make signoff`` of
+commit 49c749d, gave SIGNOFF PASS on both configurations, and signoff-16 and
+signoff-17 are ``signoff run --release`` on its layouts, but its machine was
+shut down before its last two project checks, and its logs were lost.
+release-3, a clean ``make signoff`` of the same commit on a new machine, is
+the release run of release 1.0, and signoff-20 and signoff-21 are ``signoff
+run --release`` on its layouts (Clean rebuilds of mau and mau_eco, sections
+4 and 5). signoff-22 is the whole sign-off run of ``mau_eco`` on late-5 at
+commit 142a4f1, which adds a part to the late change's bench, and wrote its
+figures to signoff.csv (Late change layout and sign-off, section 4).
+
+The pictures in this folder are the placed layout of place-2
+(mau_placed.png, commit e40f993), the final layout of route-3
+(mau_routed.png, commit a25e719) and the final layout of late-2
+(mau_eco_routed.png).
+
+The run records in this folder are listed below by title.
+
+- Digit stage timing, stage alone
+- First placement runs
+- Cell counts by stage count
+- First routed layout
+- First whole sign-off run
+- Static drop by layer group
+- Second routed layout
+- Slew repair on route-2
+- Clock tree and insertion
+- Clean rebuild and sign-off (route-3)
+- Late change layout and sign-off
+- Clean rebuilds of mau and mau_eco

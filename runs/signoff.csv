@@ -27,7 +27,7 @@ mau,wire_length_um,372700
 mau_eco,bench_cycle_spread,0
 mau_eco,bench_digit_stages,2
 mau_eco,bench_grant_cycle_delta,0
-mau_eco,bench_grant_zero_reads,209
+mau_eco,bench_grant_zero_reads,225
 mau_eco,bench_irq_latency_cycles,1
 mau_eco,bench_mul1024_cycles,605
 mau_eco,bench_mul2048_cycles,2213
