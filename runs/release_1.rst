@@ -193,6 +193,18 @@ runs/signoff.csv and passed ``record``.
    SIGNOFF PASS mau: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS mau_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
+The lock check reads N/A in the clone, which has no locked copy beside it.
+``signoff run --release`` was therefore run again on the same two layouts
+from the working tree at commit 84fc476, where the locked copy lies beside
+the checkout and the lock check compares it. ``mau`` (signoff-23) and
+``mau_eco`` (signoff-24, with part ``grant_rewrite`` in its bench) both
+passed, the lock check included.
+
+.. code-block:: text
+
+   SIGNOFF PASS mau: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mau_eco: 31 passed; not applicable: antenna, levels, faults
+
 The stage times of release-3 at 8 threads are listed below. A CI rehearsal
 at 4 threads ran beside its routing and ECO stage, and signoff-20 beside
 the late change.

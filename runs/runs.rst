@@ -60,6 +60,8 @@ signoff-19  49c749d (late-5)   whole sign-off +35.0    0        +7.1      --    
 signoff-20  49c749d (route-7)  release run    +35.9    0        +7.3      --        0   7,314
 signoff-21  49c749d (late-5)   release run    +35.0    0        +7.1      --        0   7,320
 signoff-22  142a4f1 (late-5)   whole sign-off +35.0    0        +7.1      --        0   7,320
+signoff-23  84fc476 (route-7)  release run    +35.9    0        +7.3      --        0   7,314
+signoff-24  84fc476 (late-5)   release run    +35.0    0        +7.1      --        0   7,320
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -99,6 +101,9 @@ run --release`` on its layouts (Clean rebuilds of mau and mau_eco, sections
 4 and 5). signoff-22 is the whole sign-off run of ``mau_eco`` on late-5 at
 commit 142a4f1, which adds a part to the late change's bench, and wrote its
 figures to signoff.csv (Late change layout and sign-off, section 4).
+signoff-23 and signoff-24 are ``signoff run --release`` on route-7 and
+late-5 from the working tree, where the lock check compares the locked
+copy.
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3

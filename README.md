@@ -24,8 +24,10 @@ rebuilt `mau` (route-7) and `mau_eco` (late-5) to GDS, built the hand-off
 views of both, and ran both whole sign-off runs and all project checks on
 both final layouts. `mau` gave `SIGNOFF PASS mau: 29 passed` (signoff-18),
 and `mau_eco` gave `SIGNOFF PASS mau_eco: 30 passed` (signoff-19). `signoff
-run --release` then passed on both layouts (signoff-20 and signoff-21).
-signoff/pending has no row. Commit 142a4f1, made after the release run,
+run --release` then passed on both layouts (signoff-20 and signoff-21),
+and again from the working tree, where the lock check compares the locked
+copy (signoff-23, 30 passed, and signoff-24, 31 passed). signoff/pending
+has no row. Commit 142a4f1, made after the release run,
 adds part `grant_rewrite` to the late change's bench and changes no design
 file, and the whole sign-off run of `mau_eco` on late-5 with it
 (signoff-22) passed too. The other commits after 49c749d change documents
@@ -120,7 +122,8 @@ Open:
   are stitched after global placement. On the placed database they match and
   the early run passes, which CI checks.
 - The lock check reads N/A in a clean clone, which has no locked copy beside
-  it. It passes in the working tree.
+  it, so it reads N/A in CI and in the release run. It passes in the working
+  tree (signoff-23 and signoff-24).
 - Comments fall short of house style in places. Fewer than three quarters
   of the comments are bare labels (most explanations are in the testbenches,
   the reference model and the ECO scripts), a few label comments run past
