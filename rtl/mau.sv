@@ -278,43 +278,47 @@ module mau #(
   // ------------------------------------------------------------------------
 
   mau_working_bank u_working_a (
-    .clk   (clk),
-    .raddr (a_raddr),
-    .ren   (a_ren),
-    .rdata (a_rdata),
-    .waddr (a_waddr),
-    .wen   (a_wen),
-    .wdata (a_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .raddr   (a_raddr),
+    .ren     (a_ren),
+    .rdata   (a_rdata),
+    .waddr   (a_waddr),
+    .wen     (a_wen),
+    .wdata   (a_wdata)
   );
 
   mau_working_bank u_working_b (
-    .clk   (clk),
-    .raddr (b_raddr),
-    .ren   (b_ren),
-    .rdata (b_rdata),
-    .waddr (b_waddr),
-    .wen   (b_wen),
-    .wdata (b_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .raddr   (b_raddr),
+    .ren     (b_ren),
+    .rdata   (b_rdata),
+    .waddr   (b_waddr),
+    .wen     (b_wen),
+    .wdata   (b_wdata)
   );
 
   mau_working_bank u_working_n (
-    .clk   (clk),
-    .raddr (n_raddr),
-    .ren   (n_ren),
-    .rdata (n_rdata),
-    .waddr (n_waddr),
-    .wen   (n_wen),
-    .wdata (n_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .raddr   (n_raddr),
+    .ren     (n_ren),
+    .rdata   (n_rdata),
+    .waddr   (n_waddr),
+    .wen     (n_wen),
+    .wdata   (n_wdata)
   );
 
   mau_working_bank u_working_t (
-    .clk   (clk),
-    .raddr (t_raddr),
-    .ren   (t_ren),
-    .rdata (t_rdata),
-    .waddr (t_waddr),
-    .wen   (t_wen),
-    .wdata (t_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .raddr   (t_raddr),
+    .ren     (t_ren),
+    .rdata   (t_rdata),
+    .waddr   (t_waddr),
+    .wen     (t_wen),
+    .wdata   (t_wdata)
   );
 
   // ------------------------------------------------------------------------

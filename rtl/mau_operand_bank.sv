@@ -43,12 +43,24 @@ module mau_operand_bank (
       macro_enable <= 1'b0;
       macro_write  <= 1'b0;
     end else begin
-      macro_enable <= store_write || load_read || port_write;
+      macro_enable <= access;
       macro_write  <= store_write || port_write;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic row_clk;
+  logic access;
+
+  assign access = store_write || load_read || port_write;
+
+  mau_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (store_write) begin
       macro_row <= store_row;
     end else if (load_read) begin
@@ -77,15 +89,24 @@ module mau_operand_bank (
   // before the core reset asserts, so the write is cancelled here while the
   // reset is high. Such words must be dropped.
   logic macro_write_enable;
+  logic macro_clk;
 
   assign macro_write_enable = macro_write && !rst;
+
+  // The macro draws clock power on every edge, enabled or not
+  mau_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram7_128x64 u_macro (
     .rd_out  (macro_read_data),
     .addr_in (macro_row),
     .we_in   (macro_write_enable),
     .wd_in   (macro_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable)
   );
 
@@ -94,17 +115,30 @@ module mau_operand_bank (
   // ------------------------------------------------------------------------
 
   logic read_enable;
+  logic read_held;
+  logic read_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_enable <= 1'b0;
+      read_held   <= 1'b0;
     end else begin
       read_enable <= macro_enable && !macro_write;
+      read_held   <= read_enable;
     end
   end
 
+  // Clocked to load a word, to clear it the cycle after, and in reset,
+  // because the register has no reset of its own and must start at zero.
+  mau_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable || read_held || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // Zero unless this bank was read, so the lane OR passes one bank only
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_enable) begin
       read_data <= macro_read_data;
     end else begin
