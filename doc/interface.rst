@@ -562,3 +562,46 @@ APB reset during the load              No effect of its own. A CTX_ENABLE
                                        edge or not at all (section 7.2), and
                                        the rows above then apply.
 ====================================== =======================================
+
+9. Macro clocks
+===============
+
+Every clock pin of a memory macro is driven through a clock gate of its own,
+which passes an edge only in a cycle in which that pin's port is used. The
+macro then draws no clock power in its idle cycles. The enables are listed
+below. Each is a register output, so the gate and the macro see the same
+value at an edge.
+
+====================== ====== ==============================================
+Macro                  Pin    Gate enabled in a cycle with
+====================== ====== ==============================================
+``fakeram7_128x64``    clk    ``ce_in`` high (a store, load read or port
+                              write of the bank in the cycle before)
+``fakeregfile_128x64`` rclk   ``ren_in`` high
+``fakeregfile_128x64`` wclk   ``wen_in`` high
+====================== ====== ==============================================
+
+A gated edge leaves the macro contents as an edge with the port disabled
+does. The read data hold the last word read, where a disabled edge may leave
+them undefined. The design takes read data only at the edge after an enabled
+read edge. An operand bank's read register loads the macro output in the
+cycle after ``ce_in`` with ``we_in`` low, and the array takes a working bank's
+``rdata_out`` only in its fetch cycle, which follows the edge with
+``ren_in`` high. No register of the design can therefore tell a gated edge
+from a disabled one.
+
+Two register groups of each operand bank are gated as well. The row
+register that drives ``addr_in`` is clocked only in a cycle with a store,
+load read or port write of the bank. The read register is clocked when it
+loads a word, in the next cycle, when it clears to zero, and in every cycle
+in which the core reset is asserted. It has no reset of its own, and this
+clears it before the first access. Its value is the one given in section 4
+in every cycle.
+
+With ``scan_en`` high every gate is enabled, so in shift the macros are
+clocked in every cycle, and the macro pins follow the shifted flops. In a
+capture cycle each gate follows its enable (section 7.4). A core reset that
+is asserted during an access clears ``ce_in``, ``ren_in`` and ``wen_in``
+with the rest of the core state, and the gates close from the next edge. A
+bank write registered at the edge at which the reset asserts is cancelled as
+section 7.1 gives.

@@ -32,24 +32,39 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # --------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # --------------------------------------------------------------------------
 
-# The tree builder would put the 20 macros on a tree of their own, clocked
-# well before the flops. Their clock pins leave the net here and join the
-# register tree once it is built.
-set clock_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {}
+# Each SRAM clock pin has a clock gate of its own. The tree builder would
+# balance these gates with the flops and clock the macros late, so their
+# clock inputs leave the net here and join the register tree once it is
+# built. Each gate is placed beside its pin, outside the macro.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      dict set sram_gates $inst $iterm
     }
   }
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off clk"
+dict for {gate pin} $sram_gates {
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster $sram_gate_master
+  set box [$pin getBBox]
+  set macro_box [[$pin getInst] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - [[$gate getMaster] getWidth] - $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + $dbu}]
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+puts "cts: [dict size $sram_gates] SRAM clock gates taken off clk"
 
 # --------------------------------------------------------------------------
 # Clock gates
@@ -109,7 +124,7 @@ proc split_sinks {iterms size} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_gates $inst]} {
     lappend gates $inst
   }
 }
@@ -331,13 +346,15 @@ puts [format "cts: ungated flops %.1f ps after gated ones, %d of %d delay buffer
 
 # Each macro is clocked 30 ps ahead of the registers that write and read
 # it, because its inputs need 50 ps of hold and its outputs have 200 ps of
-# clock-to-output. Its pins get a buffer of their own, driven from the
-# ungated net that has a pin within 60 um whose arrival, plus the buffer and
-# 1 ps/um of wire, is nearest that target. A gated net would stop the SRAM with its
-# clock gate, and the 25 fF pins on a leaf would slow its flops' edges.
-set sram_lead         30.0
-set sram_buffer_delay 35.0
-set sram_buffer_cell  BUFx12f_ASAP7_75t_SL
+# clock-to-output. Each of its gates is driven from the ungated net whose
+# arrival, plus the gate and 0.2 ps/um of wire, is nearest that target. The
+# nearest nets are often leaves that arrive too late for the north banks, so
+# a net up to 120 um away can serve. A gated net would stop the SRAM with
+# another enable, and the 25 fF pins on a leaf would slow its flops' edges.
+set sram_lead       30.0
+set sram_gate_delay 35.0
+set wire_delay      0.2
+set tap_reach       120.0
 set register_pins [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin
@@ -359,18 +376,18 @@ foreach net [buffered_nets [[$block findBTerm clk] getNet]] {
   }
 }
 if {![llength $candidates]} {
-  error "cts: clk has no ungated net for the SRAM clock pins"
+  error "cts: clk has no ungated net for the SRAM clock gates"
 }
 
-# Tap whose arrival, plus the buffer and 1 ps/um of wire, is nearest the
-# target within 60 um
+# Tap whose arrival, plus the gate and its wire, is nearest the target
 proc pick_tap {x y target delay} {
-  global candidates dbu
+  global candidates dbu wire_delay tap_reach
   set best ""
   foreach candidate $candidates {
     lassign $candidate driver arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set cost [expr {$distance <= 60.0 ? abs($arrival + $delay + $distance - $target) : 1e6 + $distance}]
+    set estimate [expr {$arrival + $delay + $wire_delay * $distance}]
+    set cost [expr {$distance <= $tap_reach ? abs($estimate - $target) : 1e6 + $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $driver $arrival $distance]
     }
@@ -378,20 +395,19 @@ proc pick_tap {x y target delay} {
   return [lrange $best 1 end]
 }
 
-set macros [dict create]
-foreach iterm $macro_clock_pins {
-  dict lappend macros [$iterm getInst] $iterm
-}
-set taps [dict create]
-dict for {inst iterms} $macros {
+# Target of each macro from the registers on its data pins
+set macro_targets [dict create]
+dict for {gate pin} $sram_gates {
+  set inst [$pin getInst]
+  if {[dict exists $macro_targets $inst]} continue
   set cell [get_cells [string map {\\ ""} [$inst getName]]]
   set inputs  {}
   set outputs {}
-  foreach pin [get_pins -of_objects $cell] {
-    if {[lsearch -exact $iterms [sta::sta_to_db_pin $pin]] >= 0} continue
-    switch [get_property $pin direction] {
-      input  { lappend inputs $pin }
-      output { lappend outputs $pin }
+  foreach sta_pin [get_pins -of_objects $cell] {
+    if {[lsearch -exact [dict values $sram_gates] [sta::sta_to_db_pin $sta_pin]] >= 0} continue
+    switch [get_property $sta_pin direction] {
+      input  { lappend inputs $sta_pin }
+      output { lappend outputs $sta_pin }
     }
   }
   set arrivals {}
@@ -406,50 +422,40 @@ dict for {inst iterms} $macros {
   if {![llength $arrivals]} {
     error "cts: [$inst getName] has no clk register on its data pins"
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_lead}]
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set delay [expr {$sram_buffer_delay + 15.0 * ([llength $iterms] - 1)}]
-  dict set taps $inst [list $x $y $target $delay {*}[pick_tap $x $y $target $delay]]
+  dict set macro_targets $inst [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_lead}]
 }
 
-# Pins join their buffers once every choice is made, so that each choice
-# reads the same tree. Each buffer starts at its clock pin and is legalized
-# with the repair buffers.
-set sram_master [[ord::get_db] findMaster $sram_buffer_cell]
-set sram_buffers [dict create]
-dict for {inst tap} $taps {
+set taps [dict create]
+dict for {gate pin} $sram_gates {
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target [dict get $macro_targets [$pin getInst]]
+  dict set taps $gate [list $x $y $target $sram_gate_delay {*}[pick_tap $x $y $target $sram_gate_delay]]
+}
+
+# Gates join their taps once every choice is made, so that each choice
+# reads the same tree.
+dict for {gate tap} $taps {
   lassign $tap x y target delay driver
-  set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-  set buffer [odb::dbInst_create $block $sram_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm [dict get $macros $inst] {
-    $iterm connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  dict set sram_buffers $inst $buffer
+  [$gate findITerm CLK] connect [[$driver findITerm Y] getNet]
 }
 global_connect
 
-# The buffer's delay and its wire depend on the tap and the load, so each
+# The gate's delay depends on its load, and the wire on the tap, so each
 # choice is made again twice from the arrival that the last one gave.
-proc sram_arrival {inst} {
-  set pin [lindex [dict get $::macros $inst] 0]
-  return [get_property [get_pins [string map {\\ ""} [$inst getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
+proc sram_arrival {gate} {
+  set pin [dict get $::sram_gates $gate]
+  return [get_property [get_pins [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
-  dict for {inst tap} $taps {
+  dict for {gate tap} $taps {
     lassign $tap x y target delay driver arrival distance
-    set delay [expr {[sram_arrival $inst] - $arrival - $distance}]
+    set delay [expr {[sram_arrival $gate] - $arrival - $wire_delay * $distance}]
     set choice [pick_tap $x $y $target $delay]
-    dict set taps $inst [list $x $y $target $delay {*}$choice]
-    set input [[dict get $sram_buffers $inst] findITerm A]
+    dict set taps $gate [list $x $y $target $delay {*}$choice]
+    set input [$gate findITerm CLK]
     $input disconnect
     $input connect [[[lindex $choice 0] findITerm Y] getNet]
   }
@@ -457,11 +463,12 @@ for {set round 0} {$round < 2} {incr round} {
 estimate_parasitics -placement
 
 set tap_report [open $reports/4_cts_sram_clocks.rpt w]
-puts $tap_report [format "%-36s %-44s %8s %8s %8s %8s" "# SRAM" "Clock net" "Target" "Tap" "Distance" "Arrival"]
-dict for {inst tap} $taps {
+puts $tap_report [format "%-44s %-44s %8s %8s %8s %8s" "# SRAM clock pin" "Clock net" "Target" "Tap" "Distance" "Arrival"]
+dict for {gate tap} $taps {
   lassign $tap x y target delay driver arrival distance
-  puts $tap_report [format "%-36s %-44s %8.1f %8.1f %8.1f %8.1f" \
-    [$inst getName] [[[$driver findITerm Y] getNet] getName] $target $arrival $distance [sram_arrival $inst]]
+  set pin [dict get $sram_gates $gate]
+  puts $tap_report [format "%-44s %-44s %8.1f %8.1f %8.1f %8.1f" \
+    [$pin getName] [[[$driver findITerm Y] getNet] getName] $target $arrival $distance [sram_arrival $gate]]
 }
 close $tap_report
 global_connect

@@ -36,6 +36,10 @@ module mau_operand_bank (
   logic [63:0] macro_data;
   logic [63:0] macro_read_data;
   logic        data_clk;
+  logic        row_clk;
+  logic        access;
+
+  assign access = store_write || load_read || port_write;
 
   // Store, then load, then the port
   always_ff @(posedge clk) begin
@@ -47,11 +51,6 @@ module mau_operand_bank (
       macro_write  <= store_write || port_write;
     end
   end
-
-  logic row_clk;
-  logic access;
-
-  assign access = store_write || load_read || port_write;
 
   mau_clock_gate u_row_gate (
     .clk         (clk),
