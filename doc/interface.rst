@@ -406,8 +406,11 @@ whenever ``test_mode`` is 0.
 
 The chains set and read all flip-flops except the synchronizers, the read
 registers of the operand banks included. The banks keep their contents
-through ``rst_n`` and test mode, so a capture in test mode can load any bank
-word into a read register and shift it out on ``scan_out``.
+through ``rst_n``, so a capture in test mode can load any bank word into a
+read register and shift it out on ``scan_out``. In shift, however, the macro
+pins follow the shifted flops, and a shift cycle that sets an enable and a
+write enable together writes a word, so the operand and working banks must
+be loaded again after test mode.
 
 8. Late change
 ==============
@@ -431,9 +434,9 @@ that can be 0.
 The grant is applied to each word on its own. It is registered with the
 bank's read enable in the cycle after the load engine addresses the word, and
 that enable selects the data input of the bank's read register. A word read
-without grant is thus loaded into the read register as 0 and reaches the load
-engine as 0. The bank macro is read either way, and its output holds the word
-until the bank's next read, but in functional mode that output reaches no
+without grant thus leaves the read register at 0 and reaches the load engine
+as 0. The bank macro is read either way, and its output holds the word until
+the bank's next access, but in functional mode that output reaches no
 register. The bank contents, the operand writes from the core port and the
 store of results are not gated. The grant changes no control signal, so the
 hand-over, every wait of section 4.3 and the cycle counts of section 5 are
@@ -569,8 +572,10 @@ APB reset during the load              No effect of its own. A CTX_ENABLE
 Every clock pin of a memory macro is driven through a clock gate of its own,
 which passes an edge only in a cycle in which that pin's port is used. The
 macro then draws no clock power in its idle cycles. The enables are listed
-below. Each is a register output, so the gate and the macro see the same
-value at an edge.
+below. Each settles within the cycle before the edge that it enables (all
+but ``wen_in`` of the accumulator bank are register outputs), and the gate
+latches it while the clock is low, so the gate and the macro see the same
+value at that edge.
 
 ====================== ====== ==============================================
 Macro                  Pin    Gate enabled in a cycle with
@@ -595,12 +600,14 @@ register that drives ``addr_in`` is clocked only in a cycle with a store,
 load read or port write of the bank. The read register is clocked when it
 loads a word, in the next cycle, when it clears to zero, and in every cycle
 in which the core reset is asserted. It has no reset of its own, and this
-clears it before the first access. Its value is the one given in section 4
-in every cycle.
+clears it before the first access. In functional mode its value in every
+cycle is the one it has without the gate.
 
 With ``scan_en`` high every gate is enabled, so in shift the macros are
 clocked in every cycle, and the macro pins follow the shifted flops. In a
-capture cycle each gate follows its enable (section 7.4). A core reset that
+capture cycle each gate follows its enable (section 7.4), so a read register
+whose enables are low keeps its scanned value where an ungated one would
+clear. A core reset must therefore follow test mode before functional use. A core reset that
 is asserted during an access clears ``ce_in``, ``ren_in`` and ``wen_in``
 with the rest of the core state, and the gates close from the next edge. A
 bank write registered at the edge at which the reset asserts is cancelled as

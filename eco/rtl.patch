@@ -42,12 +42,12 @@
    // Read register, ORed into its lane
    output logic [63:0] read_data
  );
-@@ -123,7 +126,7 @@
+@@ -121,7 +124,7 @@
+     if (rst) begin
        read_enable <= 1'b0;
-       read_held   <= 1'b0;
      end else begin
 -      read_enable <= macro_enable && !macro_write;
 +      read_enable <= macro_enable && !macro_write && read_grant;
-       read_held   <= read_enable;
      end
    end
+ 

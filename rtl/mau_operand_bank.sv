@@ -120,11 +120,15 @@ module mau_operand_bank (
   always_ff @(posedge clk) begin
     if (rst) begin
       read_enable <= 1'b0;
-      read_held   <= 1'b0;
     end else begin
       read_enable <= macro_enable && !macro_write;
-      read_held   <= read_enable;
     end
+  end
+
+  // Not reset, so that a word loaded at the edge at which a short reset
+  // asserts is still cleared at the next edge.
+  always_ff @(posedge clk) begin
+    read_held <= read_enable;
   end
 
   // Clocked to load a word, to clear it the cycle after, and in reset,

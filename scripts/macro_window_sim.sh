@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# macro_window_sim.sh
+# Bench runs with macro read data valid one cycle
+# ==========================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+rtl_dir="${1:-rtl}"
+work="${MACRO_WINDOW_WORK:-build/checks/macro_window}"
+window_ps=1875
+start=$SECONDS
+
+fail() {
+  echo "FAIL  macro_window: $*"
+  exit 1
+}
+
+for tool in verilator python3 make; do
+  command -v "$tool" >/dev/null || fail "$tool is not installed"
+done
+rm -rf "$work"
+mkdir -p "$work"
+
+# --------------------------------------------------------------------------
+# Sources and runs
+# --------------------------------------------------------------------------
+
+mapfile -t rtl < <(python3 -c '
+import json, os, sys
+for path in json.load(open("design.json"))["files"]:
+    print(os.path.join(sys.argv[1], os.path.basename(path)))
+' "$rtl_dir") || fail "design.json is unreadable"
+[ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL"
+mapfile -t runs < <(python3 -c '
+import json
+for arg in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(arg)
+') || fail "design.json is unreadable"
+[ "${#runs[@]}" -gt 0 ] || fail "design.json lists no bench run"
+
+models=(models/mau_bank_trace_pkg.sv tests/models/asap7_sequential.sv
+        tests/window/fakeram7_128x64.sv tests/window/fakeregfile_128x64.sv)
+for file in "${rtl[@]}" "${models[@]}" tb/mau_tb.sv; do
+  [ -f "$file" ] || fail "$file is missing"
+done
+
+# --------------------------------------------------------------------------
+# Build
+# --------------------------------------------------------------------------
+
+verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL -DMAU_WINDOW_PS=$window_ps --x-initial unique --x-assign unique \
+  --Mdir "$work/obj" --cc --main --exe --build -j 4 --prefix Vbench --top-module mau_tb -o bench \
+  -Itb -I"$rtl_dir" "${models[@]}" "${rtl[@]}" tb/mau_tb.sv > "$work/build.log" 2>&1 \
+  || fail "Verilator build failed, see $work/build.log"
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+failed=0
+for run in "${runs[@]}"; do
+  name=${run#+test=}
+  log="$work/$name.log"
+  timeout 600 "$work/obj/bench" +verilator+seed+1 "$run" +period_ns=1.25 > "$log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -Eq "FAIL|ERROR|Error" "$log"; then
+    echo "pass  $name"
+  else
+    echo "fail  $name (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  fail "$failed of ${#runs[@]} runs failed with read data valid for one cycle ($((SECONDS - start)) s)"
+fi
+echo "PASS  macro_window: ${#runs[@]} of ${#runs[@]} runs pass with read data valid for one cycle ($((SECONDS - start)) s)"
