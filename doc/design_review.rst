@@ -321,3 +321,78 @@ were changed.
        word is on ``rsp_data`` (section 6.3).
      - Open. The bench measures the interrupt delay of MUL, SQR, ADD and SUB
        only.
+
+1.2 Macro clock gates
+---------------------
+
+The clock gates of release 1.1 at the macro clock pins and at the row and
+read registers of each operand bank (Backing-MAU interface specification,
+section 9) were tested in the same way, with only the requirements, the
+specification and the change at hand. The cases covered the first access
+after idle cycles, back-to-back accesses, read data taken after a gated
+edge, scan shift and capture, a reset in each cycle of a load, a store and a
+port write, the read grant of the late change and the enable timing of the
+gates. No register was found to take macro read data after a gated edge.
+The findings are listed below.
+
+.. list-table:: Macro clock gate review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A load read sets ce_in at edge k, the read enable rises at k + 1, and
+       the core reset is high at edge k + 2 only. The read register loads the
+       word at k + 2, the reset clears its hold flag, and the gate never opens
+       again, so the word stays in the lane OR and corrupts every later load
+       of that lane (and in ``mau_eco`` passes to another thread).
+     - Medium
+     - The hold flag is not reset, so the register is clocked at k + 3 and
+       clears. The minimum length of rst_n kept the fault out of every
+       specified use.
+     - Check ``make bank-gate``: the operand bank against an ungated
+       reference over 3 x 20,000 random cycles with resets of one to three
+       edges, passes at commit 96eeeac. ``make bank-gate-fails`` runs it on
+       the first gated bank, which gives 33 mismatches.
+   * - G2
+     - A scan pattern leaves a read register nonzero with its enables low,
+       and the capture edge is gated, so the register keeps its scanned value
+       where the ungated design clears it.
+     - Medium
+     - None in the design. A core reset must follow test mode before
+       functional use (section 9).
+     - Open. No run captures through the chains, and the scan shift
+       simulation checks shifting only.
+   * - G3
+     - In shift every gate is enabled and the macro pins follow the shifted
+       flops, so a shift cycle with an enable and a write enable set writes a
+       word, in the working banks even with rst_n low. Section 7.4 stated
+       that the banks keep their contents through test mode. This holds for
+       release 1.0 as well.
+     - Medium
+     - Section 7.4 states that the banks must be loaded again after test
+       mode. The write enables take no scan_en term, to keep the macro
+       inputs of release 1.0.
+     - Open. No run checks bank contents after shift.
+   * - G4
+     - Section 9 stated that every gate enable is a register output, but
+       wen_in of the accumulator bank is an AND of two flops, one of them on
+       a gated clock.
+     - Low
+     - Section 9 states that each enable settles within the cycle before its
+       edge. The gate latches it while the clock is low.
+     - Sign-off timing checks the setup and hold of every gate enable at
+       each corner.
+   * - G5
+     - The bank's access signal was used before its declaration, section 9
+       cited a value from the wrong section, and section 8.1 said that an
+       ungranted word is loaded into the read register as 0 and that the
+       macro output holds until the next read.
+     - Low
+     - Declaration moved ahead of its use. Sections 8.1 and 9 reworded (the
+       register stays at 0, the output holds until the next access).
+     - ``make reset-xprop`` compiles the RTL in Icarus again and passes.

@@ -122,6 +122,18 @@ sixteen read buses converge as an AND-OR tree. The read-register load
 condition has a separate enable term, which the late change extends with a
 grant.
 
+The macro views charge 1.345 pJ on each edge of every clock pin, whether the
+port is enabled or not, so each of the 24 clock pins draws 2.15 mW at
+800 MHz. From release 1.1 every clock pin has a clock gate of its own in its
+wrapper, enabled by the port's enable (``ce_in``, ``ren_in`` or ``wen_in``)
+with ``scan_en`` as test enable. The design takes macro read data only in
+the cycle after an enabled read edge, so a gated edge and a disabled one
+cannot be told apart (Backing-MAU interface specification, section 9). The
+operand banks are used in at most 1.5% of the workload's cycles, so the
+gates remove about 43 mW of the 97.7 mW of release 1.0 (Power recovery at
+the SRAM clocks, section 1). The row and read registers of each operand
+bank are gated to their access cycles as well.
+
 5. Clocks, resets and modes
 ===========================
 
