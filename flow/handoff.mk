@@ -34,6 +34,7 @@ handoff_logs    := $(handoff_work)/logs
 
 handoff_abstract   := $(handoff_out).lef $(handoff_out).v $(handoff_out)_pg.v
 handoff_pin_order  := $(handoff_out)_pin_order.txt
+handoff_macros     := $(handoff_out)_macros.txt
 handoff_sdcs       := $(foreach mode,$(HANDOFF_MODES),$(handoff_out)_$(mode).sdc)
 handoff_spefs      := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).spef)
 handoff_models     := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).lib)
@@ -71,6 +72,10 @@ $(eval $(call handoff_digest,abstract, \
 
 $(eval $(call handoff_digest,pin_order, \
   $(handoff_digests)/odb.sha256 $(FLOW_ROOT)/flow/pin_order.tcl, \
+  $(handoff_digests)/odb.sha256))
+
+$(eval $(call handoff_digest,macros, \
+  $(handoff_digests)/odb.sha256 $(FLOW_ROOT)/flow/macro_placement.tcl, \
   $(handoff_digests)/odb.sha256))
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_digest,sdc_$(mode), \
@@ -111,16 +116,23 @@ endef
 # Views
 # --------------------------------------------------------------------------
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-outline handoff-views
 
-handoff: $(handoff_abstract) $(handoff_pin_order) $(handoff_sdcs) $(handoff_spefs) \
+handoff: $(handoff_abstract) $(handoff_pin_order) $(handoff_macros) $(handoff_sdcs) $(handoff_spefs) \
          $(handoff_models) $(handoff_out).gds
+
+# The views that make check-release compares, without extraction or models
+handoff-outline: $(handoff_abstract) $(handoff_pin_order) $(handoff_macros)
 
 $(handoff_abstract) &: $(handoff_digests)/abstract.sha256
 	$(call handoff_run,abstract,flow/handoff.tcl,,$(handoff_abstract))
 
 $(handoff_pin_order): $(handoff_digests)/pin_order.sha256
 	$(call handoff_run,pin_order,flow/pin_order.tcl,,$@)
+
+# Compared with release 1.0 by make check-release and never copied to views/
+$(handoff_macros): $(handoff_digests)/macros.sha256
+	$(call handoff_run,macros,flow/macro_placement.tcl,,$@)
 
 $(handoff_sdcs): sdc_env = HANDOFF_MODE=$* HANDOFF_SDC=$(subst %,$*,$(HANDOFF_SDC)) HANDOFF_SPEF=$(handoff_final).spef
 $(handoff_sdcs): $(handoff_out)_%.sdc: $(handoff_digests)/sdc_%.sha256
