@@ -76,11 +76,12 @@ own-checks: final
 	exit $$failed
 
 # The hand-off views come first, because sign-off compares the committed
-# ones with them. The drop by layer reads the sign-off run's instance power
-# and drop.
+# ones with them, and their outline, pins and macros must equal release 1.0.
+# The drop by layer reads the sign-off run's instance power and drop.
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-release || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(FINAL_DB) || status=1; \
@@ -97,6 +98,8 @@ signoff-eco:
 	status=0; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=mau_eco HANDOFF_DB=$(ECO_FINAL_DB) \
 	  HANDOFF_DIR=$(ECO_FLOW)/handoff/mau_eco || status=1; \
+	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=mau_eco \
+	  RELEASE_BUILT=$(ECO_FLOW)/handoff/mau_eco || status=1; \
 	$(SIGNOFF) run signoff/mau_eco.toml -D eco=$(ECO_FLOW) -D frozen=$(FLOW_BUILD) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(ECO_FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(ECO_BUILD)/rtl || status=1; \

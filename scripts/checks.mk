@@ -1,6 +1,6 @@
 # ==========================================================================
 # checks.mk
-# Scan, reset, flavour and utilization checks
+# Scan, reset, flavour, utilization and release checks
 # ==========================================================================
 
 CHECKS_OPENROAD := openroad -exit -no_init -threads 4
@@ -53,3 +53,30 @@ IR_OUT     ?= build/ir_layers
 ir-layers:
 	MAU_DB=$(IR_DB) MAU_SIGNOFF=$(IR_SIGNOFF) MAU_IR_OUT=$(IR_OUT) \
 	  $(CHECKS_OPENROAD) scripts/ir_layers.tcl
+
+# --------------------------------------------------------------------------
+# Release comparison
+# --------------------------------------------------------------------------
+
+RELEASE_DESIGN    ?= mau
+RELEASE_BUILT     ?= $(FLOW_BUILD)/handoff/$(RELEASE_DESIGN)
+RELEASE_REFERENCE ?= views/release_1.0
+RELEASE_FAULT     := build/release_fault
+
+.PHONY: check-release check-release-fails
+
+check-release:
+	$(PYTHON) scripts/compare_release.py $(RELEASE_DESIGN) $(RELEASE_BUILT) $(RELEASE_REFERENCE)
+
+# Release 1.0's views of mau with the clk pin moved one M5 track (0.048 um)
+# east. The comparison must fail and name the moved rectangle, so a crash or
+# a parse error does not count.
+check-release-fails:
+	rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)
+	cp views/release_1.0/mau.lef views/release_1.0/mau_pin_order.txt views/release_1.0/mau_macros.txt $(RELEASE_FAULT)/
+	sed -i '/^  PIN clk$$/,/^  END clk$$/s/RECT  131.568 0 131.592 0.24 ;/RECT  131.616 0 131.64 0.24 ;/' $(RELEASE_FAULT)/mau.lef
+	! cmp -s views/release_1.0/mau.lef $(RELEASE_FAULT)/mau.lef
+	set -o pipefail; ! $(PYTHON) scripts/compare_release.py mau $(RELEASE_FAULT) views/release_1.0 | tee $(RELEASE_FAULT)/compare.log
+	grep -q '^  mau.lef: PIN clk has M5 131.616 0 131.64 0.24, not in release 1.0$$' $(RELEASE_FAULT)/compare.log
+	grep -q '^  mau.lef: PIN clk lacks M5 131.568 0 131.592 0.24 of release 1.0$$' $(RELEASE_FAULT)/compare.log
+	@echo "PASS  check-release-fails: compare_release fails on clk moved one track"

@@ -140,12 +140,15 @@ listed below.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench data, function sign-off with coverage and mutants, flow to placement, early sign-off, floorplan check |
+| `bash .ci/run` | The test command: model self-test, bench data, release check on a moved pin, function sign-off with coverage and mutants, flow to placement, early sign-off, floorplan check |
 | `make place` | Synthesis to the placed database in build/flow/mau |
 | `make final` | Clock trees, routing, the ECO stage, fill, GDS, SPEF and timing reports |
 | `make signoff` | For `mau` and then `mau_eco`: the final layout, the hand-off views, the whole sign-off run and all project checks |
 | `make signoff-eco` | The `mau_eco` part of `make signoff`, on the final layout of `mau` |
-| `make handoff`, `make handoff-views` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode and pin order of a final layout, with the LEF, models and pin order copied to views/ |
+| `make handoff`, `make handoff-views` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, pin order and macro placement of a final layout, with the LEF, models and pin order copied to views/ |
+| `make handoff-outline` | The LEF, netlists, pin order and macro placement of `make handoff` alone |
+| `make check-release` | Compares the built LEF, pin order and macro placement with release 1.0's in views/release_1.0 (`RELEASE_DESIGN=mau_eco` for the late change) |
+| `make check-release-fails` | Runs the same comparison on release 1.0's views with one pin moved, and passes only if it fails |
 | `make eco-rtl`, `make eco-synth` | The late change's patched copies of rtl/ and tb/ under build/eco, and their synthesis |
 | `make eco-layout`, `make eco-final` | The late change on the final database of `mau` (`ECO_START`), then fill, GDS, extraction and timing reports |
 | `make bench` | `signoff run signoff/mau.toml --only lock,design,bench` |
