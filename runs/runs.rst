@@ -124,3 +124,4 @@ The run records in this folder are listed below by title.
 - Clean rebuild and sign-off (route-3)
 - Late change layout and sign-off
 - Clean rebuilds of mau and mau_eco
+- Hand-off checks of release 1.1
