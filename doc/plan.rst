@@ -321,3 +321,11 @@ miss they found was in the constraints, the flow or the power grid. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The late change is made as a patch on a
 copy of the frozen RTL and leaves these files as they are.
+
+The power report of signoff-18 gave the reason for the one change after the
+freeze. The macro clock pins drew 51.6 mW of the 97.7 mW whether their ports
+were used or not, so release 1.1 gates them and the row and read registers
+of the operand banks (Power recovery at the SRAM clocks). The RTL of release
+1.1 is frozen at commit 96eeeac, and eco/rtl.patch was rebased on it with
+the grant's logic unchanged. The bench of release 1.0 passes on it
+unchanged.

@@ -340,21 +340,47 @@ set means [flop_arrivals]
 puts [format "cts: ungated flops %.1f ps after gated ones, %d of %d delay buffers removed, now %.1f ps" \
   $before $removed [llength $chain] [expr {[dict get $means ungated] - [dict get $means gated]}]]
 
+# With the bank registers behind gates the gated branches are a level
+# deeper, and the tree builder added no delay to the register tree, which
+# left the ungated flops about 35 ps early. Tree buffers go in at the root of
+# the register tree until the two means agree within half a buffer.
+set regs_net [$block findNet "[[lindex $trunk_nets 0] getName]_regs"]
+if {$regs_net eq "NULL"} {
+  error "cts: the register tree has no root net"
+}
+set added 0
+while {$added < 6} {
+  set means [flop_arrivals]
+  if {[dict get $means gated] - [dict get $means ungated] < 8.0} break
+  set box [[[$regs_net getFirstOutput] getInst] getBBox]
+  set buffer [insert_buffer -net [$regs_net getName] -buffer_cell $tree_cell \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clk_balance_$added -net_name clk_balance_$added]
+  set regs_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  incr added
+  estimate_parasitics -placement
+}
+set means [flop_arrivals]
+puts [format "cts: %d tree buffers added ahead of the ungated flops, now %.1f ps after gated ones" \
+  $added [expr {[dict get $means ungated] - [dict get $means gated]}]]
+
 # --------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # --------------------------------------------------------------------------
 
 # Each macro is clocked 30 ps ahead of the registers that write and read
 # it, because its inputs need 50 ps of hold and its outputs have 200 ps of
-# clock-to-output. Each of its gates is driven from the ungated net whose
-# arrival, plus the gate and 0.2 ps/um of wire, is nearest that target. The
-# nearest nets are often leaves that arrive too late for the north banks, so
-# a net up to 120 um away can serve. A gated net would stop the SRAM with
-# another enable, and the 25 fF pins on a leaf would slow its flops' edges.
+# clock-to-output. Each of its gates is driven by a buffer of its own, placed
+# at a pin of the ungated net whose arrival, plus the buffer, the gate and
+# 0.3 ps/um of wire (70 ps and 0.3 ps/um fit the first trial), is nearest
+# that target. The nets near the banks are leaves that arrive too late, so a
+# net up to 150 um away can serve, and the buffer keeps the long wire off
+# the tree. A gated net would stop the SRAM with another enable.
 set sram_lead       30.0
-set sram_gate_delay 35.0
-set wire_delay      0.2
-set tap_reach       120.0
+set sram_gate_delay 70.0
+set wire_delay      0.3
+set tap_reach       150.0
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set register_pins [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin
@@ -379,7 +405,10 @@ if {![llength $candidates]} {
   error "cts: clk has no ungated net for the SRAM clock gates"
 }
 
-# Tap whose arrival, plus the gate and its wire, is nearest the target
+# Tap whose arrival, plus the buffer, gate and wire, is nearest 5 ps ahead
+# of the target. A late estimate costs four times as much, because a lead
+# short of 30 ps costs hold buffers at every input of the macro, while a
+# few picoseconds more cost nothing.
 proc pick_tap {x y target delay} {
   global candidates dbu wire_delay tap_reach
   set best ""
@@ -387,9 +416,13 @@ proc pick_tap {x y target delay} {
     lassign $candidate driver arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     set estimate [expr {$arrival + $delay + $wire_delay * $distance}]
-    set cost [expr {$distance <= $tap_reach ? abs($estimate - $target) : 1e6 + $distance}]
+    set error [expr {$estimate - ($target - 5.0)}]
+    set cost [expr {$error > 0 ? 4.0 * $error : -$error}]
+    if {$distance > $tap_reach} {
+      set cost [expr {1e6 + $distance}]
+    }
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $driver $arrival $distance]
+      set best [list $cost $driver $arrival $distance $driver_x $driver_y]
     }
   }
   return [lrange $best 1 end]
@@ -434,30 +467,42 @@ dict for {gate pin} $sram_gates {
   dict set taps $gate [list $x $y $target $sram_gate_delay {*}[pick_tap $x $y $target $sram_gate_delay]]
 }
 
-# Gates join their taps once every choice is made, so that each choice
+# Buffers join their taps once every choice is made, so that each choice
 # reads the same tree.
+set sram_buffers [dict create]
 dict for {gate tap} $taps {
-  lassign $tap x y target delay driver
-  [$gate findITerm CLK] connect [[$driver findITerm Y] getNet]
+  lassign $tap x y target delay driver arrival distance tap_x tap_y
+  set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  $buffer setLocation $tap_x $tap_y
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffers $gate $buffer
 }
 global_connect
 
-# The gate's delay depends on its load, and the wire on the tap, so each
-# choice is made again twice from the arrival that the last one gave.
+# The delay of the buffer and gate depends on the wire, so each choice is
+# made again three times from the arrival that the last one gave.
 proc sram_arrival {gate} {
   set pin [dict get $::sram_gates $gate]
   return [get_property [get_pins [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   dict for {gate tap} $taps {
     lassign $tap x y target delay driver arrival distance
     set delay [expr {[sram_arrival $gate] - $arrival - $wire_delay * $distance}]
     set choice [pick_tap $x $y $target $delay]
     dict set taps $gate [list $x $y $target $delay {*}$choice]
-    set input [$gate findITerm CLK]
+    set buffer [dict get $sram_buffers $gate]
+    set input [$buffer findITerm A]
     $input disconnect
     $input connect [[[lindex $choice 0] findITerm Y] getNet]
+    $buffer setLocation {*}[lrange $choice 3 4]
   }
 }
 estimate_parasitics -placement

@@ -12,7 +12,7 @@ XPROP_RTL    ?= rtl
 SLVT_DB      ?= $(FLOW_RESULTS)/3_place.odb
 FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 
-.PHONY: scan-sim reset-xprop bank-gate bank-gate-fails macro-window slvt-share utilization
+.PHONY: scan-sim reset-xprop bank-gate bank-gate-fails macro-window macro-window-fails slvt-share utilization
 
 scan-sim:
 	SCAN_CHAINS=$(SCAN_CHAINS) bash scripts/scan_shift_sim.sh $(if $(SCAN_NETLIST),$(SCAN_NETLIST) $(SCAN_CHAINS))
@@ -36,6 +36,12 @@ bank-gate-fails:
 
 macro-window:
 	bash scripts/macro_window_sim.sh $(GATE_RTL)
+
+# With the read data inverted half a cycle after each read edge, before any
+# register can take them, the workload run must fail.
+macro-window-fails:
+	! MACRO_WINDOW_PS=625 MACRO_WINDOW_RUNS=+test=workload MACRO_WINDOW_WORK=build/checks/macro_window_bad \
+	  bash scripts/macro_window_sim.sh $(GATE_RTL)
 
 slvt-share:
 	MAU_DB=$(SLVT_DB) $(CHECKS_OPENROAD) scripts/slvt_share.tcl

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 
 rtl_dir="${1:-rtl}"
 work="${MACRO_WINDOW_WORK:-build/checks/macro_window}"
-window_ps=1875
+window_ps="${MACRO_WINDOW_PS:-1875}"
 start=$SECONDS
 
 fail() {
@@ -39,6 +39,9 @@ for arg in json.load(open("design.json"))["bench"]["plusargs"]:
     print(arg)
 ') || fail "design.json is unreadable"
 [ "${#runs[@]}" -gt 0 ] || fail "design.json lists no bench run"
+if [ -n "${MACRO_WINDOW_RUNS:-}" ]; then
+  read -r -a runs <<< "$MACRO_WINDOW_RUNS"
+fi
 
 models=(models/mau_bank_trace_pkg.sv tests/models/asap7_sequential.sv
         tests/window/fakeram7_128x64.sv tests/window/fakeregfile_128x64.sv)
