@@ -365,6 +365,48 @@ puts [format "cts: %d tree buffers added ahead of the ungated flops, now %.1f ps
   $added [expr {[dict get $means ungated] - [dict get $means gated]}]]
 
 # --------------------------------------------------------------------------
+# Quotient digit registers
+# --------------------------------------------------------------------------
+
+# The worst setup paths run from a stage's gated sum registers to the
+# quotient digit registers, which are ungated and were clocked 37 ps before
+# the launch at placement estimate, while the paths that leave the quotient
+# registers have over 200 ps of slack. Each clock net of these registers
+# gets a buffer that drives them alone, so their edge comes later.
+set skew_cell BUFx2_ASAP7_75t_SL
+set quotient_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_array/g_stage\[\d+\]\.quotient\[\d+\]} [string map {\\ ""} [$inst getName]]]} continue
+  set clock_pin [$inst findITerm CLK]
+  dict lappend quotient_pins [[$clock_pin getNet] getName] \
+    [get_pins [string map {\\ ""} [$inst getName]]/CLK]
+}
+if {![dict size $quotient_pins]} {
+  error "cts: no quotient digit register found"
+}
+set before [expr {[tcl::mathop::+ {*}[lmap pin [concat {*}[dict values $quotient_pins]] \
+  {get_property $pin arrival_max_rise}]] / [llength [concat {*}[dict values $quotient_pins]]]}]
+set index 0
+dict for {net pins} $quotient_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {$x + [$box xMin] / double($dbu)}]
+    set y [expr {$y + [$box yMin] / double($dbu)}]
+  }
+  insert_buffer -net $net -buffer_cell $skew_cell -load_pins $pins \
+    -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
+    -buffer_name clk_quotient_$index -net_name clk_quotient_$index
+  incr index
+}
+estimate_parasitics -placement
+set after [expr {[tcl::mathop::+ {*}[lmap pin [concat {*}[dict values $quotient_pins]] \
+  {get_property $pin arrival_max_rise}]] / [llength [concat {*}[dict values $quotient_pins]]]}]
+puts [format "cts: %d buffers ahead of the quotient registers, mean arrival %.1f ps, was %.1f ps" \
+  $index $after $before]
+
+# --------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # --------------------------------------------------------------------------
 
@@ -405,7 +447,7 @@ if {![llength $candidates]} {
   error "cts: clk has no ungated net for the SRAM clock gates"
 }
 
-# Tap whose arrival, plus the buffer, gate and wire, is nearest 5 ps ahead
+# Tap whose arrival, plus the buffer, gate and wire, is nearest 10 ps ahead
 # of the target. A late estimate costs four times as much, because a lead
 # short of 30 ps costs hold buffers at every input of the macro, while a
 # few picoseconds more cost nothing.
@@ -416,7 +458,7 @@ proc pick_tap {x y target delay} {
     lassign $candidate driver arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     set estimate [expr {$arrival + $delay + $wire_delay * $distance}]
-    set error [expr {$estimate - ($target - 5.0)}]
+    set error [expr {$estimate - ($target - 10.0)}]
     set cost [expr {$error > 0 ? 4.0 * $error : -$error}]
     if {$distance > $tap_reach} {
       set cost [expr {1e6 + $distance}]
@@ -485,17 +527,20 @@ dict for {gate tap} $taps {
 }
 global_connect
 
-# The delay of the buffer and gate depends on the wire, so each choice is
-# made again three times from the arrival that the last one gave.
+# The delay of the buffer and gate depends on the wire, so a choice whose
+# arrival misses the window from 25 ps ahead of the target to the target is
+# made again, up to four times, from the arrival that it gave.
 proc sram_arrival {gate} {
   set pin [dict get $::sram_gates $gate]
   return [get_property [get_pins [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   dict for {gate tap} $taps {
     lassign $tap x y target delay driver arrival distance
-    set delay [expr {[sram_arrival $gate] - $arrival - $wire_delay * $distance}]
+    set measured [sram_arrival $gate]
+    if {$measured <= $target && $measured >= $target - 25.0} continue
+    set delay [expr {$measured - $arrival - $wire_delay * $distance}]
     set choice [pick_tap $x $y $target $delay]
     dict set taps $gate [list $x $y $target $delay {*}$choice]
     set buffer [dict get $sram_buffers $gate]
