@@ -227,7 +227,7 @@
      apb_write(REG_CTX_ENABLE, 32'hFF);
  
      // Sources equal to the destination of another context's command in flight
-@@ -2337,6 +2407,897 @@
+@@ -2337,6 +2407,963 @@
    endtask
  
    // ========================================================================
@@ -249,6 +249,7 @@
 +  localparam int TAG_LOAD_TWIN  = 8'h50;
 +  localparam int TAG_RELEASE    = 8'h51;
 +  localparam int TAG_REWRITE    = 8'h52;
++  localparam int TAG_CLEAR      = 8'h53;
 +
 +  int          grant_zero_reads  = 0;
 +  int          grant_cycle_delta = -1;
@@ -1024,10 +1025,69 @@
 +             THREADS, list.size(), handover_delay);
 +  endtask
 +
++  // Clear edges h + c of the MUL, SQR and SUB cleared in the load, as the
++  // cases are made for
++  function automatic int clear_edge(input int op);
++    case (op)
++      OP_MUL:  return 14;
++      OP_SQR:  return 10;
++      default: return 33;
++    endcase
++  endfunction
++
++  // MUL, SQR and SUB, each after its twin, with the bit of its context
++  // cleared in the load and not set again. The twin holds zeros in the
++  // words after the clear, so it goes through the same write.
++  task automatic grant_clears();
++    logic [63:0] twin_words[$];
++    logic [63:0] expected[$];
++    int          list[$];
++    int          twin_duration = 0;
++    select_tag(TAG_CLEAR, list);
++    check(list.size() == 3, $sformatf("%0d commands cleared in the load, expected 3", list.size()));
++    if (enable_delay < 0) begin
++      fail("CTX_ENABLE cleared in a MUL, SQR or SUB load: no delay from psel to the write");
++      return;
++    end
++
++    foreach (list[k]) begin
++      if (!has_twin(list[k])) begin
++        fail($sformatf("%s: no twin before it", describe(cases[list[k]])));
++        continue;
++      end
++      for (int pass = 0; pass < 2; pass++) begin
++        case_t record = cases[list[k] - 1 + pass];
++        int    clear  = 3 + clear_edge(op_of(record.command));
++        int    duration;
++        int    cleared;
++        int    again;
++        int    job;
++        disable_in_load(record, clear, 1'b0, duration, cleared, again);
++        apb_write(REG_CTX_ENABLE, 32'hFF);
++        if (pass == 0) begin
++          twin_duration = duration;
++          job = read_result(record, record.thread, dst_of(record.command));
++        end else begin
++          check(cleared == clear, $sformatf("%s: clear at a + %0d, made for a + %0d",
++                                            describe(record), cleared, clear));
++          record_delta(duration, twin_duration, describe(record));
++          gated_words(record, twin_words, expected);
++          job = read_expect(record.thread, record.thread, dst_of(record.command), expected);
++        end
++        wait_job(job, describe(record));
++        if (pass == 0)
++          returned_words(job, twin_words);
++        else
++          zero_read_seen(job);
++      end
++    end
++    $display("GRANT  CTX_ENABLE cleared in MUL, SQR and SUB loads: %0d commands", list.size());
++  endtask
++
 +  // Each part runs in a process of its own, because Verilator inlines every
 +  // task into its caller, and one process that holds them all takes many
 +  // minutes to compile
-+  localparam int PARTS = 9;
++  localparam int PARTS = 10;
 +
 +  string grant_part;
 +  bit    grant_start [PARTS] = '{default: 1'b0};
@@ -1042,8 +1102,8 @@
 +      "grant_sources": begin pair_modes[1] = 1'b1; parts = '{1, 2}; end
 +      "grant_reads":   parts = '{3};
 +      "grant_load":    parts = '{4, 5, 6};
-+      "grant_rewrite": parts = '{7, 8};
-+      default:         begin pair_modes = '{1'b1, 1'b1}; parts = '{1, 2, 3, 4, 5, 6, 7, 8}; end
++      "grant_rewrite": parts = '{7, 8, 9};
++      default:         begin pair_modes = '{1'b1, 1'b1}; parts = '{1, 2, 3, 4, 5, 6, 7, 8, 9}; end
 +    endcase
 +    load_cases("eco_grant");
 +    apb_write(REG_CTX_ENABLE, 32'hFF);
@@ -1115,6 +1175,12 @@
 +    grant_done[8] = 1'b1;
 +  end
 +
++  initial begin : grant_clear_part
++    wait (grant_start[9]);
++    grant_clears();
++    grant_done[9] = 1'b1;
++  end
++
 +  task automatic run_grant(input string part);
 +    grant_part     = part;
 +    grant_start[0] = 1'b1;
@@ -1125,7 +1191,7 @@
    // Main
    // ========================================================================
  
-@@ -2352,6 +3313,7 @@
+@@ -2352,6 +3379,7 @@
        "sizes":      watchdog_ns = 400000.0;
        "addsub":     watchdog_ns = 200000.0;
        "reset_apb":  watchdog_ns = 400000.0;
@@ -1133,7 +1199,7 @@
        default:      watchdog_ns = 150000.0;
      endcase
      watchdog_ns = watchdog_ns * period_ns / 1.25;
-@@ -2364,7 +3326,7 @@
+@@ -2364,7 +3392,7 @@
  
      case (test_name)
        "workload":   run_workload();
@@ -1142,7 +1208,7 @@
        "addsub":     run_measured("addsub");
        "shared":     run_shared();
        "queue":      run_queue();
-@@ -2377,6 +3339,8 @@
+@@ -2377,6 +3405,8 @@
                        run_reset_core();
                      end
        "reset_apb":  run_reset_apb();

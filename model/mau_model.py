@@ -213,19 +213,24 @@ def load_cycles(size):
     return cycles
 
 
-def granted_load(size, sources, granted):
+def granted_load(size, sources, granted, op=OP_ADD):
     """Sources with 0 for every word whose sampling cycle is not granted.
 
     Cycle j follows edge h + j of a hand-over in the cycle after edge h, and
     granted holds the cycles in which the grant is 1 (interface
-    specification, section 8.4).
+    specification, section 8.4). SQR reads each word of A twice, once in
+    place of B, and has a twin only when both reads of a word agree.
     """
     count = words_of(size)
     words = {field: to_words(value, count) for field, value in sources.items()}
+    if op == OP_SQR:
+        words["b"] = list(words["a"])
     for cycle, sampled in enumerate(load_cycles(size), start=1):
         if cycle not in granted:
             for field, word in sampled:
                 words[field][word] = 0
+    if op == OP_SQR and words.pop("b") != words["a"]:
+        raise ValueError("SQR n=%d: a word of A is granted in one read only" % size)
     return {field: from_words(value) for field, value in words.items()}
 
 # ==========================================================================
@@ -918,6 +923,16 @@ GRANT_PAIRS = [
 
 GRANT_OWN_SLOTS = {"a": 1, "b": 2, "n": 0}
 
+# Commands cleared in the load: opcode, size, context, and c of the clear at
+# h + c, so that cycles 1 to c - 1 are granted. The MUL's clear follows
+# phase 0 of a group and the SUB's phase 1. SQR reads A twice, so its clear
+# falls between groups.
+GRANT_CLEARS = [
+    (OP_MUL, 16, 1, 14),
+    (OP_SQR, 12, 5, 10),
+    (OP_SUB, 32, 6, 33),
+]
+
 
 def generate_grant(stages):
     """Foreign and disabled sources, reads of every kind, disable and reset in a load."""
@@ -1006,27 +1021,44 @@ def generate_grant(stages):
     cases.operation(5, command(OP_READ, size, a=(2, 1)), tag=0x44)
     cases.operation(0, command(OP_READ, size, a=(2, 1)), tag=0x44)
 
-    # ADD of each context with CTX_ENABLE written in its load, each after its
-    # twin (tag 0x50), whose sources hold 0 in place of every word that reads
-    # as 0. Tag 0x51 is released by setting the context's bit and cleared by
-    # the next write at h + 46. Tag 0x52 is cleared at h and written again at
-    # h + 48 with the bit still 0, so no word is granted.
+    # Commands with CTX_ENABLE written in the load, each after its twin (tag
+    # 0x50), whose sources hold 0 in place of every word that reads as 0
+    def load_pair(context, word, sources, granted, tag):
+        fields = decode(word)
+        count = words_of(fields["size"])
+        gated = granted_load(fields["size"], sources, granted, fields["op"])
+        result = cases.operation(context, word, flags=measured, tag=0x50, **gated)
+        for field, value in sources.items():
+            unit.write_slot(context, GRANT_OWN_SLOTS[field], value, count)
+        unit.write_slot(context, 6, result, count)
+        flags = FLAG_CHECK | FLAG_RESULT | (FLAG_UNDEFINED if result is None else 0)
+        for field, flag in (("a", FLAG_WRITE_A), ("b", FLAG_WRITE_B), ("n", FLAG_WRITE_N)):
+            if field in sources:
+                flags |= flag
+        cases.add(context, word, flags, result=result, tag=tag, **sources)
+
+    # ADD of each context. Tag 0x51 is released by setting the context's bit
+    # and cleared by the next write at h + 46. Tag 0x52 is cleared at h and
+    # written again at h + 48 with the bit still 0, so no word is granted.
     size = 32
-    count = words_of(size)
     for context in range(THREADS):
         modulus = random_modulus(rng, size)
         sources = {"a": random_below(rng, 2 * modulus), "b": random_below(rng, 2 * modulus),
                    "n": modulus}
         word = command(OP_ADD, size, 6, a=(context, 1), b=(context, 2), n=(context, 0), irq=True)
         for tag, granted in ((0x51, range(1, 46)), (0x52, ())):
-            gated = granted_load(size, sources, granted)
-            result = cases.operation(context, word, flags=measured, tag=0x50, **gated)
-            for field, value in sources.items():
-                unit.write_slot(context, GRANT_OWN_SLOTS[field], value, count)
-            unit.write_slot(context, 6, result, count)
-            flags = FLAG_WRITE_A | FLAG_WRITE_B | FLAG_WRITE_N | FLAG_CHECK | FLAG_RESULT
-            cases.add(context, word, flags | (FLAG_UNDEFINED if result is None else 0),
-                      result=result, tag=tag, **sources)
+            load_pair(context, word, sources, granted, tag)
+
+    # MUL, SQR and SUB cleared in the load at h + c (tag 0x53)
+    for op, size, context, clear in GRANT_CLEARS:
+        modulus = random_modulus(rng, size)
+        sources = {"a": random_below(rng, 2 * modulus), "b": random_below(rng, 2 * modulus),
+                   "n": modulus}
+        if op == OP_SQR:
+            del sources["b"]
+        word = command(op, size, 6, irq=True,
+                       **{field: (context, GRANT_OWN_SLOTS[field]) for field in sources})
+        load_pair(context, word, sources, range(1, clear), 0x53)
     return cases
 
 
@@ -1188,6 +1220,16 @@ def self_test(stages_list, fault):
     check(kept == {"n": full["n"][:1] + [0] * 4, "a": full["a"][:2] + [0] * 3,
                    "b": [0, full["b"][1], 0, 0, 0]},
           "cycles 1 and 2 keep N[0], A[1], A[0] and B[1]")
+    square = {"a": sources["a"], "n": modulus}
+    kept = granted_load(size, square, range(1, 4), OP_SQR)
+    check(kept == {field: from_words(full[field][:2] + [0] * 3) for field in square},
+          "SQR cleared after group 0 keeps words 0 and 1 of A and N")
+    try:
+        granted_load(size, square, (1,), OP_SQR)
+        split = False
+    except ValueError:
+        split = True
+    check(split, "SQR cleared inside a group has no twin")
 
     print("%d checks, %d failed" % (checks, failures))
     return failures == 0

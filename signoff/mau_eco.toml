@@ -67,12 +67,12 @@ reason = "each operand bank's read register takes a four-input load gate from th
 # --------------------------------------------------------------------------
 
 # The grant run checks that every foreign or inactive read returns zeros,
-# and counts them: its cases make 225, so a case that stops reaching the
+# and counts them: its cases make 228, so a case that stops reaching the
 # gate shows here. No command of that run takes a cycle more or less than
 # the same command with its own sources.
 [[goal]]
 figure = "bench_grant_zero_reads"
-min    = 225
+min    = 228
 
 [[goal]]
 figure = "bench_max_grant_cycle_delta"
