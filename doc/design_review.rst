@@ -273,10 +273,12 @@ were changed.
      - ECO bench run ``test=grant``, part ``grant_rewrite``: ADDs at n = 32
        cleared 46 cycles after the hand-over edge, or at that edge and
        written again in the load with the bit still 0, return the results
-       of twins with zeros in place of the words that read as 0. Open for
-       MUL, SQR and SUB, whose results no run compares after such a clear.
-       Part ``grant_load`` checks the count, BUSY, CTX_STATUS, IRQ_PENDING
-       and ERROR of such MULs.
+       of twins with zeros in place of the words that read as 0. So do a
+       MUL at n = 16, an SQR at n = 12 and a SUB at n = 32, each cleared
+       once in its load (bench run on the RTL at commit c22977e). Part
+       ``grant_load`` checks the count, BUSY, CTX_STATUS, IRQ_PENDING and
+       ERROR of MULs cleared in the load. Open for a command whose bit is
+       set again in its load, whose result no run compares.
    * - E9
      - A word accepted just after rst_n falls, a core reset during a store,
        and the latest edge at which req_ready rises had no stated outcome.

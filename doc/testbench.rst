@@ -288,8 +288,10 @@ grant_rewrite    ADD at n = 32 in each context, twice, with CTX_ENABLE written
                  in its load. Released by setting the bit and cleared 46
                  cycles after the hand-over edge, then cleared at that edge
                  and written again 48 cycles later with the bit still 0.
-                 Each against a twin with zeros in place of the words that
-                 read as 0: equal result and equal cycle count
+                 MUL at n = 16, SQR at n = 12 and SUB at n = 32, each with
+                 the bit cleared once in its load. Each against a twin with
+                 zeros in place of the words that read as 0: equal result
+                 and equal cycle count
 ================ ==============================================================
 
 The bench prints ``FIGURE grant_zero_reads`` (commands and READs that read
@@ -307,6 +309,13 @@ ADDs. With it, the whole sign-off run of ``mau_eco`` at commit 142a4f1
 (signoff-22, on late-5) gave 12 of 12 runs passing, ``grant_zero_reads``
 225, ``grant_cycle_delta`` 0, the same coverage and mutant figures, and
 every run passing in gate simulation of the synthesized and final netlists.
+The MUL, SQR and SUB cleared in the load add one count each. With them, the
+same function run at commit c22977e, on the RTL with clock gates at the
+SRAM clock pins, gave 12 of 12 runs passing, ``grant_zero_reads`` 228,
+``grant_cycle_delta`` 0, lines 628 of 628, branches 263 of 264 and mutants
+30 of 30 (control 18 of 20, the same two survivors). The grant run then
+takes 89 us of simulated time, and the twelve runs take 18 s together.
+These three commands have not been run in gate simulation.
 
 In test mode the bench requires own words to be correct and accepts either
 zeros or contents for foreign words, so it does not check that the grant
@@ -330,8 +339,30 @@ sampling cycle of A[30] and B[31]. Each result and cycle count must equal
 those of a twin, the same ADD with zeros in place of the words that read
 as 0.
 
+The part then clears the bit once in the load of a MUL, an SQR and a SUB,
+and leaves it clear until the command completes. Each twin holds zeros in
+the words sampled after the clear, so it runs through the same write. The
+MUL's clear follows phase 0 of a group and the SUB's phase 1, so a word can
+keep its contents above one that reads as 0. SQR reads each word of A twice,
+once in place of B, so its clear falls between two groups, where both reads
+of a word agree and the twin is an SQR. The three commands are listed below
+with the words that keep their contents.
+
+=========== ======= ======== ==================================================
+Command     Context Clear    Words read with their contents
+=========== ======= ======== ==================================================
+MUL n = 16  1       h + 14   A[0] to A[7] and A[9], B[0] to B[7], N[0] to N[8]
+SQR n = 12  5       h + 10   A[0] to A[5], N[0] to N[5]
+SUB n = 32  6       h + 33   A[0] to A[21], B[0] to B[19] and B[21], N[0] to
+                             N[20]
+=========== ======= ======== ==================================================
+
+Every modulus loses its upper words, so each result is undefined and is
+compared with the twin's, as for the ADDs.
+
 On copies of the patched RTL the grant run fails with each of the grants
-below. Without this part it passes with those of the first two items.
+below. Without the ADDs of this part it passes with those of the first two
+items, and without its MUL, SQR and SUB with that of the last.
 
 * A grant that is also 1 in the cycle of a CTX_ENABLE write, in contexts 0
   and 4 to 7, as the net that the first layout of the late change (late-1)
@@ -340,12 +371,32 @@ below. Without this part it passes with those of the first two items.
   ADDs fail, and their delay differs from the sweep's by one cycle.
 * A grant of contexts 0 and 4 to 7 that reads ``ctx_enable[0]``, a grant without
   the enable term, and no grant at all.
+* A grant of bank 3, which holds the odd words of context 1, that is 1
+  whenever a MUL loads A or B from it. The READ of the gated MUL returns 16
+  of its 17 words wrong, at the twin's cycle count. All twelve runs of the
+  bench without the MUL, SQR and SUB pass with it.
 
-The part compares ADD results only. MUL, SQR and SUB with CTX_ENABLE
-changed in the load are checked for count and status, not for their
-results. The READ sweep makes one write in each READ, so no READ meets a
-write while its bit is 0. A load holds two writes at most, so the write
-decode is met in one sampling cycle near the end of the load, and no write
-changes another context's bit during the load. The delay is measured at
-one clock ratio (8 clk cycles to a pclk cycle), and the part has not been
-run on the netlist of late-1.
+The last copy was made and run as below, with the bench built as in
+section 8 from the copy's files and build/eco/tb/mau_tb.sv.
+
+.. code-block:: sh
+
+   make eco-rtl
+   cp -r build/eco/rtl build/grant_mutant
+   # build/grant_mutant/mau.sv, read_grant of each bank:
+   #   assign read_grant = (handover_context == 3'(bank / 2)) && ctx_enable[bank / 2]
+   #                       || bank == 3 && handover_command[2:0] == 3'd0
+   #                          && u_load_store.tag_stage_1.phase != 2'd2;
+   obj_dir/Vmau_tb +test=grant +period_ns=1.25
+
+It ends with ``BENCH FAIL 1 checks failed in grant, first: READ job 326 of
+thread 1``, and ``grant_zero_reads`` reads 227.
+
+The part compares MUL, SQR and SUB results after one clear each, at one size
+and in one context. A MUL whose bit is set again in the load is checked for
+count and status only, by ``grant_load``. The READ sweep makes one write in
+each READ, so no READ meets a write while its bit is 0. A load holds two
+writes at most, so the write decode is met in one sampling cycle near the
+end of the load, and no write changes another context's bit during the load.
+The delay is measured at one clock ratio (8 clk cycles to a pclk cycle), and
+the part has not been run on the netlist of late-1.

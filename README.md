@@ -84,10 +84,11 @@ Closed:
   moved). It routes all signal wires again along the kept guides with no
   marker, and keeps ports, pins, pin order, outline, clock tree and the
   place of each other cell (Late change layout and sign-off). Its bench run
-  `test=grant` passes on the RTL and in gate simulation of the final
-  netlist, and its part `grant_rewrite` fails on copies of the RTL whose
-  grant takes the CTX_ENABLE write decode (as late-1's wrong net did) or
-  samples the bit a cycle late or early.
+  `test=grant` passes on the RTL, and passed in gate simulation of the
+  final netlist before its MUL, SQR and SUB cleared in the load were added.
+  Its part `grant_rewrite` fails on copies of the RTL whose grant takes
+  the CTX_ENABLE write decode (as late-1's wrong net did), samples the bit
+  a cycle late or early, or is 1 for one bank while a MUL loads A or B.
 - Hand-off views of both configurations (`make handoff`): GDS, LEF, Liberty
   models at SS, TT and FF, each written in a session of its own, netlists,
   SPEF per corner, SDC by mode and the pin order. The LEF, models and pin
@@ -97,11 +98,12 @@ Closed:
 - Release 1.0 (Clean rebuilds of mau and mau_eco, section 5).
 
 Open:
-- The grant run compares results after a CTX_ENABLE change in the load
-  for ADD only, not for MUL, SQR or SUB, meets a CTX_ENABLE write decode
-  in one sampling cycle of a load, and has not been run on the netlist of
-  late-1, whose wrong enable net equivalence caught (Backing-MAU testbench
-  plan, section 9).
+- The grant run compares MUL, SQR and SUB results after one CTX_ENABLE
+  clear in the load each (bench run on the RTL at commit c22977e), and no
+  result of a command whose bit is set again in its load. It meets a
+  CTX_ENABLE write decode in one sampling cycle of a load, and has not been
+  run on the netlist of late-1, whose wrong enable net equivalence caught
+  (Backing-MAU testbench plan, section 9).
 - The static drop of `mau` splits as 1.56% in M8 and M9 and 0.79% below
   on VDD, and 1.15% and 1.51% on VSS, where the rails under the SLVT clock
   buffers west of the array take 1.07% (Static drop by layer group, section
