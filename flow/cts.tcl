@@ -400,11 +400,24 @@ dict for {net pins} $quotient_pins {
     -buffer_name clk_quotient_$index -net_name clk_quotient_$index
   incr index
 }
-estimate_parasitics -placement
-set after [expr {[tcl::mathop::+ {*}[lmap pin [concat {*}[dict values $quotient_pins]] \
-  {get_property $pin arrival_max_rise}]] / [llength [concat {*}[dict values $quotient_pins]]]}]
-puts [format "cts: %d buffers ahead of the quotient registers, mean arrival %.1f ps, was %.1f ps" \
-  $index $after $before]
+
+# About 20 ps moves the skew in favour of these paths and keeps the
+# registers inside the insertion target, so the buffers are widened until
+# the delay is at most 25 ps.
+proc quotient_arrival {} {
+  set pins [concat {*}[dict values $::quotient_pins]]
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+}
+foreach cell {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+  for {set buffer 0} {$buffer < $index} {incr buffer} {
+    [$block findInst clk_quotient_$buffer] swapMaster [[ord::get_db] findMaster $cell]
+  }
+  estimate_parasitics -placement
+  set after [quotient_arrival]
+  if {$after - $before <= 25.0} break
+}
+puts [format "cts: %d %s ahead of the quotient registers, mean arrival %.1f ps, was %.1f ps" \
+  $index $cell $after $before]
 
 # --------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
