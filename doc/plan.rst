@@ -235,6 +235,11 @@ M8    2.0        6.0        horizontal
 M9    2.0        6.0        vertical   supply pins
 ===== ========== ========== ========== ===================
 
+The grid's halo around each macro is 0.81 um on the north and south sides,
+one row less than the placement halo. The rail on the placement halo's edge
+then has its stacks to M5 every 5.4 um like any other rail, where a halo of
+1.08 um would leave it 24 um between stacks over each operand bank.
+
 6.4 Clock trees
 ---------------
 

@@ -56,8 +56,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # --------------------------------------------------------------------------
 
 # The M5 straps cross every macro and land on its M4 supply pins.
+# The grid's halo is 0.81 um on the north and south sides, one row less than
+# the 1.08 um placement halo. At 1.08 um pdngen leaves out every M2 to M5
+# stack on the rail at the halo's edge, because each one touches the halo,
+# and that rail then feeds the first row of cells from stacks 24 um apart.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_128x64 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+  -cells {fakeram7_128x64 fakeregfile_128x64} -halo {1.08 0.81 1.08 0.81}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -243,7 +243,136 @@ array, where route-1 already had its second-worst VSS point, draw enough
 that the rails alone take 1.07%. Both rails meet 3% with 0.34 to 0.70
 points to spare, so the split is recorded and the grid is unchanged.
 
-7. Not checked
+7. Rails on the macro halos
+===========================
+
+7.1 Cause
+---------
+
+The worst VSS point of route-7 (equal to route-3) lies on the VSS rail at
+y = 50.76 um, the first rail north of operand banks 0 to 3. The banks end at
+49.68 um and their halo at 50.76 um, so this rail lies on the halo's edge
+and feeds the row above it alone. It runs from x = 2.16 to 108.38 um, but
+its M2 to M5 stacks stand only in the channels between the banks, at
+x = 24.06, 29.46, 53.48, 78.06, 83.46 and 107.15 um. The M5 VSS straps at
+34.86, 40.26, 45.66 and 51.06 um cross it with no via, because pdngen leaves
+out every stack that touches the macro grid's halo of 1.08 um. The rail
+therefore runs 24.0 to 24.6 um from one stack to the next over each bank,
+and 21.9 um from its west end to the first stack, against 5.4 um on every
+other rail.
+
+M1 and M2 in parallel are 27.9 ohm/um, so the span from 29.46 to 53.48 um is
+670 ohm end to end. Its 179 cells draw 0.073 mW (104 uA), and 0.070 mW of
+that is drawn by three BUFx16f SLVT tree buffers:
+``clkbuf_leaf_3_clk_trunk_16392`` and ``clkbuf_4_1__f_clk_trunk_16392_regs``
+at x = 41.9 and 43.2 um, and
+``clkbuf_4_0__f_clk_trunk_16392_regs`` at 52.2 um. The sign-off current
+file gives 31.6 uA in the west stack and 79.9 uA in the east one. The
+profile along the rail is given below, from the sign-off voltages with the
+1.0 power and from the estimate of section 7.3 with the new grid.
+
+=========== ======================================= ============ ============
+x (um)      On the rail                             Sign-off     New grid,
+                                                                 estimate
+=========== ======================================= ============ ============
+29.46       Stack                                   8.88 mV      8.22 mV
+33.80       West edge of bank 1's halo              11.86 mV     8.34 mV
+40.26       M5 strap, no stack in route-7           16.78 mV     9.50 mV
+42.44       ``clkbuf_leaf_3_clk_trunk_16392``       18.36 mV     10.86 mV
+43.79       ``clkbuf_4_1__f_clk_trunk_16392_regs``  18.52 mV     10.90 mV
+48.44       Fill                                    15.86 mV     9.56 mV
+53.48       Stack                                   12.37 mV     9.59 mV
+=========== ======================================= ============ ============
+
+The next VSS rail to the north (y = 51.30 um) has its stacks every 5.4 um and
+peaks at 8.94 mV over the same span. Each edge of a bank and of its halo
+lies a whole number of 0.54 um rail pitches from the core's origin, so every
+halo edge falls on a VSS rail. The same gap is found on all six of them
+(y = 24.84, 27.00, 50.76, 100.44, 124.20 and 126.36 um), whose worst points
+in sign-off are 10.3 to 18.5 mV. Those six rows hold 21 of the 281 tree
+buffers. The rails on the working banks' halo edges (y = 3.24, 39.96 and
+76.68 um) miss two stacks each, which leaves a span of 14.1 um.
+
+7.2 Fix
+-------
+
+The macro grid of ``flow/pdn.tcl`` takes a halo of 0.81 um on the north and
+south sides, one row less than the placement halo, and keeps 1.08 um on the
+pin sides. The pdn stage was run with the change on a copy of route-7's
+floorplan database. It adds 102 VSS stacks from M2 to M5, 16 on each
+operand-bank edge rail and two on each working-bank edge rail, and changes
+no other shape. Every VSS rail then has its stacks at most 5.4 um apart and
+at most 5.4 um from its ends. The keep-out check and ``check_power_grid``
+pass, and the log holds the same 112 PDN-0110 warnings as before.
+
+7.3 Estimate
+------------
+
+The grid was rebuilt on a copy of route-7's final database, with its VDD
+and VSS special wires removed and the commands of ``flow/pdn.tcl`` run
+again. With the unchanged script this gives route-7's grid shape for shape,
+and with the change it gives the grid of the pdn stage above. Each grid was
+solved by the method of section 1, in a copy of the script that takes a
+given power file, skips the comparison with the sign-off figure and can fix
+the reference instance. That copy is not kept. The 1.0 power is that of
+sign-off. The 1.1 power keeps every cell of the 1.0 workload run and gives
+the macros their predicted pin power (0.15 mW for each operand bank, 2.3 mW
+for working banks A and N, 0.5 mW for B and 4.3 mW for T). With the array
+power of the limits it totals 55.1 mW.
+
+The VSS split at ``clkbuf_4_1__f_clk_trunk_16392_regs`` is given below. The
+first column is the figure of section 6, which the same solve repeats to
+0.01 mV on route-7's database. The other columns are estimates.
+
+======================== ================ ================ ================ ================
+Group                    1.0, route-7     1.0, new grid    1.1, route-7     1.1, new grid
+======================== ================ ================ ================ ================
+M8, M9, V8               8.06 mV, 1.15%   8.12 mV, 1.16%   4.11 mV, 0.59%   4.14 mV, 0.59%
+M7, V6, V7               0.22 mV, 0.03%   0.17 mV, 0.02%   0.09 mV, 0.01%   0.07 mV, 0.01%
+M5, M6, V5               1.53 mV, 0.22%   0.71 mV, 0.10%   1.32 mV, 0.19%   0.33 mV, 0.05%
+M3, M4, V2 to V4         1.33 mV, 0.19%   0.63 mV, 0.09%   1.33 mV, 0.19%   0.63 mV, 0.09%
+Rails M1, M2 and V1      7.47 mV, 1.07%   1.27 mV, 0.18%   7.47 mV, 1.07%   1.27 mV, 0.18%
+M7 down to the rails     10.54 mV, 1.51%  2.78 mV, 0.40%   10.21 mV, 1.46%  2.30 mV, 0.33%
+Total                    18.60 mV, 2.66%  10.90 mV, 1.56%  14.32 mV, 2.05%  6.44 mV, 0.92%
+======================== ================ ================ ================ ================
+
+With the new grid the worst VSS point moves away from the buffers. Its
+split, taken at the worst instance as in section 6, is given below.
+
+======================== ============================= =====================================
+Group                    1.0, ``u_working_b/u_macro``  1.1, ``clkbuf_sram_u_working_a_u_macro``
+                         at (113.64, 94.32) um         at (119.50, 72.36) um
+======================== ============================= =====================================
+M8, M9, V8               10.03 mV, 1.43%               6.62 mV, 0.95%
+M7, V6, V7               0.61 mV, 0.09%                0.24 mV, 0.03%
+M5, M6, V5               2.88 mV, 0.41%                0.37 mV, 0.05%
+M3, M4, V2 to V4         1.89 mV, 0.27%                0.79 mV, 0.11%
+Rails M1, M2 and V1      0, no rail                    1.96 mV, 0.28%
+M7 down to the rails     5.38 mV, 0.77%                3.36 mV, 0.48%
+Total                    15.41 mV, 2.20%               9.98 mV, 1.43%
+======================== ============================= =====================================
+
+.. code-block:: text
+
+   VSS  a  All layers real        14.32  2.046  clkbuf_4_1__f_clk_trunk_16392_regs  43.7940  50.7600  14.32
+   VSS  a  All layers real         9.98  1.425  clkbuf_sram_u_working_a_u_macro    119.5020  72.3600   6.44
+   VSS  e  M1, M2, V1 alone real   3.25  0.464  clkbuf_sram_g_bank_10_u_bank_u_macro  73.5480  123.1200  1.27
+
+The first line is route-7's grid and the other two the new grid, all at the
+1.1 power, with the last column at the buffer. At the 1.1 power VSS takes
+0.48% below M8 against the plan's 0.7%. At the 1.0 power working bank B
+still takes 0.77% through its M5 and M6 straps, as it has since route-1.
+The VDD grid is unchanged, and at the 1.1 power VDD gives 10.70 mV (1.53%),
+of which 3.60 mV (0.51%) lies below M8.
+
+The new grid was not placed, routed or signed off, and its stacks were not
+checked for DRC or for their effect on routing on M3 and M4. They are the
+stack of every other row, 1.08 um from the macro's edge. The 1.1 power
+keeps 1.0's placement, clock tree and logic power, so 1.1's own tree
+buffers may sit elsewhere. The VDD rail north of the keep-out (section 2)
+is left as it is.
+
+8. Not checked
 ==============
 
 The added M7 straps overlap signal wires on M7, whose rerouting was not
