@@ -374,6 +374,7 @@ puts [format "cts: %d tree buffers added ahead of the ungated flops, now %.1f ps
 # registers have over 200 ps of slack. Each clock net of these registers
 # gets a buffer that drives them alone, so their edge comes later.
 set skew_cell BUFx2_ASAP7_75t_SL
+set skew_buffers {}
 set quotient_pins [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^u_array/g_stage\[\d+\]\.quotient\[\d+\]} [string map {\\ ""} [$inst getName]]]} continue
@@ -395,9 +396,9 @@ dict for {net pins} $quotient_pins {
     set x [expr {$x + [$box xMin] / double($dbu)}]
     set y [expr {$y + [$box yMin] / double($dbu)}]
   }
-  insert_buffer -net $net -buffer_cell $skew_cell -load_pins $pins \
+  lappend skew_buffers [sta::sta_to_db_inst [insert_buffer -net $net -buffer_cell $skew_cell -load_pins $pins \
     -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
-    -buffer_name clk_quotient_$index -net_name clk_quotient_$index
+    -buffer_name clk_quotient_$index -net_name clk_quotient_$index]]
   incr index
 }
 
@@ -409,8 +410,8 @@ proc quotient_arrival {} {
   return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
 }
 foreach cell {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
-  for {set buffer 0} {$buffer < $index} {incr buffer} {
-    [$block findInst clk_quotient_$buffer] swapMaster [[ord::get_db] findMaster $cell]
+  foreach buffer $skew_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
   }
   estimate_parasitics -placement
   set after [quotient_arrival]
