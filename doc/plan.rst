@@ -263,15 +263,32 @@ the same structure in LVT, the insertion at the slow corner was about 35 ps
 over the target at placement estimate, before routing adds to it. These
 cells are about 1% of the cells, against the 32% SLVT cap.
 
-The SRAM clock pins are joined to the register tree after it is built, to
-avoid a separate macro tree clocked ahead of the flops. Each SRAM gets a
-BUFx12f of its own, and is clocked 30 ps ahead of the registers that write
-and read it. Its inputs need 50 ps of hold while its outputs have about
-200 ps of clock-to-output, so the lead saves hold buffers at the inputs and
-costs no path. The buffer taps the ungated net with a pin within 60 um whose
-arrival comes nearest the target, and the choice is made again twice from
-the arrival that the last choice gave. The pclk tree stays in the control
-zone.
+The SRAM clock gates are taken off the clock net before the tree is built,
+to avoid a separate macro tree clocked ahead of the flops, and each gate is
+placed beside its macro's clock pin. Each macro is clocked 30 ps ahead of
+the mean of the registers that write and read it. Its inputs need 50 ps of
+hold while its outputs have about 200 ps of clock-to-output, so the lead
+saves hold buffers at the inputs and costs no path. Each gate is fed by a
+BUFx12f of its own, placed at a pin of the ungated net whose arrival, plus
+about 70 ps for the buffer and gate and 0.3 ps/um of wire, comes nearest
+10 ps ahead of the target. A late estimate weighs four times an early one.
+The nets beside the north banks are leaves that arrive too late, so a net
+up to 150 um away can serve, and the buffer keeps the long wire off the
+tree. A choice whose arrival falls outside the 25 ps before the target is
+made again from the arrival that it gave, up to six times. In release 1.0
+each SRAM had one BUFx12f on a tap within 60 um, and four north-row SRAMs
+were clocked after their registers.
+
+The gated row and read registers of the operand banks put a fifth level
+under the gates, and the tree builder added no delay to the register tree,
+so the ungated flops came about 20 to 35 ps ahead of the gated ones. Tree
+buffers are inserted at the root of the register tree until the two means
+agree within 8 ps. The worst setup paths run from the gated sum registers
+of a stage to the ungated quotient digit registers, which were clocked
+37 ps ahead of the launch. Each clock net of the quotient registers gets a
+buffer that drives them alone, widened until it delays them by at most
+25 ps, because the paths that leave them have over 200 ps of slack. The
+pclk tree stays in the control zone.
 
 On route-3, rebuilt from a clean checkout at commit a25e719, the clk
 insertion is 257.9 ps at the slow corner and 189.7 ps at the fast corner,

@@ -543,12 +543,12 @@ global_connect
 
 # The delay of the buffer and gate depends on the wire, so a choice whose
 # arrival misses the window from 25 ps ahead of the target to the target is
-# made again, up to four times, from the arrival that it gave.
+# made again, up to six times, from the arrival that it gave.
 proc sram_arrival {gate} {
   set pin [dict get $::sram_gates $gate]
   return [get_property [get_pins [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   dict for {gate tap} $taps {
     lassign $tap x y target delay driver arrival distance

@@ -65,6 +65,7 @@ foreach rail {VDD VSS} {
 set tolerance    0.10
 set plan_straps  0.020
 set plan_below   0.007
+set block_limit  0.020
 
 # The solver refuses a layer of zero resistance, so an ideal layer gets 1e-6.
 set ideal 1e-6
@@ -360,6 +361,24 @@ foreach rail {VDD VSS} {
   puts [format "Plan: M8, M9 %.1f%%, M7 to the rails %.1f%%. At a's worst: %.2f%% and %.2f%%." \
     [expr {100 * $plan_straps}] [expr {100 * $plan_below}] \
     [expr {100 * ($total - $below) / $supply}] [expr {100 * $below / $supply}]]
+
+  # Bounds of the plan's split and of the block's share
+  lassign [dict get $results $rail b] below_worst below_name
+  dict set bounds "$rail M8 and M9 at the worst instance" [list [expr {$total - $below}] $plan_straps]
+  dict set bounds "$rail M7 to the rails, worst anywhere ($below_name)" [list $below_worst $plan_below]
+  dict set bounds "$rail whole block" [list $total $block_limit]
 }
 puts ""
+set failed 0
+dict for {label bound} $bounds {
+  lassign $bound drop limit
+  set verdict [expr {$drop <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  puts [format "%s  ir_layers: %s %.2f%% (bound %.1f%%)" $verdict $label [expr {100 * $drop / $supply}] [expr {100 * $limit}]]
+}
 puts "ir_layers: results in [string map [list $root/ ""] $out]/layers.tsv"
+if {$failed} {
+  error "ir_layers: a drop is over its bound"
+}

@@ -38,3 +38,19 @@ built     = "$flow/handoff/mau/mau_*.lib"
 committed = "views/mau/mau_pin_order.txt"
 built     = "$flow/handoff/mau/mau_pin_order.txt"
 
+
+# --------------------------------------------------------------------------
+# Goals of release 1.1
+# --------------------------------------------------------------------------
+
+# The SRAM clock gates take the workload's power at TT from 97.7 mW to
+# about 54 mW. The block keeps 2.0% of static drop on each rail, so that the
+# core's grid has at least 1.0% of the 3% limit. The split of that drop by
+# layer group is held by the project's ir-layers check.
+[[goal]]
+figure = "power_mw"
+max    = 65
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0

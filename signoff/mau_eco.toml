@@ -85,3 +85,12 @@ max    = 0
 [[goal]]
 figure = "cells_added"
 max    = 106
+
+# The power and drop goals of mau hold after the change as well.
+[[goal]]
+figure = "power_mw"
+max    = 65
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
