@@ -372,7 +372,7 @@ puts ""
 set failed 0
 dict for {label bound} $bounds {
   lassign $bound drop limit
-  set verdict [expr {$drop <= $limit ? "PASS" : "FAIL"}]
+  set verdict [expr {$drop / $supply <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set failed 1
   }
