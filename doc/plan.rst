@@ -271,7 +271,8 @@ hold while its outputs have about 200 ps of clock-to-output, so the lead
 saves hold buffers at the inputs and costs no path. Each gate is fed by a
 BUFx12f of its own, placed at a pin of the ungated net whose arrival, plus
 about 70 ps for the buffer and gate and 0.3 ps/um of wire, comes nearest
-10 ps ahead of the target. A late estimate weighs four times an early one.
+10 ps ahead of the target, and any tap estimated on time is taken before a
+late one.
 The nets beside the north banks are leaves that arrive too late, so a net
 up to 150 um away can serve, and the buffer keeps the long wire off the
 tree. A choice whose arrival falls outside the 25 ps before the target is

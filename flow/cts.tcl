@@ -462,9 +462,9 @@ if {![llength $candidates]} {
 }
 
 # Tap whose arrival, plus the buffer, gate and wire, is nearest 10 ps ahead
-# of the target. A late estimate costs four times as much, because a lead
-# short of 30 ps costs hold buffers at every input of the macro, while a
-# few picoseconds more cost nothing.
+# of the target. Any tap estimated on time beats every late one, because a
+# lead short of 30 ps costs hold buffers at every input of the macro, while
+# some picoseconds more cost nothing.
 proc pick_tap {x y target delay} {
   global candidates dbu wire_delay tap_reach
   set best ""
@@ -473,7 +473,7 @@ proc pick_tap {x y target delay} {
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     set estimate [expr {$arrival + $delay + $wire_delay * $distance}]
     set error [expr {$estimate - ($target - 10.0)}]
-    set cost [expr {$error > 0 ? 4.0 * $error : -$error}]
+    set cost [expr {$error > 0 ? 1000.0 + $error : -$error}]
     if {$distance > $tap_reach} {
       set cost [expr {1e6 + $distance}]
     }
