@@ -272,10 +272,9 @@ saves hold buffers at the inputs and costs no path. Each gate is fed by a
 BUFx12f of its own, placed at a pin of the ungated net whose arrival, plus
 about 70 ps for the buffer and gate and 0.3 ps/um of wire, comes nearest
 10 ps ahead of the target, and any tap estimated on time is taken before a
-late one.
-The nets beside the north banks are leaves that arrive too late, so a net
-up to 150 um away can serve, and the buffer keeps the long wire off the
-tree. A choice whose arrival falls outside the 25 ps before the target is
+late one. The nets beside the north banks are leaves that arrive too late,
+so a net up to 150 um away can serve, and the buffer keeps the long wire off
+the tree. A choice whose arrival falls outside the 25 ps before the target is
 made again from the arrival that it gave, up to six times. In release 1.0
 each SRAM had one BUFx12f on a tap within 60 um, and four north-row SRAMs
 were clocked after their registers.
