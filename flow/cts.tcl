@@ -543,26 +543,48 @@ global_connect
 
 # The delay of the buffer and gate depends on the wire, so a choice whose
 # arrival misses the window from 25 ps ahead of the target to the target is
-# made again, up to six times, from the arrival that it gave.
+# made again, up to six times, from the arrival that it gave. Each gate then
+# keeps the choice whose measured arrival came nearest 10 ps ahead of the
+# target, a late one only where every choice was late.
 proc sram_arrival {gate} {
   set pin [dict get $::sram_gates $gate]
   return [get_property [get_pins [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
-for {set round 0} {$round < 6} {incr round} {
+
+proc connect_tap {gate tap} {
+  set buffer [dict get $::sram_buffers $gate]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [[[lindex $tap 4] findITerm Y] getNet]
+  $buffer setLocation {*}[lrange $tap 7 8]
+}
+
+set tried [dict create]
+for {set round 0} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   dict for {gate tap} $taps {
     lassign $tap x y target delay driver arrival distance
     set measured [sram_arrival $gate]
-    if {$measured <= $target && $measured >= $target - 25.0} continue
+    dict lappend tried $gate [list $measured $tap]
+    if {$round == 6 || ($measured <= $target && $measured >= $target - 25.0)} continue
     set delay [expr {$measured - $arrival - $wire_delay * $distance}]
-    set choice [pick_tap $x $y $target $delay]
-    dict set taps $gate [list $x $y $target $delay {*}$choice]
-    set buffer [dict get $sram_buffers $gate]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [[[lindex $choice 0] findITerm Y] getNet]
-    $buffer setLocation {*}[lrange $choice 3 4]
+    set tap [list $x $y $target $delay {*}[pick_tap $x $y $target $delay]]
+    dict set taps $gate $tap
+    connect_tap $gate $tap
   }
+}
+dict for {gate history} $tried {
+  set best ""
+  foreach entry $history {
+    lassign $entry measured tap
+    set error [expr {$measured - ([lindex $tap 2] - 10.0)}]
+    set cost [expr {$measured > [lindex $tap 2] ? 1000.0 + $error : abs($error)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $tap]
+    }
+  }
+  dict set taps $gate [lindex $best 1]
+  connect_tap $gate [lindex $best 1]
 }
 estimate_parasitics -placement
 
