@@ -70,6 +70,8 @@ own-checks: final
 	failed=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) || failed=1; \
 	$(MAKE) --no-print-directory reset-xprop || failed=1; \
+	$(MAKE) --no-print-directory bank-gate || failed=1; \
+	$(MAKE) --no-print-directory macro-window || failed=1; \
 	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(FINAL_DB) || failed=1; \
 	$(MAKE) --no-print-directory utilization || failed=1; \
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
