@@ -4,7 +4,8 @@
 # ==========================================================================
 
 # The clk targets are 30 ps of skew at the port registers and 300 ps of
-# insertion at each corner. Sign-off's rule on distance from the mean arrival
+# insertion at each corner, and each SRAM clock pin must lead the mean of
+# the registers on the macro's data pins by 30 ps at the slow corner. Sign-off's rule on distance from the mean arrival
 # at the port registers is not repeated here.
 
 set root     [file dirname [file dirname [file normalize [info script]]]]
@@ -13,6 +14,7 @@ set lib_dir  $platform/lib/NLDM
 
 set port_skew_limit 30.0
 set insertion_limit 300.0
+set sram_lead       30.0
 
 set failed 0
 proc result {ok text} {
@@ -231,5 +233,72 @@ foreach row $rows {
 }
 if {$checked != 4} {
   result 0 "clk has $checked of 4 figures at the two corners"
+}
+
+# --------------------------------------------------------------------------
+# SRAM lead
+# --------------------------------------------------------------------------
+
+set register_pins [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+puts ""
+puts [format "%-40s %-5s %9s %9s %9s" "SRAM clock pin" Corner "Regs ps" "Pin ps" "Lead ps"]
+set leads [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {![string match fake* [get_property $cell ref_name]]} continue
+  set inputs  {}
+  set outputs {}
+  set clocks  {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      lappend clocks $pin
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set register_times [dict create]
+  foreach neighbour [concat \
+      [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
+      [get_fanout -from $outputs -flat -only_cells -endpoints_only]] {
+    set name [get_full_name $neighbour]
+    if {![dict exists $register_pins $name]} continue
+    dict for {corner time} [latencies [dict get $register_pins $name]] {
+      dict lappend register_times $corner $time
+    }
+  }
+  if {![llength $clocks] || ![dict size $register_times]} {
+    result 0 "[get_full_name $cell] has no clock pin or no clk register on its data pins"
+    continue
+  }
+  foreach clock_pin $clocks {
+    dict for {corner time} [latencies $clock_pin] {
+      set values [dict get $register_times $corner]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict lappend leads $corner [expr {$mean - $time}]
+      puts [format "%-40s %-5s %9.1f %9.1f %9.1f" [get_full_name $clock_pin] $corner $mean $time [expr {$mean - $time}]]
+    }
+  }
+}
+# The tree is built for the slow corner, where the lead is judged. At the
+# fast corner every delay shrinks, and the lead is given for reference.
+foreach corner {slow fast} {
+  if {![dict exists $leads $corner]} {
+    result 0 "no SRAM lead at $corner"
+    continue
+  }
+  set values [dict get $leads $corner]
+  set least [tcl::mathfunc::min {*}$values]
+  set mean  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set text [format "SRAM lead at %d clock pins at %s is %.1f ps at least, %.1f ps on average" \
+    [llength $values] $corner $least $mean]
+  if {$corner eq "slow"} {
+    result [expr {$least >= $sram_lead}] [format "%s (target %.0f)" $text $sram_lead]
+  } else {
+    puts "NOTE  clock_report: $text"
+  }
 }
 finish
