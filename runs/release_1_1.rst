@@ -68,3 +68,54 @@ release 1.1 exists yet, so it has not been compared. The Liberty models,
 netlists, SDC and SPEF are not compared with release 1.0, because the clock
 gates of release 1.1 change its timing. Pin centres in the pin order are
 compared as printed, to 1 nm.
+
+2. Clock tree of the gated macros
+=================================
+
+With the SRAM clocks gated in the RTL, each macro clock pin hangs on an ICG
+of its own, and the bank row and read registers sit behind 80 further gate
+clones. The tree stage was tried on one placement (commit 3a3def5, the
+grid of release 1.0) until the SRAM gates led their registers and the
+ungated flops matched the gated ones. Each trial ran flow/cts.tcl into a
+folder of its own with 8 threads. The figures below are the stage's own, at
+placement estimate and the slow corner. The SRAM column compares each pin
+with a target taken before the feed buffers were connected (mean of its
+registers less 30 ps).
+
+======= ============================================== ========== ========== ======== ========
+Trial   Change                                         Gated -    SRAM vs    Setup    Max clk
+                                                       ungated    target     (ps)     latency
+======= ============================================== ========== ========== ======== ========
+tree-1  Gates taken off clk, placed at their pins, fed +34.6 ps   16 late,   +16.1    333.0
+        straight from taps up to 120 um away                      up to +73
+tree-2  A BUFx12f at the tap feeds each gate, and tree +0.9 ps    22 late,   +22.6    303.9
+        buffers at the root of the register tree                  up to +23
+tree-3  Estimate 70 ps and 0.3 ps/um, reach 150 um,    +0.9 ps    17 late,   +14.7    314.4
+        late estimates weighed four times                         up to +16
+tree-4  Choices in the 25 ps before the target are     +0.9 ps    none late  +21.6    308.7
+        kept, others made again, aim 10 ps ahead
+tree-5  A BUFx2 ahead of the quotient registers on     +0.9 ps    none late  +45.2    326.4
+        each of their six clock nets (+32.6 ps)
+tree-7  Quotient buffers widened to BUFx4f (+20.9 ps), +3.5 ps    3 late,    +42.6    309.9
+        RTL of commit 96eeeac                                     up to +3
+======= ============================================== ========== ========== ======== ========
+
+tree-1 left the ungated flops 34.6 ps ahead of the gated ones, because the
+gated banks put a fifth level under the gates and the tree builder added no
+delay to the register tree. Long wires from tree nets to the gates slowed
+those nets, which the feed buffers of tree-2 stopped. Quotient skew of 33 ps
+took the quotient registers to the top of the tree, so tree-7 keeps it near
+20 ps. The worst setup path of tree-4 ran from the gated sum register of
+stage 1 (launch 278 ps) to a quotient register (capture 241 ps), the same
+paths as in release 1.0 with 37 ps against them instead of 65. In tree-5
+and tree-7 they are no longer the worst.
+
+The feed buffers load the upper nets, so the register means move by up to
+25 ps after the targets are taken, and the stage's own target column reads
+a few pins as late that do lead their registers. The project's clock report
+measures the lead from the registers on each macro's data pins. The tree
+stage of route-8 (flow at commit 0fd3002, which keeps the best measured tap
+of each gate, with the grid of section 3) gives a lead of 35.9 ps at least
+and 57.7 ps on average at placement estimate, so every pin is ahead of its
+30 ps target. On route-7 of release 1.0 the same report fails, with
+-11.3 ps at least and 27.5 ps on average at the slow corner.
