@@ -232,6 +232,12 @@ Lines       626        626       90%
 Branches    263        264       90%
 =========== ========== ========= ======
 
+The RTL of release 1.1 (commit 96eeeac) adds two lines with its clock gates.
+``signoff run signoff/mau.toml --only lock,design,bench,coverage,mutants`` on
+it gave 628 of 628 lines, 263 of 264 branches and 30 of 30 mutants (control
+18 of 20, the same two survivors as in section 6), with the frozen bench
+unchanged.
+
 The branch left open is the saturation of ``free_in`` in ``mau_array``
 (``busy_count[12]`` set). The busy count passes 4,095 cycles only at one
 digit stage with 32-word operands, so the branch cannot be reached at the
