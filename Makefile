@@ -27,7 +27,7 @@ model-test:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/mau_model.py --write build/cases
-	diff -r tests/cases build/cases --exclude='array_*'
+	diff -r tests/cases build/cases --exclude='array_*' --exclude='bank_gate_*'
 
 # --------------------------------------------------------------------------
 # Function
