@@ -301,6 +301,14 @@ survive ``rst_n`` and can be captured and shifted out in test mode, so in
 data that must stay private to its thread (interface specification,
 sections 7.4 and 8.1).
 
+From release 1.1 the macro clocks run through clock gates, which are all
+open while ``scan_en`` is 1. A shift cycle that sets a macro's enable and
+write enable together then writes a word, so the core loads the operand
+banks again after a test. A capture can also leave an operand bank's read
+register holding a scanned value, so ``rst_n`` must be asserted for its
+minimum length after the test and before functional use (interface
+specification, section 9).
+
 9. Resets
 =========
 
