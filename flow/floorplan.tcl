@@ -50,10 +50,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells and macros at 52% of the core, plus the keep-out
+# The outline is that of release 1.0, which later releases keep with its
+# pins and macro places. Sized then for the cells and macros at 52% of the
+# core plus the keep-out, rounded up to whole sites and rows, it must still
+# hold the cells at 52% within one point.
 set keepout_size 24.0
 set utilization  0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size}]
+set width        182.736
+set height       146.88
+set filled [expr {($cell_area + $macro_area) / ($width * $height - $keepout_size * $keepout_size)}]
+if {abs($filled - $utilization) > 0.01} {
+  error [format "floorplan: the cells fill %.1f%% of the outline of release 1.0" [expr {100 * $filled}]]
+}
 
 # Two facing pairs and their halos must fit in 0.58 W, and the working-bank
 # column (4 x 33.6 um and its gaps) needs at least 138 um of height.
@@ -62,13 +70,9 @@ set bank_height  21.60
 set channel      16.0
 set halo         1.08
 set pair_width   [expr {2 * $bank_width + $channel}]
-set min_width    [expr {(2 * $pair_width + 3 * $halo) / 0.58}]
-set min_height   138.24
-
-set width  [expr {max(sqrt($core_area * 1.25), $min_width)}]
-set height [expr {max($core_area / $width, $min_height)}]
-set width  [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {ceil($height / 2.16) * 2.16}]
+if {0.58 * $width < 2 * $pair_width + 3 * $halo || $height < 138.24} {
+  error "floorplan: the bank pairs or the working-bank column do not fit"
+}
 set aspect [expr {$width / $height}]
 if {$aspect < 1.0 || $aspect > 1.4} {
   error "floorplan: aspect ratio [format %.2f $aspect] is outside 1.0 to 1.4"
@@ -87,8 +91,8 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 setup_design
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.0f um2), aspect %.2f" \
-  $cell_area $macro_area $width $height [expr {$width * $height}] $aspect]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.0f um2), aspect %.2f, filled %.1f%%" \
+  $cell_area $macro_area $width $height [expr {$width * $height}] $aspect [expr {100 * $filled}]]
 
 # --------------------------------------------------------------------------
 # Keep-out
