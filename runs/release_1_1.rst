@@ -119,3 +119,27 @@ of each gate, with the grid of section 3) gives a lead of 35.9 ps at least
 and 57.7 ps on average at placement estimate, so every pin is ahead of its
 30 ps target. On route-7 of release 1.0 the same report fails, with
 -11.3 ps at least and 27.5 ps on average at the slow corner.
+
+3. Layout
+=========
+
+route-8 was the first layout of release 1.1 (flow at commit 0fd3002, with
+the grid of Static drop by layer group, section 7). It routed with no
+marker and closed at +39.3 ps of setup at SS and +7.7 ps of hold at FF
+before extraction, but ``make check-release`` failed on its views.
+
+.. code-block:: text
+
+   mau.lef: SIZE is 187.488 BY 151.2, release 1.0 has 187.056 BY 151.2
+   mau.lef: PIN clk has M5 131.856 0 131.88 0.24, not in release 1.0
+   mau.lef: PIN irq[0] has M4 187.248 24.768 187.488 24.792, not in release 1.0
+   FAIL  compare_release: mau differs from release 1.0 in 897 places
+
+The floorplan sized the core from the synthesized cells at 52%. The clock
+gates of release 1.1 add 40.6 um2 of cells (6,709.5 against 6,668.9 um2),
+which took the core one site step wider (183.17 um against 182.74 um). That
+moved every pin of the east edge and the ``clk`` pin, and the die of
+28,348 um2 broke the outline goal of 28,300 um2. The floorplan now keeps
+the core of release 1.0 (182.736 x 146.88 um) and only checks that the cells
+still fill it to 52% within one point (51.8%). route-9 is the layout with
+that floorplan (commit 1cfb5da and later).
