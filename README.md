@@ -142,7 +142,7 @@ listed below.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench data, release check on a moved pin, function sign-off with coverage and mutants, flow to placement, early sign-off, floorplan check |
+| `bash .ci/run` | The test command: model self-test, bench data, release check on a moved pin, function sign-off with coverage and mutants, late change function, bank clock gates, flow to placement, early sign-off, floorplan check |
 | `make place` | Synthesis to the placed database in build/flow/mau |
 | `make final` | Clock trees, routing, the ECO stage, fill, GDS, SPEF and timing reports |
 | `make signoff` | For `mau` and then `mau_eco`: the final layout, the hand-off views, the whole sign-off run and all project checks |
@@ -154,7 +154,8 @@ listed below.
 | `make eco-rtl`, `make eco-synth` | The late change's patched copies of rtl/ and tb/ under build/eco, and their synthesis |
 | `make eco-layout`, `make eco-final` | The late change on the final database of `mau` (`ECO_START`), then fill, GDS, extraction and timing reports |
 | `make bench` | `signoff run signoff/mau.toml --only lock,design,bench` |
-| `make scan-sim reset-xprop slvt-share utilization check-clocks ir-layers` | The project checks |
+| `make scan-sim reset-xprop bank-gate macro-window slvt-share utilization check-clocks ir-layers` | The project checks |
+| `make bank-gate-fails`, `make macro-window-fails` | The bank-gate check on the first gated bank, and the bench runs with macro read data valid for half a cycle, each of which must fail |
 | `make cases` | Regenerates the bench data in tests/cases from the reference model |
 
 The build folder `build/` may be a link to a cache folder. Every stage is
