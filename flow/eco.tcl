@@ -1,6 +1,6 @@
 # ==========================================================================
 # eco.tcl
-# Slew repair on the routed database of mau
+# Slew and hold repair on the routed database of mau
 # ==========================================================================
 
 set root     $::env(MAU_ROOT)
@@ -131,8 +131,25 @@ close $file
 puts "eco: [dict size $resized] drivers to resize"
 
 
-# With no driver to resize, the routed database is kept as it is.
-if {![dict size $resized]} {
+# --------------------------------------------------------------------------
+# Hold on the extracted wires
+# --------------------------------------------------------------------------
+
+# Hold is repaired at the tree stage on estimated wires with 15 ps of
+# margin, yet a path between two gated stage registers came out of routing
+# 1.3 ps short at the fast corner. Hold is repaired again here on the
+# extracted wires with 5 ps of margin, and the new buffers are placed with
+# the resized cells.
+set hold_worst [sta::worst_slack -scene fast -min]
+set need_hold [expr {$hold_worst < 5.0}]
+puts [format "eco: hold %.1f ps at the fast corner" $hold_worst]
+set file [open $timing_report a]
+puts $file [format "Hold at the fast corner before: %.1f ps" $hold_worst]
+close $file
+
+# With no driver to resize and hold met, the routed database is kept as it
+# is.
+if {![dict size $resized] && !$need_hold} {
   write_db $results/5_eco.odb
   set left [slow_pins $reports/5_eco_slew_after.rpt 320.0]
   set file [open $timing_report a]
@@ -146,7 +163,8 @@ if {![dict size $resized]} {
 # Edit and reroute
 # --------------------------------------------------------------------------
 
-# Only the resized cells may move, and only their nets are rerouted.
+# Only the resized cells and the hold buffers may move, and only their nets
+# are rerouted.
 global_route -start_incremental
 
 set db [ord::get_db]
@@ -154,9 +172,31 @@ dict for {name change} $resized {
   [$block findInst $name] swapMaster [$db findMaster [lindex $change 1]]
 }
 
+set added_hold {}
+if {$need_hold} {
+  set before_hold [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+  }
+  set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+  set_dont_use $delay_cells
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+      lappend added_hold [$inst getName]
+    }
+  }
+}
+puts "eco: [llength $added_hold] hold buffers added"
+
+set movable $resized
+foreach name $added_hold {
+  dict set movable $name 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $resized [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -167,7 +207,7 @@ foreach inst $locked {
 check_placement -verbose
 
 set rerouted [dict create]
-dict for {name change} $resized {
+dict for {name change} $movable {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -222,6 +262,6 @@ report_corners $timing_report "eco"
 set left [slow_pins $reports/5_eco_slew_after.rpt 320.0]
 puts "eco: [dict size $left] load pins over 320 ps at the slow corner after the change"
 set file [open $timing_report a]
-puts $file "Load pins over $margin_limit ps before: [dict size $slow], drivers resized: [dict size $resized]"
+puts $file "Load pins over $margin_limit ps before: [dict size $slow], drivers resized: [dict size $resized], hold buffers added: [llength $added_hold]"
 puts $file "Load pins over 320 ps after: [dict size $left], detailed route violations: $violations"
 close $file
