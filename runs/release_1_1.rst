@@ -143,3 +143,24 @@ moved every pin of the east edge and the ``clk`` pin, and the die of
 the core of release 1.0 (182.736 x 146.88 um) and only checks that the cells
 still fill it to 52% within one point (51.8%). route-9 is the layout with
 that floorplan (commit 1cfb5da and later).
+
+route-9 routed with no marker. Its ECO stage resized one driver for slew,
+and its extracted layout closed setup at +26.0 ps at SS but left one hold
+path 1.3 ps short at FF, between two registers behind different gates of
+the array.
+
+.. code-block:: text
+
+   Startpoint: u_array/entry_carry$_DFF_P_
+   Endpoint: u_array/g_stage[0].u_digit_stage/save_carry[0]$_DFF_P_
+   Corner: fast
+    157.4  157.4   clock network delay (propagated)
+    200.9  200.9   clock network delay (propagated)
+            -1.3   slack (VIOLATED)
+
+Hold is repaired at the tree stage with 15 ps of margin on estimated wires,
+which routing can eat where the capture clock comes 43 ps after the launch.
+The ECO stage now repairs hold again on the extracted wires, with 5 ps of
+margin, wherever the fast corner is short, and places and routes the new
+buffers with the resized drivers (commit 86b5882 and later). On route-9 it
+added 4 hold buffers. route-10 is route-9 with that ECO stage.
