@@ -164,3 +164,73 @@ The ECO stage now repairs hold again on the extracted wires, with 5 ps of
 margin, wherever the fast corner is short, and places and routes the new
 buffers with the resized drivers (commit 86b5882 and later). On route-9 it
 added 4 hold buffers. route-10 is route-9 with that ECO stage.
+
+4. Power, drop and clocks of route-9
+====================================
+
+The power and drop were measured on a copy of route-9's final database with
+``signoff run signoff/mau.toml --only power,ir`` (run pw-9), and the split
+by layer group and the clocks with the project's ir-layers check and clock
+report on the same database. route-10 changes route-9 by four hold buffers
+and one resized driver, and leaves the clock tree and the grid as they are.
+
+The workload power at TT falls from 97.69 mW to 52.92 mW, against a goal of
+65 mW and a prediction of about 53.7 mW (section 1 of Power recovery at the
+SRAM clocks). The figures of signoff-18 (release 1.0, route-7) and pw-9 are
+compared below, in mW.
+
+======================= ============ ============
+Figure                  signoff-18   pw-9
+======================= ============ ============
+Total, TT               97.69        52.92
+SRAMs                   76.76        33.88
+Clock tree              5.38         4.62
+Sequential              5.75         4.58
+Combinational           9.80         9.84
+Leakage                 2.67         2.67
+Static drop, VDD        2.30%        1.52%
+Static drop, VSS        2.65%        1.37%
+======================= ============ ============
+
+The split of the drop by layer group is given below, in percent of the
+supply. The VSS rail beside the clock buffers west of the array, which took
+1.07% in its M1 and M2 rails in release 1.0, now has its via stacks every
+5.4 um, and the worst VSS point moved to working bank A. The drop from M7
+down is 0.73% at most on both rails, at working bank T, whose clock pins
+are enabled in 92% of the cycles. Most of it is on the path from M7 to the
+bank's M4 pins, and the bound of 0.7% is missed there (signoff/pending).
+
+========================================= ========== ========== ==========
+Figure                                    Bound      VDD        VSS
+========================================= ========== ========== ==========
+Whole block                               2.0%       1.55%      1.38%
+M8 and M9 at the worst instance           2.0%       0.85%      0.89%
+M7 down at the worst instance             0.7%       0.70%      0.49%
+M7 down, worst anywhere (working bank T)  0.7%       0.73%      0.73%
+M1 and M2 rails, worst anywhere           --         0.46%      0.45%
+========================================= ========== ========== ==========
+
+The clock report gives the figures below at the slow corner. Hold buffers
+come from the final report of the flow, which counts the buffers ahead of
+each SRAM input.
+
+================================= ============ ============
+Figure                            route-7      route-9
+================================= ============ ============
+clk insertion, SS / FF            257.9 /      298.6 /
+                                  189.7 ps     223.3 ps
+Port register skew, SS / FF       18.3 /       18.4 /
+                                  19.4 ps      21.6 ps
+SRAM lead, least, SS              -11.3 ps     20.7 ps
+SRAM lead, mean, SS               27.5 ps      52.1 ps
+Hold buffers at SRAM inputs       1,514        640
+Most at one SRAM input            3            3
+================================= ============ ============
+
+Every SRAM is now clocked ahead of its registers, and the four north banks
+of release 1.0 lead by 45 ps or more. Banks 4 and 2 lead by 20.7 and 26.4 ps
+only, against 44 ps at least at placement estimate, because their routed
+feed wires arrive later than the tree stage estimates. That miss is listed
+in signoff/pending. The insertion rose by 40.7 ps at SS, to 1.4 ps under
+its target, because the gated bank registers add a level under their gates
+and the ungated flops were delayed to match them.
