@@ -234,3 +234,29 @@ feed wires arrive later than the tree stage estimates. That miss is listed
 in signoff/pending. The insertion rose by 40.7 ps at SS, to 1.4 ps under
 its target, because the gated bank registers add a level under their gates
 and the ungated flops were delayed to match them.
+
+5. Timing of route-10
+=====================
+
+route-10 closes setup at +27.3 ps at SS and hold at +6.7 ps at FF on its
+extracted layout, against +35.9 ps and +7.3 ps in release 1.0. The worst
+setup path is the same quotient path as in release 1.0, and the tree now
+takes only 11.7 ps from it instead of 65.5 ps.
+
+=============================== =========================== ===========================
+Figure                          route-7 (release 1.0)       route-10
+=============================== =========================== ===========================
+Start and end                   g_stage[0] sum_valid to     g_stage[0] sum_first to
+                                g_stage[0] quotient[15]     g_stage[1] quotient[15]
+Launch clock                    262.6 ps                    275.4 ps
+Capture clock                   197.1 ps                    263.7 ps
+Data path                       1,098.4 ps                  1,156.1 ps
+Slack                           +35.9 ps                    +27.3 ps
+=============================== =========================== ===========================
+
+The data path is 57.7 ps slower. Setup repair stops once a path has its
+20 ps of margin, and with the skew now in favour of these paths at the tree
+stage (+47.0 ps after legalizing, against +16.1 ps in release 1.0) it had
+nothing to upsize, so the path kept the slower cells that routing then
+lengthened. The hold margin is the 5 ps that the ECO stage repairs to, plus
+what the last reroute left.
