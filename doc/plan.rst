@@ -184,6 +184,13 @@ site and row grid, the core is 182.736 x 146.880 um (26,840 um\ :sup:`2`,
 aspect 1.24) inside a die of 187.056 x 151.200 um. The starting utilization
 is (6,673 + 6,902) / (26,840 - 576) = 51.7%.
 
+This outline, with its pins and macro places, is kept by later releases.
+The clock gates of release 1.1 add 40.6 um2 of cells, so the core is no
+longer derived but set to 182.736 x 146.880 um, and the floorplan checks
+that the cells still fill it to 52% within one point (51.8%). The scan
+ports, which release 1.0 put above the ends of its chains, keep their
+places from release 1.0's pin order.
+
 6.2 Zones
 ---------
 

@@ -76,7 +76,8 @@ endef
 FLOW_SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl scan.tcl setup.tcl)
 FLOW_PDN_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/,pdn.tcl setup.tcl)
-FLOW_PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan.tcl spares.tcl setup.tcl density.tcl)
+FLOW_PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan.tcl spares.tcl setup.tcl density.tcl) \
+                         $(FLOW_ROOT)/views/release_1.0/mau_pin_order.txt
 FLOW_IMAGE_INPUTS     := $(FLOW_ROOT)/flow/image.tcl
 
 $(eval $(call flow_digest,1_synth,$(FLOW_SYNTH_INPUTS)))

@@ -244,38 +244,24 @@ proc scan_stitch_chains {chain_file report} {
   }
   close $file
 
-  # Each scan port moves onto the north edge above its chain's end, on the
-  # nearest M5 track at least eight tracks from any other port.
-  set top   [expr {[[$block getDieArea] yMax] / double($dbu)}]
-  set taken {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} continue
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      if {[$box yMax] == [[$block getDieArea] yMax]} {
-        lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      }
+  # The scan ports keep the places of release 1.0, read from its pin order,
+  # because later releases keep its pins. In release 1.0 each port was put
+  # above its chain's end, so the chains of a new placement end near them.
+  set top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set pin_order $::env(MAU_ROOT)/views/release_1.0/mau_pin_order.txt
+  set file [open $pin_order]
+  set places [dict create]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+(scan_(?:in|out)\[\d+\])\s+\S+\s+\S+\s+north\s+M5\s+([0-9.]+)\s} $line -> port x]} {
+      dict set places $port $x
     }
   }
-  set index 0
-  foreach chain $chains {
-    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] end {0 end} {
-      set x [expr {0.012 + round(([lindex $chain $end 1] - 0.012) / 0.048) * 0.048}]
-      for {set step 0} {1} {incr step} {
-        set trial [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 0.048}]
-        set clear 1
-        foreach other $taken {
-          if {abs($other - $trial) < 0.38} {
-            set clear 0
-            break
-          }
-        }
-        if {$clear} break
-      }
-      place_pin -pin_name $port -layer M5 -location [list $trial $top] -pin_size {0.024 0.24} -force_to_die_boundary
-      lappend taken $trial
-    }
-    incr index
+  close $file
+  if {[dict size $places] != 2 * [llength $chains]} {
+    error "scan: $pin_order gives [dict size $places] scan ports for [llength $chains] chains"
+  }
+  dict for {port x} $places {
+    place_pin -pin_name $port -layer M5 -location [list $x $top] -pin_size {0.024 0.24} -force_to_die_boundary
   }
 
   set file [open $report w]
