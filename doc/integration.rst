@@ -98,6 +98,25 @@ ahead of the mean on average. Signoff-6 found the farthest port register
 sign-off's limit of 62.5 ps. That offset is part of the block's own timing, and
 the core does not add it again.
 
+In release 1.1 every SRAM clock pin is driven by a clock gate beside its
+macro, fed by a buffer from an early level of the tree, so that it leads
+the registers on its data pins (Backing-MAU implementation, section 6.4).
+The project's clock report on route-9, whose tree route-10 keeps, gives the
+figures below in picoseconds. The TT column was not measured.
+
+=============================== ============== ==============
+Sinks                           SS             FF
+=============================== ============== ==============
+``clk`` registers (6,172), mean 254.4          180.6
+``clk`` registers, range        230.1 to 298.6 156.1 to 223.3
+``clk`` port registers (153),   253.1          179.4
+mean
+``clk`` port registers, range   244.1 to 262.6 170.1 to 191.8
+SRAM clock pins (24), range     186.4 to 261.7 127.4 to 194.5
+SRAM lead over its registers,   20.7 / 52.1    16.3 / 42.5
+least / mean
+=============================== ============== ==============
+
 3. Port timing
 ==============
 
@@ -222,6 +241,18 @@ The drop was solved at the TT power only and rests on the SRAM power
 estimate (section 10). It is static, and no current density limit was
 checked.
 
+At the power of release 1.1, pw-9 on route-9 gives the shares below. The
+block's own goal is 2.0% on each rail, which leaves the core's grid at
+least 1.0%.
+
+===== ================== ========================================== ===================
+Rail  Block's drop       Worst point (um)                           Left to the core
+===== ================== ========================================== ===================
+VDD   10.6 mV (1.52%)    ``clkbuf_1_0_0_clk_trunk_16425``           10.4 mV (1.48%)
+                         (75.816, 66.690)
+VSS   9.6 mV (1.37%)     ``u_working_a/u_macro`` (113.638, 57.600)  11.4 mV (1.63%)
+===== ================== ========================================== ===================
+
 6. Power
 ========
 
@@ -246,6 +277,22 @@ per operand bank and 1.6 mW per working bank) are the same at every corner.
 The SS total is therefore below the TT total, since the cells run at 0.63 V
 there. Glitch power is not counted, because the activity comes from a run
 without cell delays.
+
+Release 1.1 gates the clock of every SRAM clock pin, which the SRAM views
+charge on every edge. Its power on the same workload was measured on
+route-9 (pw-9 at TT, pw-9-ss and pw-9-ff, each ``signoff run --only power``
+at its corner), and route-10 differs from it by four hold buffers and one
+resized driver. The figures are given below in mW. They rest on the same
+SRAM models and are estimates in the same way.
+
+====== ========= ================ ============ ============ ======== ==========
+Corner Total     Standard cells   of which     of which     SRAMs    Run
+                                  leakage      clock tree
+====== ========= ================ ============ ============ ======== ==========
+SS     50.31     16.43            3.34         4.18         33.88    pw-9-ss
+TT     52.92     19.04            2.67         4.62         33.88    pw-9
+FF     59.42     25.54            2.63         6.51         33.89    pw-9-ff
+====== ========= ================ ============ ============ ======== ==========
 
 7. Keep-out
 ===========
