@@ -112,7 +112,7 @@ Sinks                           SS             FF
 ``clk`` port registers (153),   253.1          179.4
 mean
 ``clk`` port registers, range   244.1 to 262.6 170.1 to 191.8
-SRAM clock pins (24), range     186.4 to 261.7 127.4 to 194.5
+SRAM clocks (20 macros), range  186.4 to 261.7 127.4 to 194.5
 SRAM lead over its registers,   20.7 / 52.1    16.3 / 42.5
 least / mean
 =============================== ============== ==============
