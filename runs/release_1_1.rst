@@ -260,3 +260,25 @@ stage (+47.0 ps after legalizing, against +16.1 ps in release 1.0) it had
 nothing to upsize, so the path kept the slower cells that routing then
 lengthened. The hold margin is the 5 ps that the ECO stage repairs to, plus
 what the last reroute left.
+
+6. Scan ports
+=============
+
+``make check-release`` on route-10's views failed on the 18 scan ports of
+the north edge, the only difference from release 1.0 left.
+
+.. code-block:: text
+
+   mau.lef: PIN scan_in[0] has M5 21.12 150.96 21.144 151.2, not in release 1.0
+   mau.lef: PIN scan_in[0] lacks M5 24 150.96 24.024 151.2 of release 1.0
+   FAIL  compare_release: mau differs from release 1.0 in 51 places
+
+Scan stitching put each scan port above the end of its chain, and the
+chains of a new placement end elsewhere. The scan ports now keep the places
+of release 1.0's pin order (commit 7994b43). On the placement of that
+commit, ``make handoff-outline`` and ``make check-release`` give the line
+below. The layout of that placement has not been routed.
+
+.. code-block:: text
+
+   PASS  compare_release: mau equals release 1.0 in outline, 260 pins, 319 pin shapes in order, 20 macros and 8 keep-out shapes
