@@ -19,49 +19,59 @@ eco-layout eco-final` on the final layout of `mau`. late-5 of the release run
 equals it bit for bit.
 
 **Status: release 1.0 is commit 49c749d, and both configurations are signed
-off.** One `make signoff` from a clean checkout of commit 49c749d (release-3)
-rebuilt `mau` (route-7) and `mau_eco` (late-5) to GDS, built the hand-off
-views of both, and ran both whole sign-off runs and all project checks on
-both final layouts. `mau` gave `SIGNOFF PASS mau: 29 passed` (signoff-18),
-and `mau_eco` gave `SIGNOFF PASS mau_eco: 30 passed` (signoff-19). `signoff
-run --release` then passed on both layouts (signoff-20 and signoff-21),
-and again from the working tree, where the lock check compares the locked
-copy (signoff-23, 30 passed, and signoff-24, 31 passed). signoff/pending
-has no row. Commit 142a4f1, made after the release run,
-adds part `grant_rewrite` to the late change's bench and changes no design
-file, and the whole sign-off run of `mau_eco` on late-5 with it
-(signoff-22) passed too. The other commits after 49c749d change documents
-only. The RTL is frozen at commit f7b6499 (Backing-MAU implementation,
-section 9), and the late change is the patch eco/rtl.patch.
+off. Release 1.1 is not signed off and not released.** Release 1.1 gates
+the clock of every SRAM clock pin, which the SRAM views charge on every
+edge, and takes the workload power at TT from 97.7 mW to 52.9 mW (Power
+recovery at the SRAM clocks). Its RTL is frozen at commit 96eeeac, and the
+bench of release 1.0 passes on it unchanged. Its last layout, route-10
+(flow at commit 86b5882), closes timing at every corner, but it keeps
+neither the scan port places of release 1.0 (fixed at commit 7994b43 and
+not yet laid out) nor its views, so the whole sign-off run signoff-25 on it
+fails the comparison with the committed views of release 1.0, and the late
+change has not been made on it. A release run of release 1.1 (one `make
+signoff` from a clean checkout) has not been made.
+
+Release 1.0 stays buildable from its commit. `git checkout 49c749d`
+followed by `make signoff` in a clean checkout rebuilds and signs off both
+configurations of release 1.0 (3 h 20 min to 4 h 48 min at 8 threads on the
+machines used so far), and release-3 is the record of that run (Clean
+rebuilds of mau and mau_eco, section 5).
 
 ## Targets
 
 The targets of the specification are listed below with the measured result
-of each configuration. All figures come from release-3 at commit 49c749d,
-from signoff-18 (`mau`, route-7), signoff-19 (`mau_eco`, late-5) and the
-project checks of the same run, except the count of foreign or inactive
-reads, which is from signoff-22. route-7 equals route-3, and late-5 equals
-late-2, bit for bit.
+of each configuration. The columns of release 1.0 come from release-3 at
+commit 49c749d, from signoff-18 (`mau`, route-7), signoff-19 (`mau_eco`,
+late-5) and the project checks of the same run, except the count of foreign
+or inactive reads, which is from signoff-22. The column of release 1.1
+comes from route-10 and its sign-off run signoff-25 (flow at commit
+86b5882), except the power, drop and clocks, which come from pw-9 and the
+project checks on route-9, which has the same tree and grid (Hand-off
+checks of release 1.1, section 4). `mau_eco` of release 1.1 has not been
+made.
 
-| Target | Limit | `mau` | `mau_eco` |
-|---|---|---|---|
-| Setup, func, SS / TT / FF | 0 ps | +35.9 / +369.1 / +526.3 ps | +35.0 / +368.0 / +527.3 ps |
-| Hold, func, SS / TT / FF | 0 ps | +31.5 / +19.8 / +7.3 ps | +31.2 / +19.6 / +7.1 ps |
-| Setup and hold, shift | 0 ps | setup +6.21 ns, hold +7.3 ps FF | setup +6.21 ns, hold +7.1 ps FF |
-| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | 2,213 |
-| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | 605 |
-| Interrupt after last result word | 4 cycles | 1 | 1 |
-| Cycle spread over operands | 0 | 0 | 0, and 0 between a gated command and its twin |
-| Foreign or inactive reads | zeros | (frozen behaviour, reads the bank) | 225 of 225 read as zeros (209 of 209 in signoff-19) |
-| Cells | about 48,000 | 45,185 logic cells at S = 2 (47,747 with buffers), 53,258 placed | 45,335 logic cells (47,888 with buffers), 53,282 placed (40 added, 16 removed) |
-| Die area | at most 28,300 um2 | 28,283 um2 (187.06 x 151.20 um) | same outline, pins and macro places |
-| clk insertion | 300 ps | 257.9 ps SS, 189.7 ps FF | 257.9 ps SS, 189.7 ps FF |
-| clk skew at port registers | 30 ps | 18.3 ps SS, 19.4 ps FF | 18.6 ps SS, 19.4 ps FF |
-| SLVT share | at most 32% | 1.40% (of 53,258 cells) | 1.40% (of 53,282 cells) |
-| Starting utilization | 52% | 51.7% | (outline of `mau`) |
-| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um) | (outline of `mau`) |
-| Static IR drop | 3% per rail | VDD 2.30%, VSS 2.65% at 97.7 mW | VDD 2.30%, VSS 2.63% at 97.7 mW |
-| DRC, LVS | no error | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) |
+| Target | Limit | `mau` 1.0 | `mau` 1.1 (not signed off) | `mau_eco` 1.0 |
+|---|---|---|---|---|
+| Setup, func, SS / TT / FF | 0 ps | +35.9 / +369.1 / +526.3 ps | SETUP_11 | +35.0 / +368.0 / +527.3 ps |
+| Hold, func, SS / TT / FF | 0 ps | +31.5 / +19.8 / +7.3 ps | HOLD_11 | +31.2 / +19.6 / +7.1 ps |
+| Setup and hold, shift | 0 ps | setup +6.21 ns, hold +7.3 ps FF | SHIFT_11 | setup +6.21 ns, hold +7.1 ps FF |
+| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | 2,213 | 2,213 |
+| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | 605 | 605 |
+| Interrupt after last result word | 4 cycles | 1 | 1 | 1 |
+| Cycle spread over operands | 0 | 0 | 0 | 0, and 0 between a gated command and its twin |
+| Foreign or inactive reads | zeros | (frozen behaviour, reads the bank) | (frozen behaviour) | 225 of 225 read as zeros (209 of 209 in signoff-19) |
+| Workload power, TT | 65 mW (release 1.1 goal) | 97.69 mW | 52.92 mW (pw-9) | 97.70 mW |
+| Cells | about 48,000 | 45,185 logic cells at S = 2 (47,747 with buffers), 53,258 placed | CELLS_11 | 45,335 logic cells (47,888 with buffers), 53,282 placed (40 added, 16 removed) |
+| Die area | at most 28,300 um2 | 28,283 um2 (187.06 x 151.20 um) | same outline and macro places, 18 scan ports moved | same outline, pins and macro places |
+| clk insertion | 300 ps | 257.9 ps SS, 189.7 ps FF | 298.6 ps SS, 223.3 ps FF | 257.9 ps SS, 189.7 ps FF |
+| clk skew at port registers | 30 ps | 18.3 ps SS, 19.4 ps FF | 18.4 ps SS, 21.6 ps FF | 18.6 ps SS, 19.4 ps FF |
+| SRAM lead over its registers | 30 ps (plan) | -11.3 ps least, 27.5 ps mean | 20.7 ps least, 52.1 ps mean | (tree of `mau`) |
+| SLVT share | at most 32% | 1.40% (of 53,258 cells) | SLVT_11 | 1.40% (of 53,282 cells) |
+| Starting utilization | 52% | 51.7% | 51.8% | (outline of `mau`) |
+| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um) | 1.24 (same core) | (outline of `mau`) |
+| Static IR drop | 3% per rail, 2.0% block goal | VDD 2.30%, VSS 2.65% at 97.7 mW | VDD 1.52%, VSS 1.37% at 52.9 mW | VDD 2.30%, VSS 2.63% at 97.7 mW |
+| Drop from M7 down | 0.7% (plan) | VDD 0.79%, VSS 1.51% | 0.73% on both (working bank T) | VDD 0.79%, VSS 1.49% |
+| DRC, LVS | no error | pass (kit deck, LVS 7 of 7) | DRC_11 | pass (kit deck, LVS 7 of 7) |
 
 ## Closed and open
 
@@ -94,26 +104,62 @@ Closed:
   SPEF per corner, SDC by mode and the pin order. The LEF, models and pin
   order are committed under views/ and pass the sign-off check of rebuilt
   views.
-- The Backing-MAU integration notes for the core.
+- The Backing-MAU integration notes for the core, with the power, drop and
+  clocking of release 1.1 from route-9.
 - Release 1.0 (Clean rebuilds of mau and mau_eco, section 5).
+- The RTL of release 1.1, frozen at 96eeeac: a clock gate at each SRAM
+  clock pin and at the row and read registers of each operand bank
+  (interface specification, section 9), with the review of the change
+  (Plan review findings, section 1.2). The bench of release 1.0 passes on
+  it unchanged, with 628 of 628 lines, 263 of 264 branches and 30 of 30
+  mutants. `make bank-gate` compares the gated bank with an ungated
+  reference and fails on the first gated bank, and `make macro-window`
+  runs the bench with macro read data valid for one cycle after each read
+  and fails with half a cycle.
+- The measured port use of each SRAM pin and the predicted saving (Power
+  recovery at the SRAM clocks, section 1), and the power goal of 65 mW:
+  52.92 mW at TT on route-9 (pw-9), 50.31 mW at SS and 59.42 mW at FF.
+- The static drop of the block at most 2.0% per rail on route-9 (VDD
+  1.52%, VSS 1.37%), with the grid's halo changed so that the VSS rails
+  beside the operand banks get their via stacks every 5.4 um (Static drop
+  by layer group, section 7).
+- The grant run compares MUL, SQR and SUB results after a CTX_ENABLE clear
+  in the load as it does for ADD, and fails on a copy of the patched RTL
+  with the grant removed from a multiply operand's read (Backing-MAU
+  testbench plan, section 9).
+- `make check-release`, which compares the LEF, pin order and macro places
+  of a build with release 1.0's (views/release_1.0) and fails on one pin
+  moved by one track. It found route-8's wider core and route-10's moved
+  scan ports.
 
 Open:
-- The grant run compares MUL, SQR and SUB results after one CTX_ENABLE
-  clear in the load each (bench run on the RTL at commit c22977e), and no
-  result of a command whose bit is set again in its load. It meets a
-  CTX_ENABLE write decode in one sampling cycle of a load, and has not been
-  run on the netlist of late-1, whose wrong enable net equivalence caught
-  (Backing-MAU testbench plan, section 9).
-- The static drop of `mau` splits as 1.56% in M8 and M9 and 0.79% below
-  on VDD, and 1.15% and 1.51% on VSS, where the rails under the SLVT clock
-  buffers west of the array take 1.07% (Static drop by layer group, section
-  6). In `mau_eco` the splits are 1.57% and 0.79%, and 1.15% and 1.49%. The
-  plan gives 2.0% and 0.7%. Every sum meets 3%.
-- Four SRAMs of the north bank rows (banks 8, 9, 13 and 15) are clocked
-  after the mean of their registers (up to 22 ps at placement estimate),
-  because no tap within 60 um arrives early enough. The plan's lead is
-  30 ps, and the mean lead is 20.8 ps. Each SRAM input carries at most
-  three hold buffers.
+- Release 1.1 is not released. Its layout with the scan ports at release
+  1.0's places (commit 7994b43) has not been routed, the late change has
+  not been made on a layout of release 1.1, its views are not committed
+  (views/ holds release 1.0's), runs/signoff.csv holds release 1.0's
+  figures, and no release run of release 1.1 has been made. signoff-25 on
+  route-10 fails `rebuilt` and `record` for those reasons.
+- The SRAM lead of route-9 is 20.7 ps at least (bank 4) and 26.4 ps at
+  bank 2 against 30 ps, though 44 ps at least at placement estimate, because
+  the routed feed wires arrive later than the tree stage estimates
+  (signoff/pending). The four north SRAMs of release 1.0 now lead by 46 ps
+  or more, and the mean lead is 52.1 ps.
+- The drop from M7 down is 0.73% on both rails at working bank T on
+  route-9, against the plan's 0.7%, on the path from M7 to the bank's M4
+  pins (signoff/pending). The rails take 0.46% at most.
+- The grant run has no result of a command whose CTX_ENABLE bit is set
+  again in its load, meets a CTX_ENABLE write decode in one sampling cycle
+  of a load, and has not been run on the netlist of late-1, whose wrong
+  enable net equivalence caught. Its MUL, SQR and SUB cases have not run
+  in gate simulation.
+- Setup at SS is +27.3 ps on route-10 against +35.9 ps in release 1.0, and
+  hold at FF +6.7 ps against +7.3 ps. The tree now favours the quotient
+  paths, and setup repair left their slower cells (Hand-off checks of
+  release 1.1, section 5).
+- The clk insertion of route-9 is 298.6 ps at SS, 1.4 ps under its target.
+- A capture in test mode leaves a gated read register at its scanned value,
+  and a shift can write the banks, so a core reset and a reload of the
+  banks must follow a test (Plan review findings, rows G2 and G3).
 - The ECO stage of `mau` and the late change both route the whole design
   again along the kept guides (26 to 34 minutes), because this detailed
   router reads the wires of unchanged nets as shorts after a partial
