@@ -26,9 +26,10 @@ recovery at the SRAM clocks). Its RTL is frozen at commit 96eeeac, and the
 bench of release 1.0 passes on it unchanged. Its last layout, route-10
 (flow at commit 86b5882), closes timing at every corner, but it keeps
 neither the scan port places of release 1.0 (fixed at commit 7994b43 and
-not yet laid out) nor its views, so the whole sign-off run signoff-25 on it
-fails the comparison with the committed views of release 1.0, and the late
-change has not been made on it. A release run of release 1.1 (one `make
+not yet routed) nor its views. The whole sign-off run signoff-25 on it gives
+`SIGNOFF FAIL mau: 28 passed; failed: rebuilt, record`, because views/ and
+runs/signoff.csv still hold release 1.0's, and the late change has not been
+made on it. A release run of release 1.1 (one `make
 signoff` from a clean checkout) has not been made.
 
 Release 1.0 stays buildable from its commit. `git checkout 49c749d`
@@ -52,26 +53,26 @@ made.
 
 | Target | Limit | `mau` 1.0 | `mau` 1.1 (not signed off) | `mau_eco` 1.0 |
 |---|---|---|---|---|
-| Setup, func, SS / TT / FF | 0 ps | +35.9 / +369.1 / +526.3 ps | SETUP_11 | +35.0 / +368.0 / +527.3 ps |
-| Hold, func, SS / TT / FF | 0 ps | +31.5 / +19.8 / +7.3 ps | HOLD_11 | +31.2 / +19.6 / +7.1 ps |
-| Setup and hold, shift | 0 ps | setup +6.21 ns, hold +7.3 ps FF | SHIFT_11 | setup +6.21 ns, hold +7.1 ps FF |
+| Setup, func, SS / TT / FF | 0 ps | +35.9 / +369.1 / +526.3 ps | +27.3 / +365.3 / +510.2 ps | +35.0 / +368.0 / +527.3 ps |
+| Hold, func, SS / TT / FF | 0 ps | +31.5 / +19.8 / +7.3 ps | +31.5 / +17.1 / +6.7 ps | +31.2 / +19.6 / +7.1 ps |
+| Setup and hold, shift | 0 ps | setup +6.21 ns, hold +7.3 ps FF | setup +6.05 ns, hold +6.7 ps FF | setup +6.21 ns, hold +7.1 ps FF |
 | 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | 2,213 | 2,213 |
 | 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | 605 | 605 |
 | Interrupt after last result word | 4 cycles | 1 | 1 | 1 |
 | Cycle spread over operands | 0 | 0 | 0 | 0, and 0 between a gated command and its twin |
 | Foreign or inactive reads | zeros | (frozen behaviour, reads the bank) | (frozen behaviour) | 225 of 225 read as zeros (209 of 209 in signoff-19) |
 | Workload power, TT | 65 mW (release 1.1 goal) | 97.69 mW | 52.92 mW (pw-9) | 97.70 mW |
-| Cells | about 48,000 | 45,185 logic cells at S = 2 (47,747 with buffers), 53,258 placed | CELLS_11 | 45,335 logic cells (47,888 with buffers), 53,282 placed (40 added, 16 removed) |
+| Cells | about 48,000 | 45,185 logic cells at S = 2 (47,747 with buffers), 53,258 placed | 45,305 logic cells (47,867 with buffers), 52,756 placed | 45,335 logic cells (47,888 with buffers), 53,282 placed (40 added, 16 removed) |
 | Die area | at most 28,300 um2 | 28,283 um2 (187.06 x 151.20 um) | same outline and macro places, 18 scan ports moved | same outline, pins and macro places |
 | clk insertion | 300 ps | 257.9 ps SS, 189.7 ps FF | 298.6 ps SS, 223.3 ps FF | 257.9 ps SS, 189.7 ps FF |
 | clk skew at port registers | 30 ps | 18.3 ps SS, 19.4 ps FF | 18.4 ps SS, 21.6 ps FF | 18.6 ps SS, 19.4 ps FF |
 | SRAM lead over its registers | 30 ps (plan) | -11.3 ps least, 27.5 ps mean | 20.7 ps least, 52.1 ps mean | (tree of `mau`) |
-| SLVT share | at most 32% | 1.40% (of 53,258 cells) | SLVT_11 | 1.40% (of 53,282 cells) |
+| SLVT share | at most 32% | 1.40% (of 53,258 cells) | 1.36% (of 52,756 cells) | 1.40% (of 53,282 cells) |
 | Starting utilization | 52% | 51.7% | 51.8% | (outline of `mau`) |
 | Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um) | 1.24 (same core) | (outline of `mau`) |
 | Static IR drop | 3% per rail, 2.0% block goal | VDD 2.30%, VSS 2.65% at 97.7 mW | VDD 1.52%, VSS 1.37% at 52.9 mW | VDD 2.30%, VSS 2.63% at 97.7 mW |
 | Drop from M7 down | 0.7% (plan) | VDD 0.79%, VSS 1.51% | 0.73% on both (working bank T) | VDD 0.79%, VSS 1.49% |
-| DRC, LVS | no error | pass (kit deck, LVS 7 of 7) | DRC_11 | pass (kit deck, LVS 7 of 7) |
+| DRC, LVS | no error | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) |
 
 ## Closed and open
 
