@@ -32,7 +32,7 @@ eco-2       212d9cb            GDS, extracted +35.3    0        +7.9 (FF) 0     
 signoff-4   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
 signoff-5   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
 drc seed 2  212d9cb (eco-2)    deck only      --       --       --        --        0   --
-tree-3      047c483            clock trees    +16.1    0        +8.4 (FF) --        --  --
+tree-3      3a3def5 + trial    clock tree     +14.7    0        +11.7 FF  --        --  --
 route-3     a25e719, clean     GDS, extracted +35.9    0        +7.3 (FF) 0         0   7,314
 signoff-6   a25e719 (route-3)  whole sign-off +35.9    0        +7.3      --        0   7,314
 late-1      a714533 (route-3)  GDS, extracted +34.9    0        +6.0 (FF) 0         0   7,321
@@ -62,6 +62,18 @@ signoff-21  49c749d (late-5)   release run    +35.0    0        +7.1      --    
 signoff-22  142a4f1 (late-5)   whole sign-off +35.0    0        +7.1      --        0   7,320
 signoff-23  84fc476 (route-7)  release run    +35.9    0        +7.3      --        0   7,314
 signoff-24  84fc476 (late-5)   release run    +35.0    0        +7.1      --        0   7,320
+tree-1      3a3def5            clock tree     +16.1    0        +12.7 FF  --        --  --
+tree-2      3a3def5 + trial    clock tree     +22.6    0        +13.3 FF  --        --  --
+tree-3      3a3def5 + trial    clock tree     +14.7    0        +11.7 FF  --        --  --
+tree-4      3a3def5 + trial    clock tree     +21.6    0        +11.6 FF  --        --  --
+tree-5      3a3def5 + trial    clock tree     +45.2    0        +11.6 FF  --        --  --
+tree-7      1949e9a            clock tree     +42.6    0        +8.5 (FF) --        --  --
+route-8     0fd3002            GDS, extracted +39.3    0        +7.7 (FF) 0         0   --, core too wide
+route-9     1cfb5da            GDS, extracted +26.0    0        -1.3 (FF) 0         0   --
+pw-9        1cfb5da (route-9)  power and drop --       --       --        --        --  52.92 mW, VDD 1.52%
+route-10    86b5882            GDS, extracted +27.3    0        +6.7 (FF) 0         0   7,292
+signoff-25  378a8cf (route-10) whole sign-off +27.3    0        +6.7      --        0   7,292
+place-4     7994b43            placement      --       --       --        --        --  scan ports of 1.0
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -104,6 +116,16 @@ figures to signoff.csv (Late change layout and sign-off, section 4).
 signoff-23 and signoff-24 are ``signoff run --release`` on route-7 and
 late-5 from the working tree, where the lock check compares the locked
 copy.
+
+tree-1      3a3def5            clock tree     +16.1    0        +12.7 FF  --        --  --
+route-8     0fd3002            GDS, extracted +39.3    0        +7.7 (FF) 0         0   --, core too wide
+(Hand-off checks of release 1.1, sections 2 to 5). route-8 failed the
+comparison with release 1.0 on a wider core, route-9 failed hold by 1.3 ps
+at FF, and route-10 is route-9 with hold repaired in the ECO stage.
+signoff-25, the whole sign-off run on route-10, gave SIGNOFF FAIL on
+``rebuilt`` and ``record`` only, because views/ and signoff.csv hold release
+1.0's. route-10's scan ports differ from release 1.0's, and place-4 is the
+placement with the fix (section 6 of the same record).
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
