@@ -282,3 +282,31 @@ below. The layout of that placement has not been routed.
 .. code-block:: text
 
    PASS  compare_release: mau equals release 1.0 in outline, 260 pins, 319 pin shapes in order, 20 macros and 8 keep-out shapes
+
+7. Late change on route-10
+==========================
+
+The late change was made on route-10 with ``make eco-final`` and the same
+scripts as in release 1.0, from eco/rtl.patch rebased on the RTL of release
+1.1 with the grant's logic unchanged (late-6). Its change report reads as
+below.
+
+.. code-block:: text
+
+   Registers changed                              16
+   Cells added                                    36
+     of the changed cones                         16
+     by timing repair                             20
+   Spare cells used                               12
+   Cells resized                                  10
+   Cells moved                                     2
+   Cells removed                                  16
+   Router markers                                  0
+
+The 16 removed cells are the dead load gates (``_767_`` of each bank), and
+the two moved cells are the inverters of ``ctx_enable[7]`` and
+``ctx_enable[2]``, which slew repair widened. signoff/mau_eco.toml lists them
+as the exceptions of its [frozen] table. The extracted layout closes setup
+at +22.0 ps at SS and hold at +6.3 ps at FF, against +35.0 ps and +7.1 ps
+for late-5 of release 1.0. Because route-10 keeps neither the scan ports
+nor the views of release 1.0, late-6 is not the late change of the release.
