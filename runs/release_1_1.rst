@@ -310,3 +310,14 @@ as the exceptions of its [frozen] table. The extracted layout closes setup
 at +22.0 ps at SS and hold at +6.3 ps at FF, against +35.0 ps and +7.1 ps
 for late-5 of release 1.0. Because route-10 keeps neither the scan ports
 nor the views of release 1.0, late-6 is not the late change of the release.
+
+The whole sign-off run of ``mau_eco`` on late-6 (signoff-26, at commit
+e9636ad) gave the verdict below. Frozen, equivalence, gate simulation of the
+grant run with its MUL, SQR and SUB cases, and all ten goals passed
+(``grant_zero_reads`` 228, 52.93 mW, drop 1.52%). ``rebuilt`` failed because
+the views of late-6 were not built, and ``record`` on the power and wire
+length of release 1.0.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mau_eco (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults

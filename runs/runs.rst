@@ -73,6 +73,8 @@ route-9     1cfb5da            GDS, extracted +26.0    0        -1.3 (FF) 0     
 pw-9        1cfb5da (route-9)  power and drop --       --       --        --        --  52.92 mW, VDD 1.52%
 route-10    86b5882            GDS, extracted +27.3    0        +6.7 (FF) 0         0   7,292
 signoff-25  378a8cf (route-10) whole sign-off +27.3    0        +6.7      --        0   7,292
+late-6      378a8cf (route-10) GDS, extracted +22.0    0        +6.3 (FF) 0         0   --
+signoff-26  e9636ad (late-6)   whole sign-off +22.0    0        +6.3      --        0   --
 place-4     7994b43            placement      --       --       --        --        --  scan ports of 1.0
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
@@ -125,7 +127,10 @@ at FF, and route-10 is route-9 with hold repaired in the ECO stage.
 signoff-25, the whole sign-off run on route-10, gave SIGNOFF FAIL on
 ``rebuilt`` and ``record`` only, because views/ and signoff.csv hold release
 1.0's. route-10's scan ports differ from release 1.0's, and place-4 is the
-placement with the fix (section 6 of the same record).
+placement with the fix (section 6 of the same record). late-6 is the late
+change on route-10, and signoff-26, its whole sign-off run, failed
+``rebuilt`` and ``record`` only, for the same reasons and because its views
+were not built.
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3

@@ -28,8 +28,12 @@ bench of release 1.0 passes on it unchanged. Its last layout, route-10
 neither the scan port places of release 1.0 (fixed at commit 7994b43 and
 not yet routed) nor its views. The whole sign-off run signoff-25 on it gives
 `SIGNOFF FAIL mau: 28 passed; failed: rebuilt, record`, because views/ and
-runs/signoff.csv still hold release 1.0's, and the late change has not been
-made on it. A release run of release 1.1 (one `make
+runs/signoff.csv still hold release 1.0's. The late change on route-10
+(late-6) gives `SIGNOFF FAIL mau_eco: 29 passed; failed: rebuilt, record`
+(signoff-26) for the same reasons and because its views were not built,
+with frozen, equivalence, the grant run in gate simulation and every goal
+passing (setup +22.0 ps at SS, hold +6.3 ps at FF, 52.93 mW, 228 of 228
+foreign or inactive reads as zeros). A release run of release 1.1 (one `make
 signoff` from a clean checkout) has not been made.
 
 Release 1.0 stays buildable from its commit. `git checkout 49c749d`
@@ -48,8 +52,8 @@ or inactive reads, which is from signoff-22. The column of release 1.1
 comes from route-10 and its sign-off run signoff-25 (flow at commit
 86b5882), except the power, drop and clocks, which come from pw-9 and the
 project checks on route-9, which has the same tree and grid (Hand-off
-checks of release 1.1, section 4). `mau_eco` of release 1.1 has not been
-made.
+checks of release 1.1, section 4). The late change of release 1.1 is
+summarized in the status above and in section 7 of the same record.
 
 | Target | Limit | `mau` 1.0 | `mau` 1.1 (not signed off) | `mau_eco` 1.0 |
 |---|---|---|---|---|
@@ -139,7 +143,8 @@ Open:
   not been made on a layout of release 1.1, its views are not committed
   (views/ holds release 1.0's), runs/signoff.csv holds release 1.0's
   figures, and no release run of release 1.1 has been made. signoff-25 on
-  route-10 fails `rebuilt` and `record` for those reasons.
+  route-10 and signoff-26 on late-6 fail `rebuilt` and `record` for those
+  reasons.
 - The SRAM lead of route-9 is 20.7 ps at least (bank 4) and 26.4 ps at
   bank 2 against 30 ps, though 44 ps at least at placement estimate, because
   the routed feed wires arrive later than the tree stage estimates
@@ -151,8 +156,8 @@ Open:
 - The grant run has no result of a command whose CTX_ENABLE bit is set
   again in its load, meets a CTX_ENABLE write decode in one sampling cycle
   of a load, and has not been run on the netlist of late-1, whose wrong
-  enable net equivalence caught. Its MUL, SQR and SUB cases have not run
-  in gate simulation.
+  enable net equivalence caught. Its MUL, SQR and SUB cases passed in gate
+  simulation of late-6 (signoff-26), which is not the release layout.
 - Setup at SS is +27.3 ps on route-10 against +35.9 ps in release 1.0, and
   hold at FF +6.7 ps against +7.3 ps. The tree now favours the quotient
   paths, and setup repair left their slower cells (Hand-off checks of
