@@ -461,19 +461,25 @@ if {![llength $candidates]} {
   error "cts: clk has no ungated net for the SRAM clock gates"
 }
 
-# Tap whose arrival, plus the buffer, gate and wire, is nearest 10 ps ahead
-# of the target. Any tap estimated on time beats every late one, because a
-# lead short of 30 ps costs hold buffers at every input of the macro, while
-# some picoseconds more cost nothing.
+# Tap whose arrival, plus the buffer, gate and wire, is nearest sram_aim
+# ahead of the target. Any tap estimated on time beats every late one,
+# because a lead short of 30 ps costs hold buffers at every input of the
+# macro, while some picoseconds more cost nothing. On time means at least
+# sram_route ahead of the target: on route-10 the registers of bank 4 came
+# out 10.6 ps earlier once routed than this estimate, and its pin, which the
+# estimate put 1.6 ps ahead of the target, led them by 22.5 ps, not 30.
+set sram_route 15.0
+set sram_aim   25.0
 proc pick_tap {x y target delay} {
-  global candidates dbu wire_delay tap_reach
+  global candidates dbu wire_delay tap_reach sram_route sram_aim
   set best ""
   foreach candidate $candidates {
     lassign $candidate driver arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     set estimate [expr {$arrival + $delay + $wire_delay * $distance}]
-    set error [expr {$estimate - ($target - 10.0)}]
-    set cost [expr {$error > 0 ? 1000.0 + $error : -$error}]
+    set error [expr {$estimate - ($target - $sram_aim)}]
+    set late  [expr {$estimate - ($target - $sram_route)}]
+    set cost [expr {$late > 0 ? 1000.0 + $late : abs($error)}]
     if {$distance > $tap_reach} {
       set cost [expr {1e6 + $distance}]
     }
@@ -523,6 +529,23 @@ dict for {gate pin} $sram_gates {
   dict set taps $gate [list $x $y $target $sram_gate_delay {*}[pick_tap $x $y $target $sram_gate_delay]]
 }
 
+# Each buffer stands up to 10 um from its tap towards its gate, and never
+# more than a third of the way, so that buffers on one tap net spread out
+# along their own wires. On route-10 eight of them sat within 2 um of the
+# balance buffers and the register tree's root buffer, and three beside
+# clkbuf_1_0_0, where the drop from M7 down is the block's worst after the
+# macros'. The wire's length is the same either way.
+proc tap_site {x y tap_x tap_y} {
+  global dbu
+  set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  if {$distance == 0} {
+    return [list $tap_x $tap_y]
+  }
+  set share [expr {min(10.0 * $dbu / $distance, 1.0 / 3.0)}]
+  return [list [expr {round($tap_x + $share * ($x - $tap_x))}] \
+               [expr {round($tap_y + $share * ($y - $tap_y))}]]
+}
+
 # Buffers join their taps once every choice is made, so that each choice
 # reads the same tree.
 set sram_buffers [dict create]
@@ -535,17 +558,17 @@ dict for {gate tap} $taps {
   [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   [$gate findITerm CLK] connect $net
-  $buffer setLocation $tap_x $tap_y
+  $buffer setLocation {*}[tap_site $x $y $tap_x $tap_y]
   $buffer setPlacementStatus PLACED
   dict set sram_buffers $gate $buffer
 }
 global_connect
 
 # The delay of the buffer and gate depends on the wire, so a choice whose
-# arrival misses the window from 25 ps ahead of the target to the target is
-# made again, up to six times, from the arrival that it gave. Each gate then
-# keeps the choice whose measured arrival came nearest 10 ps ahead of the
-# target, a late one only where every choice was late.
+# arrival misses the window from sram_aim + 10 ps to sram_route ahead of the
+# target is made again, up to six times, from the arrival that it gave. Each
+# gate then keeps the choice whose measured arrival came nearest sram_aim
+# ahead of the target, a late one only where every choice was late.
 proc sram_arrival {gate} {
   set pin [dict get $::sram_gates $gate]
   return [get_property [get_pins [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]] arrival_max_rise]
@@ -556,7 +579,7 @@ proc connect_tap {gate tap} {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [[[lindex $tap 4] findITerm Y] getNet]
-  $buffer setLocation {*}[lrange $tap 7 8]
+  $buffer setLocation {*}[tap_site {*}[lrange $tap 0 1] {*}[lrange $tap 7 8]]
 }
 
 set tried [dict create]
@@ -566,7 +589,7 @@ for {set round 0} {$round <= 6} {incr round} {
     lassign $tap x y target delay driver arrival distance
     set measured [sram_arrival $gate]
     dict lappend tried $gate [list $measured $tap]
-    if {$round == 6 || ($measured <= $target && $measured >= $target - 25.0)} continue
+    if {$round == 6 || ($measured <= $target - $sram_route && $measured >= $target - $sram_aim - 10.0)} continue
     set delay [expr {$measured - $arrival - $wire_delay * $distance}]
     set tap [list $x $y $target $delay {*}[pick_tap $x $y $target $delay]]
     dict set taps $gate $tap
@@ -577,8 +600,9 @@ dict for {gate history} $tried {
   set best ""
   foreach entry $history {
     lassign $entry measured tap
-    set error [expr {$measured - ([lindex $tap 2] - 10.0)}]
-    set cost [expr {$measured > [lindex $tap 2] ? 1000.0 + $error : abs($error)}]
+    set error [expr {$measured - ([lindex $tap 2] - $sram_aim)}]
+    set late  [expr {$measured - ([lindex $tap 2] - $sram_route)}]
+    set cost [expr {$late > 0 ? 1000.0 + $late : abs($error)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $tap]
     }
@@ -586,6 +610,39 @@ dict for {gate history} $tried {
   dict set taps $gate [lindex $best 1]
   connect_tap $gate [lindex $best 1]
 }
+
+# The gates share tap nets, so the set of final choices loads them
+# differently from any round above: in the first trial of the present aim,
+# three pins came out 2.6 to 3.1 ps ahead of their targets. A gate that the
+# final set leaves less than sram_route ahead is chosen again, in up to four
+# rounds, and keeps the earliest of its final-set arrivals.
+set final_tries [dict create]
+for {set round 0} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set late_gates {}
+  dict for {gate tap} $taps {
+    set measured [sram_arrival $gate]
+    dict lappend final_tries $gate [list $measured $tap]
+    if {$measured > [lindex $tap 2] - $sram_route} {
+      lappend late_gates $gate $measured
+    }
+  }
+  if {![llength $late_gates] || $round == 4} break
+  foreach {gate measured} $late_gates {
+    lassign [dict get $taps $gate] x y target delay driver arrival distance
+    set delay [expr {$measured - $arrival - $wire_delay * $distance}]
+    set tap [list $x $y $target $delay {*}[pick_tap $x $y $target $delay]]
+    dict set taps $gate $tap
+    connect_tap $gate $tap
+  }
+}
+foreach {gate measured} $late_gates {
+  set best [lindex [lsort -real -index 0 [dict get $final_tries $gate]] 0]
+  dict set taps $gate [lindex $best 1]
+  connect_tap $gate [lindex $best 1]
+}
+puts [format "cts: %d SRAM clock pins less than %.0f ps ahead of their targets after the final rounds" \
+  [expr {[llength $late_gates] / 2}] $sram_route]
 estimate_parasitics -placement
 
 set tap_report [open $reports/4_cts_sram_clocks.rpt w]

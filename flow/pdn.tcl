@@ -55,14 +55,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # --------------------------------------------------------------------------
 
-# The M5 straps cross every macro and land on its M4 supply pins.
+# The macro grid has M5 straps of its own, one pair every 1.8 um, which
+# land on the macro's M4 supply pins and join the core's M6 straps. With
+# the core's pair every 5.4 um, working bank T (8.4 um wide) had two straps
+# a rail, and the path from M7 to its pins took 0.73% on route-10; with the
+# grid rebuilt on that layout at this pitch, five straps a rail, the bank
+# fell below the clock buffers' 0.70% (Static drop by layer group, section 8).
 # The grid's halo is 0.81 um on the north and south sides, one row less than
 # the 1.08 um placement halo. At 1.08 um pdngen leaves out every M2 to M5
 # stack on the rail at the halo's edge, because each one touches the halo,
 # and that rail then feeds the first row of cells from stacks 24 um apart.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeregfile_128x64} -halo {1.08 0.81 1.08 0.81}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.9
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

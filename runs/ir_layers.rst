@@ -372,7 +372,68 @@ keeps 1.0's placement, clock tree and logic power, so 1.1's own tree
 buffers may sit elsewhere. The VDD rail north of the keep-out (section 2)
 is left as it is.
 
-8. Not checked
+8. Macro straps and spread clock feeds
+======================================
+
+8.1 Cause
+---------
+
+On route-9 and route-10 the drop from M7 down missed the plan's 0.7% at
+working bank T alone: 0.73% on both rails (``make signoff``'s drop by
+layer check, case b). The bank is 8.36 um wide and 33.6 um tall, and its 44
+VDD and 44 VSS pins are M4 bars across its width. The core's M5 pairs, one
+every 5.4 um, gave it two straps a rail, each crossing every bar of its
+rail, and one M7 strap a rail crossed it. The bank is read and written in
+92% of cycles, the most of any macro, so all of its current rose through
+two thin M5 straps to the six M6 straps over it.
+
+8.2 Fix
+-------
+
+The macro grid of ``flow/pdn.tcl`` now has M5 straps of its own, 0.12 um
+wide, a pair every 1.8 um, with vias from M4 to M5 and from M5 to M6.
+pdngen puts the macro grid's M5 in place of the core's over each macro, so
+the same straps at 5.4 um, tried first, moved the two straps and gave
+0.74% and 0.81%. At 1.8 um working bank T has five straps a rail, 220 vias
+from M4 to M5 a rail in place of 88, and 31 from M5 to M6 in place of 12.
+The pdn stage of the new grid gives no PDN-0110 warning, where the old one
+gave 112, and ``check_power_grid`` and the keep-out check pass.
+
+8.3 Estimate
+------------
+
+The grid was rebuilt on a copy of route-10's final database as in section
+7.3, with signoff-25's instance power (52.9 mW with the array power), and
+solved with the reference instance fixed at ``u_working_t/u_macro``. The
+unchanged script gives route-10's figures to 0.01 mV. The figures below
+are estimates.
+
+======================== ============= ============= ============= =============
+At working bank T        VDD, route-10 VDD, new grid VSS, route-10 VSS, new grid
+======================== ============= ============= ============= =============
+M7 down (case b)         5.12 mV,      3.17 mV,      5.13 mV,      3.60 mV,
+                         0.73%         0.45%         0.73%         0.51%
+M5 and down (case c)     4.64 mV       2.60 mV       4.47 mV       2.83 mV
+M3 and down (case d)     1.82 mV       0.77 mV       1.80 mV       0.72 mV
+======================== ============= ============= ============= =============
+
+The worst drop from M7 down anywhere then moves to the tree. On VDD it is
+4.93 mV (0.704%) at ``clkbuf_1_0_0_clk_trunk_16425``, of which 3.22 mV lie
+in the M1 and M2 rails, and on VSS 4.31 mV (0.616%) at
+``clkbuf_sram_u_working_n_u_read_gate_u_icg``. A strap width of 0.216 um in
+place of 0.12 um gave the same figures to 0.01 mV at those two points. The
+whole drop is 10.84 mV (1.55%) on VDD and 9.15 mV (1.31%) on VSS, the worst
+VSS point at ``clk_balance_06429`` beside the root of the tree.
+
+On route-10 eight SRAM clock feed buffers (BUFx12f) stood within 2 um of
+the balance buffers and the register tree's root buffer, beside the tree's
+root, and three beside ``clkbuf_1_0_0_clk_trunk_16425``, because each was
+placed on the tap that it joins. The tree stage now
+places each up to 10 um from its tap towards its clock gate, and never more
+than a third of the way, so that those on one tap net spread along their
+own wires (Hand-off checks of release 1.1, section 8).
+
+9. Not checked
 ==============
 
 The added M7 straps overlap signal wires on M7, whose rerouting was not
