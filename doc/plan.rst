@@ -235,12 +235,19 @@ Layer Width (um) Pitch (um) Direction  Purpose
 ===== ========== ========== ========== ===================
 M1    0.018      0.54       horizontal rails
 M2    0.018      0.54       horizontal rails
-M5    0.12       5.4        vertical   macro pins, rails
+M5    0.12       5.4        vertical   rails
+M5    0.12       1.8        vertical   macro pins, over
+                                       each macro
 M6    0.288      5.4        horizontal
 M7    0.544      10.8       vertical
 M8    2.0        6.0        horizontal
 M9    2.0        6.0        vertical   supply pins
 ===== ========== ========== ========== ===================
+
+Over each macro the macro grid's own M5 pairs, one every 1.8 um, take the
+place of the core's and land on the macro's M4 pins. With the core's pitch
+of 5.4 um, working bank T, 8.36 um wide and clocked in 92% of cycles, had
+two straps a rail and took 0.73% from M7 down, over the 0.7% share.
 
 The grid's halo around each macro is 0.81 um on the north and south sides,
 one row less than the placement halo. The rail on the placement halo's edge
@@ -276,15 +283,20 @@ placed beside its macro's clock pin. Each macro is clocked 30 ps ahead of
 the mean of the registers that write and read it. Its inputs need 50 ps of
 hold while its outputs have about 200 ps of clock-to-output, so the lead
 saves hold buffers at the inputs and costs no path. Each gate is fed by a
-BUFx12f of its own, placed at a pin of the ungated net whose arrival, plus
-about 70 ps for the buffer and gate and 0.3 ps/um of wire, comes nearest
-10 ps ahead of the target, and any tap estimated on time is taken before a
-late one. The nets beside the north banks are leaves that arrive too late,
-so a net up to 150 um away can serve, and the buffer keeps the long wire off
-the tree. A choice whose arrival falls outside the 25 ps before the target is
-made again from the arrival that it gave, up to six times. In release 1.0
-each SRAM had one BUFx12f on a tap within 60 um, and four north-row SRAMs
-were clocked after their registers.
+BUFx12f of its own, joined to the ungated net whose arrival, plus about
+70 ps for the buffer and gate and 0.3 ps/um of wire, comes nearest 25 ps
+ahead of the target, and any tap estimated at least 15 ps ahead is taken
+before a later one. The 15 ps are kept for routing, which brought one
+bank's registers 10.6 ps earlier than the estimate on route-10. The nets
+beside the north banks are leaves that arrive too late, so a net up to
+150 um away can serve, and the buffer keeps the long wire off the tree. A
+choice whose arrival falls outside the window from 35 to 15 ps before the
+target is made again from the arrival that it gave, up to six times, and a
+gate that the final set of choices leaves late is chosen again in up to
+four more rounds. Each buffer stands up to 10 um from its tap towards its
+gate, so that the buffers of one tap net do not share the rails beside it.
+In release 1.0 each SRAM had one BUFx12f on a tap within 60 um, and four
+north-row SRAMs were clocked after their registers.
 
 The gated row and read registers of the operand banks put a fifth level
 under the gates, and the tree builder added no delay to the register tree,
@@ -296,6 +308,13 @@ of a stage to the ungated quotient digit registers, which were clocked
 buffer that drives them alone, widened until it delays them by at most
 25 ps, because the paths that leave them have over 200 ps of slack. The
 pclk tree stays in the control zone.
+
+Routing can move a branch of the tree. The ECO stage therefore measures the
+port registers' latencies on the extracted wires, and where they spread over
+22 ps, it puts up to three BUFx2 buffers ahead of the clock pin of each
+group of port registers, the registers behind one driver, whose earliest
+arrives more than 22 ps before the latest. The new buffers are placed and
+routed with the stage's other changes.
 
 On route-3, rebuilt from a clean checkout at commit a25e719, the clk
 insertion is 257.9 ps at the slow corner and 189.7 ps at the fast corner,

@@ -23,6 +23,7 @@ read_sdc $root/constraints/mau_flow.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # --------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -132,6 +133,115 @@ puts "eco: [dict size $resized] drivers to resize"
 
 
 # --------------------------------------------------------------------------
+# Port register skew on the extracted wires
+# --------------------------------------------------------------------------
+
+# The plan allows 30 ps between the port registers' clock arrivals at the
+# slow corner. The tree stage balances them on estimated wires, and routing
+# can move a branch: on route-11 the eight rsp_data registers of one clone
+# of the return gate came 13.5 ps earlier once routed, and the spread grew
+# from 28.8 to 40.6 ps. Each early group, the port registers behind one
+# clock driver that arrive more than port_floor before the latest one, gets
+# buffers ahead of its driver's clock pin until it is within that floor.
+set port_skew_goal 30.0
+set port_floor     22.0
+set skew_cell      BUFx2_ASAP7_75t_SL
+
+# The latency of a pin at the slow corner is the middle of its early and
+# late arrival, so the derates cancel, as in the project's clock report.
+proc slow_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set values {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+        lappend values [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $values]} {
+    error "eco: [get_full_name $pin] has no propagated clk arrival at the slow corner"
+  }
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
+# Registers on the data paths of the ports, as the clock report finds them:
+# resets, test controls and scan ports reach every register and are left out.
+proc port_clock_pins {} {
+  set others {rst_n presetn test_mode scan_en scan_in* scan_out*}
+  set kept [dict create inputs {} outputs {}]
+  foreach side {inputs outputs} ports [list [all_inputs -no_clocks] [all_outputs]] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      set other 0
+      foreach pattern $others {
+        if {[string match $pattern $name]} {
+          set other 1
+        }
+      }
+      if {!$other} {
+        dict lappend kept $side $port
+      }
+    }
+  }
+  set inputs  [dict get $kept inputs]
+  set outputs [dict get $kept outputs]
+  set cells [dict create]
+  foreach cell [concat \
+      [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
+      [get_fanin -to $outputs -flat -only_cells -startpoints_only]] {
+    dict set cells [get_full_name $cell] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Port clock pins grouped by the instance that drives their clock net, as
+# {driver {pins}}, and the spread of their latencies.
+proc port_groups {} {
+  set groups [dict create]
+  foreach pin [port_clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups [[[$net getFirstOutput] getInst] getName] $pin
+  }
+  return $groups
+}
+proc port_spread {groups} {
+  set values {}
+  dict for {driver pins} $groups {
+    foreach pin $pins {
+      lappend values [slow_latency $pin]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+set port_pins [port_groups]
+lassign [port_spread $port_pins] port_low port_high port_count
+set port_before [expr {$port_high - $port_low}]
+set early_groups {}
+dict for {driver pins} $port_pins {
+  set low [tcl::mathfunc::min {*}[lmap pin $pins {slow_latency $pin}]]
+  if {$low < $port_high - $port_floor} {
+    lappend early_groups $driver
+  }
+}
+set need_skew [expr {$port_before > $port_skew_goal - 8.0 && [llength $early_groups]}]
+puts [format "eco: %d port registers spread over %.1f ps at the slow corner, %d early groups" \
+  $port_count $port_before [llength $early_groups]]
+set file [open $timing_report a]
+puts $file [format "Port register skew at the slow corner before: %.1f ps (%d registers)" $port_before $port_count]
+close $file
+
+# --------------------------------------------------------------------------
 # Hold on the extracted wires
 # --------------------------------------------------------------------------
 
@@ -149,7 +259,7 @@ close $file
 
 # With no driver to resize and hold met, the routed database is kept as it
 # is.
-if {![dict size $resized] && !$need_hold} {
+if {![dict size $resized] && !$need_hold && !$need_skew} {
   write_db $results/5_eco.odb
   set left [slow_pins $reports/5_eco_slew_after.rpt 320.0]
   set file [open $timing_report a]
@@ -172,6 +282,47 @@ dict for {name change} $resized {
   [$block findInst $name] swapMaster [$db findMaster [lindex $change 1]]
 }
 
+# Buffers go in ahead of the clock pin of each early group's driver, one at a
+# time, up to three, until the group's earliest register is within
+# port_floor of the latest port register. The new nets have no extracted
+# wires yet and are timed as their pins' load alone.
+set added_skew {}
+if {$need_skew} {
+  foreach driver $early_groups {
+    set inst [$block findInst $driver]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$inst findITerm A]
+    }
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      error "eco: $driver has no connected clock input"
+    }
+    set pins [dict get $port_pins $driver]
+    for {set step 0} {$step < 3} {incr step} {
+      set low [tcl::mathfunc::min {*}[lmap pin $pins {slow_latency $pin}]]
+      if {$low >= $port_high - $port_floor} break
+      set box [$inst getBBox]
+      set name clk_port_[llength $added_skew]
+      set pin_name [string map {\\ ""} [$inst getName]]/[[$clock_pin getMTerm] getName]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $skew_cell \
+        -load_pins [get_pins $pin_name] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name $name -net_name $name]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      lappend added_skew [$buffer getName]
+      # The path iterator reads stale arrivals until the timing is updated.
+      sta::worst_slack_cmd max
+    }
+    set low [tcl::mathfunc::min {*}[lmap pin $pins {slow_latency $pin}]]
+    puts [format "eco: %s now %.1f ps at its earliest port register" $driver $low]
+  }
+  lassign [port_spread $port_pins] port_low port_high port_count
+  puts [format "eco: %d port clock buffers, spread now %.1f ps before rerouting" \
+    [llength $added_skew] [expr {$port_high - $port_low}]]
+  set hold_worst [sta::worst_slack -scene fast -min]
+  set need_hold [expr {$hold_worst < 5.0}]
+}
+
 set added_hold {}
 if {$need_hold} {
   set before_hold [dict create]
@@ -191,7 +342,7 @@ if {$need_hold} {
 puts "eco: [llength $added_hold] hold buffers added"
 
 set movable $resized
-foreach name $added_hold {
+foreach name [concat $added_skew $added_hold] {
   dict set movable $name 1
 }
 set locked {}
@@ -262,6 +413,8 @@ report_corners $timing_report "eco"
 set left [slow_pins $reports/5_eco_slew_after.rpt 320.0]
 puts "eco: [dict size $left] load pins over 320 ps at the slow corner after the change"
 set file [open $timing_report a]
-puts $file "Load pins over $margin_limit ps before: [dict size $slow], drivers resized: [dict size $resized], hold buffers added: [llength $added_hold]"
+puts $file "Load pins over $margin_limit ps before: [dict size $slow], drivers resized: [dict size $resized], hold buffers added: [llength $added_hold], port clock buffers added: [llength $added_skew]"
+lassign [port_spread $port_pins] port_low port_high port_count
+puts $file [format "Port register skew at the slow corner after: %.1f ps (%d registers)" [expr {$port_high - $port_low}] $port_count]
 puts $file "Load pins over 320 ps after: [dict size $left], detailed route violations: $violations"
 close $file
