@@ -59,8 +59,8 @@ built     = "$eco/handoff/mau_eco/mau_eco_pin_order.txt"
 [frozen]
 start  = "$frozen/mau/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["g_bank*u_bank/_767_", "u_regfile/_0959_", "u_regfile/_0995_"]
-reason = "each operand bank's read register takes a four-input load gate from the patched synthesis, so the three-input load gate (_767_) of each of the 16 banks is dead and removed; the inverters that drive the CTX_ENABLE bits now also drive the grant nets, and slew repair widened them from INVx1 to INVx2, which moved two of them in legalization"
+except = ["g_bank*u_bank/_767_", "u_regfile/_0996_"]
+reason = "each operand bank's read register takes a four-input load gate from the patched synthesis, so the three-input load gate (_767_) of each of the 16 banks is dead and removed; the inverters that drive the CTX_ENABLE bits now also drive the grant nets, and slew repair widened them from INVx1 to INVx2, which moved one of them in legalization"
 
 # --------------------------------------------------------------------------
 # Goals of the late change
