@@ -98,11 +98,12 @@ covers it. Rows marked open have no covering result yet.
        take 1.57% and the layers below 0.79% on VDD, and 1.15% and 1.51% on
        VSS, where the rails under the SLVT clock buffers west of the array
        carry most of the lower share. In release 1.1 the grid's halo gives
-       those rails their via stacks, and on route-9 (pw-9) the drop is 1.52%
-       on VDD and 1.37% on VSS, with 0.85% and 0.89% in M8 and M9. The drop
-       from M7 down is 0.73% at most, at working bank T, so the split still
-       misses the plan there (Static drop by layer group, section 7, and
-       Hand-off checks of release 1.1, section 4).
+       those rails their via stacks and each macro has M5 straps every
+       1.8 um. On route-12 (signoff-27) the drop is 1.40% on VDD and 1.53%
+       on VSS. From M7 down it is 0.76% and 1.02% at most, at two tree
+       buffers whose shared rail is fed from one side, so the split still
+       misses the plan there (Static drop by layer group, sections 7 and 8,
+       and Hand-off checks of release 1.1, section 8).
    * - R8
      - At n = 4 and S = 2 the next pass reads T word 0 at cycle 7, before the
        last stage writes it at cycle 10.

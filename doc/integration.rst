@@ -101,21 +101,34 @@ the core does not add it again.
 In release 1.1 every SRAM clock pin is driven by a clock gate beside its
 macro, fed by a buffer from an early level of the tree, so that it leads
 the registers on its data pins (Backing-MAU implementation, section 6.4).
-The project's clock report on route-9, whose tree route-10 keeps, gives the
-figures below in picoseconds. The TT column was not measured.
+The figures below, in picoseconds, are those of route-12, the layout of
+release 1.1. The SS and FF columns come from the project's clock report on
+its extracted layout, and the TT column from the same report with the
+typical libraries loaded in place of the slow and fast ones, outside
+sign-off (clock-tt-12). Sign-off's clock figures of signoff-27 give the
+same register means to 0.1 ps (254.98, 206.75 and 183.44 ps) and put the
+farthest port register 16.8, 16.1 and 15.5 ps from the mean.
 
-=============================== ============== ==============
-Sinks                           SS             FF
-=============================== ============== ==============
-``clk`` registers (6,172), mean 254.4          180.6
-``clk`` registers, range        230.1 to 298.6 156.1 to 223.3
-``clk`` port registers (153),   253.1          179.4
+=============================== ============== ============== ==============
+Sinks                           SS             TT             FF
+=============================== ============== ============== ==============
+``clk`` registers (6,172), mean 255.0          206.8          183.4
+``clk`` registers, range        223.9 to 295.7 177.5 to 240.0 154.0 to 216.9
+``clk`` port registers (153),   262.3          212.7          188.4
 mean
-``clk`` port registers, range   244.1 to 262.6 170.1 to 191.8
-SRAM clocks (20 macros), range  186.4 to 261.7 127.4 to 194.5
-SRAM lead over its registers,   20.7 / 52.1    16.3 / 42.5
+``clk`` port registers, range   256.7 to 271.8 206.8 to 222.8 182.4 to 198.9
+SRAM clocks (20 macros), range  157.2 to 221.6 125.0 to 179.5 108.7 to 158.0
+SRAM lead over its registers,   49.7 / 80.2    44.7 / 67.8    44.1 / 63.0
 least / mean
-=============================== ============== ==============
+``pclk`` registers (84), mean   82.4           63.3           54.0
+``pclk`` registers, range       81.0 to 84.4   61.9 to 65.2   52.5 to 56.1
+=============================== ============== ============== ==============
+
+The core balances its registers that face ``mau`` to the ``clk`` pin plus
+255.0, 206.8 and 183.4 ps, and to the ``pclk`` pin plus 82.4, 63.3 and
+54.0 ps, in release 1.1. The ECO stage put six BUFx2 buffers ahead of five
+clones of the return gate so that the port registers lie within 15.1 ps of
+each other at SS (Hand-off checks of release 1.1, section 8.2).
 
 3. Port timing
 ==============
@@ -241,17 +254,22 @@ The drop was solved at the TT power only and rests on the SRAM power
 estimate (section 10). It is static, and no current density limit was
 checked.
 
-At the power of release 1.1, pw-9 on route-9 gives the shares below. The
-block's own goal is 2.0% on each rail, which leaves the core's grid at
-least 1.0%.
+At the power of release 1.1, signoff-27 on route-12 gives the shares
+below. The block's own goal is 2.0% on each rail, which leaves the core's
+grid at least 1.0%.
 
 ===== ================== ========================================== ===================
 Rail  Block's drop       Worst point (um)                           Left to the core
 ===== ================== ========================================== ===================
-VDD   10.6 mV (1.52%)    ``clkbuf_1_0_0_clk_trunk_16425``           10.4 mV (1.48%)
-                         (75.816, 66.690)
-VSS   9.6 mV (1.37%)     ``u_working_a/u_macro`` (113.638, 57.600)  11.4 mV (1.63%)
+VDD   9.8 mV (1.40%)     ``clk_trunk_16426`` (103.302, 73.710)      11.2 mV (1.60%)
+VSS   10.7 mV (1.53%)    ``place4032`` (73.629, 30.240)             10.3 mV (1.47%)
 ===== ================== ========================================== ===================
+
+From M7 down the block takes more than the plan's 0.7% at one point on
+each rail: 1.02% on VSS and 0.76% on VDD beside two tree buffers in the
+channel between banks 2 and 3 (Static drop by layer group, section 8).
+That share lies inside the block's figures above, and the core's share
+does not change with it.
 
 6. Power
 ========
@@ -280,19 +298,24 @@ without cell delays.
 
 Release 1.1 gates the clock of every SRAM clock pin, which the SRAM views
 charge on every edge. Its power on the same workload was measured on
-route-9 (pw-9 at TT, pw-9-ss and pw-9-ff, each ``signoff run --only power``
-at its corner), and route-10 differs from it by four hold buffers and one
-resized driver. The figures are given below in mW. They rest on the same
-SRAM models and are estimates in the same way.
+route-12, the layout of release 1.1: signoff-27 at TT, and pw-12-ss and
+pw-12-ff, each ``signoff run signoff/mau.toml --only power`` with
+``-D power_corner=SS`` or FF on a copy of route-12's final database. The
+figures are given below in mW. They rest on the same SRAM models and are
+estimates in the same way.
 
-====== ========= ================ ============ ============ ======== ==========
+====== ========= ================ ============ ============ ======== ==============
 Corner Total     Standard cells   of which     of which     SRAMs    Run
                                   leakage      clock tree
-====== ========= ================ ============ ============ ======== ==========
-SS     50.31     16.43            3.34         4.18         33.88    pw-9-ss
-TT     52.92     19.04            2.67         4.62         33.88    pw-9
-FF     59.42     25.54            2.63         6.51         33.89    pw-9-ff
-====== ========= ================ ============ ============ ======== ==========
+====== ========= ================ ============ ============ ======== ==============
+SS     50.30     16.42            0.759        4.19         33.87    pw-12-ss
+TT     52.96     19.08            0.089        4.68         33.88    signoff-27
+FF     59.58     25.71            0.051        6.70         33.88    pw-12-ff
+====== ========= ================ ============ ============ ======== ==============
+
+The SRAMs' 33.9 mW are 11.5 mW of pin power from their views and the same
+22.4 mW of array power as before, so the gates removed 42.9 mW of clock pin
+power at every corner.
 
 7. Keep-out
 ===========
@@ -503,6 +526,26 @@ Hold, func and shift, SS / TT / FF      +31.5 / +19.8 /       +31.2 / +19.6 /
 Workload power, TT                      97.69 mW              97.70 mW
 Static drop, VDD / VSS                  2.30% / 2.65%         2.30% / 2.63%
 Placed cells                            53,258                53,282
+======================================= ===================== =====================
+
+In release 1.1 the change was made on route-12 (late-7). It adds 36 cells,
+removes 16, resizes 10 and moves one resized inverter. The figures of
+signoff-27 (``mau``) and signoff-28 (``mau_eco``) are compared below; the
+skew is that of the project's clock report.
+
+======================================= ===================== =====================
+Figure, release 1.1                     ``mau``               ``mau_eco``
+======================================= ===================== =====================
+Setup, func, SS / TT / FF               +46.4 / +385.1 /      +42.3 / +381.5 /
+                                        +506.2 ps             +505.3 ps
+Hold, func and shift, SS / TT / FF      +34.1 / +17.9 /       +34.0 / +17.7 /
+                                        +10.0 ps              +9.9 ps
+``clk`` mean latency, SS / TT / FF      255.0 / 206.8 /       254.7 / 206.4 /
+                                        183.4 ps              183.1 ps
+``clk`` port register skew, SS / FF     15.1 / 16.5 ps        18.5 / 20.3 ps
+Workload power, TT                      52.96 mW              52.96 mW
+Static drop, VDD / VSS                  1.40% / 1.53%         1.40% / 1.53%
+Placed cells                            52,493                52,513
 ======================================= ===================== =====================
 
 The LEF and the pin order of ``mau_eco`` equal those of ``mau`` but for the

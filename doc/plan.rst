@@ -244,6 +244,15 @@ M8    2.0        6.0        horizontal
 M9    2.0        6.0        vertical   supply pins
 ===== ========== ========== ========== ===================
 
+The M1 and M2 rails are 18 nm wide, 28 ohm/um together, so a rail span
+from a stack to two tree buffers takes several millivolts. On route-12 the
+VSS rail that two BUFx16f on adjacent rows share in the channel between
+banks 2 and 3, fed by one stack 3.4 um away, took 0.68% in M1 and M2 alone
+and 1.02% from M7 down, over the 0.7% share. M5 pairs every 2.7 um would
+give 0.52% there, but the layout built with them (route-13) lost timing
+and port skew in routing, so the 5.4 um pitch stays and the miss is listed
+(Hand-off checks of release 1.1, section 8).
+
 Over each macro the macro grid's own M5 pairs, one every 1.8 um, take the
 place of the core's and land on the macro's M4 pins. With the core's pitch
 of 5.4 um, working bank T, 8.36 um wide and clocked in 92% of cycles, had
@@ -319,7 +328,10 @@ routed with the stage's other changes.
 On route-3, rebuilt from a clean checkout at commit a25e719, the clk
 insertion is 257.9 ps at the slow corner and 189.7 ps at the fast corner,
 with 18.3 ps of skew at the port registers (Clock tree and insertion,
-section 4).
+section 4). On route-12, the layout of release 1.1, the clk insertion is
+295.7 ps at SS and 216.9 ps at FF, with 15.1 ps of skew at the port
+registers, and every SRAM clock pin leads its registers by 49.7 ps or more
+at SS (Hand-off checks of release 1.1, section 8).
 
 7. Cell budget
 ==============

@@ -433,6 +433,34 @@ places each up to 10 um from its tap towards its clock gate, and never more
 than a third of the way, so that those on one tap net spread along their
 own wires (Hand-off checks of release 1.1, section 8).
 
+8.4 Routed
+----------
+
+route-12 is the layout with the macro straps and the spread feed buffers.
+Its drop by layer, on signoff-27's power (52.96 mW), is given below. The
+macros are no longer the worst points. The worst VSS point lies at two
+BUFx16f tree buffers on adjacent rows, ``clkbuf_3_0_0_clk_trunk_16424`` and
+``clkbuf_3_1_0_clk_trunk_16424`` at x = 74.57 um, which share the VSS rail at
+y = 30.24 um in the channel between banks 2 and 3. That rail runs from
+72.95 to 86.83 um with its stacks at 78.00 and 83.40 um, so the two draw
+83 uA through 3.4 um of rail from one side, and M1 and M2 take 0.68%
+there. The worst VDD point of cases b to e is a buffer beside them.
+
+========================================= ========== ========== ==========
+Figure, route-12                          Bound      VDD        VSS
+========================================= ========== ========== ==========
+Whole block                               2.0%       1.43%      1.53%
+M8 and M9 at the worst instance           2.0%       0.98%      0.51%
+M7 down, worst anywhere                   0.7%       0.76%      1.02%
+M1 and M2 rails, worst anywhere           --         0.52%      0.68%
+========================================= ========== ========== ==========
+
+The grid rebuilt on route-12 with the core's M5 pairs every 2.7 um gives
+0.46% and 0.52% from M7 down (Hand-off checks of release 1.1, section 8.3),
+but route-13, the layout with that grid, lost timing and port skew in
+routing and was not taken (same record, section 8.4). The miss stays listed
+in signoff/pending after three attempts.
+
 9. Not checked
 ==============
 

@@ -321,3 +321,188 @@ length of release 1.0.
 .. code-block:: text
 
    SIGNOFF FAIL mau_eco (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
+
+8. Route-11 to route-13
+=======================
+
+8.1 Changes
+-----------
+
+Three layouts followed place-4, each with one more change, all with 8
+threads and the scan ports of release 1.0.
+
+=========== ======= ==========================================================
+Layout      Commit  Change
+=========== ======= ==========================================================
+route-11    dd9aefc SRAM taps aim 25 ps ahead of the target and count as late
+                    within 15 ps of it; gates left late by the final set of
+                    choices are chosen again; feed buffers stand up to 10 um
+                    from their taps; the macro grid has its own M5 pairs
+                    every 1.8 um (Static drop by layer group, section 8)
+route-12    9a43167 The ECO stage puts buffers ahead of early groups of port
+                    registers, on the extracted wires
+route-13    ed7d84c The core's M5 pairs every 2.7 um in place of 5.4 um,
+                    undone at c1ad034
+=========== ======= ==========================================================
+
+route-12 is the layout of release 1.1. Commit c1ad034 keeps the flow
+files of commit 9a43167 unchanged.
+
+8.2 SRAM lead and port registers
+--------------------------------
+
+The tree stage of route-11 put every SRAM clock pin at least 15.2 ps ahead
+of its target at placement estimate but one, bank 12, 1.3 ps late at
+139 um from its tap. The project's clock report on route-11's extracted
+layout gives the SRAM lead below, and bank 12 leads by 48.9 ps. On
+route-10, bank 4's registers came out 10.6 ps earlier once routed than the
+tree stage estimated, while its pin arrived where estimated, which left
+22.5 ps.
+
+The same report failed route-11 on port register skew, 40.6 ps at the slow
+corner against the plan's 30 ps. The tree stage had estimated 28.8 ps, and
+the eight ``rsp_data`` registers of one clone of the return gate came
+13.5 ps earlier once routed. No buffer had been placed in their branch.
+The ECO stage now measures the port registers on the extracted wires and
+puts BUFx2 buffers ahead of the clock pin of each early group's driver.
+On route-11 it added two ahead of that clone and one ahead of each of four
+others (route-12), with no hold buffer, and the ECO stage's own report gives
+15.1 ps after extraction.
+
+================================= ============ ============ ============
+Figure, project clock report      route-10     route-11     route-12
+================================= ============ ============ ============
+clk insertion, SS / FF            299.1 /      295.8 /      295.7 /
+                                  223.7 ps     218.4 ps     216.9 ps
+Port register skew, SS / FF       18.5 /       40.6 /       15.1 /
+                                  21.7 ps      35.3 ps      16.5 ps
+SRAM lead, least / mean, SS       22.5 /       48.9 /       49.7 /
+                                  51.8 ps      80.4 ps      80.2 ps
+Hold buffers (at SRAM inputs)     3,388 (640)  3,156 (0)    3,156 (0)
+Setup SS / hold FF, ECO stage     +27.3 /      +42.1 /      +46.4 /
+                                  +6.7 ps      +9.7 ps      +10.0 ps
+================================= ============ ============ ============
+
+route-10's clock figures are the report's on a copy of its final database.
+With every SRAM clocked at least 48.9 ps ahead, no SRAM input needs a hold
+buffer.
+
+8.3 Drop on route-12
+--------------------
+
+signoff-27 (``signoff run signoff/mau.toml --record`` on route-12) gave
+SIGNOFF PASS with 29 checks, and its workload power is 52.96 mW at TT. The
+project's drop-by-layer check on it then failed. The macros now take 0.45%
+or less from M7 down, but the worst VSS point, 1.02% from M7 down and
+0.68% in M1 and M2 alone, lies at two BUFx16f tree buffers on adjacent rows
+(``clkbuf_3_0_0_clk_trunk_16424`` and ``clkbuf_3_1_0_clk_trunk_16424`` at
+x = 74.57 um, y = 29.97 and 30.24 um). They share the VSS rail at
+y = 30.24 um in the channel between banks 2 and 3, which runs from 72.95 to
+86.83 um with stacks at 78.00 and 83.40 um only, so the buffers draw their
+83 uA through 3.4 um of rail from one side. The worst VDD point, 0.76%, is
+beside them. On route-10 the same span held an SRAM feed buffer and gave
+the worst drop of M1 and M2 then (0.45%).
+
+The rails are 28 ohm/um, and the cause is the distance from the tree
+buffers to their stacks. The core's M5 pairs were halved to 2.7 um, so each
+rail has a stack every 2.7 um. The grid rebuilt on route-12 as in Static
+drop by layer group, section 7.3, with signoff-27's power, gives the figures
+below. The unchanged script gives route-12's to 0.01 mV.
+
+=========================== ================ ================
+Figure, estimate            route-12         route-12, M5
+                                             every 2.7 um
+=========================== ================ ================
+VDD whole block             1.43%            1.31%
+VDD M7 down, worst anywhere 0.76%            0.46%
+VSS whole block             1.53%            1.23%
+VSS M7 down, worst anywhere 1.02%            0.52%
+=========================== ================ ================
+
+8.4 Route-13
+------------
+
+route-13 is the layout with that grid. Its global route left setup at
+-88.9 ps at SS before repair, against +17.0 ps on route-11, and took 9
+extra rounds to clear its overflow. Detailed routing took 31 minutes
+instead of 23. Setup came out at +24.9 ps, but the port registers spread
+over 43.8 ps, the latest one of the return gate's own 16 registers at
+286.5 ps. The ECO stage then put 31 buffers ahead of 17 groups, 11 of them
+tree leaf buffers that drive other registers as well, and the extracted
+layout missed hold by 6.6 ps at FF, with 33.5 ps of port skew.
+
+.. code-block:: text
+
+   routed     slow  setup WNS     24.9  hold WNS     33.4
+   routed     fast  setup WNS    524.2  hold WNS      7.4
+   Port register skew at the slow corner before: 43.8 ps (153 registers)
+   eco        slow  setup WNS     34.8  hold WNS      6.2
+   eco        fast  setup WNS    503.9  hold WNS     -6.6
+   Port register skew at the slow corner after: 33.5 ps (153 registers)
+
+The grid of route-12 is kept (commit c1ad034), and the drop from M7 down
+stays listed in signoff/pending with route-12's figures. The ECO stage's
+port step times the new clock nets without wires and buffers tree leaves
+as well as clock gates; on route-12 it met its goal with six buffers at
+clock gates alone, but route-13 shows that a late single register can
+make it move many groups and break hold.
+
+8.5 Sign-off of route-12 and late-7
+-----------------------------------
+
+signoff-27 is ``signoff run signoff/mau.toml --record`` on route-12 from the
+working tree at commit 9a43167, after ``make handoff-views`` and
+``make check-release``, which gave the line below.
+
+.. code-block:: text
+
+   PASS  compare_release: mau equals release 1.0 in outline, 260 pins, 319 pin shapes in order, 20 macros and 8 keep-out shapes
+   SIGNOFF PASS mau: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+late-7 is the late change on route-12 by ``make eco-final``, and signoff-28
+is ``signoff run signoff/mau_eco.toml --record`` on it, with route-12's
+final database as the frozen start, after the hand-off views and the
+comparison with release 1.0. Its change report moved one widened inverter,
+``u_regfile/_0996_``, which is the [frozen] table's exception in place of
+late-6's two (commit c1ad034).
+
+Its comparison with release 1.0 and its verdict were:
+
+.. code-block:: text
+
+   PASS  compare_release: mau_eco equals release 1.0 in outline, 260 pins, 319 pin shapes in order, 20 macros and 8 keep-out shapes
+   SIGNOFF PASS mau_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Frozen, equivalence, gate simulation (24 of 24, the grant run with its MUL,
+SQR and SUB cases included) and all ten goals pass, with 228 of 228 foreign
+or inactive reads as zeros and 36 cells added.
+
+The figures of both are compared below with release 1.0's.
+
+=================================== ================ ================ ================ ================
+Figure                              ``mau`` 1.0      ``mau_eco`` 1.0  ``mau`` 1.1      ``mau_eco`` 1.1
+                                    (signoff-18)     (signoff-19)     (signoff-27)     (signoff-28)
+=================================== ================ ================ ================ ================
+Setup, func, SS                     +35.9 ps         +35.0 ps         +46.4 ps         +42.3 ps
+Hold, func and shift, FF            +7.3 ps          +7.1 ps          +10.0 ps         +9.9 ps
+Workload power, TT                  97.69 mW         97.70 mW         52.96 mW         52.96 mW
+Static drop, VDD / VSS              2.30% / 2.65%    2.30% / 2.63%    1.40% / 1.53%    1.40% / 1.53%
+Placed cells                        53,258           53,282           52,493           52,513
+=================================== ================ ================ ================ ================
+
+The project checks were run one by one from the same working tree, not
+by one ``make signoff``. On route-12: the clock report, the drop by layer,
+scan shift simulation, reset propagation, the bank clock gate check, the
+macro read window (11 of 11 runs), the SLVT share (1.36%) and the
+utilization check (51.8%). On late-7: scan shift simulation, reset
+propagation on the patched RTL, the SLVT share (1.36%), the clock report
+(port register skew 18.5 ps at SS and 20.3 ps at FF, SRAM lead 48.1 ps at
+least) and the drop by layer. All pass but the drop by layer, which gives
+route-12's figures on both (section 8.3). The power at SS and FF was taken
+on a copy of route-12's final database (pw-12-ss 50.30 mW, pw-12-ff
+59.58 mW), and the clock latency at TT by the clock report with the
+typical libraries loaded (Backing-MAU integration notes, section 2.2).
+
+The release run, one ``make signoff`` from a clean checkout, rebuilds
+route-12 and late-7 from commit c1ad034 or later and compares them with the
+committed views and signoff.csv. It has not been made.

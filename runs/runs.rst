@@ -76,6 +76,13 @@ signoff-25  378a8cf (route-10) whole sign-off +27.3    0        +6.7      --    
 late-6      378a8cf (route-10) GDS, extracted +22.0    0        +6.3 (FF) 0         0   --
 signoff-26  e9636ad (late-6)   whole sign-off +22.0    0        +6.3      --        0   --
 place-4     7994b43            placement      --       --       --        --        --  scan ports of 1.0
+place-5     dd9aefc            placement      --       --       --        --        --  macro M5 straps
+route-11    dd9aefc            GDS, extracted +42.1    0        +9.7 (FF) 0         0   --, port skew 40.6 ps
+route-12    9a43167            GDS, extracted +46.4    0        +10.0 FF  0         0   7,263
+signoff-27  9a43167 (route-12) whole sign-off +46.4    0        +10.0     --        0   7,263
+late-7      9a43167 (route-12) GDS, extracted +42.3    0        +9.9 (FF) 0         0   --
+route-13    ed7d84c            GDS, extracted +34.8    0        -6.6 (FF) 0         0   --, not taken
+signoff-28  c1ad034 (late-7)   whole sign-off +42.3    0        +9.9      --        0   7,269
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -132,10 +139,20 @@ change on route-10, and signoff-26, its whole sign-off run, failed
 ``rebuilt`` and ``record`` only, for the same reasons and because its views
 were not built.
 
+place-5 is the placement with the macros' own M5 straps, and route-11 the
+layout on it with the new SRAM taps and feed buffer places; its port
+register skew of 40.6 ps failed the project's clock report. route-12 is
+route-11 with port clock buffers put in by the ECO stage, and is the layout
+of release 1.1. signoff-27 (``mau``, SIGNOFF PASS) and signoff-28
+(``mau_eco`` on late-7) are whole sign-off runs with ``--record``, whose
+figures signoff.csv holds. route-13 tried the core's M5 straps every 2.7 um
+for the drop and was not taken (Hand-off checks of release 1.1, section 8).
+
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
-(mau_routed.png, commit a25e719) and the final layout of late-2
-(mau_eco_routed.png).
+(mau_routed.png, commit a25e719), the final layout of late-2
+(mau_eco_routed.png) and the final layout of route-12, release 1.1
+(mau_routed_1_1.png, commit 9a43167).
 
 The run records in this folder are listed below by title.
 

@@ -9,25 +9,25 @@ mau,bench_workload_cycles,44348
 mau,bench_workload_end_ns,71684
 mau,bench_workload_operations,88
 mau,bench_workload_start_ns,16249
-mau,cell_area_um2,7313.77
+mau,cell_area_um2,7263.42
 mau,core_area_um2,26840.3
 mau,die_area_um2,28282.9
 mau,excepted_endpoints,294
 mau,exceptions,18
-mau,hold_slack_ns,0.00727
+mau,hold_slack_ns,0.009958
 mau,max_delays_ns,11.25
 mau,mul1024_stage_cycles,1210
 mau,mul2048_stage_cycles,4426
 mau,period_ns,1.25
-mau,power_mw,97.69
-mau,setup_slack_ns,0.03586
-mau,synth_cells,47747
-mau,timed_endpoints,28725
-mau,wire_length_um,372700
+mau,power_mw,52.9603
+mau,setup_slack_ns,0.046375
+mau,synth_cells,47867
+mau,timed_endpoints,28997
+mau,wire_length_um,377828
 mau_eco,bench_cycle_spread,0
 mau_eco,bench_digit_stages,2
 mau_eco,bench_grant_cycle_delta,0
-mau_eco,bench_grant_zero_reads,225
+mau_eco,bench_grant_zero_reads,228
 mau_eco,bench_irq_latency_cycles,1
 mau_eco,bench_mul1024_cycles,605
 mau_eco,bench_mul2048_cycles,2213
@@ -36,18 +36,18 @@ mau_eco,bench_workload_cycles,44348
 mau_eco,bench_workload_end_ns,71684
 mau_eco,bench_workload_operations,88
 mau_eco,bench_workload_start_ns,16249
-mau_eco,cell_area_um2,7320.02
+mau_eco,cell_area_um2,7268.84
 mau_eco,core_area_um2,26840.3
 mau_eco,die_area_um2,28282.9
 mau_eco,excepted_endpoints,294
 mau_eco,exceptions,18
-mau_eco,hold_slack_ns,0.007144
+mau_eco,hold_slack_ns,0.009867
 mau_eco,max_delays_ns,11.25
 mau_eco,mul1024_stage_cycles,1210
 mau_eco,mul2048_stage_cycles,4426
 mau_eco,period_ns,1.25
-mau_eco,power_mw,97.6978
-mau_eco,setup_slack_ns,0.034998
-mau_eco,synth_cells,47888
-mau_eco,timed_endpoints,28725
-mau_eco,wire_length_um,375350
+mau_eco,power_mw,52.9621
+mau_eco,setup_slack_ns,0.042339
+mau_eco,synth_cells,48008
+mau_eco,timed_endpoints,28997
+mau_eco,wire_length_um,380665

@@ -19,22 +19,21 @@ eco-layout eco-final` on the final layout of `mau`. late-5 of the release run
 equals it bit for bit.
 
 **Status: release 1.0 is commit 49c749d, and both configurations are signed
-off. Release 1.1 is not signed off and not released.** Release 1.1 gates
-the clock of every SRAM clock pin, which the SRAM views charge on every
-edge, and takes the workload power at TT from 97.7 mW to 52.9 mW (Power
-recovery at the SRAM clocks). Its RTL is frozen at commit 96eeeac, and the
-bench of release 1.0 passes on it unchanged. Its last layout, route-10
-(flow at commit 86b5882), closes timing at every corner, but it keeps
-neither the scan port places of release 1.0 (fixed at commit 7994b43 and
-not yet routed) nor its views. The whole sign-off run signoff-25 on it gives
-`SIGNOFF FAIL mau: 28 passed; failed: rebuilt, record`, because views/ and
-runs/signoff.csv still hold release 1.0's. The late change on route-10
-(late-6) gives `SIGNOFF FAIL mau_eco: 29 passed; failed: rebuilt, record`
-(signoff-26) for the same reasons and because its views were not built,
-with frozen, equivalence, the grant run in gate simulation and every goal
-passing (setup +22.0 ps at SS, hold +6.3 ps at FF, 52.93 mW, 228 of 228
-foreign or inactive reads as zeros). A release run of release 1.1 (one `make
-signoff` from a clean checkout) has not been made.
+off. Release 1.1 is signed off in both configurations from the working
+tree, with its views and figures committed, but it is not released: its
+release run, one `make signoff` from a clean checkout, has not been made.**
+Release 1.1 gates the clock of every SRAM clock pin, which the SRAM views
+charge on every edge, and takes the workload power at TT from 97.7 mW to
+52.96 mW (Power recovery at the SRAM clocks). Its RTL is frozen at commit
+96eeeac, and the bench of release 1.0 passes on it unchanged. Its layout is
+route-12, built by the flow of commit 9a43167, whose flow files commit
+c1ad034 keeps unchanged. The whole sign-off run signoff-27 on it gives `SIGNOFF
+PASS mau: 29 passed`, and signoff-28 on its late change (late-7) gives
+`SIGNOFF PASS mau_eco: 30 passed`. Both were run with `--record`, and views/ and
+runs/signoff.csv hold their results. Every project check passes on
+route-12 and late-7 but the drop by layer: from M7 down it takes 1.02% on VSS and
+0.76% on VDD against the plan's 0.7%, at two clock tree buffers, after
+three attempts (signoff/pending).
 
 Release 1.0 stays buildable from its commit. `git checkout 49c749d`
 followed by `make signoff` in a clean checkout rebuilds and signs off both
@@ -48,35 +47,34 @@ The targets of the specification are listed below with the measured result
 of each configuration. The columns of release 1.0 come from release-3 at
 commit 49c749d, from signoff-18 (`mau`, route-7), signoff-19 (`mau_eco`,
 late-5) and the project checks of the same run, except the count of foreign
-or inactive reads, which is from signoff-22. The column of release 1.1
-comes from route-10 and its sign-off run signoff-25 (flow at commit
-86b5882), except the power, drop and clocks, which come from pw-9 and the
-project checks on route-9, which has the same tree and grid (Hand-off
-checks of release 1.1, section 4). The late change of release 1.1 is
-summarized in the status above and in section 7 of the same record.
+or inactive reads, which is from signoff-22. The columns of release 1.1
+come from signoff-27 (`mau`, route-12) and signoff-28 (`mau_eco`, late-7),
+both at commit c1ad034's flow, and from the project checks run one by one on
+the same layouts (Hand-off checks of release 1.1, section 8). Release 1.1
+is not released, because its release run has not been made.
 
-| Target | Limit | `mau` 1.0 | `mau` 1.1 (not signed off) | `mau_eco` 1.0 |
-|---|---|---|---|---|
-| Setup, func, SS / TT / FF | 0 ps | +35.9 / +369.1 / +526.3 ps | +27.3 / +365.3 / +510.2 ps | +35.0 / +368.0 / +527.3 ps |
-| Hold, func, SS / TT / FF | 0 ps | +31.5 / +19.8 / +7.3 ps | +31.5 / +17.1 / +6.7 ps | +31.2 / +19.6 / +7.1 ps |
-| Setup and hold, shift | 0 ps | setup +6.21 ns, hold +7.3 ps FF | setup +6.05 ns, hold +6.7 ps FF | setup +6.21 ns, hold +7.1 ps FF |
-| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | 2,213 | 2,213 |
-| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | 605 | 605 |
-| Interrupt after last result word | 4 cycles | 1 | 1 | 1 |
-| Cycle spread over operands | 0 | 0 | 0 | 0, and 0 between a gated command and its twin |
-| Foreign or inactive reads | zeros | (frozen behaviour, reads the bank) | (frozen behaviour) | 225 of 225 read as zeros (209 of 209 in signoff-19) |
-| Workload power, TT | 65 mW (release 1.1 goal) | 97.69 mW | 52.92 mW (pw-9) | 97.70 mW |
-| Cells | about 48,000 | 45,185 logic cells at S = 2 (47,747 with buffers), 53,258 placed | 45,305 logic cells (47,867 with buffers), 52,756 placed | 45,335 logic cells (47,888 with buffers), 53,282 placed (40 added, 16 removed) |
-| Die area | at most 28,300 um2 | 28,283 um2 (187.06 x 151.20 um) | same outline and macro places, 18 scan ports moved | same outline, pins and macro places |
-| clk insertion | 300 ps | 257.9 ps SS, 189.7 ps FF | 298.6 ps SS, 223.3 ps FF | 257.9 ps SS, 189.7 ps FF |
-| clk skew at port registers | 30 ps | 18.3 ps SS, 19.4 ps FF | 18.4 ps SS, 21.6 ps FF | 18.6 ps SS, 19.4 ps FF |
-| SRAM lead over its registers | 30 ps (plan) | -11.3 ps least, 27.5 ps mean | 20.7 ps least, 52.1 ps mean | (tree of `mau`) |
-| SLVT share | at most 32% | 1.40% (of 53,258 cells) | 1.36% (of 52,756 cells) | 1.40% (of 53,282 cells) |
-| Starting utilization | 52% | 51.7% | 51.8% | (outline of `mau`) |
-| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um) | 1.24 (same core) | (outline of `mau`) |
-| Static IR drop | 3% per rail, 2.0% block goal | VDD 2.30%, VSS 2.65% at 97.7 mW | VDD 1.52%, VSS 1.37% at 52.9 mW | VDD 2.30%, VSS 2.63% at 97.7 mW |
-| Drop from M7 down | 0.7% (plan) | VDD 0.79%, VSS 1.51% | 0.73% on both (working bank T) | VDD 0.79%, VSS 1.49% |
-| DRC, LVS | no error | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) |
+| Target | Limit | `mau` 1.0 | `mau_eco` 1.0 | `mau` 1.1 | `mau_eco` 1.1 |
+|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | 0 ps | +35.9 / +369.1 / +526.3 ps | +35.0 / +368.0 / +527.3 ps | +46.4 / +385.1 / +506.2 ps | +42.3 / +381.5 / +505.3 ps |
+| Hold, func, SS / TT / FF | 0 ps | +31.5 / +19.8 / +7.3 ps | +31.2 / +19.6 / +7.1 ps | +34.1 / +17.9 / +10.0 ps | +34.0 / +17.7 / +9.9 ps |
+| Setup and hold, shift | 0 ps | setup +6.21 ns, hold +7.3 ps FF | setup +6.21 ns, hold +7.1 ps FF | setup +6.12 ns, hold +10.0 ps FF | setup +6.11 ns, hold +9.9 ps FF |
+| 2,048-bit MUL at S = 2 | 2,350 cycles | 2,213 (dependent stream) | 2,213 | 2,213 | 2,213 |
+| 1,024-bit MUL at S = 2 | 650 cycles | 605 (dependent stream) | 605 | 605 | 605 |
+| Interrupt after last result word | 4 cycles | 1 | 1 | 1 | 1 |
+| Cycle spread over operands | 0 | 0 | 0, and 0 between a gated command and its twin | 0 | 0, and 0 between a gated command and its twin |
+| Foreign or inactive reads | zeros | (frozen behaviour, reads the bank) | 225 of 225 read as zeros (209 of 209 in signoff-19) | (frozen behaviour) | 228 of 228 read as zeros, MUL, SQR and SUB included |
+| Workload power, TT | 65 mW (release 1.1 goal) | 97.69 mW | 97.70 mW | 52.96 mW (50.30 SS, 59.58 FF) | 52.96 mW |
+| Cells | about 48,000 | 45,185 logic cells at S = 2 (47,747 with buffers), 53,258 placed | 45,335 logic cells (47,888 with buffers), 53,282 placed (40 added, 16 removed) | 45,305 logic cells (47,867 with buffers), 52,493 placed | 45,455 logic cells (48,008 with buffers), 52,513 placed (36 added, 16 removed) |
+| Die area | at most 28,300 um2 | 28,283 um2 (187.06 x 151.20 um) | same outline, pins and macro places | 28,283 um2; outline, pins, pin order and macro places equal 1.0's (`make check-release`) | the same, equal to `mau_eco` 1.0's |
+| clk insertion | 300 ps | 257.9 ps SS, 189.7 ps FF | 257.9 ps SS, 189.7 ps FF | 295.7 ps SS, 216.9 ps FF | (tree of `mau`) |
+| clk skew at port registers | 30 ps | 18.3 ps SS, 19.4 ps FF | 18.6 ps SS, 19.4 ps FF | 15.1 ps SS, 16.5 ps FF | 18.5 ps SS, 20.3 ps FF |
+| SRAM lead over its registers | 30 ps (plan) | -11.3 ps least, 27.5 ps mean | (tree of `mau`) | 49.7 ps least, 80.2 ps mean; no hold buffer at an SRAM input (1.0: 1,514) | (tree of `mau`) |
+| SLVT share | at most 32% | 1.40% (of 53,258 cells) | 1.40% (of 53,282 cells) | 1.36% (of 52,493 cells) | 1.36% (of 52,513 cells) |
+| Starting utilization | 52% | 51.7% | (outline of `mau`) | 51.8% | (outline of `mau`) |
+| Aspect ratio | 1:1 to 1.4:1 | 1.24 (core 182.74 x 146.88 um) | (outline of `mau`) | 1.24 (same core) | (outline of `mau`) |
+| Static IR drop | 3% per rail, 2.0% block goal | VDD 2.30%, VSS 2.65% at 97.7 mW | VDD 2.30%, VSS 2.63% at 97.7 mW | VDD 1.40%, VSS 1.53% at 53.0 mW | VDD 1.40%, VSS 1.53% at 53.0 mW |
+| Drop from M7 down | 0.7% (plan) | VDD 0.79%, VSS 1.51% | VDD 0.79%, VSS 1.49% | VDD 0.76%, VSS 1.02% (two tree buffers; listed miss) | VDD 0.76%, VSS 1.02% (the same points; listed miss) |
+| DRC, LVS | no error | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) | pass (kit deck, LVS 7 of 7) |
 
 ## Closed and open
 
@@ -109,8 +107,9 @@ Closed:
   SPEF per corner, SDC by mode and the pin order. The LEF, models and pin
   order are committed under views/ and pass the sign-off check of rebuilt
   views.
-- The Backing-MAU integration notes for the core, with the power, drop and
-  clocking of release 1.1 from route-9.
+- The Backing-MAU integration notes for the core, with the power per
+  corner, drop, share left to the core, clock latency per corner and SRAM
+  clocking of release 1.1 from route-12.
 - Release 1.0 (Clean rebuilds of mau and mau_eco, section 5).
 - The RTL of release 1.1, frozen at 96eeeac: a clock gate at each SRAM
   clock pin and at the row and read registers of each operand bank
@@ -123,11 +122,24 @@ Closed:
   and fails with half a cycle.
 - The measured port use of each SRAM pin and the predicted saving (Power
   recovery at the SRAM clocks, section 1), and the power goal of 65 mW:
-  52.92 mW at TT on route-9 (pw-9), 50.31 mW at SS and 59.42 mW at FF.
-- The static drop of the block at most 2.0% per rail on route-9 (VDD
-  1.52%, VSS 1.37%), with the grid's halo changed so that the VSS rails
-  beside the operand banks get their via stacks every 5.4 um (Static drop
-  by layer group, section 7).
+  52.96 mW at TT on route-12 (signoff-27), 50.30 mW at SS and 59.58 mW at
+  FF.
+- The static drop of the block at most 2.0% per rail on route-12 (VDD
+  1.40%, VSS 1.53% in signoff-27), with the grid's halo changed so that the
+  VSS rails beside the operand banks get their via stacks every 5.4 um, and
+  M5 straps every 1.8 um over each macro (Static drop by layer group,
+  sections 7 and 8).
+- The layout of release 1.1 (route-12, flow of commit 9a43167): every SRAM
+  clock pin leads its registers by 49.7 ps at least and 80.2 ps on average
+  at SS, and no SRAM input needs a hold buffer (1.0: 1,514). Port register
+  skew is 15.1 ps at SS after the ECO stage's port clock buffers. Setup is
+  +46.4 ps at SS and hold +10.0 ps at FF, both better than release 1.0's.
+  Its outline, pins, pin order, scan ports and macro places equal release
+  1.0's in both configurations (`make check-release`). signoff-27 gives
+  SIGNOFF PASS for `mau`, and signoff-28 SIGNOFF PASS for `mau_eco` on
+  late-7, both with `--record`; views/ and runs/signoff.csv hold their
+  results. The project checks were run on route-12 and late-7 one by one
+  (Hand-off checks of release 1.1, section 8).
 - The grant run compares MUL, SQR and SUB results after a CTX_ENABLE clear
   in the load as it does for ADD, and fails on a copy of the patched RTL
   with the grant removed from a multiply operand's read (Backing-MAU
@@ -138,31 +150,33 @@ Closed:
   scan ports.
 
 Open:
-- Release 1.1 is not released. Its layout with the scan ports at release
-  1.0's places (commit 7994b43) has not been routed, the late change has
-  not been made on a layout of release 1.1, its views are not committed
-  (views/ holds release 1.0's), runs/signoff.csv holds release 1.0's
-  figures, and no release run of release 1.1 has been made. signoff-25 on
-  route-10 and signoff-26 on late-6 fail `rebuilt` and `record` for those
-  reasons.
-- The SRAM lead of route-9 is 20.7 ps at least (bank 4) and 26.4 ps at
-  bank 2 against 30 ps, though 44 ps at least at placement estimate, because
-  the routed feed wires arrive later than the tree stage estimates
-  (signoff/pending). The four north SRAMs of release 1.0 now lead by 46 ps
-  or more, and the mean lead is 52.1 ps.
-- The drop from M7 down is 0.73% on both rails at working bank T on
-  route-9, against the plan's 0.7%, on the path from M7 to the bank's M4
-  pins (signoff/pending). The rails take 0.46% at most.
+- Release 1.1 is not released. Its release run, one `make signoff` from a
+  clean checkout with the lock beside it, and `signoff run --release` on
+  both configurations have not been made. The project checks on route-12
+  and late-7 were run one by one from the working tree, not by one `make
+  signoff`.
+- The drop from M7 down is 1.02% on VSS and 0.76% on VDD on route-12,
+  against the plan's 0.7%, at two BUFx16f tree buffers that share a VSS rail
+  fed from one side by a stack 3.4 um away (signoff/pending). Three attempts
+  were made: the grid's halo, the macros' own M5 straps, and the core's M5
+  straps every 2.7 um, whose layout (route-13) missed hold by 6.6 ps at FF
+  and port skew by 3.5 ps and was not taken (Hand-off checks of release
+  1.1, section 8).
+- The ECO stage's port clock step buffers tree leaf buffers as well as
+  clock gates, and times the new clock nets without wires. On route-13 a
+  single late register made it buffer 17 groups, and hold failed after
+  routing. On route-12 it buffered five gate clones and hold held.
+- `make check-release` compares whatever files the hand-off folder holds.
+  After `make handoff-views` alone its macro file is an older one; `make
+  signoff` builds the whole hand-off first. The comparisons of section 8 of
+  the release record were run after `make handoff-outline`.
 - The grant run has no result of a command whose CTX_ENABLE bit is set
   again in its load, meets a CTX_ENABLE write decode in one sampling cycle
   of a load, and has not been run on the netlist of late-1, whose wrong
-  enable net equivalence caught. Its MUL, SQR and SUB cases passed in gate
-  simulation of late-6 (signoff-26), which is not the release layout.
-- Setup at SS is +27.3 ps on route-10 against +35.9 ps in release 1.0, and
-  hold at FF +6.7 ps against +7.3 ps. The tree now favours the quotient
-  paths, and setup repair left their slower cells (Hand-off checks of
-  release 1.1, section 5).
-- The clk insertion of route-9 is 298.6 ps at SS, 1.4 ps under its target.
+  enable net equivalence caught. Its MUL, SQR and SUB cases pass in gate
+  simulation of late-7, the late change of release 1.1 (signoff-28).
+- The clk insertion of route-12 is 295.7 ps at SS, 4.3 ps under its
+  target.
 - A capture in test mode leaves a gated read register at its scanned value,
   and a shift can write the banks, so a core reset and a reload of the
   banks must follow a test (Plan review findings, rows G2 and G3).
