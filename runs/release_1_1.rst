@@ -351,7 +351,7 @@ files of commit 9a43167 unchanged.
 8.2 SRAM lead and port registers
 --------------------------------
 
-The tree stage of route-11 put every SRAM clock pin at least 15.2 ps ahead
+The tree stage of route-11 put every SRAM clock pin at least 15.6 ps ahead
 of its target at placement estimate but one, bank 12, 1.3 ps late at
 139 um from its tap. The project's clock report on route-11's extracted
 layout gives the SRAM lead below, and bank 12 leads by 48.9 ps. On
@@ -392,8 +392,8 @@ buffer.
 
 signoff-27 (``signoff run signoff/mau.toml --record`` on route-12) gave
 SIGNOFF PASS with 29 checks, and its workload power is 52.96 mW at TT. The
-project's drop-by-layer check on it then failed. The macros now take 0.45%
-or less from M7 down, but the worst VSS point, 1.02% from M7 down and
+project's drop-by-layer check on it then failed. The macros are no longer
+the worst points from M7 down, but the worst VSS point, 1.02% from M7 down and
 0.68% in M1 and M2 alone, lies at two BUFx16f tree buffers on adjacent rows
 (``clkbuf_3_0_0_clk_trunk_16424`` and ``clkbuf_3_1_0_clk_trunk_16424`` at
 x = 74.57 um, y = 29.97 and 30.24 um). They share the VSS rail at
