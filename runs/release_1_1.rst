@@ -503,6 +503,13 @@ on a copy of route-12's final database (pw-12-ss 50.30 mW, pw-12-ff
 59.58 mW), and the clock latency at TT by the clock report with the
 typical libraries loaded (Backing-MAU integration notes, section 2.2).
 
+The pdn and placement stages (at commit c1ad034) and the tree, routing,
+ECO and final stages (at commit f99223d) were run again in the working
+build folder from the synthesized netlist. The tree database equals
+route-11's, and the final database and DEF equal route-12's, byte for
+byte. The SPEF differs in its date line alone. The GDS differs in 852
+bytes, which were not examined.
+
 The release run, one ``make signoff`` from a clean checkout, rebuilds
 route-12 and late-7 from commit c1ad034 or later and compares them with the
 committed views and signoff.csv. It has not been made.
