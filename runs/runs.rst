@@ -32,7 +32,6 @@ eco-2       212d9cb            GDS, extracted +35.3    0        +7.9 (FF) 0     
 signoff-4   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
 signoff-5   212d9cb (eco-2)    whole sign-off +35.3    0        +7.9      --        0   7,440
 drc seed 2  212d9cb (eco-2)    deck only      --       --       --        --        0   --
-tree-3      3a3def5 + trial    clock tree     +14.7    0        +11.7 FF  --        --  --
 route-3     a25e719, clean     GDS, extracted +35.9    0        +7.3 (FF) 0         0   7,314
 signoff-6   a25e719 (route-3)  whole sign-off +35.9    0        +7.3      --        0   7,314
 late-1      a714533 (route-3)  GDS, extracted +34.9    0        +6.0 (FF) 0         0   7,321
@@ -126,8 +125,8 @@ signoff-23 and signoff-24 are ``signoff run --release`` on route-7 and
 late-5 from the working tree, where the lock check compares the locked
 copy.
 
-tree-1      3a3def5            clock tree     +16.1    0        +12.7 FF  --        --  --
-route-8     0fd3002            GDS, extracted +39.3    0        +7.7 (FF) 0         0   --, core too wide
+The tree runs are the clock tree trials of release 1.1, route-8 to route-10
+are its first layouts, and pw-9 is the power and drop run on route-9
 (Hand-off checks of release 1.1, sections 2 to 5). route-8 failed the
 comparison with release 1.0 on a wider core, route-9 failed hold by 1.3 ps
 at FF, and route-10 is route-9 with hold repaired in the ECO stage.
