@@ -513,3 +513,25 @@ bytes, which were not examined.
 The release run, one ``make signoff`` from a clean checkout, rebuilds
 route-12 and late-7 from commit c1ad034 or later and compares them with the
 committed views and signoff.csv. It has not been made.
+
+9. Release of 1.1
+=================
+
+9.1 Release bars
+----------------
+
+signoff-29 is ``signoff run signoff/mau.toml --release`` on route-12 from
+the working tree at commit d122093, and signoff-30 the same for
+``signoff/mau_eco.toml`` on late-7, with route-12 as the frozen start, at
+commit 027a867. The locked copy lies beside the working tree, so both
+compared it. Both passed every check, ``record`` included, which compares
+their figures with signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS mau: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mau_eco: 31 passed; not applicable: antenna, levels, faults
+
+The drop from M7 down stays in signoff/pending under the project's own key
+``ir_layers``. The release bars fail on an open sign-off item, and this row
+is none, so it did not stop them.

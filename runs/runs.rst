@@ -82,6 +82,8 @@ signoff-27  9a43167 (route-12) whole sign-off +46.4    0        +10.0     --    
 late-7      9a43167 (route-12) GDS, extracted +42.3    0        +9.9 (FF) 0         0   --
 route-13    ed7d84c            GDS, extracted +34.8    0        -6.6 (FF) 0         0   --, not taken
 signoff-28  c1ad034 (late-7)   whole sign-off +42.3    0        +9.9      --        0   7,269
+signoff-29  d122093 (route-12) release run    +46.4    0        +10.0     --        0   7,263
+signoff-30  027a867 (late-7)   release run    +42.3    0        +9.9      --        0   7,269
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -145,7 +147,10 @@ route-11 with port clock buffers put in by the ECO stage, and is the layout
 of release 1.1. signoff-27 (``mau``, SIGNOFF PASS) and signoff-28
 (``mau_eco`` on late-7) are whole sign-off runs with ``--record``, whose
 figures signoff.csv holds. route-13 tried the core's M5 straps every 2.7 um
-for the drop and was not taken (Hand-off checks of release 1.1, section 8).
+for the drop and was not taken (Hand-off checks of release 1.1, section 8). signoff-29 and signoff-30 are ``signoff run --release`` on route-12 and
+late-7 from the working tree, where the lock check compares the locked
+copy. Both gave SIGNOFF PASS, with the drop by layer still open in
+signoff/pending as a project row.
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
