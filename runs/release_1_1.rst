@@ -532,6 +532,5 @@ their figures with signoff.csv.
    SIGNOFF PASS mau: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS mau_eco: 31 passed; not applicable: antenna, levels, faults
 
-The drop from M7 down stays in signoff/pending under the project's own key
-``ir_layers``. The release bars fail on an open sign-off item, and this row
-is none, so it did not stop them.
+signoff/pending still holds the project's own row ``ir_layers``, the drop
+from M7 down, and neither run counted it as an open item.
