@@ -25,7 +25,10 @@ PASS in the func and shift modes. Figures in this document come from
 signoff-6 and from the project checks of the same ``make signoff``, unless
 another run is named. The release run of release 1.0 (release-3, commit
 49c749d) rebuilt it as route-7, whose final database equals route-3's bit
-for bit, and its sign-off run signoff-18 passed with the same figures. The
+for bit, and its sign-off run signoff-18 passed with the same figures.
+The layout of release 1.1 is route-12, and its release run (release-4,
+commit d122093) rebuilt it as route-14 bit for bit, with signoff-31 passing
+with the same figures. Figures of release 1.1 name their run. The
 kit's slow corner (SS) is 0.63 V at 100 C, the typical corner (TT) 0.70 V
 at 25 C and the fast corner (FF) 0.77 V at 0 C.
 

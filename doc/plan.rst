@@ -388,4 +388,6 @@ were used or not, so release 1.1 gates them and the row and read registers
 of the operand banks (Power recovery at the SRAM clocks). The RTL of release
 1.1 is frozen at commit 96eeeac, and eco/rtl.patch was rebased on it with
 the grant's logic unchanged. The bench of release 1.0 passes on it
-unchanged.
+unchanged. The whole sign-off runs of release 1.1 (signoff-27 on route-12
+and signoff-31 on route-14 of its release run) called for no further RTL
+change.

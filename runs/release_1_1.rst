@@ -510,9 +510,8 @@ route-11's, and the final database and DEF equal route-12's, byte for
 byte. The SPEF differs in its date line alone. The GDS differs in 852
 bytes, which were not examined.
 
-The release run, one ``make signoff`` from a clean checkout, rebuilds
-route-12 and late-7 from commit c1ad034 or later and compares them with the
-committed views and signoff.csv. It has not been made.
+The release run, one ``make signoff`` from a clean checkout, is recorded in
+section 9.2.
 
 9. Release of 1.1
 =================
@@ -534,3 +533,67 @@ their figures with signoff.csv.
 
 signoff/pending still holds the project's own row ``ir_layers``, the drop
 from M7 down, and neither run counted it as an open item.
+
+9.2 Release run
+---------------
+
+release-4 is the release run of release 1.1. It is one ``make signoff`` from
+a fresh clone of commit d122093, placed beside the locked copy so that the
+lock check compares it, with ``build/`` on a new, empty folder and 8
+threads. It rebuilt ``mau`` to GDS (route-14), built its hand-off views,
+compared them with release 1.0, and ran its whole sign-off run (signoff-31)
+and the project checks. It then made the late change on route-14's final
+database (late-8), built the views of ``mau_eco`` and ran its sign-off run
+(signoff-32) and the same project checks. The command took 2 h 29 min and
+ended with exit code 2, because the drop by layer failed in both
+configurations, as listed in signoff/pending. Every other check passed.
+
+.. code-block:: text
+
+   PASS  compare_release: mau equals release 1.0 in outline, 260 pins, 319 pin shapes in order, 20 macros and 8 keep-out shapes
+   SIGNOFF PASS mau: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  scan_shift_sim: every chain of build/checks/scan/mau_6_final.v shifts intact (168 s)
+   PASS  reset_xprop: no unknown output after the resets (1 s)
+   PASS  bank_gate: read register equals the ungated reference (2 s)
+   PASS  macro_window: 11 of 11 runs pass with read data valid for one cycle (488 s)
+   PASS  slvt_share: SLVT is 1.36% of 52493 standard cells, limit 32%
+   PASS  check_utilization: 4 passed, 0 failed
+   PASS  clock_report: clk insertion at slow is 295.7 ps (target 300)
+   PASS  clock_report: clk skew at 153 port registers at slow is 15.1 ps (target 30)
+   PASS  clock_report: SRAM lead at 24 clock pins at slow is 49.7 ps at least, 80.2 ps on average (target 30)
+   FAIL  ir_layers: VDD M7 to the rails, worst anywhere (place4025) 0.76% (bound 0.7%)
+   FAIL  ir_layers: VSS M7 to the rails, worst anywhere (FILLER_104_1325) 1.02% (bound 0.7%)
+   PASS  compare_release: mau_eco equals release 1.0 in outline, 260 pins, 319 pin shapes in order, 20 macros and 8 keep-out shapes
+   SIGNOFF PASS mau_eco: 31 passed; not applicable: antenna, levels, faults
+   PASS  scan_shift_sim: every chain of build/checks/scan/mau_6_final.v shifts intact (104 s)
+   PASS  reset_xprop: no unknown output after the resets (1 s)
+   PASS  slvt_share: SLVT is 1.36% of 52513 standard cells, limit 32%
+   PASS  clock_report: clk skew at 153 port registers at slow is 18.5 ps (target 30)
+   PASS  clock_report: SRAM lead at 24 clock pins at slow is 48.1 ps at least, 80.3 ps on average (target 30)
+   FAIL  ir_layers: VDD M7 to the rails, worst anywhere (place4025) 0.76% (bound 0.7%)
+   FAIL  ir_layers: VSS M7 to the rails, worst anywhere (FILLER_104_1323) 1.02% (bound 0.7%)
+
+route-14's final database and DEF equal route-12's byte for byte, and
+late-8's equal late-7's. The SPEF files differ in their date lines alone.
+The GDS files differ in 852 bytes, all of them in the time stamps of the
+library and structure headers, and klayout's layout comparison finds the
+143 cells of each equal. The figures of signoff-31 and signoff-32 therefore
+equal those of signoff-27 and signoff-28, and their ``record`` and
+``rebuilt`` checks passed against the committed signoff.csv and views.
+
+The stage times of release-4 at 8 threads are listed below. The two
+``signoff run --release`` runs of section 9.1 ran beside its placement,
+routing and ECO stage at 4 threads.
+
+=========================== ========== =========== ===========
+Stage                       ``mau``    ``mau_eco`` Peak memory
+=========================== ========== =========== ===========
+Synthesis                   1.5 min    1.6 min     0.4 GB
+Floorplan and grid          0.8 min    --          1.2 GB
+Placement                   4.1 min    --          1.1 GB
+Clock trees                 3.0 min    --          1.2 GB
+Routing                     24.8 min   --          22.6 GB
+ECO stage or late change    27.5 min   25.8 min    23.1 GB
+Finish and timing reports   3.5 min    2.6 min     1.9 GB
+Sign-off run, longest check 10.7 min   9.4 min     --
+=========================== ========== =========== ===========

@@ -84,6 +84,12 @@ route-13    ed7d84c            GDS, extracted +34.8    0        -6.6 (FF) 0     
 signoff-28  c1ad034 (late-7)   whole sign-off +42.3    0        +9.9      --        0   7,269
 signoff-29  d122093 (route-12) release run    +46.4    0        +10.0     --        0   7,263
 signoff-30  027a867 (late-7)   release run    +42.3    0        +9.9      --        0   7,269
+route-14    d122093, release-4 GDS, extracted +46.4    0        +10.0 FF  0         0   7,263
+signoff-31  d122093 (route-14) whole sign-off +46.4    0        +10.0     --        0   7,263
+late-8      d122093, release-4 GDS, extracted +42.3    0        +9.9 (FF) 0         0   7,269
+signoff-32  d122093 (late-8)   whole sign-off +42.3    0        +9.9      --        0   7,269
+signoff-33  d122093 (route-14) release run    +46.4    0        +10.0     --        0   7,263
+signoff-34  d122093 (late-8)   release run    +42.3    0        +9.9      --        0   7,269
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -150,13 +156,19 @@ figures signoff.csv holds. route-13 tried the core's M5 straps every 2.7 um
 for the drop and was not taken (Hand-off checks of release 1.1, section 8). signoff-29 and signoff-30 are ``signoff run --release`` on route-12 and
 late-7 from the working tree, where the lock check compares the locked
 copy. Both gave SIGNOFF PASS, with the drop by layer still open in
-signoff/pending as a project row.
+signoff/pending as a project row. release-4, a clean ``make signoff`` of
+commit d122093 beside the locked copy, is the release run of release 1.1.
+Its route-14 and late-8 equal route-12 and late-7 byte for byte, signoff-31
+and signoff-32 are its whole sign-off runs, and signoff-33 and signoff-34
+are ``signoff run --release`` on its layouts (Hand-off checks of release
+1.1, section 9).
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
 (mau_routed.png, commit a25e719), the final layout of late-2
-(mau_eco_routed.png) and the final layout of route-12, release 1.1
-(mau_routed_1_1.png, commit 9a43167).
+(mau_eco_routed.png), the final layout of route-12, release 1.1
+(mau_routed_1_1.png, commit 9a43167), and the final layout of late-8 of
+release-4 (mau_eco_routed_1_1.png, commit d122093).
 
 The run records in this folder are listed below by title.
 

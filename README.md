@@ -12,28 +12,35 @@ unless the requesting context owns the bank and is enabled (Backing-MAU
 interface specification, section 8). It is made as an ECO on the final layout
 of `mau`.
 
-![Routed layout of mau_eco](runs/mau_eco_routed.png)
+![Routed layout of mau_eco](runs/mau_eco_routed_1_1.png)
 
-The picture is the final layout of `mau_eco` from late-2, made by `make
-eco-layout eco-final` on the final layout of `mau`. late-5 of the release run
-equals it bit for bit.
+The picture is the final layout of `mau_eco` in release 1.1, late-8 of the
+release run release-4 at commit d122093, made by `make eco-layout eco-final`
+on the final layout of `mau` (route-14).
 
 **Status: release 1.0 is commit 49c749d, and both configurations are signed
-off. Release 1.1 is signed off in both configurations from the working
-tree, with its views and figures committed, but it is not released: its
-release run, one `make signoff` from a clean checkout, has not been made.**
+off. Release 1.1 is commit d122093, and later commits change only its
+records. Its release run, one `make signoff` from
+a clean checkout (release-4), gives SIGNOFF PASS for both configurations,
+and `signoff run --release` passes on both. One project check fails in
+both: the drop from M7 down takes 1.02% on VSS and 0.76% on VDD against the
+plan's 0.7%, at two clock tree buffers, and stays listed in signoff/pending
+after three attempts. The design counts as signed off only when the
+sign-off command and every project check pass, so release 1.1 is released
+from its best layout with this miss listed, and is not signed off in
+full.**
+
 Release 1.1 gates the clock of every SRAM clock pin, which the SRAM views
 charge on every edge, and takes the workload power at TT from 97.7 mW to
 52.96 mW (Power recovery at the SRAM clocks). Its RTL is frozen at commit
 96eeeac, and the bench of release 1.0 passes on it unchanged. Its layout is
-route-12, built by the flow of commit 9a43167, whose flow files commit
-c1ad034 keeps unchanged. The whole sign-off run signoff-27 on it gives `SIGNOFF
-PASS mau: 29 passed`, and signoff-28 on its late change (late-7) gives
-`SIGNOFF PASS mau_eco: 30 passed`. Both were run with `--record`, and views/ and
-runs/signoff.csv hold their results. Every project check passes on
-route-12 and late-7 but the drop by layer: from M7 down it takes 1.02% on VSS and
-0.76% on VDD against the plan's 0.7%, at two clock tree buffers, after
-three attempts (signoff/pending).
+route-12, built by the flow of commit 9a43167, whose flow files d122093
+keeps unchanged. release-4 rebuilt it as route-14 and its late change as
+late-8, whose final databases equal route-12's and late-7's byte for byte.
+Its sign-off runs give `SIGNOFF PASS mau: 30 passed` (signoff-31) and
+`SIGNOFF PASS mau_eco: 31 passed` (signoff-32), with the lock compared. The
+release run took 2 h 29 min at 8 threads and exited with code 2 on the drop
+by layer alone (Hand-off checks of release 1.1, section 9).
 
 Release 1.0 stays buildable from its commit. `git checkout 49c749d`
 followed by `make signoff` in a clean checkout rebuilds and signs off both
@@ -48,10 +55,12 @@ of each configuration. The columns of release 1.0 come from release-3 at
 commit 49c749d, from signoff-18 (`mau`, route-7), signoff-19 (`mau_eco`,
 late-5) and the project checks of the same run, except the count of foreign
 or inactive reads, which is from signoff-22. The columns of release 1.1
-come from signoff-27 (`mau`, route-12) and signoff-28 (`mau_eco`, late-7),
-both at commit c1ad034's flow, and from the project checks run one by one on
-the same layouts (Hand-off checks of release 1.1, section 8). Release 1.1
-is not released, because its release run has not been made.
+come from release-4 at commit d122093, from signoff-31 (`mau`, route-14),
+signoff-32 (`mau_eco`, late-8) and the project checks of the same run,
+except the power at SS and FF, taken on a copy of route-12's final
+database (pw-12-ss, pw-12-ff). route-14 and late-8 equal route-12 and
+late-7, whose sign-off runs signoff-27 and signoff-28 wrote
+runs/signoff.csv.
 
 | Target | Limit | `mau` 1.0 | `mau_eco` 1.0 | `mau` 1.1 | `mau_eco` 1.1 |
 |---|---|---|---|---|---|
@@ -111,6 +120,13 @@ Closed:
   corner, drop, share left to the core, clock latency per corner and SRAM
   clocking of release 1.1 from route-12.
 - Release 1.0 (Clean rebuilds of mau and mau_eco, section 5).
+- Release 1.1 at commit d122093, with its one listed miss (the drop from
+  M7 down). release-4, one `make signoff` from a clean clone beside the
+  locked copy, rebuilt route-12 and late-7 byte for byte and gave SIGNOFF
+  PASS for both configurations, and every project check passed but the
+  drop by layer. `signoff run --release` passes on both layouts, from the
+  working tree (signoff-29, signoff-30) and in the release run's clone
+  (signoff-33, signoff-34) (Hand-off checks of release 1.1, section 9).
 - The RTL of release 1.1, frozen at 96eeeac: a clock gate at each SRAM
   clock pin and at the row and read registers of each operand bank
   (interface specification, section 9), with the review of the change
@@ -138,8 +154,7 @@ Closed:
   1.0's in both configurations (`make check-release`). signoff-27 gives
   SIGNOFF PASS for `mau`, and signoff-28 SIGNOFF PASS for `mau_eco` on
   late-7, both with `--record`; views/ and runs/signoff.csv hold their
-  results. The project checks were run on route-12 and late-7 one by one
-  (Hand-off checks of release 1.1, section 8).
+  results.
 - The grant run compares MUL, SQR and SUB results after a CTX_ENABLE clear
   in the load as it does for ADD, and fails on a copy of the patched RTL
   with the grant removed from a multiply operand's read (Backing-MAU
@@ -150,12 +165,9 @@ Closed:
   scan ports.
 
 Open:
-- Release 1.1 is not released. Its release run, one `make signoff` from a
-  clean checkout with the lock beside it, and `signoff run --release` on
-  both configurations have not been made. The project checks on route-12
-  and late-7 were run one by one from the working tree, not by one `make
-  signoff`.
-- The drop from M7 down is 1.02% on VSS and 0.76% on VDD on route-12,
+- Release 1.1 is not signed off in full, and `make signoff` exits with a
+  failure, because the drop from M7 down fails the project's drop-by-layer
+  check. It is 1.02% on VSS and 0.76% on VDD on route-12,
   against the plan's 0.7%, at two BUFx16f tree buffers that share a VSS rail
   fed from one side by a stack 3.4 um away (signoff/pending). Three attempts
   were made: the grid's halo, the macros' own M5 straps, and the core's M5
@@ -189,9 +201,10 @@ Open:
   the two func-mode exceptions on `scan_in` match no path until the chains
   are stitched after global placement. On the placed database they match and
   the early run passes, which CI checks.
-- The lock check reads N/A in a clean clone, which has no locked copy beside
-  it, so it reads N/A in CI and in the release run. It passes in the working
-  tree (signoff-23 and signoff-24).
+- The lock check reads N/A in a clean clone that has no locked copy beside
+  it, so it reads N/A in CI. It passed in release-4, whose clone lay beside
+  the locked copy, and in the working tree (signoff-23, signoff-24,
+  signoff-29 and signoff-30).
 - Comments fall short of house style in places. Fewer than three quarters
   of the comments are bare labels (most explanations are in the testbenches,
   the reference model and the ECO scripts), a few label comments run past
