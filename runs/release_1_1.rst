@@ -597,3 +597,13 @@ ECO stage or late change    27.5 min   25.8 min    23.1 GB
 Finish and timing reports   3.5 min    2.6 min     1.9 GB
 Sign-off run, longest check 10.7 min   9.4 min     --
 =========================== ========== =========== ===========
+
+signoff-33 and signoff-34 are ``signoff run --release`` on route-14 and
+late-8 in the clone of release-4, run side by side at 6 threads each after
+it ended. Both passed every check, the lock, ``rebuilt`` and ``record``
+included.
+
+.. code-block:: text
+
+   SIGNOFF PASS mau: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mau_eco: 31 passed; not applicable: antenna, levels, faults
