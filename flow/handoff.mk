@@ -124,14 +124,18 @@ handoff: $(handoff_abstract) $(handoff_pin_order) $(handoff_macros) $(handoff_sd
 # The views that make check-release compares, without extraction or models
 handoff-outline: $(handoff_abstract) $(handoff_pin_order) $(handoff_macros)
 
-$(handoff_abstract) &: $(handoff_digests)/abstract.sha256
+# make check-release fails on a view older than its database, so the three
+# views that it reads are written again after a database that was rewritten
+# with the same content.
+$(handoff_abstract) &: $(handoff_digests)/abstract.sha256 $(handoff_db)
 	$(call handoff_run,abstract,flow/handoff.tcl,,$(handoff_abstract))
 
-$(handoff_pin_order): $(handoff_digests)/pin_order.sha256
+$(handoff_pin_order): $(handoff_digests)/pin_order.sha256 $(handoff_db)
 	$(call handoff_run,pin_order,flow/pin_order.tcl,,$@)
 
-# Compared with release 1.0 by make check-release and never copied to views/
-$(handoff_macros): $(handoff_digests)/macros.sha256
+# Compared with releases 1.0 and 1.1 by make check-release and never copied
+# to views/
+$(handoff_macros): $(handoff_digests)/macros.sha256 $(handoff_db)
 	$(call handoff_run,macros,flow/macro_placement.tcl,,$@)
 
 $(handoff_sdcs): sdc_env = HANDOFF_MODE=$* HANDOFF_SDC=$(subst %,$*,$(HANDOFF_SDC)) HANDOFF_SPEF=$(handoff_final).spef

@@ -64,15 +64,24 @@ ir-layers:
 # Release comparison
 # --------------------------------------------------------------------------
 
+# RELEASE_DB is the database the built views were written from. mau_eco
+# must pass its own, because the default is that of mau.
 RELEASE_DESIGN    ?= mau
 RELEASE_BUILT     ?= $(FLOW_BUILD)/handoff/$(RELEASE_DESIGN)
-RELEASE_REFERENCE ?= views/release_1.0
+RELEASE_DB        ?= $(FLOW_RESULTS)/6_final.odb
+RELEASE_REFERENCE ?= views/release_1.0 views/release_1.1
 RELEASE_FAULT     := build/release_fault
+RELEASE_STALE     := build/release_stale
 
-.PHONY: check-release check-release-fails
+.PHONY: check-release check-release-fails check-release-stale-fails
 
+# A view older than the database fails even if its content is right,
+# because handoff-views alone leaves an earlier layout's macro file in place.
+# make handoff writes the three views again after a newer database, even one
+# rewritten with the same content.
 check-release:
-	$(PYTHON) scripts/compare_release.py $(RELEASE_DESIGN) $(RELEASE_BUILT) $(RELEASE_REFERENCE)
+	$(PYTHON) scripts/compare_release.py --database $(RELEASE_DB) \
+	  $(RELEASE_DESIGN) $(RELEASE_BUILT) $(RELEASE_REFERENCE)
 
 # Release 1.0's views of mau with the clk pin moved one M5 track (0.048 um)
 # east. The comparison must fail and name the moved rectangle, so a crash or
@@ -82,7 +91,26 @@ check-release-fails:
 	cp views/release_1.0/mau.lef views/release_1.0/mau_pin_order.txt views/release_1.0/mau_macros.txt $(RELEASE_FAULT)/
 	sed -i '/^  PIN clk$$/,/^  END clk$$/s/RECT  131.568 0 131.592 0.24 ;/RECT  131.616 0 131.64 0.24 ;/' $(RELEASE_FAULT)/mau.lef
 	! cmp -s views/release_1.0/mau.lef $(RELEASE_FAULT)/mau.lef
-	set -o pipefail; ! $(PYTHON) scripts/compare_release.py mau $(RELEASE_FAULT) views/release_1.0 | tee $(RELEASE_FAULT)/compare.log
+	set -o pipefail; ! $(PYTHON) scripts/compare_release.py mau $(RELEASE_FAULT) views/release_1.0 views/release_1.1 \
+	  | tee $(RELEASE_FAULT)/compare.log
 	grep -q '^  mau.lef: PIN clk has M5 131.616 0 131.64 0.24, not in release 1.0$$' $(RELEASE_FAULT)/compare.log
 	grep -q '^  mau.lef: PIN clk lacks M5 131.568 0 131.592 0.24 of release 1.0$$' $(RELEASE_FAULT)/compare.log
+	grep -q '^  mau.lef: PIN clk has M5 131.616 0 131.64 0.24, not in release 1.1$$' $(RELEASE_FAULT)/compare.log
 	@echo "PASS  check-release-fails: compare_release fails on clk moved one track"
+
+# Release 1.1's views of mau, whose macro file is an hour older than an
+# empty stand-in database and the other two an hour newer. Only the date is
+# read from the database, so the target runs before any flow stage, as in CI.
+check-release-stale-fails:
+	rm -rf $(RELEASE_STALE) && mkdir -p $(RELEASE_STALE)
+	cp views/release_1.1/mau.lef views/release_1.1/mau_pin_order.txt views/release_1.1/mau_macros.txt $(RELEASE_STALE)/
+	touch -d '2026-01-05 10:00:00' $(RELEASE_STALE)/6_final.odb
+	touch -d '2026-01-05 11:00:00' $(RELEASE_STALE)/mau.lef $(RELEASE_STALE)/mau_pin_order.txt
+	touch -d '2026-01-05 09:00:00' $(RELEASE_STALE)/mau_macros.txt
+	set -o pipefail; ! $(PYTHON) scripts/compare_release.py --database $(RELEASE_STALE)/6_final.odb \
+	  mau $(RELEASE_STALE) $(RELEASE_REFERENCE) | tee $(RELEASE_STALE)/compare.log
+	grep -q '^  mau_macros.txt: written 2026-01-05 09:00:00, before the database of 2026-01-05 10:00:00$$' \
+	  $(RELEASE_STALE)/compare.log
+	grep -q '^FAIL  compare_release: mau not compared, 1 built view missing or older than $(RELEASE_STALE)/6_final.odb$$' \
+	  $(RELEASE_STALE)/compare.log
+	@echo "PASS  check-release-stale-fails: compare_release fails on a macro file older than its database"

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # compare_release.py
-# Outline, pins and macros against a released reference
+# Outline, pins and macros against released views
 # ==========================================================================
 
 import argparse
 import os
 import sys
+import time
 from collections import Counter
 from decimal import Decimal, InvalidOperation
 
@@ -143,32 +144,35 @@ def box_text(box, scale):
     return f'{layer} ' + ' '.join(str(Decimal(value) / scale) for value in corners)
 
 
-def compare_shapes(label, built, reference, scale, differences):
+def compare_shapes(label, built, reference, release, scale, differences):
     for box in sorted((built - reference).elements()):
-        differences.append(f'{label} has {box_text(box, scale)}, not in release 1.0')
+        differences.append(f'{label} has {box_text(box, scale)}, not in {release}')
     for box in sorted((reference - built).elements()):
-        differences.append(f'{label} lacks {box_text(box, scale)} of release 1.0')
+        differences.append(f'{label} lacks {box_text(box, scale)} of {release}')
 
 
-def compare_lef(file, built, reference, differences):
+def compare_lef(file, built, reference, release, differences):
+    if built['scale'] != reference['scale']:
+        raise ViewError(f'{file}: DATABASE MICRONS {built["scale"]}, {release} has {reference["scale"]}')
+
     for part in ('header', 'macro'):
         for key in sorted(set(built[part]) | set(reference[part])):
             now, then = built[part].get(key), reference[part].get(key)
             if now != then:
-                differences.append(f'{file}: {key} is {now}, release 1.0 has {then}')
+                differences.append(f'{file}: {key} is {now}, {release} has {then}')
 
     for name in sorted(set(reference['pins']) - set(built['pins'])):
-        differences.append(f'{file}: PIN {name} of release 1.0 is missing')
+        differences.append(f'{file}: PIN {name} of {release} is missing')
     for name in sorted(set(built['pins']) - set(reference['pins'])):
-        differences.append(f'{file}: PIN {name} is not in release 1.0')
+        differences.append(f'{file}: PIN {name} is not in {release}')
     for name in sorted(set(built['pins']) & set(reference['pins'])):
         now, then = built['pins'][name], reference['pins'][name]
         for key in PIN_KEYS:
             if now.get(key) != then.get(key):
-                differences.append(f'{file}: PIN {name} {key} is {now.get(key)}, release 1.0 has {then.get(key)}')
-        compare_shapes(f'{file}: PIN {name}', now['shapes'], then['shapes'], built['scale'], differences)
+                differences.append(f'{file}: PIN {name} {key} is {now.get(key)}, {release} has {then.get(key)}')
+        compare_shapes(f'{file}: PIN {name}', now['shapes'], then['shapes'], release, built['scale'], differences)
 
-    compare_shapes(f'{file}: OBS', built['obs'], reference['obs'], built['scale'], differences)
+    compare_shapes(f'{file}: OBS', built['obs'], reference['obs'], release, built['scale'], differences)
 
 
 # --------------------------------------------------------------------------
@@ -197,15 +201,15 @@ def read_table(path, columns, title):
     return heading, rows
 
 
-def compare_keyed(file, built, reference, what, differences):
+def compare_keyed(file, built, reference, what, release, differences):
     for key in sorted(set(reference) - set(built)):
-        differences.append(f'{file}: {what} {key} of release 1.0 is missing')
+        differences.append(f'{file}: {what} {key} of {release} is missing')
     for key in sorted(set(built) - set(reference)):
-        differences.append(f'{file}: {what} {key} is not in release 1.0')
+        differences.append(f'{file}: {what} {key} is not in {release}')
     for key in sorted(set(built) & set(reference)):
         if built[key] != reference[key]:
             differences.append(f'{file}: {what} {key} is {" ".join(built[key])}, '
-                               f'release 1.0 has {" ".join(reference[key])}')
+                               f'{release} has {" ".join(reference[key])}')
 
 
 def pin_order(path):
@@ -234,9 +238,87 @@ def macro_placement(path):
     return heading, macros, keepout
 
 
-def compare_headings(file, built, reference, differences):
+def compare_headings(file, built, reference, release, differences):
     if built != reference:
-        differences.append(f'{file}: "{built}", release 1.0 has "{reference}"')
+        differences.append(f'{file}: "{built}", {release} has "{reference}"')
+
+
+# --------------------------------------------------------------------------
+# Age of the built views
+# --------------------------------------------------------------------------
+
+def stamp(seconds):
+    return time.strftime('%Y-%m-%d %H:%M:%S', time.localtime(seconds))
+
+
+def out_of_date(folder, files, database):
+    """Lines for each built view that is missing or older than the database."""
+    if not os.path.isfile(database):
+        raise ViewError(f'{database}: no such database')
+    written = os.stat(database)
+    problems = []
+    for file in files:
+        path = os.path.join(folder, file)
+        if not os.path.isfile(path):
+            problems.append(f'{file}: missing from {folder}')
+            continue
+        view = os.stat(path)
+        if view.st_mtime_ns < written.st_mtime_ns:
+            problems.append(f'{file}: written {stamp(view.st_mtime)}, '
+                            f'before the database of {stamp(written.st_mtime)}')
+    return problems
+
+
+# --------------------------------------------------------------------------
+# Comparison with one release
+# --------------------------------------------------------------------------
+
+def release_name(folder):
+    base = os.path.basename(os.path.normpath(folder))
+    return 'release ' + base[len('release_'):] if base.startswith('release_') else base
+
+
+def read_views(folder, design):
+    return {
+        'lef': read_lef(os.path.join(folder, f'{design}.lef')),
+        'pin_order': pin_order(os.path.join(folder, f'{design}_pin_order.txt')),
+        'macros': macro_placement(os.path.join(folder, f'{design}_macros.txt')),
+    }
+
+
+def compare_views(design, built, reference, release):
+    differences = []
+
+    compare_lef(f'{design}.lef', built['lef'], reference['lef'], release, differences)
+
+    file = f'{design}_pin_order.txt'
+    built_heading, built_slots = built['pin_order']
+    reference_heading, reference_slots = reference['pin_order']
+    compare_headings(file, built_heading, reference_heading, release, differences)
+    compare_keyed(file, built_slots, reference_slots, 'place', release, differences)
+
+    file = f'{design}_macros.txt'
+    built_heading, built_macros, built_keepout = built['macros']
+    reference_heading, reference_macros, reference_keepout = reference['macros']
+    compare_headings(file, built_heading, reference_heading, release, differences)
+    compare_keyed(file, built_macros, reference_macros, 'macro', release, differences)
+    for row in sorted((built_keepout - reference_keepout).elements()):
+        differences.append(f'{file}: {" ".join(row)} is not in {release}')
+    for row in sorted((reference_keepout - built_keepout).elements()):
+        differences.append(f'{file}: {" ".join(row)} of {release} is missing')
+
+    return differences
+
+
+def counts(views):
+    _, slots = views['pin_order']
+    _, macros, keepout = views['macros']
+    return (f'{len(views["lef"]["pins"])} pins, {len(slots)} pin shapes in order, '
+            f'{len(macros)} macros and {sum(keepout.values())} keep-out shapes')
+
+
+def joined(items):
+    return items[0] if len(items) == 1 else ', '.join(items[:-1]) + ' and ' + items[-1]
 
 
 # --------------------------------------------------------------------------
@@ -245,53 +327,45 @@ def compare_headings(file, built, reference, differences):
 
 def main():
     parser = argparse.ArgumentParser(description='Compare the LEF, pin order and macro placement '
-                                                 'of a build with release 1.0.')
+                                                 'of a build with those of each release given.')
     parser.add_argument('design', help='design name, as in DESIGN.lef')
     parser.add_argument('built', help='folder of the built views')
-    parser.add_argument('reference', help='folder of the release 1.0 views')
+    parser.add_argument('reference', nargs='+', help='folder of a release\'s views, named release_X.Y')
+    parser.add_argument('--database', help='layout database the built views were written from; '
+                                           'a view older than it is stale')
     arguments = parser.parse_args()
 
     design = arguments.design
-    differences = []
-    counts = []
+    files = [f'{design}.lef', f'{design}_pin_order.txt', f'{design}_macros.txt']
+    releases = [release_name(folder) for folder in arguments.reference]
+    failures = []
     try:
-        file = f'{design}.lef'
-        built = read_lef(os.path.join(arguments.built, file))
-        reference = read_lef(os.path.join(arguments.reference, file))
-        if built['scale'] != reference['scale']:
-            raise ViewError(f'{file}: DATABASE MICRONS {built["scale"]}, release 1.0 has {reference["scale"]}')
-        compare_lef(file, built, reference, differences)
-        counts.append(f'{len(reference["pins"])} pins')
+        if arguments.database:
+            problems = out_of_date(arguments.built, files, arguments.database)
+            if problems:
+                for line in problems:
+                    print(f'  {line}')
+                views = 'view' if len(problems) == 1 else 'views'
+                print(f'FAIL  {NAME}: {design} not compared, {len(problems)} built {views} '
+                      f'missing or older than {arguments.database}')
+                return 1
 
-        file = f'{design}_pin_order.txt'
-        built_heading, built_slots = pin_order(os.path.join(arguments.built, file))
-        reference_heading, reference_slots = pin_order(os.path.join(arguments.reference, file))
-        compare_headings(file, built_heading, reference_heading, differences)
-        compare_keyed(file, built_slots, reference_slots, 'place', differences)
-        counts.append(f'{len(reference_slots)} pin shapes in order')
-
-        file = f'{design}_macros.txt'
-        built_heading, built_macros, built_keepout = macro_placement(os.path.join(arguments.built, file))
-        reference_heading, reference_macros, reference_keepout = \
-            macro_placement(os.path.join(arguments.reference, file))
-        compare_headings(file, built_heading, reference_heading, differences)
-        compare_keyed(file, built_macros, reference_macros, 'macro', differences)
-        for row in sorted((built_keepout - reference_keepout).elements()):
-            differences.append(f'{file}: {" ".join(row)} is not in release 1.0')
-        for row in sorted((reference_keepout - built_keepout).elements()):
-            differences.append(f'{file}: {" ".join(row)} of release 1.0 is missing')
-        counts.append(f'{len(reference_macros)} macros and {sum(reference_keepout.values())} keep-out shapes')
+        built = read_views(arguments.built, design)
+        for folder, release in zip(arguments.reference, releases):
+            differences = compare_views(design, built, read_views(folder, design), release)
+            for line in differences:
+                print(f'  {line}')
+            if differences:
+                places = 'place' if len(differences) == 1 else 'places'
+                failures.append(f'from {release} in {len(differences)} {places}')
     except (ViewError, OSError) as error:
         print(f'FAIL  {NAME}: {error}')
         return 1
 
-    for line in differences:
-        print(f'  {line}')
-    if differences:
-        places = 'place' if len(differences) == 1 else 'places'
-        print(f'FAIL  {NAME}: {design} differs from release 1.0 in {len(differences)} {places}')
+    if failures:
+        print(f'FAIL  {NAME}: {design} differs {joined(failures)}')
         return 1
-    print(f'PASS  {NAME}: {design} equals release 1.0 in outline, {", ".join(counts)}')
+    print(f'PASS  {NAME}: {design} equals {joined(releases)} in outline, {counts(built)}')
     return 0
 
 
