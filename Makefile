@@ -10,7 +10,7 @@ CONFIG  := signoff/mau.toml
 THREADS ?= 8
 
 .PHONY: all cases model-test bench mutants check-cases synth floorplan pdn place \
-        early check-floorplan ci signoff signoff-eco own-checks handoff clean
+        early check-floorplan ci signoff signoff-metal own-checks handoff clean
 
 all: place
 
@@ -46,6 +46,7 @@ mutants:
 include flow/flow.mk
 -include flow/backend.mk
 include eco/eco.mk
+include metal_eco/metal_eco.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
@@ -77,39 +78,45 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	exit $$failed
 
-# The hand-off views come first, because sign-off compares the committed
-# ones with them, and their outline, pins and macros must equal release 1.0.
-# The drop by layer reads the sign-off run's instance power and drop.
+# Release 1.2 is signed off on its two metal-only layouts. Release 1.1's
+# layouts are built first as their start: mau by make final, and the late
+# change by make eco-final on mau's final database.
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory check-release || status=1; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory ir-layers IR_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-rtl && \
+	$(MAKE) --no-print-directory eco-final ECO_START=$(FINAL_DB) || exit 1; \
+	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau || status=1; \
+	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau_eco || status=1; \
 	exit $$status
 
-# The late change is made on the frozen final layout, and signed off with
-# the same own checks on its own final layout.
-ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
+# One configuration of release 1.2: its layout, its hand-off views, which
+# must equal releases 1.0 and 1.1 in outline, pins and macros, the sign-off
+# run, and every own check on its layout and RTL. The drop by layer reads
+# the sign-off run's instance power and drop.
+METAL_FINAL_DB := $(METAL_RESULTS)/6_final.odb
+METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
 
-signoff-eco:
-	$(MAKE) --no-print-directory eco-rtl
-	$(MAKE) --no-print-directory eco-final ECO_START=$(FINAL_DB)
+signoff-metal:
+	$(MAKE) --no-print-directory metal-synth
+	$(MAKE) --no-print-directory metal-final
 	status=0; \
-	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=mau_eco HANDOFF_DB=$(ECO_FINAL_DB) \
-	  HANDOFF_DIR=$(ECO_FLOW)/handoff/mau_eco || status=1; \
-	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=mau_eco \
-	  RELEASE_BUILT=$(ECO_FLOW)/handoff/mau_eco || status=1; \
-	$(SIGNOFF) run signoff/mau_eco.toml -D eco=$(ECO_FLOW) -D frozen=$(FLOW_BUILD) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(ECO_FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(ECO_BUILD)/rtl || status=1; \
-	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(ECO_FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(ECO_FINAL_DB) \
-	  CLOCK_REPORT=$(ECO_REPORTS)/6_final_clock.rpt || status=1; \
-	$(MAKE) --no-print-directory ir-layers IR_DB=$(ECO_FINAL_DB) IR_SIGNOFF=build/signoff/mau_eco \
-	  IR_OUT=build/ir_layers_eco || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=$(METAL_DESIGN) HANDOFF_DB=$(METAL_FINAL_DB) \
+	  HANDOFF_DIR=$(METAL_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=$(METAL_DESIGN) RELEASE_BUILT=$(METAL_HANDOFF) \
+	  RELEASE_DB=$(METAL_FINAL_DB) || status=1; \
+	$(SIGNOFF) run signoff/$(METAL_DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(METAL_FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(METAL_BUILD)/rtl || status=1; \
+	$(MAKE) --no-print-directory bank-gate GATE_RTL=$(METAL_BUILD)/rtl || status=1; \
+	$(MAKE) --no-print-directory macro-window GATE_RTL=$(METAL_BUILD)/rtl || status=1; \
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(METAL_FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory utilization || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(METAL_FINAL_DB) \
+	  CLOCK_REPORT=$(METAL_REPORTS)/6_final_clock.rpt || status=1; \
+	$(MAKE) --no-print-directory testmode-rtl TESTMODE_RTL=$(METAL_BUILD)/rtl || status=1; \
+	$(MAKE) --no-print-directory testmode-gates TESTMODE_DB=$(METAL_FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory ir-layers IR_DB=$(METAL_FINAL_DB) IR_SIGNOFF=build/signoff/$(METAL_DESIGN) \
+	  IR_OUT=build/ir_layers_$(METAL_DESIGN) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

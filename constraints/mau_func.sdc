@@ -23,6 +23,8 @@ set_clock_uncertainty -hold  8   [get_clocks pclk]
 # --------------------------------------------------------------------------
 
 # Functional mode: the reset synchronizers are in use and scan_out is 0.
+# test_mode is a static level, held here at 0, so every macro enable passes
+# its test-mode gate and is timed to the macro pin.
 set_case_analysis 0 [get_ports test_mode]
 
 # Functional mode: every scan flop captures D and every clock gate follows

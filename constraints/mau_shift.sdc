@@ -24,6 +24,8 @@ set_clock_uncertainty -hold  8   [get_clocks pclk]
 
 # Test mode: the reset synchronizers are bypassed, so the tester drives
 # rst_n and presetn as synchronous resets, and scan_out follows the chains.
+# test_mode is a static level, held here at 1, so every macro enable is a
+# constant 0 after its test-mode gate and has no timing path.
 set_case_analysis 1 [get_ports test_mode]
 
 # Shift: every scan flop captures SI and every clock gate is open.

@@ -403,3 +403,106 @@ The findings are listed below.
      - Declaration moved ahead of its use. Sections 8.1 and 9 reworded (the
        register stays at 0, the output holds until the next access).
      - ``make reset-xprop`` compiles the RTL in Icarus again and passes.
+
+1.3 Test-mode enables
+---------------------
+
+The test-mode gates of release 1.2 at the macro enables (Backing-MAU
+interface specification, section 7.4) were tested in the same way, with
+only the requirements, the specification and the change at hand. The cases
+covered ``test_mode`` rising during a read and during a write, a shift with
+every enable flop set, a capture after a shift, leaving test mode and the
+first command after the reset, a reset held in test mode, the read grant of
+``mau_eco`` in test mode and the word left on each macro output. The gate
+holds every enable at 0 in shift and capture, the exit of section 7.4 clears
+every enable flop before ``test_mode`` falls, and functional mode is
+unchanged. The findings are listed below.
+
+.. list-table:: Test-mode enable review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``test_mode`` falls with ``rst_n`` high after a shift that set the
+       enable flops, or ``scan_en`` rises while ``test_mode`` is 0. The
+       scanned enables then reach the macro pins at the next edge, and a
+       read or write of any row follows, so in ``mau_eco`` a party that
+       controls ``test_mode`` can still read or write a foreign bank word.
+     - High
+     - Section 7.4 gives the entry and exit steps, states that the bank
+       contents and the read grant hold only if they are kept, and requires
+       ``test_mode`` and ``scan_en`` to be driven by trusted logic. An RTL
+       fix (two unscanned flops that hold the enables off and assert the
+       core reset for two edges after ``test_mode`` falls) needs new flops,
+       which a metal-only change cannot place, and is left for a release
+       with new base layers.
+     - Open in the design. The test-mode bench follows the steps and
+       checks the bank contents after them.
+   * - T2
+     - Section 8.1 counted at most 16 exposed operand words, but the chains
+       also read each operand bank's write data register, ``rsp_data`` and
+       the data registers of the load engine, the store and the array.
+     - Medium
+     - Sections 7.4 and 8.1 list every exposed register and give the
+       software sequence that leaves only public words in them. A
+       ``test_mode`` term on the read register's load select was not made,
+       for the same reason as T1.
+     - Open. No run maps ``scan_out`` to registers.
+   * - T3
+     - Section 7.4 called the word on each macro output held through test
+       mode, but every edge that reaches a macro in test mode is a disabled
+       edge, which may leave the output undefined (the kit's model gives X).
+     - Medium
+     - Section 7.4 states that the word holds until the first such edge and
+       is undefined from then on, and that reads in test mode return it.
+       Section 9 qualifies its claims with ``test_mode`` at 0.
+     - The test-mode bench accepts the held word or any word that the
+       bench did not write, and fails on any other bank word.
+   * - T4
+     - The entry rule allowed ``test_mode`` to rise 2 cycles after ``rst_n``
+       fell, while an enable registered at the second edge was still set.
+     - Medium
+     - Section 7.4 allows a change from the third edge after ``rst_n``
+       falls, or after 2 edges of direct reset in test mode.
+     - The test-mode bench enters and leaves test mode by these steps.
+   * - T5
+     - Section 7.4 said that test mode with ``scan_en`` low runs as
+       functional mode.
+     - Low
+     - It now says so except that no macro is enabled.
+     - No run needed.
+   * - T6
+     - Section 9 said that a bank write registered at the edge at which the
+       reset asserts is cancelled, which holds for operand banks only, and
+       named the pins after the gate as the clock gates' enables.
+     - Low
+     - Section 9 reworded.
+     - No run needed.
+   * - T7
+     - The software sequence of section 8.1 did not say that both writes go
+       to the same row in succession and that no cancelled write may follow.
+     - Low
+     - Section 8.1 reworded.
+     - No run needed.
+   * - T8
+     - The patch realigned every port connection of the working bank
+       instances, and its comment said that the output holds the last word
+       read.
+     - Low
+     - The patch adds one line for each connection, and the comment was
+       corrected.
+     - The patch applies to both configurations without fuzz in
+       ``make metal-rtl``.
+   * - T9
+     - ``test_mode`` now reaches 24 macro pins across the core, and stuck-at
+       faults on the new gates cannot be tested by scan.
+     - Low
+     - The metal change feeds each cluster's inverter from the nearer of
+       the two buffered ``test_mode`` nets. Section 7.4 states how the
+       memories are tested.
+     - The sign-off slew and capacitance checks of each mode.

@@ -355,32 +355,40 @@ Chain       Clock  Flops         Scan input             Scan output             
 The test controls are used in this order (interface specification,
 section 7.4):
 
-1. ``test_mode`` is set to 1 and held as a static level for the whole test.
+1. ``rst_n`` and ``presetn`` are asserted for at least 3 clk edges, which
+   clears every macro enable flop.
+2. ``test_mode`` is set to 1 and held as a static level for the whole test.
    It bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` act
-   directly, and it opens the ``scan_out`` gates.
-2. ``rst_n`` and ``presetn`` are held high while the chains shift.
+   directly, it opens the ``scan_out`` gates, and it holds every macro
+   enable at 0. The resets are then released and held high while the
+   chains shift.
 3. ``scan_en`` at 1 shifts. Every scan flop takes its scan input and every
    clock gate is open. Each clock shifts at 100 MHz at most. No chain crosses
    between the clocks, and the simulation shifted the ``clk`` chains and the
    ``pclk`` chain apart, each with the other clock held low.
 4. ``scan_en`` at 0 with ``test_mode`` at 1 captures. Capture is not a
    sign-off mode, and its timing was not checked.
-5. ``test_mode`` returns to 0 for functional use, and ``scan_out`` is then 0.
+5. To end the test, ``scan_en`` is held at 0 and ``rst_n`` and ``presetn``
+   are asserted for at least 2 clk edges while ``test_mode`` is still 1.
+6. ``test_mode`` returns to 0 with both resets low, and the resets are held
+   for their minimum lengths from then on. ``scan_out`` is then 0.
 
-``scan_en`` reaches every scan flop and clock gate without a ``test_mode``
-term, so the core must hold it at 0 whenever ``test_mode`` is 0. Bank words
-survive ``rst_n`` and can be captured and shifted out in test mode, so in
-``mau_eco`` the core raises ``test_mode`` only while no operand bank holds
-data that must stay private to its thread (interface specification,
-sections 7.4 and 8.1).
+From release 1.2 no macro is enabled while ``test_mode`` is 1, so the
+operand and working banks keep their contents through a test that follows
+these steps, and the core need not load them again. A capture can still
+load the word on a bank's macro output, which is the word of its last
+access or an undefined word, and the chains read every register that holds
+bank data, such as ``rsp_data`` and each operand bank's write data register.
+The gates hold only while ``test_mode`` is 1. If ``test_mode`` falls without
+step 5, or ``scan_en`` rises while ``test_mode`` is 0, the scanned enables
+reach the macros and any bank word can be read or written. The core must
+therefore drive ``test_mode`` and ``scan_en`` from logic that keeps these
+steps and that no untrusted party can reach, and in ``mau_eco`` it raises
+``test_mode`` only after the software sequence of interface specification,
+section 8.1, if bank words must stay private to their threads.
 
-From release 1.1 the macro clocks run through clock gates, which are all
-open while ``scan_en`` is 1. A shift cycle that sets a macro's enable and
-write enable together then writes a word, so the core loads the operand
-banks again after a test. A capture can also leave an operand bank's read
-register holding a scanned value, so ``rst_n`` must be asserted for its
-minimum length after the test and before functional use (interface
-specification, section 9).
+Up to release 1.1 the macro pins followed the shifted flops, so a shift
+could write any bank, and the core had to load the banks again after a test.
 
 9. Resets
 =========

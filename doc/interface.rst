@@ -396,7 +396,8 @@ their minimum lengths, the unit is in its reset state once both are released.
 
 With ``test_mode`` high the reset synchronizers are bypassed, and ``rst_n``
 and ``presetn`` act directly. With ``scan_en`` low, test mode runs as
-functional mode. ``scan_out`` is 0 whenever ``test_mode`` is 0.
+functional mode, except that no macro is enabled (below). ``scan_out`` is 0
+whenever ``test_mode`` is 0.
 
 ``scan_en`` drives the scan enable of all scan flops and clock gates with no
 ``test_mode`` term. While it is high, all clock gates are enabled and each
@@ -404,13 +405,76 @@ flop except the synchronizers takes the value of its predecessor in the
 chain, in functional mode as well. ``scan_en`` must therefore be held at 0
 whenever ``test_mode`` is 0.
 
-The chains set and read all flip-flops except the synchronizers, the read
-registers of the operand banks included. The banks keep their contents
-through ``rst_n``, so a capture in test mode can load any bank word into a
-read register and shift it out on ``scan_out``. In shift, however, the macro
-pins follow the shifted flops, and a shift cycle that sets an enable and a
-write enable together writes a word, so the operand and working banks must
-be loaded again after test mode.
+The chains set and read all flip-flops except the synchronizers. Among them
+are the read registers and write data registers of the operand banks, the
+result return registers (``rsp_data``) and the data registers of the load
+engine, the store and the array, so a shift after functional use reads out
+the words that these registers hold.
+
+While ``test_mode`` is 1, no macro is enabled in either configuration.
+``ce_in`` of every operand bank and ``ren_in`` and ``wen_in`` of every
+working bank are held at 0, in shift and in capture, whatever the flops that
+drive them hold. The banks therefore keep their contents through test mode,
+and the shifted flops can neither write nor read a bank. The term is a gate
+on each enable pin with ``test_mode`` as its side input, from release 1.2
+on. Up to release 1.1 the macro pins followed the shifted flops, and a
+shift cycle could write any bank.
+
+The macro clocks still run in test mode, because the clock gates take
+their enables ahead of the ``test_mode`` gate and are all open in shift. Each
+macro output holds the word of the bank's last access until the first edge
+that reaches the macro in test mode. From that edge on it is undefined,
+because an edge with the port disabled may leave the output undefined
+(section 9). The macro models of this project keep the word, and the kit's
+model of the operand bank macro gives X. The word of the last access is
+given below for each bank.
+
+=============================== ==============================================
+Bank                            Word on the macro output after the last access
+=============================== ==============================================
+Operand bank 0 to 15            The row of its last access: the word read, or
+                                for a write, the row's word before the write
+Working banks A, B, N and T     The word of its last read. Writes leave the
+                                output unchanged
+=============================== ==============================================
+
+A capture can load that word, an undefined word, or values computed from
+them into flops and shift them out on ``scan_out``. No other bank word
+reaches a flop in test mode. A command issued in test mode with ``scan_en``
+low runs as in functional mode, except that its bank reads return the word
+on the macro output and its bank writes are lost.
+
+A bank access whose enable reaches the macro in the cycle in which
+``test_mode`` changes can be lost, made, or leave the addressed row
+undefined. ``test_mode`` must therefore change only while every enable flop
+is clear, which is from the third rising clk edge after ``rst_n`` falls in
+functional mode (section 7.1) or after 2 clk edges with ``rst_n`` low in
+test mode. Test mode is entered and left as follows:
+
+1. Assert ``rst_n`` and ``presetn`` and hold them for at least 3 clk edges.
+2. Raise ``test_mode``, with ``scan_en`` still 0. The resets can then be
+   released for the test.
+3. To leave, hold ``scan_en`` at 0 and assert ``rst_n`` and ``presetn`` for
+   at least 2 clk edges while ``test_mode`` is still 1. The reset acts
+   directly and clears the shifted control flops.
+4. Lower ``test_mode`` with both resets still low.
+5. Hold the resets for the minimum lengths of sections 7.1 and 7.2 from then
+   on, and release them.
+
+The banks then hold the words that they held when test mode began. The gate
+protects the banks only while ``test_mode`` is 1. If ``test_mode`` falls
+without step 3, or ``scan_en`` rises while ``test_mode`` is 0, the enable
+flops reach the macro pins at the next edge with whatever the chains loaded
+into them, and a read or a write of any row of any bank can follow. The
+bank contents after test mode, and the read grant of section 8.1, hold only
+if these steps are kept, so ``test_mode`` and ``scan_en`` must be driven by
+logic that keeps them and that no untrusted party can reach.
+
+With the enables held at 0, no scan pattern can write or read a macro. The
+memories and the paths from their outputs are tested by functional patterns
+with ``test_mode`` at 0 (port writes, READ commands and arithmetic), and
+automatic test pattern generation must treat the macro outputs as unknown.
+Stuck-at faults on the gates themselves cannot be tested by scan.
 
 8. Late change
 ==============
@@ -443,12 +507,23 @@ hand-over, every wait of section 4.3 and the cycle counts of section 5 are
 those of ``mau`` whatever the grants and the operand values.
 
 The grant is formed from register state and has no test-mode term. With
-``scan_en`` low it applies in test mode as well. The scan chains, however, set
-and read all flip-flops, the read enables and the grant terms included, and a
-capture can load any word of any bank into a read register and shift it out on
-``scan_out`` (section 7.4). The grant therefore protects the bank contents in
-functional mode only, and ``test_mode`` must be raised only while no operand
-bank holds data that must stay private to its thread.
+``scan_en`` low it applies in test mode as well. In test mode no bank is
+accessed (section 7.4), so a capture can load into a read register only the
+word on its bank's macro output, which is the word of the bank's last access
+or an undefined word, and shift it out on ``scan_out``. The word of the last
+access is always a word of the bank's owner, but it is left there whichever
+context made the access, granted or not. The chains also read every
+register that holds bank data after functional use (section 7.4): the write
+data register of each operand bank, which holds the last word written to
+it, ``rsp_data``, and the data registers of the load engine, the store and
+the array, which hold words of the last operation.
+
+Software that needs no private word to be exposed makes, as its last
+activity before test mode, an operation and a READ on public operands only,
+and then, for each thread, writes a public word to the same row of each of
+its two banks twice in succession. No store, load or reset-cancelled port
+write may follow, since a cancelled write still reads its row. The grant and
+the bank contents hold in test mode only under the rules of section 7.4.
 
 8.2 Requesting context
 ----------------------
@@ -572,18 +647,20 @@ APB reset during the load              No effect of its own. A CTX_ENABLE
 Every clock pin of a memory macro is driven through a clock gate of its own,
 which passes an edge only in a cycle in which that pin's port is used. The
 macro then draws no clock power in its idle cycles. The enables are listed
-below. Each settles within the cycle before the edge that it enables (all
-but ``wen_in`` of the accumulator bank are register outputs), and the gate
-latches it while the clock is low, so the gate and the macro see the same
-value at that edge.
+below. Each is taken ahead of the ``test_mode`` gate of section 7.4 and
+settles within the cycle before the edge that it enables (all but the write
+enable of the accumulator bank are register outputs). The gate latches it
+while the clock is low, so while ``test_mode`` is 0 the gate and the macro
+see the same value at that edge.
 
 ====================== ====== ==============================================
 Macro                  Pin    Gate enabled in a cycle with
 ====================== ====== ==============================================
-``fakeram7_128x64``    clk    ``ce_in`` high (a store, load read or port
-                              write of the bank in the cycle before)
-``fakeregfile_128x64`` rclk   ``ren_in`` high
-``fakeregfile_128x64`` wclk   ``wen_in`` high
+``fakeram7_128x64``    clk    The bank's enable register high (a store,
+                              load read or port write of the bank in the
+                              cycle before), which drives ``ce_in``
+``fakeregfile_128x64`` rclk   The read enable that drives ``ren_in`` high
+``fakeregfile_128x64`` wclk   The write enable that drives ``wen_in`` high
 ====================== ====== ==============================================
 
 A gated edge leaves the macro contents as an edge with the port disabled
@@ -592,8 +669,8 @@ them undefined. The design takes read data only at the edge after an enabled
 read edge. An operand bank's read register loads the macro output in the
 cycle after ``ce_in`` with ``we_in`` low, and the array takes a working bank's
 ``rdata_out`` only in its fetch cycle, which follows the edge with
-``ren_in`` high. No register of the design can therefore tell a gated edge
-from a disabled one.
+``ren_in`` high. While ``test_mode`` is 0, no register of the design can
+therefore tell a gated edge from a disabled one.
 
 Two register groups of each operand bank are gated as well. The row
 register that drives ``addr_in`` is clocked only in a cycle with a store,
@@ -604,11 +681,14 @@ clears it before the first access. In functional mode its value in every
 cycle is the one it has without the gate.
 
 With ``scan_en`` high every gate is enabled, so in shift the macros are
-clocked in every cycle, and the macro pins follow the shifted flops. In a
-capture cycle each gate follows its enable (section 7.4), so a read register
-whose enables are low keeps its scanned value where an ungated one would
-clear. A core reset must therefore follow test mode before functional use. A core reset that
-is asserted during an access clears ``ce_in``, ``ren_in`` and ``wen_in``
-with the rest of the core state, and the gates close from the next edge. A
-bank write registered at the edge at which the reset asserts is cancelled as
-section 7.1 gives.
+clocked in every cycle. Their ports stay disabled, because ``ce_in``,
+``ren_in`` and ``wen_in`` pass a gate that holds them at 0 while
+``test_mode`` is 1 (section 7.4). The clock gates take their enables ahead
+of that gate. In a capture cycle each gate follows its enable, so a read
+register whose enables are low keeps its scanned value where an ungated one
+would clear. Test mode must therefore end with the reset of section 7.4,
+asserted while ``test_mode`` is still 1. A core reset that is asserted
+during an access clears ``ce_in``, ``ren_in`` and ``wen_in`` with the rest
+of the core state, and the gates close from the next edge. An operand bank
+write registered at the edge at which the reset asserts is cancelled as
+section 7.1 gives. A working bank write registered at that edge is made.

@@ -391,3 +391,15 @@ the grant's logic unchanged. The bench of release 1.0 passes on it
 unchanged. The whole sign-off runs of release 1.1 (signoff-27 on route-12
 and signoff-31 on route-14 of its release run) called for no further RTL
 change.
+
+Review rows G2 and G3 (Plan review findings, section 1.2) gave the reason
+for the RTL change of release 1.2. In shift the macro pins followed the
+shifted flops, so a shift cycle could write any bank, and a capture could
+load any bank word into a read register and shift it out, past the read
+grant of ``mau_eco``. Release 1.2 holds every macro enable low while
+``test_mode`` is 1 (interface specification, section 7.4). The change is
+metal_eco/rtl.patch on the RTL of release 1.1, which stays as it is in rtl/
+so that the layouts of release 1.1 are rebuilt from it byte for byte. For
+``mau_eco`` the patch is applied after eco/rtl.patch. The layout takes the
+change as a metal-only ECO on the final layouts of release 1.1, from the
+spare cells (Release 1.2 metal change).

@@ -4,12 +4,16 @@
 # ==========================================================================
 
 include  = ["signoff/mau.limits.toml", "signoff/mau_common.toml"]
-design  = "design.json"
+design   = "build/metal/mau/design.json"
 patience = 4
 
+# Release 1.2 is a metal-only change on the final layout of release 1.1.
+# make metal-rtl writes the design file, which names release 1.1's RTL with
+# the test-mode patch, and make metal-final the changed layout.
+
 [vars]
-flow  = "build/flow"
-final = "6_final"
+flow         = "build/flow"
+metal        = "build/metal/mau"
 power_corner = "TT"
 
 # --------------------------------------------------------------------------
@@ -17,9 +21,9 @@ power_corner = "TT"
 # --------------------------------------------------------------------------
 
 [files]
-synth = "$flow/mau/1_synth.v"
-odb   = "$flow/mau/$final.odb"
-gds   = "$flow/mau/6_final.gds"
+synth = "$metal/flow/mau/1_synth.v"
+odb   = "$metal/layout/mau/6_final.odb"
+gds   = "$metal/layout/mau/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -28,20 +32,49 @@ gds   = "$flow/mau/6_final.gds"
 # Written by make handoff and committed by make handoff-views
 [[rebuilt]]
 committed = "views/mau/mau.lef"
-built     = "$flow/handoff/mau/mau.lef"
+built     = "$metal/layout/handoff/mau/mau.lef"
 
 [[rebuilt]]
 committed = "views/mau/mau_*.lib"
-built     = "$flow/handoff/mau/mau_*.lib"
+built     = "$metal/layout/handoff/mau/mau_*.lib"
 
 [[rebuilt]]
 committed = "views/mau/mau_pin_order.txt"
-built     = "$flow/handoff/mau/mau_pin_order.txt"
+built     = "$metal/layout/handoff/mau/mau_pin_order.txt"
 
 
 # --------------------------------------------------------------------------
-# Goals of release 1.1
+# Frozen layout
 # --------------------------------------------------------------------------
+
+# Every cell of release 1.1, spares and fill included, keeps its master,
+# place and orientation. The router takes up every signal wire and lays it
+# again along the kept guides, so only the layers above M7 stay whole.
+[frozen]
+start  = "$flow/mau/6_final.odb"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V8"]
+reason = "release 1.2 is a metal-only change on release 1.1: spare gates on the macro enables and rail feeds in the channel between banks 2 and 3"
+
+# --------------------------------------------------------------------------
+# Goals of release 1.2
+# --------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # The SRAM clock gates take the workload's power at TT from 97.7 mW to
 # about 54 mW. The block keeps 2.0% of static drop on each rail, so that the

@@ -1,0 +1,395 @@
+# ==========================================================================
+# metal_layout.tcl
+# Test-mode enable gates and rail feeds in metal
+# ==========================================================================
+
+set root     $::env(MAU_ROOT)
+set results  $::env(MAU_RESULTS)
+set reports  $::env(MAU_REPORTS)
+set start    $::env(ECO_START)
+
+# --------------------------------------------------------------------------
+# Corners and start layout
+# --------------------------------------------------------------------------
+
+source $root/flow/corners.tcl
+
+read_db $start
+
+setup_back_end
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+file delete {*}[glob -nocomplain $reports/5_metal_*]
+set timing_report $reports/5_metal_timing.rpt
+
+proc report_corners {label} {
+  global timing_report
+  foreach corner {slow fast} {
+    set line [format "%-12s %-5s setup WNS %8.1f  hold WNS %8.1f" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+    puts $line
+    set file [open $timing_report a]
+    puts $file $line
+    close $file
+  }
+}
+
+proc read_constraints {spef} {
+  global root
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/mau_flow.sdc
+  set_propagated_clock [all_clocks]
+}
+
+read_constraints [file rootname $start].spef
+report_corners "start"
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+}
+
+# --------------------------------------------------------------------------
+# Spare clusters
+# --------------------------------------------------------------------------
+
+# A spare is free while every input sits on its cluster's tie net and its
+# output is open. The late change of mau_eco took some of them already.
+proc free_spares {cluster master} {
+  set block [ord::get_db_block]
+  set free {}
+  for {set index 0} {$index < 12} {incr index} {
+    set inst [$block findInst spare_${cluster}_$index]
+    if {$inst eq "NULL"} {
+      error "metal: spare_${cluster}_$index is not in the layout"
+    }
+    if {[[$inst getMaster] getName] ne $master} continue
+    set open 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set open 0
+      }
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${cluster}_low")} {
+        set open 0
+      }
+    }
+    if {$open} {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+
+set clusters {channel_0 channel_1 channel_2 channel_3 channel_4 channel_5 channel_6 channel_7 load_store control}
+set spare_masters {
+  AND2x2_ASAP7_75t_L AND4x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AO21x1_ASAP7_75t_L
+}
+proc spare_table {} {
+  global clusters spare_masters
+  set table [dict create]
+  foreach cluster $clusters {
+    foreach master $spare_masters {
+      dict set table $cluster $master [llength [free_spares $cluster $master]]
+    }
+  }
+  return $table
+}
+set spares_before [spare_table]
+
+# --------------------------------------------------------------------------
+# Enable gates
+# --------------------------------------------------------------------------
+
+# Each pin is gated in the cluster beside its driver, so that the AND2
+# sits on the existing route. Operand banks pair up in the channel between
+# them, and the working banks use the east channel clusters and the one at
+# the load engine.
+set gates {
+  {g_bank[0].u_bank/u_macro  ce_in  channel_0}
+  {g_bank[1].u_bank/u_macro  ce_in  channel_0}
+  {g_bank[2].u_bank/u_macro  ce_in  channel_4}
+  {g_bank[3].u_bank/u_macro  ce_in  channel_4}
+  {g_bank[4].u_bank/u_macro  ce_in  channel_5}
+  {g_bank[5].u_bank/u_macro  ce_in  channel_5}
+  {g_bank[6].u_bank/u_macro  ce_in  channel_6}
+  {g_bank[7].u_bank/u_macro  ce_in  channel_6}
+  {g_bank[8].u_bank/u_macro  ce_in  channel_7}
+  {g_bank[9].u_bank/u_macro  ce_in  channel_7}
+  {g_bank[10].u_bank/u_macro ce_in  channel_1}
+  {g_bank[11].u_bank/u_macro ce_in  channel_1}
+  {g_bank[12].u_bank/u_macro ce_in  channel_2}
+  {g_bank[13].u_bank/u_macro ce_in  channel_2}
+  {g_bank[14].u_bank/u_macro ce_in  channel_3}
+  {g_bank[15].u_bank/u_macro ce_in  channel_3}
+  {u_working_a/u_macro       ren_in load_store}
+  {u_working_a/u_macro       wen_in load_store}
+  {u_working_b/u_macro       ren_in channel_1}
+  {u_working_b/u_macro       wen_in channel_1}
+  {u_working_n/u_macro       ren_in channel_4}
+  {u_working_n/u_macro       wen_in channel_4}
+  {u_working_t/u_macro       ren_in channel_3}
+  {u_working_t/u_macro       wen_in channel_3}
+}
+
+# test_mode reaches the core on two buffered nets, one from the port buffer
+# along the north edge and one from the buffer that feeds the reset
+# synchronizers. Each cluster's inverter joins the net whose driver is
+# nearest.
+set test_mode_nets {}
+foreach driver {input6256 wire704} {
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} {
+    error "metal: test_mode buffer $driver is not in the layout"
+  }
+  set net [[$inst findITerm Y] getNet]
+  lappend test_mode_nets [list $net {*}[$inst getLocation]]
+}
+foreach item $test_mode_nets {
+  set net [lindex $item 0]
+  for {set level 0} {$level < 4 && ![llength [$net getBTerms]]} {incr level} {
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {[lmap bterm [$net getBTerms] {$bterm getName}] ne "test_mode"} {
+    error "metal: [[lindex $item 0] getName] is not buffered from the test_mode port"
+  }
+}
+
+proc cluster_center {cluster} {
+  set block [ord::get_db_block]
+  set box [[$block findInst spare_${cluster}_0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc nearest_test_mode {cluster} {
+  global test_mode_nets
+  lassign [cluster_center $cluster] x y
+  set best ""
+  set best_distance 0
+  foreach item $test_mode_nets {
+    lassign $item net net_x net_y
+    set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A spare keeps its place and leaves its tie net. Spares and tie nets are
+# do-not-touch, which odb enforces on each connection.
+proc release {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
+  }
+}
+
+set used {}
+set changed_nets [dict create]
+set inverted [dict create]
+set gate_report {}
+
+# The route stage's reserve, so that new global routes keep out of full
+# gcells
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+foreach gate $gates {
+  lassign $gate macro_name pin cluster
+  set macro_name [string map {[ \\[ ] \\]} $macro_name]
+  set macro [$block findInst $macro_name]
+  if {$macro eq "NULL"} {
+    error "metal: macro $macro_name is not in the layout"
+  }
+  set macro_pin [$macro findITerm $pin]
+  set enable [$macro_pin getNet]
+  if {$enable eq "NULL"} {
+    error "metal: $macro_name/$pin is unconnected"
+  }
+  set tie [$block findNet spare_${cluster}_low]
+
+  # One inverter a cluster gives test_mode low-active
+  if {![dict exists $inverted $cluster]} {
+    set inverters [free_spares $cluster INVx1_ASAP7_75t_L]
+    if {![llength $inverters]} {
+      error "metal: no free inverter in cluster $cluster"
+    }
+    set inverter [lindex $inverters 0]
+    set test_mode [nearest_test_mode $cluster]
+    set test_mode_n [odb::dbNet_create $block ${cluster}_test_mode_n]
+    release $inverter
+    [$inverter findITerm A] connect $test_mode
+    [$inverter findITerm Y] connect $test_mode_n
+    dict set inverted $cluster $test_mode_n
+    dict set changed_nets [$test_mode getName] 1
+    dict set changed_nets [$test_mode_n getName] 1
+    dict set changed_nets [$tie getName] 1
+    lappend used [list [$inverter getName] INVx1_ASAP7_75t_L $cluster "test_mode from [$test_mode getName]"]
+  }
+
+  set ands [free_spares $cluster AND2x2_ASAP7_75t_L]
+  if {![llength $ands]} {
+    error "metal: no free AND2 in cluster $cluster for $macro_name/$pin"
+  }
+  set gate_cell [lindex $ands 0]
+  set prefix [file dirname $macro_name]
+  set gated [odb::dbNet_create $block $prefix/${pin}_gated]
+  release $gate_cell
+  $macro_pin disconnect
+  [$gate_cell findITerm A] connect $enable
+  [$gate_cell findITerm B] connect [dict get $inverted $cluster]
+  [$gate_cell findITerm Y] connect $gated
+  $macro_pin connect $gated
+  dict set changed_nets [$enable getName] 1
+  dict set changed_nets [$gated getName] 1
+  dict set changed_nets [$tie getName] 1
+  lappend used [list [$gate_cell getName] AND2x2_ASAP7_75t_L $cluster "$macro_name/$pin"]
+}
+set spares_after [spare_table]
+puts "metal: [llength $used] spares used, [dict size $inverted] clusters"
+
+# --------------------------------------------------------------------------
+# Rail feeds
+# --------------------------------------------------------------------------
+
+set ::metal_eco_power_nets {}
+source $::env(METAL_POWER)
+foreach name $::metal_eco_power_nets {
+  dict set changed_nets $name 1
+}
+puts "metal: [llength $::metal_eco_power_nets] nets cross the new power shapes"
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/5_metal_congestion.rpt
+
+# The detailed router reads the kept wires of other nets as shorts and
+# routes every net that has guides on top of them, as the ECO stage of the
+# flow found. Every signal wire is therefore taken up and routed again
+# along the kept guides, and only M8, M9 and the cuts above M7 stay whole.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "metal: $rerouted signal nets unrouted"
+
+detailed_route \
+  -output_drc $reports/5_metal_drc.rpt \
+  -or_seed    7 \
+  -verbose    1
+
+set violations 0
+if {[file exists $reports/5_metal_drc.rpt]} {
+  set file [open $reports/5_metal_drc.rpt r]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+}
+puts "metal: $violations detailed route violations"
+
+# --------------------------------------------------------------------------
+# Extraction and timing
+# --------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database is written first
+# and extracted in a session of its own.
+write_db $results/5_eco.odb
+exec env ECO_DB=$results/5_eco.odb ECO_SPEF=$results/5_eco.spef \
+  openroad -exit -no_init -threads $::env(ECO_THREADS) $root/eco/eco_extract.tcl >@ stdout 2>@ stderr
+read_constraints $results/5_eco.spef
+report_corners "metal"
+
+# Each gated enable with its worst path at both corners
+set enable_pins [lmap gate $gates {get_pins [string map {[ \\[ ] \\]} [lindex $gate 0]]/[lindex $gate 1]}]
+set file [open $reports/5_metal_enables.rpt w]
+foreach corner {slow fast} {
+  foreach path {max min} {
+    puts $file "# $corner $path"
+    foreach pin $enable_pins {
+      set paths [find_timing_paths -to $pin -path_delay $path -scenes $corner]
+      set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}]
+      puts $file [format "%-36s %8s" [get_full_name $pin] $slack]
+    }
+  }
+}
+close $file
+report_checks -to $enable_pins -path_delay max -scenes slow -group_path_count 24 -format full_clock_expanded \
+  -fields {capacitance slew fanout} -digits 1 > $reports/5_metal_enable_paths.rpt
+
+# --------------------------------------------------------------------------
+# Change report
+# --------------------------------------------------------------------------
+
+set moved 0
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_cells $name] master orient x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$orient ne [$inst getOrient] || [list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
+
+set file [open $reports/5_metal_changes.rpt w]
+puts $file [format "%-40s %8d" "Spare cells used"          [llength $used]]
+puts $file [format "%-40s %8d" "Cells added"               $added]
+puts $file [format "%-40s %8d" "Cells removed"             $removed]
+puts $file [format "%-40s %8d" "Cells resized"             $resized]
+puts $file [format "%-40s %8d" "Cells moved"               $moved]
+puts $file [format "%-40s %8d" "Nets changed"              [dict size $changed_nets]]
+puts $file [format "%-40s %8d" "  crossing new power shapes" [llength $::metal_eco_power_nets]]
+puts $file [format "%-40s %8d" "Signal nets rerouted"      $rerouted]
+puts $file [format "%-40s %8d" "Router markers"            $violations]
+puts $file "\n# Spare cell, master, cluster, use"
+foreach item $used { puts $file [join $item "  "] }
+puts $file "\n# Free spares by cluster, before and after"
+puts $file [format "%-12s %s" "Cluster" [join [lmap master $spare_masters {format %-9s [string map {_ASAP7_75t_L ""} $master]}] " "]]
+foreach cluster $clusters {
+  set cells {}
+  foreach master $spare_masters {
+    lappend cells [format %-9s "[dict get $spares_before $cluster $master]>[dict get $spares_after $cluster $master]"]
+  }
+  puts $file [format "%-12s %s" $cluster [join $cells " "]]
+}
+close $file
+puts "metal: $added added, $removed removed, $resized resized, $moved moved, $violations router markers"
