@@ -56,6 +56,7 @@ early: place
 # --------------------------------------------------------------------------
 
 include scripts/checks.mk
+include tests/testmode/testmode.mk
 
 check-floorplan: place
 	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl

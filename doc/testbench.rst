@@ -406,3 +406,159 @@ writes at most, so the write decode is met in one sampling cycle near the
 end of the load, and no write changes another context's bit during the load.
 The delay is measured at one clock ratio (8 clk cycles to a pclk cycle), and
 the part has not been run on the netlist of late-1.
+
+10. Test mode
+=============
+
+``testmode_tb`` (tests/testmode/testmode_tb.sv) checks that the banks keep
+their contents through test mode and that no bank word other than the word of
+a bank's last access reaches ``rsp_data`` there, as section 7.4 of the
+Backing-MAU interface specification gives for release 1.2. It drives ``mau`` at its ports with the
+clocks of ``mau_tb``, instantiates it once as ``dut`` with no parameter
+override, and reads no signal inside it. Every command reads an own slot of
+its thread with all contexts enabled, so the bench runs unchanged on ``mau``
+and ``mau_eco``. Its words are drawn from ``+seed`` (1 by default), and a run
+takes 20 us of simulated time.
+
+10.1 Sequence
+-------------
+
+A run is made of the steps below.
+
+=============== ================================================================
+Step            Stimulus
+=============== ================================================================
+Fill            One random word at every port address 0 to 237 of every thread
+Arithmetic      ADD, SUB and MUL in each thread at n = 4 to 8, with A, B and N
+                in slots 4 to 6 and the results in slots 0 to 2, each result
+                read with READ
+Last accesses   In each thread a READ of a random slot and size, followed by
+                no port write, a write to an even or an odd word, one to each,
+                or two to the same odd word
+Entry           ``rst_n`` and ``presetn`` low, ``test_mode`` raised 8 clk
+                cycles later, and the resets released 70 ns and 50 ns after
+                that
+Test mode       CTX_ENABLE written, and in every thread a write to an even and
+                an odd word and a READ. Then seven loads of 1,000 shift cycles
+                with random ``scan_in``, each of the first six followed by an
+                8-cycle capture that offers a port write and a READ. After
+                load 2 the thread traffic again without a reset, and after
+                load 4 a reset in test mode and the thread traffic again
+Exit            ``scan_en`` low, ``rst_n`` and ``presetn`` low for 4 edges,
+                ``test_mode`` low, and the resets held 70 ns and 50 ns from
+                then
+Read-back       READ of words 0 to 32 of every slot of every thread
+=============== ================================================================
+
+The longest chain of the release 1.1 layout holds 771 flops, so a load of
+1,000 cycles replaces every scanned bit. After a shift the core state is
+random, so a word offered in the stretch after load 2 is withdrawn after 4
+edges and one offered in a capture after 1 edge if ``req_ready`` stays low.
+Entry waits 8 cycles, more than the 3 edges after which every enable flop is
+clear.
+
+10.2 Checks
+-----------
+
+The checks are listed below.
+
+======================== ========================================================
+Check                    Rule
+======================== ========================================================
+Exposed words            Each new value of ``rsp_data`` in test mode that the
+                         bench has put in a bank, before or during test mode,
+                         must be an allowed word
+Contents                 Every word of the read-back equals the bank model's
+                         word from before test mode
+Results before the test  READ words equal the bank model. ADD and SUB equal the
+                         sums of section 4.2 of the interface specification,
+                         and MUL is below 2N and congruent to A B R\ :sup:`-1`
+                         mod N
+Resets                   CTX_ENABLE reads 0 after each reset in and after test
+                         mode
+``scan_out``             0 while ``test_mode`` is 0
+======================== ========================================================
+
+The allowed words are the word of each operand bank's last access, which the
+bench derives by the table of section 7.4, and every word of A, B, N and the
+result of the last arithmetic command. The working banks hold words of that
+command, but which one the array read last cannot be told at the ports, so
+all of them are allowed. Any value that the bench has not put
+in a bank is accepted, zero included, because section 7.4 lets a disabled
+macro edge leave the output undefined.
+
+A failing run prints a line for each bank with a word that differs after test
+mode (``CHANGED bank 5, 3 words differ ...``) and for each bank with a word
+seen in test mode (``EXPOSED bank 5, ...``), then ``BENCH FAIL`` with the
+first failed check. A watchdog ends a run after 150 us.
+
+10.3 Runs
+---------
+
+The make targets are given below. Each prints one PASS or FAIL line, and a
+missing file, a failed build, a time-out or a run without a verdict fails.
+
+================== ============================================================
+Target             Build and verdict
+================== ============================================================
+testmode-rtl       Every .sv file of TESTMODE_RTL (build/metal/mau/rtl by
+                   default), the macro models and the ASAP7 sequential
+                   models, with Verilator. Seeds 1 to 3 must pass
+testmode-gates     The netlist TESTMODE_NETLIST, or one written by OpenROAD
+                   from TESTMODE_DB (by default the final database of the
+                   release 1.2 layout of ``mau``), with the cell models of
+                   the scan shift simulation. Seed 1 must pass
+testmode-fault     A copy of TESTMODE_RTL under build/testmode_fault in which
+                   ``testmode-plant`` ties the ``test_mode`` pin of operand
+                   bank 5 to 0. The bench must fail and name bank 5 and no
+                   other bank
+================== ============================================================
+
+The results are listed below. The release 1.2 layouts have not been run.
+
+================================= ========= =============================================
+Subject                           Verdict   Lines
+================================= ========= =============================================
+Release 1.2 RTL, ``mau``          Pass      3 of 3 seeds, 490 to 560 values judged
+Release 1.2 RTL, ``mau_eco``      Pass      3 of 3 seeds, the same figures
+Release 1.1 RTL, ``mau``          Fail      16 banks changed and exposed, every seed
+Release 1.1 RTL, ``mau_eco``      Fail      16 banks changed and exposed, every seed
+Release 1.2 RTL, bank 5 untied    Fail      Bank 5 alone, 3 words changed, every seed
+Release 1.1 final, ``mau``        Fail      Every read-back word changed, 14 banks exposed
+Release 1.1 final, ``mau_eco``    Fail      Every read-back word changed, 14 banks exposed
+================================= ========= =============================================
+
+A build takes 17 s for the RTL and 165 s to 195 s for a netlist, and a seed
+runs in 0.3 s on the RTL and 5 s on a netlist. As a stand-in for the release 1.2 gates, the release
+1.1 final netlist of ``mau`` was also run with each ``ce_in``, ``ren_in`` and
+``wen_in`` connection ANDed with the inverse of ``test_mode`` in the netlist
+text. It passes seeds 1 to 4 with about 7,300 values judged each, since
+shifting moves ``rsp_data`` in every cycle. With the AND left out at operand
+bank 5 alone, it fails on bank 5 only, with all 112 of its read-back words
+changed and 8 words exposed.
+
+10.4 Cases not seen
+-------------------
+
+* ``scan_out`` is not judged in test mode, because its bits are not mapped to
+  registers. A bank word that a capture loads and the chains shift out is
+  seen only if it passes ``rsp_data`` whole, and no other output is watched.
+  Words that flops already hold when test mode begins, such as ``rsp_data``
+  and the write data register of each operand bank, leave through the chains
+  unchecked.
+* The RTL has no chains, so its shift cycles run the functional logic with
+  every clock gate open. Writes made by shifted enable flops are found in
+  gate simulation only.
+* Word 33 of each slot (row 17 s + 16 of each odd bank), rows 119 to 127 of
+  every bank and the four working banks cannot be read with a command and
+  are not checked.
+* The word of a bank's last access is not required on ``rsp_data``, since
+  the specification lets it become undefined at the first macro edge in test
+  mode. The macro models keep it.
+* The chains shift at the functional clock period, which a zero-delay
+  simulation does not distinguish from the 100 MHz limit of the Backing-MAU
+  integration notes (section 8).
+* The bench raises ``test_mode`` 8 cycles after ``rst_n`` falls and does
+  not test the limit of 3 edges.
+* The ``resets`` run of ``mau_tb`` raises and lowers ``test_mode`` with
+  ``rst_n`` high, which section 7.4 no longer allows.

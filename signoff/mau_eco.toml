@@ -55,8 +55,20 @@ built     = "$metal/layout/handoff/mau_eco/mau_eco_pin_order.txt"
 [frozen]
 start  = "$eco/mau/6_final.odb"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V8"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.2 is a metal-only change on release 1.1: spare gates on the macro enables and rail feeds in the channel between banks 2 and 3"
+
+# --------------------------------------------------------------------------
+# Faults
+# --------------------------------------------------------------------------
+
+# Operand bank 5 of the release 1.2 RTL loses its test_mode term. The
+# test-mode bench must then find that bank's words changed or exposed.
+[[fault]]
+name    = "testmode_bank5_ungated"
+build   = "make metal-rtl METAL_DESIGN=mau_eco && make testmode-plant TESTMODE_PLANT=build/metal/mau_eco/rtl"
+command = "make testmode-rtl TESTMODE_RTL=build/metal/mau_eco/rtl"
+says    = "CHANGED bank 5,"
 
 # --------------------------------------------------------------------------
 # Goals of release 1.2
