@@ -10,7 +10,7 @@ CONFIG  := signoff/mau.toml
 THREADS ?= 8
 
 .PHONY: all cases model-test bench mutants check-cases synth floorplan pdn place \
-        early check-floorplan ci signoff signoff-metal own-checks handoff clean
+        early check-floorplan ci signoff signoff-mau signoff-late signoff-metal own-checks handoff clean
 
 all: place
 
@@ -81,21 +81,30 @@ own-checks: final
 
 # Release 1.2 is signed off on its two metal-only layouts. Release 1.1's
 # layouts are built first as their start: mau by make final, and the late
-# change by make eco-final on mau's final database.
+# change by make eco-final on mau's final database. Once mau's change is
+# routed, its checks run beside the late change and its own change, so that
+# only one detailed route (about 24 GB) runs at a time.
 signoff: final
-	status=0; \
-	$(MAKE) --no-print-directory eco-rtl && \
-	$(MAKE) --no-print-directory eco-final ECO_START=$(FINAL_DB) || exit 1; \
-	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau || status=1; \
-	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau_eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory metal-synth metal-final METAL_DESIGN=mau
+	$(MAKE) --no-print-directory -j2 -k signoff-mau signoff-late
+
+signoff-mau:
+	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau
+
+signoff-late:
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory eco-final ECO_START=$(FINAL_DB)
+	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau_eco
 
 # One configuration of release 1.2: its layout, its hand-off views, which
 # must equal releases 1.0 and 1.1 in outline, pins and macros, the sign-off
-# run, and every own check on its layout and RTL. The drop by layer reads
-# the sign-off run's instance power and drop.
+# run, and every own check on its layout and RTL, four at a time. The drop
+# by layer reads the sign-off run's instance power and drop.
 METAL_FINAL_DB := $(METAL_RESULTS)/6_final.odb
 METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
+METAL_CHECKS   := scan xprop bank window slvt utilization clocks testmode-rtl testmode-gates ir
+
+.PHONY: $(addprefix metal-check-,$(METAL_CHECKS))
 
 signoff-metal:
 	$(MAKE) --no-print-directory metal-synth
@@ -105,20 +114,40 @@ signoff-metal:
 	  HANDOFF_DIR=$(METAL_HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=$(METAL_DESIGN) RELEASE_BUILT=$(METAL_HANDOFF) \
 	  RELEASE_DB=$(METAL_FINAL_DB) || status=1; \
-	$(SIGNOFF) run signoff/$(METAL_DESIGN).toml || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(METAL_FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(METAL_BUILD)/rtl || status=1; \
-	$(MAKE) --no-print-directory bank-gate GATE_RTL=$(METAL_BUILD)/rtl || status=1; \
-	$(MAKE) --no-print-directory macro-window GATE_RTL=$(METAL_BUILD)/rtl || status=1; \
-	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(METAL_FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory utilization || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(METAL_FINAL_DB) \
-	  CLOCK_REPORT=$(METAL_REPORTS)/6_final_clock.rpt || status=1; \
-	$(MAKE) --no-print-directory testmode-rtl TESTMODE_RTL=$(METAL_BUILD)/rtl || status=1; \
-	$(MAKE) --no-print-directory testmode-gates TESTMODE_DB=$(METAL_FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory ir-layers IR_DB=$(METAL_FINAL_DB) IR_SIGNOFF=build/signoff/$(METAL_DESIGN) \
-	  IR_OUT=build/ir_layers_$(METAL_DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(METAL_DESIGN).toml -D metal=$(METAL_BUILD) $(METAL_VARS) || status=1; \
+	$(MAKE) --no-print-directory -j4 -k $(addprefix metal-check-,$(METAL_CHECKS)) || status=1; \
 	exit $$status
+
+metal-check-scan:
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(METAL_FINAL_DB)
+
+metal-check-xprop:
+	$(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(METAL_BUILD)/rtl
+
+metal-check-bank:
+	$(MAKE) --no-print-directory bank-gate GATE_RTL=$(METAL_BUILD)/rtl
+
+metal-check-window:
+	$(MAKE) --no-print-directory macro-window GATE_RTL=$(METAL_BUILD)/rtl
+
+metal-check-slvt:
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(METAL_FINAL_DB)
+
+metal-check-utilization:
+	$(MAKE) --no-print-directory utilization
+
+metal-check-clocks:
+	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(METAL_FINAL_DB) CLOCK_REPORT=$(METAL_REPORTS)/6_final_clock.rpt
+
+metal-check-testmode-rtl:
+	$(MAKE) --no-print-directory testmode-rtl TESTMODE_RTL=$(METAL_BUILD)/rtl
+
+metal-check-testmode-gates:
+	$(MAKE) --no-print-directory testmode-gates TESTMODE_DB=$(METAL_FINAL_DB)
+
+metal-check-ir:
+	$(MAKE) --no-print-directory ir-layers IR_DB=$(METAL_FINAL_DB) IR_SIGNOFF=build/signoff/$(METAL_DESIGN) \
+	  IR_OUT=build/ir_layers_$(METAL_DESIGN)
 
 # --------------------------------------------------------------------------
 # Hand-off views

@@ -370,10 +370,14 @@ The findings are listed below.
        and the capture edge is gated, so the register keeps its scanned value
        where the ungated design clears it.
      - Medium
-     - None in the design. A core reset must follow test mode before
-       functional use (section 9).
-     - Open. No run captures through the chains, and the scan shift
-       simulation checks shifting only.
+     - None in the design. The exit of test mode asserts the core reset for
+       2 edges while ``test_mode`` is still 1, which clears every read
+       register before functional use (interface specification, section
+       7.4, release 1.2).
+     - The test-mode bench captures between its scan loads, leaves test
+       mode by those steps and reads every reachable bank word back, in RTL
+       and in gate simulation of each final netlist of release 1.2
+       (Backing-MAU testbench plan, section 10).
    * - G3
      - In shift every gate is enabled and the macro pins follow the shifted
        flops, so a shift cycle with an enable and a write enable set writes a
@@ -381,10 +385,15 @@ The findings are listed below.
        that the banks keep their contents through test mode. This holds for
        release 1.0 as well.
      - Medium
-     - Section 7.4 states that the banks must be loaded again after test
-       mode. The write enables take no scan_en term, to keep the macro
-       inputs of release 1.0.
-     - Open. No run checks bank contents after shift.
+     - Release 1.1: section 7.4 stated that the banks must be loaded again
+       after test mode. Release 1.2 holds ``ce_in``, ``ren_in`` and
+       ``wen_in`` at 0 while ``test_mode`` is 1, by a gate on each pin made
+       from spare cells in metal only, so the banks keep their contents
+       (section 7.4 and rows T1 to T9).
+     - Closed in release 1.2. The test-mode bench passes on its RTL and
+       final netlists of both configurations, and fails on the RTL and the
+       final netlists of release 1.1 and on a copy of the 1.2 RTL without
+       the gate on operand bank 5.
    * - G4
      - Section 9 stated that every gate enable is a register output, but
        wen_in of the accumulator bank is an AND of two flops, one of them on

@@ -340,15 +340,15 @@ obstructs M8 and M9 over it, where the block's supply straps run.
 
 Every flop but the ten synchronizer and reset-synchronizer flops is a scan
 flop, stitched into nine chains by location after global placement. The
-chains are listed below from the placement's chain report, with the polarity
-that the scan shift simulation of signoff-6's ``make signoff`` found on the
-final netlist. An inverting chain gives on ``scan_out`` the complement of the
+chains are listed below from the chain report of route-12's placement, which
+the layouts of releases 1.1 and 1.2 share, with the polarity that the scan
+shift simulation found on the final netlist. An inverting chain gives on ``scan_out`` the complement of the
 bit that entered ``scan_in`` one chain length earlier.
 
 =========== ====== ============= ====================== ======================== ==========
 Chain       Clock  Flops         Scan input             Scan output              Polarity
 =========== ====== ============= ====================== ======================== ==========
-0 to 7      clk    769 each      ``scan_in[0]`` to [7]  ``scan_out[0]`` to [7]   Inverting
+0 to 7      clk    771 each      ``scan_in[0]`` to [7]  ``scan_out[0]`` to [7]   Inverting
 8           pclk   78            ``scan_in[8]``         ``scan_out[8]``          True
 =========== ====== ============= ====================== ======================== ==========
 

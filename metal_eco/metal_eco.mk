@@ -14,10 +14,12 @@ ifeq ($(METAL_DESIGN),mau)
 METAL_START     := $(FLOW_RESULTS)/6_final.odb
 METAL_RTL_PATCH := $(METAL_PATCH)
 METAL_TB_PATCH  := /dev/null
+METAL_VARS      := -D flow=$(FLOW_BUILD)
 else ifeq ($(METAL_DESIGN),mau_eco)
 METAL_START     := $(ECO_RESULTS)/6_final.odb
 METAL_RTL_PATCH := $(METAL_BUILD)/rtl.patch
 METAL_TB_PATCH  := $(ECO_TB_PATCH)
+METAL_VARS      := -D eco=$(ECO_FLOW)
 else
 $(error METAL_DESIGN must be mau or mau_eco)
 endif

@@ -221,26 +221,36 @@ listed below.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench data, release check on a moved pin, function sign-off with coverage and mutants, late change function, bank clock gates, flow to placement, early sign-off, floorplan check |
-| `make place` | Synthesis to the placed database in build/flow/mau |
-| `make final` | Clock trees, routing, the ECO stage, fill, GDS, SPEF and timing reports |
-| `make signoff` | For `mau` and then `mau_eco`: the final layout, the hand-off views, the whole sign-off run and all project checks |
-| `make signoff-eco` | The `mau_eco` part of `make signoff`, on the final layout of `mau` |
+| `bash .ci/run` | The test command: model self-test, bench data, release checks on a moved pin and a stale view, function sign-off of release 1.2 with coverage and mutants, late change function, test-mode bench on both configurations and on a planted fault, bank clock gates, flow to placement, early sign-off, floorplan check |
+| `make place` | Synthesis to the placed database of release 1.1 in build/flow/mau |
+| `make final` | Clock trees, routing, the ECO stage, fill, GDS, SPEF and timing reports of release 1.1 |
+| `make signoff` | Release 1.1's layouts of `mau` and `mau_eco`, then for each the release 1.2 change, hand-off views, release comparison, the whole sign-off run and all project checks |
+| `make signoff-metal METAL_DESIGN=mau` (or `mau_eco`) | One configuration's part of `make signoff`, on release 1.1's final layout of it |
+| `make metal-rtl`, `make metal-synth` | The release 1.2 RTL (release 1.1's with metal_eco/rtl.patch) and its design file under build/metal/mau, and its synthesis (`METAL_DESIGN=mau_eco` for the late change) |
+| `make metal-layout`, `make metal-final` | The metal-only change on release 1.1's final layout, then fill, GDS, extraction and timing reports, under build/metal/*/layout |
 | `make handoff`, `make handoff-views` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, pin order and macro placement of a final layout, with the LEF, models and pin order copied to views/ |
 | `make handoff-outline` | The LEF, netlists, pin order and macro placement of `make handoff` alone |
-| `make check-release` | Compares the built LEF, pin order and macro placement with release 1.0's in views/release_1.0 (`RELEASE_DESIGN=mau_eco` for the late change) |
-| `make check-release-fails` | Runs the same comparison on release 1.0's views with one pin moved, and passes only if it fails |
+| `make check-release` | Compares the built LEF, pin order and macro placement with releases 1.0 and 1.1 (views/release_1.0, views/release_1.1), and fails on a view older than its database (`RELEASE_DESIGN`, `RELEASE_BUILT`, `RELEASE_DB`) |
+| `make check-release-fails`, `make check-release-stale-fails` | The same comparison on views with one pin moved, and on a macro file older than its database, each of which must fail |
 | `make eco-rtl`, `make eco-synth` | The late change's patched copies of rtl/ and tb/ under build/eco, and their synthesis |
-| `make eco-layout`, `make eco-final` | The late change on the final database of `mau` (`ECO_START`), then fill, GDS, extraction and timing reports |
-| `make bench` | `signoff run signoff/mau.toml --only lock,design,bench` |
+| `make eco-layout`, `make eco-final` | The late change of release 1.1 on the final database of `mau` (`ECO_START`), then fill, GDS, extraction and timing reports |
+| `make testmode-rtl`, `make testmode-gates` | The test-mode bench on an RTL folder (`TESTMODE_RTL`) or in gate simulation of a final database (`TESTMODE_DB`) |
+| `make testmode-fault` | The test-mode bench on a copy of the 1.2 RTL without the gate on operand bank 5, which must fail on that bank alone |
+| `make bench` | `signoff run signoff/mau.toml --only lock,design,bench` (after `make metal-rtl`) |
 | `make scan-sim reset-xprop bank-gate macro-window slvt-share utilization check-clocks ir-layers` | The project checks |
 | `make bank-gate-fails`, `make macro-window-fails` | The bank-gate check on the first gated bank, and the bench runs with macro read data valid for half a cycle, each of which must fail |
 | `make cases` | Regenerates the bench data in tests/cases from the reference model |
 
+Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
+49c749d` (release 1.0) or `git checkout d122093` (release 1.1) in a clean
+checkout, then `make signoff`, rebuilds and signs off both configurations of
+that release.
+
 The build folder `build/` may be a link to a cache folder. Every stage is
 redone when the content of its inputs changes. `FLOW_BUILD` moves the flow's
-folder, and `make signoff` passes it to the sign-off run as the variable
-`flow`.
+folder, and `make signoff` passes it, the late change's folder and the
+release 1.2 folder to the sign-off runs as the variables `flow`, `eco` and
+`metal`.
 
 ## Documents
 
@@ -256,3 +266,5 @@ folder, and `make signoff` passes it to the sign-off run as the variable
   pins, supply, power and hand-off views.
 - [Run table](runs/runs.rst): the runs, their records and the layout
   pictures.
+- [Release 1.2 metal change](runs/release_1_2.rst): the spare gates, the
+  rail feeds, the masks that changed and the release run of release 1.2.
