@@ -18,7 +18,7 @@ METAL_VARS      := -D flow=$(FLOW_BUILD)
 else ifeq ($(METAL_DESIGN),mau_eco)
 METAL_START     := $(ECO_RESULTS)/6_final.odb
 METAL_RTL_PATCH := $(METAL_BUILD)/rtl.patch
-METAL_TB_PATCH  := $(ECO_TB_PATCH)
+METAL_TB_PATCH  := $(METAL_BUILD)/tb.patch
 METAL_VARS      := -D eco=$(ECO_FLOW)
 else
 $(error METAL_DESIGN must be mau or mau_eco)
@@ -38,14 +38,20 @@ METAL_ECO_VARS = ECO_BUILD=$(METAL_BUILD) ECO_RTL_PATCH=$(METAL_RTL_PATCH) ECO_T
 # Patched copy and synthesis
 # --------------------------------------------------------------------------
 
-# The late change's patch goes first for mau_eco. Both are applied as one
-# file, which GNU patch takes diff by diff.
+# The late change's patches go first for mau_eco. Each pair is applied as
+# one file, which GNU patch takes diff by diff. The grant run's reads in
+# test mode follow release 1.2, in which test mode accesses no bank.
 $(FLOW_ROOT)/build/metal/mau_eco/rtl.patch: FORCE
 	@mkdir -p $(dir $@)
 	@cat $(ECO_RTL_PATCH) $(METAL_PATCH) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-metal-rtl: $(if $(filter mau_eco,$(METAL_DESIGN)),$(METAL_RTL_PATCH))
+$(FLOW_ROOT)/build/metal/mau_eco/tb.patch: FORCE
+	@mkdir -p $(dir $@)
+	@cat $(ECO_TB_PATCH) $(FLOW_ROOT)/metal_eco/tb.patch > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+metal-rtl: $(if $(filter mau_eco,$(METAL_DESIGN)),$(METAL_RTL_PATCH) $(METAL_TB_PATCH))
 	$(MAKE) --no-print-directory eco-rtl $(METAL_ECO_VARS)
 
 metal-synth: metal-rtl
