@@ -102,7 +102,7 @@ signoff-late:
 # by layer reads the sign-off run's instance power and drop.
 METAL_FINAL_DB := $(METAL_RESULTS)/6_final.odb
 METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
-METAL_CHECKS   := scan xprop bank window slvt utilization clocks testmode-rtl testmode-gates ir
+METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir
 
 .PHONY: $(addprefix metal-check-,$(METAL_CHECKS))
 
@@ -138,6 +138,9 @@ metal-check-utilization:
 
 metal-check-clocks:
 	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(METAL_FINAL_DB) CLOCK_REPORT=$(METAL_REPORTS)/6_final_clock.rpt
+
+metal-check-enables:
+	$(MAKE) --no-print-directory enable-paths ENABLE_DB=$(METAL_FINAL_DB) ENABLE_REPORTS=$(METAL_REPORTS)
 
 metal-check-testmode-rtl:
 	$(MAKE) --no-print-directory testmode-rtl TESTMODE_RTL=$(METAL_BUILD)/rtl

@@ -185,3 +185,101 @@ The run records in this folder are listed below by title.
 - Late change layout and sign-off
 - Clean rebuilds of mau and mau_eco
 - Hand-off checks of release 1.1
+
+3. Figures of release 1.0
+==========================
+
+The figures of release 1.0 are listed below, from release-3 at commit
+49c749d: signoff-18 (``mau``, route-7), signoff-19 (``mau_eco``, late-5) and
+the project checks of the same run, except the count of foreign or
+inactive reads, which is from signoff-22. The figures of releases 1.1 and
+1.2 are in the README.
+
+.. list-table:: Release 1.0
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Target
+     - Limit
+     - ``mau`` 1.0
+     - ``mau_eco`` 1.0
+   * - Setup, func, SS / TT / FF
+     - 0 ps
+     - +35.9 / +369.1 / +526.3 ps
+     - +35.0 / +368.0 / +527.3 ps
+   * - Hold, func, SS / TT / FF
+     - 0 ps
+     - +31.5 / +19.8 / +7.3 ps
+     - +31.2 / +19.6 / +7.1 ps
+   * - Setup and hold, shift
+     - 0 ps
+     - setup +6.21 ns, hold +7.3 ps FF
+     - setup +6.21 ns, hold +7.1 ps FF
+   * - 2,048-bit MUL at S = 2
+     - 2,350 cycles
+     - 2,213 (dependent stream)
+     - 2,213
+   * - 1,024-bit MUL at S = 2
+     - 650 cycles
+     - 605 (dependent stream)
+     - 605
+   * - Interrupt after last result word
+     - 4 cycles
+     - 1
+     - 1
+   * - Cycle spread over operands
+     - 0
+     - 0
+     - 0, and 0 between a gated command and its twin
+   * - Foreign or inactive reads
+     - zeros
+     - (frozen behaviour, reads the bank)
+     - 225 of 225 read as zeros (209 of 209 in signoff-19)
+   * - Workload power, TT
+     - 65 mW (release 1.1 goal)
+     - 97.69 mW
+     - 97.70 mW
+   * - Cells
+     - about 48,000
+     - 45,185 logic cells at S = 2 (47,747 with buffers), 53,258 placed
+     - 45,335 logic cells (47,888 with buffers), 53,282 placed (40 added, 16 removed)
+   * - Die area
+     - at most 28,300 um2
+     - 28,283 um2 (187.06 x 151.20 um)
+     - same outline, pins and macro places
+   * - clk insertion
+     - 300 ps
+     - 257.9 ps SS, 189.7 ps FF
+     - 257.9 ps SS, 189.7 ps FF
+   * - clk skew at port registers
+     - 30 ps
+     - 18.3 ps SS, 19.4 ps FF
+     - 18.6 ps SS, 19.4 ps FF
+   * - SRAM lead over its registers
+     - 30 ps (plan)
+     - -11.3 ps least, 27.5 ps mean
+     - (tree of ``mau``)
+   * - SLVT share
+     - at most 32%
+     - 1.40% (of 53,258 cells)
+     - 1.40% (of 53,282 cells)
+   * - Starting utilization
+     - 52%
+     - 51.7%
+     - (outline of ``mau``)
+   * - Aspect ratio
+     - 1:1 to 1.4:1
+     - 1.24 (core 182.74 x 146.88 um)
+     - (outline of ``mau``)
+   * - Static IR drop
+     - 3% per rail, 2.0% block goal
+     - VDD 2.30%, VSS 2.65% at 97.7 mW
+     - VDD 2.30%, VSS 2.63% at 97.7 mW
+   * - Drop from M7 down
+     - 0.7% (plan)
+     - VDD 0.79%, VSS 1.51%
+     - VDD 0.79%, VSS 1.49%
+   * - DRC, LVS
+     - no error
+     - pass (kit deck, LVS 7 of 7)
+     - pass (kit deck, LVS 7 of 7)

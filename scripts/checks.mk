@@ -49,6 +49,31 @@ slvt-share:
 utilization:
 	MAU_DB=$(FLOORPLAN_DB) $(CHECKS_OPENROAD) scripts/check_utilization.tcl
 
+# Macro enables of release 1.2 through their test-mode gates: timed in func,
+# a constant 0 in shift
+ENABLE_DB ?= $(METAL_RESULTS)/6_final.odb
+ENABLE_REPORTS ?= $(METAL_REPORTS)
+
+.PHONY: enable-paths enable-paths-fails
+
+enable-paths:
+	status=0; \
+	for mode in func shift; do \
+	  MAU_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) MAU_DB=$(ENABLE_DB) MAU_MODE=$$mode \
+	    MAU_REPORT=$(ENABLE_REPORTS)/6_final_enables_$$mode.rpt $(CHECKS_OPENROAD) scripts/enable_paths.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.1's final layout of mau has no test-mode gates, so both modes
+# must fail on it, and each report must mark all 24 pins.
+enable-paths-fails:
+	mkdir -p build/checks/enable_paths_bad
+	! $(MAKE) --no-print-directory enable-paths ENABLE_DB=$(FLOW_RESULTS)/6_final.odb \
+	  ENABLE_REPORTS=build/checks/enable_paths_bad
+	test "$$(grep -c ' FAIL$$' build/checks/enable_paths_bad/6_final_enables_func.rpt)" = 24
+	test "$$(grep -c ' FAIL$$' build/checks/enable_paths_bad/6_final_enables_shift.rpt)" = 24
+	@echo "PASS  enable-paths-fails: every enable pin of release 1.1 fails in both modes"
+
 # Static drop by layer group, on the database and power of a sign-off run
 IR_DB      ?= $(FLOW_RESULTS)/6_final.odb
 IR_SIGNOFF ?= build/signoff/mau
