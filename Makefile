@@ -88,13 +88,15 @@ signoff: final
 	$(MAKE) --no-print-directory metal-synth metal-final METAL_DESIGN=mau
 	$(MAKE) --no-print-directory -j2 -k signoff-mau signoff-late
 
+# Each branch runs its own steps one at a time: the patch steps of a copy
+# share one staging folder.
 signoff-mau:
-	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau
+	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau
 
 signoff-late:
-	$(MAKE) --no-print-directory eco-rtl
-	$(MAKE) --no-print-directory eco-final ECO_START=$(FINAL_DB)
-	$(MAKE) --no-print-directory signoff-metal METAL_DESIGN=mau_eco
+	$(MAKE) -j1 --no-print-directory eco-rtl
+	$(MAKE) -j1 --no-print-directory eco-final ECO_START=$(FINAL_DB)
+	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau_eco
 
 # One configuration of release 1.2: its layout, its hand-off views, which
 # must equal releases 1.0 and 1.1 in outline, pins and macros, the sign-off
