@@ -268,11 +268,26 @@ VDD   9.8 mV (1.40%)     ``clk_trunk_16426`` (103.302, 73.710)      11.2 mV (1.6
 VSS   10.7 mV (1.53%)    ``place4032`` (73.629, 30.240)             10.3 mV (1.47%)
 ===== ================== ========================================== ===================
 
-From M7 down the block takes more than the plan's 0.7% at one point on
-each rail: 1.02% on VSS and 0.76% on VDD beside two tree buffers in the
-channel between banks 2 and 3 (Static drop by layer group, section 8).
-That share lies inside the block's figures above, and the core's share
-does not change with it.
+In release 1.1 the block took more than the plan's 0.7% from M7 down at
+one point on each rail: 1.02% on VSS and 0.76% on VDD beside two tree
+buffers in the channel between banks 2 and 3 (Static drop by layer group,
+section 8).
+
+Release 1.2 feeds those rails, and every rail span with a large clock
+buffer past its last stack, from both ends (Release 1.2 metal change,
+section 3). Its sign-off runs give the shares below, at the same power.
+
+===== ================== ========================================== ===================
+Rail  Block's drop       Worst point (um)                           Left to the core
+===== ================== ========================================== ===================
+VDD   9.7 mV (1.39%)     ``clk_trunk_16426`` (103.302, 73.710)      11.3 mV (1.61%)
+VSS   9.4 mV (1.35%)     ``clk_trunk_16426`` (103.302, 73.980)      11.6 mV (1.65%)
+===== ================== ========================================== ===================
+
+From M7 down the block takes 0.45% on VDD and 0.51% on VSS, within the plan's 0.7%, at
+working bank T. The figures are those of ``mau`` (signoff-38), and
+``mau_eco`` differs by at most 0.01 points (signoff-39). The core's share does not
+depend on that split.
 
 6. Power
 ========
@@ -502,6 +517,15 @@ Note the following when the views are used:
   driving cell. Its worst slacks are setup +35.9, +369.1 and +525.8 ps and
   hold +31.5, +19.8 and +7.3 ps at SS, TT and FF, within 0.5 ps of
   signoff-6's.
+
+Release 1.2 changes wires, vias and power shapes only, so its LEF, pin
+order and macro places equal those of releases 1.0 and 1.1, which ``make
+check-release`` compares. Every signal net was routed again, so the timing
+models differ from release 1.1's by a few picoseconds on some arcs, and the
+views of release 1.2 under views/mau and views/mau_eco replace them.
+The models of ``mau`` differ from release 1.1's by up to 15.3 ps
+(``rsp_data[21]`` clock-to-output at SS, faster). They were written from
+metal-3 and metal-4 of release-5 (commit b2c5e15).
 
 12. Late change
 ===============

@@ -90,6 +90,21 @@ late-8      d122093, release-4 GDS, extracted +42.3    0        +9.9 (FF) 0     
 signoff-32  d122093 (late-8)   whole sign-off +42.3    0        +9.9      --        0   7,269
 signoff-33  d122093 (route-14) release run    +46.4    0        +10.0     --        0   7,263
 signoff-34  d122093 (late-8)   release run    +42.3    0        +9.9      --        0   7,269
+metal-1     338933a (route-12) GDS, extracted +46.7    0        +9.9 (FF) 0         0   7,263
+signoff-35  338933a (metal-1)  whole sign-off +46.7    0        +9.9      --        0   7,263
+metal-2     ec13bd0 (late-7)   GDS, extracted +45.3    0        +9.7 (FF) 0         0   7,269
+signoff-36  ec13bd0 (metal-2)  whole sign-off +45.3    0        +9.7      --        0   7,269
+route-15    9971ead, release-5 GDS, extracted +46.4    0        +10.0 FF  0         0   7,263
+late-9      9971ead, release-5 GDS, extracted +42.3    0        +9.9 (FF) 0         0   7,269
+metal-3     9971ead, release-5 GDS, extracted +43.9    0        +9.8 (FF) 0         0   7,263
+signoff-37  9971ead (metal-3)  whole sign-off +43.9    0        +9.8      --        0   7,263
+signoff-38  b2c5e15 (metal-3)  whole sign-off +43.9    0        +9.8      --        0   7,263
+metal-4     b2c5e15, release-5 GDS, extracted +45.3    0        +9.7 (FF) 0         0   7,269
+signoff-39  b2c5e15 (metal-4)  whole sign-off +45.3    0        +9.7      --        0   7,269
+signoff-40  e0c9413 (metal-3)  whole sign-off +43.9    0        +9.8      --        0   7,263
+signoff-41  b2c5e15 (metal-3)  release run    +43.9    0        +9.8      --        0   7,263
+signoff-42  b2c5e15 (metal-4)  whole sign-off +45.3    0        +9.7      --        0   7,269
+signoff-43  b2c5e15 (metal-4)  release run    +45.3    0        +9.7      --        0   7,269
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -163,12 +178,37 @@ and signoff-32 are its whole sign-off runs, and signoff-33 and signoff-34
 are ``signoff run --release`` on its layouts (Hand-off checks of release
 1.1, section 9).
 
+metal-1 and metal-2 are the development runs of the release 1.2 metal
+change, on route-12 without the rail feeds and on late-7 with them
+(Release 1.2 metal change, section 4). signoff-35, the whole sign-off run
+on metal-1, failed only ``rebuilt``, since no views were built for it, and
+passed ``frozen`` with the layers V7, M8, V8 and M9. signoff-36 on metal-2
+failed the grant run in the bench, coverage, mutants and gate simulation,
+because its reads in test mode expected release 1.1's behaviour, and
+``rebuilt``, ``goals`` and ``record`` with it. The grant run's 1.2 copy
+was changed to expect the held words.
+release-5 is the release run of release 1.2 (Release 1.2 metal change,
+section 6). Its first part, a clean ``make signoff`` of 9971ead beside the
+locked copy, rebuilt route-12 and late-7 byte for byte as route-15 and
+late-9, built metal-3 and signed it off as signoff-37, which failed only
+``rebuilt`` on release 1.1's timing models in views/mau, and then stopped
+in the late change's RTL copy on a race of two patch steps under ``make
+-j2``. Its second part, ``make signoff`` at b2c5e15 in the same clone,
+reused every stage whose inputs were unchanged, signed off metal-3 again
+as signoff-38 and built metal-4, equal to metal-2 byte for byte, signed
+off as signoff-39. Both gave SIGNOFF PASS, and every project check passed
+but the macro window check of ``mau_eco``, which simulates the frozen bench.
+signoff-40 and signoff-42 are ``signoff run --record`` on metal-3 and
+metal-4 from the working tree, and signoff-41 and signoff-43 ``signoff run
+--release`` on them.
+
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
 (mau_routed.png, commit a25e719), the final layout of late-2
 (mau_eco_routed.png), the final layout of route-12, release 1.1
-(mau_routed_1_1.png, commit 9a43167), and the final layout of late-8 of
-release-4 (mau_eco_routed_1_1.png, commit d122093).
+(mau_routed_1_1.png, commit 9a43167), the final layout of late-8 of
+release-4 (mau_eco_routed_1_1.png, commit d122093), and the final layout of
+metal-4 of release-5 (mau_eco_routed_1_2.png, commit b2c5e15).
 
 The run records in this folder are listed below by title.
 
@@ -185,6 +225,7 @@ The run records in this folder are listed below by title.
 - Late change layout and sign-off
 - Clean rebuilds of mau and mau_eco
 - Hand-off checks of release 1.1
+- Release 1.2 metal change
 
 3. Figures of release 1.0
 ==========================
