@@ -103,8 +103,11 @@ signoff-late:
 # run, and every own check on its layout and RTL, four at a time. The drop
 # by layer reads the sign-off run's instance power and drop.
 METAL_FINAL_DB := $(METAL_RESULTS)/6_final.odb
+# mau has no bench patch, so its copy has no tb/ and runs the frozen bench
+METAL_TB       := $(if $(filter /dev/null,$(METAL_TB_PATCH)),tb,$(METAL_BUILD)/tb)
 METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
-METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir
+METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir masks nets
+METAL_MASKS    := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 
 .PHONY: $(addprefix metal-check-,$(METAL_CHECKS))
 
@@ -120,17 +123,20 @@ signoff-metal:
 	$(MAKE) --no-print-directory -j4 -k $(addprefix metal-check-,$(METAL_CHECKS)) || status=1; \
 	exit $$status
 
+# The two configurations may run their checks at once, so each takes its
+# own work folders.
 metal-check-scan:
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(METAL_FINAL_DB)
+	SCAN_WORK=build/checks/scan_$(METAL_DESIGN) $(MAKE) --no-print-directory scan-sim SCAN_DB=$(METAL_FINAL_DB)
 
 metal-check-xprop:
-	$(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(METAL_BUILD)/rtl
+	XPROP_WORK=build/checks/xprop_$(METAL_DESIGN) $(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(METAL_BUILD)/rtl
 
 metal-check-bank:
-	$(MAKE) --no-print-directory bank-gate GATE_RTL=$(METAL_BUILD)/rtl
+	BANK_GATE_WORK=build/checks/bank_gate_$(METAL_DESIGN) $(MAKE) --no-print-directory bank-gate GATE_RTL=$(METAL_BUILD)/rtl
 
 metal-check-window:
-	$(MAKE) --no-print-directory macro-window GATE_RTL=$(METAL_BUILD)/rtl
+	$(MAKE) --no-print-directory macro-window GATE_RTL=$(METAL_BUILD)/rtl MACRO_WINDOW_DESIGN=$(METAL_BUILD)/design.json \
+	  MACRO_WINDOW_TB=$(METAL_TB) MACRO_WINDOW_WORK=$(MACRO_WINDOW_WORK)_$(METAL_DESIGN)
 
 metal-check-slvt:
 	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(METAL_FINAL_DB)
@@ -149,6 +155,17 @@ metal-check-testmode-rtl:
 
 metal-check-testmode-gates:
 	$(MAKE) --no-print-directory testmode-gates TESTMODE_DB=$(METAL_FINAL_DB)
+
+# The masks of the change (Backing-MAU implementation, section 10.1), and
+# the nets whose wires differ from release 1.1, which must be those that the
+# metal stage routed
+metal-check-masks:
+	$(MAKE) --no-print-directory mask-changes CHANGES_OLD=$(basename $(METAL_START)) CHANGES_NEW=$(METAL_RESULTS)/6_final \
+	  CHANGES_OUT=build/checks/changes_$(METAL_DESIGN) CHANGES_MASKS=$(METAL_MASKS)
+
+metal-check-nets:
+	$(MAKE) --no-print-directory net-changes CHANGES_OLD=$(basename $(METAL_START)) CHANGES_NEW=$(METAL_RESULTS)/6_final \
+	  CHANGES_OUT=build/checks/changes_$(METAL_DESIGN) CHANGES_NETS=$(METAL_RESULTS)/5_metal_changed.txt
 
 metal-check-ir:
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(METAL_FINAL_DB) IR_SIGNOFF=build/signoff/$(METAL_DESIGN) \

@@ -8,7 +8,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 rtl_dir="${1:-rtl}"
-work=build/checks/bank_gate
+work="${BANK_GATE_WORK:-build/checks/bank_gate}"
 start=$SECONDS
 
 fail() {

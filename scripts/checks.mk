@@ -34,14 +34,28 @@ bank-gate-fails:
 	cp tests/cases/bank_gate_reset_hold.sv build/checks/bank_gate_bad/mau_operand_bank.sv
 	! bash scripts/bank_gate_sim.sh build/checks/bank_gate_bad
 
+# Design file and bench folder of the RTL under test, and the work folder,
+# whose name with _bad appended is the failing run's
+MACRO_WINDOW_DESIGN ?= design.json
+MACRO_WINDOW_TB     ?= tb
+MACRO_WINDOW_WORK   ?= build/checks/macro_window
+MACRO_WINDOW_ENV     = MACRO_WINDOW_DESIGN=$(MACRO_WINDOW_DESIGN) MACRO_WINDOW_TB=$(MACRO_WINDOW_TB)
+
 macro-window:
-	bash scripts/macro_window_sim.sh $(GATE_RTL)
+	$(MACRO_WINDOW_ENV) MACRO_WINDOW_WORK=$(MACRO_WINDOW_WORK) bash scripts/macro_window_sim.sh $(GATE_RTL)
 
 # With the read data inverted half a cycle after each read edge, before any
-# register can take them, the workload run must fail.
+# register can take them, the workload run must fail. Only that run's own
+# failure counts, since a missing file or a failed build also ends the
+# script with an error.
 macro-window-fails:
-	! MACRO_WINDOW_PS=625 MACRO_WINDOW_RUNS=+test=workload MACRO_WINDOW_WORK=build/checks/macro_window_bad \
-	  bash scripts/macro_window_sim.sh $(GATE_RTL)
+	out=$$($(MACRO_WINDOW_ENV) MACRO_WINDOW_PS=625 MACRO_WINDOW_RUNS=+test=workload MACRO_WINDOW_WORK=$(MACRO_WINDOW_WORK)_bad \
+	  bash scripts/macro_window_sim.sh $(GATE_RTL)); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ] || ! echo "$$out" | grep -q '^fail  workload '; then \
+	  echo "FAIL  macro-window-fails: the workload run did not fail with read data valid for half a cycle"; exit 1; \
+	fi; \
+	echo "PASS  macro-window-fails: the workload run fails with read data valid for half a cycle"
 
 slvt-share:
 	MAU_DB=$(SLVT_DB) $(CHECKS_OPENROAD) scripts/slvt_share.tcl
@@ -94,7 +108,7 @@ ir-layers:
 RELEASE_DESIGN    ?= mau
 RELEASE_BUILT     ?= $(FLOW_BUILD)/handoff/$(RELEASE_DESIGN)
 RELEASE_DB        ?= $(FLOW_RESULTS)/6_final.odb
-RELEASE_REFERENCE ?= views/release_1.0 views/release_1.1
+RELEASE_REFERENCE ?= views/release_1.0 views/release_1.1 views/release_1.2
 RELEASE_FAULT     := build/release_fault
 RELEASE_STALE     := build/release_stale
 
@@ -139,3 +153,49 @@ check-release-stale-fails:
 	grep -q '^FAIL  compare_release: mau not compared, 1 built view missing or older than $(RELEASE_STALE)/6_final.odb$$' \
 	  $(RELEASE_STALE)/compare.log
 	@echo "PASS  check-release-stale-fails: compare_release fails on a macro file older than its database"
+
+# --------------------------------------------------------------------------
+# Mask and net changes
+# --------------------------------------------------------------------------
+
+# Final layouts compared, without suffix, and the masks expected to change
+# (empty: not checked)
+CHANGES_OLD   ?= $(FLOW_RESULTS)/6_final
+CHANGES_NEW   ?= $(METAL_RESULTS)/6_final
+CHANGES_OUT   ?= build/checks/changes
+CHANGES_MASKS ?=
+CHANGES_NETS  ?=
+
+.PHONY: mask-changes mask-changes-fails net-changes net-changes-fails
+
+mask-changes:
+	mkdir -p $(CHANGES_OUT)
+	$(PYTHON) scripts/mask_changes.py $(CHANGES_OLD).gds $(CHANGES_NEW).gds \
+	  --report $(CHANGES_OUT)/mask_changes.rpt $(if $(CHANGES_MASKS),--expect $(CHANGES_MASKS))
+
+# The metal change expected to touch M9 alone, which the frozen table keeps
+# whole. The check must fail with its own verdict, naming M9 and the masks
+# that did change, so that a missing file or a read error does not count.
+mask-changes-fails:
+	mkdir -p $(CHANGES_OUT)
+	status=0; $(PYTHON) scripts/mask_changes.py $(CHANGES_OLD).gds $(CHANGES_NEW).gds --expect M9 \
+	  > $(CHANGES_OUT)/mask_changes_bad.log || status=$$?; \
+	cat $(CHANGES_OUT)/mask_changes_bad.log; test $$status -eq 1
+	grep -qx '  expected, not changed: M9' $(CHANGES_OUT)/mask_changes_bad.log
+	grep -q '^  changed, not expected: ' $(CHANGES_OUT)/mask_changes_bad.log
+	@echo "PASS  mask-changes-fails: mask_changes fails on an expected set that leaves out the changed masks"
+
+net-changes:
+	$(PYTHON) scripts/net_changes.py $(CHANGES_OLD).odb $(CHANGES_NEW).odb --work $(CHANGES_OUT)/nets \
+	  --report $(CHANGES_OUT)/net_changes.rpt $(if $(CHANGES_NETS),--expect-file $(CHANGES_NETS))
+
+# The metal change with no net expected to change must fail and name the
+# rerouted nets.
+net-changes-fails:
+	mkdir -p $(CHANGES_OUT)
+	status=0; $(PYTHON) scripts/net_changes.py $(CHANGES_OLD).odb $(CHANGES_NEW).odb --work $(CHANGES_OUT)/nets \
+	  --report $(CHANGES_OUT)/net_changes_bad.rpt --expect-file /dev/null \
+	  > $(CHANGES_OUT)/net_changes_bad.log || status=$$?; \
+	cat $(CHANGES_OUT)/net_changes_bad.log; test $$status -eq 1
+	grep -q '^  changed, not expected: ' $(CHANGES_OUT)/net_changes_bad.rpt
+	@echo "PASS  net-changes-fails: net_changes fails with no net expected to change"

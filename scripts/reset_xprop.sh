@@ -7,7 +7,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/checks/xprop
+work="${XPROP_WORK:-build/checks/xprop}"
 rtl_dir="${1:-rtl}"
 start=$SECONDS
 

@@ -8,7 +8,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
-work=build/checks/scan
+work="${SCAN_WORK:-build/checks/scan}"
 database="${SCAN_DB:-build/flow/mau/3_place.odb}"
 netlist="${1:-}"
 chain_list="${2:-${SCAN_CHAINS:-build/flow/mau/3_place.scan}}"
