@@ -511,7 +511,132 @@ unchanged. The findings are listed below.
      - ``test_mode`` now reaches 24 macro pins across the core, and stuck-at
        faults on the new gates cannot be tested by scan.
      - Low
-     - The metal change feeds each cluster's inverter from the nearer of
-       the two buffered ``test_mode`` nets. Section 7.4 states how the
-       memories are tested.
+     - In release 1.2 each cluster's inverter joined the nearer of the
+       two buffered ``test_mode`` nets. In release 1.3 all nine join the
+       port buffer's net, because the other reaches M7, a held mask.
+       Section 7.4 states how the memories are tested.
      - The sign-off slew and capacitance checks of each mode.
+
+1.4 Held-wire metal change
+--------------------------
+
+The method of release 1.3 (Backing-MAU implementation, section 10) was read
+before its first layout, from the requirements, the plan and the scripts of
+the metal stage, with release 1.1's layout of ``mau`` at hand. The cases
+covered spacing at each splice, antennas on the cut enable nets, the DEF and
+database round trip, extraction, LVS, hold on the changed nets and their
+neighbours, and repeatability. The findings are listed below.
+
+.. list-table:: Held-wire metal change review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The wire transfer read the router's patches with a decoder call that
+       this build of OpenROAD refuses, so the scratch session stopped at
+       its last step.
+     - High
+     - Each patch is read from the wire's data, as the feed search does.
+     - The metal stage transfers the wires of every changed net and stops
+       on any step that it cannot write or build.
+   * - H2
+     - The scratch session's global route counts no special wire of a
+       signal net as usage, so its guides ignored the held wires, and the
+       first detailed pass had 1,160 markers.
+     - High
+     - The guides come from an incremental global route in the first
+       session, where the held wires count, and only the changed nets'
+       guides are passed on.
+     - Router markers of the metal stage, which fails on any.
+   * - H3
+     - Router markers were counted but did not stop the stage, and
+       sign-off's DRC samples windows of the layout.
+     - High
+     - The stage fails on any marker. The router checks every new wire
+       against the held shapes.
+     - Router markers of the metal stage and sign-off's DRC. The sampling
+       of sign-off's DRC stays a listed weakness.
+   * - H4
+     - The [frozen] check held only V7 and above, and nothing checked the
+       layers of the transferred wires.
+     - High
+     - [frozen] holds V6 and M7 as well, the stage fails on any changed
+       wire above M6, and the masks are counted from the two GDS. M1 can't
+       be held, since every V1 via has an M1 pad.
+     - [frozen] of both configurations and ``make mask-changes``.
+   * - H5
+     - Held boxes without a shape type are drawn by the router half a
+       width longer at each end, which adds false markers near wire ends.
+     - Medium
+     - Held boxes are typed as stripes.
+     - Router markers of the metal stage.
+   * - H6
+     - The scratch session routes every unrouted net but returns only the
+       listed ones, so a missing name would leave an open.
+     - Medium
+     - The scratch session fails on an unrouted net that is not listed.
+     - The scratch session and sign-off's LVS.
+   * - H7
+     - With clock nets and nets on M7 held, one VSS feed, beside a trunk
+       buffer at bank 12, has no legal place.
+     - Medium
+     - The feed is left out and the drop is measured again.
+     - The drop by layer and sign-off's ``ir``.
+   * - H8
+     - Feeds and held nets are both fixed shapes, so the router does not
+       check one against the other.
+     - Medium
+     - A feed is placed only where it crowds no held net by the rule table
+       of the feed search, and every net it crowds is rerouted.
+     - Sign-off's DRC, sampled.
+   * - H9
+     - The one clock trunk with a double-spacing rule is held, and new
+       wires are checked against it at the technology's spacing only.
+     - Medium
+     - None in this release.
+     - Sign-off's clock checks. Open.
+   * - H10
+     - The stage's digest left out the scratch session and the wire
+       procedures, and its repeatability was unproven.
+     - Medium
+     - Both files join the digest, and the thread count is fixed.
+     - The release run rebuilds the layouts of the development run.
+   * - H11
+     - The scratch session may need 30 GB beside the first session.
+     - Medium
+     - With guides from the first session the scratch session peaked at
+       15 GB.
+     - The stage's time log.
+   * - H12
+     - [frozen] compares databases, not the GDS.
+     - Low
+     - The masks are compared layer by layer on the GDS.
+     - ``make mask-changes``.
+   * - H13
+     - The kit has no antenna rules, and no diode can be added in metal.
+     - Low
+     - None.
+     - Sign-off reports antennas as not applicable.
+   * - H14
+     - Patches stay out of the extracted parasitics, as in every earlier
+       layout.
+     - Low
+     - None.
+     - Sign-off's parasitics check.
+   * - H15
+     - New neighbours add coupling to held nets, and OpenSTA has no
+       crosstalk analysis.
+     - Low
+     - None.
+     - ``make enable-paths`` and the endpoint comparison with release 1.1.
+   * - H16
+     - The plan, row T9 and the [frozen] reasons still described release
+       1.2.
+     - Low
+     - Reworded.
+     - No run needed.

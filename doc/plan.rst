@@ -403,3 +403,88 @@ so that the layouts of release 1.1 are rebuilt from it byte for byte. For
 ``mau_eco`` the patch is applied after eco/rtl.patch. The layout takes the
 change as a metal-only ECO on the final layouts of release 1.1, from the
 spare cells (Release 1.2 metal change).
+
+10. Metal change
+================
+
+Release 1.2 takes its change on release 1.1's final layouts as a metal-only
+ECO. Nine spare inverters give ``test_mode`` low-active, one for each
+cluster that is used, and 24 spare AND2 gate the 24 macro enables. Rail
+feeds on M2 to M6 feed the open rail ends beside the large clock buffers
+(section 6.3), 68 in release 1.2. Release 1.2 relaid every signal wire, so
+that M1 to M7 and V1 to V6 changed. Release 1.3 keeps the same cells and
+function, and only the nets that the change touches get new wires.
+
+10.1 Masks
+----------
+
+The table below gives the masks that release 1.3 changes and the reason for
+each. Every other mask keeps release 1.1's shapes and is held by the
+``layers`` of the [frozen] check of both configurations.
+
+===== ======= ============================================================
+Mask  Changed Reason
+===== ======= ============================================================
+M1    yes     The M1 pads of the V1 vias on the pins of the rerouted nets,
+              new and removed. The cell pins are on M1, and no signal wire
+              runs on it.
+V1    yes     Pin access of every rerouted net
+M2    yes     Routing of the changed nets, and the feeds' V2 landings on the
+              M2 rails
+V2    yes     Routing and the feeds' stacks
+M3    yes     Routing and the feeds' M3 pads
+V3    yes     Routing and the feeds' stacks
+M4    yes     Routing, and the macro enable pins, which are on M4
+V4    yes     Routing and the feeds' stacks to M5
+M5    yes     Routing and the feeds' M5 straps
+V5    yes     The feeds' V5 arrays to the M6 straps, and routing
+M6    yes     24 feeds extend an M6 strap by up to 5.4 um, and the long
+              ``test_mode`` fan-out can use M6
+V6    no      Held
+M7    no      Held
+V7    no      Held
+M8    no      Held
+V8    no      Held
+M9    no      Held
+===== ======= ============================================================
+
+The open rail ends lie past the last M5 strap of their row, so the nearest
+metal of lower resistance above them is an M6 strap within 3 um. The feeds
+therefore keep V5 and M6. A join down to the last M5 strap would need an M4
+bar along each rail through the signal tracks, and was not tried. Rerouted
+nets are limited to M2 to M6, which the feeds change anyway. A net that
+reaches M7 or uses a V6 cut can't be rerouted without changing a held mask,
+so it takes no new pin and no feed is placed where it crowds such a net.
+Clock nets are held in the same way, so that the tree keeps its skew. In
+release 1.1 the ``test_mode`` net from the buffer that feeds the reset
+synchronizers reaches M7, so every inverter joins the net from the port
+buffer.
+
+10.2 Held-wire routing
+----------------------
+
+The detailed router reads the kept wires of other nets as obstacles only
+when they are special wires. The change is therefore routed in a scratch
+session:
+
+1. The final database of release 1.1 is read. The spares are connected and
+   the feeds are drawn, and the wires of the changed nets are removed: the
+   enables and their gated copies, the ``test_mode`` net, the inverter
+   outputs, the tie nets of the used spares and the nets that the feeds
+   crowd.
+2. The patched layout is written as DEF, and a second session reads it
+   with the technology and cell LEFs. Every other signal net is made special,
+   with each wire segment, via and patch as a special shape.
+3. Global and detailed routing on M2 to M6 route only the changed nets.
+4. The routed wires of the changed nets are written step by step and built
+   again in the first session with the wire encoder, so that the database
+   of release 1.1 keeps everything else as it was, including fill, blockages,
+   pins, non-default rules and the clock wires.
+5. The database is extracted and timed as before, and the finish stage
+   writes the GDS.
+
+Splices need no cut, because a changed net is rerouted from pin to pin.
+Spacing between new wires and held shapes is checked by the detailed router
+against the special shapes, and by sign-off's DRC on the GDS. The list of
+rerouted nets is written in the change report, and the nets whose wires
+differ from release 1.1 are counted again from the two databases.

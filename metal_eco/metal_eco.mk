@@ -82,7 +82,8 @@ $(METAL_DIGESTS)/$(1).sha256: FORCE
 endef
 
 METAL_LAYOUT_INPUTS := $(METAL_START) $(basename $(METAL_START)).spef $(FLOW_SDC) $(METAL_POWER) \
-                       $(addprefix $(FLOW_ROOT)/,metal_eco/metal_layout.tcl eco/eco_extract.tcl flow/corners.tcl)
+                       $(addprefix $(FLOW_ROOT)/,metal_eco/metal_layout.tcl metal_eco/held_route.tcl metal_eco/wires.tcl \
+                         eco/eco_extract.tcl flow/corners.tcl)
 METAL_FINAL_INPUTS  := $(METAL_RESULTS)/5_eco.odb $(addprefix $(FLOW_ROOT)/flow/,finish.tcl corners.tcl density.tcl)
 
 $(eval $(call metal_digest,5_metal,$(METAL_LAYOUT_INPUTS)))

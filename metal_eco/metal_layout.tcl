@@ -13,16 +13,17 @@ set start    $::env(ECO_START)
 # --------------------------------------------------------------------------
 
 source $root/flow/corners.tcl
+source $root/metal_eco/wires.tcl
 
 read_db $start
 
 setup_back_end
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M6 -clock M4-M7
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-file delete {*}[glob -nocomplain $reports/5_metal_*]
+file delete {*}[glob -nocomplain $reports/5_metal_* $results/5_metal*]
 set timing_report $reports/5_metal_timing.rpt
 
 proc report_corners {label} {
@@ -54,6 +55,41 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
 }
+
+# --------------------------------------------------------------------------
+# Held masks
+# --------------------------------------------------------------------------
+
+# The change routes on M2 to M6 only. A net with metal on M7 or above, or
+# a V6 cut, can't be routed again without changing a held mask, and a clock
+# net keeps its wires so that the tree's skew stays as it is. Neither kind
+# takes a new pin or gives way to a feed.
+set top_layer M6
+set fixed_nets [dict create]
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set fixed_nets [$net getName] clock
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [::metal_wires::shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      set layer [[lindex $shape 1] getTopLayer]
+    } else {
+      set layer [lindex $shape 1]
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      dict set fixed_nets [$net getName] [$layer getName]
+      break
+    }
+  }
+}
+set ::metal_eco_fixed_nets $fixed_nets
+puts "metal: [dict size $fixed_nets] nets are clocks or reach above $top_layer"
 
 # --------------------------------------------------------------------------
 # Spare clusters
@@ -140,8 +176,8 @@ set gates {
 
 # test_mode reaches the core on two buffered nets, one from the port buffer
 # along the north edge and one from the buffer that feeds the reset
-# synchronizers. Each cluster's inverter joins the net whose driver is
-# nearest.
+# synchronizers. Each cluster's inverter joins the nearest of those that
+# stay below M7, which in release 1.1 leaves only the port buffer's net.
 set test_mode_nets {}
 foreach driver {input6256 wire704} {
   set inst [$block findInst $driver]
@@ -149,7 +185,14 @@ foreach driver {input6256 wire704} {
     error "metal: test_mode buffer $driver is not in the layout"
   }
   set net [[$inst findITerm Y] getNet]
+  if {[dict exists $fixed_nets [$net getName]]} {
+    puts "metal: test_mode net [$net getName] reaches [dict get $fixed_nets [$net getName]] and takes no inverter"
+    continue
+  }
   lappend test_mode_nets [list $net {*}[$inst getLocation]]
+}
+if {![llength $test_mode_nets]} {
+  error "metal: every buffered test_mode net reaches above $top_layer"
 }
 foreach item $test_mode_nets {
   set net [lindex $item 0]
@@ -199,15 +242,15 @@ proc release {inst} {
   }
 }
 
+# The route stage's reserve, so that new global routes keep out of full
+# gcells
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -start_incremental
+
 set used {}
 set changed_nets [dict create]
 set inverted [dict create]
 set gate_report {}
-
-# The route stage's reserve, so that new global routes keep out of full
-# gcells
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 
 foreach gate $gates {
   lassign $gate macro_name pin cluster
@@ -278,33 +321,92 @@ puts "metal: [llength $::metal_eco_power_nets] nets cross the new power shapes"
 # Routing
 # --------------------------------------------------------------------------
 
+# The changed nets are routed in a scratch session in which every other
+# net is held, and their wires are then built here. Other nets keep their
+# wires and vias exactly.
 foreach name [dict keys $changed_nets] {
+  if {[dict exists $fixed_nets $name]} {
+    error "metal: changed net $name reaches [dict get $fixed_nets $name]"
+  }
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+# A net that only crosses a feed keeps its connections, so the global
+# router would keep its old guides, some of which reach M7. One pin of each
+# changed net is connected again, which marks the net for a new route.
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} {
+    error "metal: changed net $name has no cell pin"
+  }
+  set inst [$iterm getInst]
+  set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch [lindex $held 0]
+  $inst setDoNotTouch [lindex $held 1]
+}
 global_route -end_incremental -congestion_report_file $reports/5_metal_congestion.rpt
 
-# The detailed router reads the kept wires of other nets as shorts and
-# routes every net that has guides on top of them, as the ECO stage of the
-# flow found. Every signal wire is therefore taken up and routed again
-# along the kept guides, and only M8, M9 and the cuts above M7 stay whole.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# The detailed router checks every guide against the layer range, so only
+# the changed nets' guides go to the scratch session. The incremental
+# global route keeps the route stage's top layer, M7, for a few guides,
+# which are moved down to M5, the next layer in the same direction.
+write_guides $results/5_metal_all.guide
+set input  [open $results/5_metal_all.guide r]
+set output [open $results/5_metal.guide w]
+set guided 0
+set lowered 0
+while {[gets $input name] >= 0} {
+  set lines {}
+  while {[gets $input line] >= 0 && $line ne ")"} {
+    if {[lindex $line 4] eq "M7"} {
+      set line [lreplace $line 4 4 M5]
+      incr lowered
+    } elseif {[lindex $line 4] in {M8 M9}} {
+      error "metal: guide of $name on [lindex $line 4]"
+    }
+    lappend lines $line
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "metal: guide of unknown net $name"
+  }
+  if {[dict exists $changed_nets [$net getName]]} {
+    puts $output $name
+    puts $output [join $lines "\n"]
+    puts $output ")"
+    incr guided
   }
 }
-puts "metal: $rerouted signal nets unrouted"
+close $input
+close $output
+file delete $results/5_metal_all.guide
+if {$guided != [dict size $changed_nets]} {
+  error "metal: $guided of [dict size $changed_nets] changed nets have guides"
+}
+puts "metal: $guided nets guided, $lowered guides moved from M7 to M5"
+set file [open $results/5_metal_changed.txt w]
+puts $file [join [lsort [dict keys $changed_nets]] "\n"]
+close $file
+write_def $results/5_metal_patched.def
 
-detailed_route \
-  -output_drc $reports/5_metal_drc.rpt \
-  -or_seed    7 \
-  -verbose    1
+set libraries {}
+foreach library [[ord::get_db] getLibs] {
+  lappend libraries [$library getName]
+}
+exec env HELD_LIBRARIES=$libraries openroad -exit -no_init -threads $::env(ECO_THREADS) \
+  $root/metal_eco/held_route.tcl >@ stdout 2>@ stderr
+set rerouted [::metal_wires::read $results/5_metal_wires.txt]
+puts "metal: wires of $rerouted nets built from the scratch session"
 
 set violations 0
 if {[file exists $reports/5_metal_drc.rpt]} {
@@ -317,6 +419,25 @@ if {[file exists $reports/5_metal_drc.rpt]} {
   close $file
 }
 puts "metal: $violations detailed route violations"
+if {$violations} {
+  error "metal: the detailed router left $violations markers, see $reports/5_metal_drc.rpt"
+}
+
+# Every new wire and via stays on the change's layers
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [::metal_wires::shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      set layer [[lindex $shape 1] getTopLayer]
+    } else {
+      set layer [lindex $shape 1]
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      error "metal: changed net $name has a shape on [$layer getName]"
+    }
+  }
+}
 
 # --------------------------------------------------------------------------
 # Extraction and timing
@@ -391,5 +512,7 @@ foreach cluster $clusters {
   }
   puts $file [format "%-12s %s" $cluster [join $cells " "]]
 }
+puts $file "\n# Nets with new wires"
+foreach name [lsort [dict keys $changed_nets]] { puts $file $name }
 close $file
 puts "metal: $added added, $removed removed, $resized resized, $moved moved, $violations router markers"

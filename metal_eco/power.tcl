@@ -8,7 +8,10 @@
 # a short M5 strap of each supply beside it, with the grid's own stack down
 # to its rail and a V5 array up to the nearest M6 strap of the same supply.
 # No cell is touched. The signal nets whose wires overlap or crowd a new
-# shape are left in ::metal_eco_power_nets for the routing ECO.
+# shape are left in ::metal_eco_power_nets for the routing ECO, and a
+# place that crowds a net of ::metal_eco_fixed_nets is not taken.
+
+source [file join [file dirname [info script]] wires.tcl]
 
 namespace eval ::metal_power {
   variable bin    2000
@@ -137,42 +140,6 @@ proc ::metal_power::index_near {name layer box spacing} {
 # Signal wires
 # --------------------------------------------------------------------------
 
-# The path iterator skips the router's patches, which are RECT entries of
-# the wire. They are read from the wire's data, each as an offset from the
-# last point before it.
-proc ::metal_power::patches {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points [dict create]
-  set x 0
-  set y 0
-  set last 0
-  set found {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-    if {$opcode != $odb::dbWireDecoder_RECT} continue
-    set at [$decoder getJunctionId]
-    for {} {$last < $at} {incr last} {
-      set value [$wire getData $last]
-      switch [expr {[$wire getOpcode $last] & 31}] {
-        4 { set x $value }
-        5 { set y $value }
-        1 - 2 - 13 {
-          if {[dict exists $points $value]} {
-            lassign [dict get $points $value] x y
-          }
-        }
-      }
-      dict set points $last [list $x $y]
-    }
-    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$at + $offset}]}] dx0 dy0 dx1 dy1
-    lappend found [list [[$decoder getLayer] getName] \
-      [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
-  }
-  return $found
-}
-
 # Signal shapes on the checked layers of every net that reaches a marked bin
 proc ::metal_power::signal_index {block marked layers} {
   variable bin
@@ -219,7 +186,7 @@ proc ::metal_power::signal_index {block marked layers} {
     }
     if {!$near} continue
     set name [$net getName]
-    foreach box [concat $boxes [patches $wire]] {
+    foreach box [concat $boxes [::metal_wires::patches $wire]] {
       set layer [lindex $box 0]
       if {$layer ni $layers} continue
       index_add index $layer [lrange $box 1 4] $name
@@ -437,9 +404,7 @@ proc ::metal_power::run {} {
   }
   set groups [lsort -decreasing -command {apply {{a b} {expr {[dict get $a distance] - [dict get $b distance]}}}} $groups]
 
-  # A clock net weighs as ten others, because its reroute moves the skew
-  # of the tree, and each 0.25 um between a feed and its buffers as one.
-  set clock_weight    10
+  # Each crossed net weighs as 0.25 um between a feed and its buffers
   set distance_cost   250
   set extension_limit 5400
 
@@ -519,7 +484,6 @@ proc ::metal_power::run {} {
   # Placement of each strap
   # ------------------------------------------------------------------------
 
-  set clocks [dict create]
   set feeds {}
   set crossed [dict create]
   foreach group $groups {
@@ -651,14 +615,14 @@ proc ::metal_power::run {} {
             dict set owners [lindex $hit 1] 1
           }
         }
-        set weight 0
+        set blocked 0
         foreach owner [dict keys $owners] {
-          if {![dict exists $clocks $owner]} {
-            dict set clocks $owner [expr {[[$block findNet $owner] getSigType] eq "CLOCK" ? $clock_weight : 1}]
+          if {[dict exists $::metal_eco_fixed_nets $owner]} {
+            set blocked 1
           }
-          incr weight [dict get $clocks $owner]
         }
-        set score [expr {$weight + abs($x - $preferred) / double($distance_cost)}]
+        if {$blocked} continue
+        set score [expr {[dict size $owners] + abs($x - $preferred) / double($distance_cost)}]
         if {$best eq "" || $score < [lindex $best 0]} {
           set best [list $score $x $strap $extension $placed [dict keys $owners] $shapes]
         }

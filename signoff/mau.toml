@@ -7,8 +7,9 @@ include  = ["signoff/mau.limits.toml", "signoff/mau_common.toml"]
 design   = "build/metal/mau/design.json"
 patience = 4
 
-# Release 1.2 is a metal-only change on the final layout of release 1.1.
-# make metal-rtl writes the design file, which names release 1.1's RTL with
+# Releases 1.2 and 1.3 are one metal-only change on the final layout of
+# release 1.1, which release 1.3 routes with every other wire held. make
+# metal-rtl writes the design file, which names release 1.1's RTL with
 # the test-mode patch, and make metal-final the changed layout.
 
 [vars]
@@ -48,19 +49,19 @@ built     = "$metal/layout/handoff/mau/mau_pin_order.txt"
 # --------------------------------------------------------------------------
 
 # Every cell of release 1.1, spares and fill included, keeps its master,
-# place and orientation. The router takes up every signal wire and lays it
-# again along the kept guides, so only the layers above M7 stay whole.
+# place and orientation. Only the nets that the change touches are routed
+# again, on M2 to M6, so V6 and every mask above it stay whole.
 [frozen]
 start  = "$flow/mau/6_final.odb"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.2 is a metal-only change on release 1.1: spare gates on the macro enables and rail feeds in the channel between banks 2 and 3"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 is a metal-only change on release 1.1: spare gates on the macro enables and rail feeds beside the clock tree buffers, with every other wire held"
 
 # --------------------------------------------------------------------------
 # Faults
 # --------------------------------------------------------------------------
 
-# Operand bank 5 of the release 1.2 RTL loses its test_mode term. The
+# Operand bank 5 of the metal change's RTL loses its test_mode term. The
 # test-mode bench must then find that bank's words changed or exposed.
 [[fault]]
 name    = "testmode_bank5_ungated"
@@ -69,7 +70,7 @@ command = "make testmode-rtl"
 says    = "CHANGED bank 5,"
 
 # --------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of the metal change
 # --------------------------------------------------------------------------
 
 [[goal]]
@@ -87,6 +88,12 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# Only the nets that the change touches are routed again: about 200 in
+# release 1.3, against 21,141 in release 1.2.
+[[goal]]
+figure = "nets_rerouted"
+max    = 250
 
 # The SRAM clock gates take the workload's power at TT from 97.7 mW to
 # about 54 mW. The block keeps 2.0% of static drop on each rail, so that the

@@ -7,7 +7,7 @@ include  = ["signoff/mau.limits.toml", "signoff/mau_common.toml"]
 design   = "build/metal/mau_eco/design.json"
 patience = 4
 
-# Release 1.2 of the late change is the metal-only change of mau applied to
+# Release 1.3 of the late change is the metal-only change of mau applied to
 # the late change's final layout of release 1.1. make metal-rtl
 # METAL_DESIGN=mau_eco writes the design file, which names release 1.1's RTL
 # with the late change and the test-mode patch, and the patched bench with
@@ -51,18 +51,18 @@ built     = "$metal/layout/handoff/mau_eco/mau_eco_pin_order.txt"
 
 # The start is the late change's final layout of release 1.1. Every cell,
 # spares and fill included, keeps its master, place and orientation, and
-# only the layers above M7 stay whole, as for mau.
+# V6 and every mask above it stay whole, as for mau.
 [frozen]
 start  = "$eco/mau/6_final.odb"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.2 is a metal-only change on release 1.1: spare gates on the macro enables and rail feeds in the channel between banks 2 and 3"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 is a metal-only change on release 1.1: spare gates on the macro enables and rail feeds beside the clock tree buffers, with every other wire held"
 
 # --------------------------------------------------------------------------
 # Faults
 # --------------------------------------------------------------------------
 
-# Operand bank 5 of the release 1.2 RTL loses its test_mode term. The
+# Operand bank 5 of the metal change's RTL loses its test_mode term. The
 # test-mode bench must then find that bank's words changed or exposed.
 [[fault]]
 name    = "testmode_bank5_ungated"
@@ -71,7 +71,7 @@ command = "make testmode-rtl TESTMODE_RTL=build/metal/mau_eco/rtl"
 says    = "CHANGED bank 5,"
 
 # --------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of the metal change
 # --------------------------------------------------------------------------
 
 # The grant run checks that every foreign or inactive read returns zeros,
@@ -101,6 +101,12 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# Only the nets that the change touches are routed again: about 200 in
+# release 1.3, against 21,141 in release 1.2.
+[[goal]]
+figure = "nets_rerouted"
+max    = 250
 
 # The power and drop goals of mau hold after the change as well.
 [[goal]]
