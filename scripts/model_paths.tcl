@@ -12,6 +12,15 @@ proc fail {text} {
 # Inputs
 # --------------------------------------------------------------------------
 
+# With MAU_PATH_NETS the nets of each arc's paths go there and
+# scripts/model_classes.py gives the verdict. A file left from an earlier
+# run would pass for this run's, so it goes first.
+set nets_file ""
+if {[info exists ::env(MAU_PATH_NETS)] && $::env(MAU_PATH_NETS) ne ""} {
+  set nets_file $::env(MAU_PATH_NETS)
+  file delete -force $nets_file
+}
+
 foreach name {MAU_DB MAU_SPEF MAU_SDC MAU_CORNER MAU_ARCS MAU_CHANGED_NETS MAU_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
@@ -164,18 +173,26 @@ proc pin_net {pin} {
   return [sta::Pin_net $pin]
 }
 
-# First changed net from the start of a path, or "" where there is none.
-# Path pins come from the end backwards.
-proc changed_net {paths} {
+# Nets of the paths, start first
+proc path_nets {paths} {
+  set names {}
   foreach path $paths {
     if {$path eq "NULL"} continue
     foreach pin [lreverse [$path pins]] {
       set net [pin_net $pin]
-      if {$net eq "NULL"} continue
-      set name [get_full_name $net]
-      if {[dict exists $::changed_nets $name]} {
-        return $name
+      if {$net ne "NULL"} {
+        lappend names [get_full_name $net]
       }
+    }
+  }
+  return $names
+}
+
+# First changed net of a list, or "" where there is none
+proc changed_net {names} {
+  foreach name $names {
+    if {[dict exists $::changed_nets $name]} {
+      return $name
     }
   }
   return ""
@@ -191,6 +208,7 @@ puts $file "# Worst paths of the arcs in [file tail $arcs], on [file tail $datab
 puts $file "# [dict size $changed_nets] changed nets from $changed, up to $path_count paths per arc and edge"
 puts $file [format "%-16s %-8s %-20s %12s  %-4s  %s" "Pin" "Related" "Type" "Max diff" "Rank" "Result"]
 set counts [dict create through 0 none 0 unchecked 0]
+set arc_lines {}
 foreach row $rows {
   set pin     [dict get $row pin]
   set related [dict get $row related_pin]
@@ -198,6 +216,7 @@ foreach row $rows {
   set verdict ""
   set rank    "-"
   set ranked  {}
+  set nets    [dict create]
 
   # Setup, hold, clock-to-output and port-to-port arcs
   set delay ""
@@ -239,8 +258,12 @@ foreach row $rows {
         if {$to_clock ne ""} {
           lappend paths [$end target_clk_path]
         }
+        set names [path_nets $paths]
+        foreach name $names {
+          dict set nets $name 1
+        }
         lappend ranked [list $index [get_full_name [get_property $end startpoint]] \
-          [get_full_name [get_property $end endpoint]] [changed_net $paths]]
+          [get_full_name [get_property $end endpoint]] [changed_net $names]]
       }
     }
   }
@@ -263,7 +286,11 @@ foreach row $rows {
         incr index
         set sink [lindex $sink 1]
         set path [sta::vertex_worst_arrival_path_rf [lindex [sta::Pin_vertices $sink] 0] $edge $extreme]
-        lappend ranked [list $index $pin [get_full_name $sink] [changed_net [list $path]]]
+        set names [path_nets [list $path]]
+        foreach name $names {
+          dict set nets $name 1
+        }
+        lappend ranked [list $index $pin [get_full_name $sink] [changed_net $names]]
       }
     }
   }
@@ -276,6 +303,9 @@ foreach row $rows {
     }
     set net [pin_net $port_pin]
     set name [expr {$net eq "NULL" ? "" : [get_full_name $net]}]
+    if {$name ne ""} {
+      dict set nets $name 1
+    }
     set verdict [expr {$name ne "" && [dict exists $changed_nets $name] ? "through changed net $name" : "no changed net"}]
   }
 
@@ -299,12 +329,13 @@ foreach row $rows {
   }
 
   if {[string match "through*" $verdict]} {
-    dict incr counts through
+    set class through
   } elseif {[string match "no changed net*" $verdict]} {
-    dict incr counts none
+    set class none
   } else {
-    dict incr counts unchecked
+    set class unchecked
   }
+  dict incr counts $class
   # Report line
   set difference [dict get $row max_diff]
   if {$difference ne ""} {
@@ -314,6 +345,12 @@ foreach row $rows {
   }
   puts $file [format "%-16s %-8s %-20s %12s  %-4s  %s" $pin [expr {$related eq "" ? "-" : $related}] \
     $type $difference $rank $verdict]
+  set fields {}
+  foreach column {pin related_pin type sense when mode} {
+    lappend fields [dict get $row $column]
+  }
+  lappend fields $difference $class $verdict [join [lsort [dict keys $nets]] " "]
+  lappend arc_lines [join $fields \t]
 }
 
 # Summary
@@ -322,7 +359,25 @@ set summary "[dict get $counts through] of $total differing arcs through changed
 puts $file "# $summary"
 close $file
 
-if {$total == 0} {
+# Nets of each arc's paths, renamed into place when complete
+if {$nets_file ne ""} {
+  set partial $nets_file.partial
+  set file [open $partial w]
+  fconfigure $file -translation lf
+  puts $file "#arcs\t[file normalize $arcs]"
+  puts $file "#database\t[file normalize $database]"
+  puts $file "#spef\t[file normalize $spef]"
+  puts $file "#changed\t[file normalize $changed]"
+  puts $file "#corner\t$corner"
+  puts $file [join {pin related_pin type sense when mode difference class result nets} \t]
+  foreach line $arc_lines {
+    puts $file $line
+  }
+  puts $file "#end\t[llength $arc_lines]"
+  close $file
+  file rename -force $partial $nets_file
+  puts "model_paths: $summary, see $report; nets of the paths in $nets_file"
+} elseif {$total == 0} {
   puts "PASS  model_paths: $arcs lists no differing arc"
 } elseif {[dict get $counts through] == $total} {
   puts "PASS  model_paths: $summary, see $report"

@@ -6,9 +6,11 @@
 
 import argparse
 import os
-import re
 import sys
 from collections import namedtuple
+
+import spef_coupling
+from spef_coupling import SpefError, net_name
 
 NAME = 'slack_changes'
 CHECKS = ('setup', 'hold')
@@ -26,12 +28,6 @@ Change = namedtuple('Change', 'mode check endpoint old new delta kind hits')
 
 class CompareError(Exception):
     pass
-
-
-# OpenDB keeps the escapes of a name, such as g_bank\[0\], and the timer
-# prints it without them, so both sides drop every backslash escape.
-def net_name(name):
-    return re.sub(r'\\(.)', r'\1', name)
 
 
 # --------------------------------------------------------------------------
@@ -100,114 +96,9 @@ def parse_slack(text, where):
         raise CompareError(f'{where}: {text!r} is not a slack')
 
 
-def read_changed(path):
-    if not os.path.isfile(path):
-        raise CompareError(f'{path}: no such file')
-    with open(path) as handle:
-        return {net_name(line.strip()) for line in handle if line.strip() and not line.startswith('#')}
-
-
 # --------------------------------------------------------------------------
-# Coupling
+# Parasitics
 # --------------------------------------------------------------------------
-
-# A coupling capacitor names its two nodes as net:index, instance:pin or a
-# bare port, with or without the name map, so the nodes are kept as written
-# and resolved to their nets once the whole file, with the connections of
-# every net, has been read.
-def read_couplings(path):
-    if not os.path.isfile(path):
-        raise CompareError(f'{path}: no such file')
-    names = {}
-    nets = []
-    pins = {}
-    pairs = set()
-    net = None
-    section = None
-    delimiter = ':'
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if not fields:
-                continue
-            head = fields[0]
-            if section == '*CAP' and len(fields) == 4:
-                try:
-                    value = float(fields[3])
-                except ValueError:
-                    raise CompareError(f'{path}:{number}: cannot read {line.strip()!r}')
-                # Couplings of zero are written for wires in range of each
-                # other that share no capacitance; they tie no nets together.
-                if value > 0:
-                    first, second = sys.intern(fields[1]), sys.intern(fields[2])
-                    pairs.add((first, second) if first < second else (second, first))
-            elif section == 'map' and len(fields) == 2 and head[1:].isdigit():
-                names[head] = fields[1]
-            elif head == '*D_NET':
-                if len(fields) != 3:
-                    raise CompareError(f'{path}:{number}: cannot read {line.strip()!r}')
-                net = fields[1]
-                nets.append(net)
-                section = None
-            elif head in ('*CONN', '*CAP', '*RES', '*INDUC'):
-                section = head if net else None
-            elif head == '*END':
-                net = None
-                section = None
-            elif section == '*CONN' and head in ('*I', '*P'):
-                pins[fields[1]] = net
-            elif head == '*NAME_MAP':
-                section = 'map'
-            elif head == '*DELIMITER' and len(fields) == 2:
-                delimiter = fields[1]
-
-    if not nets:
-        raise CompareError(f'{path}: no nets read')
-    if not pairs:
-        raise CompareError(f'{path}: no coupling capacitors read')
-
-    def full(token):
-        if token.startswith('*'):
-            index, colon, rest = token.partition(delimiter)
-            if index not in names:
-                raise CompareError(f'{path}: {index} is not in the name map')
-            token = names[index] + colon + rest
-        return net_name(token) if '\\' in token else token
-
-    nets = {full(net) for net in nets}
-    pins = {full(pin): full(owner) for pin, owner in pins.items()}
-    owners = {}
-
-    def owner(node):
-        if node not in owners:
-            name = full(node)
-            if name in pins:
-                owners[node] = pins[name]
-            elif name in nets:
-                owners[node] = name
-            elif name.rpartition(delimiter)[0] in nets:
-                owners[node] = name.rpartition(delimiter)[0]
-            else:
-                raise CompareError(f'{path}: coupling node {name} belongs to no net')
-        return owners[node]
-
-    coupled = set()
-    for first, second in pairs:
-        first, second = owner(first), owner(second)
-        if first != second:
-            coupled.add((first, second))
-    return nets, coupled
-
-
-def neighbours(couplings, changed):
-    beside = {}
-    for coupled in couplings:
-        for first, second in coupled:
-            for net, other in ((first, second), (second, first)):
-                if other in changed and net not in changed:
-                    beside.setdefault(net, set()).add(other)
-    return beside
-
 
 def spef_path(dumps, chosen, side):
     if chosen:
@@ -255,7 +146,7 @@ def compare(mode, old, new, changed, beside, tolerance):
             delta = new_slack - old_slack
             if abs(delta) <= tolerance + 1e-9:
                 continue
-        nets = (before.nets if before else frozenset()) | (after.nets if after else frozenset())
+        nets = row_nets(before, after)
         hits = sorted(nets & changed)
         kind = THROUGH
         if not hits:
@@ -263,6 +154,10 @@ def compare(mode, old, new, changed, beside, tolerance):
             kind = NEIGHBOUR if hits else UNTOUCHED
         changes.append(Change(mode, check, endpoint, before, after, delta, kind, hits))
     return changes, compared
+
+
+def row_nets(before, after):
+    return (before.nets if before else frozenset()) | (after.nets if after else frozenset())
 
 
 def worst(rows, check):
@@ -273,6 +168,10 @@ def worst(rows, check):
 
 def path_text(endpoint, row):
     return f'{row.start} -> {endpoint}' if row else endpoint
+
+
+def largest_first(change):
+    return change.delta is not None, -abs(change.delta or 0), change.endpoint
 
 
 def slack_text(value):
@@ -317,7 +216,7 @@ def worst_line(label, before, after):
 
 
 def count_lines(changes, compared, modes):
-    widths = [len(kind) for kind in KINDS]
+    widths = [len(kind) + 1 for kind in KINDS]
     lines = [f'{"mode":<6} {"check":<6} {"timed":>7} {"changed":>8} '
              + ' '.join(f'{kind:>{width}}' for kind, width in zip(KINDS, widths))]
     totals = [0] * (2 + len(KINDS))
@@ -383,7 +282,8 @@ def reference_lines(olds, news, modes):
 def main():
     parser = argparse.ArgumentParser(description='Compare the endpoint slacks of two layouts, dumped '
                                                  'by slack_changes.tcl, and class each change by '
-                                                 'whether its worst path passes a changed net.')
+                                                 'whether its worst path passes a changed net or '
+                                                 'a neighbour whose coupling to changed nets differs.')
     parser.add_argument('--old', nargs='+', required=True, help='dumps of the old layout, one a mode')
     parser.add_argument('--new', nargs='+', required=True, help='dumps of the new layout, one a mode')
     parser.add_argument('--changed', required=True,
@@ -392,38 +292,61 @@ def main():
                         help='slack difference in ps taken as no change (default 0.05)')
     parser.add_argument('--top', type=int, default=20, help='endpoints listed for each check (default 20)')
     parser.add_argument('--report', help='report file with every changed endpoint')
+    parser.add_argument('--old-spef', help='parasitics of the old layout (default: named by the old dumps)')
+    parser.add_argument('--new-spef', help='parasitics of the new layout (default: named by the new dumps)')
+    parser.add_argument('--coupling-tolerance', type=float, default=0.0,
+                        help='fF; a net coupled to changed nets counts as their neighbour only if its '
+                             'total coupling capacitance to them differs between the old and the new '
+                             'parasitics by more than this (default 0, any difference)')
     arguments = parser.parse_args()
 
     try:
-        if arguments.tolerance < 0:
-            raise CompareError(f'tolerance {arguments.tolerance} is negative')
-        changed = read_changed(arguments.changed)
+        for label, value in (('tolerance', arguments.tolerance),
+                             ('coupling tolerance', arguments.coupling_tolerance)):
+            if value < 0:
+                raise CompareError(f'{label} {value} is negative')
+        changed = spef_coupling.read_nets(arguments.changed)
         olds = by_mode(arguments.old, 'old')
         news = by_mode(arguments.new, 'new')
         if set(olds) != set(news):
             raise CompareError(f'modes differ: old {" ".join(sorted(olds))}, new {" ".join(sorted(news))}')
         modes = sorted(olds)
+        spefs = [spef_path(olds, arguments.old_spef, 'old'), spef_path(news, arguments.new_spef, 'new')]
+        parasitics = spef_coupling.read_pair(*spefs, changed)
+        coupled = spef_coupling.neighbours(*parasitics)
+        beside = spef_coupling.qualifying(coupled, arguments.coupling_tolerance)
         changes = []
         compared = {}
         for mode in modes:
-            found, compared[mode] = compare(mode, olds[mode], news[mode], changed, arguments.tolerance)
+            found, compared[mode] = compare(mode, olds[mode], news[mode], changed, beside,
+                                            arguments.tolerance)
             changes.extend(found)
-    except (CompareError, OSError) as error:
+    except (CompareError, SpefError, OSError) as error:
         print(f'FAIL  {NAME}: {error}')
         return 2
 
-    on_paths = {net for dumps in (olds, news) for dump in dumps.values()
-                for row in dump['rows'].values() for net in row.nets} & changed
+    path_nets = {net for dumps in (olds, news) for dump in dumps.values()
+                 for row in dump['rows'].values() for net in row.nets}
     worst_table, taken = worst_lines(olds, news, modes, changes)
-    untouched = [change for change in changes if change.kind == UNTOUCHED]
-    untouched.sort(key=lambda change: (change.delta is not None, -abs(change.delta or 0), change.endpoint))
+    untouched = sorted((change for change in changes if change.kind == UNTOUCHED), key=largest_first)
+    beside_changes = sorted((change for change in changes if change.kind == NEIGHBOUR), key=largest_first)
+    largest = spef_coupling.largest(coupled)
 
     lines = []
     for mode in modes:
         lines.append(f'old  {mode:<6} {olds[mode]["header"]["database"]}')
         lines.append(f'new  {mode:<6} {news[mode]["header"]["database"]}')
+    lines.append(f'parasitics: old {spefs[0]}, new {spefs[1]}')
     lines.extend([f'changed nets: {len(changed)} in {arguments.changed}, '
-                  f'{len(on_paths)} of them on a worst path',
+                  f'{len(path_nets & changed)} of them on a worst path',
+                  f'nets coupled to changed nets: {len(coupled)} '
+                  f'(old {sum(neighbour.old > 0 for neighbour in coupled.values())}, '
+                  f'new {sum(neighbour.new > 0 for neighbour in coupled.values())}), '
+                  f'{len(path_nets & set(coupled))} of them on a worst path',
+                  f'neighbours of changed nets, whose coupling to them differs by more than '
+                  f'{arguments.coupling_tolerance:g} fF: {len(beside)}, '
+                  f'{len(path_nets & set(beside))} of them on a worst path',
+                  'largest coupling change: ' + (spef_coupling.neighbour_text(largest) if largest else 'none'),
                   f'tolerance: {arguments.tolerance} ps; setup at the slow scene (SS), '
                   f'hold at the fast scene (FF)',
                   ''])
@@ -446,21 +369,36 @@ def main():
     lines.extend(count_lines(changes, compared, modes))
     lines.append('')
     lines.extend(lost_lines(changes, arguments.top))
+
+    lines.append(f'{NEIGHBOUR}: {len(beside_changes)}' + (', largest' if beside_changes else ''))
+    if beside_changes:
+        lines.append(change_header())
+        lines.append(change_line(beside_changes[0]))
+        lines.append('  neighbours on its path:')
+        lines.extend(spef_coupling.neighbour_lines(beside_changes[0].hits, beside))
+    lines.append('')
+
     lines.append(f'{UNTOUCHED}: {len(untouched)}' + (f', largest {min(arguments.top, len(untouched))}'
                                                       if untouched else ''))
     if untouched:
         lines.append(change_header())
         lines.extend(change_line(change) for change in untouched[:arguments.top])
+        within = [net for net in row_nets(untouched[0].old, untouched[0].new) if net in coupled]
+        if within:
+            lines.append(f'  nets coupled to changed nets on the path of {untouched[0].endpoint}, '
+                         f'within the coupling tolerance:')
+            lines.extend(spef_coupling.neighbour_lines(within, coupled))
     lines.append('')
 
     if untouched:
         status = 1
         verdict = (f'FAIL  {NAME}: {len(untouched)} of {len(changes)} changed endpoint checks have '
-                   f'no changed net on their old or new worst path')
+                   f'neither a changed net nor a neighbour of one on their old or new worst path '
+                   f'(coupling tolerance {arguments.coupling_tolerance:g} fF)')
     elif changes:
         status = 0
         verdict = (f'PASS  {NAME}: each of the {len(changes)} changed endpoint checks passes a '
-                   f'changed net')
+                   f'changed net or a neighbour of one')
     else:
         status = 0
         verdict = f'PASS  {NAME}: no endpoint slack changed by more than {arguments.tolerance} ps'
@@ -468,9 +406,10 @@ def main():
     if arguments.report:
         detail = ['', 'every changed endpoint check', change_header()]
         detail.extend(change_line(change) for change in changes)
-        detail.extend(['', 'changed nets on the old or new worst path'])
-        detail.extend(f'  {change.mode} {change.check} {change.endpoint}: {hits_text(change.hits)}'
-                      for change in changes if change.hits)
+        for kind, title in ((THROUGH, 'changed nets'), (NEIGHBOUR, 'neighbours of changed nets')):
+            detail.extend(['', f'{title} on the old or new worst path'])
+            detail.extend(f'  {change.mode} {change.check} {change.endpoint}: {hits_text(change.hits)}'
+                          for change in changes if change.kind == kind)
         try:
             with open(arguments.report, 'w') as handle:
                 handle.write('\n'.join(lines + detail + ['', verdict]) + '\n')
