@@ -79,37 +79,40 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	exit $$failed
 
-# Release 1.2 is signed off on its two metal-only layouts. Release 1.1's
-# layouts are built first as their start: mau by make final, and the late
-# change by make eco-final on mau's final database. Once mau's change is
-# routed, its checks run beside the late change and its own change, so that
-# only one detailed route (about 24 GB) runs at a time.
+# The metal change is signed off on its two layouts, with the release bars.
+# Release 1.1's layouts are built first as their start: mau by make final,
+# and the late change by make eco-final on mau's final database. Once mau's
+# change is routed, its checks run beside the late change and its own
+# change, so that only one detailed route (about 24 GB) runs at a time.
 signoff: final
 	$(MAKE) --no-print-directory metal-synth metal-final METAL_DESIGN=mau
-	$(MAKE) --no-print-directory -j2 -k signoff-mau signoff-late
+	$(MAKE) --no-print-directory -j2 -k signoff-mau signoff-late SIGNOFF_FLAGS=--release
 
 # Each branch runs its own steps one at a time: the patch steps of a copy
-# share one staging folder.
+# share one staging folder. mau's checks run beside the late change's route
+# and take one job, and the late change's run beside its sign-off run.
 signoff-mau:
-	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau
+	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau METAL_JOBS=1
 
 signoff-late:
 	$(MAKE) -j1 --no-print-directory eco-rtl
 	$(MAKE) -j1 --no-print-directory eco-final ECO_START=$(FINAL_DB)
-	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau_eco
+	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau_eco METAL_JOBS=5
 
-# One configuration of release 1.2: its layout, its hand-off views, which
-# must equal releases 1.0 and 1.1 in outline, pins and macros, the sign-off
-# run, and every own check on its layout and RTL, four at a time. The drop
-# by layer reads the sign-off run's instance power and drop.
+# One configuration of the metal change: its layout, its hand-off views,
+# which must equal every earlier release in outline, pins and macros, the
+# sign-off run, and every own check on its layout and RTL. The drop by layer
+# reads the sign-off run's instance power and drop, so it runs last.
+SIGNOFF_FLAGS  ?=
+METAL_JOBS     ?= 4
 METAL_FINAL_DB := $(METAL_RESULTS)/6_final.odb
 # mau has no bench patch, so its copy has no tb/ and runs the frozen bench
 METAL_TB       := $(if $(filter /dev/null,$(METAL_TB_PATCH)),tb,$(METAL_BUILD)/tb)
 METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
-METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir masks nets
+METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir masks nets slack
 METAL_MASKS    := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 
-.PHONY: $(addprefix metal-check-,$(METAL_CHECKS))
+.PHONY: metal-signoff-run $(addprefix metal-check-,$(METAL_CHECKS))
 
 signoff-metal:
 	$(MAKE) --no-print-directory metal-synth
@@ -119,9 +122,13 @@ signoff-metal:
 	  HANDOFF_DIR=$(METAL_HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=$(METAL_DESIGN) RELEASE_BUILT=$(METAL_HANDOFF) \
 	  RELEASE_DB=$(METAL_FINAL_DB) || status=1; \
-	$(SIGNOFF) run signoff/$(METAL_DESIGN).toml -D metal=$(METAL_BUILD) $(METAL_VARS) || status=1; \
-	$(MAKE) --no-print-directory -j4 -k $(addprefix metal-check-,$(METAL_CHECKS)) || status=1; \
+	$(MAKE) --no-print-directory -j$(METAL_JOBS) -k metal-signoff-run \
+	  $(addprefix metal-check-,$(filter-out ir,$(METAL_CHECKS))) || status=1; \
+	$(MAKE) --no-print-directory metal-check-ir || status=1; \
 	exit $$status
+
+metal-signoff-run:
+	$(SIGNOFF) run signoff/$(METAL_DESIGN).toml -D metal=$(METAL_BUILD) $(METAL_VARS) $(SIGNOFF_FLAGS)
 
 # The two configurations may run their checks at once, so each takes its
 # own work folders.
@@ -166,6 +173,22 @@ metal-check-masks:
 metal-check-nets:
 	$(MAKE) --no-print-directory net-changes CHANGES_OLD=$(basename $(METAL_START)) CHANGES_NEW=$(METAL_RESULTS)/6_final \
 	  CHANGES_OUT=build/checks/changes_$(METAL_DESIGN) CHANGES_NETS=$(METAL_RESULTS)/5_metal_changed.txt
+
+# Endpoint slack of both modes against release 1.1. A path whose slack moved
+# must pass a changed net, or a net whose coupling to a changed net moved.
+METAL_SLACK := build/checks/slack_$(METAL_DESIGN)
+
+metal-check-slack:
+	mkdir -p $(METAL_SLACK)
+	for mode in func shift; do \
+	  MAU_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) MAU_DB=$(METAL_START) MAU_MODE=$$mode MAU_SLACKS=$(METAL_SLACK)/old_$$mode.tsv \
+	    openroad -exit -no_init -threads 4 scripts/slack_changes.tcl > $(METAL_SLACK)/old_$$mode.log 2>&1 || exit 1; \
+	  MAU_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) MAU_DB=$(METAL_FINAL_DB) MAU_MODE=$$mode MAU_SLACKS=$(METAL_SLACK)/new_$$mode.tsv \
+	    openroad -exit -no_init -threads 4 scripts/slack_changes.tcl > $(METAL_SLACK)/new_$$mode.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/slack_changes.py --old $(METAL_SLACK)/old_func.tsv $(METAL_SLACK)/old_shift.tsv \
+	  --new $(METAL_SLACK)/new_func.tsv $(METAL_SLACK)/new_shift.tsv --changed $(METAL_RESULTS)/5_metal_changed.txt \
+	  --report $(METAL_SLACK)/slack_changes.rpt
 
 metal-check-ir:
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(METAL_FINAL_DB) IR_SIGNOFF=build/signoff/$(METAL_DESIGN) \

@@ -512,9 +512,11 @@ unchanged. The findings are listed below.
        faults on the new gates cannot be tested by scan.
      - Low
      - In release 1.2 each cluster's inverter joined the nearer of the
-       two buffered ``test_mode`` nets. In release 1.3 all nine join the
-       port buffer's net, because the other reaches M7, a held mask.
-       Section 7.4 states how the memories are tested.
+       two buffered ``test_mode`` nets. In release 1.3 the other net
+       reaches M7, a held mask, so the port buffer's net feeds two
+       inverters and a spare AND2 that repeats ``test_mode`` for three
+       more, and each inverter serves two clusters. Section 7.4 states how
+       the memories are tested.
      - The sign-off slew and capacitance checks of each mode.
 
 1.4 Held-wire metal change
@@ -640,3 +642,12 @@ neighbours, and repeatability. The findings are listed below.
      - Low
      - Reworded.
      - No run needed.
+   * - H17
+     - With all nine inverters on the port buffer's ``test_mode`` net, its
+       slew reached 0.49 ns at SS on ten pins, against 0.32 ns, in the
+       first sign-off run of the held-wire layouts.
+     - High
+     - A spare AND2 repeats ``test_mode`` for the southern clusters, and
+       each inverter serves two clusters (Backing-MAU implementation,
+       section 10.1).
+     - Sign-off's slew check of each mode and corner.

@@ -408,8 +408,8 @@ spare cells (Release 1.2 metal change).
 ================
 
 Release 1.2 takes its change on release 1.1's final layouts as a metal-only
-ECO. Nine spare inverters give ``test_mode`` low-active, one for each
-cluster that is used, and 24 spare AND2 gate the 24 macro enables. Rail
+ECO. Spare inverters give ``test_mode`` low-active in each cluster that is
+used, and 24 spare AND2 gate the 24 macro enables. Rail
 feeds on M2 to M6 feed the open rail ends beside the large clock buffers
 (section 6.3), 68 in release 1.2. Release 1.2 relaid every signal wire, so
 that M1 to M7 and V1 to V6 changed. Release 1.3 keeps the same cells and
@@ -455,10 +455,17 @@ bar along each rail through the signal tracks, and was not tried. Rerouted
 nets are limited to M2 to M6, which the feeds change anyway. A net that
 reaches M7 or uses a V6 cut can't be rerouted without changing a held mask,
 so it takes no new pin and no feed is placed where it crowds such a net.
-Clock nets are held in the same way, so that the tree keeps its skew. In
-release 1.1 the ``test_mode`` net from the buffer that feeds the reset
-synchronizers reaches M7, so every inverter joins the net from the port
-buffer.
+Clock nets are held in the same way, so that the tree keeps its skew.
+
+In release 1.1 the ``test_mode`` net from the buffer that feeds the reset
+synchronizers reaches M7, so only the net from the port buffer (a BUFx4 on
+the north edge) takes new pins. With nine inverters on it, as in release
+1.2, its slew reached 0.49 ns at SS against the limit of 0.32 ns. Release
+1.3 therefore takes one more spare AND2 in the load engine's cluster, with
+both inputs on that net, as a repeater for the southern clusters, and each
+inverter serves its own cluster and the one beside it, 26 um away. The
+change uses 30 spares (25 AND2 and 5 inverters) against 33 in release 1.2,
+and the enable function is unchanged.
 
 10.2 Held-wire routing
 ----------------------
@@ -469,13 +476,16 @@ session:
 
 1. The final database of release 1.1 is read. The spares are connected and
    the feeds are drawn, and the wires of the changed nets are removed: the
-   enables and their gated copies, the ``test_mode`` net, the inverter
-   outputs, the tie nets of the used spares and the nets that the feeds
-   crowd.
+   enables and their gated copies, the ``test_mode`` net and its repeated
+   copy, the inverter outputs, the tie nets of the used spares and the nets
+   that the feeds crowd.
 2. The patched layout is written as DEF, and a second session reads it
    with the technology and cell LEFs. Every other signal net is made special,
    with each wire segment, via and patch as a special shape.
-3. Global and detailed routing on M2 to M6 route only the changed nets.
+3. The detailed router routes only the changed nets, on M2 to M6, along
+   guides from an incremental global route of the first session, in which
+   the held wires count as usage. Guides that the global route leaves on
+   M7 are moved to M5.
 4. The routed wires of the changed nets are written step by step and built
    again in the first session with the wire encoder, so that the database
    of release 1.1 keeps everything else as it was, including fill, blockages,

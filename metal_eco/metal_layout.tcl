@@ -176,8 +176,8 @@ set gates {
 
 # test_mode reaches the core on two buffered nets, one from the port buffer
 # along the north edge and one from the buffer that feeds the reset
-# synchronizers. Each cluster's inverter joins the nearest of those that
-# stay below M7, which in release 1.1 leaves only the port buffer's net.
+# synchronizers. Only nets that stay below M7 take a new pin, which in
+# release 1.1 leaves the port buffer's net alone.
 set test_mode_nets {}
 foreach driver {input6256 wire704} {
   set inst [$block findInst $driver]
@@ -252,6 +252,39 @@ set changed_nets [dict create]
 set inverted [dict create]
 set gate_report {}
 
+# The port buffer (BUFx4) can't drive nine inverters across the core, so a
+# spare AND2 of the load engine's cluster, both inputs on its net, repeats
+# test_mode for the southern half. Each inverter serves its own cluster and
+# the one beside it, 26 um away.
+set repeater_cluster load_store
+set inverter_of {
+  channel_0  channel_0
+  channel_5  channel_0
+  channel_1  channel_1
+  channel_3  channel_1
+  channel_2  channel_2
+  channel_7  channel_2
+  channel_4  channel_4
+  channel_6  channel_4
+  load_store load_store
+}
+
+set repeater [lindex [free_spares $repeater_cluster AND2x2_ASAP7_75t_L] 0]
+if {$repeater eq ""} {
+  error "metal: no free AND2 in cluster $repeater_cluster for the test_mode repeater"
+}
+set source [lindex $test_mode_nets 0 0]
+set repeated [odb::dbNet_create $block ${repeater_cluster}_test_mode]
+release $repeater
+[$repeater findITerm A] connect $source
+[$repeater findITerm B] connect $source
+[$repeater findITerm Y] connect $repeated
+lappend test_mode_nets [list $repeated {*}[$repeater getLocation]]
+dict set changed_nets [$source getName] 1
+dict set changed_nets [$repeated getName] 1
+dict set changed_nets spare_${repeater_cluster}_low 1
+lappend used [list [$repeater getName] AND2x2_ASAP7_75t_L $repeater_cluster "test_mode repeater from [$source getName]"]
+
 foreach gate $gates {
   lassign $gate macro_name pin cluster
   set macro_name [string map {[ \\[ ] \\]} $macro_name]
@@ -266,23 +299,24 @@ foreach gate $gates {
   }
   set tie [$block findNet spare_${cluster}_low]
 
-  # One inverter a cluster gives test_mode low-active
-  if {![dict exists $inverted $cluster]} {
-    set inverters [free_spares $cluster INVx1_ASAP7_75t_L]
+  # test_mode low-active from the cluster's own inverter or its pair's
+  set owner [dict get $inverter_of $cluster]
+  if {![dict exists $inverted $owner]} {
+    set inverters [free_spares $owner INVx1_ASAP7_75t_L]
     if {![llength $inverters]} {
-      error "metal: no free inverter in cluster $cluster"
+      error "metal: no free inverter in cluster $owner"
     }
     set inverter [lindex $inverters 0]
-    set test_mode [nearest_test_mode $cluster]
-    set test_mode_n [odb::dbNet_create $block ${cluster}_test_mode_n]
+    set test_mode [nearest_test_mode $owner]
+    set test_mode_n [odb::dbNet_create $block ${owner}_test_mode_n]
     release $inverter
     [$inverter findITerm A] connect $test_mode
     [$inverter findITerm Y] connect $test_mode_n
-    dict set inverted $cluster $test_mode_n
+    dict set inverted $owner $test_mode_n
     dict set changed_nets [$test_mode getName] 1
     dict set changed_nets [$test_mode_n getName] 1
-    dict set changed_nets [$tie getName] 1
-    lappend used [list [$inverter getName] INVx1_ASAP7_75t_L $cluster "test_mode from [$test_mode getName]"]
+    dict set changed_nets spare_${owner}_low 1
+    lappend used [list [$inverter getName] INVx1_ASAP7_75t_L $owner "test_mode from [$test_mode getName]"]
   }
 
   set ands [free_spares $cluster AND2x2_ASAP7_75t_L]
@@ -295,7 +329,7 @@ foreach gate $gates {
   release $gate_cell
   $macro_pin disconnect
   [$gate_cell findITerm A] connect $enable
-  [$gate_cell findITerm B] connect [dict get $inverted $cluster]
+  [$gate_cell findITerm B] connect [dict get $inverted $owner]
   [$gate_cell findITerm Y] connect $gated
   $macro_pin connect $gated
   dict set changed_nets [$enable getName] 1
@@ -304,7 +338,7 @@ foreach gate $gates {
   lappend used [list [$gate_cell getName] AND2x2_ASAP7_75t_L $cluster "$macro_name/$pin"]
 }
 set spares_after [spare_table]
-puts "metal: [llength $used] spares used, [dict size $inverted] clusters"
+puts "metal: [llength $used] spares used, [dict size $inverted] inverters"
 
 # --------------------------------------------------------------------------
 # Rail feeds

@@ -233,8 +233,8 @@ The run records in this folder are listed below by title.
 The figures of release 1.0 are listed below, from release-3 at commit
 49c749d: signoff-18 (``mau``, route-7), signoff-19 (``mau_eco``, late-5) and
 the project checks of the same run, except the count of foreign or
-inactive reads, which is from signoff-22. The figures of releases 1.1 and
-1.2 are in the README.
+inactive reads, which is from signoff-22. The figures of release 1.1 are
+in section 4, and those of releases 1.2 and 1.3 in the README.
 
 .. list-table:: Release 1.0
    :header-rows: 1
@@ -324,3 +324,105 @@ inactive reads, which is from signoff-22. The figures of releases 1.1 and
      - no error
      - pass (kit deck, LVS 7 of 7)
      - pass (kit deck, LVS 7 of 7)
+
+4. Figures of release 1.1
+==========================
+
+The figures of release 1.1 are listed below, from release-4 at commit
+d122093: signoff-31 (``mau``, route-14), signoff-32 (``mau_eco``, late-8)
+and the project checks of the same run, except the power at SS and FF,
+taken on a copy of route-12's final database (pw-12-ss, pw-12-ff). The
+figures of releases 1.2 and 1.3 are in the README.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Target
+     - Limit
+     - ``mau`` 1.1
+     - ``mau_eco`` 1.1
+   * - Setup, func, SS / TT / FF
+     - 0 ps
+     - +46.4 / +385.1 / +506.2 ps
+     - +42.3 / +381.5 / +505.3 ps
+   * - Hold, func, SS / TT / FF
+     - 0 ps
+     - +34.1 / +17.9 / +10.0 ps
+     - +34.0 / +17.7 / +9.9 ps
+   * - Setup and hold, shift
+     - 0 ps
+     - setup +6.12 ns, hold +10.0 ps FF
+     - setup +6.11 ns, hold +9.9 ps FF
+   * - Macro enables in test mode
+     - 0 while ``test_mode`` is 1
+     - (follow the shifted flops)
+     - (follow the shifted flops)
+   * - Banks through test mode
+     - kept (release 1.2)
+     - not kept
+     - not kept
+   * - 2,048-bit MUL at S = 2
+     - 2,350 cycles
+     - 2,213
+     - 2,213
+   * - 1,024-bit MUL at S = 2
+     - 650 cycles
+     - 605
+     - 605
+   * - Interrupt after last result word
+     - 4 cycles
+     - 1
+     - 1
+   * - Cycle spread over operands
+     - 0
+     - 0
+     - 0, and 0 between a gated command and its twin
+   * - Foreign or inactive reads
+     - zeros
+     - (reads the bank)
+     - 228 of 228 read as zeros
+   * - Workload power, TT
+     - 65 mW (goal)
+     - 52.96 mW (50.30 SS, 59.58 FF)
+     - 52.96 mW
+   * - Cells
+     - about 48,000
+     - 45,305 logic cells (47,867 with buffers), 52,493 placed
+     - 45,455 logic cells (48,008 with buffers), 52,513 placed
+   * - Die area
+     - at most 28,300 um2
+     - 28,283 um2; outline, pins, pin order and macro places equal 1.0's
+     - the same
+   * - clk insertion
+     - 300 ps
+     - 295.7 ps SS, 216.9 ps FF
+     - (tree of ``mau``)
+   * - clk skew at port registers
+     - 30 ps
+     - 15.1 ps SS, 16.5 ps FF
+     - 18.5 ps SS, 20.3 ps FF
+   * - SRAM lead over its registers
+     - 30 ps (plan)
+     - 49.7 ps least, 80.2 ps mean
+     - (tree of ``mau``)
+   * - SLVT share
+     - at most 32%
+     - 1.36% (of 52,493 cells)
+     - 1.36% (of 52,513 cells)
+   * - Starting utilization, aspect ratio
+     - 52%, 1:1 to 1.4:1
+     - 51.8%, 1.24
+     - (outline of ``mau``)
+   * - Static IR drop
+     - 3% per rail, 2.0% block goal
+     - VDD 1.40%, VSS 1.53%
+     - VDD 1.40%, VSS 1.53%
+   * - Drop from M7 down
+     - 0.7% (plan)
+     - VDD 0.76%, VSS 1.02% (listed miss)
+     - VDD 0.76%, VSS 1.02% (listed miss)
+   * - DRC, LVS
+     - no error
+     - pass (kit deck, LVS 7 of 7)
+     - pass
