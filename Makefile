@@ -112,7 +112,7 @@ METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
 METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir masks nets slack
 METAL_MASKS    := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 
-.PHONY: metal-signoff-run $(addprefix metal-check-,$(METAL_CHECKS))
+.PHONY: metal-signoff-run metal-model-changes $(addprefix metal-check-,$(METAL_CHECKS))
 
 signoff-metal:
 	$(MAKE) --no-print-directory metal-synth
@@ -189,6 +189,27 @@ metal-check-slack:
 	$(PYTHON) scripts/slack_changes.py --old $(METAL_SLACK)/old_func.tsv $(METAL_SLACK)/old_shift.tsv \
 	  --new $(METAL_SLACK)/new_func.tsv $(METAL_SLACK)/new_shift.tsv --changed $(METAL_RESULTS)/5_metal_changed.txt \
 	  --report $(METAL_SLACK)/slack_changes.rpt
+
+# Timing models of the change against release 1.1's, arc by arc, with the
+# paths of each differing arc at SS traced for changed and coupled nets.
+# Not among the checks: 36 port pin capacitances of mau differ with no
+# changed or coupled net on the port, a listed miss.
+METAL_MODELS := build/checks/models_$(METAL_DESIGN)
+
+metal-model-changes:
+	mkdir -p $(METAL_MODELS)
+	for corner in ss tt ff; do \
+	  $(PYTHON) scripts/model_changes.py views/release_1.1/$(METAL_DESIGN)_$$corner.lib \
+	    $(METAL_HANDOFF)/$(METAL_DESIGN)_$$corner.lib --csv $(METAL_MODELS)/$$corner.csv > $(METAL_MODELS)/$$corner.txt || exit 1; \
+	done
+	MAU_DB=$(METAL_FINAL_DB) MAU_SPEF=$(METAL_RESULTS)/6_final.spef MAU_CORNER=ss \
+	  MAU_SDC=$(METAL_FLOW)/handoff/work/$(METAL_DESIGN)/$(METAL_DESIGN)_func_model.sdc MAU_ARCS=$(METAL_MODELS)/ss.csv \
+	  MAU_CHANGED_NETS=$(METAL_RESULTS)/5_metal_changed.txt MAU_REPORT=$(METAL_MODELS)/ss_paths.rpt \
+	  MAU_PATH_NETS=$(METAL_MODELS)/ss_paths.nets FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 4 scripts/model_paths.tcl > $(METAL_MODELS)/ss_paths.log 2>&1
+	$(PYTHON) scripts/model_classes.py $(METAL_MODELS)/ss_paths.nets --old-spef $(basename $(METAL_START)).spef \
+	  --new-spef $(METAL_RESULTS)/6_final.spef --changed $(METAL_RESULTS)/5_metal_changed.txt \
+	  --report $(METAL_MODELS)/ss_classes.rpt
 
 metal-check-ir:
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(METAL_FINAL_DB) IR_SIGNOFF=build/signoff/$(METAL_DESIGN) \

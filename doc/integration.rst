@@ -287,7 +287,8 @@ VSS   9.4 mV (1.35%)     ``clk_trunk_16426`` (103.302, 73.980)      11.6 mV (1.6
 From M7 down the block takes 0.45% on VDD and 0.51% on VSS, within the plan's 0.7%, at
 working bank T. The figures are those of ``mau`` (signoff-38), and
 ``mau_eco`` differs by at most 0.01 points (signoff-39). The core's share does not
-depend on that split.
+depend on that split. Release 1.3 leaves out one of the 68 feeds and gives
+the same shares within 0.01 points (signoff-48 and signoff-49).
 
 6. Power
 ========
@@ -525,7 +526,32 @@ models differ from release 1.1's by a few picoseconds on some arcs, and the
 views of release 1.2 under views/mau and views/mau_eco replace them.
 The models of ``mau`` differ from release 1.1's by up to 15.3 ps
 (``rsp_data[21]`` clock-to-output at SS, faster). They were written from
-metal-3 and metal-4 of release-5 (commit b2c5e15).
+metal-3 and metal-4 of release-5 (commit b2c5e15) and are kept under
+views/release_1.2.
+
+Release 1.3 makes the same change with every other wire kept, so that only
+11 masks differ from release 1.1, as listed below. A core that has taken
+release 1.1's masks needs new masks for these only. The LEF, pin order and
+macro places equal those of every earlier release.
+
+============ =====================================================
+Masks        Release 1.3 against release 1.1
+============ =====================================================
+M1 to M6     changed: rerouted nets, feeds and the V1 pads on M1
+V1 to V5     changed
+V6 to V8     unchanged
+M7 to M9     unchanged, supply pins included
+Base layers  unchanged, every cell in its place
+============ =====================================================
+
+Only the 199 nets of ``mau`` and the 202 of ``mau_eco`` that the change
+touches have new wires, but held nets beside them gain or lose coupling, so
+the timing models of release 1.3 still differ from release 1.1's on every
+arc, by up to 11.2 ps at SS (``prdata[4]`` clock-to-output of ``mau``, slower)
+and 7.5 ps for ``mau_eco`` (``prdata[19]``). The views of release 1.3 under
+views/mau and views/mau_eco replace those of release 1.2. They were written
+from metal-7 and metal-8 and rebuilt by release-6 (commit 34a5cb2) (Release
+1.3 metal change).
 
 12. Late change
 ===============

@@ -105,6 +105,14 @@ signoff-40  e0c9413 (metal-3)  whole sign-off +43.9    0        +9.8      --    
 signoff-41  b2c5e15 (metal-3)  release run    +43.9    0        +9.8      --        0   7,263
 signoff-42  b2c5e15 (metal-4)  whole sign-off +45.3    0        +9.7      --        0   7,269
 signoff-43  b2c5e15 (metal-4)  release run    +45.3    0        +9.7      --        0   7,269
+metal-5     2e0f1bf (route-12) GDS, extracted +44.9    0        +10.0 FF  0         0   7,263
+metal-6     2e0f1bf (late-7)   GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,269
+signoff-44  2e0f1bf (metal-5)  whole sign-off +44.9    0        +10.0     --        --  7,263, stopped
+signoff-45  2e0f1bf (metal-6)  whole sign-off +41.4    0        +9.9      --        --  7,269, stopped
+metal-7     34a5cb2 (route-12) GDS, extracted +45.8    0        +10.0 FF  0         0   7,263
+metal-8     34a5cb2 (late-7)   GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,269
+signoff-46  34a5cb2 (metal-7)  whole sign-off +45.8    0        +10.0     --        0   7,263
+signoff-47  34a5cb2 (metal-8)  whole sign-off +41.4    0        +9.9      --        0   7,269
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -198,6 +206,16 @@ reused every stage whose inputs were unchanged, signed off metal-3 again
 as signoff-38 and built metal-4, equal to metal-2 byte for byte, signed
 off as signoff-39. Both gave SIGNOFF PASS, and every project check passed
 but the macro window check of ``mau_eco``, which simulates the frozen bench.
+
+metal-5 to metal-8 are the development runs of release 1.3 (Release 1.3
+metal change). metal-5 and metal-6 routed the change with every other wire
+held, 202 and 205 nets, with all nine ``test_mode`` inverters on the port
+buffer's net. signoff-44 and signoff-45, their whole sign-off runs, failed
+``electrical`` on that net's slew (0.49 ns at SS against 0.32 ns) and were
+stopped after ``macros``, every other check up to then having passed,
+``frozen`` with V6 and M7 held. metal-7 and metal-8 repeat ``test_mode`` with
+a spare AND2. signoff-46 and signoff-47 are ``signoff run --record`` on them,
+which gave SIGNOFF PASS with 31 checks and renewed runs/signoff.csv.
 signoff-40 and signoff-42 are ``signoff run --record`` on metal-3 and
 metal-4 from the working tree, and signoff-41 and signoff-43 ``signoff run
 --release`` on them.
