@@ -14,9 +14,9 @@ of `mau`.
 
 ![Routed layout of mau_eco, release 1.3](runs/mau_eco_routed_1_3.png)
 
-The picture is the final layout of `mau_eco` in release 1.3, metal-10 of the
-release run release-6 at commit 34a5cb2: the late change of release 1.1
-(late-10) with the metal change of release 1.3.
+The picture is the final layout of `mau_eco` in release 1.3, metal-8 at
+commit 34a5cb2: the late change of release 1.1 (late-7) with the metal
+change of release 1.3.
 
 **Status: release 1.3 is commit 34a5cb2. It makes release 1.2's metal-only
 change again on the final layouts of release 1.1 with every wire that the
