@@ -27,7 +27,13 @@ for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
-iverilog -g2012 -o "$work/sim" -s bank_gate_tb "${sources[@]}" > "$work/compile.log" 2>&1 \
+# The late change's bank has a read grant port, which the bench drives
+defines=()
+if grep -q "read_grant" "$rtl_dir/mau_operand_bank.sv"; then
+  defines=(-DBANK_READ_GRANT)
+fi
+
+iverilog -g2012 "${defines[@]}" -o "$work/sim" -s bank_gate_tb "${sources[@]}" > "$work/compile.log" 2>&1 \
   || fail "Icarus compile failed, see $work/compile.log"
 
 # Three seeds of 20,000 cycles each

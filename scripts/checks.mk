@@ -12,7 +12,7 @@ XPROP_RTL    ?= rtl
 SLVT_DB      ?= $(FLOW_RESULTS)/3_place.odb
 FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 
-.PHONY: scan-sim reset-xprop bank-gate bank-gate-fails macro-window macro-window-fails slvt-share utilization
+.PHONY: scan-sim reset-xprop bank-gate bank-gate-fails bank-gate-grant-fails macro-window macro-window-fails slvt-share utilization
 
 scan-sim:
 	SCAN_CHAINS=$(SCAN_CHAINS) bash scripts/scan_shift_sim.sh $(if $(SCAN_NETLIST),$(SCAN_NETLIST) $(SCAN_CHAINS))
@@ -40,6 +40,19 @@ MACRO_WINDOW_DESIGN ?= design.json
 MACRO_WINDOW_TB     ?= tb
 MACRO_WINDOW_WORK   ?= build/checks/macro_window
 MACRO_WINDOW_ENV     = MACRO_WINDOW_DESIGN=$(MACRO_WINDOW_DESIGN) MACRO_WINDOW_TB=$(MACRO_WINDOW_TB)
+
+# The late change's bank without its grant term loads every read, which
+# the check must find against the granted reference.
+bank-gate-grant-fails:
+	rm -rf build/checks/bank_gate_grant_bad && mkdir -p build/checks/bank_gate_grant_bad
+	cp build/metal/mau_eco/rtl/mau_clock_gate.sv build/checks/bank_gate_grant_bad/
+	sed 's/macro_enable && !macro_write && read_grant;/macro_enable \&\& !macro_write;/' \
+	  build/metal/mau_eco/rtl/mau_operand_bank.sv > build/checks/bank_gate_grant_bad/mau_operand_bank.sv
+	! cmp -s build/metal/mau_eco/rtl/mau_operand_bank.sv build/checks/bank_gate_grant_bad/mau_operand_bank.sv
+	set -o pipefail; ! BANK_GATE_WORK=build/checks/bank_gate_grant_bad/work bash scripts/bank_gate_sim.sh \
+	  build/checks/bank_gate_grant_bad | tee build/checks/bank_gate_grant_bad/check.log
+	grep -q 'BANK GATE FAIL' build/checks/bank_gate_grant_bad/check.log
+	@echo "PASS  bank-gate-grant-fails: the bank without its grant term fails the check"
 
 macro-window:
 	$(MACRO_WINDOW_ENV) MACRO_WINDOW_WORK=$(MACRO_WINDOW_WORK) bash scripts/macro_window_sim.sh $(GATE_RTL)

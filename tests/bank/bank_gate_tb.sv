@@ -21,6 +21,14 @@ module bank_gate_tb;
   logic [63:0] port_data;
   logic [63:0] read_data;
 
+  // The late change's bank loads its read register only under its grant
+`ifdef BANK_READ_GRANT
+  logic        read_grant;
+  wire         reference_grant = read_grant;
+`else
+  wire         reference_grant = 1'b1;
+`endif
+
   always #0.625 clk = ~clk;
 
   mau_operand_bank dut (.*);
@@ -46,7 +54,7 @@ module bank_gate_tb;
     end else begin
       reference_enable      <= store_write || load_read || port_write;
       reference_write       <= store_write || port_write;
-      reference_read_enable <= reference_enable && !reference_write;
+      reference_read_enable <= reference_enable && !reference_write && reference_grant;
     end
     reference_row <= store_write ? store_row : (load_read ? load_row : port_row);
     reference_in  <= store_write ? store_data : port_data;
@@ -75,6 +83,10 @@ module bank_gate_tb;
     load_read   = 1'b0;
     port_write  = 1'b0;
   endtask
+
+`ifdef BANK_READ_GRANT
+  always @(negedge clk) read_grant = ($urandom_range(0, 3) != 0);
+`endif
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
