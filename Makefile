@@ -112,7 +112,7 @@ METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
 METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir masks nets slack
 METAL_MASKS    := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 
-.PHONY: metal-signoff-run metal-model-changes $(addprefix metal-check-,$(METAL_CHECKS))
+.PHONY: metal-signoff-run metal-model-changes metal-context-caps metal-context-caps-fails $(addprefix metal-check-,$(METAL_CHECKS))
 
 signoff-metal:
 	$(MAKE) --no-print-directory metal-synth
@@ -193,7 +193,8 @@ metal-check-slack:
 # Timing models of the change against release 1.1's, arc by arc, with the
 # paths of each differing arc at SS traced for changed and coupled nets.
 # Not among the checks: 36 port pin capacitances of mau differ with no
-# changed or coupled net on the port, a listed miss.
+# changed or coupled net on the port, a listed miss that metal-context-caps
+# explains.
 METAL_MODELS := build/checks/models_$(METAL_DESIGN)
 
 metal-model-changes:
@@ -210,6 +211,35 @@ metal-model-changes:
 	$(PYTHON) scripts/model_classes.py $(METAL_MODELS)/ss_paths.nets --old-spef $(basename $(METAL_START)).spef \
 	  --new-spef $(METAL_RESULTS)/6_final.spef --changed $(METAL_RESULTS)/5_metal_changed.txt \
 	  --report $(METAL_MODELS)/ss_classes.rpt
+
+# The port capacitances that differ, split by two more extractions into the
+# part of the feed shapes and that of the changed wires. It reads the dumps
+# of metal-check-nets and the CSV of metal-model-changes. Not among the
+# checks: it explains a listed miss.
+METAL_CONTEXT := build/checks/context_$(METAL_DESIGN)
+context_run = MAU_SHAPES=$(METAL_CONTEXT)/feeds.tsv FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_init -threads $(METAL_CONTEXT_THREADS) scripts/context_extract.tcl
+METAL_CONTEXT_THREADS ?= 4
+
+metal-context-caps:
+	mkdir -p $(METAL_CONTEXT)
+	$(PYTHON) scripts/context_caps.py shapes build/checks/changes_$(METAL_DESIGN)/nets $(METAL_CONTEXT)/feeds.tsv
+	MAU_DB=$(METAL_START) MAU_MODE=add MAU_SPEF=$(METAL_CONTEXT)/added.spef $(context_run) \
+	  > $(METAL_CONTEXT)/added.log 2>&1 || { tail -3 $(METAL_CONTEXT)/added.log; exit 1; }
+	MAU_DB=$(METAL_FINAL_DB) MAU_MODE=remove MAU_SPEF=$(METAL_CONTEXT)/removed.spef $(context_run) \
+	  > $(METAL_CONTEXT)/removed.log 2>&1 || { tail -3 $(METAL_CONTEXT)/removed.log; exit 1; }
+	$(PYTHON) scripts/context_caps.py report --ports $(METAL_MODELS)/ss.csv --old $(basename $(METAL_START)).spef \
+	  --added $(METAL_CONTEXT)/added.spef --removed $(METAL_CONTEXT)/removed.spef \
+	  --new $(METAL_RESULTS)/6_final.spef --report $(METAL_CONTEXT)/context_caps.rpt
+
+# With release 1.1's extraction given for the one without feeds, the changed
+# wires' part is lost and the split must fail.
+metal-context-caps-fails:
+	! $(PYTHON) scripts/context_caps.py report --ports $(METAL_MODELS)/ss.csv --old $(basename $(METAL_START)).spef \
+	  --added $(METAL_CONTEXT)/added.spef --removed $(basename $(METAL_START)).spef \
+	  --new $(METAL_RESULTS)/6_final.spef > $(METAL_CONTEXT)/context_caps_bad.log
+	grep -q '^FAIL  context_caps: the parts of' $(METAL_CONTEXT)/context_caps_bad.log
+	@echo "PASS  metal-context-caps-fails: the split without the changed wires fails"
 
 metal-check-ir:
 	$(MAKE) --no-print-directory ir-layers IR_DB=$(METAL_FINAL_DB) IR_SIGNOFF=build/signoff/$(METAL_DESIGN) \
