@@ -527,7 +527,9 @@ before its first layout, from the requirements, the plan and the scripts of
 the metal stage, with release 1.1's layout of ``mau`` at hand. The cases
 covered spacing at each splice, antennas on the cut enable nets, the DEF and
 database round trip, extraction, LVS, hold on the changed nets and their
-neighbours, and repeatability. The findings are listed below.
+neighbours, and repeatability. The findings are listed below. Rows H17 to
+H19 were found later, by a sign-off run of the layouts, by a release run and
+by the comparison of the timing models.
 
 .. list-table:: Held-wire metal change review findings
    :header-rows: 1
@@ -651,3 +653,26 @@ neighbours, and repeatability. The findings are listed below.
        each inverter serves two clusters (Backing-MAU implementation,
        section 10.1).
      - Sign-off's slew check of each mode and corner.
+   * - H18
+     - The bank clock gate bench had no port for the late change's read
+       grant, so the bank-gate check of ``mau_eco`` stopped in compilation
+       in the release runs of release 1.2 and of commit 34a5cb2, and
+       ``make signoff`` exited 2 on it alone. Release 1.2's record did not
+       list it.
+     - High
+     - The bench drives the grant at random where the bank has one and
+       gates its reference with it. ``make bank-gate-grant-fails`` runs it
+       on the late change's bank without its grant term.
+     - The bank-gate check of both configurations in ``make signoff`` and
+       in CI, and ``make bank-gate-grant-fails``, which fails as it must.
+   * - H19
+     - The extraction reads the shapes near a wire as its context, so a
+       rerouted wire or a new feed moves the ground capacitance of a held
+       net and its coupling to other held nets with no coupling entry to a
+       changed net. The comparisons by coupling entry named 36 port
+       capacitances of ``mau`` and 35 of ``mau_eco`` untouched, though they
+       moved by up to 0.009 fF.
+     - Low
+     - None in the layout. The miss stays listed with its cause.
+     - ``make metal-context-caps``, whose parts add up to each port's
+       change, and ``make metal-context-caps-fails``.

@@ -288,7 +288,7 @@ From M7 down the block takes 0.45% on VDD and 0.51% on VSS, within the plan's 0.
 working bank T. The figures are those of ``mau`` (signoff-38), and
 ``mau_eco`` differs by at most 0.01 points (signoff-39). The core's share does not
 depend on that split. Release 1.3 leaves out one of the 68 feeds and gives
-the same shares within 0.01 points (signoff-48 and signoff-49).
+the same shares within 0.01 points (signoff-50 and signoff-51, release-7).
 
 6. Power
 ========
@@ -548,10 +548,13 @@ Only the 199 nets of ``mau`` and the 202 of ``mau_eco`` that the change
 touches have new wires, but held nets beside them gain or lose coupling, so
 the timing models of release 1.3 still differ from release 1.1's on every
 arc, by up to 11.2 ps at SS (``prdata[4]`` clock-to-output of ``mau``, slower)
-and 7.5 ps for ``mau_eco`` (``prdata[19]``). The views of release 1.3 under
+and 7.5 ps for ``mau_eco`` (``prdata[19]``). The port pin capacitances
+of ``pwdata``, ``pclk``, ``paddr[11]``, ``req_data[31]`` and some scan ports move by up to
+0.013 fF, through the extraction's context of nearby rerouted wires and
+feeds (Release 1.3 metal change, section 4). The views of release 1.3 under
 views/mau and views/mau_eco replace those of release 1.2. They were written
-from metal-7 and metal-8 and rebuilt by release-6 (commit 34a5cb2) (Release
-1.3 metal change).
+from metal-7 and metal-8 and rebuilt byte for byte by release-7 (commit
+383949b), the release run of release 1.3 (Release 1.3 metal change).
 
 12. Late change
 ===============

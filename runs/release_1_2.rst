@@ -299,6 +299,12 @@ late change returns as zeros.
 The check stays listed as a miss for ``mau_eco`` until it takes the late
 change's patched bench and design file.
 
+The bank clock gate check of ``mau_eco`` failed in the same part as well:
+its bench had no port for the late change's read grant and did not
+compile. This record first gave it as passing. It was found in the
+release run of release 1.3 and is mended at 383949b (Plan review
+findings, row H18).
+
 The results of both configurations are given below.
 
 =================================== ======================= =======================
@@ -316,9 +322,11 @@ order, outline, tree, V7 to M9      added, moved, resized   added, moved, resize
 Nets rerouted (frozen check)        21,141                  21,061
 Release comparison                  PASS, 260 pins, 20      PASS, 260 pins, 20
                                     macros                  macros
-Scan shift, reset X, bank gate,     all pass                all pass
-SLVT 1.36%, utilization 51.83%,
-clock report
+Scan shift, reset X, bank gate,     all pass                all pass but the bank
+SLVT 1.36%, utilization 51.83%,                             gate, whose bench did
+clock report                                                not compile (listed
+                                                            later, Plan review
+                                                            findings, row H18)
 Macro window                        pass, 11 of 11 runs     FAIL, 3 of 11 runs
                                                             (frozen bench of
                                                             ``mau``)

@@ -45,15 +45,15 @@ of the load engine's cluster, both inputs on the port buffer's net, and each
 inverter serves its own cluster and the one beside it. The assignment is
 given below.
 
-============ ======================= ================================
-Inverter     Input                   Clusters served
-============ ======================= ================================
-channel_1    ``net6255``             channel_1, channel_3
-channel_2    ``net6255``             channel_2, channel_7
-channel_0    ``load_store_test_mode`` channel_0, channel_5
-channel_4    ``load_store_test_mode`` channel_4, channel_6
-load_store   ``load_store_test_mode`` load_store
-============ ======================= ================================
+============ ========================== ================================
+Inverter     Input                      Clusters served
+============ ========================== ================================
+channel_1    ``net6255``                channel_1, channel_3
+channel_2    ``net6255``                channel_2, channel_7
+channel_0    ``load_store_test_mode``   channel_0, channel_5
+channel_4    ``load_store_test_mode``   channel_4, channel_6
+load_store   ``load_store_test_mode``   load_store
+============ ========================== ================================
 
 The change takes 30 spares of each configuration: the 24 AND2 of release 1.2
 on the enable pins, the AND2 repeater and 5 inverters, against 33 in release
@@ -163,9 +163,39 @@ against 15.3 ps in release 1.2, and those of ``mau_eco`` by 7.5 ps at most
 arc at SS: on ``mau`` 16 pass a changed net and 354 a net whose coupling to
 one changed, which covers every timing arc. 36 port pin capacitances of ``mau`` (35 of
 ``mau_eco``) differ by up to 0.009 fF with no changed or coupled net on the
-port's net (``pwdata[8]``, ``pclk``). Their ground capacitance in the
-extraction changed, and the cause was not found, so the models do not meet
-the rule that only arcs through changed nets differ, and the miss is listed.
+port's net (``pwdata[8]``, ``pclk``). The models therefore do not meet the
+rule that only arcs through changed nets differ, and the miss is listed.
+
+The cause was found at commit 88062d3, which changes no layout, with
+``make metal-context-caps``. It extracts two more databases of each
+configuration: release 1.1's final layout with only the 170 metal shapes of
+the feeds added, and the final layout of release 1.3 with those shapes
+removed. The first gives the feeds' part of each port's change, the second
+the part of the rerouted wires. On all 38 differing port capacitances of
+``mau`` and 39 of ``mau_eco`` (the ones above and those through a changed
+or coupled net) the two parts add up to the whole change within 0.00001 fF,
+so nothing else moves them. The feeds give 0.0071 fF of ``pclk``'s
+0.0072 fF on ``mau`` and part of ``pwdata[8]`` and ``pwdata[13]``, and the
+rerouted wires give the rest, although on the 36 ports named above (35 on
+``mau_eco``) no coupling entry joins the port net to a changed net. The extraction reads the shapes
+over, under and beside each wire as its context, so a changed wire or a new
+feed near a held net moves that net's ground capacitance and its coupling
+to other held nets: ``pwdata[10]``'s coupling to the held net ``net8445``
+rose by 0.002 fF, 6%. A comparison that counts only coupling entries to
+changed nets cannot see this, which is why model_classes.py and the
+endpoint comparison name these ports as untouched.
+``make metal-context-caps-fails`` gives release 1.1's extraction in place
+of the layout without feeds and fails, as it must.
+
+============================= ============ ============
+Ports whose capacitance moved ``mau``      ``mau_eco``
+============================= ============ ============
+Differing ports               38           39
+  moved by the feeds          3            3
+  moved by rerouted wires     38           39
+Parts not adding up           0            0
+Largest change                0.0130 fF    0.0130 fF
+============================= ============ ============
 
 5. Drop
 =======
@@ -200,9 +230,51 @@ on both configurations.
 7. Release run
 ==============
 
-release-6 is ``make signoff`` of commit 34a5cb2 in a clean clone with the
-locked copy beside it, from an empty build folder, at 8 threads. It started
-at 07:32. Its results are added below when the run ends.
+Two release runs were made, each one ``make signoff`` in a clean clone with
+the locked copy beside it, from an empty build folder, with the thread
+counts of the makefile (8 for the flow, 1 and 5 for the two metal stages).
+
+release-6, of commit 34a5cb2, ran for 3 h 14 min. It rebuilt route-12 and
+late-7 as route-16 and late-10, and metal-7 and metal-8 as metal-9 and
+metal-10, each database equal byte for byte (the GDS files differ only in
+their time stamps, and ``make metal-check-masks`` finds no mask changed
+between them). ``signoff run --release`` gave SIGNOFF PASS for ``mau``
+(signoff-48) and ``mau_eco`` (signoff-49), with 32 checks passed and
+antenna and levels not applicable. Every project check passed but one: the
+bank clock gate check of ``mau_eco`` stopped in compilation, because its
+bench had no port for the late change's read grant, and ``make signoff``
+exited 2 (Plan review findings, row H18). Release 1.2's release run had
+stopped on the same step, which was not listed then.
+
+Commit 383949b gives the bench the grant, driven at random where the bank
+has one, with the reference gated by it, and adds ``make
+bank-gate-grant-fails``, which fails on the late change's bank without its
+grant term. The check passes on the RTL of ``mau``, of ``mau``'s metal
+change and of the late change. Nothing that the layouts or the sign-off
+runs read changed.
+
+release-7, of commit 383949b, is the release run of release 1.3. It ran for
+2 h 45 min and exited 0. It rebuilt route-12 and late-7 as route-17 and
+late-11, and metal-7 and metal-8 as metal-11 and metal-12, each final
+database equal byte for byte to those of the development runs and of
+release-6. ``signoff run --release`` gave ``SIGNOFF PASS mau: 32 passed``
+(signoff-50) and ``SIGNOFF PASS mau_eco: 32 passed`` (signoff-51), with
+antenna and levels not applicable. Their ``record`` check compared the
+figures with runs/signoff.csv, which signoff-46 and signoff-47 wrote with
+``--record`` on metal-7 and metal-8, and passed. The figures of sections 2 to 6, taken
+from metal-7 and metal-8, are those of the release. Every project check
+passed on both configurations, as excerpted below.
+
+.. code-block:: text
+
+   PASS  bank_gate: read register equals the ungated reference (2 s)
+   PASS  macro_window: 12 of 12 runs of .../metal/mau_eco/design.json pass with read data valid for one cycle (699 s)
+   PASS  testmode_gates: 1 of 1 seeds keep every bank and expose no word on build/testmode/gates/build_metal_mau_eco_layout_mau_6_final.odb/mau_6_final.v
+   PASS  mask_changes: 11 masks changed, as expected
+   PASS  net_changes: 202 signal nets changed, 202 of them in metal, as expected in .../metal/mau_eco/layout/mau/5_metal_changed.txt
+   PASS  slack_changes: each of the 14166 changed endpoint checks passes a changed net or a neighbour of one
+   PASS  ir_layers: VSS M7 to the rails, worst anywhere (u_working_t/u_macro) 0.51% (bound 0.7%)
+   make signoff exit 0 at Mon Dec 28 17:31:10 UTC 2026
 
 8. Not checked
 ==============

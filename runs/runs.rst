@@ -113,6 +113,18 @@ metal-7     34a5cb2 (route-12) GDS, extracted +45.8    0        +10.0 FF  0     
 metal-8     34a5cb2 (late-7)   GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,269
 signoff-46  34a5cb2 (metal-7)  whole sign-off +45.8    0        +10.0     --        0   7,263
 signoff-47  34a5cb2 (metal-8)  whole sign-off +41.4    0        +9.9      --        0   7,269
+route-16    34a5cb2, release-6 GDS, extracted +46.4    0        +10.0 FF  0         0   7,263
+late-10     34a5cb2, release-6 GDS, extracted +42.3    0        +9.9 (FF) 0         0   7,269
+metal-9     34a5cb2, release-6 GDS, extracted +45.8    0        +10.0 FF  0         0   7,263
+metal-10    34a5cb2, release-6 GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,269
+signoff-48  34a5cb2 (metal-9)  release run    +45.8    0        +10.0     --        0   7,263
+signoff-49  34a5cb2 (metal-10) release run    +41.4    0        +9.9      --        0   7,269
+route-17    383949b, release-7 GDS, extracted +46.4    0        +10.0 FF  0         0   7,263
+late-11     383949b, release-7 GDS, extracted +42.3    0        +9.9 (FF) 0         0   7,269
+metal-11    383949b, release-7 GDS, extracted +45.8    0        +10.0 FF  0         0   7,263
+metal-12    383949b, release-7 GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,269
+signoff-50  383949b (metal-11) release run    +45.8    0        +10.0     --        0   7,263
+signoff-51  383949b (metal-12) release run    +41.4    0        +9.9      --        0   7,269
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -205,7 +217,9 @@ in the late change's RTL copy on a race of two patch steps under ``make
 reused every stage whose inputs were unchanged, signed off metal-3 again
 as signoff-38 and built metal-4, equal to metal-2 byte for byte, signed
 off as signoff-39. Both gave SIGNOFF PASS, and every project check passed
-but the macro window check of ``mau_eco``, which simulates the frozen bench.
+but the macro window check of ``mau_eco``, which simulates the frozen bench,
+and its bank clock gate check, whose bench did not compile (found in
+release-6).
 
 metal-5 to metal-8 are the development runs of release 1.3 (Release 1.3
 metal change). metal-5 and metal-6 routed the change with every other wire
@@ -216,6 +230,12 @@ stopped after ``macros``, every other check up to then having passed,
 ``frozen`` with V6 and M7 held. metal-7 and metal-8 repeat ``test_mode`` with
 a spare AND2. signoff-46 and signoff-47 are ``signoff run --record`` on them,
 which gave SIGNOFF PASS with 31 checks and renewed runs/signoff.csv.
+release-6 and release-7 are the release runs of release 1.3 (Release 1.3
+metal change, section 7), of commits 34a5cb2 and 383949b. Each rebuilt
+route-12, late-7, metal-7 and metal-8 byte for byte, and each gave SIGNOFF
+PASS for both configurations with the release bars. release-6 exited 2 on
+the bank clock gate check of ``mau_eco`` alone, whose bench 383949b mends.
+release-7 exited 0 in 2 h 45 min, with every project check passed.
 signoff-40 and signoff-42 are ``signoff run --record`` on metal-3 and
 metal-4 from the working tree, and signoff-41 and signoff-43 ``signoff run
 --release`` on them.

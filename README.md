@@ -16,15 +16,28 @@ of `mau`.
 
 The picture is the final layout of `mau_eco` in release 1.3, metal-8 at
 commit 34a5cb2: the late change of release 1.1 (late-7) with the metal
-change of release 1.3.
+change of release 1.3. The release run release-7 at commit 383949b rebuilt
+it byte for byte as metal-12.
 
-**Status: release 1.3 is commit 34a5cb2. It makes release 1.2's metal-only
+**Status: release 1.3 is commit 383949b. It makes release 1.2's metal-only
 change again on the final layouts of release 1.1 with every wire that the
 change does not touch kept shape for shape: 199 nets of `mau` and 202 of
 `mau_eco` get new wires, against 21,145 and 21,064 in release 1.2, and 11
 masks change instead of 13. V6, M7 and every mask above them keep release
 1.1's shapes, which the sign-off configuration's [frozen] table holds.
-Its release run release-6, one `make signoff` of 34a5cb2 in a clean clone from an empty build folder, has not ended at the time of this record, so the figures of release 1.3 below are those of its development layouts metal-7 and metal-8 (signoff-46 and signoff-47).**
+Its release run release-7, one `make signoff` of 383949b in a clean clone
+with the locked copy beside it and an empty build folder, rebuilt release
+1.1's layouts byte for byte, made the change on both configurations, gave
+SIGNOFF PASS for both with the release bars (signoff-50 and signoff-51),
+passed every project check and exited 0.**
+
+The release run before it, release-6 of commit 34a5cb2, exited 2 on one
+step alone: the bank clock gate check of `mau_eco`, whose bench had no port
+for the late change's read grant and did not compile. Release 1.2's
+release run had stopped on the same step, which its record did not list.
+Commit 383949b mends that bench and its script and adds a check and two CI
+steps; nothing else changed, and release-7 rebuilt release-6's layouts
+byte for byte.
 
 Every macro enable is held low while `test_mode` is 1, so the banks keep
 their contents through test mode, and the rails of release 1.1's drop
@@ -48,8 +61,8 @@ The targets of the specification are listed below with the measured result
 of each configuration in releases 1.2 and 1.3. The columns of release 1.2
 come from release-5 at commit b2c5e15, from signoff-38 (`mau`, metal-3),
 signoff-39 (`mau_eco`, metal-4) and the project checks of the same run. The
-columns of release 1.3 come from release-6 at commit 34a5cb2, from
-signoff-48 (`mau`, metal-9), signoff-49 (`mau_eco`, metal-10) and the project
+columns of release 1.3 come from release-7 at commit 383949b, from
+signoff-50 (`mau`, metal-11), signoff-51 (`mau_eco`, metal-12) and the project
 checks of the same run. The figures of releases 1.0 and 1.1 are kept in the
 run table (Run table, sections 3 and 4).
 
@@ -138,11 +151,14 @@ Closed:
 - The Backing-MAU integration notes for the core: test-mode rules, power,
   drop, share left to the core, clock latency, SRAM clocking and the masks
   of each release.
-- Releases 1.0 (49c749d), 1.1 (d122093), 1.2 (b2c5e15) and 1.3 (34a5cb2) and
-  their release runs.
+- The bank clock gate check of both configurations: on `mau_eco` the
+  bench drives the late change's read grant and gates its reference with
+  it, and `make bank-gate-grant-fails` shows it failing on that bank
+  without its grant term.
+- Releases 1.0 (49c749d), 1.1 (d122093), 1.2 (b2c5e15) and 1.3 (383949b) and
+  their release runs, release 1.3's in one `make signoff` that exits 0.
 
 Open:
-- The release run release-6 of commit 34a5cb2 has not ended, so release 1.3 is not yet signed off from one clean `make signoff`.
 - Timing of untouched paths equals release 1.1's only where their nets keep
   their neighbours. Rerouted nets change the coupling of 4,994 held nets of
   `mau`, and 15,342 endpoint checks moved through such a net, by up to
@@ -152,8 +168,13 @@ Open:
 - The timing models differ from release 1.1's on arcs whose paths pass a
   changed net or a coupled neighbour, except 36 port pin capacitances of
   `mau` and 35 of `mau_eco`, by up to 0.009 fF, whose nets have no such
-  neighbour (`make metal-model-changes` fails on them). Their ground
-  capacitance in the extraction changed, and the cause was not found.
+  neighbour (`make metal-model-changes` fails on them). The cause is the
+  extraction's context: a rerouted wire or a new feed shape near a held
+  net moves its ground capacitance and its coupling to other held nets
+  with no coupling entry to a changed net. `make metal-context-caps`
+  splits each port's change into the feeds' part and the rerouted wires'
+  part, which add up to it on every port (Release 1.3 metal change,
+  section 4).
 - One rail feed of release 1.2, the VSS feed at bank 12's trunk buffer, has
   no place that keeps clear of clock nets and is left out. The drop at the
   worst point is unchanged.
@@ -200,7 +221,7 @@ listed below.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench data, release checks on a moved pin and a stale view, function sign-off of the metal change's RTL with coverage and mutants, late change function, test-mode bench on both configurations and on a planted fault, bank clock gates, flow to placement, early sign-off, floorplan check |
+| `bash .ci/run` | The test command: model self-test, bench data, release checks on a moved pin and a stale view, function sign-off of the metal change's RTL with coverage and mutants, late change function, test-mode bench on both configurations and on a planted fault, bank clock gates of both configurations and two planted faults, flow to placement, early sign-off, floorplan check |
 | `make place` | Synthesis to the placed database of release 1.1 in build/flow/mau |
 | `make final` | Clock trees, routing, the ECO stage, fill, GDS, SPEF and timing reports of release 1.1 |
 | `make signoff` | Release 1.1's layouts of `mau` and `mau_eco`, then for each the metal change of release 1.3, hand-off views, release comparison, the whole sign-off run with the release bars and all project checks |
@@ -209,6 +230,7 @@ listed below.
 | `make metal-layout`, `make metal-final` | The metal-only change on release 1.1's final layout, with every other wire held, then fill, GDS, extraction and timing reports, under build/metal/*/layout |
 | `make metal-check-masks`, `make metal-check-nets`, `make metal-check-slack` (`METAL_DESIGN`) | The masks, the nets with new wires and the endpoint slacks of the metal change against release 1.1 |
 | `make metal-model-changes` (`METAL_DESIGN`) | The timing models against release 1.1's, arc by arc |
+| `make metal-context-caps`, `make metal-context-caps-fails` (`METAL_DESIGN`) | After `metal-check-nets` and `metal-model-changes`: each differing port capacitance split by two more extractions into the part of the feeds and that of the rerouted wires; and the same split without the rerouted wires' extraction, which must fail |
 | `make mask-changes-fails`, `make net-changes-fails` | The mask and net comparisons with an expected set of M9 only and of no net, each of which must fail |
 | `make handoff`, `make handoff-views` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, pin order and macro placement of a final layout, with the LEF, models and pin order copied to views/ |
 | `make handoff-outline` | The LEF, netlists, pin order and macro placement of `make handoff` alone |
@@ -220,15 +242,18 @@ listed below.
 | `make testmode-fault` | The test-mode bench on a copy of the metal change's RTL without the gate on operand bank 5, which must fail on that bank alone |
 | `make bench` | `signoff run signoff/mau.toml --only lock,design,bench` (after `make metal-rtl`) |
 | `make scan-sim reset-xprop bank-gate macro-window slvt-share utilization check-clocks ir-layers` | The project checks |
-| `make bank-gate-fails`, `make macro-window-fails` | The bank-gate check on the first gated bank, and the bench runs with macro read data valid for half a cycle, each of which must fail |
+| `make bank-gate-fails`, `make bank-gate-grant-fails`, `make macro-window-fails` | The bank-gate check on the first gated bank and on the late change's bank without its grant term, and the bench runs with macro read data valid for half a cycle, each of which must fail |
 | `make cases` | Regenerates the bench data in tests/cases from the reference model |
 
 Earlier releases stay buildable from their commits: `git checkout 49c749d`
 (release 1.0), `git checkout d122093` (release 1.1) or `git checkout
 b2c5e15` (release 1.2) in a clean checkout, then `make signoff`, rebuilds
-and signs off both configurations of that release. The macro window check
-of `mau_eco`, a listed miss of release 1.2, makes its `make signoff` fail,
-and no single `make signoff` of b2c5e15 from an empty build folder has run.
+and signs off both configurations of that release. At b2c5e15 two checks
+of `mau_eco` fail, the macro window check (a listed miss of release 1.2)
+and the bank clock gate check (found later, Plan review findings, row
+H18), so its `make signoff` exits 2, and no single `make signoff` of
+b2c5e15 from an empty build folder has run. Release 1.3 is rebuilt the
+same way from 383949b.
 
 The build folder `build/` may be a link to a cache folder. Every stage is
 redone when the content of its inputs changes. `FLOW_BUILD` moves the flow's
