@@ -19,7 +19,9 @@ commit 34a5cb2: the late change of release 1.1 (late-7) with the metal
 change of release 1.3. The release run release-7 at commit 383949b rebuilt
 it byte for byte as metal-12.
 
-**Status: release 1.3 is commit 383949b. It makes release 1.2's metal-only
+**Status: release 1.3 is commit 383949b; the commits after it change
+records and add the split of the port capacitance changes (88062d3), and
+no layout. It makes release 1.2's metal-only
 change again on the final layouts of release 1.1 with every wire that the
 change does not touch kept shape for shape: 199 nets of `mau` and 202 of
 `mau_eco` get new wires, against 21,145 and 21,064 in release 1.2, and 11
@@ -34,7 +36,7 @@ passed every project check and exited 0.**
 The release run before it, release-6 of commit 34a5cb2, exited 2 on one
 step alone: the bank clock gate check of `mau_eco`, whose bench had no port
 for the late change's read grant and did not compile. Release 1.2's
-release run had stopped on the same step, which its record did not list.
+release run had failed the same step, which its record did not list.
 Commit 383949b mends that bench and its script and adds a check and two CI
 steps; nothing else changed, and release-7 rebuilt release-6's layouts
 byte for byte.
