@@ -448,10 +448,13 @@ unchanged. The findings are listed below.
        ``test_mode`` and ``scan_en`` to be driven by trusted logic. An RTL
        fix (two unscanned flops that hold the enables off and assert the
        core reset for two edges after ``test_mode`` falls) needs new flops,
-       which a metal-only change cannot place, and is left for a release
-       with new base layers.
-     - Open in the design. The test-mode bench follows the steps and
-       checks the bank contents after them.
+       which a metal-only change cannot place. Release 1.4 adds them with
+       new base layers: an exit reset of 48 clk and 4 pclk edges, a hold
+       on the macro enables until it ends, and ``scan_en`` gated by
+       ``test_mode`` (section 7.5 and rows X1 to X7).
+     - Closed in release 1.4. The exit cases of the test-mode bench fail on
+       the 1.3 RTL and final netlists of both configurations and pass on
+       those of 1.4.
    * - T2
      - Section 8.1 counted at most 16 exposed operand words, but the chains
        also read each operand bank's write data register, ``rsp_data`` and
@@ -460,8 +463,12 @@ unchanged. The findings are listed below.
      - Sections 7.4 and 8.1 list every exposed register and give the
        software sequence that leaves only public words in them. A
        ``test_mode`` term on the read register's load select was not made,
-       for the same reason as T1.
-     - Open. No run maps ``scan_out`` to registers.
+       for the same reason as T1. Section 7.4 also lists the core port's
+       input register and skid entries, which hold the last port words.
+     - Open in the design. ``make scan-map`` lists every chain position
+       with its register and marks those that can hold bank data, for the
+       core's test controller to mask (integration notes, section 13), and
+       ``make scan-map-fails`` fails on a netlist with one chain cut.
    * - T3
      - Section 7.4 called the word on each macro output held through test
        mode, but every edge that reaches a macro in test mode is a disabled
@@ -676,3 +683,96 @@ by the comparison of the timing models.
      - None in the layout. The miss stays listed with its cause.
      - ``make metal-context-caps``, whose parts add up to each port's
        change, and ``make metal-context-caps-fails``.
+
+1.5 Test-mode exit
+------------------
+
+The exit reset of release 1.4 (Backing-MAU interface specification, section
+7.5) was worked through before its layout, from the requirements, section 7
+of the specification and the RTL patch, with the 1.3 RTL of both
+configurations at hand. The cases were ``test_mode`` falling with ``rst_n``
+high after a shift that set the enable flops, in mid-capture, mid-command and
+mid-APB transfer, ``scan_en`` high with ``test_mode`` at 0 for one cycle and
+for many, ``test_mode`` falling with ``presetn`` low and high, a reset pin
+asserted alone during the exit reset, an access in the first cycle after it,
+a second ``test_mode`` pulse, entry without step 1 and power-up from unknown
+flops. A small simulation of the patched RTL, which loads chain values
+straight into the flops, served for the cycle-by-cycle cases. The findings
+are listed below, with the changes that the patch then received.
+
+.. list-table:: Test-mode exit review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A ``test_mode`` pulse over two clk edges with ``scan_en`` high, which
+       ends before ``mode_stage1`` and ``mode_stage2`` have set
+       ``exit_hold``, left the hold and the reset at 0 at the next edge, so
+       the shifted enables wrote bank 3 and, in ``mau_eco``, read a foreign
+       word into its read register. A pulse over two pclk edges let a
+       waiting APB read complete with shifted data.
+     - High
+     - ``mode_stage1``, ``mode_stage2`` and ``exit_hold`` are set at once
+       by ``test_mode`` through an asynchronous set, in both domains, so
+       that any pulse starts a full exit reset.
+     - The short-pulse case of the test-mode bench.
+   * - X2
+     - The pclk ``shifted`` flag saw only shifts on pclk, but a shift of the
+       core's chains alone can load the acknowledge and read data that the
+       bridge answers with. With ``test_mode`` falling just after the
+       bridge answered, the master took a read with shifted data.
+     - Medium
+     - The core's flag reaches pclk through a synchronizer of two flops and
+       holds ``pready`` and ``pslverr`` one edge ahead of any such answer.
+       Holding the APB outputs for the whole of test mode was not taken,
+       because the locked bench makes register accesses in test mode.
+     - The test-mode bench (clk-only shift with a waiting read).
+   * - X3
+     - The RTL gate ``scan_en && test_mode`` reaches only the clock gates'
+       test enables. The scan flops get their SE pins in the layout, from
+       the ``scan_en`` port net, so a build of the RTL through the frozen
+       flow would shift every chain with ``test_mode`` at 0.
+     - Medium
+     - The layout stage of release 1.4 puts the gate at the root of the
+       ``scan_en`` tree, ahead of every SE pin. The frozen flow builds
+       release 1.1 only and is left as it is.
+     - The ``scan_en`` cases of the test-mode bench in gate simulation of
+       both final netlists.
+   * - X4
+     - The pclk synchronizer of the core reset took the OR of two clk flops
+       (``stage2`` and ``exit_hold``), which can glitch when one rises as
+       the other falls.
+     - Low
+     - The core reset is registered on clk (``rst_registered``) before it
+       crosses, one clk cycle later than before.
+     - Sign-off's crossing check of each mode.
+   * - X5
+     - With ``pclk`` stopped in test mode, the bridge never saw
+       ``test_mode`` and got no exit reset, and an APB access in flight at
+       entry hung.
+     - Low
+     - Fixed by X1: the bridge's registers are set without a clock, and
+       its exit reset acts once ``pclk`` runs. Section 7.5 says so.
+     - Reasoning on the RTL only.
+   * - X6
+     - Section 7.5 gave the edge at which ``req_ready`` rises one early, and
+       said that a reset pin held for its minimum always keeps the reset
+       as long as the exit reset. A ``rst_n`` released at the first edge
+       after the fall ends the exit reset at the fourth edge, after an
+       unbroken reset. A comment cited the wrong section.
+     - Low
+     - Section 7.5 reworded, comment corrected.
+     - The ``req_ready`` timing check of the test-mode bench.
+   * - X7
+     - The change had no test: the test-mode bench left test mode by the
+       steps of release 1.3 only.
+     - Low
+     - The bench gained the exit cases and a planted fault of the exit
+       logic.
+     - ``make testmode-rtl``, ``make testmode-gates`` and ``make
+       testmode-exit-fault``.

@@ -53,7 +53,7 @@ Port                    Dir   Width Clock   Function
 ``pready``              out   1     pclk    APB ready
 ``pslverr``             out   1     pclk    APB error
 ``test_mode``           in    1     --      Scan test mode, static in every mode
-``scan_en``             in    1     --      Scan shift enable, 0 whenever test_mode is 0
+``scan_en``             in    1     --      Scan shift enable, no effect while test_mode is 0
 ``scan_in``             in    9     --      Scan chain inputs
 ``scan_out``            out   9     --      Scan chain outputs, 0 while test_mode is 0
 ======================= ===== ===== ======= ===============================================
@@ -339,8 +339,8 @@ up to some word with the new result and the others with their old contents.
 ``req_ready`` is 0 from the third edge after ``rst_n`` falls and rises at the
 second edge after release.
 
-The APB side sees the core reset through a synchronizer on pclk and answers
-PSLVERR from then until the core reset has been released and seen. After
+The APB side sees the core reset through a synchronizer on pclk, after a
+register on clk from release 1.4 on, and answers PSLVERR from then until the core reset has been released and seen. After
 ``rst_n`` rises, an access whose setup phase ends at the first or second pclk
 edge after the rise is refused with PSLVERR, one that ends at the fourth edge
 or later is served as in section 6.1, and one that ends at the third edge can
@@ -399,26 +399,31 @@ and ``presetn`` act directly. With ``scan_en`` low, test mode runs as
 functional mode, except that no macro is enabled (below). ``scan_out`` is 0
 whenever ``test_mode`` is 0.
 
-``scan_en`` drives the scan enable of all scan flops and clock gates with no
-``test_mode`` term. While it is high, all clock gates are enabled and each
-flop except the synchronizers takes the value of its predecessor in the
-chain, in functional mode as well. ``scan_en`` must therefore be held at 0
-whenever ``test_mode`` is 0.
+``scan_en`` drives the scan enable of all scan flops and clock gates through
+a gate with ``test_mode``, from release 1.4 on. While both are high, all
+clock gates are enabled and each flop on a chain takes the value of its
+predecessor in the chain. While ``test_mode`` is 0, ``scan_en`` has no
+effect. Up to release 1.3 there was no such gate, and a rise of ``scan_en``
+with ``test_mode`` at 0 shifted the chains in functional mode.
 
-The chains set and read all flip-flops except the synchronizers. Among them
+The chains set and read all flip-flops except the synchronizers and the
+exit logic of section 7.5. Among them
 are the read registers and write data registers of the operand banks, the
-result return registers (``rsp_data``) and the data registers of the load
-engine, the store and the array, so a shift after functional use reads out
-the words that these registers hold.
+core port's input register and skid entries, the result return registers
+(``rsp_data``) and the data registers of the load engine, the store and the
+array, so a shift after functional use reads out the words that these
+registers hold. The integration notes map them to chain positions.
 
-While ``test_mode`` is 1, no macro is enabled in either configuration.
+While ``test_mode`` is 1, and from release 1.4 on until the exit reset of
+section 7.5 has ended, no macro is enabled in either configuration.
 ``ce_in`` of every operand bank and ``ren_in`` and ``wen_in`` of every
 working bank are held at 0, in shift and in capture, whatever the flops that
 drive them hold. The banks therefore keep their contents through test mode,
 and the shifted flops can neither write nor read a bank. The term is a gate
-on each enable pin with ``test_mode`` as its side input, from release 1.2
-on. Up to release 1.1 the macro pins followed the shifted flops, and a
-shift cycle could write any bank.
+on each enable pin, from release 1.2 on, whose side input is ``test_mode``
+in releases 1.2 and 1.3 and the hold of section 7.5 from release 1.4 on. Up
+to release 1.1 the macro pins followed the shifted flops, and a shift cycle
+could write any bank.
 
 The macro clocks still run in test mode, because the clock gates take
 their enables ahead of the ``test_mode`` gate and are all open in shift. Each
@@ -445,36 +450,132 @@ low runs as in functional mode, except that its bank reads return the word
 on the macro output and its bank writes are lost.
 
 A bank access whose enable reaches the macro in the cycle in which
-``test_mode`` changes can be lost, made, or leave the addressed row
-undefined. ``test_mode`` must therefore change only while every enable flop
-is clear, which is from the third rising clk edge after ``rst_n`` falls in
-functional mode (section 7.1) or after 2 clk edges with ``rst_n`` low in
-test mode. Test mode is entered and left as follows:
+``test_mode`` rises can be lost, made, or leave the addressed row undefined.
+``test_mode`` must therefore rise only while every enable flop is clear,
+which is from the third rising clk edge after ``rst_n`` falls (section 7.1).
+Test mode is entered as follows:
 
 1. Assert ``rst_n`` and ``presetn`` and hold them for at least 3 clk edges.
 2. Raise ``test_mode``, with ``scan_en`` still 0. The resets can then be
    released for the test.
-3. To leave, hold ``scan_en`` at 0 and assert ``rst_n`` and ``presetn`` for
-   at least 2 clk edges while ``test_mode`` is still 1. The reset acts
-   directly and clears the shifted control flops.
-4. Lower ``test_mode`` with both resets still low.
-5. Hold the resets for the minimum lengths of sections 7.1 and 7.2 from then
-   on, and release them.
 
-The banks then hold the words that they held when test mode began. The gate
-protects the banks only while ``test_mode`` is 1. If ``test_mode`` falls
-without step 3, or ``scan_en`` rises while ``test_mode`` is 0, the enable
-flops reach the macro pins at the next edge with whatever the chains loaded
-into them, and a read or a write of any row of any bank can follow. The
-bank contents after test mode, and the read grant of section 8.1, hold only
-if these steps are kept, so ``test_mode`` and ``scan_en`` must be driven by
-logic that keeps them and that no untrusted party can reach.
+From release 1.4 on, test mode may be left in any state: the block resets
+itself as section 7.5 gives, and no flop that a shift or a capture loaded
+can reach a macro pin. The banks then hold the words that they held when
+test mode began. Up to release 1.3 the gate protected the banks only while
+``test_mode`` was 1, and test mode had to end with ``rst_n`` and ``presetn``
+asserted while ``test_mode`` was still 1 (review row T1).
+
+The integration keeps these duties: the entry steps above; ``test_mode``
+free of glitches, since a pulse on it in functional mode holds the macro
+enables for its length and starts the exit reset of section 7.5; and the
+masking of the chain positions that can hold bank data (section 7.4 above,
+and the scan map of the integration notes).
 
 With the enables held at 0, no scan pattern can write or read a macro. The
 memories and the paths from their outputs are tested by functional patterns
 with ``test_mode`` at 0 (port writes, READ commands and arithmetic), and
 automatic test pattern generation must treat the macro outputs as unknown.
 Stuck-at faults on the gates themselves cannot be tested by scan.
+
+7.5 Leaving test mode
+---------------------
+
+From release 1.4 on, each reset synchronizer has an exit part on its own
+clock, which the chains leave out, so that no shift can set or clear it. Its
+registers are listed below.
+
+=================== =========================================================
+Register            Function
+=================== =========================================================
+``mode_stage1``,    Set at once by ``test_mode`` (a flop with asynchronous
+``mode_stage2``     set), and cleared at the first and the second edge after
+                    it falls
+``exit_count``      6 bits on ``clk``, 1 bit on ``pclk``. Loaded while
+                    ``mode_stage2`` is 1 and counted down to 0 from then.
+                    Cleared while the synchronized reset of section 7.1 or
+                    7.2 is asserted and ``mode_stage2`` is 0
+``exit_hold``       Set at once by ``test_mode``. Outside test mode it takes
+                    1 while ``mode_stage2`` is 1 or the count is not 0
+``shifted``         Set at each edge at which ``scan_en`` and ``test_mode``
+                    are both 1. Cleared at an edge at which ``test_mode`` is
+                    1 and the reset pin is low, or ``test_mode`` is 0 and
+                    ``exit_hold`` is 0
+``rst_registered``  ``clk`` only. The core reset, registered for the
+                    synchronizer of the APB side
+=================== =========================================================
+
+Outside test mode the core reset acts while the synchronized ``rst_n`` is low
+or ``exit_hold`` on ``clk`` is 1, and the bridge reset while the synchronized
+``presetn`` is low or ``exit_hold`` on ``pclk`` is 1. Since ``exit_hold`` is
+1 from the rise of ``test_mode``, however short its pulse, the core reset acts
+at once when ``test_mode`` falls and at each of the first 48 rising clk edges
+after the fall, the minimum length of ``rst_n`` low in section 7.1. The
+bridge reset acts at each of the first 4 pclk edges after the fall, where
+``presetn`` held low for its minimum of section 7.2 gives at least 3. Where the fall lies
+within the sampling window of ``mode_stage2``, each reset lasts one edge
+longer. If ``pclk`` is stopped in test mode, the bridge's registers are set
+all the same, and its exit reset acts at the first 4 edges once ``pclk`` runs.
+
+The macro enables ``ce_in``, ``ren_in`` and ``wen_in`` are held at 0 while
+``test_mode`` or ``exit_hold`` on ``clk`` is 1. The fall of ``test_mode``
+leaves this hold at 1 without a gap, and the core reset clears every enable
+flop at the first or second edge after the fall, well before the hold ends.
+The read grant of section 8.1 is formed from CTX_ENABLE and the context
+state, which the core reset clears, so no grant is open after the exit.
+
+The core reset reaches the APB side through ``rst_registered`` and the
+bridge's synchronizer, one clk cycle later than up to release 1.3, since the
+two terms of the reset can change at one edge. ``shifted`` on ``clk`` reaches
+``pclk`` through a synchronizer of two flops as well. A shift of the core's
+chains alone can load the acknowledge and read data that the bridge answers
+with, and the synchronized flag holds ``pready`` and ``pslverr`` one edge
+before any such answer.
+
+The ports meanwhile show the following.
+
+====================================== ====================================================
+Port                                   After ``test_mode`` falls
+====================================== ====================================================
+``req_ready``, ``rsp_valid``, ``irq``  0 while ``shifted`` on ``clk`` is 1, that is from
+                                       the first shift edge until the core reset has
+                                       ended. Without a shift since the last reset, the
+                                       value of their flops until the core reset clears
+                                       them at the first or second edge, and 0 from then.
+                                       ``req_ready`` rises at the second edge after the
+                                       last edge at which the reset acts, the 50th, as
+                                       after a reset of section 7.1
+``rsp_data``, ``rsp_thread``           Not reset, as in section 7.1. They keep what the
+                                       last shift or capture loaded, with ``rsp_valid`` at
+                                       0 (section 7.4)
+``pready``, ``pslverr``, ``prdata``    ``pready`` and ``pslverr`` are 0 while ``shifted``
+                                       on ``pclk`` or its synchronized copy from ``clk`` is
+                                       1, and all three are 0 from the first or second
+                                       pclk edge after the fall until the bridge reset
+                                       ends
+APB accesses                           None is taken during the bridge reset. After it,
+                                       the bridge sees the core reset, which acted first
+                                       and lasts longer, and refuses accesses with PSLVERR
+                                       until that reset has been released and seen, as in
+                                       section 7.1. After a shift the refusals are held
+                                       with ``pready`` at 0, so the access waits and is
+                                       served once the core reset has ended and the flag
+                                       has cleared
+====================================== ====================================================
+
+``rst_n`` or ``presetn`` asserted during the exit reset clears the count, so
+that reset then follows the pin as sections 7.1 and 7.2 give, and ends at the
+second edge after the pin rises. The exit reset is then shorter only where
+the pin rises less than its minimum length after the fall of ``test_mode``,
+and the domain has then been in reset without a break since the pin fell. A second
+pulse of ``test_mode`` during the exit reset acts as test mode for its length
+(the reset pins act directly) and starts the exit reset again.
+
+While a flag holds ``pready`` and ``pslverr``, the bridge still completes
+each access on its side. An access that the master holds meanwhile is
+therefore taken again at each completion, so a write can reach its register
+more than once before the master sees it end. This can happen only after a
+shift.
 
 8. Late change
 ==============
@@ -515,8 +616,9 @@ access is always a word of the bank's owner, but it is left there whichever
 context made the access, granted or not. The chains also read every
 register that holds bank data after functional use (section 7.4): the write
 data register of each operand bank, which holds the last word written to
-it, ``rsp_data``, and the data registers of the load engine, the store and
-the array, which hold words of the last operation.
+it, the core port's input register and skid entries, which hold the last
+port words, ``rsp_data``, and the data registers of the load engine, the
+store and the array, which hold words of the last operation.
 
 Software that needs no private word to be exposed makes, as its last
 activity before test mode, an operation and a READ on public operands only,
@@ -647,7 +749,7 @@ APB reset during the load              No effect of its own. A CTX_ENABLE
 Every clock pin of a memory macro is driven through a clock gate of its own,
 which passes an edge only in a cycle in which that pin's port is used. The
 macro then draws no clock power in its idle cycles. The enables are listed
-below. Each is taken ahead of the ``test_mode`` gate of section 7.4 and
+below. Each is taken ahead of the hold gate of sections 7.4 and 7.5 and
 settles within the cycle before the edge that it enables (all but the write
 enable of the accumulator bank are register outputs). The gate latches it
 while the clock is low, so while ``test_mode`` is 0 the gate and the macro
@@ -686,8 +788,8 @@ clocked in every cycle. Their ports stay disabled, because ``ce_in``,
 ``test_mode`` is 1 (section 7.4). The clock gates take their enables ahead
 of that gate. In a capture cycle each gate follows its enable, so a read
 register whose enables are low keeps its scanned value where an ungated one
-would clear. Test mode must therefore end with the reset of section 7.4,
-asserted while ``test_mode`` is still 1. A core reset that is asserted
+would clear. The exit reset of section 7.5 clears it, since the read
+register is clocked in every cycle in which the core reset is asserted. A core reset that is asserted
 during an access clears ``ce_in``, ``ren_in`` and ``wen_in`` with the rest
 of the core state, and the gates close from the next edge. An operand bank
 write registered at the edge at which the reset asserts is cancelled as
