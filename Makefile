@@ -47,6 +47,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include eco/eco.mk
 include metal_eco/metal_eco.mk
+include exit_eco/exit_eco.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
@@ -79,11 +80,12 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	exit $$failed
 
-# The metal change is signed off on its two layouts, with the release bars.
-# Release 1.1's layouts are built first as their start: mau by make final,
-# and the late change by make eco-final on mau's final database. Once mau's
-# change is routed, its checks run beside the late change and its own
-# change, so that only one detailed route (about 24 GB) runs at a time.
+# Release 1.4 is signed off on its two layouts, with the release bars. Its
+# starts are release 1.3's layouts, built first from release 1.1's: mau by
+# make final and make metal-final, and the late change by make eco-final
+# on mau's final database and make metal-final. Once mau's change is
+# routed, its checks run beside the late change's layouts, so that only
+# one detailed route (about 24 GB) runs at a time.
 signoff: final
 	$(MAKE) --no-print-directory metal-synth metal-final METAL_DESIGN=mau
 	$(MAKE) --no-print-directory -j2 -k signoff-mau signoff-late SIGNOFF_FLAGS=--release
@@ -92,27 +94,62 @@ signoff: final
 # share one staging folder. mau's checks run beside the late change's route
 # and take one job, and the late change's run beside its sign-off run.
 signoff-mau:
-	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau METAL_JOBS=1
+	$(MAKE) -j1 --no-print-directory signoff-exit EXIT_DESIGN=mau EXIT_JOBS=1
 
 signoff-late:
 	$(MAKE) -j1 --no-print-directory eco-rtl
 	$(MAKE) -j1 --no-print-directory eco-final ECO_START=$(FINAL_DB)
-	$(MAKE) -j1 --no-print-directory signoff-metal METAL_DESIGN=mau_eco METAL_JOBS=5
+	$(MAKE) -j1 --no-print-directory metal-synth metal-final METAL_DESIGN=mau_eco
+	$(MAKE) -j1 --no-print-directory signoff-exit EXIT_DESIGN=mau_eco EXIT_JOBS=5
 
-# One configuration of the metal change: its layout, its hand-off views,
-# which must equal every earlier release in outline, pins and macros, the
-# sign-off run, and every own check on its layout and RTL. The drop by layer
-# reads the sign-off run's instance power and drop, so it runs last.
+# One configuration of release 1.4: its layout and views, the sign-off run,
+# the checks of the metal change on the new layout against release 1.3's,
+# the scan map, and the test-mode bench's exit cases, which must fail on
+# release 1.3's RTL and final layout.
+EXIT_JOBS       ?= 4
+EXIT_HANDOFF     = $(EXIT_FLOW)/handoff/$(EXIT_DESIGN)
+EXIT_MASKS      := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
+EXIT_CHECK_VARS  = METAL_DESIGN=$(EXIT_DESIGN) METAL_BUILD=$(EXIT_BUILD) METAL_START=$(EXIT_START) \
+                   METAL_CHANGED=$(EXIT_RESULTS)/5_exit_changed.txt METAL_MASKS=$(EXIT_MASKS)
+
+.PHONY: signoff-exit exit-signoff-run exit-scan-map
+
+signoff-exit:
+	$(MAKE) --no-print-directory exit-synth
+	$(MAKE) --no-print-directory exit-final
+	status=0; \
+	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=$(EXIT_DESIGN) HANDOFF_DB=$(EXIT_RESULTS)/6_final.odb \
+	  HANDOFF_DIR=$(EXIT_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=$(EXIT_DESIGN) RELEASE_BUILT=$(EXIT_HANDOFF) \
+	  RELEASE_DB=$(EXIT_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -j$(EXIT_JOBS) -k exit-signoff-run exit-scan-map exit-timing testmode-exit-fails \
+	  $(addprefix metal-check-,$(filter-out ir,$(METAL_CHECKS))) $(EXIT_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory metal-check-ir $(EXIT_CHECK_VARS) || status=1; \
+	exit $$status
+
+exit-signoff-run:
+	$(SIGNOFF) run signoff/$(EXIT_DESIGN).toml $(SIGNOFF_FLAGS)
+
+exit-scan-map:
+	$(MAKE) --no-print-directory scan-map SCAN_MAP_DB=$(EXIT_RESULTS)/6_final.odb \
+	  SCAN_MAP_OUT=build/checks/scan_map_$(EXIT_DESIGN)
+
+# One configuration of the metal change of release 1.3: its layout, its
+# hand-off views and every own check on its layout and RTL. Its sign-off
+# run is made from release 1.3's commit, whose configurations describe it.
+# The drop by layer reads the sign-off run's instance power and drop, so it
+# runs last.
 SIGNOFF_FLAGS  ?=
 METAL_JOBS     ?= 4
 METAL_FINAL_DB := $(METAL_RESULTS)/6_final.odb
+METAL_CHANGED  ?= $(METAL_RESULTS)/5_metal_changed.txt
 # mau has no bench patch, so its copy has no tb/ and runs the frozen bench
 METAL_TB       := $(if $(filter /dev/null,$(METAL_TB_PATCH)),tb,$(METAL_BUILD)/tb)
 METAL_HANDOFF  := $(METAL_FLOW)/handoff/$(METAL_DESIGN)
 METAL_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir masks nets slack
 METAL_MASKS    := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 
-.PHONY: metal-signoff-run metal-model-changes metal-context-caps metal-context-caps-fails $(addprefix metal-check-,$(METAL_CHECKS))
+.PHONY: metal-model-changes metal-context-caps metal-context-caps-fails $(addprefix metal-check-,$(METAL_CHECKS))
 
 signoff-metal:
 	$(MAKE) --no-print-directory metal-synth
@@ -122,13 +159,10 @@ signoff-metal:
 	  HANDOFF_DIR=$(METAL_HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=$(METAL_DESIGN) RELEASE_BUILT=$(METAL_HANDOFF) \
 	  RELEASE_DB=$(METAL_FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory -j$(METAL_JOBS) -k metal-signoff-run \
+	$(MAKE) --no-print-directory -j$(METAL_JOBS) -k \
 	  $(addprefix metal-check-,$(filter-out ir,$(METAL_CHECKS))) || status=1; \
 	$(MAKE) --no-print-directory metal-check-ir || status=1; \
 	exit $$status
-
-metal-signoff-run:
-	$(SIGNOFF) run signoff/$(METAL_DESIGN).toml -D metal=$(METAL_BUILD) $(METAL_VARS) $(SIGNOFF_FLAGS)
 
 # The two configurations may run their checks at once, so each takes its
 # own work folders.
@@ -172,7 +206,7 @@ metal-check-masks:
 
 metal-check-nets:
 	$(MAKE) --no-print-directory net-changes CHANGES_OLD=$(basename $(METAL_START)) CHANGES_NEW=$(METAL_RESULTS)/6_final \
-	  CHANGES_OUT=build/checks/changes_$(METAL_DESIGN) CHANGES_NETS=$(METAL_RESULTS)/5_metal_changed.txt
+	  CHANGES_OUT=build/checks/changes_$(METAL_DESIGN) CHANGES_NETS=$(METAL_CHANGED)
 
 # Endpoint slack of both modes against release 1.1. A path whose slack moved
 # must pass a changed net, or a net whose coupling to a changed net moved.
@@ -187,7 +221,7 @@ metal-check-slack:
 	    openroad -exit -no_init -threads 4 scripts/slack_changes.tcl > $(METAL_SLACK)/new_$$mode.log 2>&1 || exit 1; \
 	done
 	$(PYTHON) scripts/slack_changes.py --old $(METAL_SLACK)/old_func.tsv $(METAL_SLACK)/old_shift.tsv \
-	  --new $(METAL_SLACK)/new_func.tsv $(METAL_SLACK)/new_shift.tsv --changed $(METAL_RESULTS)/5_metal_changed.txt \
+	  --new $(METAL_SLACK)/new_func.tsv $(METAL_SLACK)/new_shift.tsv --changed $(METAL_CHANGED) \
 	  --report $(METAL_SLACK)/slack_changes.rpt
 
 # Timing models of the change against release 1.1's, arc by arc, with the
@@ -205,11 +239,11 @@ metal-model-changes:
 	done
 	MAU_DB=$(METAL_FINAL_DB) MAU_SPEF=$(METAL_RESULTS)/6_final.spef MAU_CORNER=ss \
 	  MAU_SDC=$(METAL_FLOW)/handoff/work/$(METAL_DESIGN)/$(METAL_DESIGN)_func_model.sdc MAU_ARCS=$(METAL_MODELS)/ss.csv \
-	  MAU_CHANGED_NETS=$(METAL_RESULTS)/5_metal_changed.txt MAU_REPORT=$(METAL_MODELS)/ss_paths.rpt \
+	  MAU_CHANGED_NETS=$(METAL_CHANGED) MAU_REPORT=$(METAL_MODELS)/ss_paths.rpt \
 	  MAU_PATH_NETS=$(METAL_MODELS)/ss_paths.nets FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads 4 scripts/model_paths.tcl > $(METAL_MODELS)/ss_paths.log 2>&1
 	$(PYTHON) scripts/model_classes.py $(METAL_MODELS)/ss_paths.nets --old-spef $(basename $(METAL_START)).spef \
-	  --new-spef $(METAL_RESULTS)/6_final.spef --changed $(METAL_RESULTS)/5_metal_changed.txt \
+	  --new-spef $(METAL_RESULTS)/6_final.spef --changed $(METAL_CHANGED) \
 	  --report $(METAL_MODELS)/ss_classes.rpt
 
 # The port capacitances that differ, split by two more extractions into the

@@ -498,3 +498,36 @@ Spacing between new wires and held shapes is checked by the detailed router
 against the special shapes, and by sign-off's DRC on the GDS. The list of
 rerouted nets is written in the change report, and the nets whose wires
 differ from release 1.1 are counted again from the two databases.
+
+11. Exit change
+===============
+
+Release 1.4 adds the exit reset of the interface specification, section
+7.5, to release 1.3's final layouts of both configurations. It needs new
+flops, so it is made with new cells, and every cell of release 1.3 keeps its
+place, master and orientation. The RTL is release 1.3's with
+exit_eco/rtl.patch on top. The layout stage (exit_eco/exit_layout.tcl)
+makes these edits on the final database:
+
+1. The two reset synchronizers, whose modules synthesis keeps whole, are
+   replaced by their new synthesis. Their synchronizer flops keep name,
+   master and place, their old gates are removed, and the new cells start at
+   the centre of the old ones. The bridge gains a synchronizer of two flops
+   for the core's shift flag beside its reset synchronizer.
+2. An AND2 at the first buffer of the ``scan_en`` tree gates every scan
+   enable with ``test_mode``.
+3. The spare repeater and the two spare inverters that took ``test_mode``
+   for the macro enable gates of release 1.3 take the hold instead.
+4. An AND2 ahead of the port buffer of each of ``req_ready``, ``rsp_valid``,
+   ``irq`` (8 bits), ``pready`` and ``pslverr`` holds it at 0 while its
+   domain's flag is set, from one inverter a domain.
+5. The bridge's synchronizer of the core reset takes the registered core
+   reset.
+
+The new flops join the clock leaf of the kept synchronizer flops beside
+them. Fill is taken out, the new cells are legalized into the nearest gaps
+with every start cell locked, and fill is put back with its names wherever
+no new cell landed. Repair runs on the changed nets alone. The changed nets,
+and the held nets whose wires on M1 and M2 lie over a new cell, are then
+routed with every other wire held, by the method of section 10.2. Each later
+round of timing repair is routed and extracted again.

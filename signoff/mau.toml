@@ -4,17 +4,18 @@
 # ==========================================================================
 
 include  = ["signoff/mau.limits.toml", "signoff/mau_common.toml"]
-design   = "build/metal/mau/design.json"
+design   = "build/exit/mau/design.json"
 patience = 4
 
-# Releases 1.2 and 1.3 are one metal-only change on the final layout of
-# release 1.1, which release 1.3 routes with every other wire held. make
-# metal-rtl writes the design file, which names release 1.1's RTL with
-# the test-mode patch, and make metal-final the changed layout.
+# Release 1.4 adds the test-mode exit reset to release 1.3's final layout,
+# with new cells. make exit-rtl writes the design file, which names release
+# 1.1's RTL with the test-mode patch and the exit patch, and make exit-final
+# the changed layout.
 
 [vars]
 flow         = "build/flow"
 metal        = "build/metal/mau"
+exit         = "build/exit/mau"
 power_corner = "TT"
 
 # --------------------------------------------------------------------------
@@ -22,9 +23,9 @@ power_corner = "TT"
 # --------------------------------------------------------------------------
 
 [files]
-synth = "$metal/flow/mau/1_synth.v"
-odb   = "$metal/layout/mau/6_final.odb"
-gds   = "$metal/layout/mau/6_final.gds"
+synth = "$exit/flow/mau/1_synth.v"
+odb   = "$exit/layout/mau/6_final.odb"
+gds   = "$exit/layout/mau/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -33,15 +34,15 @@ gds   = "$metal/layout/mau/6_final.gds"
 # Written by make handoff and committed by make handoff-views
 [[rebuilt]]
 committed = "views/mau/mau.lef"
-built     = "$metal/layout/handoff/mau/mau.lef"
+built     = "$exit/layout/handoff/mau/mau.lef"
 
 [[rebuilt]]
 committed = "views/mau/mau_*.lib"
-built     = "$metal/layout/handoff/mau/mau_*.lib"
+built     = "$exit/layout/handoff/mau/mau_*.lib"
 
 [[rebuilt]]
 committed = "views/mau/mau_pin_order.txt"
-built     = "$metal/layout/handoff/mau/mau_pin_order.txt"
+built     = "$exit/layout/handoff/mau/mau_pin_order.txt"
 
 
 # --------------------------------------------------------------------------
@@ -61,13 +62,21 @@ reason = "release 1.3 is a metal-only change on release 1.1: spare gates on the 
 # Faults
 # --------------------------------------------------------------------------
 
-# Operand bank 5 of the metal change's RTL loses its test_mode term. The
-# test-mode bench must then find that bank's words changed or exposed.
+# Operand bank 5 of the RTL loses its hold term. The test-mode bench must
+# then find that bank's words changed or exposed.
 [[fault]]
 name    = "testmode_bank5_ungated"
-build   = "make metal-rtl && make testmode-plant TESTMODE_PLANT=build/metal/mau/rtl"
-command = "make testmode-rtl"
+build   = "make exit-rtl && make testmode-plant TESTMODE_PLANT=build/exit/mau/rtl"
+command = "make testmode-rtl TESTMODE_RTL=build/exit/mau/rtl"
 says    = "CHANGED bank 5,"
+
+# The exit count is loaded with 0, which cuts the exit reset short. The
+# test-mode bench must then see req_ready rise inside the 48 edges.
+[[fault]]
+name    = "testmode_exit_cut_short"
+build   = "make exit-rtl && make testmode-exit-plant TESTMODE_PLANT=build/exit/mau/rtl"
+command = "make testmode-rtl TESTMODE_RTL=build/exit/mau/rtl"
+says    = "in the exit reset"
 
 # --------------------------------------------------------------------------
 # Goals of the metal change

@@ -4,19 +4,20 @@
 # ==========================================================================
 
 include  = ["signoff/mau.limits.toml", "signoff/mau_common.toml"]
-design   = "build/metal/mau_eco/design.json"
+design   = "build/exit/mau_eco/design.json"
 patience = 4
 
-# Release 1.3 of the late change is the metal-only change of mau applied to
-# the late change's final layout of release 1.1. make metal-rtl
-# METAL_DESIGN=mau_eco writes the design file, which names release 1.1's RTL
-# with the late change and the test-mode patch, and the patched bench with
-# the read grant run. Modes, macros, scan, power and crossings are those of
-# mau, in the shared settings.
+# Release 1.4 of the late change adds the test-mode exit reset to the late
+# change's final layout of release 1.3. make exit-rtl EXIT_DESIGN=mau_eco
+# writes the design file, which names release 1.1's RTL with the late
+# change, the test-mode patch and the exit patch, and the patched bench
+# with the read grant run. Modes, macros, scan, power and crossings are
+# those of mau, in the shared settings.
 
 [vars]
 eco          = "build/eco/flow"
 metal        = "build/metal/mau_eco"
+exit         = "build/exit/mau_eco"
 power_corner = "TT"
 
 # --------------------------------------------------------------------------
@@ -24,9 +25,9 @@ power_corner = "TT"
 # --------------------------------------------------------------------------
 
 [files]
-synth = "$metal/flow/mau/1_synth.v"
-odb   = "$metal/layout/mau/6_final.odb"
-gds   = "$metal/layout/mau/6_final.gds"
+synth = "$exit/flow/mau/1_synth.v"
+odb   = "$exit/layout/mau/6_final.odb"
+gds   = "$exit/layout/mau/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -35,15 +36,15 @@ gds   = "$metal/layout/mau/6_final.gds"
 # Written by make handoff HANDOFF_DESIGN=mau_eco on the change's layout
 [[rebuilt]]
 committed = "views/mau_eco/mau_eco.lef"
-built     = "$metal/layout/handoff/mau_eco/mau_eco.lef"
+built     = "$exit/layout/handoff/mau_eco/mau_eco.lef"
 
 [[rebuilt]]
 committed = "views/mau_eco/mau_eco_*.lib"
-built     = "$metal/layout/handoff/mau_eco/mau_eco_*.lib"
+built     = "$exit/layout/handoff/mau_eco/mau_eco_*.lib"
 
 [[rebuilt]]
 committed = "views/mau_eco/mau_eco_pin_order.txt"
-built     = "$metal/layout/handoff/mau_eco/mau_eco_pin_order.txt"
+built     = "$exit/layout/handoff/mau_eco/mau_eco_pin_order.txt"
 
 # --------------------------------------------------------------------------
 # Frozen layout
@@ -62,13 +63,21 @@ reason = "release 1.3 is a metal-only change on release 1.1: spare gates on the 
 # Faults
 # --------------------------------------------------------------------------
 
-# Operand bank 5 of the metal change's RTL loses its test_mode term. The
-# test-mode bench must then find that bank's words changed or exposed.
+# Operand bank 5 of the RTL loses its hold term. The test-mode bench must
+# then find that bank's words changed or exposed.
 [[fault]]
 name    = "testmode_bank5_ungated"
-build   = "make metal-rtl METAL_DESIGN=mau_eco && make testmode-plant TESTMODE_PLANT=build/metal/mau_eco/rtl"
-command = "make testmode-rtl TESTMODE_RTL=build/metal/mau_eco/rtl"
+build   = "make exit-rtl EXIT_DESIGN=mau_eco && make testmode-plant TESTMODE_PLANT=build/exit/mau_eco/rtl"
+command = "make testmode-rtl TESTMODE_RTL=build/exit/mau_eco/rtl"
 says    = "CHANGED bank 5,"
+
+# The exit count is loaded with 0, which cuts the exit reset short. The
+# test-mode bench must then see req_ready rise inside the 48 edges.
+[[fault]]
+name    = "testmode_exit_cut_short"
+build   = "make exit-rtl EXIT_DESIGN=mau_eco && make testmode-exit-plant TESTMODE_PLANT=build/exit/mau_eco/rtl"
+command = "make testmode-rtl TESTMODE_RTL=build/exit/mau_eco/rtl"
+says    = "in the exit reset"
 
 # --------------------------------------------------------------------------
 # Goals of the metal change

@@ -1,0 +1,147 @@
+# ==========================================================================
+# exit_eco.mk
+# Release 1.4 test-mode exit reset on the final layouts of release 1.3
+# ==========================================================================
+
+EXIT_DESIGN ?= mau
+EXIT_BUILD  := $(FLOW_ROOT)/build/exit/$(EXIT_DESIGN)
+EXIT_PATCH  := $(FLOW_ROOT)/exit_eco/rtl.patch
+EXIT_TB     := $(wildcard $(FLOW_ROOT)/exit_eco/tb.patch)
+
+# Each configuration starts from its own final layout of release 1.3, and
+# its RTL is that release's RTL with the exit patch on top: for mau the
+# test-mode patch, for mau_eco the late change's patch before it.
+EXIT_START     := $(FLOW_ROOT)/build/metal/$(EXIT_DESIGN)/layout/mau/6_final.odb
+EXIT_OLD_SYNTH := $(FLOW_ROOT)/build/metal/$(EXIT_DESIGN)/flow/mau/1_synth.v
+ifeq ($(EXIT_DESIGN),mau)
+EXIT_RTL_PARTS := $(FLOW_ROOT)/metal_eco/rtl.patch $(EXIT_PATCH)
+EXIT_TB_PARTS  := $(EXIT_TB)
+else ifeq ($(EXIT_DESIGN),mau_eco)
+EXIT_RTL_PARTS := $(ECO_RTL_PATCH) $(FLOW_ROOT)/metal_eco/rtl.patch $(EXIT_PATCH)
+EXIT_TB_PARTS  := $(ECO_TB_PATCH) $(FLOW_ROOT)/metal_eco/tb.patch $(EXIT_TB)
+else
+$(error EXIT_DESIGN must be mau or mau_eco)
+endif
+
+EXIT_RTL_PATCH := $(EXIT_BUILD)/rtl.patch
+EXIT_TB_PATCH  := $(if $(strip $(EXIT_TB_PARTS)),$(EXIT_BUILD)/tb.patch,/dev/null)
+
+EXIT_FLOW    := $(EXIT_BUILD)/layout
+EXIT_RESULTS := $(EXIT_FLOW)/mau
+EXIT_REPORTS := $(EXIT_FLOW)/reports
+EXIT_LOGS    := $(EXIT_FLOW)/logs
+EXIT_DIGESTS := $(EXIT_FLOW)/digests
+
+EXIT_ECO_VARS = ECO_BUILD=$(EXIT_BUILD) ECO_RTL_PATCH=$(EXIT_RTL_PATCH) ECO_TB_PATCH=$(EXIT_TB_PATCH)
+
+.PHONY: exit-rtl exit-synth exit-layout exit-final exit-start
+
+# --------------------------------------------------------------------------
+# Patched copy and synthesis
+# --------------------------------------------------------------------------
+
+# The patches are applied as one file, which GNU patch takes diff by diff
+$(EXIT_BUILD)/rtl.patch: FORCE
+	@mkdir -p $(dir $@)
+	@cat $(EXIT_RTL_PARTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(EXIT_BUILD)/tb.patch: FORCE
+	@mkdir -p $(dir $@)
+	@cat $(EXIT_TB_PARTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+exit-rtl: $(EXIT_RTL_PATCH) $(filter-out /dev/null,$(EXIT_TB_PATCH))
+	$(MAKE) --no-print-directory eco-rtl $(EXIT_ECO_VARS)
+
+exit-synth: exit-rtl
+	$(MAKE) --no-print-directory eco-synth $(EXIT_ECO_VARS)
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+EXIT_OPENROAD = openroad -exit -no_init -threads $(ECO_LAYOUT_THREADS)
+EXIT_ENV      = MAU_ROOT=$(FLOW_ROOT) MAU_RESULTS=$(EXIT_RESULTS) MAU_REPORTS=$(EXIT_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+                ECO_START=$(EXIT_START) ECO_SYNTH=$(EXIT_BUILD)/flow/mau/1_synth.v ECO_THREADS=$(ECO_LAYOUT_THREADS) \
+                EXIT_OLD_SYNTH=$(EXIT_OLD_SYNTH)
+EXIT_MODES   := func shift
+
+define exit_run
+	@mkdir -p $(EXIT_RESULTS) $(EXIT_REPORTS) $(EXIT_LOGS)
+	@echo "exit: $(EXIT_DESIGN) $(1)"
+	@cd $(FLOW_ROOT) && $(EXIT_ENV) TMPDIR=/tmp /usr/bin/time -f '$(1) %e s, %M kB' -a -o $(EXIT_LOGS)/stage_times.txt \
+		$(2) > $(EXIT_LOGS)/$(1).log 2>&1 || { tail -40 $(EXIT_LOGS)/$(1).log; rm -f $@; exit 1; }
+	@tail -1 $(EXIT_LOGS)/stage_times.txt
+endef
+
+define exit_digest
+$(EXIT_DIGESTS)/$(1).sha256: FORCE
+	@mkdir -p $(EXIT_DIGESTS)
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+EXIT_LAYOUT_INPUTS := $(EXIT_START) $(basename $(EXIT_START)).spef $(EXIT_BUILD)/flow/mau/1_synth.v $(EXIT_OLD_SYNTH) \
+                      $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/,exit_eco/exit_layout.tcl exit_eco/exit_patch.py \
+                        metal_eco/held_route.tcl metal_eco/wires.tcl \
+                        eco/eco_extract.tcl flow/corners.tcl)
+EXIT_FINAL_INPUTS  := $(EXIT_RESULTS)/5_eco.odb $(addprefix $(FLOW_ROOT)/flow/,finish.tcl corners.tcl density.tcl)
+
+$(eval $(call exit_digest,5_exit,$(EXIT_LAYOUT_INPUTS)))
+$(eval $(call exit_digest,6_final,$(EXIT_FINAL_INPUTS)))
+$(foreach mode,$(EXIT_MODES),$(eval $(call exit_digest,6_report_$(mode), \
+  $(EXIT_RESULTS)/6_final.odb $(EXIT_RESULTS)/6_final.spef \
+  $(FLOW_ROOT)/constraints/mau_$(mode).sdc $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/flow/corners.tcl)))
+
+# The start layout is built by make metal-final and is never a
+# prerequisite, so that nothing here rebuilds release 1.3.
+$(EXIT_DIGESTS)/5_exit.sha256: | exit-start $(EXIT_BUILD)/flow/mau/1_synth.v
+$(EXIT_DIGESTS)/6_final.sha256: | $(EXIT_RESULTS)/5_eco.odb
+$(foreach mode,$(EXIT_MODES),$(EXIT_DIGESTS)/6_report_$(mode).sha256): | $(EXIT_RESULTS)/6_final.spef
+
+exit-start:
+	@for file in $(EXIT_START) $(basename $(EXIT_START)).spef $(EXIT_OLD_SYNTH); do \
+	  test -f $$file || { echo "exit: $$file is missing, release 1.3 is built by make metal-final"; exit 1; }; \
+	done
+
+exit-layout: $(EXIT_RESULTS)/5_eco.odb
+exit-final:  $(EXIT_RESULTS)/6_final.gds $(EXIT_RESULTS)/6_final.png \
+             $(foreach mode,$(EXIT_MODES),$(EXIT_REPORTS)/6_final_$(mode).rpt)
+
+# New cells, changed connections, held reroute and extraction
+$(EXIT_RESULTS)/5_eco.odb: $(EXIT_DIGESTS)/5_exit.sha256
+	$(call exit_run,5_exit,$(EXIT_OPENROAD) exit_eco/exit_layout.tcl)
+
+# The frozen flow's finish stage. Its filler step fills the gaps that the
+# layout stage left.
+$(EXIT_RESULTS)/6_final.odb: $(EXIT_DIGESTS)/6_final.sha256
+	$(call exit_run,6_final,env QT_QPA_PLATFORM=offscreen $(EXIT_OPENROAD) flow/finish.tcl)
+
+$(addprefix $(EXIT_RESULTS)/6_final.,def gds spef png): $(EXIT_RESULTS)/6_final.odb
+	@test -f $@ || { echo "exit: $@ is missing, remove $< to write it again"; exit 1; }
+
+$(EXIT_REPORTS)/6_final_%.rpt: $(EXIT_DIGESTS)/6_report_%.sha256
+	$(call exit_run,6_report_$*,env MAU_MODE=$* $(EXIT_OPENROAD) flow/finish.tcl)
+
+# --------------------------------------------------------------------------
+# Timing of the exit logic
+# --------------------------------------------------------------------------
+
+# Setup, hold, recovery and removal of every flop of the exit logic, with
+# the clock network delay at both ends of each worst path, one corner a
+# session, under the flow constraints in which test_mode is timed
+EXIT_TIMING := build/checks/exit_timing_$(EXIT_DESIGN)
+
+.PHONY: exit-timing
+
+exit-timing:
+	mkdir -p $(EXIT_TIMING)
+	status=0; \
+	for corner in ss tt ff; do \
+	  MAU_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) MAU_DB=$(EXIT_RESULTS)/6_final.odb MAU_CORNER=$$corner \
+	    MAU_REPORT=$(EXIT_TIMING)/$$corner.rpt openroad -exit -no_init -threads 4 scripts/exit_timing.tcl \
+	    > $(EXIT_TIMING)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)  exit_timing' $(EXIT_TIMING)/$$corner.log || { echo "FAIL  exit_timing: no verdict at $$corner"; status=1; }; \
+	done; \
+	exit $$status

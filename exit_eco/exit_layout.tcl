@@ -1,0 +1,864 @@
+# ==========================================================================
+# exit_layout.tcl
+# Test-mode exit logic on the final layout of release 1.3
+# ==========================================================================
+
+set root     $::env(MAU_ROOT)
+set results  $::env(MAU_RESULTS)
+set reports  $::env(MAU_REPORTS)
+set start    $::env(ECO_START)
+set synth    $::env(ECO_SYNTH)
+
+# --------------------------------------------------------------------------
+# Corners and start layout
+# --------------------------------------------------------------------------
+
+source $root/flow/corners.tcl
+source $root/metal_eco/wires.tcl
+
+read_db $start
+
+setup_back_end
+set_routing_layers -signal M2-M6 -clock M4-M7
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+file delete {*}[glob -nocomplain $reports/5_exit_* $reports/5_metal_* $results/5_exit* $results/5_metal*]
+set timing_report $reports/5_exit_timing.rpt
+
+proc report_corners {label} {
+  global timing_report
+  foreach corner {slow fast} {
+    set line [format "%-22s %-5s setup WNS %8.1f  hold WNS %8.1f" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+    puts $line
+    set file [open $timing_report a]
+    puts $file $line
+    close $file
+  }
+}
+
+proc read_constraints {spef} {
+  global root
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/mau_flow.sdc
+  set_propagated_clock [all_clocks]
+}
+
+read_constraints [file rootname $start].spef
+report_corners "start"
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+}
+
+# Pins of each net, to find the nets that the change touched
+proc net_states {} {
+  set states [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+set start_states [net_states]
+
+# Nets of the start with pins on two cells or more and no wires
+proc unrouted {label} {
+  global block start_states
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {![dict exists $start_states [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  puts "exit: $label, [llength $names] start nets without wires [lrange $names 0 9]"
+  return $names
+}
+unrouted "start"
+
+# Nets with shapes above M6 keep their wires where they can, so that V6
+# and M7 stay as release 1.3 left them
+set top_layer M6
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [::metal_wires::shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      set layer [[lindex $shape 1] getTopLayer]
+    } else {
+      set layer [lindex $shape 1]
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      dict set high_nets [$net getName] [$layer getName]
+      break
+    }
+  }
+}
+puts "exit: [dict size $high_nets] nets reach above $top_layer"
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+# Fill is taken out so that the new cells can land in its place, and put
+# back afterwards wherever no new cell landed.
+set fill_pattern {^FILLER}
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $fill_pattern [[$inst getMaster] getName]]} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "exit: [llength $fill_cells] fill cells taken out"
+
+# --------------------------------------------------------------------------
+# Netlist edit
+# --------------------------------------------------------------------------
+
+set netlist $results/5_exit_start.netlist
+set file [open $netlist w]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  puts $file [format "I %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind eq "POWER" || $kind eq "GROUND"} continue
+    set net [$iterm getNet]
+    puts $file "P [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]"
+  }
+}
+close $file
+
+global_route -start_incremental
+
+proc net_of {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "exit: no cell $inst_name"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "exit: $inst_name/$pin is unconnected"
+  }
+  return $net
+}
+
+# The port buffers of test_mode and scan_en, found from the ports
+proc port_load_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  error "exit: no buffer on port $port"
+}
+set test_mode_net [port_load_net test_mode]
+set scan_en_net   [port_load_net scan_en]
+puts "exit: test_mode on [$test_mode_net getName], scan_en on [$scan_en_net getName]"
+
+set added   {}
+proc place_new {name master x y} {
+  global block db dbu added
+  set master_cell [$db findMaster $master]
+  if {$master_cell eq "NULL"} {
+    error "exit: no master $master"
+  }
+  set inst [odb::dbInst_create $block $master_cell $name]
+  if {$inst eq "NULL"} {
+    error "exit: cell $name exists already"
+  }
+  $inst setLocation [expr {round($x * $dbu - [$master_cell getWidth] / 2.0)}] \
+                    [expr {round($y * $dbu - [$master_cell getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  lappend added [list $name $master]
+  return $inst
+}
+
+set macro_hold     [odb::dbNet_create $block exit_macro_hold]
+set core_quiet     [odb::dbNet_create $block exit_core_quiet]
+set core_rst       [odb::dbNet_create $block exit_core_rst]
+set bridge_shifted [odb::dbNet_create $block exit_bridge_shifted]
+set shifted_sync   [odb::dbNet_create $block exit_core_shifted_sync]
+set apb_quiet      [odb::dbNet_create $block exit_apb_quiet]
+
+# The synchronizer of the core's shift flag is new, next to the bridge's
+# reset synchronizer, on its clock leaf and with a tie cell on its reset
+set bridge_sync  [$block findInst {u_apb_bridge/u_reset_sync/stage1$_DFF_P_}]
+set pclk_leaf    [net_of [$bridge_sync getName] CLK]
+lassign [$bridge_sync getLocation] x y
+set sync_place   [format "%.3f,%.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+set sync_low     [odb::dbNet_create $block exit_shifted_sync_low]
+set tie [place_new u_apb_bridge/u_shifted_sync/rst_tie TIELOx1_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+[$tie findITerm L] connect $sync_low
+
+# The two reset synchronizers are replaced by their new synthesis, and the
+# bridge gains a synchronizer of the core's shift flag. Flops that keep name
+# and master keep their places.
+set patch $results/5_exit_patch.txt
+exec python3 $root/exit_eco/exit_patch.py \
+  --old-synth $::env(EXIT_OLD_SYNTH) --synth $synth --layout $netlist \
+  --instance u_reset_sync --instance u_apb_bridge/u_reset_sync --new u_apb_bridge/u_shifted_sync=$sync_place \
+  --bind u_reset_sync:scan_en=[$scan_en_net getName] \
+  --bind u_reset_sync:hold=exit_macro_hold \
+  --bind u_reset_sync:shifted=exit_core_quiet \
+  --bind u_reset_sync:rst_registered=exit_core_rst \
+  --bind u_apb_bridge/u_reset_sync:scan_en=[$scan_en_net getName] \
+  --bind u_apb_bridge/u_reset_sync:shifted=exit_bridge_shifted \
+  --open u_apb_bridge/u_reset_sync:hold --open u_apb_bridge/u_reset_sync:rst_registered \
+  --bind u_apb_bridge/u_shifted_sync:clk=[$pclk_leaf getName] \
+  --bind u_apb_bridge/u_shifted_sync:d=exit_core_quiet \
+  --bind u_apb_bridge/u_shifted_sync:q=exit_core_shifted_sync \
+  --bind u_apb_bridge/u_shifted_sync:rst=exit_shifted_sync_low \
+  --patch $patch >@ stdout 2>@ stderr
+
+set removed {}
+set removed_places {}
+set changed [dict create]
+
+set file [open $patch r]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line]} {
+    puts "exit: [string range $line 2 end]"
+    continue
+  }
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    remove {
+      lassign $fields kind name master
+      set inst [$block findInst $name]
+      lappend removed [list $name $master]
+      lappend removed_places [list $name $master [$inst getOrient] {*}[$inst getLocation]]
+      odb::dbInst_destroy $inst
+    }
+    detach {
+      set inst [$block findInst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind eq "POWER" || $kind eq "GROUND" || [$iterm getNet] eq "NULL"} continue
+        $iterm disconnect
+      }
+      dict set changed [lindex $fields 1] "new connections"
+    }
+    cell {
+      lassign $fields kind name master x y
+      place_new $name $master $x $y
+    }
+    net {
+      odb::dbNet_create $block [lindex $fields 1]
+    }
+    connect {
+      lassign $fields kind name pin net_name
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "exit: no net $net_name"
+      }
+      [[$block findInst $name] findITerm $pin] connect $net
+    }
+    default {
+      error "exit: unknown patch line $line"
+    }
+  }
+}
+close $file
+
+# Nets left with no pin by the removed cells
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# --------------------------------------------------------------------------
+# Gates outside the synchronizers
+# --------------------------------------------------------------------------
+
+# scan_en reaches the scan enables only through a gate with test_mode. The
+# gate sits at the first buffer of the scan_en tree, and the synchronizers
+# keep the ungated net.
+set scan_loads {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match "u_reset_sync/*" [[$iterm getInst] getName]] &&
+      ![string match "u_apb_bridge/u_reset_sync/*" [[$iterm getInst] getName]]} {
+    lappend scan_loads $iterm
+  }
+}
+set anchor [[lindex $scan_loads 0] getInst]
+lassign [$anchor getLocation] x y
+set gate [place_new exit_scan_gate AND2x2_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+set scan_enable [odb::dbNet_create $block exit_scan_enable]
+[$gate findITerm A] connect $scan_en_net
+[$gate findITerm B] connect $test_mode_net
+[$gate findITerm Y] connect $scan_enable
+foreach iterm $scan_loads {
+  set inst [$iterm getInst]
+  set pin  [[$iterm getMTerm] getName]
+  $iterm disconnect
+  [$inst findITerm $pin] connect $scan_enable
+  dict set changed [$inst getName] "scan enable"
+}
+puts "exit: [llength $scan_loads] scan_en loads moved behind the test_mode gate"
+
+# The macro enable gates of release 1.3 take the hold in place of
+# test_mode: the repeater of the southern half and the inverters fed from
+# the port buffer.
+set hold_loads 0
+foreach iterm [$test_mode_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match "spare_*" [$inst getName]] || ![$iterm isInputSignal]} continue
+  set pin [[$iterm getMTerm] getName]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  [$inst findITerm $pin] connect $macro_hold
+  $inst setDoNotTouch $held
+  dict set changed [$inst getName] "macro hold"
+  incr hold_loads
+}
+if {$hold_loads == 0} {
+  error "exit: no spare gate on [$test_mode_net getName]"
+}
+puts "exit: $hold_loads spare gate pins moved to the macro hold"
+
+# The bridge's synchronizer of the core reset takes the registered reset
+set sync_input [[$block findInst u_apb_bridge/u_core_rst_sync/_7_] findITerm A]
+set driver [[[$sync_input getNet] getFirstOutput] getInst]
+while {[string match BUF* [[$driver getMaster] getName]]} {
+  set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+}
+if {![string match "u_reset_sync/*" [$driver getName]]} {
+  error "exit: the core reset synchronizer's input comes from [$driver getName]"
+}
+$sync_input disconnect
+$sync_input connect $core_rst
+dict set changed u_apb_bridge/u_core_rst_sync/_7_ "registered core reset"
+
+# The bridge's handshake outputs are held by its own flag or the core's
+set gate [place_new exit_apb_quiet_gate OR2x2_ASAP7_75t_L {*}[split $sync_place ,]]
+[$gate findITerm A] connect $bridge_shifted
+[$gate findITerm B] connect $shifted_sync
+[$gate findITerm Y] connect $apb_quiet
+
+# Handshake outputs are gated ahead of their port buffers
+proc gate_ports {ports quiet prefix} {
+  global block dbu changed
+  set first [[[[$block findBTerm [lindex $ports 0]] getNet] getFirstOutput] getInst]
+  lassign [$first getLocation] x y
+  set inverter [place_new ${prefix}_quiet_inverter INVx1_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set open [odb::dbNet_create $block ${prefix}_open]
+  [$inverter findITerm A] connect $quiet
+  [$inverter findITerm Y] connect $open
+  foreach port $ports {
+    set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+    set input  [$buffer findITerm A]
+    set net    [$input getNet]
+    lassign [$buffer getLocation] x y
+    set name [string map {[ _ ] ""} $port]
+    set gate [place_new ${prefix}_${name}_gate AND2x2_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set gated [odb::dbNet_create $block ${prefix}_${name}]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $open
+    [$gate findITerm Y] connect $gated
+    $input disconnect
+    [$buffer findITerm A] connect $gated
+    dict set changed [$buffer getName] "gated input"
+  }
+}
+gate_ports {req_ready rsp_valid irq[0] irq[1] irq[2] irq[3] irq[4] irq[5] irq[6] irq[7]} $core_quiet exit_core
+gate_ports {pready pslverr} $apb_quiet exit_apb
+
+# --------------------------------------------------------------------------
+# Clock sinks
+# --------------------------------------------------------------------------
+
+# The new flops join the leaf of the kept synchronizer flops, whose clock
+# the patch named. Each leaf's driver is reported with its new load.
+set sinks {}
+foreach item $added {
+  set inst [$block findInst [lindex $item 0]]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} continue
+  if {[$clock getNet] eq "NULL"} {
+    error "exit: flop [$inst getName] has no clock"
+  }
+  lappend sinks [list [$inst getName] [[$clock getNet] getName]]
+}
+puts "exit: [llength $sinks] new clock sinks"
+unrouted "netlist edit"
+
+global_connect
+
+# --------------------------------------------------------------------------
+# Repair and legalization
+# --------------------------------------------------------------------------
+
+# Every net whose pins are those of the start is held while a repair runs.
+# Start cells that drive a changed net are held too, so that repair
+# buffers the changed nets and sizes only new cells, and the loads of a
+# changed net are free, so that buffers can go in ahead of them.
+proc repair_changes {script} {
+  global block start_states start_cells
+  set states [net_states]
+  set held {}
+  set flags {}
+  set drives [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {[dict exists $start_states $name] && [dict get $start_states $name] eq [dict get $states $name]} {
+      $net setDoNotTouch 1
+      lappend held $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $start_cells [$inst getName]]} continue
+      if {![dict exists $drives $inst]} {
+        lappend flags [list $inst [$inst isDoNotTouch]]
+        dict set drives $inst 0
+      }
+      if {[$iterm isOutputSignal]} {
+        dict set drives $inst 1
+      }
+    }
+  }
+  dict for {inst drive} $drives {
+    $inst setDoNotTouch $drive
+  }
+  uplevel 1 $script
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  foreach item $flags {
+    [lindex $item 0] setDoNotTouch [lindex $item 1]
+  }
+}
+
+# Start cells that kept their master are locked, so that only new cells
+# move, into the gaps nearest their places
+proc legalize {} {
+  global block start_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+estimate_parasitics -placement
+repair_changes {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+unrouted "repair"
+legalize
+unrouted "legalization"
+
+# --------------------------------------------------------------------------
+# Fill restored
+# --------------------------------------------------------------------------
+
+# A fill cell comes back where no new cell overlaps it. What the new
+# cells leave of a dropped fill cell, or of a removed cell, is filled again
+# with its flavour, two sites a cell and one where a single site is left.
+proc restore_fill {} {
+  global block db fill_cells start_cells
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend boxes [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set restored 0
+  set dropped {}
+  set gaps {}
+  foreach item [concat $fill_cells $::removed_places] {
+    lassign $item name master orient x y
+    set master_cell [$db findMaster $master]
+    set x1 [expr {$x + [$master_cell getWidth]}]
+    set y1 [expr {$y + [$master_cell getHeight]}]
+    set covers {}
+    foreach box [expr {[dict exists $boxes $y] ? [dict get $boxes $y] : {}}] {
+      lassign $box bx0 by0 bx1 by1
+      if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
+        lappend covers [list $bx0 $bx1]
+      }
+    }
+    if {[llength $covers] || ![regexp {^FILLER} $master]} {
+      if {[regexp {^FILLER} $master]} {
+        lappend dropped $name
+      }
+      set from $x
+      foreach cover [lsort -integer -index 0 $covers] {
+        lassign $cover bx0 bx1
+        if {$bx0 > $from} {
+          lappend gaps [list $from $bx0 $y $orient $master]
+        }
+        set from [expr {max($from, $bx1)}]
+      }
+      if {$from < $x1} {
+        lappend gaps [list $from $x1 $y $orient $master]
+      }
+      continue
+    }
+    set inst [odb::dbInst_create $block $master_cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+
+  set added 0
+  foreach gap $gaps {
+    lassign $gap from to y orient master
+    set flavour [lindex [split $master _] end]
+    set wide   [$db findMaster FILLER_ASAP7_75t_$flavour]
+    set narrow [$db findMaster FILLERxp5_ASAP7_75t_$flavour]
+    while {$from < $to} {
+      set cell [expr {$to - $from >= [$wide getWidth] ? $wide : $narrow}]
+      if {$to - $from < [$cell getWidth]} {
+        error "exit: a gap of [expr {$to - $from}] at $from $y is narrower than a site"
+      }
+      set inst [odb::dbInst_create $block $cell EXIT_FILLER_$::fill_serial]
+      incr ::fill_serial
+      $inst setOrient $orient
+      $inst setLocation $from $y
+      $inst setPlacementStatus PLACED
+      set from [expr {$from + [$cell getWidth]}]
+      incr added
+    }
+  }
+  puts "exit: $restored fill cells restored, [llength $dropped] left out under new cells, $added added in the gaps"
+  return $dropped
+}
+set fill_serial 0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Held wires on M1 to M2 over a new cell leave its pins no access, so the
+# nets that own them are routed again as well
+proc crowded_nets {changed} {
+  global block start_cells
+  set skip [dict create]
+  foreach name $changed {
+    dict set skip $name 1
+  }
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || [regexp {^FILLER} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend boxes [expr {[$box yMin] / $height}] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    foreach shape [::metal_wires::shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        set via [lindex $shape 1]
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+        lassign [lrange $shape 2 3] x0 y0
+        set x1 $x0
+        set y1 $y0
+      } else {
+        if {[[lindex $shape 1] getName] ni {M1 M2}} continue
+        lassign [lrange $shape 2 5] x0 y0 x1 y1
+      }
+      for {set base [expr {$y0 / $height - 1}]} {$base <= $y1 / $height} {incr base} {
+        if {![dict exists $boxes $base]} continue
+        foreach box [dict get $boxes $base] {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} break
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  puts "exit: [llength $found] held nets have wires over new cells"
+  return $found
+}
+
+# Changed nets lose their wires and are routed in a scratch session in
+# which every other net is held, as in the metal change of release 1.3.
+proc route_changes {round} {
+  global block reports results root high_nets routed_high rerouted
+  set states [net_states]
+  set changed_nets {}
+  dict for {name pins} $states {
+    if {![dict exists $::routed_states $name] || [dict get $::routed_states $name] ne $pins} {
+      lappend changed_nets $name
+    }
+  }
+  set ::routed_states $states
+  foreach name [crowded_nets $changed_nets] {
+    lappend changed_nets $name
+    dict set ::crowded $name $round
+  }
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {[dict exists $high_nets $name]} {
+      dict set routed_high $name [dict get $high_nets $name]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+      $net setDoNotTouch 0
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch [lindex $held 0]
+      $inst setDoNotTouch [lindex $held 1]
+    }
+    dict set rerouted $name 1
+  }
+  puts "exit: round $round, [llength $changed_nets] nets to route"
+  global_route -end_incremental -congestion_report_file $reports/5_exit_congestion_$round.rpt
+
+  # The incremental global route takes up the wires of nets on the cells
+  # that it found changed, and those are routed with the rest
+  foreach name [unrouted "round $round"] {
+    if {[lsearch -exact $changed_nets $name] < 0} {
+      lappend changed_nets $name
+      dict set ::lost_wires $name $round
+      dict set rerouted $name 1
+    }
+  }
+
+  # Guides of the changed nets only, kept below M7
+  write_guides $results/5_exit_all.guide
+  set input  [open $results/5_exit_all.guide r]
+  set output [open $results/5_metal.guide w]
+  set keep [dict create]
+  foreach name $changed_nets {
+    dict set keep $name 1
+  }
+  set guided 0
+  while {[gets $input name] >= 0} {
+    set lines {}
+    while {[gets $input line] >= 0 && $line ne ")"} {
+      if {[lindex $line 4] eq "M7"} {
+        set line [lreplace $line 4 4 M5]
+      } elseif {[lindex $line 4] in {M8 M9}} {
+        error "exit: guide of $name on [lindex $line 4]"
+      }
+      lappend lines $line
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && [dict exists $keep [$net getName]]} {
+      puts $output $name
+      puts $output [join $lines "\n"]
+      puts $output ")"
+      incr guided
+    }
+  }
+  close $input
+  close $output
+  file delete $results/5_exit_all.guide
+  set file [open $results/5_metal_changed.txt w]
+  puts $file [join [lsort $changed_nets] "\n"]
+  close $file
+  write_def $results/5_metal_patched.def
+
+  set libraries {}
+  foreach library [[ord::get_db] getLibs] {
+    lappend libraries [$library getName]
+  }
+  exec env HELD_LIBRARIES=$libraries openroad -exit -no_init -threads $::env(ECO_THREADS) \
+    $root/metal_eco/held_route.tcl >@ stdout 2>@ stderr
+  set count [::metal_wires::read $results/5_metal_wires.txt]
+  file copy -force $reports/5_metal_drc.rpt $reports/5_exit_drc_$round.rpt
+
+  set violations 0
+  set file [open $reports/5_metal_drc.rpt r]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+  puts "exit: round $round, $count nets routed, $violations markers"
+  global_route -start_incremental
+  return $violations
+}
+
+proc extract_routed {} {
+  global root results
+  write_db $results/5_eco.odb
+  exec env ECO_DB=$results/5_eco.odb ECO_SPEF=$results/5_eco.spef \
+    openroad -exit -no_init -threads $::env(ECO_THREADS) $root/eco/eco_extract.tcl >@ stdout 2>@ stderr
+  read_constraints $results/5_eco.spef
+}
+
+set dropped_fill [restore_fill]
+set routed_states $start_states
+set rerouted    [dict create]
+set routed_high [dict create]
+set lost_wires  [dict create]
+set crowded     [dict create]
+set violations  [route_changes 1]
+extract_routed
+report_corners "round 1, extracted"
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+# Only paths through the change can miss, so repair runs on the changed
+# nets alone, and each round is routed and extracted again.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+for {set round 2} {$round <= 3} {incr round} {
+  set misses 0
+  foreach corner {slow fast} {
+    foreach path {max min} {
+      if {[sta::worst_slack -scene $corner -$path] < 0} {
+        incr misses
+      }
+    }
+  }
+  if {!$misses && !$violations} break
+
+  # Fill comes out again, so that repair can place buffers
+  foreach inst [$block getInsts] {
+    if {[regexp $fill_pattern [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  repair_changes {
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 0 -verbose
+    set_dont_use $delay_cells
+  }
+  legalize
+  set dropped_fill [restore_fill]
+  set violations [route_changes $round]
+  extract_routed
+  report_corners "round $round, extracted"
+}
+if {$violations} {
+  error "exit: the detailed router left $violations markers, see $reports/5_metal_drc.rpt"
+}
+write_db $results/5_eco.odb
+
+# --------------------------------------------------------------------------
+# Change report
+# --------------------------------------------------------------------------
+
+set moved {}
+set resized {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    if {![regexp {^FILLER} [[$inst getMaster] getName]]} {
+      lappend new_cells [list $name [[$inst getMaster] getName]]
+    }
+    continue
+  }
+  lassign [dict get $start_cells $name] master orient x y
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized [list $name $master [[$inst getMaster] getName]]
+  }
+  if {$orient ne [$inst getOrient] || [list $x $y] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+set new_fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] EXIT_FILLER_*]]
+
+set file [open $reports/5_exit_changes.rpt w]
+puts $file [format "%-40s %8d" "Cells added"                    [llength $new_cells]]
+puts $file [format "%-40s %8d" "Cells removed"                  [llength $removed]]
+puts $file [format "%-40s %8d" "Cells with changed connections" [dict size $changed]]
+puts $file [format "%-40s %8d" "Cells resized"                  [llength $resized]]
+puts $file [format "%-40s %8d" "Cells moved"                    [llength $moved]]
+puts $file [format "%-40s %8d" "Fill cells left out"            [llength $dropped_fill]]
+puts $file [format "%-40s %8d" "Fill cells added"               $new_fill]
+puts $file [format "%-40s %8d" "Nets rerouted"                  [dict size $rerouted]]
+puts $file [format "%-40s %8d" "  of them above M6 before"      [dict size $routed_high]]
+puts $file [format "%-40s %8d" "  with wires over new cells"    [dict size $crowded]]
+puts $file [format "%-40s %8d" "Router markers"                 $violations]
+puts $file "\n# Added cell, master"
+foreach item [lsort -index 0 $new_cells] { puts $file [join $item "  "] }
+puts $file "\n# Removed cell, master"
+foreach item $removed { puts $file [join $item "  "] }
+puts $file "\n# Cell with changed connections, change"
+foreach name [lsort [dict keys $changed]] { puts $file "$name  [dict get $changed $name]" }
+puts $file "\n# Resized cell, before, after"
+foreach item $resized { puts $file [join $item "  "] }
+puts $file "\n# Moved cell"
+foreach name $moved { puts $file $name }
+puts $file "\n# Fill cell left out"
+foreach name [lsort $dropped_fill] { puts $file $name }
+puts $file "\n# New clock sink, leaf net"
+foreach item $sinks { puts $file [join $item "  "] }
+puts $file "\n# Net with wires over a new cell, round"
+dict for {name round} $crowded { puts $file "$name  $round" }
+puts $file "\n# Net of the start found without wires before routing, round"
+dict for {name round} $lost_wires { puts $file "$name  $round" }
+puts $file "\n# Net rerouted that reached above M6, layer"
+dict for {name layer} $routed_high { puts $file "$name  $layer" }
+puts $file "\n# Nets with new wires"
+foreach name [lsort [dict keys $rerouted]] { puts $file $name }
+close $file
+set file [open $results/5_exit_changed.txt w]
+puts $file [join [lsort [dict keys $rerouted]] "\n"]
+close $file
+puts "exit: [llength $new_cells] added, [llength $removed] removed, [dict size $changed] reconnected,\
+  [llength $resized] resized, [llength $moved] moved, [dict size $rerouted] nets rerouted, $violations markers"
