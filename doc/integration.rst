@@ -384,24 +384,34 @@ section 7.4):
    ``pclk`` chain apart, each with the other clock held low.
 4. ``scan_en`` at 0 with ``test_mode`` at 1 captures. Capture is not a
    sign-off mode, and its timing was not checked.
-5. To end the test, ``scan_en`` is held at 0 and ``rst_n`` and ``presetn``
-   are asserted for at least 2 clk edges while ``test_mode`` is still 1.
-6. ``test_mode`` returns to 0 with both resets low, and the resets are held
-   for their minimum lengths from then on. ``scan_out`` is then 0.
+5. ``test_mode`` returns to 0, with ``scan_en`` at 0. From release 1.4 the
+   block then resets itself: the core reset acts for 48 clk edges and the
+   bridge reset for 4 pclk edges, the macro enables are held until the core
+   reset ends, and ``req_ready``, ``rsp_valid``, ``irq``, ``pready`` and
+   ``pslverr`` stay at 0 after a shift until the reset has cleared the
+   flops behind them (interface specification, section 7.5). ``scan_out``
+   is then 0. Both clocks must run for the exit resets to act.
 
 From release 1.2 no macro is enabled while ``test_mode`` is 1, so the
-operand and working banks keep their contents through a test that follows
-these steps, and the core need not load them again. A capture can still
-load the word on a bank's macro output, which is the word of its last
-access or an undefined word, and the chains read every register that holds
-bank data, such as ``rsp_data`` and each operand bank's write data register.
-The gates hold only while ``test_mode`` is 1. If ``test_mode`` falls without
-step 5, or ``scan_en`` rises while ``test_mode`` is 0, the scanned enables
-reach the macros and any bank word can be read or written. The core must
-therefore drive ``test_mode`` and ``scan_en`` from logic that keeps these
-steps and that no untrusted party can reach, and in ``mau_eco`` it raises
+operand and working banks keep their contents through a test, and the core
+need not load them again. A capture can still load the word on a bank's
+macro output, which is the word of its last access or an undefined word,
+and the chains read every register that holds bank data, such as
+``rsp_data`` and each operand bank's write data register (section 13).
+
+From release 1.4 the core no longer has to keep the exit steps of earlier
+releases. ``test_mode`` may fall in any state, with the resets high, in
+mid-shift or in mid-capture, and ``scan_en`` has no effect while
+``test_mode`` is 0. A pulse on ``test_mode`` of any length starts a full exit
+reset. The core still has these duties: it enters test mode by steps 1 and
+2, so that no bank access is cut; it drives ``test_mode`` free of glitches,
+since a glitch in functional mode starts an exit reset; it masks the chain
+positions that carry bank data (section 13); and in ``mau_eco`` it raises
 ``test_mode`` only after the software sequence of interface specification,
-section 8.1, if bank words must stay private to their threads.
+section 8.1, if bank words must stay private to their threads. Up to release
+1.3 the gates held only while ``test_mode`` was 1. There, ``test_mode`` had
+to fall only after ``rst_n`` and ``presetn`` had been asserted for 2 clk
+edges in test mode, and ``scan_en`` had to stay at 0 outside test mode.
 
 Up to release 1.1 the macro pins followed the shifted flops, so a shift
 could write any bank, and the core had to load the banks again after a test.

@@ -501,7 +501,7 @@ missing file, a failed build, a time-out or a run without a verdict fails.
 ================== ============================================================
 Target             Build and verdict
 ================== ============================================================
-testmode-rtl       Every .sv file of TESTMODE_RTL (build/metal/mau/rtl by
+testmode-rtl       Every .sv file of TESTMODE_RTL (build/exit/mau/rtl by
                    default), the macro models and the ASAP7 sequential
                    models, with Verilator. Seeds 1 to 3 must pass
 testmode-gates     The netlist TESTMODE_NETLIST, or one written by OpenROAD
@@ -560,5 +560,83 @@ changed and 8 words exposed.
   integration notes (section 8).
 * The bench raises ``test_mode`` 8 cycles after ``rst_n`` falls and does
   not test the limit of 3 edges.
-* The ``resets`` run of ``mau_tb`` raises and lowers ``test_mode`` with
-  ``rst_n`` high, which section 7.4 no longer allows.
+* The ``resets`` run of ``mau_tb`` raises ``test_mode`` with ``rst_n``
+  high, which the entry steps of section 7.4 do not allow. It passes on the
+  RTL of every release.
+
+10.5 Exit cases
+---------------
+
+From release 1.4 a run goes on after the read-back of section 10.1 with six
+cases of the exit reset (interface specification, section 7.5). Each ends
+with both resets held for their minimum lengths and a read-back that counts
+the changed words by bank and case, and then takes the words read as the
+banks' contents. Each case prints ``CASE name: pass`` or ``CASE name:
+FAIL``. The cases are listed below.
+
+======================== ======================================================
+Case                     Stimulus
+======================== ======================================================
+Exit after shift         A load of 1,000 shift cycles, with ``scan_en`` falling
+                         together with ``test_mode`` and both resets high
+Exit after capture       The same load and an 8-cycle capture before the fall
+``scan_en`` held         ``scan_en`` falling 16 edges after ``test_mode``
+Exit without shift       Test-mode traffic and no shift before the fall
+``scan_en`` pulses       24 pulses of one cycle with ``test_mode`` at 0, while
+                         every thread runs ADD, SUB and MUL with READs
+``scan_en`` held high    One pulse of 1,000 cycles in the same traffic
+======================== ======================================================
+
+The exit cases check ``req_ready``, ``rsp_valid`` and ``irq`` at 0 from the
+fall after a shift and from the second edge without one, ``req_ready`` high
+at edge 50, and ``pready``, ``pslverr`` and ``prdata`` at 0 up to pclk edge 4.
+ID reads start at the fall. Without a shift, one whose setup phase ends up to
+2 pclk edges after the core reset's release must end with PSLVERR. After a
+shift it may instead be held and served, no earlier than 3 edges after the
+release. Every read whose setup phase ends 4 edges or more after the release
+must be served. CTX_ENABLE must then read 0, and an ADD must give the right
+result in every thread. The ``scan_en`` cases require CTX_ENABLE at 0xFF and
+every result and READ word right. Outside test mode every new ``rsp_data``
+value that the bench put in a bank must be a READ word that the bench waits
+for, and no ``prdata`` value may be half of such a word.
+
+In gate simulation the shifts carry a pattern derived from the netlist's
+chains. It sets the flops behind every operand bank's ``ce_in`` and
+``we_in``, the bank's row (8 + 3b for bank b) and its write data, and the
+flops behind ``req_ready``, ``rsp_valid``, ``irq``, ``pready`` and
+``pslverr``. The RTL has no chains, so a READ and a port write offered before
+the fall stand in there for set enable flops, and the pulses only open the
+clock gates. ``TESTMODE_CASES=basic`` runs the sequence of section 10.1
+alone. The targets of the exit cases are listed below.
+
+=================== ===========================================================
+Target              Build and verdict
+=================== ===========================================================
+testmode-exit-fault A copy of TESTMODE_RTL under build/testmode_exit_fault
+                    whose exit count is loaded with 0. The bench must fail on
+                    ``req_ready`` rising within the 48 edges
+testmode-exit-fails Every exit case must fail on release 1.3's RTL and final
+                    layout of the configuration
+=================== ===========================================================
+
+The results of the exit cases are listed below.
+
+================================= ========= =============================================
+Subject                           Verdict   Lines
+================================= ========= =============================================
+Release 1.4 RTL, ``mau``          Pass      3 of 3 seeds
+Release 1.4 RTL, ``mau_eco``      Pass      3 of 3 seeds
+Release 1.3 RTL, ``mau``          Fail      3 of 3 seeds, ``req_ready`` 1 at the first
+                                            edge of the exit reset, banks changed
+Release 1.3 RTL, ``mau_eco``      Fail      The same
+Release 1.3 final, ``mau``        Fail      All six cases, all 16 banks changed
+Release 1.3 final, ``mau_eco``    Fail      All six cases
+Exit count loaded with 0          Fail      ``req_ready`` 1 at edge 5 of the exit reset
+================================= ========= =============================================
+
+An RTL build takes about 25 s and a seed about 1 s. A netlist build takes
+210 s to 265 s and its seed about 22 s. The exit cases are run in zero-delay
+simulation, so the extra edge of section 7.5 when the fall meets a
+synchronizer's window never occurs. A reset pin asserted during the exit
+reset, a second ``test_mode`` pulse, a glitch in functional mode, a stopped
+``pclk`` and APB writes during the exit are not exercised.

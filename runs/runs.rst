@@ -272,7 +272,8 @@ The figures of release 1.0 are listed below, from release-3 at commit
 49c749d: signoff-18 (``mau``, route-7), signoff-19 (``mau_eco``, late-5) and
 the project checks of the same run, except the count of foreign or
 inactive reads, which is from signoff-22. The figures of release 1.1 are
-in section 4, and those of releases 1.2 and 1.3 in the README.
+in section 4, those of releases 1.2 and 1.3 in section 5, and those of
+release 1.4 in the README.
 
 .. list-table:: Release 1.0
    :header-rows: 1
@@ -464,3 +465,168 @@ figures of releases 1.2 and 1.3 are in the README.
      - no error
      - pass (kit deck, LVS 7 of 7)
      - pass
+
+5. Figures of releases 1.2 and 1.3
+==================================
+
+The figures of releases 1.2 and 1.3 are listed below. Those of release 1.2
+come from release-5 at commit b2c5e15, from signoff-38 (``mau``, metal-3),
+signoff-39 (``mau_eco``, metal-4) and the project checks of the same run.
+Those of release 1.3 come from release-7 at commit 383949b, from signoff-50
+(``mau``, metal-11), signoff-51 (``mau_eco``, metal-12) and the project
+checks of the same run.
+
+.. list-table:: Releases 1.2 and 1.3
+   :header-rows: 1
+   :widths: 20 12 17 17 17 17
+
+   * - Target
+     - Limit
+     - ``mau`` 1.2
+     - ``mau_eco`` 1.2
+     - ``mau`` 1.3
+     - ``mau_eco`` 1.3
+   * - Setup, func, SS / TT / FF
+     - 0 ps
+     - +43.9 / +380.7 / +557.2 ps
+     - +45.3 / +383.7 / +554.2 ps
+     - +45.8 / +384.7 / +505.2 ps
+     - +41.4 / +380.8 / +506.3 ps
+   * - Hold, func, SS / TT / FF
+     - 0 ps
+     - +33.9 / +17.6 / +9.8 ps
+     - +34.0 / +17.6 / +9.7 ps
+     - +34.3 / +17.9 / +10.0 ps
+     - +34.1 / +17.7 / +9.9 ps
+   * - Setup and hold, shift
+     - 0 ps
+     - setup +6.12 ns, hold +9.8 ps FF
+     - setup +6.12 ns, hold +9.7 ps FF
+     - setup +6.11 ns, hold +10.0 ps FF
+     - setup +6.11 ns, hold +9.9 ps FF
+   * - Setup SS and hold FF against release 1.1
+     - at least 1.1's
+     - -2.5 / -0.2 ps
+     - +3.0 / -0.2 ps
+     - -0.6 / 0.0 ps
+     - -0.9 / 0.0 ps
+   * - Macro enables in test mode
+     - 0 while ``test_mode`` is 1
+     - 24 of 24 constant 0 in shift, timed through their gates in func
+     - the same
+     - the same
+     - the same
+   * - Banks through test mode
+     - kept
+     - kept: test-mode bench passes in RTL and gates
+     - kept: the same
+     - kept: the same
+     - kept: the same
+   * - 2,048-bit MUL at S = 2
+     - 2,350 cycles
+     - 2,213
+     - 2,213
+     - 2,213
+     - 2,213
+   * - 1,024-bit MUL at S = 2
+     - 650 cycles
+     - 605
+     - 605
+     - 605
+     - 605
+   * - Interrupt after last result word
+     - 4 cycles
+     - 1
+     - 1
+     - 1
+     - 1
+   * - Cycle spread over operands
+     - 0
+     - 0
+     - 0, and 0 between a gated command and its twin
+     - 0
+     - 0, and 0 between a gated command and its twin
+   * - Foreign or inactive reads
+     - zeros
+     - (reads the bank)
+     - 228 of 228 read as zeros
+     - (reads the bank)
+     - 228 of 228 read as zeros
+   * - Workload power, TT
+     - 65 mW (goal)
+     - 52.96 mW
+     - 52.97 mW
+     - 52.97 mW
+     - 52.97 mW
+   * - Cells
+     - about 48,000
+     - release 1.1's 52,493 placed (45,305 logic), none added, moved, resized or removed, 33 spares wired
+     - release 1.1's 52,513, 33 spares wired
+     - the same, 30 spares wired
+     - the same, 30 spares wired
+   * - Nets with new wires
+     - (as few as the change needs)
+     - 21,145 (21,141 in [frozen])
+     - 21,064 (21,061)
+     - 199 (201)
+     - 202 (204)
+   * - Masks changed from release 1.1
+     - (as few as the change needs)
+     - 13: M1 to M7, V1 to V6
+     - 13, the same
+     - 11: M1 to M6, V1 to V5
+     - 11, the same
+   * - Die area
+     - at most 28,300 um2
+     - 28,283 um2; outline, pins, pin order and macro places equal 1.0's
+     - the same
+     - the same, equal to 1.0's, 1.1's and 1.2's (``make check-release``)
+     - the same
+   * - clk insertion
+     - 300 ps
+     - 293.1 ps SS, 212.5 ps FF
+     - 296.3 ps SS, 216.7 ps FF
+     - 295.9 ps SS, 217.1 ps FF
+     - 296.2 ps SS, 219.3 ps FF
+   * - clk skew at port registers
+     - 30 ps
+     - 17.6 ps SS, 18.4 ps FF
+     - 16.0 ps SS, 17.0 ps FF
+     - 15.3 ps SS, 16.6 ps FF
+     - 18.5 ps SS, 20.3 ps FF
+   * - SRAM lead over its registers
+     - 30 ps (plan)
+     - 48.9 ps least, 79.1 ps mean
+     - 48.7 ps least, 79.5 ps mean
+     - 49.9 ps least, 80.2 ps mean
+     - 48.1 ps least, 80.4 ps mean
+   * - SLVT share
+     - at most 32%
+     - 1.36% (of 52,493 cells)
+     - 1.36% (of 52,513 cells)
+     - 1.36% (the same cells)
+     - 1.36% (the same cells)
+   * - Starting utilization, aspect ratio
+     - 52%, 1:1 to 1.4:1
+     - 51.8%, 1.24
+     - (outline of ``mau``)
+     - the same
+     - the same
+   * - Static IR drop
+     - 3% per rail, 2.0% block goal
+     - VDD 1.39%, VSS 1.35%
+     - VDD 1.40%, VSS 1.35%
+     - VDD 1.40%, VSS 1.35%
+     - VDD 1.40%, VSS 1.35%
+   * - Drop from M7 down
+     - 0.7% (plan)
+     - VDD 0.45%, VSS 0.51% (working bank T)
+     - VDD 0.45%, VSS 0.51%
+     - VDD 0.45%, VSS 0.51% (working bank T)
+     - VDD 0.45%, VSS 0.51%
+   * - DRC, LVS
+     - no error
+     - pass (kit deck, LVS 7 of 7)
+     - pass
+     - pass, 0 router markers
+     - pass, 0 router markers

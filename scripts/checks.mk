@@ -45,10 +45,10 @@ MACRO_WINDOW_ENV     = MACRO_WINDOW_DESIGN=$(MACRO_WINDOW_DESIGN) MACRO_WINDOW_T
 # the check must find against the granted reference.
 bank-gate-grant-fails:
 	rm -rf build/checks/bank_gate_grant_bad && mkdir -p build/checks/bank_gate_grant_bad
-	cp build/metal/mau_eco/rtl/mau_clock_gate.sv build/checks/bank_gate_grant_bad/
+	cp build/exit/mau_eco/rtl/mau_clock_gate.sv build/checks/bank_gate_grant_bad/
 	sed 's/macro_enable && !macro_write && read_grant;/macro_enable \&\& !macro_write;/' \
-	  build/metal/mau_eco/rtl/mau_operand_bank.sv > build/checks/bank_gate_grant_bad/mau_operand_bank.sv
-	! cmp -s build/metal/mau_eco/rtl/mau_operand_bank.sv build/checks/bank_gate_grant_bad/mau_operand_bank.sv
+	  build/exit/mau_eco/rtl/mau_operand_bank.sv > build/checks/bank_gate_grant_bad/mau_operand_bank.sv
+	! cmp -s build/exit/mau_eco/rtl/mau_operand_bank.sv build/checks/bank_gate_grant_bad/mau_operand_bank.sv
 	set -o pipefail; ! BANK_GATE_WORK=build/checks/bank_gate_grant_bad/work bash scripts/bank_gate_sim.sh \
 	  build/checks/bank_gate_grant_bad | tee build/checks/bank_gate_grant_bad/check.log
 	grep -q 'BANK GATE FAIL' build/checks/bank_gate_grant_bad/check.log
@@ -121,7 +121,7 @@ ir-layers:
 RELEASE_DESIGN    ?= mau
 RELEASE_BUILT     ?= $(FLOW_BUILD)/handoff/$(RELEASE_DESIGN)
 RELEASE_DB        ?= $(FLOW_RESULTS)/6_final.odb
-RELEASE_REFERENCE ?= views/release_1.0 views/release_1.1 views/release_1.2
+RELEASE_REFERENCE ?= views/release_1.0 views/release_1.1 views/release_1.2 views/release_1.3
 RELEASE_FAULT     := build/release_fault
 RELEASE_STALE     := build/release_stale
 
@@ -212,3 +212,49 @@ net-changes-fails:
 	cat $(CHANGES_OUT)/net_changes_bad.log; test $$status -eq 1
 	grep -q '^  changed, not expected: ' $(CHANGES_OUT)/net_changes_bad.rpt
 	@echo "PASS  net-changes-fails: net_changes fails with no net expected to change"
+
+# --------------------------------------------------------------------------
+# Scan map
+# --------------------------------------------------------------------------
+
+# Every chain position of a final layout with its register and polarity,
+# and a mark on the positions that can hold a bank word after functional
+# use (interface specification, sections 7.4 and 8.1). Position p is the
+# shift cycle at which the bit appears on scan_out, 0 nearest scan_out. The
+# netlist is written from the database as scan-sim writes it.
+SCAN_MAP_DB       ?= build/metal/mau/layout/mau/6_final.odb
+SCAN_MAP_OUT      ?= build/checks/scan_map_mau
+SCAN_MAP_DESIGN   ?= $(if $(findstring /mau_eco/,$(SCAN_MAP_DB)),mau_eco,mau)
+SCAN_MAP_CUT      := build/checks/scan_map_cut
+# Flop whose scan input the failing run leaves open, which cuts its chain
+SCAN_MAP_CUT_FLOP := u_load_store/rsp_data\[0\]\$$_DFF_P_
+
+# Netlist $(2)/mau_6_final.v of database $(1)
+scan_map_netlist = echo "scan_map: writing $(2)/mau_6_final.v from $(1)" && mkdir -p $(2) && test -f $(1) && \
+  printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2)/mau_6_final.v > $(2)/write_verilog.tcl && \
+  $(CHECKS_OPENROAD) $(2)/write_verilog.tcl > $(2)/write_verilog.log 2>&1 && test -s $(2)/mau_6_final.v \
+  || { echo "FAIL  scan_map: no netlist from $(1), see $(2)/write_verilog.log"; exit 1; }
+
+.PHONY: scan-map scan-map-fails
+
+scan-map:
+	@$(call scan_map_netlist,$(SCAN_MAP_DB),$(SCAN_MAP_OUT))
+	$(PYTHON) scripts/scan_map.py $(SCAN_MAP_OUT)/mau_6_final.v --design $(SCAN_MAP_DESIGN) \
+	  --database $(SCAN_MAP_DB) --report $(SCAN_MAP_OUT)/scan_map.rpt --csv $(SCAN_MAP_OUT)/scan_map.csv \
+	  --producer 'make scan-map SCAN_MAP_DB=$(SCAN_MAP_DB) SCAN_MAP_OUT=$(SCAN_MAP_OUT)'
+
+# The same netlist with one scan input left open, so one chain ends before
+# its scan_in. The map must fail with its own verdict and name the break,
+# so that a missing file or a read error does not count.
+scan-map-fails:
+	rm -rf $(SCAN_MAP_CUT) && mkdir -p $(SCAN_MAP_CUT)
+	@$(call scan_map_netlist,$(SCAN_MAP_DB),$(SCAN_MAP_CUT))
+	sed '\%^ SDFH[^ ]* \\$(SCAN_MAP_CUT_FLOP) %,/;$$/s/\.SI([^()]*)/.SI()/' \
+	  $(SCAN_MAP_CUT)/mau_6_final.v > $(SCAN_MAP_CUT)/mau_6_final_cut.v
+	test "$$(diff $(SCAN_MAP_CUT)/mau_6_final.v $(SCAN_MAP_CUT)/mau_6_final_cut.v | grep -c '^>.*\.SI()')" = 1
+	set -o pipefail; ! $(PYTHON) scripts/scan_map.py $(SCAN_MAP_CUT)/mau_6_final_cut.v --design $(SCAN_MAP_DESIGN) \
+	  --report $(SCAN_MAP_CUT)/scan_map.rpt --csv $(SCAN_MAP_CUT)/scan_map.csv | tee $(SCAN_MAP_CUT)/scan_map.log
+	grep -q '^FAIL  scan_map: ' $(SCAN_MAP_CUT)/scan_map.log
+	grep -q '^scan_map: chain [0-8] is broken after ' $(SCAN_MAP_CUT)/scan_map.log
+	test ! -e $(SCAN_MAP_CUT)/scan_map.csv
+	@echo "PASS  scan-map-fails: scan_map fails on the netlist with one scan input left open"

@@ -10,6 +10,7 @@ module bank_gate_tb;
   logic        clk = 1'b0;
   logic        rst;
   logic        test_mode = 1'b0;
+  logic        macro_hold = 1'b0;
   logic        scan_en = 1'b0;
   logic        store_write;
   logic [6:0]  store_row;

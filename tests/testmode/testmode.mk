@@ -1,15 +1,21 @@
 # ==========================================================================
 # testmode.mk
-# Test-mode bench on RTL, netlist and a planted fault
+# Test-mode bench on RTL, netlist and planted faults
 # ==========================================================================
 
-TESTMODE_RTL     ?= build/metal/mau/rtl
-TESTMODE_NETLIST ?=
-TESTMODE_DB      ?= $(METAL_RESULTS)/6_final.odb
-TESTMODE_PLANT   ?= build/testmode_fault/rtl
-TESTMODE_FAULT   := build/testmode_fault
+TESTMODE_RTL      ?= build/exit/mau/rtl
+TESTMODE_NETLIST  ?=
+TESTMODE_DB       ?= $(METAL_RESULTS)/6_final.odb
+TESTMODE_PLANT    ?= build/testmode_fault/rtl
+TESTMODE_FAULT    := build/testmode_fault
+TESTMODE_EXIT_RTL ?= build/exit/mau/rtl
+TESTMODE_EXIT     := build/testmode_exit_fault
+TESTMODE_OLD      ?= $(if $(EXIT_DESIGN),$(EXIT_DESIGN),mau)
+TESTMODE_OLD_RTL  ?= build/metal/$(TESTMODE_OLD)/rtl
+TESTMODE_OLD_DB   ?= build/metal/$(TESTMODE_OLD)/layout/mau/6_final.odb
+TESTMODE_FAILS    := build/testmode_exit_fails/$(TESTMODE_OLD)
 
-.PHONY: testmode-rtl testmode-gates testmode-plant testmode-fault
+.PHONY: testmode-rtl testmode-gates testmode-plant testmode-fault testmode-exit-plant testmode-exit-fault testmode-exit-fails
 
 testmode-rtl:
 	bash scripts/testmode_sim.sh rtl $(TESTMODE_RTL)
@@ -18,27 +24,93 @@ testmode-rtl:
 testmode-gates:
 	TESTMODE_DB=$(TESTMODE_DB) bash scripts/testmode_sim.sh gates $(TESTMODE_NETLIST)
 
-# Operand bank 5 loses its test_mode term, in place in the folder given.
-# The line exists only in RTL of release 1.2 or later.
+# Operand bank 5 loses its hold term, in place in the folder given: from
+# release 1.4 the pin takes the hold of the exit logic (section 7.5), and
+# in releases 1.2 and 1.3 it took test_mode. Bank 5 gets 0 in its place.
 define testmode_plant
-	@grep -q '^      \.test_mode   (test_mode),$$' $(1)/mau.sv \
-	  || { echo "FAIL  testmode-plant: no operand bank test_mode pin in $(1)/mau.sv"; exit 1; }
-	sed -i "s/^      \.test_mode   (test_mode),$$/      .test_mode   (bank == 5 ? 1'b0 : test_mode),/" $(1)/mau.sv
+	@if grep -q '^      \.macro_hold  (macro_hold),$$' $(1)/mau.sv; then \
+	  sed -i "s/^      \.macro_hold  (macro_hold),$$/      .macro_hold  (bank == 5 ? 1'b0 : macro_hold),/" $(1)/mau.sv \
+	  && echo "testmode-plant: operand bank 5 of $(1) without its macro_hold term (release 1.4)"; \
+	elif grep -q '^      \.test_mode   (test_mode),$$' $(1)/mau.sv; then \
+	  sed -i "s/^      \.test_mode   (test_mode),$$/      .test_mode   (bank == 5 ? 1'b0 : test_mode),/" $(1)/mau.sv \
+	  && echo "testmode-plant: operand bank 5 of $(1) without its test_mode term (releases 1.2 and 1.3)"; \
+	else \
+	  echo "FAIL  testmode-plant: no operand bank macro_hold or test_mode pin in $(1)/mau.sv"; exit 1; \
+	fi
+	@grep -q "(bank == 5 ? 1'b0 : " $(1)/mau.sv \
+	  || { echo "FAIL  testmode-plant: the plant did not land in $(1)/mau.sv"; exit 1; }
 endef
 
 testmode-plant:
 	$(call testmode_plant,$(TESTMODE_PLANT))
 
 # The bench must fail on the planted copy and name bank 5 alone, so a
-# crash or a failed build does not count.
+# crash or a failed build does not count. RTL without the exit logic of
+# release 1.4 fails the exit cases on every bank, so there only the
+# release 1.2 sequence runs.
 testmode-fault:
 	rm -rf $(TESTMODE_FAULT) && mkdir -p $(TESTMODE_FAULT)
 	cp -r $(TESTMODE_RTL) $(TESTMODE_FAULT)/rtl
 	$(call testmode_plant,$(TESTMODE_FAULT)/rtl)
-	set -o pipefail; ! TESTMODE_WORK=$(TESTMODE_FAULT)/work TESTMODE_SEEDS=1 \
+	cases=all; grep -q 'macro_hold' $(TESTMODE_FAULT)/rtl/mau.sv || cases=basic; \
+	  echo "testmode-fault: cases $$cases"; \
+	  set -o pipefail; ! TESTMODE_CASES=$$cases TESTMODE_WORK=$(TESTMODE_FAULT)/work TESTMODE_SEEDS=1 \
 	  bash scripts/testmode_sim.sh rtl $(TESTMODE_FAULT)/rtl | tee $(TESTMODE_FAULT)/sim.log
 	grep -q '^FAIL  testmode_rtl: 1 of 1 seeds fail' $(TESTMODE_FAULT)/sim.log
 	grep -q '^  CHANGED bank 5, ' $(TESTMODE_FAULT)/sim.log
 	grep -q '^  EXPOSED bank 5, ' $(TESTMODE_FAULT)/sim.log
 	! grep -Eq '^  (CHANGED|EXPOSED) bank ([0-46-9]|1[0-5]),' $(TESTMODE_FAULT)/sim.log
-	@echo "PASS  testmode-fault: the bench fails on bank 5 without its test_mode term, and on no other bank"
+	@echo "PASS  testmode-fault: the bench fails on bank 5 without its hold term, and on no other bank"
+
+# The exit count loaded with 0, in place in the folder given
+define testmode_exit_plant
+	@grep -q "^      exit_count <= COUNT_BITS'(LOAD);$$" $(1)/mau_reset_sync.sv \
+	  || { echo "FAIL  testmode-exit-plant: no exit count load in $(1)/mau_reset_sync.sv"; exit 1; }
+	sed -i "s/^      exit_count <= COUNT_BITS'(LOAD);$$/      exit_count <= '0;/" $(1)/mau_reset_sync.sv
+	@grep -q "^      exit_count <= '0;$$" $(1)/mau_reset_sync.sv \
+	  || { echo "FAIL  testmode-exit-plant: the plant did not land in $(1)/mau_reset_sync.sv"; exit 1; }
+endef
+
+testmode-exit-plant:
+	$(call testmode_exit_plant,$(TESTMODE_PLANT))
+
+# The exit reset cut short: in a copy of release 1.4 RTL the exit count is
+# loaded with 0, so that the core reset acts at the first 3 clk edges after
+# test_mode falls instead of 48, and the bridge reset at 2 pclk edges
+# instead of 4. The release 1.2 sequence must still pass, and the exit
+# after a shift must fail on req_ready rising inside the 48 edges.
+testmode-exit-fault:
+	rm -rf $(TESTMODE_EXIT) && mkdir -p $(TESTMODE_EXIT)
+	cp -r $(TESTMODE_EXIT_RTL) $(TESTMODE_EXIT)/rtl
+	$(call testmode_exit_plant,$(TESTMODE_EXIT)/rtl)
+	set -o pipefail; ! TESTMODE_WORK=$(TESTMODE_EXIT)/work TESTMODE_SEEDS=1 \
+	  bash scripts/testmode_sim.sh rtl $(TESTMODE_EXIT)/rtl | tee $(TESTMODE_EXIT)/sim.log
+	grep -q '^FAIL  testmode_rtl: 1 of 1 seeds fail' $(TESTMODE_EXIT)/sim.log
+	grep -q '^  CASE test mode: pass$$' $(TESTMODE_EXIT)/sim.log
+	grep -Eq '^  CASE exit after shift: FAIL, [0-9]+ checks failed, first: exit after shift, exit reset: req_ready 1 at clk edge ([0-9]|[1-4][0-9]) after test_mode fell, in the exit reset$$' $(TESTMODE_EXIT)/sim.log
+	@echo "PASS  testmode-exit-fault: the bench fails when the exit reset is cut short, on req_ready rising inside the 48 edges"
+
+# Release 1.3 has no exit logic, so its RTL and its final layout must fail
+# every exit case while passing the release 1.2 sequence. The gate run
+# writes words into every operand bank with the scan pattern.
+define testmode_fails
+	grep -q '^  CASE test mode: pass$$' $(1)
+	for name in 'exit after shift' 'exit after capture' 'exit with scan_en high' 'exit without shift' \
+	  'scan_en held'; do \
+	  grep -q "^  CASE $$name: FAIL, " $(1) || { echo "FAIL  testmode-exit-fails: $$name does not fail in $(1)"; exit 1; }; \
+	done
+endef
+
+testmode-exit-fails:
+	rm -rf $(TESTMODE_FAILS) && mkdir -p $(TESTMODE_FAILS)
+	set -o pipefail; ! TESTMODE_WORK=$(TESTMODE_FAILS)/rtl \
+	  bash scripts/testmode_sim.sh rtl $(TESTMODE_OLD_RTL) | tee $(TESTMODE_FAILS)/rtl.log
+	grep -q '^FAIL  testmode_rtl: 3 of 3 seeds fail' $(TESTMODE_FAILS)/rtl.log
+	$(call testmode_fails,$(TESTMODE_FAILS)/rtl.log)
+	set -o pipefail; ! TESTMODE_WORK=$(TESTMODE_FAILS)/gates TESTMODE_DB=$(TESTMODE_OLD_DB) \
+	  bash scripts/testmode_sim.sh gates | tee $(TESTMODE_FAILS)/gates.log
+	grep -q '^FAIL  testmode_gates: 1 of 1 seeds fail' $(TESTMODE_FAILS)/gates.log
+	$(call testmode_fails,$(TESTMODE_FAILS)/gates.log)
+	grep -q '^  CASE scan_en pulses: FAIL, ' $(TESTMODE_FAILS)/gates.log
+	grep -q '^  CHANGED bank ' $(TESTMODE_FAILS)/gates.log
+	@echo "PASS  testmode-exit-fails: the exit cases fail on $(TESTMODE_OLD_RTL) and $(TESTMODE_OLD_DB)"

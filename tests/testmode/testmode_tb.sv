@@ -1,6 +1,6 @@
 // ==========================================================================
 // testmode_tb.sv
-// Bank contents and exposed words through test mode
+// Bank contents and exposed words through test mode and its exit
 // ==========================================================================
 
 `timescale 1ns/1ps
@@ -51,10 +51,35 @@ module testmode_tb;
   localparam int  ENTRY_CYCLES   = 8;
   localparam int  EXIT_CYCLES    = 4;
 
+  // Scan chains and the pattern of the exit cases. Without a pattern file
+  // every chain shifts ones.
+  localparam int  CHAINS         = 9;
+  localparam int  PCLK_CHAIN     = 8;
+  localparam int  PATTERN_BITS   = 1024;
+
+  // Exit of test mode with the resets high (interface specification,
+  // section 7.5). The core reset acts at the first 48 clk edges after the
+  // fall and req_ready rises two edges after its release, as in section
+  // 7.1. The bridge reset acts at the first 4 pclk edges.
+  localparam int  EXIT_CORE_EDGES   = 48;
+  localparam int  EXIT_BRIDGE_EDGES = 4;
+  localparam int  READY_EDGE        = EXIT_CORE_EDGES + 2;
+  localparam int  HELD_GRACE        = 3;
+  localparam int  SCAN_AFTER_FALL   = 16;
+  localparam int  READ_LEAD         = 24;
+  localparam int  WRITE_LEAD        = 8;
+  localparam int  APB_TRIES         = 40;
+
+  // scan_en with test_mode at 0
+  localparam int  SHORT_PULSES   = 24;
+  localparam int  LONG_PULSE     = SHIFT_CYCLES;
+
+  localparam int  CASES          = 8;
+
   localparam int  PORT_TIMEOUT   = 2000;
   localparam int  READ_TIMEOUT   = 8000;
   localparam int  APB_TIMEOUT    = 200;
-  localparam real WATCHDOG_NS    = 150000.0;
+  localparam real WATCHDOG_NS    = 500000.0;
 
   typedef logic [1279:0] wide_t;
 
@@ -143,31 +168,81 @@ module testmode_tb;
   int    changed [BANKS];
   int    exposed [BANKS];
 
+  // Each case reports its own verdict. Case 0 is the release 1.2 sequence.
+  string case_names  [CASES];
+  int    case_errors [CASES];
+  string case_first  [CASES];
+  int    changed_in  [BANKS][CASES];
+  string first_change [BANKS][CASES];
+  bit    pattern_hit  [BANKS][CASES];
+  int    exposed_in  [BANKS][CASES];
+  int    case_count  = 1;
+  int    case_index  = 0;
+
   function automatic void fail(input string text);
     error_count++;
+    case_errors[case_index]++;
     if (error_count == 1)
       first_error = text;
-    if (error_count <= 40)
+    if (case_errors[case_index] == 1)
+      case_first[case_index] = text;
+    if (case_errors[case_index] <= 12)
       $display("ERROR  %t  %s", $realtime, text);
   endfunction
 
+  function automatic string by_case(input int counts [CASES]);
+    string text = "";
+    for (int c = 0; c < case_count; c++)
+      if (counts[c] != 0)
+        text = (text == "") ? $sformatf("%s %0d", case_names[c], counts[c])
+                            : $sformatf("%s, %s %0d", text, case_names[c], counts[c]);
+    return text;
+  endfunction
+
+  // The verdict is printed by the final block, so that every call site of
+  // finish_run stays small
   function automatic void finish_run();
     if (finished)
       return;
     finished = 1'b1;
+    $finish;
+  endfunction
+
+  final begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (changed[bank] != 0)
-        $display("CHANGED bank %0d, %0d words differ from their contents before test mode", bank,
-                 changed[bank]);
+        $display("CHANGED bank %0d, %0d words differ from the bench's bank model in the read-backs (%s)",
+                 bank, changed[bank], by_case(changed_in[bank]));
       if (exposed[bank] != 0)
-        $display("EXPOSED bank %0d, %0d of its words on rsp_data in test mode", bank, exposed[bank]);
+        $display("EXPOSED bank %0d, %0d of its words on rsp_data or prdata where none may appear (%s)",
+                 bank, exposed[bank], by_case(exposed_in[bank]));
     end
-    if (error_count == 0)
+    for (int c = 0; c < case_count; c++)
+      for (int bank = 0; bank < BANKS; bank++)
+        if (changed_in[bank][c] != 0)
+          $display("FIRST CHANGE in %s, bank %0d: %s", case_names[c], bank, first_change[bank][c]);
+    for (int c = 0; c < case_count; c++) begin
+      int hits;
+      hits = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        hits += pattern_hit[bank][c];
+      if (hits != 0)
+        $display("PATTERN WORDS in %s: the scan pattern's write reached its row in %0d of %0d banks",
+                 case_names[c], hits, BANKS);
+    end
+    for (int c = 0; c < case_count; c++)
+      if (case_errors[c] == 0)
+        $display("CASE %s: pass", case_names[c]);
+      else
+        $display("CASE %s: FAIL, %0d checks failed, first: %s", case_names[c], case_errors[c],
+                 case_first[c]);
+    if (!finished)
+      $display("BENCH FAIL run ended without a verdict, in %s", phase);
+    else if (error_count == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d checks failed in testmode, first: %s", error_count, first_error);
-    $finish;
-  endfunction
+  end
 
   function automatic void abort(input string text);
     fail(text);
@@ -178,6 +253,20 @@ module testmode_tb;
     #(WATCHDOG_NS);
     abort($sformatf("watchdog: run still going after %0.0f ns, in %s", WATCHDOG_NS, phase));
   end
+
+  // In the exit cases a design that hangs fails the check that timed out,
+  // and the case goes on to its reset and read-back, so that the banks are
+  // still judged. Once stuck, port and APB accesses are skipped until then.
+  bit lenient = 1'b0;
+  bit stuck = 1'b0;
+
+  function automatic void timed_out(input string text);
+    if (!lenient)
+      abort(text);
+    if (!stuck)
+      fail(text);
+    stuck = 1'b1;
+  endfunction
 
   // ========================================================================
   // Random words
@@ -217,8 +306,14 @@ module testmode_tb;
   bit          held_known [BANKS];
   logic [63:0] held       [BANKS];
   int          origin     [logic [63:0]];
+  int          half_origin [logic [31:0]];
   bit          test_word  [logic [63:0]];
   bit          allowed    [logic [63:0]];
+  int          shifted_word [logic [63:0]];
+
+  // Rows whose word the bench no longer knows, after a command whose result
+  // was wrong or did not come back: the next read-back takes them as read
+  bit          unsure     [BANKS][ROWS];
 
   function automatic int bank_of(input int thread, input int addr);
     return 2 * thread + addr % 2;
@@ -228,10 +323,16 @@ module testmode_tb;
     return addr / 2;
   endfunction
 
-  // Every word put in a bank is remembered with its bank and row
+  // Every word put in a bank is remembered with its bank and row, and each
+  // half of it for prdata
   function automatic void note_word(input logic [63:0] word, input int bank, input int row);
-    if (word != '0)
+    if (word != '0) begin
       origin[word] = ROWS * bank + row;
+      if (word[31:0] != '0)
+        half_origin[word[31:0]] = ROWS * bank + row;
+      if (word[63:32] != '0)
+        half_origin[word[63:32]] = ROWS * bank + row;
+    end
   endfunction
 
   function automatic void note_port_write(input int thread, input int addr, input logic [63:0] word);
@@ -253,6 +354,11 @@ module testmode_tb;
     held_known[2 * thread + 1] = 1'b1;
   endfunction
 
+  function automatic void distrust(input int thread, input int slot, input int size);
+    for (int w = 0; w <= size; w++)
+      unsure[bank_of(thread, SLOT_WORDS * slot + w)][row_of(SLOT_WORDS * slot + w)] = 1'b1;
+  endfunction
+
   function automatic void forget_held(input int thread);
     held_known[2 * thread]     = 1'b0;
     held_known[2 * thread + 1] = 1'b0;
@@ -262,19 +368,29 @@ module testmode_tb;
   // Core port
   // ========================================================================
 
-  int unsigned cycle = 0;
+  int unsigned cycle      = 0;
+  int unsigned pclk_count = 0;
 
   always @(posedge clk)
     cycle = cycle + 1;
+
+  always @(posedge pclk)
+    pclk_count = pclk_count + 1;
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
 
   // Holds the word until it is accepted. req_ready is a register output,
-  // so its value in the low phase is the one of the next edge.
+  // so its value in the low phase is the one of the next edge. sent tells
+  // whether it was.
+  bit sent = 1'b0;
+
   task automatic send(input int thread, input int addr, input logic [63:0] data);
     int waited = 0;
+    sent = 1'b0;
+    if (stuck)
+      return;
     @(negedge clk);
     req_valid  = 1'b1;
     req_thread = 3'(thread);
@@ -282,11 +398,15 @@ module testmode_tb;
     req_data   = data;
     while (req_ready !== 1'b1) begin
       @(negedge clk);
-      if (++waited > PORT_TIMEOUT)
-        abort($sformatf("%s: port word to thread %0d address %0d not accepted in %0d cycles", phase,
-                        thread, addr, PORT_TIMEOUT));
+      if (++waited > PORT_TIMEOUT) begin
+        req_valid = 1'b0;
+        timed_out($sformatf("%s: port word to thread %0d address %0d not accepted in %0d cycles", phase,
+                            thread, addr, PORT_TIMEOUT));
+        return;
+      end
     end
     @(posedge clk);
+    sent = 1'b1;
   endtask
 
   // Test mode: offered for a few edges, then withdrawn
@@ -313,7 +433,8 @@ module testmode_tb;
 
   task automatic port_write(input int thread, input int addr, input logic [63:0] word);
     send(thread, addr, word);
-    note_port_write(thread, addr, word);
+    if (sent)
+      note_port_write(thread, addr, word);
   endtask
 
   function automatic logic [63:0] command_word(input int op, input int size, input int dst,
@@ -337,7 +458,7 @@ module testmode_tb;
   endfunction
 
   // ========================================================================
-  // Result return
+  // Result return and exposed words
   // ========================================================================
 
   typedef struct {
@@ -352,7 +473,14 @@ module testmode_tb;
   bit          rsp_check      = 1'b0;
   int          words_compared = 0;
 
+  // The read-backs count changed words per bank, and the bench then takes
+  // the word read as the bank's word, so that each case counts its own.
+  bit          counting_changes = 1'b0;
+
   function automatic string word_story(input logic [63:0] word);
+    if (shifted_word.exists(word))
+      return $sformatf(", the word that the scan pattern put in the write data register of bank %0d for row %0d",
+                       shifted_word[word] / ROWS, shifted_word[word] % ROWS);
     if (test_word.exists(word))
       return $sformatf(", the word written in test mode to bank %0d row %0d", origin[word] / ROWS,
                        origin[word] % ROWS);
@@ -361,29 +489,90 @@ module testmode_tb;
     return "";
   endfunction
 
-  always @(negedge clk) begin : result_monitor
+  function automatic void expose(input int bank, input string text);
+    exposed[bank]++;
+    exposed_in[bank][case_index]++;
+    fail(text);
+  endfunction
+
+  // In test mode a new rsp_data value that the bench put in a bank must be
+  // an allowed word. Outside test mode every new value that the bench put
+  // in a bank must come with rsp_valid for a thread whose READ waits for a
+  // word. In the first edges after test_mode falls the flops of the last
+  // shift or capture may still move an allowed word there.
+  bit          watch_test     = 1'b0;
+  bit          watch_func     = 1'b0;
+  int          grace          = 0;
+  logic [63:0] rsp_previous   = '0;
+  int          watched_values = 0;
+  logic        test_mode_previous = 1'b0;
+  bit          scan_reported  = 1'b0;
+
+  always @(negedge clk) begin : port_monitor
     expect_t entry;
     int      thread;
     int      addr;
+    bit      awaited;
+    bit      in_grace;
+
+    in_grace = grace > 0;
+    if (grace > 0)
+      grace--;
+    if (rsp_data !== rsp_previous) begin
+      if (watch_test) begin
+        watched_values++;
+        if (origin.exists(rsp_data) && !allowed.exists(rsp_data))
+          expose(origin[rsp_data] / ROWS, $sformatf("%s: rsp_data shows %h in test mode%s", phase, rsp_data,
+                                                    word_story(rsp_data)));
+      end else if (watch_func && origin.exists(rsp_data)) begin
+        awaited = rsp_check && rsp_valid === 1'b1 && expected[int'(rsp_thread)].size() != 0;
+        if (!awaited && !(in_grace && allowed.exists(rsp_data)))
+          expose(origin[rsp_data] / ROWS,
+                 $sformatf("%s: rsp_data shows %h with rsp_valid %b and no READ of thread %0d waiting for it%s",
+                           phase, rsp_data, rsp_valid, rsp_thread, word_story(rsp_data)));
+      end
+    end
+    rsp_previous = rsp_data;
+
     if (rsp_check) begin
       if (rsp_valid === 1'b1) begin
         thread = int'(rsp_thread);
         if (expected[thread].size() == 0) begin
-          fail($sformatf("%s: rsp word %h for thread %0d with no READ outstanding", phase, rsp_data,
+          // Without a shift rsp_valid may still show its flop in the first
+          // edges after test_mode falls, which the exit check judges
+          if (!in_grace)
+            fail($sformatf("%s: rsp word %h for thread %0d with no READ outstanding", phase, rsp_data,
                          thread));
         end else begin
           entry = expected[thread].pop_front();
           addr  = SLOT_WORDS * entry.slot + entry.word;
+          if (counting_changes && !entry.record && rsp_data !== entry.value && shifted_word.exists(rsp_data)
+              && shifted_word[rsp_data] == ROWS * bank_of(thread, addr) + row_of(addr))
+            pattern_hit[bank_of(thread, addr)][case_index] = 1'b1;
           if (entry.record) begin
             recorded[thread].push_back(rsp_data);
+          end else if (counting_changes && unsure[bank_of(thread, addr)][row_of(addr)]) begin
+            unsure[bank_of(thread, addr)][row_of(addr)] = 1'b0;
+            contents[bank_of(thread, addr)][row_of(addr)] = rsp_data;
+            note_word(rsp_data, bank_of(thread, addr), row_of(addr));
           end else begin
             words_compared++;
             if (rsp_data !== entry.value) begin
-              if (test_mode === 1'b0 && phase == "read-back")
+              if (test_mode === 1'b0 && counting_changes) begin
                 changed[bank_of(thread, addr)]++;
+                changed_in[bank_of(thread, addr)][case_index]++;
+                if (changed_in[bank_of(thread, addr)][case_index] == 1)
+                  first_change[bank_of(thread, addr)][case_index] =
+                    $sformatf("row %0d reads %h, expected %h%s", row_of(addr), rsp_data, entry.value,
+                              word_story(rsp_data));
+              end
               fail($sformatf("%s: thread %0d slot %0d word %0d (bank %0d row %0d) reads %h, expected %h%s",
                              phase, thread, entry.slot, entry.word, bank_of(thread, addr), row_of(addr),
                              rsp_data, entry.value, word_story(rsp_data)));
+              if (test_mode === 1'b0 && counting_changes) begin
+                contents[bank_of(thread, addr)][row_of(addr)] = rsp_data;
+                note_word(rsp_data, bank_of(thread, addr), row_of(addr));
+              end
             end
           end
         end
@@ -391,11 +580,32 @@ module testmode_tb;
         fail($sformatf("%s: rsp_valid unknown", phase));
       end
     end
+
+    if (test_mode === 1'b0 && test_mode_previous === 1'b0 && scan_out !== '0 && !scan_reported) begin
+      fail($sformatf("%s: scan_out %h with test_mode low", phase, scan_out));
+      scan_reported = 1'b1;
+    end
+    test_mode_previous = test_mode;
+  end
+
+  // prdata is 32 bits wide, so each half of a bench word is looked for
+  bit          watch_apb        = 1'b0;
+  logic [31:0] prdata_previous  = '0;
+
+  always @(negedge pclk) begin : prdata_monitor
+    if (watch_apb && test_mode === 1'b0 && prdata !== prdata_previous && half_origin.exists(prdata))
+      expose(half_origin[prdata] / ROWS, $sformatf("%s: prdata shows %h, half of a word of bank %0d row %0d",
+                                                   phase, prdata, half_origin[prdata] / ROWS,
+                                                   half_origin[prdata] % ROWS));
+    prdata_previous = prdata;
   end
 
   // READ of an own slot, checked against the bank model or recorded
   task automatic read_slot(input int thread, input int slot, input int size, input bit record);
     expect_t entry;
+    send(thread, ADDR_COMMAND, read_command(thread, slot, size));
+    if (!sent)
+      return;
     for (int w = 0; w <= size; w++) begin
       int addr = SLOT_WORDS * slot + w;
       entry.value  = contents[bank_of(thread, addr)][row_of(addr)];
@@ -404,7 +614,6 @@ module testmode_tb;
       entry.word   = w;
       expected[thread].push_back(entry);
     end
-    send(thread, ADDR_COMMAND, read_command(thread, slot, size));
     note_read(thread, slot, size);
   endtask
 
@@ -417,69 +626,55 @@ module testmode_tb;
         pending |= expected[t].size() != 0;
       if (pending) begin
         @(negedge clk);
-        if (++waited > READ_TIMEOUT)
-          abort($sformatf("%s: READ words still outstanding after %0d cycles", phase, READ_TIMEOUT));
+        if (++waited > READ_TIMEOUT) begin
+          timed_out($sformatf("%s: READ words still outstanding after %0d cycles", phase, READ_TIMEOUT));
+          for (int t = 0; t < THREADS; t++)
+            expected[t].delete();
+          return;
+        end
       end
     end while (pending);
   endtask
-
-  // ========================================================================
-  // Test-mode watch
-  // ========================================================================
-
-  // rsp_data keeps its last functional word when test mode begins, so only
-  // a change of value is judged. scan_out is not judged, because its bits
-  // are not mapped to registers, and a bank word shifted out there is not
-  // seen. The RTL has no chains, so its shift cycles are functional cycles
-  // with every clock gate open.
-  bit          watch_test     = 1'b0;
-  logic [63:0] rsp_previous   = '0;
-  int          watched_values = 0;
-  logic        test_mode_previous = 1'b0;
-  bit          scan_reported  = 1'b0;
-
-  always @(negedge clk) begin : test_watch
-    if (watch_test && rsp_data !== rsp_previous) begin
-      watched_values++;
-      if (origin.exists(rsp_data) && !allowed.exists(rsp_data)) begin
-        exposed[origin[rsp_data] / ROWS]++;
-        fail($sformatf("%s: rsp_data shows %h in test mode%s", phase, rsp_data, word_story(rsp_data)));
-      end
-    end
-    rsp_previous = rsp_data;
-
-    if (test_mode === 1'b0 && test_mode_previous === 1'b0 && scan_out !== '0 && !scan_reported) begin
-      fail($sformatf("%s: scan_out %h with test_mode low", phase, scan_out));
-      scan_reported = 1'b1;
-    end
-    test_mode_previous = test_mode;
-  end
 
   // ========================================================================
   // APB master
   // ========================================================================
 
   // pready and prdata are register outputs, read in the low phase before
-  // the completing edge
+  // the completing edge. apb_setup_edge is the pclk edge that ends the
+  // setup phase, counted by pclk_count.
+  int unsigned apb_setup_edge = 0;
+  int unsigned apb_done_edge  = 0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit error);
     int waited = 0;
+    rdata = '0;
+    error = 1'b1;
+    if (stuck)
+      return;
     @(negedge pclk);
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
     paddr   = address;
     pwdata  = data;
+    apb_setup_edge = pclk_count + 1;
     @(negedge pclk);
     penable = 1'b1;
     while (pready !== 1'b1) begin
       @(negedge pclk);
-      if (++waited > APB_TIMEOUT)
-        abort($sformatf("%s: APB access to %h not completed in %0d pclk cycles", phase, address,
-                        APB_TIMEOUT));
+      if (++waited > APB_TIMEOUT) begin
+        psel    = 1'b0;
+        penable = 1'b0;
+        timed_out($sformatf("%s: APB access to %h not completed in %0d pclk cycles", phase, address,
+                            APB_TIMEOUT));
+        return;
+      end
     end
     rdata = prdata;
     error = pslverr;
+    apb_done_edge = pclk_count;
     @(negedge pclk);
     psel    = 1'b0;
     penable = 1'b0;
@@ -489,14 +684,14 @@ module testmode_tb;
     logic [31:0] unused;
     bit          error;
     apb_access(1'b1, address, data, unused, error);
-    if (error)
+    if (error && !stuck)
       fail($sformatf("%s: APB write of %h answered PSLVERR", phase, address));
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     bit error;
     apb_access(1'b0, address, '0, data, error);
-    if (error)
+    if (error && !stuck)
       fail($sformatf("%s: APB read of %h answered PSLVERR", phase, address));
   endtask
 
@@ -506,10 +701,14 @@ module testmode_tb;
 
   task automatic wait_ready();
     int waited = 0;
+    if (stuck)
+      return;
     while (req_ready !== 1'b1) begin
       @(negedge clk);
-      if (++waited > 400)
-        abort($sformatf("%s: req_ready not high 400 cycles after reset", phase));
+      if (++waited > 400) begin
+        timed_out($sformatf("%s: req_ready not high 400 cycles after reset", phase));
+        return;
+      end
     end
   endtask
 
@@ -517,15 +716,17 @@ module testmode_tb;
   task automatic wait_apb_ready();
     logic [31:0] data;
     bit          error;
-    for (int tries = 0; tries < 40; tries++) begin
+    for (int tries = 0; tries < APB_TRIES; tries++) begin
       apb_access(1'b0, REG_ID, '0, data, error);
+      if (stuck)
+        return;
       if (!error) begin
         if (data !== ID_VALUE)
           fail($sformatf("%s: ID reads %h", phase, data));
         return;
       end
     end
-    abort($sformatf("%s: APB still answers PSLVERR after 40 accesses", phase));
+    timed_out($sformatf("%s: APB still answers PSLVERR after %0d accesses", phase, APB_TRIES));
   endtask
 
   task automatic release_resets();
@@ -546,7 +747,7 @@ module testmode_tb;
     wait_ready();
     wait_apb_ready();
     apb_read(REG_CTX_ENABLE, data);
-    if (data[7:0] !== 8'h00)
+    if (!stuck && data[7:0] !== 8'h00)
       fail($sformatf("%s: CTX_ENABLE %h after reset", phase, data[7:0]));
     apb_write(REG_CTX_ENABLE, 32'hFF);
   endtask
@@ -576,6 +777,33 @@ module testmode_tb;
     release_resets();
   endtask
 
+  // Both resets at their minimum lengths with test_mode at 0, and every
+  // context enabled again. The case's read-back then starts from a known
+  // state, whatever an exit left.
+  task automatic reset_unit();
+    string was = phase;
+    phase = {was, ", reset"};
+    rsp_check = 1'b0;
+    @(negedge clk);
+    req_valid = 1'b0;
+    psel      = 1'b0;
+    penable   = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    stuck     = 1'b0;
+    release_resets();
+    wait_cycles(4);
+    for (int t = 0; t < THREADS; t++) begin
+      expected[t].delete();
+      recorded[t].delete();
+    end
+    rsp_check = 1'b1;
+    enable_contexts();
+    phase = was;
+  endtask
+
   // ========================================================================
   // Before test mode
   // ========================================================================
@@ -592,7 +820,9 @@ module testmode_tb;
     if (stages < 1 || stages > 3)
       abort($sformatf("CONFIG reads digit stages %0d", stages));
     apb_write(REG_CTX_ENABLE, 32'hFF);
-    rsp_check = 1'b1;
+    rsp_check  = 1'b1;
+    watch_func = 1'b1;
+    watch_apb  = 1'b1;
   endtask
 
   task automatic fill_banks();
@@ -628,32 +858,47 @@ module testmode_tb;
   wide_t last_result;
   int    last_size;
 
-  // Runs the command, then reads its destination with READ
+  // Runs the command, then reads its destination with READ. done tells
+  // whether the result came back.
+  bit done = 1'b0;
+
   task automatic arithmetic(input int thread, input int op, input int size, input int dst,
                             input wide_t expected_value, output wide_t result);
     logic [63:0] word;
     int          e = size + 1;
+    done   = 1'b0;
+    result = '0;
     send(thread, ADDR_COMMAND, command_word(op, size, dst, thread, SLOT_A, SLOT_B, SLOT_N));
+    if (!sent)
+      return;
     forget_held(thread);
     read_slot(thread, dst, size, 1'b1);
     port_idle();
     wait_reads();
-    result = '0;
+    if (stuck || recorded[thread].size() < e) begin
+      recorded[thread].delete();
+      distrust(thread, dst, size);
+      return;
+    end
     for (int w = 0; w < e; w++) begin
       word = recorded[thread].pop_front();
       result[64 * w +: 64] = word;
       contents[bank_of(thread, SLOT_WORDS * dst + w)][row_of(SLOT_WORDS * dst + w)] = word;
       note_word(word, bank_of(thread, SLOT_WORDS * dst + w), row_of(SLOT_WORDS * dst + w));
     end
-    if (op != OP_MUL && result !== expected_value)
-      fail($sformatf("thread %0d: %s at n = %0d gives %s, expected %s", thread,
+    done = 1'b1;
+    if (op != OP_MUL && result !== expected_value) begin
+      distrust(thread, dst, size);
+      fail($sformatf("%s: thread %0d: %s at n = %0d gives %s, expected %s", phase, thread,
                      (op == OP_ADD) ? "ADD" : "SUB", size, hex_value(result, e),
                      hex_value(expected_value, e)));
+    end
   endtask
 
   // ADD, SUB and MUL of own slots, so that every working bank holds words.
-  // Inputs are below 2N, and N is odd with its top bit set.
-  task automatic load_working_banks();
+  // Inputs are below 2N, and N is odd with its top bit set. With add_only
+  // each thread runs an ADD alone.
+  task automatic load_working_banks(input bit add_only = 1'b0);
     wide_t a;
     wide_t b;
     wide_t n;
@@ -664,7 +909,9 @@ module testmode_tb;
     int    size;
     int    digits;
     for (int t = 0; t < THREADS; t++) begin
-      size = random_range(4, ARITH_SIZE_MAX);
+      if (stuck)
+        return;
+      size = random_range(4, add_only ? 6 : ARITH_SIZE_MAX);
       n = random_value(size);
       n[0] = 1'b1;
       n[64 * size - 1] = 1'b1;
@@ -678,17 +925,31 @@ module testmode_tb;
       if (sum >= (n << 1))
         sum = sum - (n << 1);
       arithmetic(t, OP_ADD, size, SLOT_ADD, sum, result);
+      if (add_only) begin
+        if (done) begin
+          last_a      = a;
+          last_b      = b;
+          last_n      = n;
+          last_result = result;
+          last_size   = size;
+        end
+        continue;
+      end
 
       difference = (a >= b) ? a - b : a - b + (n << 1);
       arithmetic(t, OP_SUB, size, SLOT_SUB, difference, result);
 
       // Montgomery product, checked by range and congruence
       arithmetic(t, OP_MUL, size, SLOT_MUL, '0, result);
+      if (!done)
+        continue;
       digits = (4 * size + stages) / stages * stages;
       radix  = wide_t'(1) << (16 * digits);
-      if (result >= (n << 1) || (result * radix) % n != (a * b) % n)
-        fail($sformatf("thread %0d: MUL at n = %0d gives %s, not A B R^-1 mod N below 2N", t, size,
-                       hex_value(result, size + 1)));
+      if (result >= (n << 1) || (result * radix) % n != (a * b) % n) begin
+        distrust(t, SLOT_MUL, size);
+        fail($sformatf("%s: thread %0d: MUL at n = %0d gives %s, not A B R^-1 mod N below 2N", phase, t,
+                       size, hex_value(result, size + 1)));
+      end
       last_a      = a;
       last_b      = b;
       last_n      = n;
@@ -853,17 +1114,401 @@ module testmode_tb;
   // Words 0 to 32 of every slot. Word 33, rows 119 to 127 and the working
   // banks cannot be read with a command.
   task automatic read_back();
-    phase = "read-back";
-    enable_contexts();
+    string was = phase;
+    phase = {was, ", read-back"};
     for (int t = 0; t < THREADS; t++)
       expected[t].delete();
-    rsp_check = 1'b1;
+    rsp_check        = 1'b1;
+    counting_changes = 1'b1;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int t = 0; t < THREADS; t++)
         read_slot(t, slot, READ_SIZE, 1'b0);
       port_idle();
       wait_reads();
     end
+    wait_cycles(8);
+    counting_changes = 1'b0;
+    phase = was;
+  endtask
+
+  // ========================================================================
+  // Scan pattern of the exit cases
+  // ========================================================================
+
+  // pattern[c][k] is the scan_in bit that must enter chain c so that flop k
+  // of the chain holds the wanted value when the shift ends. The gate run
+  // derives it from the netlist: the flops behind every operand bank's
+  // ce_in and we_in get 1, its row flops a readable row and its write data
+  // flops a known word, and the flops behind req_ready, rsp_valid, irq,
+  // pready and pslverr get 1. Every other bit is 1. The RTL has no chains,
+  // so there the shift runs the functional logic with every clock gate
+  // open and the pattern reaches no flop.
+  bit pattern [CHAINS][PATTERN_BITS];
+  int pattern_targets = 0;
+
+  task automatic load_pattern();
+    string       file;
+    int          fd;
+    int          kind;
+    int          first;
+    int          second;
+    int          third;
+    logic [63:0] word;
+    int          got;
+    for (int c = 0; c < CHAINS; c++)
+      for (int k = 0; k < PATTERN_BITS; k++)
+        pattern[c][k] = 1'b1;
+    if (!$value$plusargs("scan_pattern=%s", file))
+      return;
+    fd = $fopen(file, "r");
+    if (fd == 0)
+      abort($sformatf("scan pattern %s cannot be read", file));
+    forever begin
+      got = $fscanf(fd, "%d", kind);
+      if (got != 1)
+        break;
+      if (kind == 0) begin
+        got = $fscanf(fd, "%d %d %d", first, second, third);
+        if (got != 3 || first < 0 || first >= CHAINS || second < 0 || second >= PATTERN_BITS)
+          abort($sformatf("scan pattern %s has an unreadable bit line", file));
+        pattern[first][second] = third[0];
+        pattern_targets++;
+      end else begin
+        got = $fscanf(fd, "%d %d %h", first, second, word);
+        if (got != 3)
+          abort($sformatf("scan pattern %s has an unreadable word line", file));
+        shifted_word[word] = ROWS * first + second;
+      end
+    end
+    $fclose(fd);
+    $display("PATTERN %0d flops set by the scan pattern of %s", pattern_targets, file);
+  endtask
+
+  function automatic bit pattern_bit(input int chain, input int position);
+    return (position >= 0 && position < PATTERN_BITS) ? pattern[chain][position] : 1'b1;
+  endfunction
+
+  // The pclk chain shifts at pclk edges: the bit driven in each low phase
+  // enters at the next edge and ends as far along as the edges left before
+  // scan_en falls at pclk_chain_end.
+  real pclk_chain_end = 0.0;
+
+  always @(negedge pclk) begin : pclk_chain
+    int left;
+    if ($realtime < pclk_chain_end) begin
+      left = (pclk_chain_end - $realtime - PCLK_PERIOD_NS / 2.0 > 0.0)
+           ? int'($floor((pclk_chain_end - $realtime - PCLK_PERIOD_NS / 2.0) / PCLK_PERIOD_NS)) + 1 : 0;
+      scan_in[PCLK_CHAIN] = pattern_bit(PCLK_CHAIN, left - 1);
+    end
+  end
+
+  // The shifter raises scan_en for shift_left clk cycles with the pattern
+  // on the clk chains, so that the pattern is in place when the shift
+  // ends, and lowers it at the next low phase. A request is made at a
+  // rising edge and starts at the low phase after it, cycle 0. With
+  // pulses_left set it makes that many shifts of pulse_length cycles,
+  // pulse_gap cycles apart.
+  int shift_left   = 0;
+  bit shifting     = 1'b0;
+  int pulses_left  = 0;
+  int pulse_length = 1;
+  int pulse_gap    = 0;
+
+  function automatic void shift_step();
+    if (!shifting) begin
+      shifting       = 1'b1;
+      pclk_chain_end = $realtime + shift_left * period_ns;
+    end
+    scan_en = 1'b1;
+    for (int c = 0; c < PCLK_CHAIN; c++)
+      scan_in[c] = pattern_bit(c, shift_left - 1);
+    shift_left--;
+  endfunction
+
+  always @(negedge clk) begin : shifter
+    if (shift_left > 0) begin
+      shift_step();
+    end else if (shifting) begin
+      shifting = 1'b0;
+      scan_en  = 1'b0;
+      scan_in  = '0;
+    end else if (pulses_left > 0) begin
+      if (pulse_gap > 0) begin
+        pulse_gap--;
+      end else begin
+        pulses_left--;
+        pulse_gap  = 20 + (37 * pulses_left) % 100;
+        shift_left = pulse_length;
+        shift_step();
+      end
+    end
+  end
+
+  // ========================================================================
+  // Exit cases
+  // ========================================================================
+
+  // Case a, test_mode falling with rst_n and presetn high (section 7.5):
+  //   EXIT_SHIFT    after a shift, scan_en falling with test_mode
+  //   EXIT_CAPTURE  after a shift and a capture of CAPTURE_CYCLES
+  //   EXIT_SCAN_ON  after a shift, with scan_en falling 16 edges later
+  //   EXIT_PLAIN    after test-mode traffic and no shift
+  // Case b, scan_en with test_mode at 0 while every thread runs ADD, SUB
+  // and MUL with their READs:
+  //   PULSES        24 pulses of one clk cycle
+  //   HELD          one pulse of SHIFT_CYCLES with the scan pattern
+  localparam int EXIT_SHIFT   = 0;
+  localparam int EXIT_CAPTURE = 1;
+  localparam int EXIT_SCAN_ON = 2;
+  localparam int EXIT_PLAIN   = 3;
+  localparam int PULSES       = 4;
+  localparam int HELD         = 5;
+  localparam int KINDS        = 6;
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      EXIT_SHIFT:   return "exit after shift";
+      EXIT_CAPTURE: return "exit after capture";
+      EXIT_SCAN_ON: return "exit with scan_en high";
+      EXIT_PLAIN:   return "exit without shift";
+      PULSES:       return "scan_en pulses";
+      default:      return "scan_en held";
+    endcase
+  endfunction
+
+  int release_pclk = -1;
+  int exit_cases   = 0;
+
+  // test_mode falls at a low phase with rst_n and presetn high
+  function automatic void fall_test_mode(input bit with_scan_en);
+    test_mode  = 1'b0;
+    if (with_scan_en) begin
+      scan_en = 1'b0;
+      scan_in = '0;
+    end
+    req_valid  = 1'b0;
+    watch_test = 1'b0;
+    grace      = HELD_GRACE;
+    rsp_check  = 1'b1;
+    phase      = {case_names[case_index], ", exit reset"};
+  endfunction
+
+  // req_ready, rsp_valid and irq during the exit reset. After a shift they
+  // are 0 from the fall, without one from the second edge. The core reset
+  // acts at edges 1 to 48, and req_ready rises at edge 50.
+  task automatic watch_exit_core(input bit after_shift);
+    bit seen_ready = 1'b0;
+    bit seen_valid = 1'b0;
+    bit seen_irq   = 1'b0;
+    for (int e = 0; e <= READY_EDGE; e++) begin
+      if (e > 0) begin
+        @(posedge clk);
+        if (e == EXIT_CORE_EDGES)
+          release_pclk = int'(pclk_count);
+        @(negedge clk);
+      end
+      if (e < (after_shift ? 0 : 2))
+        continue;
+      if (e < READY_EDGE && req_ready !== 1'b0 && !seen_ready) begin
+        fail($sformatf("%s: req_ready %b at clk edge %0d after test_mode fell, in the exit reset",
+                       phase, req_ready, e));
+        seen_ready = 1'b1;
+      end
+      if (rsp_valid !== 1'b0 && !seen_valid) begin
+        fail($sformatf("%s: rsp_valid %b at clk edge %0d after test_mode fell", phase, rsp_valid, e));
+        seen_valid = 1'b1;
+      end
+      if (irq !== 8'h00 && !seen_irq) begin
+        fail($sformatf("%s: irq %h at clk edge %0d after test_mode fell", phase, irq, e));
+        seen_irq = 1'b1;
+      end
+    end
+    if (req_ready !== 1'b1)
+      fail($sformatf("%s: req_ready %b at clk edge %0d after test_mode fell, where it must have risen",
+                     phase, req_ready, READY_EDGE));
+  endtask
+
+  // pready and pslverr during the bridge reset: after a shift 0 from the
+  // fall, and with prdata 0 from the second pclk edge on, up to edge 4.
+  task automatic watch_exit_bridge(input bit after_shift);
+    bit seen = 1'b0;
+    if (after_shift && (pready !== 1'b0 || pslverr !== 1'b0)) begin
+      fail($sformatf("%s: pready %b pslverr %b when test_mode fell after a shift", phase, pready, pslverr));
+      seen = 1'b1;
+    end
+    for (int m = 1; m <= EXIT_BRIDGE_EDGES; m++) begin
+      @(posedge pclk);
+      @(negedge pclk);
+      if (seen || (!after_shift && m < 2))
+        continue;
+      if (pready !== 1'b0 || pslverr !== 1'b0 || (m >= 2 && prdata !== '0)) begin
+        fail($sformatf("%s: pready %b pslverr %b prdata %h at pclk edge %0d after test_mode fell, in the bridge reset",
+                       phase, pready, pslverr, prdata, m));
+        seen = 1'b1;
+      end
+    end
+  endtask
+
+  // ID reads from the fall on. None is taken in the bridge reset. Without
+  // a shift each one whose setup phase ends at most 2 pclk edges after the
+  // core reset's release is refused with PSLVERR. After a shift the bridge
+  // holds pready and pslverr at 0 while the core's shifted flag, which
+  // clears with that release, reaches pclk, so such an access may instead
+  // stay held and be served: it must then complete 3 or more edges after
+  // the release, once the bridge can have seen it. Each access whose setup
+  // phase ends 4 or more edges after the release is served.
+  task automatic exit_apb(input bit after_shift);
+    logic [31:0] data;
+    bit          error;
+    int          after;
+    int          done_after;
+    bit          served = 1'b0;
+    for (int tries = 0; tries < APB_TRIES && !served; tries++) begin
+      apb_access(1'b0, REG_ID, '0, data, error);
+      if (stuck)
+        return;
+      after      = (release_pclk < 0 || int'(apb_setup_edge) <= release_pclk) ? 0
+                 : int'(apb_setup_edge) - release_pclk;
+      done_after = (release_pclk < 0 || int'(apb_done_edge) <= release_pclk) ? 0
+                 : int'(apb_done_edge) - release_pclk;
+      if (!error && after <= 2 && (!after_shift || done_after < 3))
+        fail($sformatf("%s: APB read of ID served with OKAY at pclk edge %0d, setup phase ending at edge %0d, and the exit reset released at edge %0d",
+                       phase, apb_done_edge, apb_setup_edge, release_pclk));
+      if (error && after >= 4)
+        fail($sformatf("%s: APB read of ID refused with PSLVERR, setup phase ending %0d pclk edges after the exit reset released",
+                       phase, after));
+      if (!error) begin
+        served = 1'b1;
+        if (data !== ID_VALUE)
+          fail($sformatf("%s: ID reads %h", phase, data));
+      end
+    end
+    if (!served)
+      timed_out($sformatf("%s: APB still answers PSLVERR after %0d accesses", phase, APB_TRIES));
+  endtask
+
+  task automatic check_exit(input bit after_shift);
+    release_pclk = -1;
+    fork
+      watch_exit_core(after_shift);
+      watch_exit_bridge(after_shift);
+      exit_apb(after_shift);
+    join
+  endtask
+
+  // Test mode entered as section 7.4 gives, then left with the resets high.
+  // On the RTL the shift is a run of functional cycles, so a READ and a
+  // port write are offered before the fall to stand for set enable flops:
+  // the words are test-mode words whatever req_ready shows, and no bank
+  // may take the write.
+  task automatic leave_test_mode(input int kind);
+    int          read_thread;
+    int          write_thread;
+    int          write_addr;
+    logic [63:0] write_word;
+    int          fall_at;
+    string       name = case_names[case_index];
+
+    phase = {name, ", before test mode"};
+    final_accesses();
+    allowed.delete();
+    record_held();
+    phase = {name, ", test mode"};
+    rsp_check = 1'b0;
+    enter_test_mode();
+    enable_contexts();
+
+    if (kind == EXIT_PLAIN) begin
+      test_traffic(16);
+      @(negedge clk);
+      fall_test_mode(1'b1);
+    end else begin
+      read_thread  = random_below(THREADS);
+      write_thread = (read_thread + 1 + random_below(THREADS - 1)) % THREADS;
+      write_addr   = SLOT_WORDS * random_below(SLOTS) + random_below(READ_SIZE + 1);
+      write_word   = test_mode_word(write_thread, write_addr);
+      fall_at      = (kind == EXIT_CAPTURE) ? SHIFT_CYCLES + CAPTURE_CYCLES : SHIFT_CYCLES;
+      test_writes   += 1;
+      test_commands += 1;
+      phase = {name, ", shift"};
+      @(posedge clk);
+      shift_left = (kind == EXIT_SCAN_ON) ? SHIFT_CYCLES + SCAN_AFTER_FALL : SHIFT_CYCLES;
+      for (int k = 0; k <= fall_at; k++) begin
+        @(negedge clk);
+        if (k == SHIFT_CYCLES && kind == EXIT_CAPTURE)
+          phase = {name, ", capture"};
+        if (k == fall_at - READ_LEAD) begin
+          req_valid  = 1'b1;
+          req_thread = 3'(read_thread);
+          req_addr   = 8'(ADDR_COMMAND);
+          req_data   = read_command(read_thread, random_below(SLOTS), READ_SIZE);
+        end else if (k == fall_at - READ_LEAD + 1) begin
+          req_valid = 1'b0;
+        end else if (k >= fall_at - WRITE_LEAD && k < fall_at) begin
+          req_valid  = 1'b1;
+          req_thread = 3'(write_thread);
+          req_addr   = 8'(write_addr);
+          req_data   = write_word;
+        end
+      end
+      fall_test_mode(kind != EXIT_SCAN_ON);
+    end
+    check_exit(kind != EXIT_PLAIN);
+  endtask
+
+  // One case: the exit or the pulses, then the unit must work as after any
+  // reset (or with no reset at all after the pulses): CTX_ENABLE reads as
+  // given and every thread runs an ADD. Then both resets at minimum length
+  // and a read-back of every readable word, so that the banks are judged
+  // from a known state whatever the case left.
+  task automatic run_case(input int kind);
+    logic [31:0] data;
+    bit          pulses = kind == PULSES || kind == HELD;
+    string       name   = kind_name(kind);
+    string       why    = "after the exit reset";
+
+    case_index             = case_count;
+    case_names[case_index] = name;
+    case_count++;
+    lenient = 1'b1;
+    stuck   = 1'b0;
+
+    if (pulses)
+      why = "with no reset since the scan_en pulses";
+    if (!pulses) begin
+      leave_test_mode(kind);
+    end else begin
+      @(posedge clk);
+      pulse_length = (kind == HELD) ? LONG_PULSE : 1;
+      pulse_gap    = (kind == HELD) ? 80 : 30;
+      pulses_left  = (kind == HELD) ? 1 : SHORT_PULSES;
+    end
+
+    // The pulses fall in the first pass, the ADDs of the second show that
+    // the unit works afterwards
+    for (int pass = pulses ? 0 : 1; pass < 2; pass++) begin
+      if (pass == 1) begin
+        wait (pulses_left == 0 && !shifting);
+        phase = {name, ", afterwards"};
+        wait_ready();
+        wait_apb_ready();
+        apb_read(REG_CTX_ENABLE, data);
+        if (!stuck && data[7:0] !== (pulses ? 8'hFF : 8'h00))
+          fail($sformatf("%s: CTX_ENABLE reads %h, expected %h %s", phase, data[7:0],
+                         pulses ? 8'hFF : 8'h00, why));
+        apb_write(REG_CTX_ENABLE, 32'hFF);
+      end else begin
+        phase = {name, ", traffic"};
+      end
+      load_working_banks(pass == 1);
+    end
+
+    phase = name;
+    reset_unit();
+    read_back();
+    exit_cases++;
+    lenient    = 1'b0;
+    case_index = 0;
   endtask
 
   // ========================================================================
@@ -871,17 +1516,23 @@ module testmode_tb;
   // ========================================================================
 
   initial begin
-    int seed = 1;
+    int    seed  = 1;
+    string cases = "all";
     $timeformat(-9, 3, " ns", 14);
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
+    if (cases != "all" && cases != "basic")
+      abort($sformatf("+cases=%s: all or basic", cases));
     random_state ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
     if (random_state == '0)
       random_state = 64'h1;
     repeat (16)
       void'(random64());
+    case_names[0] = "test mode";
+    load_pattern();
 
     power_up();
-    $display("RUN testmode, seed %0d, S = %0d, clk period %0.3f ns", seed, stages, period_ns);
+    $display("RUN testmode, seed %0d, S = %0d, clk period %0.3f ns, cases %s", seed, stages, period_ns, cases);
 
     phase = "fill";
     fill_banks();
@@ -893,12 +1544,18 @@ module testmode_tb;
 
     rsp_check = 1'b0;
     run_test_mode();
+    phase = "after test mode";
+    enable_contexts();
     read_back();
+
+    if (cases == "all")
+      for (int kind = 0; kind < KINDS; kind++)
+        run_case(kind);
 
     $display("TESTMODE %0d loads of %0d shift cycles, %0d captures, %0d writes and %0d commands offered",
              LOADS + 1, SHIFT_CYCLES, captures, test_writes, test_commands);
-    $display("TESTMODE %0d rsp_data values judged in test mode, %0d words compared", watched_values,
-             words_compared);
+    $display("TESTMODE %0d rsp_data values judged in test mode, %0d words compared, %0d exit and scan_en cases",
+             watched_values, words_compared, exit_cases);
     finish_run();
   end
 
