@@ -104,13 +104,11 @@ signoff-late:
 
 # One configuration of release 1.4: its layout and views, the sign-off run,
 # the checks of the metal change on the new layout against release 1.3's,
-# the scan map, and the test-mode bench's exit cases, which must fail on
-# release 1.3's RTL and final layout.
-EXIT_JOBS       ?= 4
-EXIT_HANDOFF     = $(EXIT_FLOW)/handoff/$(EXIT_DESIGN)
-EXIT_MASKS      := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
-EXIT_CHECK_VARS  = METAL_DESIGN=$(EXIT_DESIGN) METAL_BUILD=$(EXIT_BUILD) METAL_START=$(EXIT_START) \
-                   METAL_CHANGED=$(EXIT_RESULTS)/5_exit_changed.txt METAL_MASKS=$(EXIT_MASKS)
+# the exit timing, the scan map, and the test-mode bench's exit cases, which
+# must fail on release 1.3's RTL and final layout.
+EXIT_JOBS    ?= 4
+EXIT_HANDOFF  = $(EXIT_FLOW)/handoff/$(EXIT_DESIGN)
+EXIT_MASKS   := V0,M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 
 .PHONY: signoff-exit exit-signoff-run exit-scan-map
 
@@ -123,8 +121,8 @@ signoff-exit:
 	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=$(EXIT_DESIGN) RELEASE_BUILT=$(EXIT_HANDOFF) \
 	  RELEASE_DB=$(EXIT_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory -j$(EXIT_JOBS) -k exit-signoff-run exit-scan-map exit-timing testmode-exit-fails \
-	  $(addprefix metal-check-,$(filter-out ir,$(METAL_CHECKS))) $(EXIT_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory metal-check-ir $(EXIT_CHECK_VARS) || status=1; \
+	  $(addprefix exit-check-,$(filter-out ir,$(EXIT_CHECKS))) || status=1; \
+	$(MAKE) --no-print-directory exit-check-ir || status=1; \
 	exit $$status
 
 exit-signoff-run:

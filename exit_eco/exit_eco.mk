@@ -145,3 +145,75 @@ exit-timing:
 	  grep -E '^(PASS|FAIL)  exit_timing' $(EXIT_TIMING)/$$corner.log || { echo "FAIL  exit_timing: no verdict at $$corner"; status=1; }; \
 	done; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Project checks of the exit change
+# --------------------------------------------------------------------------
+
+# The checks of the metal change, on the exit change's layout and RTL, with
+# release 1.3's layout as the reference. Each takes its own work folder, so
+# that both configurations can run at once.
+EXIT_FINAL_DB := $(EXIT_RESULTS)/6_final.odb
+EXIT_CHANGED  := $(EXIT_RESULTS)/5_exit_changed.txt
+EXIT_BENCH    := $(if $(filter /dev/null,$(EXIT_TB_PATCH)),tb,$(EXIT_BUILD)/tb)
+EXIT_CHECKS   := scan xprop bank window slvt utilization clocks enables testmode-rtl testmode-gates ir masks nets slack
+EXIT_CHANGES  := build/checks/changes_exit_$(EXIT_DESIGN)
+EXIT_SLACK    := build/checks/slack_exit_$(EXIT_DESIGN)
+
+.PHONY: $(addprefix exit-check-,$(EXIT_CHECKS))
+
+exit-check-scan:
+	SCAN_WORK=build/checks/scan_exit_$(EXIT_DESIGN) $(MAKE) --no-print-directory scan-sim SCAN_DB=$(EXIT_FINAL_DB)
+
+exit-check-xprop:
+	XPROP_WORK=build/checks/xprop_exit_$(EXIT_DESIGN) $(MAKE) --no-print-directory reset-xprop XPROP_RTL=$(EXIT_BUILD)/rtl
+
+exit-check-bank:
+	BANK_GATE_WORK=build/checks/bank_gate_exit_$(EXIT_DESIGN) $(MAKE) --no-print-directory bank-gate GATE_RTL=$(EXIT_BUILD)/rtl
+
+exit-check-window:
+	$(MAKE) --no-print-directory macro-window GATE_RTL=$(EXIT_BUILD)/rtl MACRO_WINDOW_DESIGN=$(EXIT_BUILD)/design.json \
+	  MACRO_WINDOW_TB=$(EXIT_BENCH) MACRO_WINDOW_WORK=build/checks/macro_window_exit_$(EXIT_DESIGN)
+
+exit-check-slvt:
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(EXIT_FINAL_DB)
+
+exit-check-utilization:
+	$(MAKE) --no-print-directory utilization
+
+exit-check-clocks:
+	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(EXIT_FINAL_DB) CLOCK_REPORT=$(EXIT_REPORTS)/6_final_clock.rpt
+
+exit-check-enables:
+	$(MAKE) --no-print-directory enable-paths ENABLE_DB=$(EXIT_FINAL_DB) ENABLE_REPORTS=$(EXIT_REPORTS)
+
+exit-check-testmode-rtl:
+	$(MAKE) --no-print-directory testmode-rtl TESTMODE_RTL=$(EXIT_BUILD)/rtl
+
+exit-check-testmode-gates:
+	$(MAKE) --no-print-directory testmode-gates TESTMODE_DB=$(EXIT_FINAL_DB)
+
+# The masks of the change (Backing-MAU implementation, section 11.1)
+exit-check-masks:
+	$(MAKE) --no-print-directory mask-changes CHANGES_OLD=$(basename $(EXIT_START)) CHANGES_NEW=$(EXIT_RESULTS)/6_final \
+	  CHANGES_OUT=$(EXIT_CHANGES) CHANGES_MASKS=$(EXIT_MASKS)
+
+exit-check-nets:
+	$(MAKE) --no-print-directory net-changes CHANGES_OLD=$(basename $(EXIT_START)) CHANGES_NEW=$(EXIT_RESULTS)/6_final \
+	  CHANGES_OUT=$(EXIT_CHANGES) CHANGES_NETS=$(EXIT_CHANGED)
+
+exit-check-slack:
+	mkdir -p $(EXIT_SLACK)
+	for mode in func shift; do \
+	  MAU_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) MAU_DB=$(EXIT_START) MAU_MODE=$$mode MAU_SLACKS=$(EXIT_SLACK)/old_$$mode.tsv \
+	    openroad -exit -no_init -threads 4 scripts/slack_changes.tcl > $(EXIT_SLACK)/old_$$mode.log 2>&1 || exit 1; \
+	  MAU_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) MAU_DB=$(EXIT_FINAL_DB) MAU_MODE=$$mode MAU_SLACKS=$(EXIT_SLACK)/new_$$mode.tsv \
+	    openroad -exit -no_init -threads 4 scripts/slack_changes.tcl > $(EXIT_SLACK)/new_$$mode.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/slack_changes.py --old $(EXIT_SLACK)/old_func.tsv $(EXIT_SLACK)/old_shift.tsv \
+	  --new $(EXIT_SLACK)/new_func.tsv $(EXIT_SLACK)/new_shift.tsv --changed $(EXIT_CHANGED) \
+	  --report $(EXIT_SLACK)/slack_changes.rpt
+
+exit-check-ir:
+	$(MAKE) --no-print-directory ir-layers IR_DB=$(EXIT_FINAL_DB) IR_SIGNOFF=build/signoff/$(EXIT_DESIGN) \
+	  IR_OUT=build/ir_layers_exit_$(EXIT_DESIGN)

@@ -208,10 +208,14 @@ set core_quiet     [odb::dbNet_create $block exit_core_quiet]
 set core_rst       [odb::dbNet_create $block exit_core_rst]
 set bridge_shifted [odb::dbNet_create $block exit_bridge_shifted]
 set shifted_sync   [odb::dbNet_create $block exit_core_shifted_sync]
-set apb_quiet      [odb::dbNet_create $block exit_apb_quiet]
 
 # The synchronizer of the core's shift flag is new, next to the bridge's
-# reset synchronizer, on its clock leaf and with a tie cell on its reset
+# reset synchronizer, on its clock leaf and with a tie cell on its reset.
+# Its instance joins the bridge's hierarchy as an empty module, so that
+# the names of its cells resolve when the parasitics are read.
+set bridge_module [[[$block findInst u_apb_bridge/u_core_rst_sync/_7_] getModule] getModInst]
+set bridge_module [$bridge_module getParent]
+odb::dbModInst_create $bridge_module [odb::dbModule_create $block {mau_sync$mau.u_apb_bridge.u_shifted_sync}] u_shifted_sync
 set bridge_sync  [$block findInst {u_apb_bridge/u_reset_sync/stage1$_DFF_P_}]
 set pclk_leaf    [net_of [$bridge_sync getName] CLK]
 lassign [$bridge_sync getLocation] x y
@@ -290,10 +294,15 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Nets left with no pin by the removed cells
+# Nets left with no pin by the removed cells. Those that had wires are
+# changed nets of the layout, and the record lists them.
+set deleted_wired [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || [string match exit_* [$net getName]]} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    if {[$net getWire] ne "NULL"} {
+      dict set deleted_wired [$net getName] 1
+    }
     odb::dbNet_destroy $net
   }
 }
@@ -363,6 +372,7 @@ $sync_input connect $core_rst
 dict set changed u_apb_bridge/u_core_rst_sync/_7_ "registered core reset"
 
 # The bridge's handshake outputs are held by its own flag or the core's
+set apb_quiet [odb::dbNet_create $block exit_apb_quiet]
 set gate [place_new exit_apb_quiet_gate OR2x2_ASAP7_75t_L {*}[split $sync_place ,]]
 [$gate findITerm A] connect $bridge_shifted
 [$gate findITerm B] connect $shifted_sync
@@ -628,6 +638,32 @@ proc crowded_nets {changed} {
 
 # Changed nets lose their wires and are routed in a scratch session in
 # which every other net is held, as in the metal change of release 1.3.
+# A wire as a sorted list of its shapes, each via by the boxes of its
+# definition, since the router names the vias that it makes anew. The
+# release 1.3 wire of a net is kept before it is taken up, so that a net
+# routed again into the same shapes is not recorded as changed.
+set via_boxes [dict create]
+proc wire_key {wire} {
+  set key {}
+  foreach shape [::metal_wires::shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      if {![dict exists $::via_boxes $via]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict set ::via_boxes $via [lsort $boxes]
+      }
+      lappend key [list via [dict get $::via_boxes $via] $x $y]
+    } else {
+      lassign $shape kind layer x0 y0 x1 y1
+      lappend key [list rect [$layer getName] $x0 $y0 $x1 $y1]
+    }
+  }
+  return [lsort -unique $key]
+}
+
 proc route_changes {round} {
   global block reports results root high_nets routed_high rerouted
   set states [net_states]
@@ -649,6 +685,9 @@ proc route_changes {round} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+      if {![dict exists $::start_shapes $name]} {
+        dict set ::start_shapes $name [wire_key $wire]
+      }
       odb::dbWire_destroy $wire
     }
     set iterm [lindex [$net getITerms] 0]
@@ -748,6 +787,7 @@ proc extract_routed {} {
 set dropped_fill [restore_fill]
 set routed_states $start_states
 set rerouted    [dict create]
+set start_shapes [dict create]
 set routed_high [dict create]
 set lost_wires  [dict create]
 set crowded     [dict create]
@@ -820,6 +860,19 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
 }
+# Nets with new wires: the rerouted nets whose shapes differ from release
+# 1.3's, and the nets that lost their wires with the removed cells
+set same_wires [dict create]
+set new_wires  $deleted_wired
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  set wire [expr {$net eq "NULL" ? "NULL" : [$net getWire]}]
+  if {[dict exists $start_shapes $name] && $wire ne "NULL" && [wire_key $wire] eq [dict get $start_shapes $name]} {
+    dict set same_wires $name 1
+  } else {
+    dict set new_wires $name 1
+  }
+}
 set new_fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] EXIT_FILLER_*]]
 
 set file [open $reports/5_exit_changes.rpt w]
@@ -833,6 +886,9 @@ puts $file [format "%-40s %8d" "Fill cells added"               $new_fill]
 puts $file [format "%-40s %8d" "Nets rerouted"                  [dict size $rerouted]]
 puts $file [format "%-40s %8d" "  of them above M6 before"      [dict size $routed_high]]
 puts $file [format "%-40s %8d" "  with wires over new cells"    [dict size $crowded]]
+puts $file [format "%-40s %8d" "  routed again into the same wires" [dict size $same_wires]]
+puts $file [format "%-40s %8d" "Nets removed with their wires"  [dict size $deleted_wired]]
+puts $file [format "%-40s %8d" "Nets with new wires"            [dict size $new_wires]]
 puts $file [format "%-40s %8d" "Router markers"                 $violations]
 puts $file "\n# Added cell, master"
 foreach item [lsort -index 0 $new_cells] { puts $file [join $item "  "] }
@@ -854,11 +910,16 @@ puts $file "\n# Net of the start found without wires before routing, round"
 dict for {name round} $lost_wires { puts $file "$name  $round" }
 puts $file "\n# Net rerouted that reached above M6, layer"
 dict for {name layer} $routed_high { puts $file "$name  $layer" }
+puts $file "\n# Net rerouted into the same wires"
+foreach name [lsort [dict keys $same_wires]] { puts $file $name }
+puts $file "\n# Net removed with its wires"
+foreach name [lsort [dict keys $deleted_wired]] { puts $file $name }
 puts $file "\n# Nets with new wires"
-foreach name [lsort [dict keys $rerouted]] { puts $file $name }
+foreach name [lsort [dict keys $new_wires]] { puts $file $name }
 close $file
 set file [open $results/5_exit_changed.txt w]
-puts $file [join [lsort [dict keys $rerouted]] "\n"]
+puts $file [join [lsort [dict keys $new_wires]] "\n"]
 close $file
 puts "exit: [llength $new_cells] added, [llength $removed] removed, [dict size $changed] reconnected,\
-  [llength $resized] resized, [llength $moved] moved, [dict size $rerouted] nets rerouted, $violations markers"
+  [llength $resized] resized, [llength $moved] moved, [dict size $rerouted] nets rerouted,\
+  [dict size $new_wires] with new wires, $violations markers"

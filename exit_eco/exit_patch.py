@@ -172,8 +172,6 @@ def main():
             for pin, net in sorted(pins.items()):
                 if net in port_nets:
                     target = port_nets[net]
-                elif net in new_ports:
-                    continue
                 else:
                     target = layout_name(instance, net)
                     if target not in created:

@@ -9,21 +9,21 @@ mau,bench_workload_cycles,44348
 mau,bench_workload_end_ns,71684
 mau,bench_workload_operations,88
 mau,bench_workload_start_ns,16249
-mau,cell_area_um2,7263.42
+mau,cell_area_um2,7276
 mau,core_area_um2,26840.3
 mau,die_area_um2,28282.9
-mau,excepted_endpoints,294
+mau,excepted_endpoints,298
 mau,exceptions,18
-mau,hold_slack_ns,0.009957
+mau,hold_slack_ns,0.009958
 mau,max_delays_ns,11.25
 mau,mul1024_stage_cycles,1210
 mau,mul2048_stage_cycles,4426
 mau,period_ns,1.25
-mau,power_mw,52.9682
-mau,setup_slack_ns,0.045817
-mau,synth_cells,47895
-mau,timed_endpoints,28973
-mau,wire_length_um,379161
+mau,power_mw,52.9848
+mau,setup_slack_ns,0.04578
+mau,synth_cells,48255
+mau,timed_endpoints,29003
+mau,wire_length_um,380150
 mau_eco,bench_cycle_spread,0
 mau_eco,bench_digit_stages,2
 mau_eco,bench_grant_cycle_delta,0
@@ -36,18 +36,18 @@ mau_eco,bench_workload_cycles,44348
 mau_eco,bench_workload_end_ns,71684
 mau_eco,bench_workload_operations,88
 mau_eco,bench_workload_start_ns,16249
-mau_eco,cell_area_um2,7268.84
+mau_eco,cell_area_um2,7281.43
 mau_eco,core_area_um2,26840.3
 mau_eco,die_area_um2,28282.9
-mau_eco,excepted_endpoints,294
+mau_eco,excepted_endpoints,298
 mau_eco,exceptions,18
-mau_eco,hold_slack_ns,0.009866
+mau_eco,hold_slack_ns,0.009875
 mau_eco,max_delays_ns,11.25
 mau_eco,mul1024_stage_cycles,1210
 mau_eco,mul2048_stage_cycles,4426
 mau_eco,period_ns,1.25
-mau_eco,power_mw,52.9684
-mau_eco,setup_slack_ns,0.041367
-mau_eco,synth_cells,48036
-mau_eco,timed_endpoints,28973
-mau_eco,wire_length_um,381946
+mau_eco,power_mw,52.9856
+mau_eco,setup_slack_ns,0.041386
+mau_eco,synth_cells,48115
+mau_eco,timed_endpoints,29003
+mau_eco,wire_length_um,382937

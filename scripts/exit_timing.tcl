@@ -34,15 +34,21 @@ set ::clock_tree_built 1
 read_sdc $::env(MAU_ROOT)/constraints/mau_flow.sdc
 set_propagated_clock [all_clocks]
 
+# The flow constraints time test_mode against clk alone. It also sets the
+# bridge's flops on pclk, so it is timed against pclk here as well, which
+# gives those set pins their recovery and removal checks.
+set_input_delay 0 -clock [get_clocks pclk] -add_delay [get_ports test_mode]
+
 set block [ord::get_db_block]
 set flops {}
-foreach pattern {u_reset_sync/* u_apb_bridge/u_reset_sync/* u_apb_bridge/u_shifted_sync/*} {
-  foreach inst [get_cells -quiet $pattern] {
-    if {[get_property [get_lib_cells -of_objects $inst] is_sequential]} {
-      lappend flops [get_full_name $inst]
-    }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(u_reset_sync|u_apb_bridge/u_reset_sync|u_apb_bridge/u_shifted_sync)/} $name]} continue
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    lappend flops $name
   }
 }
+set flops [lsort $flops]
 if {[llength $flops] == 0} {
   puts "FAIL  exit_timing: no flop of the exit logic in $::env(MAU_DB)"
   exit 1
@@ -53,8 +59,9 @@ set file [open $report w]
 puts $file "# Corner $process, [file tail $::env(MAU_DB)], constraints mau_flow.sdc"
 puts $file [format "%-52s %-8s %10s %10s %10s %10s %10s" Flop Check Slack Launch Capture Skew Other]
 
-# The worst path of each kind at a flop, with the clock network delay at
-# both ends, read from the expanded report of that path
+# The worst path of each kind at a flop, with the clock arrival at both
+# ends, read from the report of that path. A path from a port has none. The report runs outside this
+# procedure's scope, so its command is built here.
 proc worst {kind pin path_delay} {
   set paths [find_timing_paths -$kind $pin -path_delay $path_delay -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -63,12 +70,32 @@ proc worst {kind pin path_delay} {
   set path [lindex $paths 0]
   set slack [get_property $path slack]
   set other [get_full_name [get_property $path [expr {$kind eq "from" ? "endpoint" : "startpoint"}]]]
-  with_output_to_variable text {
-    report_checks -$kind $pin -path_delay $path_delay -format full_clock_expanded -digits 1
+  with_output_to_variable text [list report_checks -$kind $pin -path_delay $path_delay -format full_clock -digits 1]
+  set edges {}
+  set pins  {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
+      lappend edges $time
+    } elseif {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+[\^v] \S+/CLK \(} $line -> time]} {
+      lappend pins [list [llength $edges] $time]
+    }
   }
-  set delays [regexp -all -inline {clock network delay \(propagated\)\s+([-0-9.]+)} $text]
-  set launch  [expr {[llength $delays] >= 2 ? [lindex $delays 1] : "-"}]
-  set capture [expr {[llength $delays] >= 4 ? [lindex $delays 3] : "-"}]
+  set launch  -
+  set capture -
+  foreach item $pins {
+    lassign $item edge time
+    if {$edge == 0} continue
+    set latency [format %.1f [expr {$time - [lindex $edges [expr {$edge - 1}]]}]]
+    if {$edge == 1 && [llength $edges] > 1} {
+      set launch $latency
+    } else {
+      set capture $latency
+    }
+  }
+  if {[string first / $other] < 0} {
+    set launch  -
+    set capture -
+  }
   return [list $slack $launch $capture $other]
 }
 

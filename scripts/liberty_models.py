@@ -223,14 +223,42 @@ def cell_module(cell):
 
     for flop in cell.children('ff'):
         state, complement = (flop.arguments + [None])[:2]
-        unsupported = set(flop.attributes) - {'clocked_on', 'next_state', 'power_down_function'}
+        unsupported = set(flop.attributes) - {'clocked_on', 'next_state', 'power_down_function', 'clear',
+                                              'preset', 'clear_preset_var1', 'clear_preset_var2'}
         if unsupported:
             raise LibertyError(f'{name} flip-flop has {", ".join(sorted(unsupported))}')
+        clock = clock_edge(flop.attributes['clocked_on'])
+        next_state = verilog(flop.attributes['next_state'])
         lines.append(f'  logic {state};')
-        lines.append(f'  always_ff @({clock_edge(flop.attributes["clocked_on"])}) '
-                     f'{state} <= {verilog(flop.attributes["next_state"])};')
+        clear = flop.attributes.get('clear')
+        preset = flop.attributes.get('preset')
+        if not clear and not preset:
+            lines.append(f'  always_ff @({clock}) {state} <= {next_state};')
+            if complement:
+                lines.append(f'  wire {complement} = ~{state};')
+            continue
+
+        # Asynchronous clear and preset, each a single pin and taken at the
+        # edge that asserts it, with clear_preset_var1 and 2 while both act
+        levels = {'L': "1'b0", 'H': "1'b1"}
+        both = [levels.get(flop.attributes.get(key, 'L')) for key in ('clear_preset_var1', 'clear_preset_var2')]
+        if None in both:
+            raise LibertyError(f'{name} flip-flop has clear_preset values other than L and H')
+        events = [clock]
+        terms = {}
+        for key, text in (('clear', clear), ('preset', preset)):
+            if text:
+                events.append(clock_edge(text))
+                terms[key] = f'({verilog(text)})'
+        clear_term = terms.get('clear', "1'b0")
+        preset_term = terms.get('preset', "1'b0")
+        lines.append(f'  always_ff @({" or ".join(events)})')
+        lines.append(f'    if ({clear_term} && {preset_term}) {state} <= {both[0]};')
+        lines.append(f'    else if ({clear_term}) {state} <= 1\'b0;')
+        lines.append(f'    else if ({preset_term}) {state} <= 1\'b1;')
+        lines.append(f'    else {state} <= {next_state};')
         if complement:
-            lines.append(f'  wire {complement} = ~{state};')
+            lines.append(f'  wire {complement} = ({clear_term} && {preset_term}) ? {both[1]} : ~{state};')
 
     for latch in cell.children('latch'):
         state, complement = (latch.arguments + [None])[:2]

@@ -20,7 +20,8 @@ fail() {
 }
 
 # all: the release 1.2 sequence, then the exits of test mode with the
-# resets high and scan_en outside test mode (section 7.5, release 1.4).
+# resets high, scan_en outside test mode and a shift of the clk chains
+# alone with an APB read waiting (section 7.5, release 1.4).
 # basic: the release 1.2 sequence alone, whose exit follows the rules of
 # releases 1.2 and 1.3.
 cases="${TESTMODE_CASES:-all}"

@@ -50,14 +50,47 @@ built     = "$exit/layout/handoff/mau_eco/mau_eco_pin_order.txt"
 # Frozen layout
 # --------------------------------------------------------------------------
 
-# The start is the late change's final layout of release 1.1. Every cell,
-# spares and fill included, keeps its master, place and orientation, and
-# V6 and every mask above it stay whole, as for mau.
+# Every cell of release 1.3 keeps its place, master and orientation, but the
+# gates of the two reset synchronizers that the change replaces and the fill
+# under the new cells. The new flops join existing clock leaves. Nets that
+# the change touches, and nets with wires over a new cell, are routed again
+# on M2 to M6, and three of them reached M7, so V7 and every mask above it
+# stay whole.
 [frozen]
-start  = "$eco/mau/6_final.odb"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 is a metal-only change on release 1.1: spare gates on the macro enables and rail feeds beside the clock tree buffers, with every other wire held"
+start  = "$metal/layout/mau/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.4 adds the exit reset to release 1.3 with new cells, every other cell in place and every other wire held"
+# The synchronizers' old gates and hold buffers, removed, and the new flops,
+# which join existing clock leaves
+except = [
+  "u_reset_sync._3_",
+  "u_reset_sync._4_",
+  "u_reset_sync._5_",
+  "u_reset_sync.hold8965",
+  "u_apb_bridge.u_reset_sync._3_",
+  "u_apb_bridge.u_reset_sync._4_",
+  "u_apb_bridge.u_reset_sync._5_",
+  "u_apb_bridge.u_reset_sync.hold8990",
+  "u_reset_sync.mode_stage1$_DFF_PP1_",
+  "u_reset_sync.mode_stage2$_DFF_PP1_",
+  "u_reset_sync.exit_hold$_DFF_PP1_",
+  "u_reset_sync.exit_count[0]$_SDFFE_PP1P_",
+  "u_reset_sync.exit_count[1]$_SDFFE_PP0P_",
+  "u_reset_sync.exit_count[2]$_SDFFE_PP1P_",
+  "u_reset_sync.exit_count[3]$_SDFFE_PP1P_",
+  "u_reset_sync.exit_count[4]$_SDFFE_PP0P_",
+  "u_reset_sync.exit_count[5]$_SDFFE_PP1P_",
+  "u_reset_sync.shifted$_SDFFE_PP1P_",
+  "u_reset_sync.rst_registered$_DFF_P_",
+  "u_apb_bridge.u_reset_sync.mode_stage1$_DFF_PP1_",
+  "u_apb_bridge.u_reset_sync.mode_stage2$_DFF_PP1_",
+  "u_apb_bridge.u_reset_sync.exit_hold$_DFF_PP1_",
+  "u_apb_bridge.u_reset_sync.exit_count$_SDFF_PP1_",
+  "u_apb_bridge.u_reset_sync.shifted$_SDFFE_PP1P_",
+  "u_apb_bridge.u_shifted_sync.stage1$_SDFF_PP0_",
+  "u_apb_bridge.u_shifted_sync.q$_SDFF_PP0_",
+]
 
 # --------------------------------------------------------------------------
 # Faults
@@ -80,7 +113,7 @@ command = "make testmode-rtl TESTMODE_RTL=build/exit/mau_eco/rtl"
 says    = "in the exit reset"
 
 # --------------------------------------------------------------------------
-# Goals of the metal change
+# Goals of the exit change
 # --------------------------------------------------------------------------
 
 # The grant run checks that every foreign or inactive read returns zeros,
@@ -95,13 +128,17 @@ min    = 228
 figure = "bench_max_grant_cycle_delta"
 max    = 0
 
+# The exit change adds 104 cells: the new synthesis of the two reset
+# synchronizers, the bridge's synchronizer of the core's shift flag, the
+# scan enable gate and the handshake output gates. It removes the
+# synchronizers' 8 old gates and moves or resizes no cell of release 1.3.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 110
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 8
 
 [[goal]]
 figure = "cells_moved"
@@ -111,11 +148,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Only the nets that the change touches are routed again: about 200 in
-# release 1.3, against 21,141 in release 1.2.
+# The changed nets and the held nets with wires over a new cell are routed
+# again: about 250.
 [[goal]]
 figure = "nets_rerouted"
-max    = 250
+max    = 300
 
 # The power and drop goals of mau hold after the change as well.
 [[goal]]

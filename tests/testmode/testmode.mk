@@ -3,19 +3,22 @@
 # Test-mode bench on RTL, netlist and planted faults
 # ==========================================================================
 
-TESTMODE_RTL      ?= build/exit/mau/rtl
-TESTMODE_NETLIST  ?=
-TESTMODE_DB       ?= $(METAL_RESULTS)/6_final.odb
-TESTMODE_PLANT    ?= build/testmode_fault/rtl
-TESTMODE_FAULT    := build/testmode_fault
-TESTMODE_EXIT_RTL ?= build/exit/mau/rtl
-TESTMODE_EXIT     := build/testmode_exit_fault
-TESTMODE_OLD      ?= $(if $(EXIT_DESIGN),$(EXIT_DESIGN),mau)
-TESTMODE_OLD_RTL  ?= build/metal/$(TESTMODE_OLD)/rtl
-TESTMODE_OLD_DB   ?= build/metal/$(TESTMODE_OLD)/layout/mau/6_final.odb
-TESTMODE_FAILS    := build/testmode_exit_fails/$(TESTMODE_OLD)
+TESTMODE_RTL       ?= build/exit/mau/rtl
+TESTMODE_NETLIST   ?=
+TESTMODE_DB        ?= $(METAL_RESULTS)/6_final.odb
+TESTMODE_PLANT     ?= build/testmode_fault/rtl
+TESTMODE_FAULT     := build/testmode_fault
+TESTMODE_EXIT_RTL  ?= build/exit/mau/rtl
+TESTMODE_EXIT      := build/testmode_exit_fault
+TESTMODE_SHIFT_RTL ?= build/exit/mau/rtl
+TESTMODE_SHIFT     := build/testmode_shift_fault
+TESTMODE_OLD       ?= $(if $(EXIT_DESIGN),$(EXIT_DESIGN),mau)
+TESTMODE_OLD_RTL   ?= build/metal/$(TESTMODE_OLD)/rtl
+TESTMODE_OLD_DB    ?= build/metal/$(TESTMODE_OLD)/layout/mau/6_final.odb
+TESTMODE_FAILS     := build/testmode_exit_fails/$(TESTMODE_OLD)
 
 .PHONY: testmode-rtl testmode-gates testmode-plant testmode-fault testmode-exit-plant testmode-exit-fault testmode-exit-fails
+.PHONY: testmode-shift-plant testmode-shift-fault
 
 testmode-rtl:
 	bash scripts/testmode_sim.sh rtl $(TESTMODE_RTL)
@@ -89,6 +92,32 @@ testmode-exit-fault:
 	grep -q '^  CASE test mode: pass$$' $(TESTMODE_EXIT)/sim.log
 	grep -Eq '^  CASE exit after shift: FAIL, [0-9]+ checks failed, first: exit after shift, exit reset: req_ready 1 at clk edge ([0-9]|[1-4][0-9]) after test_mode fell, in the exit reset$$' $(TESTMODE_EXIT)/sim.log
 	@echo "PASS  testmode-exit-fault: the bench fails when the exit reset is cut short, on req_ready rising inside the 48 edges"
+
+# The bridge's copy of the core's shifted flag tied low, in place in the
+# folder given
+define testmode_shift_plant
+	@test "$$(grep -c '^    \.d   (core_shifted),$$' $(1)/mau_apb_bridge.sv)" = 1 \
+	  || { echo "FAIL  testmode-shift-plant: no single synchronizer input core_shifted in $(1)/mau_apb_bridge.sv"; exit 1; }
+	sed -i "s/^    \.d   (core_shifted),$$/    .d   (1'b0),/" $(1)/mau_apb_bridge.sv
+	@! grep -q '(core_shifted),' $(1)/mau_apb_bridge.sv \
+	  || { echo "FAIL  testmode-shift-plant: the plant did not land in $(1)/mau_apb_bridge.sv"; exit 1; }
+endef
+
+testmode-shift-plant:
+	$(call testmode_shift_plant,$(TESTMODE_PLANT))
+
+# A shift of the clk chains alone, with an APB read waiting, must then
+# let pready rise: in a copy of release 1.4 RTL only the bridge's own flag
+# is left, and the shift case keeps scan_en low at every pclk edge.
+testmode-shift-fault:
+	rm -rf $(TESTMODE_SHIFT) && mkdir -p $(TESTMODE_SHIFT)
+	cp -r $(TESTMODE_SHIFT_RTL) $(TESTMODE_SHIFT)/rtl
+	$(call testmode_shift_plant,$(TESTMODE_SHIFT)/rtl)
+	set -o pipefail; ! TESTMODE_WORK=$(TESTMODE_SHIFT)/work TESTMODE_SEEDS=1 \
+	  bash scripts/testmode_sim.sh rtl $(TESTMODE_SHIFT)/rtl | tee $(TESTMODE_SHIFT)/sim.log
+	grep -q '^FAIL  testmode_rtl: 1 of 1 seeds fail' $(TESTMODE_SHIFT)/sim.log
+	grep -Eq '^  CASE clk shift with APB waiting: FAIL, [0-9]+ checks failed, first: clk shift with APB waiting, shift: pready 1 pslverr [01] at pclk edge [0-9]+ after the first clk shift edge, with the read of ID waiting$$' $(TESTMODE_SHIFT)/sim.log
+	@echo "PASS  testmode-shift-fault: the bench fails when only the bridge's own flag holds pready, on pready rising while the read waits"
 
 # Release 1.3 has no exit logic, so its RTL and its final layout must fail
 # every exit case while passing the release 1.2 sequence. The gate run

@@ -70,6 +70,15 @@ module testmode_tb;
   localparam int  WRITE_LEAD        = 8;
   localparam int  APB_TRIES         = 40;
 
+  // Shift of the clk chains alone with an APB read waiting. scan_en stays
+  // low in every clk cycle that holds a pclk rise, with PCLK_MARGIN_NS to
+  // spare. pready is judged from QUIET_EDGES pclk edges after the first
+  // shift edge, the two flops of the bridge's synchronizer and one more.
+  localparam int  CORE_SHIFT_CYCLES = 320;
+  localparam real PCLK_MARGIN_NS    = 0.25;
+  localparam int  QUIET_EDGES       = 3;
+  localparam int  QUIET_TAIL        = 8;
+
   // scan_en with test_mode at 0
   localparam int  SHORT_PULSES   = 24;
   localparam int  LONG_PULSE     = SHIFT_CYCLES;
@@ -1225,6 +1234,37 @@ module testmode_tb;
     shift_left--;
   endfunction
 
+  // The clk chains alone shift for core_shift_left cycles.
+  // core_shift_pclk holds the pclk count at the first shift edge.
+  int  core_shift_left = 0;
+  bit  core_shifting   = 1'b0;
+  int  core_shift_pclk = -1;
+  real pclk_rise       = 0.0;
+
+  always @(posedge pclk) begin : pclk_scan_check
+    pclk_rise = $realtime;
+    if (core_shifting && scan_en !== 1'b0)
+      fail($sformatf("%s: scan_en %b at a pclk edge, in a shift of the clk chains alone", phase, scan_en));
+  end
+
+  always @(negedge clk) begin : core_shifter
+    if (core_shifting) begin
+      if (core_shift_left > 0 && $realtime - pclk_rise > PCLK_MARGIN_NS
+          && pclk_rise + PCLK_PERIOD_NS - $realtime > period_ns + PCLK_MARGIN_NS) begin
+        if (core_shift_pclk < 0)
+          core_shift_pclk = int'(pclk_count);
+        scan_en = 1'b1;
+        for (int c = 0; c < PCLK_CHAIN; c++)
+          scan_in[c] = pattern_bit(c, core_shift_left - 1);
+        core_shift_left--;
+      end else begin
+        scan_en       = 1'b0;
+        scan_in       = '0;
+        core_shifting = core_shift_left > 0;
+      end
+    end
+  end
+
   always @(negedge clk) begin : shifter
     if (shift_left > 0) begin
       shift_step();
@@ -1257,13 +1297,17 @@ module testmode_tb;
   // and MUL with their READs:
   //   PULSES        24 pulses of one clk cycle
   //   HELD          one pulse of SHIFT_CYCLES with the scan pattern
+  // Case c, the clk chains shifted alone in test mode with the resets high
+  // while an APB read of ID waits:
+  //   CORE_SHIFT    CORE_SHIFT_CYCLES shift cycles, then the direct reset
   localparam int EXIT_SHIFT   = 0;
   localparam int EXIT_CAPTURE = 1;
   localparam int EXIT_SCAN_ON = 2;
   localparam int EXIT_PLAIN   = 3;
   localparam int PULSES       = 4;
   localparam int HELD         = 5;
-  localparam int KINDS        = 6;
+  localparam int CORE_SHIFT   = 6;
+  localparam int KINDS        = 7;
 
   function automatic string kind_name(input int kind);
     case (kind)
@@ -1272,7 +1316,8 @@ module testmode_tb;
       EXIT_SCAN_ON: return "exit with scan_en high";
       EXIT_PLAIN:   return "exit without shift";
       PULSES:       return "scan_en pulses";
-      default:      return "scan_en held";
+      HELD:         return "scan_en held";
+      default:      return "clk shift with APB waiting";
     endcase
   endfunction
 
@@ -1396,11 +1441,85 @@ module testmode_tb;
     join
   endtask
 
+  // The read of ID is held in its access phase through the shift. The
+  // core's flag reaches pclk at the second edge after the first shift edge,
+  // and the bridge can answer no earlier than the third. The direct reset
+  // in test mode clears the flags, and the read then ends, with PSLVERR
+  // while the bridge still sees the core reset.
+  task automatic shift_with_apb_waiting();
+    string       name  = case_names[case_index];
+    bit          seen  = 1'b0;
+    bit          ended = 1'b0;
+    int          tail  = 0;
+    int          after;
+    logic [31:0] data;
+    bit          error;
+
+    // Setup phase, then the shift
+    phase = {name, ", shift"};
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = REG_ID;
+    pwdata  = '0;
+    @(posedge pclk);
+    core_shift_pclk = -1;
+    core_shift_left = CORE_SHIFT_CYCLES;
+    core_shifting   = 1'b1;
+    @(negedge pclk);
+    penable = 1'b1;
+
+    // Access phase held
+    do begin
+      after = (core_shift_pclk < 0) ? 0 : int'(pclk_count) - core_shift_pclk;
+      if (pready !== 1'b0 && !seen) begin
+        seen = 1'b1;
+        if (core_shift_pclk < 0 || after < QUIET_EDGES)
+          fail($sformatf("%s: read of ID ended at pclk edge %0d after the first clk shift edge, before the flag could hold it",
+                         phase, after));
+        else
+          fail($sformatf("%s: pready %b pslverr %b at pclk edge %0d after the first clk shift edge, with the read of ID waiting",
+                         phase, pready, pslverr, after));
+      end
+      @(negedge pclk);
+      if (!core_shifting)
+        tail++;
+    end while (core_shifting || tail < QUIET_TAIL);
+
+    // Direct reset in test mode
+    phase = {name, ", reset in test mode"};
+    @(negedge clk);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    release_resets();
+    for (int m = 0; m < APB_TIMEOUT && !ended; m++) begin
+      @(negedge pclk);
+      if (pready === 1'b1) begin
+        ended = 1'b1;
+        data  = prdata;
+        error = pslverr;
+      end
+    end
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    if (!ended)
+      timed_out($sformatf("%s: held read of ID not ended %0d pclk cycles after the reset", phase, APB_TIMEOUT));
+    else if (!error && data !== ID_VALUE)
+      fail($sformatf("%s: ID reads %h", phase, data));
+
+    phase = {name, ", leaving test mode"};
+    exit_test_mode();
+    rsp_check = 1'b1;
+  endtask
+
   // Test mode entered as section 7.4 gives, then left with the resets high.
   // On the RTL the shift is a run of functional cycles, so a READ and a
   // port write are offered before the fall to stand for set enable flops:
   // the words are test-mode words whatever req_ready shows, and no bank
-  // may take the write.
+  // may take the write. The clk shift case leaves test mode with the
+  // resets low instead.
   task automatic leave_test_mode(input int kind);
     int          read_thread;
     int          write_thread;
@@ -1418,7 +1537,9 @@ module testmode_tb;
     enter_test_mode();
     enable_contexts();
 
-    if (kind == EXIT_PLAIN) begin
+    if (kind == CORE_SHIFT) begin
+      shift_with_apb_waiting();
+    end else if (kind == EXIT_PLAIN) begin
       test_traffic(16);
       @(negedge clk);
       fall_test_mode(1'b1);
@@ -1453,7 +1574,8 @@ module testmode_tb;
       end
       fall_test_mode(kind != EXIT_SCAN_ON);
     end
-    check_exit(kind != EXIT_PLAIN);
+    if (kind != CORE_SHIFT)
+      check_exit(kind != EXIT_PLAIN);
   endtask
 
   // One case: the exit or the pulses, then the unit must work as after any
@@ -1475,6 +1597,8 @@ module testmode_tb;
 
     if (pulses)
       why = "with no reset since the scan_en pulses";
+    else if (kind == CORE_SHIFT)
+      why = "after the reset that left test mode";
     if (!pulses) begin
       leave_test_mode(kind);
     end else begin
