@@ -720,7 +720,10 @@ are listed below, with the changes that the patch then received.
      - ``mode_stage1``, ``mode_stage2`` and ``exit_hold`` are set at once
        by ``test_mode`` through an asynchronous set, in both domains, so
        that any pulse starts a full exit reset.
-     - The short-pulse case of the test-mode bench.
+     - The test-mode bench's cases of a ``test_mode`` pulse within one clk
+       phase and of one over a single clk edge, both meeting no pclk edge,
+       and ``make testmode-pulse-fault``, which fails on a copy whose exit
+       registers are set only at a clock edge.
    * - X2
      - The pclk ``shifted`` flag saw only shifts on pclk, but a shift of the
        core's chains alone can load the acknowledge and read data that the
@@ -731,7 +734,9 @@ are listed below, with the changes that the patch then received.
        holds ``pready`` and ``pslverr`` one edge ahead of any such answer.
        Holding the APB outputs for the whole of test mode was not taken,
        because the locked bench makes register accesses in test mode.
-     - The test-mode bench (clk-only shift with a waiting read).
+     - The test-mode bench's case of a clk shift with an APB read waiting,
+       which fails on a copy whose synchronizer of the core's flag is stuck
+       at 0 (``make testmode-shift-fault``).
    * - X3
      - The RTL gate ``scan_en && test_mode`` reaches only the clock gates'
        test enables. The scan flops get their SE pins in the layout, from
@@ -774,5 +779,5 @@ are listed below, with the changes that the patch then received.
      - Low
      - The bench gained the exit cases and a planted fault of the exit
        logic.
-     - ``make testmode-rtl``, ``make testmode-gates`` and ``make
-       testmode-exit-fault``.
+     - ``make testmode-rtl``, ``make testmode-gates``, ``make
+       testmode-exit-fault`` and ``make testmode-shift-fault``.

@@ -531,3 +531,34 @@ no new cell landed. Repair runs on the changed nets alone. The changed nets,
 and the held nets whose wires on M1 and M2 lie over a new cell, are then
 routed with every other wire held, by the method of section 10.2. Each later
 round of timing repair is routed and extracted again.
+
+11.1 Masks and held items
+-------------------------
+
+The table below gives the masks that release 1.4 changes against release
+1.3 and the reason for each. The [frozen] check of both configurations
+holds ports, pins, pin order, outline, placement and clock tree against
+release 1.3's final database, with the removed cells and the new clock
+sinks excepted, and the layers V7, M8, V8 and M9.
+
+=============== ======= ======================================================
+Mask            Changed Reason
+=============== ======= ======================================================
+Base layers     yes     102 new cells, 8 removed and the fill around them
+                        (GCut, Active, LIG, LISD, SDT and the threshold
+                        layers). Well, fin, gate and select keep their shapes.
+V0              yes     Contacts of the new cells
+M1              yes     Pins of the new cells and the V1 pads of new pin access
+V1 to V6        yes     Routing of the changed nets
+M2 to M6        yes     Routing of the changed nets
+M7              yes     Nets that the change touches reached M7 in release
+                        1.3 (``req_ready``'s buffer input, the ``test_mode``
+                        net of the synchronizers and, on ``mau``, one crowded
+                        net), and they are routed again below M7
+V7, M8, V8, M9  no      Held, with the supply straps and pins
+=============== ======= ======================================================
+
+The change needs new cells, so the base layers and V0 change whatever the
+routing does. M7 and V6 change because the nets that reached M7 take new pins
+or lie over a new cell, and the stage routes them again on M2 to M6 rather
+than holding them, which [frozen] permits since it holds V7 and above.

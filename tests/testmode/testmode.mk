@@ -12,13 +12,15 @@ TESTMODE_EXIT_RTL  ?= build/exit/mau/rtl
 TESTMODE_EXIT      := build/testmode_exit_fault
 TESTMODE_SHIFT_RTL ?= build/exit/mau/rtl
 TESTMODE_SHIFT     := build/testmode_shift_fault
+TESTMODE_PULSE_RTL ?= $(TESTMODE_RTL)
+TESTMODE_PULSE     := build/testmode_pulse_fault
 TESTMODE_OLD       ?= $(if $(EXIT_DESIGN),$(EXIT_DESIGN),mau)
 TESTMODE_OLD_RTL   ?= build/metal/$(TESTMODE_OLD)/rtl
 TESTMODE_OLD_DB    ?= build/metal/$(TESTMODE_OLD)/layout/mau/6_final.odb
 TESTMODE_FAILS     := build/testmode_exit_fails/$(TESTMODE_OLD)
 
 .PHONY: testmode-rtl testmode-gates testmode-plant testmode-fault testmode-exit-plant testmode-exit-fault testmode-exit-fails
-.PHONY: testmode-shift-plant testmode-shift-fault
+.PHONY: testmode-shift-plant testmode-shift-fault testmode-pulse-plant testmode-pulse-fault
 
 testmode-rtl:
 	bash scripts/testmode_sim.sh rtl $(TESTMODE_RTL)
@@ -119,13 +121,41 @@ testmode-shift-fault:
 	grep -Eq '^  CASE clk shift with APB waiting: FAIL, [0-9]+ checks failed, first: clk shift with APB waiting, shift: pready 1 pslverr [01] at pclk edge [0-9]+ after the first clk shift edge, with the read of ID waiting$$' $(TESTMODE_SHIFT)/sim.log
 	@echo "PASS  testmode-shift-fault: the bench fails when only the bridge's own flag holds pready, on pready rising while the read waits"
 
+# The exit registers set at a clock edge instead of at once by test_mode,
+# in place in the folder given
+define testmode_pulse_plant
+	@test "$$(grep -c '^  always_ff @(posedge clk or posedge test_mode) begin$$' $(1)/mau_reset_sync.sv)" = 1 \
+	  || { echo "FAIL  testmode-pulse-plant: no single set of the exit registers by test_mode in $(1)/mau_reset_sync.sv"; exit 1; }
+	sed -i 's/^  always_ff @(posedge clk or posedge test_mode) begin$$/  always_ff @(posedge clk) begin/' $(1)/mau_reset_sync.sv
+	@! grep -q 'posedge test_mode' $(1)/mau_reset_sync.sv \
+	  || { echo "FAIL  testmode-pulse-plant: the plant did not land in $(1)/mau_reset_sync.sv"; exit 1; }
+endef
+
+testmode-pulse-plant:
+	$(call testmode_pulse_plant,$(TESTMODE_PLANT))
+
+# A test_mode pulse that meets no clock edge must still start the exit
+# reset: in a copy of release 1.4 RTL the exit registers are set only at a
+# clock edge, so that the short pulse leaves both domains running, and the
+# case must fail on req_ready still high at the first clk edge.
+testmode-pulse-fault:
+	rm -rf $(TESTMODE_PULSE) && mkdir -p $(TESTMODE_PULSE)
+	cp -r $(TESTMODE_PULSE_RTL) $(TESTMODE_PULSE)/rtl
+	$(call testmode_pulse_plant,$(TESTMODE_PULSE)/rtl)
+	set -o pipefail; ! TESTMODE_WORK=$(TESTMODE_PULSE)/work TESTMODE_SEEDS=1 \
+	  bash scripts/testmode_sim.sh rtl $(TESTMODE_PULSE)/rtl | tee $(TESTMODE_PULSE)/sim.log
+	grep -q '^FAIL  testmode_rtl: 1 of 1 seeds fail' $(TESTMODE_PULSE)/sim.log
+	grep -q '^  CASE test mode: pass$$' $(TESTMODE_PULSE)/sim.log
+	grep -Eq '^  CASE short test_mode pulse: FAIL, [0-9]+ checks failed, first: short test_mode pulse, exit reset: req_ready 1 at clk edge 1 after test_mode fell, in the exit reset$$' $(TESTMODE_PULSE)/sim.log
+	@echo "PASS  testmode-pulse-fault: the bench fails when a test_mode pulse between clock edges starts no exit reset"
+
 # Release 1.3 has no exit logic, so its RTL and its final layout must fail
 # every exit case while passing the release 1.2 sequence. The gate run
 # writes words into every operand bank with the scan pattern.
 define testmode_fails
 	grep -q '^  CASE test mode: pass$$' $(1)
 	for name in 'exit after shift' 'exit after capture' 'exit with scan_en high' 'exit without shift' \
-	  'scan_en held'; do \
+	  'scan_en held' 'short test_mode pulse'; do \
 	  grep -q "^  CASE $$name: FAIL, " $(1) || { echo "FAIL  testmode-exit-fails: $$name does not fail in $(1)"; exit 1; }; \
 	done
 endef

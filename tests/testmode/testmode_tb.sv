@@ -83,7 +83,19 @@ module testmode_tb;
   localparam int  SHORT_PULSES   = 24;
   localparam int  LONG_PULSE     = SHIFT_CYCLES;
 
-  localparam int  CASES          = 8;
+  // test_mode pulse in functional mode, in clk periods from a falling clk
+  // edge. Each pulse keeps PCLK_MARGIN_NS from every pclk rise, and comes
+  // up to PULSE_DELAY cycles after the setup phase of the read of ID,
+  // before the bridge can answer. PULSE_TRAFFIC cycles at most pass
+  // between the last command and that read.
+  localparam real PULSE_START    = 0.125;
+  localparam real PULSE_WIDTH    = 0.25;
+  localparam real EDGE_START     = 0.25;
+  localparam real EDGE_WIDTH     = 0.5;
+  localparam int  PULSE_DELAY    = 10;
+  localparam int  PULSE_TRAFFIC  = 64;
+
+  localparam int  CASES          = 10;
 
   localparam int  PORT_TIMEOUT   = 2000;
   localparam int  READ_TIMEOUT   = 8000;
@@ -1300,6 +1312,11 @@ module testmode_tb;
   // Case c, the clk chains shifted alone in test mode with the resets high
   // while an APB read of ID waits:
   //   CORE_SHIFT    CORE_SHIFT_CYCLES shift cycles, then the direct reset
+  // Case d, a test_mode pulse with scan_en high and the resets high, while
+  // every thread has a READ and a MUL in flight and an APB read of ID
+  // waits:
+  //   SHORT_PULSE   inside one low clk phase, meeting no clk or pclk edge
+  //   EDGE_PULSE    over one rising clk edge, meeting no pclk edge
   localparam int EXIT_SHIFT   = 0;
   localparam int EXIT_CAPTURE = 1;
   localparam int EXIT_SCAN_ON = 2;
@@ -1307,7 +1324,9 @@ module testmode_tb;
   localparam int PULSES       = 4;
   localparam int HELD         = 5;
   localparam int CORE_SHIFT   = 6;
-  localparam int KINDS        = 7;
+  localparam int SHORT_PULSE  = 7;
+  localparam int EDGE_PULSE   = 8;
+  localparam int KINDS        = 9;
 
   function automatic string kind_name(input int kind);
     case (kind)
@@ -1317,7 +1336,9 @@ module testmode_tb;
       EXIT_PLAIN:   return "exit without shift";
       PULSES:       return "scan_en pulses";
       HELD:         return "scan_en held";
-      default:      return "clk shift with APB waiting";
+      CORE_SHIFT:   return "clk shift with APB waiting";
+      SHORT_PULSE:  return "short test_mode pulse";
+      default:      return "test_mode pulse over a clk edge";
     endcase
   endfunction
 
@@ -1338,10 +1359,11 @@ module testmode_tb;
     phase      = {case_names[case_index], ", exit reset"};
   endfunction
 
-  // req_ready, rsp_valid and irq during the exit reset. After a shift they
-  // are 0 from the fall, without one from the second edge. The core reset
-  // acts at edges 1 to 48, and req_ready rises at edge 50.
-  task automatic watch_exit_core(input bit after_shift);
+  // req_ready, rsp_valid and irq during the exit reset, from first_edge on.
+  // After a shift they are 0 from the fall (edge 0), without one from the
+  // second edge. The core reset acts at edges 1 to 48, and req_ready rises
+  // at edge 50.
+  task automatic watch_exit_core(input int first_edge);
     bit seen_ready = 1'b0;
     bit seen_valid = 1'b0;
     bit seen_irq   = 1'b0;
@@ -1352,7 +1374,7 @@ module testmode_tb;
           release_pclk = int'(pclk_count);
         @(negedge clk);
       end
-      if (e < (after_shift ? 0 : 2))
+      if (e < first_edge)
         continue;
       if (e < READY_EDGE && req_ready !== 1'b0 && !seen_ready) begin
         fail($sformatf("%s: req_ready %b at clk edge %0d after test_mode fell, in the exit reset",
@@ -1435,7 +1457,7 @@ module testmode_tb;
   task automatic check_exit(input bit after_shift);
     release_pclk = -1;
     fork
-      watch_exit_core(after_shift);
+      watch_exit_core(after_shift ? 0 : 2);
       watch_exit_bridge(after_shift);
       exit_apb(after_shift);
     join
@@ -1578,6 +1600,97 @@ module testmode_tb;
       check_exit(kind != EXIT_PLAIN);
   endtask
 
+  // A test_mode pulse in functional mode with the resets high. Each thread
+  // has a READ and then a MUL into another slot in flight, and the read of
+  // ID waits. The pulse must start a full exit reset in both domains, since
+  // test_mode sets the exit registers without a clock. Stores cut by the
+  // reset leave the MUL slots unknown, so the read-back takes them as read.
+  // The words of the READs cut by it may still reach rsp_data at the first
+  // edges.
+  task automatic pulse_test_mode(input int kind);
+    string       name      = case_names[case_index];
+    bit          over_edge = kind == EDGE_PULSE;
+    real         start_ns  = (over_edge ? EDGE_START : PULSE_START) * period_ns;
+    real         width_ns  = (over_edge ? EDGE_WIDTH : PULSE_WIDTH) * period_ns;
+    int          sizes [THREADS];
+    wide_t       n;
+    int          slot;
+    int          outstanding = 0;
+    int unsigned clk_edges;
+    int unsigned pclk_edges;
+
+    // Operands
+    phase = {name, ", traffic"};
+    for (int t = 0; t < THREADS; t++) begin
+      sizes[t] = random_range(4, ARITH_SIZE_MAX);
+      n = random_value(sizes[t]);
+      n[0] = 1'b1;
+      n[64 * sizes[t] - 1] = 1'b1;
+      put_value(t, SLOT_N, sizes[t], n);
+      put_value(t, SLOT_A, sizes[t], random_value(sizes[t] + 1) % (n << 1));
+      put_value(t, SLOT_B, sizes[t], random_value(sizes[t] + 1) % (n << 1));
+    end
+
+    // READs and commands
+    for (int t = 0; t < THREADS; t++) begin
+      slot = random_below(SLOTS - 1);
+      read_slot(t, (slot < SLOT_MUL) ? slot : slot + 1, READ_SIZE, 1'b0);
+      send(t, ADDR_COMMAND, command_word(OP_MUL, sizes[t], SLOT_MUL, t, SLOT_A, SLOT_B, SLOT_N));
+      distrust(t, SLOT_MUL, sizes[t]);
+    end
+    port_idle();
+    wait_cycles(random_below(PULSE_TRAFFIC));
+
+    release_pclk = -1;
+    fork
+      exit_apb(over_edge);
+      begin
+        wait (psel === 1'b1 || stuck);
+        @(posedge pclk);
+        wait_cycles(random_below(PULSE_DELAY));
+
+        // Pulse
+        phase = {name, ", pulse"};
+        do
+          @(negedge clk);
+        while ($realtime + start_ns - pclk_rise < PCLK_MARGIN_NS
+               || pclk_rise + PCLK_PERIOD_NS - ($realtime + start_ns + width_ns) < PCLK_MARGIN_NS);
+        #(start_ns);
+        for (int t = 0; t < THREADS; t++)
+          outstanding += expected[t].size();
+        if (outstanding == 0)
+          fail($sformatf("%s: no READ word outstanding when test_mode rose", phase));
+        if (psel !== 1'b1 || apb_done_edge >= apb_setup_edge)
+          fail($sformatf("%s: no read of ID waiting when test_mode rose", phase));
+        clk_edges  = cycle;
+        pclk_edges = pclk_count;
+        test_mode  = 1'b1;
+        scan_en    = 1'b1;
+        #(width_ns);
+        if (cycle - clk_edges != int'(over_edge) || pclk_count != pclk_edges)
+          fail($sformatf("%s: test_mode pulse of %0.3f ns met %0d clk and %0d pclk edges", phase, width_ns,
+                         cycle - clk_edges, pclk_count - pclk_edges));
+
+        // READs cut by the exit reset
+        allowed.delete();
+        for (int t = 0; t < THREADS; t++) begin
+          foreach (expected[t][i])
+            allowed[expected[t][i].value] = 1'b1;
+          expected[t].delete();
+        end
+        fall_test_mode(1'b1);
+
+        // The edge in the longer pulse is a shift edge, which holds the
+        // outputs from the fall. Without it the pulse has still set the
+        // exit registers, so the reset clears them at the first edge.
+        fork
+          watch_exit_core(over_edge ? 0 : 1);
+          watch_exit_bridge(over_edge);
+        join
+      end
+    join
+  endtask
+
   // One case: the exit or the pulses, then the unit must work as after any
   // reset (or with no reset at all after the pulses): CTX_ENABLE reads as
   // given and every thread runs an ADD. Then both resets at minimum length
@@ -1599,7 +1712,9 @@ module testmode_tb;
       why = "with no reset since the scan_en pulses";
     else if (kind == CORE_SHIFT)
       why = "after the reset that left test mode";
-    if (!pulses) begin
+    if (kind == SHORT_PULSE || kind == EDGE_PULSE) begin
+      pulse_test_mode(kind);
+    end else if (!pulses) begin
       leave_test_mode(kind);
     end else begin
       @(posedge clk);
