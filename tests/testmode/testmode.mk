@@ -18,9 +18,11 @@ TESTMODE_OLD       ?= $(if $(EXIT_DESIGN),$(EXIT_DESIGN),mau)
 TESTMODE_OLD_RTL   ?= build/metal/$(TESTMODE_OLD)/rtl
 TESTMODE_OLD_DB    ?= build/metal/$(TESTMODE_OLD)/layout/mau/6_final.odb
 TESTMODE_FAILS     := build/testmode_exit_fails/$(TESTMODE_OLD)
+TESTMODE_APB_RTL   ?= build/exit/mau/rtl
+TESTMODE_APB       := build/apb_start_fault
 
 .PHONY: testmode-rtl testmode-gates testmode-plant testmode-fault testmode-exit-plant testmode-exit-fault testmode-exit-fails
-.PHONY: testmode-shift-plant testmode-shift-fault testmode-pulse-plant testmode-pulse-fault
+.PHONY: testmode-shift-plant testmode-shift-fault testmode-pulse-plant testmode-pulse-fault apb-start-fault
 
 testmode-rtl:
 	bash scripts/testmode_sim.sh rtl $(TESTMODE_RTL)
@@ -173,3 +175,22 @@ testmode-exit-fails:
 	grep -q '^  CASE scan_en pulses: FAIL, ' $(TESTMODE_FAILS)/gates.log
 	grep -q '^  CHANGED bank ' $(TESTMODE_FAILS)/gates.log
 	@echo "PASS  testmode-exit-fails: the exit cases fail on $(TESTMODE_OLD_RTL) and $(TESTMODE_OLD_DB)"
+
+# The bridge's start term without its end of transfer, so that a transfer
+# refused at the last edge of the core reset is requested again in its
+# completing cycle. The copy must differ in that line alone, the other
+# cases must pass, and the APB case must fail.
+apb-start-fault:
+	rm -rf $(TESTMODE_APB) && mkdir -p $(TESTMODE_APB)
+	cp -r $(TESTMODE_APB_RTL) $(TESTMODE_APB)/rtl
+	sed -i "/^  assign start  = /s/ !(penable && pready) / 1'b1 /" $(TESTMODE_APB)/rtl/mau_apb_bridge.sv
+	test "$$(diff $(TESTMODE_APB_RTL)/mau_apb_bridge.sv $(TESTMODE_APB)/rtl/mau_apb_bridge.sv | grep -c '^[<>]')" = 2 \
+	  || { echo "FAIL  apb-start-fault: the plant did not change exactly one line of $(TESTMODE_APB)/rtl/mau_apb_bridge.sv"; exit 1; }
+	grep -q "^  assign start  = psel && 1'b1 && !xreq;$$" $(TESTMODE_APB)/rtl/mau_apb_bridge.sv \
+	  || { echo "FAIL  apb-start-fault: the plant did not land in $(TESTMODE_APB)/rtl/mau_apb_bridge.sv"; exit 1; }
+	set -o pipefail; ! TESTMODE_WORK=$(TESTMODE_APB)/work TESTMODE_SEEDS=1 \
+	  bash scripts/testmode_sim.sh rtl $(TESTMODE_APB)/rtl | tee $(TESTMODE_APB)/sim.log
+	grep -q '^FAIL  testmode_rtl: 1 of 1 seeds fail' $(TESTMODE_APB)/sim.log
+	! grep -E '^  CASE .*: FAIL' $(TESTMODE_APB)/sim.log | grep -v '^  CASE back-to-back APB over resets: '
+	grep -Eq '^  CASE back-to-back APB over resets: FAIL, [0-9]+ checks failed, first: back-to-back APB over resets, [a-z_ ]+, step [0-9]+: (read|write) of [A-Z_]+, transfer [0-9]+, setup phase ending -?[0-9]+ pclk edges after the release: ' $(TESTMODE_APB)/sim.log
+	@echo "PASS  apb-start-fault: the bench fails when a refused APB transfer is requested again after the core reset ends"

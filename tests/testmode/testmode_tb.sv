@@ -14,6 +14,7 @@ module testmode_tb;
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_CONFIG     = 12'h004;
   localparam logic [11:0] REG_CTX_ENABLE = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
   localparam logic [31:0] ID_VALUE       = 32'h4D41_5501;
 
   localparam int  THREADS        = 8;
@@ -95,7 +96,17 @@ module testmode_tb;
   localparam int  PULSE_DELAY    = 10;
   localparam int  PULSE_TRAFFIC  = 64;
 
-  localparam int  CASES          = 10;
+  // Back-to-back APB transfers over the release of a reset. The release
+  // moves by one clk period from step to step, so that 16 steps cover two
+  // pclk periods and the last refusal of a burst meets every phase of the
+  // bridge's synchronizer of the core reset. The bridge takes an access
+  // from the third pclk edge after presetn rises.
+  localparam int  BURST_STEPS    = 16;
+  localparam int  BURST_ROUNDS   = 3;
+  localparam int  BURST_LEAD     = 3;
+  localparam int  PRESET_EDGES   = 3;
+
+  localparam int  CASES          = 11;
 
   localparam int  PORT_TIMEOUT   = 2000;
   localparam int  READ_TIMEOUT   = 8000;
@@ -1317,6 +1328,9 @@ module testmode_tb;
   // waits:
   //   SHORT_PULSE   inside one low clk phase, meeting no clk or pclk edge
   //   EDGE_PULSE    over one rising clk edge, meeting no pclk edge
+  // Case e, back-to-back APB reads and writes with the release of a reset
+  // in the burst, in BURST_STEPS steps each:
+  //   APB_BURSTS    rst_n alone, an exit reset, and presetn then rst_n
   localparam int EXIT_SHIFT   = 0;
   localparam int EXIT_CAPTURE = 1;
   localparam int EXIT_SCAN_ON = 2;
@@ -1326,7 +1340,8 @@ module testmode_tb;
   localparam int CORE_SHIFT   = 6;
   localparam int SHORT_PULSE  = 7;
   localparam int EDGE_PULSE   = 8;
-  localparam int KINDS        = 9;
+  localparam int APB_BURSTS   = 9;
+  localparam int KINDS        = 10;
 
   function automatic string kind_name(input int kind);
     case (kind)
@@ -1338,6 +1353,7 @@ module testmode_tb;
       HELD:         return "scan_en held";
       CORE_SHIFT:   return "clk shift with APB waiting";
       SHORT_PULSE:  return "short test_mode pulse";
+      APB_BURSTS:   return "back-to-back APB over resets";
       default:      return "test_mode pulse over a clk edge";
     endcase
   endfunction
@@ -1691,6 +1707,258 @@ module testmode_tb;
     join
   endtask
 
+  // ========================================================================
+  // Back-to-back APB over resets
+  // ========================================================================
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit          done;
+    logic        error;
+    logic [31:0] rdata;
+    int          setup_edge;
+    int          end_edge;
+  } transfer_t;
+
+  transfer_t burst [$];
+
+  localparam int BURST_RST    = 0;
+  localparam int BURST_EXIT   = 1;
+  localparam int BURST_PARTS  = 3;
+
+  int burst_transfers [BURST_PARTS];
+  int burst_refused   [BURST_PARTS];
+
+  function automatic string part_name(input int part);
+    case (part)
+      BURST_RST:  return "rst_n alone";
+      BURST_EXIT: return "exit reset";
+      default:    return "presetn then rst_n";
+    endcase
+  endfunction
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address)
+      REG_ID:         return "ID";
+      REG_CONFIG:     return "CONFIG";
+      REG_CTX_ENABLE: return "CTX_ENABLE";
+      default:        return "IRQ_ENABLE";
+    endcase
+  endfunction
+
+  function automatic string access_name(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic logic [31:0] config_value();
+    return {24'h0, 4'd8, 2'b00, 2'(stages)};
+  endfunction
+
+  // Rounds of a write and a read of each read-write register and reads of
+  // ID and CONFIG. Every written value is new in the burst and reads apart
+  // from CONFIG, so that a transfer that ends with the response of its
+  // neighbour, a lost write and a refused write that still lands all show
+  // in a read. No written value may be half of a bench word, such as the
+  // top word 1 of a result, because the prdata monitor would report it.
+  function automatic void make_burst();
+    logic [11:0] order [6] = '{REG_CTX_ENABLE, REG_ID, REG_IRQ_ENABLE, REG_CTX_ENABLE, REG_CONFIG,
+                               REG_IRQ_ENABLE};
+    bit          writes [6] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
+    bit          used [logic [7:0]];
+    logic [7:0]  value;
+    transfer_t   entry;
+
+    burst.delete();
+    for (int round = 0; round < BURST_ROUNDS; round++)
+      foreach (order[k]) begin
+        entry         = '{default: '0};
+        entry.write   = writes[k];
+        entry.address = order[k];
+        if (entry.write) begin
+          do
+            value = 8'(random64());
+          while (value == '0 || used.exists(value) || half_origin.exists(32'(value))
+                 || (value & 8'hF3) == config_value()[7:0]);
+          used[value] = 1'b1;
+          entry.data  = {24'h0, value};
+        end
+        burst.push_back(entry);
+      end
+  endfunction
+
+  // Called in a low pclk phase. The setup phase of each transfer follows
+  // the edge that completes the one before.
+  task automatic run_burst();
+    int waited;
+    foreach (burst[k]) begin
+      if (stuck)
+        break;
+      psel    = 1'b1;
+      penable = 1'b0;
+      pwrite  = burst[k].write;
+      paddr   = burst[k].address;
+      pwdata  = burst[k].data;
+      burst[k].setup_edge = int'(pclk_count) + 1;
+      @(negedge pclk);
+      penable = 1'b1;
+      waited  = 0;
+      while (pready !== 1'b1 && !stuck) begin
+        @(negedge pclk);
+        if (++waited > APB_TIMEOUT)
+          timed_out($sformatf("%s: APB %s of %s not completed in %0d pclk cycles", phase,
+                              access_name(burst[k].write), register_name(burst[k].address), APB_TIMEOUT));
+      end
+      if (stuck)
+        break;
+      burst[k].done     = 1'b1;
+      burst[k].error    = pslverr;
+      burst[k].rdata    = prdata;
+      burst[k].end_edge = int'(pclk_count) + 1;
+      @(negedge pclk);
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // Each transfer against the register model, which the core reset leaves
+  // at 0. release_edge is the last pclk edge before the release of the core
+  // reset, and a transfer whose setup phase ends by held_edge may wait for
+  // the bridge reset.
+  function automatic void judge_burst(input int part, input int release_edge, input int held_edge);
+    logic [7:0]  model [logic [11:0]];
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          served = 1'b0;
+    int          after;
+    string       name;
+
+    model[REG_CTX_ENABLE] = '0;
+    model[REG_IRQ_ENABLE] = '0;
+    foreach (burst[k]) begin
+      if (!burst[k].done)
+        break;
+      after = burst[k].setup_edge - release_edge;
+      name  = $sformatf("%s: %s of %s, transfer %0d, setup phase ending %0d pclk edges after the release", phase,
+                        access_name(burst[k].write), register_name(burst[k].address), k, after);
+      burst_transfers[part]++;
+
+      // Refused
+      if (burst[k].error === 1'b1) begin
+        burst_refused[part]++;
+        if (served)
+          fail($sformatf("%s: PSLVERR after an earlier transfer of the burst was served", name));
+        else if (after >= 4)
+          fail($sformatf("%s: PSLVERR where it must be served", name));
+        if (burst[k].rdata !== '0)
+          fail($sformatf("%s: PSLVERR with prdata %h", name, burst[k].rdata));
+        if (burst[k].setup_edge > held_edge && burst[k].end_edge - burst[k].setup_edge != 1)
+          fail($sformatf("%s: refused in %0d pclk cycles, not 2", name,
+                         burst[k].end_edge - burst[k].setup_edge + 1));
+        continue;
+      end
+      if (burst[k].error !== 1'b0) begin
+        fail($sformatf("%s: pslverr %b", name, burst[k].error));
+        continue;
+      end
+
+      // Served
+      served = 1'b1;
+      if (after <= 2)
+        fail($sformatf("%s: OKAY while the core reset must refuse it", name));
+      if (burst[k].write) begin
+        model[burst[k].address] = burst[k].data[7:0];
+        continue;
+      end
+      case (burst[k].address)
+        REG_ID:     begin expected = ID_VALUE;       mask = '1;         end
+        REG_CONFIG: begin expected = config_value(); mask = 32'h0000_00F3; end
+        default:    begin expected = {24'h0, model[burst[k].address]}; mask = 32'h0000_00FF; end
+      endcase
+      if ((burst[k].rdata & mask) !== (expected & mask))
+        fail($sformatf("%s: reads %h, expected %h (mask %h)", name, burst[k].rdata, expected, mask));
+    end
+  endfunction
+
+  task automatic apb_bursts();
+    string name = case_names[case_index];
+    int    release_edge;
+    int    held_edge;
+    int    errors;
+
+    for (int part = 0; part < BURST_PARTS; part++) begin
+      errors = case_errors[case_index];
+      for (int step = 0; step < BURST_STEPS; step++) begin
+        phase = $sformatf("%s, %s, step %0d", name, part_name(part), step);
+        make_burst();
+        release_edge = 0;
+        held_edge    = 0;
+        @(negedge clk);
+
+        if (part == BURST_RST) begin
+          // rst_n alone, the burst starting once the bridge refuses
+          rst_n = 1'b0;
+          repeat (4) @(negedge pclk);
+          fork
+            run_burst();
+            begin
+              #(BURST_LEAD * PCLK_PERIOD_NS + step * period_ns);
+              release_edge = int'(pclk_count);
+              rst_n = 1'b1;
+            end
+          join
+        end else if (part == BURST_EXIT) begin
+          // Exit reset, the burst starting in or after the bridge reset
+          test_mode = 1'b1;
+          repeat (ENTRY_CYCLES + step % 8) @(negedge clk);
+          test_mode = 1'b0;
+
+          // The bridge reset lasts one edge longer where the fall meets the
+          // sampling window of mode_stage2
+          held_edge = int'(pclk_count) + EXIT_BRIDGE_EDGES + 1;
+          fork
+            begin
+              repeat (EXIT_CORE_EDGES) @(posedge clk);
+              release_edge = int'(pclk_count);
+            end
+            begin
+              repeat (step / 2) @(posedge pclk);
+              @(negedge pclk);
+              run_burst();
+            end
+          join
+        end else begin
+          // presetn, then rst_n
+          rst_n   = 1'b0;
+          presetn = 1'b0;
+          #(PRESET_HOLD_NS);
+          presetn   = 1'b1;
+          held_edge = int'(pclk_count) + PRESET_EDGES - 1;
+          fork
+            begin
+              @(negedge pclk);
+              run_burst();
+            end
+            begin
+              #(BURST_LEAD * PCLK_PERIOD_NS + step * period_ns);
+              release_edge = int'(pclk_count);
+              rst_n = 1'b1;
+            end
+          join
+        end
+
+        judge_burst(part, release_edge, held_edge);
+      end
+      $display("APB BURSTS %s: %0d steps, %0d transfers, %0d refused, %0d checks failed", part_name(part),
+               BURST_STEPS, burst_transfers[part], burst_refused[part], case_errors[case_index] - errors);
+    end
+
+    phase = {name, ", end"};
+    apb_write(REG_CTX_ENABLE, '0);
+    apb_write(REG_IRQ_ENABLE, '0);
+  endtask
+
   // One case: the exit or the pulses, then the unit must work as after any
   // reset (or with no reset at all after the pulses): CTX_ENABLE reads as
   // given and every thread runs an ADD. Then both resets at minimum length
@@ -1712,8 +1980,12 @@ module testmode_tb;
       why = "with no reset since the scan_en pulses";
     else if (kind == CORE_SHIFT)
       why = "after the reset that left test mode";
+    else if (kind == APB_BURSTS)
+      why = "after the bursts";
     if (kind == SHORT_PULSE || kind == EDGE_PULSE) begin
       pulse_test_mode(kind);
+    end else if (kind == APB_BURSTS) begin
+      apb_bursts();
     end else if (!pulses) begin
       leave_test_mode(kind);
     end else begin
