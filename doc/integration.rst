@@ -133,6 +133,28 @@ The core balances its registers that face ``mau`` to the ``clk`` pin plus
 clones of the return gate so that the port registers lie within 15.1 ps of
 each other at SS (Hand-off checks of release 1.1, section 8.2).
 
+Release 1.4 adds 11 ``clk`` flops and 7 ``pclk`` flops to existing leaves
+(Release 1.4 exit change, section 2). The project's clock report on its
+final layouts (release-8) gives the figures below, in picoseconds at SS and
+FF. The core balances its registers that face ``mau`` to the ``clk`` pin
+plus the mean of the port registers and to the ``pclk`` pin plus the
+``pclk`` mean.
+
+=============================== ============== ============== ============== ==============
+Sinks                           ``mau`` SS     ``mau`` FF     ``eco`` SS     ``eco`` FF
+=============================== ============== ============== ============== ==============
+``clk`` registers (6,183), mean 257.9          186.0          259.3          187.1
+``clk`` registers, latest       298.6          219.5          300.6          223.2
+``clk`` port registers (154),   265.3          191.0          265.9          191.1
+mean
+``clk`` port registers, range   259.9 to 274.8 185.2 to 201.5 258.3 to 276.9 183.0 to 203.3
+SRAM clocks (20 macros), range  160.2 to 224.3 111.3 to 160.5 161.3 to 226.3 112.1 to 162.2
+``pclk`` registers (91), mean   83.1           54.5           82.3           54.0
+=============================== ============== ============== ============== ==============
+
+The latest ``clk`` register of ``mau_eco`` at SS, 300.6 ps, lies 0.6 ps past
+the plan's aim of 300 ps (Backing-MAU implementation, section 6.4).
+
 3. Port timing
 ==============
 
@@ -355,10 +377,13 @@ obstructs M8 and M9 over it, where the block's supply straps run.
 =======
 
 Every flop but the ten synchronizer and reset-synchronizer flops is a scan
-flop, stitched into nine chains by location after global placement. The
-chains are listed below from the chain report of route-12's placement, which
-the layouts of releases 1.1 and 1.2 share, with the polarity that the scan
-shift simulation found on the final netlist. An inverting chain gives on ``scan_out`` the complement of the
+flop, stitched into nine chains by location after global placement. From
+release 1.4 the 18 flops of the exit logic are left out of the chains as
+well (11 on ``clk`` and 7 on ``pclk``, interface specification, section
+7.5), so that no shift can set or clear them. The chains are listed below
+from the chain report of route-12's placement, which the layouts of
+releases 1.1 to 1.4 share, with the polarity that the scan shift simulation
+found on the final netlist. An inverting chain gives on ``scan_out`` the complement of the
 bit that entered ``scan_in`` one chain length earlier.
 
 =========== ====== ============= ====================== ======================== ==========
@@ -566,6 +591,54 @@ views/mau and views/mau_eco replace those of release 1.2. They were written
 from metal-7 and metal-8 and rebuilt byte for byte by release-7 (commit
 383949b), the release run of release 1.3 (Release 1.3 metal change).
 
+Release 1.4 adds the exit logic of interface specification, section 7.5, as
+a functional change with new base layers on release 1.3's final layouts.
+102 cells are added and 8 removed, and no other cell moves or changes
+master. Its LEF, pin order and macro places equal those of every earlier
+release (``make check-release`` compares them with releases 1.0 to 1.3).
+The masks that differ from release 1.3 are listed below, from ``make
+exit-check-masks``, a layer comparison of each final GDS with release 1.3's.
+A core that has taken release 1.3's masks needs new masks for these.
+
+============ =====================================================
+Masks        Release 1.4 against release 1.3
+============ =====================================================
+Base layers  changed: GCut (10), Active (11), LIG (16), LISD (17),
+             SDT (88), SLVT (97) and LVT (98), at the new and removed
+             cells and the fill around them; well, fin, gate and the
+             select layers unchanged
+V0, M1 to M7 changed: the new cells' pins and the nets with new wires
+V1 to V6     changed
+V7, M8, V8,  unchanged, supply pins included
+M9
+============ =====================================================
+
+242 nets of each configuration have new wires (Release 1.4 exit change,
+section 3). The timing models of release 1.4 under views/mau and
+views/mau_eco replace those of release 1.3, which are kept under
+views/release_1.3. The models gain no arc and lose none (368 arcs in each,
+compared by ``scripts/model_changes.py`` with release 1.3's). ``irq``,
+``req_ready``, ``rsp_valid``, ``pready`` and ``pslverr`` now pass an AND2
+gate with an exit flag before their port buffers, and their
+clock-to-output arcs take in the path from the flag's flop, whose net runs
+to gates at all five port groups. These arcs grow most, at SS by up to
+280 ps (``irq[4]`` falling at the table's largest load, 424.5 to 704.3 ps
+on ``mau``, 424.7 to 717.2 ps on ``mau_eco``), 228 ps (``rsp_valid``),
+162 ps (``req_ready``), 108 ps (``pslverr``) and 62 ps (``pready``), and at
+FF by up to 139 ps (``irq``). The flag changes only when ``test_mode``
+falls, at a reset and at a shift, so in functional use these outputs
+change at their old times, but a core that times against the models sees
+the longer arcs. They still meet the output budgets of section 3 in
+sign-off. The setup arc of ``rst_n``, into the new reset synchronizer,
+moves by up to 5.2 ps on ``mau`` and 16.1 ps on ``mau_eco`` at SS, and
+every other arc by less.
+
+From release 1.4 the core no longer has to keep ``test_mode`` and
+``scan_en`` out of untrusted reach to keep the banks private, nor to assert
+the resets before ``test_mode`` falls: the block holds the macro enables and
+resets itself when ``test_mode`` falls (section 8). What the core still
+owes is listed in section 8.
+
 12. Late change
 ===============
 
@@ -630,3 +703,93 @@ handoff HANDOFF_DESIGN=mau_eco`` from the change's final database, as part of
 its timing. Because every wire was routed again, their clock-to-output
 tables differ from those of ``mau`` by up to 8.1 ps at SS, 5.3 ps at TT and
 4.1 ps at FF (``prdata[17]``, ``rsp_data[8]`` and ``rsp_data[53]``).
+
+13. Scan map
+============
+
+The chains of section 8 read, among other flops, every register that can
+hold a bank word after functional use (interface specification, sections
+7.4 and 8.1): the read registers and write data registers of the operand
+banks, ``rsp_data``, the data registers of the load engine and the array,
+and the core port's input register and its two skid entries, which keep
+operand words on their way to a bank. Every register of the array that
+holds a value derived from bank words counts: partial sums, digits,
+quotient digits, n' and the borrow of an add pass. The store writes the
+array's output register and has no data register of its own. The core masks
+these positions on ``scan_out`` in any shift after functional use
+(interface specification, section 7.4).
+
+Position p of a chain is the shift cycle at which its bit appears on
+``scan_out``. Position 0 is the flop nearest ``scan_out``, whose bit is on
+``scan_out`` after the capture and before the first shift edge. Position p
+appears after p shift edges of the chain's clock, and the flop nearest
+``scan_in`` has position 770 on chains 0 to 7 and 77 on chain 8. On every
+chain, ``scan_out`` gives the complement of the register's value at even
+positions and the value itself at odd positions.
+
+The positions that carry bank data in release 1.4 are listed below. Ranges
+are inclusive. The map of ``mau_eco`` is that of ``mau`` position for
+position, with the same register, polarity and mark at each position, so
+one table holds both.
+
+===== ===== ===== ====== =====================================================
+Chain Clock Flops Bank   Bank-data positions, ``mau`` and ``mau_eco``
+                  data
+===== ===== ===== ====== =====================================================
+0     clk   771   710    0-33, 35-36, 44-47, 50-126, 128-193, 197-243,
+                         245-289, 298, 301-342, 344-456, 458-474, 482-483,
+                         486-522, 524-566, 568-580, 584, 587, 592-676,
+                         678-686, 688-693, 697-699, 703, 708, 711-770
+1     clk   771   610    0-183, 185-189, 278, 307, 313-314, 318-432, 434-516,
+                         518-519, 530-535, 540-584, 586-615, 617-717, 719,
+                         723, 725-726, 740-770
+2     clk   771   650    0-29, 31-32, 35-81, 83-106, 108-145, 151-164, 167,
+                         174-213, 215-229, 237-247, 249-266, 268-285,
+                         289-296, 300-341, 343-447, 452-500, 503-505, 509,
+                         512-517, 555-556, 558-561, 565-587, 589-590,
+                         599-619, 621-622, 624, 630-661, 663-710, 713-714,
+                         722-729, 731, 739-770
+3     clk   771   678    0-20, 24-28, 37-126, 128-130, 132-183, 185-195,
+                         197-252, 272-286, 292-320, 324-332, 339-349,
+                         352-419, 421-459, 461-463, 468-549, 551-556,
+                         572-702, 706, 708-709, 711, 725, 728, 730-770
+4     clk   771   600    0-59, 62-64, 66-117, 119-125, 127-129, 131-201,
+                         203-215, 217-238, 335-385, 387, 389-423, 425-426,
+                         431-445, 449-462, 464-469, 474-481, 491-493,
+                         496-497, 507-510, 530, 533-537, 541-550, 554-671,
+                         675-702, 704-764, 766-770
+5     clk   771   410    0-207, 368, 379-380, 384, 386-399, 404, 407-419,
+                         422-424, 584, 586-587, 589, 606, 608-659, 661-770
+6     clk   771   359    0-179, 386-388, 394, 396, 400-401, 579, 600-770
+7     clk   771   312    0-142, 602-770
+8     pclk  78    0      None
+All         6,246 4,329
+===== ===== ===== ====== =====================================================
+
+The 4,329 positions include the 192 data bits of the core port's input
+register and skid entries (chain 2: 18, chain 3: 30, chain 4: 135, chain 5:
+9). The input register takes ``req_data`` at every clk edge, and the skid
+entries keep words that waited for a bank, so these positions can hold the
+last operand words written to the banks. The exit flops of release 1.4 are
+on no chain (interface specification, section 7.5), and the chains of
+release 1.4 have the same lengths and order as those of release 1.3.
+
+The full list gives, for each position of each chain, the register
+instance, its polarity on ``scan_out`` and its mark, as a report and as a
+CSV file. ``make exit-scan-map EXIT_DESIGN=mau`` (or ``mau_eco``) writes it
+from the final database of release 1.4 into build/checks/scan_map_mau (or
+build/checks/scan_map_mau_eco), as scan_map.rpt and scan_map.csv, and ``make
+signoff`` runs it for both configurations. The target writes the netlist
+from the database as the scan shift simulation does, traces the chains with
+that simulation's tracer, and fails on a chain that it cannot trace in full;
+``make scan-map-fails`` shows it failing on a netlist with one chain cut.
+Its register name patterns are listed in scripts/scan_map.py, each with its
+reason. The table above comes from the two runs on the final databases of
+exit-1 (``mau``, sha256 de1116ad2c3ca857...) and exit-2 (``mau_eco``,
+bad39d817abfb9fe...), which the release run release-8 rebuilt byte for
+byte as exit-3 and exit-4 (Release 1.4 exit change, section 7).
+
+Two flops of the load engine have no register name in the netlist
+(``u_load_store/_4736_`` and ``_4737_``, copies made by synthesis) and are
+left unmarked. The report lists them, and the marked positions that no
+path reaches from a macro output.

@@ -160,7 +160,9 @@ and their derivation are in the Backing-MAU interface specification
 The modes are ``func`` (test_mode 0, scan_en 0) and ``shift`` (test_mode 1,
 scan_en 1, both clocks at 100 MHz). Clock gates take scan_en as their test
 enable. Scan is full. Each flop except the synchronizer and
-reset-synchronizer flops is swapped for SDFH after the floorplan, and nine
+reset-synchronizer flops (and, from release 1.4, the exit flops of section
+11, which must not be set or cleared by a shift) is swapped for SDFH after
+the floorplan, and nine
 chains are stitched by location after global placement, chains 0 to 7 on clk
 and chain 8 on pclk. Each scan_out is the last flop of its chain ANDed with
 test_mode.

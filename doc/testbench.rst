@@ -567,25 +567,49 @@ changed and 8 words exposed.
 10.5 Exit cases
 ---------------
 
-From release 1.4 a run goes on after the read-back of section 10.1 with six
-cases of the exit reset (interface specification, section 7.5). Each ends
+From release 1.4 a run goes on after the read-back of section 10.1 with nine
+cases of the exit reset (interface specification, section 7.5) and a case of
+back-to-back APB transfers over resets. Each ends
 with both resets held for their minimum lengths and a read-back that counts
 the changed words by bank and case, and then takes the words read as the
 banks' contents. Each case prints ``CASE name: pass`` or ``CASE name:
 FAIL``. The cases are listed below.
 
-======================== ======================================================
-Case                     Stimulus
-======================== ======================================================
-Exit after shift         A load of 1,000 shift cycles, with ``scan_en`` falling
-                         together with ``test_mode`` and both resets high
-Exit after capture       The same load and an 8-cycle capture before the fall
-``scan_en`` held         ``scan_en`` falling 16 edges after ``test_mode``
-Exit without shift       Test-mode traffic and no shift before the fall
-``scan_en`` pulses       24 pulses of one cycle with ``test_mode`` at 0, while
-                         every thread runs ADD, SUB and MUL with READs
-``scan_en`` held high    One pulse of 1,000 cycles in the same traffic
-======================== ======================================================
+=================================== ============================================
+Case                                Stimulus
+=================================== ============================================
+exit after shift                    A load of 1,000 shift cycles, with
+                                    ``scan_en`` falling together with
+                                    ``test_mode`` and both resets high
+exit after capture                  The same load and an 8-cycle capture before
+                                    the fall
+exit with ``scan_en`` high          ``scan_en`` falling 16 edges after
+                                    ``test_mode``
+exit without shift                  Test-mode traffic and no shift before the
+                                    fall
+``scan_en`` pulses                  24 pulses of one cycle with ``test_mode`` at
+                                    0, while every thread runs ADD, SUB and MUL
+                                    with READs
+``scan_en`` held                    One pulse of 1,000 cycles in the same
+                                    traffic
+clk shift with APB waiting          The ``clk`` chains alone shift for 320
+                                    cycles in test mode with both resets high,
+                                    ``scan_en`` low at every pclk edge, while an
+                                    APB read of ID waits in its access phase;
+                                    then the direct reset in test mode and the
+                                    exit
+short ``test_mode`` pulse           In functional mode with both resets high,
+                                    while every thread has a READ and a MUL in
+                                    flight and an APB read of ID waits,
+                                    ``test_mode`` and ``scan_en`` high for a
+                                    quarter of a clk period inside a low clk
+                                    phase, meeting no clk or pclk edge
+``test_mode`` pulse over a clk edge The same with a pulse of half a clk period
+                                    over one rising clk edge and no pclk edge
+back-to-back APB over resets        Bursts of APB reads and writes over the
+                                    release of ``rst_n``, of an exit reset and
+                                    of both pins, with 16 release times each
+=================================== ============================================
 
 The exit cases check ``req_ready``, ``rsp_valid`` and ``irq`` at 0 from the
 fall after a shift and from the second edge without one, ``req_ready`` high
@@ -596,9 +620,55 @@ shift it may instead be held and served, no earlier than 3 edges after the
 release. Every read whose setup phase ends 4 edges or more after the release
 must be served. CTX_ENABLE must then read 0, and an ADD must give the right
 result in every thread. The ``scan_en`` cases require CTX_ENABLE at 0xFF and
-every result and READ word right. Outside test mode every new ``rsp_data``
+every result and READ word right. The case with APB waiting requires
+``pready`` at 0 from pclk edge 3 after the first shift edge (the two flops
+of the bridge's synchronizer of the core's shift flag, and one more) until
+the reset, and the read to end after the reset, with PSLVERR or with the ID
+value. Outside test mode every new ``rsp_data``
 value that the bench put in a bank must be a READ word that the bench waits
 for, and no ``prdata`` value may be half of such a word.
+
+The two pulse cases are judged by the same rules, with ``req_ready``,
+``rsp_valid`` and ``irq`` at 0 from the first edge after the fall, because
+the pulse has already set ``exit_hold``, or from the fall after the pulse
+over a clk edge, which is a shift edge. The read of ID that waits during the
+pulse is the first of the ID reads, the words of the READs cut by the reset
+may reach ``rsp_data`` in the first 3 edges, and the destination slots of the
+MULs are taken as read in the read-back.
+
+The APB case runs bursts of 18 transfers, each starting straight after the
+previous one. A round of six is a write of CTX_ENABLE, a read of ID, a write
+of IRQ_ENABLE and reads of CTX_ENABLE, CONFIG and IRQ_ENABLE, and every
+written value is new within the burst. The release of the core reset falls
+inside the burst and moves by one clk period from step to step, so that the
+16 steps cover two pclk periods and the last refused transfer meets both
+phases of the bridge's synchronizer. The three parts are listed below.
+
+==================== ==========================================================
+Part                 Stimulus
+==================== ==========================================================
+``rst_n`` alone      ``rst_n`` low with ``presetn`` high. The burst starts at
+                     the fourth falling pclk edge after the fall, and ``rst_n``
+                     rises 30 ns to 48.75 ns after the burst starts
+exit reset           ``test_mode`` high for 8 to 15 clk cycles with both resets
+                     high. The burst starts in the low pclk phase after edge
+                     0 to 7 from the fall, in or after the bridge reset
+``presetn`` then     Both pins low. ``presetn`` rises after 50 ns and the burst
+``rst_n``            starts at once, and ``rst_n`` rises 30 ns to 48.75 ns
+                     after ``presetn``
+==================== ==========================================================
+
+Each transfer is judged against a model in which the core reset leaves both
+registers at 0 (interface specification, sections 6.1, 7.1 and 7.5). A
+transfer that ends with PSLVERR must read 0, last 2 pclk cycles unless it
+waited for the bridge reset, and leave its register unchanged. Once a
+transfer of the burst has been served, no later one may be refused. A
+transfer whose setup phase ends up to 2 pclk edges after the release must be
+refused, and one that ends 4 or more edges after it must be served. A served
+read must return ID, CONFIG or the model's value. A transfer that ends with
+the response of its neighbour, a lost write and a refused write that still
+lands therefore each fail a read. Each part prints a line ``APB BURSTS``
+with its transfers, refusals and failed checks.
 
 In gate simulation the shifts carry a pattern derived from the netlist's
 chains. It sets the flops behind every operand bank's ``ce_in`` and
@@ -609,34 +679,69 @@ the fall stand in there for set enable flops, and the pulses only open the
 clock gates. ``TESTMODE_CASES=basic`` runs the sequence of section 10.1
 alone. The targets of the exit cases are listed below.
 
-=================== ===========================================================
-Target              Build and verdict
-=================== ===========================================================
-testmode-exit-fault A copy of TESTMODE_RTL under build/testmode_exit_fault
-                    whose exit count is loaded with 0. The bench must fail on
-                    ``req_ready`` rising within the 48 edges
-testmode-exit-fails Every exit case must fail on release 1.3's RTL and final
-                    layout of the configuration
-=================== ===========================================================
+==================== ==========================================================
+Target               Build and verdict
+==================== ==========================================================
+testmode-exit-fault  A copy of TESTMODE_RTL under build/testmode_exit_fault
+                     whose exit count is loaded with 0. The bench must fail on
+                     ``req_ready`` rising within the 48 edges
+testmode-shift-fault A copy of TESTMODE_RTL under build/testmode_shift_fault
+                     whose bridge synchronizer of the core's shift flag has
+                     its first stage stuck at 0. The bench must fail on
+                     ``pready`` rising while the read waits
+testmode-pulse-fault A copy of TESTMODE_RTL under build/testmode_pulse_fault
+                     whose exit registers are set at a clock edge instead of
+                     at once by ``test_mode``. The short ``test_mode`` pulse
+                     must fail on ``req_ready`` at the first clk edge
+testmode-exit-fails  Every exit case must fail on release 1.3's RTL and final
+                     layout of the configuration
+apb-start-fault      A copy of TESTMODE_APB_RTL (build/exit/mau/rtl by default)
+                     under build/apb_start_fault, in which the bridge's
+                     ``start`` term has ``!(penable && pready)`` replaced by 1.
+                     The copy must differ from the original in that line
+                     alone, the APB case must fail with a read or a refusal
+                     of a burst, and the other cases must pass
+==================== ==========================================================
 
 The results of the exit cases are listed below.
 
 ================================= ========= =============================================
 Subject                           Verdict   Lines
 ================================= ========= =============================================
-Release 1.4 RTL, ``mau``          Pass      3 of 3 seeds
-Release 1.4 RTL, ``mau_eco``      Pass      3 of 3 seeds
+Release 1.4 RTL, ``mau``          Pass      3 of 3 seeds, all ten cases
+Release 1.4 RTL, ``mau_eco``      Pass      3 of 3 seeds, all ten cases
 Release 1.3 RTL, ``mau``          Fail      3 of 3 seeds, ``req_ready`` 1 at the first
-                                            edge of the exit reset, banks changed
+                                            edge of the exit reset, banks changed. The
+                                            short ``test_mode`` pulse fails at edge 1.
+                                            The APB case fails in its exit part alone,
+                                            where no transfer is refused
 Release 1.3 RTL, ``mau_eco``      Fail      The same
-Release 1.3 final, ``mau``        Fail      All six cases, all 16 banks changed
-Release 1.3 final, ``mau_eco``    Fail      All six cases
+Release 1.4 final, ``mau``        Pass      1 of 1 seed in gate simulation, all ten cases
+Release 1.4 final, ``mau_eco``    Pass      The same
+Release 1.3 final, ``mau``        Fail      All nine exit cases, all 16 banks changed
+Release 1.3 final, ``mau_eco``    Fail      The same
 Exit count loaded with 0          Fail      ``req_ready`` 1 at edge 5 of the exit reset
+Shift flag stage stuck at 0       Fail      ``pready`` 1 while the read of ID waits, in
+                                            the clk shift with APB waiting
+Exit registers set at a clk edge  Fail      The short ``test_mode`` pulse alone,
+                                            ``req_ready`` 1 at edge 1 of the exit reset
+Start term stuck at 1             Fail      The APB case alone, 22 checks in seed 1: 8
+                                            over ``rst_n`` alone, 6 over the exit reset
+                                            and 8 over ``presetn`` then ``rst_n``
+Release 1.3 RTL, start term       Fail      8 and 8 checks in the parts over ``rst_n``,
+stuck at 1                                  which pass on release 1.3 without the change,
+                                            and the exit part as without it
 ================================= ========= =============================================
 
 An RTL build takes about 25 s and a seed about 1 s. A netlist build takes
 210 s to 265 s and its seed about 22 s. The exit cases are run in zero-delay
 simulation, so the extra edge of section 7.5 when the fall meets a
 synchronizer's window never occurs. A reset pin asserted during the exit
-reset, a second ``test_mode`` pulse, a glitch in functional mode, a stopped
-``pclk`` and APB writes during the exit are not exercised.
+reset, a second ``test_mode`` pulse and a stopped ``pclk`` are not exercised.
+The APB case does not judge ``pready`` outside an access phase, which the APB
+protocol leaves free, and starts its bursts after the bridge has seen the core
+reset, so transfers cut by the assertion of a reset are not covered. In zero-delay simulation a pulse of any length
+sets the exit registers, so the minimum pulse width of a real asynchronous
+set is not checked. The gate runs above are those of exit-1 and exit-2, the
+final layouts that the release run release-8 rebuilt (Release 1.4 exit change,
+section 7).

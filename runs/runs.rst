@@ -125,6 +125,22 @@ metal-11    383949b, release-7 GDS, extracted +45.8    0        +10.0 FF  0     
 metal-12    383949b, release-7 GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,269
 signoff-50  383949b (metal-11) release run    +45.8    0        +10.0     --        0   7,263
 signoff-51  383949b (metal-12) release run    +41.4    0        +9.9      --        0   7,269
+exit-1      79c615b (metal-11) GDS, extracted +45.8    0        +10.0 FF  0         0   7,276
+exit-2      79c615b (metal-12) GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,281
+signoff-52  before 79c615b     whole sign-off +45.8    0        +10.0     --        0   7,276, record failed
+signoff-53  before 79c615b     whole sign-off +41.4    0        +9.9      --        0   7,281, record failed
+signoff-54  before 79c615b     whole sign-off +45.8    0        +10.0     --        0   7,276
+signoff-55  before 79c615b     whole sign-off +41.4    0        +9.9      --        --  7,281, routing error
+route-18    ba18468, release-8 GDS, extracted +46.4    0        +10.0 FF  0         0   7,263
+late-12     ba18468, release-8 GDS, extracted +42.3    0        +9.9 (FF) 0         0   7,269
+metal-13    ba18468, release-8 GDS, extracted +45.8    0        +10.0 FF  0         0   7,263
+metal-14    ba18468, release-8 GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,269
+exit-3      ba18468, release-8 GDS, extracted +45.8    0        +10.0 FF  0         0   7,276
+exit-4      ba18468, release-8 GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,281
+signoff-56  ba18468 (exit-3)   release run    +45.8    0        +10.0     --        0   7,276
+signoff-57  ba18468 (exit-4)   release run    +41.4    0        +9.9      --        0   7,281
+signoff-58  ba18468 (exit-3)   whole sign-off +45.8    0        +10.0     --        0   7,276
+signoff-59  ba18468 (exit-4)   whole sign-off +41.4    0        +9.9      --        0   7,281
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -240,6 +256,26 @@ signoff-40 and signoff-42 are ``signoff run --record`` on metal-3 and
 metal-4 from the working tree, and signoff-41 and signoff-43 ``signoff run
 --release`` on them.
 
+exit-1 and exit-2 are the development runs of release 1.4 (Release 1.4 exit
+change), made with the layout stage of commit 79c615b on metal-11 and
+metal-12. signoff-52 and signoff-53, their whole sign-off runs from the
+working tree, passed every check but ``record``, since runs/signoff.csv
+still held release 1.3's figures. signoff-54 and signoff-55 are ``signoff
+run --record`` on them: signoff-54 gave SIGNOFF PASS, and signoff-55 wrote
+its figures but ended ``routing`` with an error, its router killed for
+memory while other runs shared the machine. release-8 is the release run of
+release 1.4, of commit ba18468. It rebuilt route-12, late-7, metal-11 and
+metal-12 as route-18, late-12, metal-13 and metal-14, and exit-1 and exit-2
+as exit-3 and exit-4, each final database equal byte for byte, and gave
+SIGNOFF PASS for both configurations with the release bars (signoff-56 and
+signoff-57). It exited 2 in 3 h 03 min on one project check, the clock
+insertion of ``mau_eco`` at SS (300.6 ps against the plan's 300 ps).
+signoff-58 and signoff-59 are ``signoff run --record`` on exit-3 and exit-4
+in release-8's clone. Both gave SIGNOFF PASS with 31 checks, and the
+runs/signoff.csv that they wrote equals the committed one figure for figure.
+The layout picture of release 1.4 is mau_eco_routed_1_4.png, the
+final layout of exit-4 (commit ba18468).
+
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
 (mau_routed.png, commit a25e719), the final layout of late-2
@@ -264,6 +300,8 @@ The run records in this folder are listed below by title.
 - Clean rebuilds of mau and mau_eco
 - Hand-off checks of release 1.1
 - Release 1.2 metal change
+- Release 1.3 metal change
+- Release 1.4 exit change
 
 3. Figures of release 1.0
 ==========================
@@ -630,3 +668,36 @@ checks of the same run.
      - pass
      - pass, 0 router markers
      - pass, 0 router markers
+
+6. Release history
+==================
+
+The releases are listed below with their commits and release runs. Each is
+rebuilt by ``make signoff`` in a clean checkout of its commit.
+
+======= ======== =========== ===================================================
+Release Commit   Release run Change
+======= ======== =========== ===================================================
+1.0     49c749d  release-3   First release of ``mau`` and ``mau_eco``
+1.1     d122093  release-4   New clock tree, the macros' own M5 straps, SRAM
+                             taps and port clock buffers (route-12)
+1.2     b2c5e15  release-5   Metal-only change: spare gates hold the macro
+                             enables in test mode, rail feeds at the drop
+                             hotspot. Every signal net routed again
+1.3     383949b  release-7   Release 1.2's change again with every other wire
+                             held, 11 masks against 13
+1.4     ba18468  release-8   Exit reset when ``test_mode`` falls, with new
+                             cells on release 1.3's final layouts
+======= ======== =========== ===================================================
+
+Release 1.2's release run, release-5, exited 2: the macro window check and
+the bank clock gate check of ``mau_eco`` failed, the second found only in
+release-6 (Plan review findings, row H18), so no single ``make signoff`` of
+b2c5e15 from an empty build folder has passed. release-6, of commit
+34a5cb2, exited 2 on the bank clock gate check of ``mau_eco`` alone, whose
+bench commit 383949b mends. release-7 rebuilt release-6's layouts byte for
+byte and exited 0. The commits after 383949b and before the release 1.4
+work changed records and added the split of the port capacitance changes
+(88062d3), and no layout. release-8 rebuilt release 1.3 byte for byte and
+made release 1.4's change, but exited 2 on the clock insertion of
+``mau_eco``, so release 1.4 is not released.
