@@ -610,7 +610,10 @@ by the comparison of the timing models.
        wires are checked against it at the technology's spacing only.
      - Medium
      - None in this release.
-     - Sign-off's clock checks. Open.
+     - Sign-off's clock checks. Open. In release 1.4 the rerouted net
+       ``n_rdata[5]`` of ``mau_eco`` runs beside the trunk and adds 3.9 fF
+       of coupling, and the latest ``clk`` sink reaches 300.6 ps at SS,
+       past the plan's 300 ps (Release 1.4 exit change, section 6).
    * - H10
      - The stage's digest left out the scratch session and the wire
        procedures, and its repeatability was unproven.

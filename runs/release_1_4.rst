@@ -264,16 +264,21 @@ Whole drop, VDD and VSS             Pass, 1.43% and 1.36%           Pass, 1.43% 
 The clock insertion of ``mau_eco`` misses the plan's target of 300 ps at SS
 by 0.6 ps. The latest sinks are the quotient registers of the array,
 ``u_array/g_stage[0].quotient[1]`` at 300.6 ps, which were the latest in
-release 1.3 as well, at 296.2 ps. Every one of the 15 latest sinks moved by
-the same 4.4 ps, so the delay was added above their leaves. They hang from
-``clk_trunk_16424_regs`` (leaf 43), the trunk whose leaf 72 took the 11 new
-flops of the core's synchronizer and whose leaf nets 53 and 72 the change
-rerouted. On ``mau`` the same
-registers moved from 295.9 to 298.6 ps. No path fails through it (setup at
-SS is +41.4 ps on the quotient path), and sign-off's clock check passes,
-but the target is missed and ``make signoff`` exits 2 on this step alone.
-A fix needs the new sinks on a leaf outside that trunk, or a lighter load
-on it, and a new layout of the change.
+release 1.3 as well, at 296.2 ps. The clock path of that register gained
+4.4 ps in one place: the second trunk buffer ``clk_trunk_16426``, 42.1 ps
+in release 1.3 and 46.5 ps now, because its input net ``clk_trunk_06425``,
+the top trunk with the double-spacing rule, grew from 13.0 to 16.2 fF in
+the extraction. Its wires are unchanged. Its coupling to ``n_rdata[5]`` rose
+from 0.74 to 4.59 fF: that net had wires over a new cell, was routed again,
+and now runs beside the trunk, held only at the technology's spacing
+(review row H9). The trunk feeds every ``clk`` sink, so every sink moved by
+about the same amount, and on ``mau``, where the crowded nets differ, the
+latest moved from 295.9 to 298.6 ps. No path fails through it (setup at SS
+is +41.4 ps on the quotient path), and sign-off's clock check passes, but
+the target is missed and ``make signoff`` exits 2 on this step alone. A fix
+would hold the trunk at its own spacing rule, or keep rerouted nets off its
+tracks, in the layout stage, and needs a new layout of the change. It has
+not been tried.
 
 7. Sign-off
 ===========

@@ -92,9 +92,10 @@ Closed:
 
 Open:
 - Release 1.4's release run exited 2: the clock insertion of `mau_eco` at SS
-  is 300.6 ps, 0.6 ps over the plan's aim, because the new flops load the
-  trunk of the array's quotient registers (Release 1.4 exit change,
-  section 6). Every other project check and both sign-off runs passed.
+  is 300.6 ps, 0.6 ps over the plan's aim, because a rerouted net now runs
+  beside the top clock trunk, which the layout stage holds at the
+  technology's spacing rather than its own (review row H9; Release 1.4
+  exit change, section 6). Every other project check and both sign-off runs passed.
 - Review row T2: the chains read every register that holds bank data after
   functional use. The scan map gives their positions for the core's test
   controller to mask (Backing-MAU integration notes, section 13).
