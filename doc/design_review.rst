@@ -159,7 +159,9 @@ covers it. Rows marked open have no covering result yet.
        behind a stalled store.
      - High
      - A command to a full queue is accepted and discarded, and sets
-       ERROR.OVF of its thread. Software reads the queue level first.
+       ERROR.OVF of its thread. Software keeps count of the commands that
+       it has written and writes one only while at most three of them are
+       neither completed nor in flight in CTX_STATUS.
      - Bench run ``test=queue``, with a disabled context, passes
 
 1.1 Late change

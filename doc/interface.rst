@@ -131,22 +131,26 @@ Bits     Field     Meaning
 
 The fields that each opcode uses are listed below. Unused fields are ignored.
 
-========= ======================= ===========================================
+========= ======================= ==============================================
 OP        Fields used             Result in DST (e words)
-========= ======================= ===========================================
-MUL       SIZE, DST, A, B, N      A B R\ :sup:`-1` mod N, below 2N
-SQR       SIZE, DST, A, N         A A R\ :sup:`-1` mod N, below 2N
+========= ======================= ==============================================
+MUL       SIZE, DST, A, B, N      (A B + q N) / R, where q = -A B N\ :sup:`-1`
+                                  mod R, below 2N
+SQR       SIZE, DST, A, N         (A A + q N) / R, where q = -A A N\ :sup:`-1`
+                                  mod R, below 2N
 ADD       SIZE, DST, A, B, N      A + B mod N, below 2N
 SUB       SIZE, DST, A, B, N      A - B mod N, below 2N
 READ      SIZE, A                 e words of slot A on the result return port
-========= ======================= ===========================================
+========= ======================= ==============================================
 
 A command with an illegal OP, a SIZE outside 4 to 32, or slot 7 in a field
 that its opcode uses is discarded when it is written and sets ERROR.ILL of
 the issuing thread. A command written while the thread's queue holds four
-commands is discarded and sets ERROR.OVF of the thread. Software checks the
-queue level in CTX_STATUS before it writes a fifth command. A command that is
-both illegal and sent to a full queue sets both bits. Neither case stalls the
+commands is discarded and sets ERROR.OVF of the thread. The level counts a
+command once it has left the port. Software writes a command only while the
+commands it has written to the queue, less the completed count and the
+in-flight bit of CTX_STATUS, number at most three. A command that is both
+illegal and sent to a full queue sets both bits. Neither case stalls the
 port.
 
 4.2 Arithmetic
@@ -172,13 +176,14 @@ difference.
 A command is handed over to the load engine when all of the following hold:
 its context is enabled in CTX_ENABLE, it is at the head of its queue, the
 context has no command in flight, no source that the opcode uses lies in a
-context whose command in flight has not completed (each source is checked on
-its own), and the load engine and array can take it (section 5). Among the
-contexts that qualify, the one after the last context handed over, in
-increasing order modulo 8, is taken. The source rule covers both the hazard
-on a slot that is still being written and the collision of a load with the
-store of the command in the array, which share the destination context's
-banks.
+context whose MUL, SQR, ADD or SUB in flight has not completed (a READ in
+flight holds no source, and each source is checked on its own), and the load
+engine and array can take it (section 5). Among the contexts that qualify,
+the one after the last context handed over, in increasing order modulo 8, is
+taken. After a core reset, context 7 counts as the last context handed over.
+The source rule covers both the hazard on a slot that is still being written
+and the collision of a load with the store of the command in the array,
+which share the destination context's banks.
 
 A command is in flight from its hand-over until it completes. MUL, SQR, ADD
 and SUB complete when their last result word is written into the
@@ -237,7 +242,9 @@ READ places word 0 on ``rsp_data`` in the cycle after edge h + 5 and the last
 word e - 1 cycles later. In a dependent stream of one thread, the next command
 is handed over in the cycle after the second edge that follows the last
 write, so consecutive last words are C + 2 cycles apart (605 cycles for a
-1,024-bit MUL and 2,213 for a 2,048-bit MUL at S = 2).
+1,024-bit MUL and 2,213 for a 2,048-bit MUL at S = 2). After a READ handed
+over in the cycle after edge h, the next command of its context is handed
+over in the cycle after edge h + e + 7, three cycles after the last word.
 
 6. Registers
 ============
@@ -247,25 +254,28 @@ write, so consecutive last words are C + 2 cycles apart (605 cycles for a
 
 The register file is reached over APB3 on ``pclk``. Each access crosses to the
 core clock and back, so an access lasts 5 pclk cycles with its setup phase,
-and 6 when it starts straight after the previous one. An access refused while
+and 6 when it starts straight after a served one. An access refused while
 the core is in reset lasts 2 cycles. A write takes effect in the core at one
 clk edge, after the pclk edge that ends its setup phase and before the pclk
-edge at which ``pready`` rises. Writes to read-only registers complete
-normally and have no effect. Only word accesses are defined, and paddr[1:0] is
-ignored. An access to an unmapped address completes with PSLVERR, reads as 0
-and has no effect. While the core is in reset each access completes with
-PSLVERR, reads as 0 and has no effect.
+edge at which ``pready`` rises. A read takes every field of its register at
+one clk edge in the same window, and shows a completion, a hand-over or a
+port word within 2 clk cycles (a port word from when it leaves the port).
+Writes to read-only registers complete normally and have no effect. Only word
+accesses are defined, and paddr[1:0] is ignored. An access to an unmapped
+address completes with PSLVERR, reads as 0 and has no effect. While the core
+is in reset each access completes with PSLVERR, reads as 0 and has no effect.
 
 6.2 Register map
 ----------------
 
-The registers are listed below. W1C bits clear where a 1 is written.
+The registers are listed below, and bits outside their fields read as 0 and
+ignore writes. W1C bits clear where a 1 is written.
 
 ======== =============== ===== ============ =========================================
 Offset   Name            Type  Reset        Fields
 ======== =============== ===== ============ =========================================
 0x000    ID              RO    0x4D415501   Block identifier and version
-0x004    CONFIG          RO    S            [1:0] digit stages S, [7:4] threads (8)
+0x004    CONFIG          RO    0x80 + S     [1:0] digit stages S, [7:4] threads (8)
 0x008    CTX_ENABLE      RW    0x00         [7:0] context t may be scheduled
 0x00C    IRQ_ENABLE      RW    0x00         [7:0] IRQ_PENDING[t] drives irq[t]
 0x010    IRQ_PENDING     W1C   0x00         [7:0] a command of t with IRQ set completed
@@ -298,7 +308,7 @@ Port write to a source slot of a command that is    Each word is read either bef
 queued or loading                                   write, and the order is free
 Port write to the destination slot of a command     Each word ends as either value, and the order is
 in flight                                           free
-Operand writes, then a command, from one thread     The command sees every earlier operand word
+Operand writes, then a command, from any thread     The command sees every earlier operand word
 Source equal to the destination of a command in     The command waits until that destination is written
 flight
 Source equal to the destination of a queued command The order is free (round-robin decides)
@@ -306,7 +316,12 @@ of another context
 Port write to a bank that the store or load uses    The store goes first, the load second and the
 in that cycle                                       port last. The port word waits with
                                                     ``req_ready`` low
-Command to a full queue                             Discarded, ERROR.OVF[t] set, port not stalled
+Command to a full queue                             Discarded, ERROR.OVF[t] set, port not stalled.
+                                                    With a hand-over from that queue in the cycle
+                                                    after edge h (section 5), a command accepted at
+                                                    edge h or later with no word ahead of it takes
+                                                    the freed entry, and one accepted at edge h - 1
+                                                    is discarded
 Command while the context is disabled               Queued, and not handed over until enabled
 CTX_ENABLE cleared while a command is in flight     The command completes, and queued ones wait
 W1C in the cycle that sets the same bit             The bit stays set
@@ -534,9 +549,9 @@ before any such answer.
 
 The ports meanwhile show the following.
 
-====================================== ====================================================
-Port                                   After ``test_mode`` falls
-====================================== ====================================================
+====================================== ========================================================
+Port                                   From the first shift edge and after ``test_mode`` falls
+====================================== ========================================================
 ``req_ready``, ``rsp_valid``, ``irq``  0 while ``shifted`` on ``clk`` is 1, that is from
                                        the first shift edge until the core reset has
                                        ended. Without a shift since the last reset, the
@@ -561,15 +576,17 @@ APB accesses                           None is taken during the bridge reset. Af
                                        with ``pready`` at 0, so the access waits and is
                                        served once the core reset has ended and the flag
                                        has cleared
-====================================== ====================================================
+====================================== ========================================================
 
 ``rst_n`` or ``presetn`` asserted during the exit reset clears the count, so
 that reset then follows the pin as sections 7.1 and 7.2 give, and ends at the
-second edge after the pin rises. The exit reset is then shorter only where
-the pin rises less than its minimum length after the fall of ``test_mode``,
-and the domain has then been in reset without a break since the pin fell. A second
-pulse of ``test_mode`` during the exit reset acts as test mode for its length
-(the reset pins act directly) and starts the exit reset again.
+second edge after the pin rises. A pin that rises within two edges of the
+fall can end that reset one edge later. The exit reset is then shorter only
+where the pin rises less than its minimum length after the fall of
+``test_mode``, and the domain has then been in reset without a break since
+the pin fell. A second pulse of ``test_mode`` during the exit reset acts as
+test mode for its length (the reset pins act directly) and starts the exit
+reset again.
 
 While a flag holds ``pready`` and ``pslverr``, the bridge still completes
 each access on its side. An access that the master holds meanwhile is
@@ -659,7 +676,7 @@ Item              Outcome
 ================= ===========================================================
 Acceptance        Accepted and queued as in section 4.1, with no new check
 Hand-over         As in section 4.3, including the wait on a source context
-                  that has a command in flight
+                  whose MUL, SQR, ADD or SUB is in flight
 Result            That of ``mau`` with every word of a foreign source
                   replaced by 0 (below)
 READ return       e words on ``rsp_data`` at the times of section 5, each 0

@@ -96,10 +96,10 @@ The scheduler registers each context's eligibility and hands over one cycle
 later, with no pick in a hand-over cycle. An array command is handed over only
 when the array's remaining busy time (``free_in``) is at most the load length,
 so the array always takes the start in the cycle that the load ends. A
-command whose source lies in a context with a command in flight waits, which
-also keeps a load off the banks that the store of that command writes. The
-count from hand-over to the last word is thus a constant of the opcode, n and
-S.
+command whose source lies in a context with a MUL, SQR, ADD or SUB in flight
+waits, which also keeps a load off the banks that the store of that command
+writes. A READ in flight holds no source, since it writes no bank. The count
+from hand-over to the last word is thus a constant of the opcode, n and S.
 
 4. Memories
 ===========
