@@ -48,6 +48,7 @@ include flow/flow.mk
 include eco/eco.mk
 include metal_eco/metal_eco.mk
 include exit_eco/exit_eco.mk
+include port_eco/port_eco.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
@@ -58,6 +59,7 @@ early: place
 
 include scripts/checks.mk
 include tests/testmode/testmode.mk
+include tests/ports/ports.mk
 
 check-floorplan: place
 	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -80,12 +82,13 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	exit $$failed
 
-# Release 1.4 is signed off on its two layouts, with the release bars. Its
-# starts are release 1.3's layouts, built first from release 1.1's: mau by
-# make final and make metal-final, and the late change by make eco-final
-# on mau's final database and make metal-final. Once mau's change is
-# routed, its checks run beside the late change's layouts, so that only
-# one detailed route (about 24 GB) runs at a time.
+# Release 1.5 is signed off on its two layouts, with the release bars. Its
+# starts are release 1.4's layouts, built first from release 1.1's through
+# release 1.3's: mau by make final, make metal-final and make exit-final,
+# and the late change by make eco-final on mau's final database, make
+# metal-final and make exit-final. Once mau's change is routed, its checks
+# run beside the late change's layouts, so that only one detailed route
+# (about 24 GB) runs at a time.
 signoff: final
 	$(MAKE) --no-print-directory metal-synth metal-final METAL_DESIGN=mau
 	$(MAKE) --no-print-directory -j2 -k signoff-mau signoff-late SIGNOFF_FLAGS=--release
@@ -94,33 +97,41 @@ signoff: final
 # share one staging folder. mau's checks run beside the late change's route
 # and take one job, and the late change's run beside its sign-off run.
 signoff-mau:
-	$(MAKE) -j1 --no-print-directory signoff-exit EXIT_DESIGN=mau EXIT_JOBS=1
+	$(MAKE) -j1 --no-print-directory exit-synth exit-final EXIT_DESIGN=mau
+	$(MAKE) -j1 --no-print-directory signoff-port PORT_DESIGN=mau EXIT_JOBS=1
 
 signoff-late:
 	$(MAKE) -j1 --no-print-directory eco-rtl
 	$(MAKE) -j1 --no-print-directory eco-final ECO_START=$(FINAL_DB)
 	$(MAKE) -j1 --no-print-directory metal-synth metal-final METAL_DESIGN=mau_eco
-	$(MAKE) -j1 --no-print-directory signoff-exit EXIT_DESIGN=mau_eco EXIT_JOBS=5
+	$(MAKE) -j1 --no-print-directory exit-synth exit-final EXIT_DESIGN=mau_eco
+	$(MAKE) -j1 --no-print-directory signoff-port PORT_DESIGN=mau_eco EXIT_JOBS=5
 
 # One configuration of release 1.4: its layout and views, the sign-off run,
 # the checks of the metal change on the new layout against release 1.3's,
 # the exit timing, the scan map, and the test-mode bench's exit cases, which
-# must fail on release 1.3's RTL and final layout.
+# must fail on release 1.3's RTL and final layout. signoff-port runs the
+# same checks on release 1.5's layout against release 1.4's.
 EXIT_JOBS    ?= 4
+EXIT_FAILS   ?= testmode-exit-fails
 EXIT_HANDOFF  = $(EXIT_FLOW)/handoff/$(EXIT_DESIGN)
 EXIT_MASKS   := V0,M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 
-.PHONY: signoff-exit exit-signoff-run exit-scan-map
+.PHONY: signoff-exit signoff-exit-checks exit-signoff-run exit-scan-map
 
 signoff-exit:
 	$(MAKE) --no-print-directory exit-synth
 	$(MAKE) --no-print-directory exit-final
+	$(MAKE) --no-print-directory signoff-exit-checks
+
+# The checks alone, on the layout and RTL that the EXIT_ variables name
+signoff-exit-checks:
 	status=0; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=$(EXIT_DESIGN) HANDOFF_DB=$(EXIT_RESULTS)/6_final.odb \
 	  HANDOFF_DIR=$(EXIT_HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory check-release RELEASE_DESIGN=$(EXIT_DESIGN) RELEASE_BUILT=$(EXIT_HANDOFF) \
 	  RELEASE_DB=$(EXIT_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory -j$(EXIT_JOBS) -k exit-signoff-run exit-scan-map exit-timing testmode-exit-fails \
+	$(MAKE) --no-print-directory -j$(EXIT_JOBS) -k exit-signoff-run exit-scan-map exit-timing $(EXIT_FAILS) \
 	  $(addprefix exit-check-,$(filter-out ir,$(EXIT_CHECKS))) || status=1; \
 	$(MAKE) --no-print-directory exit-check-ir || status=1; \
 	exit $$status

@@ -473,7 +473,9 @@ specification, sections 3.3, 7.1 and 7.2):
   end with PSLVERR, so software polls a register (ID, for example) until an
   access ends OKAY.
 - Port words accepted after ``rst_n`` falls are dropped, and so are earlier
-  ones still waiting for a busy bank. A register write in flight at a core
+  ones still waiting for a busy bank. ``req_ready`` is 0 at every clk edge
+  at which the core reset acts, from the third edge after the fall, and at
+  once when ``test_mode`` falls. A register write in flight at a core
   reset leaves the register at its reset value.
 - ``rsp_data`` and ``rsp_thread`` are sampled only while ``rsp_valid`` is
   high. Between READs and through a core reset they hold the last word

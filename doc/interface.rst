@@ -185,6 +185,15 @@ The source rule covers both the hazard on a slot that is still being written
 and the collision of a load with the store of the command in the array,
 which share the destination context's banks.
 
+A head command that waits for a source context with a MUL, SQR, ADD or SUB
+in flight claims that context. A claimed context is handed over no command
+until the claiming command has been handed over, or its context is disabled
+or its queue emptied. Each context that holds a source of a waiting command
+is thus handed over at most once more before it. A context with a waiting
+command has nothing in flight, so claims never wait on each other. The
+commands of a claimed context wait meanwhile, which lengthens their spacing
+in section 5.
+
 A command is in flight from its hand-over until it completes. MUL, SQR, ADD
 and SUB complete when their last result word is written into the
 destination bank. READ completes when its last word is on ``rsp_data``. A
@@ -351,11 +360,13 @@ row keeps its old word. A word accepted earlier is written unless it still
 waits in the port in that cycle (section 6.4), in which case it is dropped as
 well. A store cut by the core reset leaves the destination words from word 0
 up to some word with the new result and the others with their old contents.
-``req_ready`` is 0 from the third edge after ``rst_n`` falls and rises at the
-second edge after release.
+``req_ready`` falls after the second edge after ``rst_n`` falls, so it is 0
+at every edge at which the core reset acts, and rises at the second edge
+after release.
 
 The APB side sees the core reset through a synchronizer on pclk, after a
-register on clk from release 1.4 on, and answers PSLVERR from then until the core reset has been released and seen. After
+register on clk, and answers PSLVERR from then until the core reset has been
+released and seen. After
 ``rst_n`` rises, an access whose setup phase ends at the first or second pclk
 edge after the rise is refused with PSLVERR, one that ends at the fourth edge
 or later is served as in section 6.1, and one that ends at the third edge can
@@ -496,8 +507,7 @@ Stuck-at faults on the gates themselves cannot be tested by scan.
 7.5 Leaving test mode
 ---------------------
 
-From release 1.4 on, each reset synchronizer has an exit part on its own
-clock, which the chains leave out, so that no shift can set or clear it. Its
+Each reset synchronizer has an exit part on its own clock, which the chains leave out, so that no shift can set or clear it. Its
 registers are listed below.
 
 =================== =========================================================
@@ -540,12 +550,14 @@ The read grant of section 8.1 is formed from CTX_ENABLE and the context
 state, which the core reset clears, so no grant is open after the exit.
 
 The core reset reaches the APB side through ``rst_registered`` and the
-bridge's synchronizer, one clk cycle later than up to release 1.3, since the
-two terms of the reset can change at one edge. ``shifted`` on ``clk`` reaches
+bridge's synchronizer, since the two terms of the reset can change at one
+edge. ``shifted`` on ``clk`` reaches
 ``pclk`` through a synchronizer of two flops as well. A shift of the core's
 chains alone can load the acknowledge and read data that the bridge answers
 with, and the synchronized flag holds ``pready`` and ``pslverr`` one edge
-before any such answer.
+before any such answer. The flag and the core reset fall at one clk edge but
+cross apart, so the bridge's hold lasts until it has seen both fall, and
+takes no access, answer or refusal while it is on.
 
 The ports meanwhile show the following.
 
@@ -554,8 +566,10 @@ Port                                   From the first shift edge and after ``tes
 ====================================== ========================================================
 ``req_ready``, ``rsp_valid``, ``irq``  0 while ``shifted`` on ``clk`` is 1, that is from
                                        the first shift edge until the core reset has
-                                       ended. Without a shift since the last reset, the
-                                       value of their flops until the core reset clears
+                                       ended. ``req_ready`` is also 0 while the core
+                                       reset acts, so from the fall on. Without a shift
+                                       since the last reset, ``rsp_valid`` and ``irq``
+                                       show their flops until the core reset clears
                                        them at the first or second edge, and 0 from then.
                                        ``req_ready`` rises at the second edge after the
                                        last edge at which the reset acts, the 50th, as
@@ -572,10 +586,11 @@ APB accesses                           None is taken during the bridge reset. Af
                                        the bridge sees the core reset, which acted first
                                        and lasts longer, and refuses accesses with PSLVERR
                                        until that reset has been released and seen, as in
-                                       section 7.1. After a shift the refusals are held
-                                       with ``pready`` at 0, so the access waits and is
-                                       served once the core reset has ended and the flag
-                                       has cleared
+                                       section 7.1. After a shift the bridge takes no
+                                       access while ``pready`` is held at 0, so the access
+                                       waits and is served once, after the core reset has
+                                       ended and both the flag and the core reset have
+                                       been seen to fall
 ====================================== ========================================================
 
 ``rst_n`` or ``presetn`` asserted during the exit reset clears the count, so
@@ -587,12 +602,6 @@ where the pin rises less than its minimum length after the fall of
 the pin fell. A second pulse of ``test_mode`` during the exit reset acts as
 test mode for its length (the reset pins act directly) and starts the exit
 reset again.
-
-While a flag holds ``pready`` and ``pslverr``, the bridge still completes
-each access on its side. An access that the master holds meanwhile is
-therefore taken again at each completion, so a write can reach its register
-more than once before the master sees it end. This can happen only after a
-shift.
 
 8. Late change
 ==============

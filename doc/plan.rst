@@ -100,6 +100,10 @@ command whose source lies in a context with a MUL, SQR, ADD or SUB in flight
 waits, which also keeps a load off the banks that the store of that command
 writes. A READ in flight holds no source, since it writes no bank. The count
 from hand-over to the last word is thus a constant of the opcode, n and S.
+A waiting command claims each source context with a store pending, and the
+claim clears that context's eligibility register until the waiting command
+has been handed over (``mau_scheduler_claim``, 56 flops), so that a source
+context cannot win the round-robin each time it completes.
 
 4. Memories
 ===========

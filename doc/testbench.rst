@@ -745,3 +745,81 @@ sets the exit registers, so the minimum pulse width of a real asynchronous
 set is not checked. The gate runs above are those of exit-1 and exit-2, the
 final layouts that the release run release-8 rebuilt (Release 1.4 exit change,
 section 7).
+
+11. Port cases
+==============
+
+The port bench (tests/ports/ports_tb.sv) drives ``mau`` at its ports and
+registers, as the core and its software do, and checks the hand-over bound of
+section 4.3, the edges of ``req_ready`` at a core reset, APB accesses over
+the end of the exit reset and the outputs of the read return through a reset
+(interface specification, sections 3.3, 4.3, 7.1 and 7.5). Each case is built
+with Verilator at S = 2 and at S = 1 and prints ``CASE PASS`` or ``CASE
+FAIL:`` with its first failed check, whose first word tags the fault. The
+cases are listed below.
+
+========================== =====================================================
+Case                       Stimulus and check
+========================== =====================================================
+``source_a``               Contexts 5 and 6 stream MULs on their own slots, four
+                           queued each. Context 1 writes an ADD with A in
+                           context 6. The ADD must leave its queue before
+                           context 6 completes two more MULs (``starved``)
+``source_b``,              The same with B, or N, in context 6
+``source_n``
+``source_both``            The same with A in context 6 and B in context 5
+``mutual_sources``         Contexts 2 and 3 stream MULs whose A lies in the
+                           other context, both heads first waiting with
+                           neither in flight. Both must keep completing
+``disabled_waiter``        Context 1's waiting ADD is disabled. Contexts 5 and
+                           6 must go on, and the ADD must complete once enabled
+``ready_reset``            A word offered in every cycle, ``rst_n`` falling at
+                           16 phases of clk. ``req_ready`` must be 0 at every
+                           edge at which the core reset acts (``ready``)
+``ready_exit``             Test mode by the steps of section 7.4, no shift,
+                           words offered in every cycle, ``test_mode`` falling
+                           at 16 phases. The same check over the exit reset
+``apb_exit_read``          20 shift cycles, a capture, and ``test_mode``
+                           falling at 24 phases of pclk. A read of ID from pclk
+                           edge 4 to 7 after the fall, held until ``pready``,
+                           must end OKAY with the ID (``refused``)
+``apb_exit_write``         The same with a write of IRQ_ENABLE, also started
+                           before the fall. It must end OKAY, keep its value
+                           and be taken by the register file exactly once
+``apb_reset_after_shift``  A shift under both resets, then ``presetn``
+                           released with ``rst_n`` low. A read of ID must be
+                           refused with PSLVERR within 16 pclk cycles
+                           (``held``)
+``rsp_hold``               A READ of 32 words cut by ``rst_n`` at 25 times in
+                           its return. With ``rsp_valid`` at 0, ``rsp_data``
+                           and ``rsp_thread`` must keep the last word returned
+                           and its thread (``loaded``)
+========================== =====================================================
+
+The write case is the bench's one look inside the design: it counts the
+register file's write accesses, since a repeated write of one value cannot
+be told at the ports. ``make ports-rtl PORTS_RTL=DIR`` runs every case on an
+RTL folder, and ``make ports-fails`` runs them on release 1.4's RTL, where
+every fault case must fail on its own tag at both stage counts and the other
+three must pass. ``make ports-wait-fault`` plants the bridge's wait flop
+cleared by the bridge reset only after a shift, in place of only without
+one, which sign-off's mutation run leaves alive, and the reset case must
+then fail with ``held``. A build takes about 50 s and the cases about 5 s
+at each stage count.
+
+The results are listed below.
+
+================================= ========= =============================================
+RTL                               Verdict   Detail
+================================= ========= =============================================
+Release 1.5, ``mau`` and          Pass      Every case at S = 2 and S = 1
+``mau_eco``
+Release 1.4, ``mau`` and          Fail      Every fault case on its own tag at S = 2
+``mau_eco``                                 and S = 1, the other cases pass
+Wait flop cleared after a shift   Fail      ``apb_reset_after_shift`` alone, ``held``
+================================= ========= =============================================
+
+The cases run in zero-delay simulation, so the two synchronizers of the
+bridge always see the shift flag and the core reset fall at the same pclk
+edge. The other order of the two, which the bridge's wait flop covers by
+design (section 7.5), is not exercised.

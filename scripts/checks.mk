@@ -45,10 +45,10 @@ MACRO_WINDOW_ENV     = MACRO_WINDOW_DESIGN=$(MACRO_WINDOW_DESIGN) MACRO_WINDOW_T
 # the check must find against the granted reference.
 bank-gate-grant-fails:
 	rm -rf build/checks/bank_gate_grant_bad && mkdir -p build/checks/bank_gate_grant_bad
-	cp build/exit/mau_eco/rtl/mau_clock_gate.sv build/checks/bank_gate_grant_bad/
+	cp build/port/mau_eco/rtl/mau_clock_gate.sv build/checks/bank_gate_grant_bad/
 	sed 's/macro_enable && !macro_write && read_grant;/macro_enable \&\& !macro_write;/' \
-	  build/exit/mau_eco/rtl/mau_operand_bank.sv > build/checks/bank_gate_grant_bad/mau_operand_bank.sv
-	! cmp -s build/exit/mau_eco/rtl/mau_operand_bank.sv build/checks/bank_gate_grant_bad/mau_operand_bank.sv
+	  build/port/mau_eco/rtl/mau_operand_bank.sv > build/checks/bank_gate_grant_bad/mau_operand_bank.sv
+	! cmp -s build/port/mau_eco/rtl/mau_operand_bank.sv build/checks/bank_gate_grant_bad/mau_operand_bank.sv
 	set -o pipefail; ! BANK_GATE_WORK=build/checks/bank_gate_grant_bad/work bash scripts/bank_gate_sim.sh \
 	  build/checks/bank_gate_grant_bad | tee build/checks/bank_gate_grant_bad/check.log
 	grep -q 'BANK GATE FAIL' build/checks/bank_gate_grant_bad/check.log
@@ -121,7 +121,7 @@ ir-layers:
 RELEASE_DESIGN    ?= mau
 RELEASE_BUILT     ?= $(FLOW_BUILD)/handoff/$(RELEASE_DESIGN)
 RELEASE_DB        ?= $(FLOW_RESULTS)/6_final.odb
-RELEASE_REFERENCE ?= views/release_1.0 views/release_1.1 views/release_1.2 views/release_1.3
+RELEASE_REFERENCE ?= views/release_1.0 views/release_1.1 views/release_1.2 views/release_1.3 views/release_1.4
 RELEASE_FAULT     := build/release_fault
 RELEASE_STALE     := build/release_stale
 

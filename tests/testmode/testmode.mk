@@ -3,14 +3,14 @@
 # Test-mode bench on RTL, netlist and planted faults
 # ==========================================================================
 
-TESTMODE_RTL       ?= build/exit/mau/rtl
+TESTMODE_RTL       ?= build/port/mau/rtl
 TESTMODE_NETLIST   ?=
 TESTMODE_DB        ?= $(METAL_RESULTS)/6_final.odb
 TESTMODE_PLANT     ?= build/testmode_fault/rtl
 TESTMODE_FAULT     := build/testmode_fault
-TESTMODE_EXIT_RTL  ?= build/exit/mau/rtl
+TESTMODE_EXIT_RTL  ?= build/port/mau/rtl
 TESTMODE_EXIT      := build/testmode_exit_fault
-TESTMODE_SHIFT_RTL ?= build/exit/mau/rtl
+TESTMODE_SHIFT_RTL ?= build/port/mau/rtl
 TESTMODE_SHIFT     := build/testmode_shift_fault
 TESTMODE_PULSE_RTL ?= $(TESTMODE_RTL)
 TESTMODE_PULSE     := build/testmode_pulse_fault
@@ -18,7 +18,7 @@ TESTMODE_OLD       ?= $(if $(EXIT_DESIGN),$(EXIT_DESIGN),mau)
 TESTMODE_OLD_RTL   ?= build/metal/$(TESTMODE_OLD)/rtl
 TESTMODE_OLD_DB    ?= build/metal/$(TESTMODE_OLD)/layout/mau/6_final.odb
 TESTMODE_FAILS     := build/testmode_exit_fails/$(TESTMODE_OLD)
-TESTMODE_APB_RTL   ?= build/exit/mau/rtl
+TESTMODE_APB_RTL   ?= build/port/mau/rtl
 TESTMODE_APB       := build/apb_start_fault
 
 .PHONY: testmode-rtl testmode-gates testmode-plant testmode-fault testmode-exit-plant testmode-exit-fault testmode-exit-fails
