@@ -786,3 +786,59 @@ are listed below, with the changes that the patch then received.
        logic.
      - ``make testmode-rtl``, ``make testmode-gates``, ``make
        testmode-exit-fault`` and ``make testmode-shift-fault``.
+
+1.6 Port faults of release 1.4
+------------------------------
+
+Four faults were found at the ports of release 1.4, in both configurations
+and at both stage counts, by runs at the ports against the requirements and
+sections 3.3, 4.3, 7.1 and 7.5 of the specification. They are listed below
+with the mends of release 1.5.
+
+.. list-table:: Port faults of release 1.4
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Contexts 5 and 6 stream MULs while context 1's ADD has a source in
+       context 6. Each time context 6 completed, context 6 and context 1
+       qualified together, and context 6 came first after context 5, so the
+       ADD waited for ever.
+     - High
+     - A waiting command claims its source contexts, which are not handed
+       over until it has been (section 4.3).
+     - The port bench's source cases, fail on release 1.4, and its two
+       no-deadlock cases.
+   * - P2
+     - ``req_ready`` was a register that the core reset cleared one edge
+       late, so the port took and dropped a word at the third edge after
+       ``rst_n`` fell and at the first edge after ``test_mode`` fell.
+     - Medium
+     - ``req_ready`` is gated with the core reset, which comes from flops in
+       the func mode (section 7.1).
+     - The port bench's ``ready_reset`` and ``ready_exit``.
+   * - P3
+     - After a shift, an APB access held over the end of the exit reset
+       could end with PSLVERR, since the shift flag and the core reset
+       cross through separate synchronizers and the hold lifted at the edge
+       at which a refusal was taken. Accesses held under the hold could be
+       taken more than once.
+     - Medium
+     - The bridge keeps its hold until it has seen both fall, and takes no
+       access, answer or refusal under it (section 7.5).
+     - The port bench's ``apb_exit_read``, ``apb_exit_write`` and
+       ``apb_reset_after_shift``, and ``make ports-wait-fault``. The other
+       orders of the two synchronizers are not simulated.
+   * - P4
+     - A core reset that cut a READ loaded the READ's next word into
+       ``rsp_data`` at the edge at which ``rsp_valid`` fell, because the
+       return clock gate was enabled by the last return stage alone.
+     - Low
+     - The gate is enabled only while the core reset does not act. No other
+       register behind an output loads through a clock gate.
+     - The port bench's ``rsp_hold``.

@@ -568,3 +568,35 @@ The change needs new cells, so the base layers and V0 change whatever the
 routing does. M7 and V6 change because the nets that reached M7 take new pins
 or lie over a new cell, and the stage routes them again on M2 to M6 rather
 than holding them, which [frozen] permits since it holds V7 and above.
+
+12. Port change
+===============
+
+Release 1.5 mends four faults at the ports on release 1.4's final layouts of
+both configurations (interface specification, sections 3.3, 4.3, 7.1 and
+7.5). It needs new flops, so it is made with new cells, and every cell of
+release 1.4 keeps its place, master and orientation. The RTL is release
+1.4's with port_eco/rtl.patch on top, which puts the new state in two
+modules of its own, ``mau_scheduler_claim`` and ``mau_core_wait``, so that
+synthesis keeps them whole. The layout stage (port_eco/port_layout.tcl)
+makes these edits on the final database:
+
+1. The two new modules are placed from their new synthesis, their ports
+   bound to the layout nets that their parent's cells hold.
+2. An AND2 at the D pin of each of the 8 eligibility flops takes the
+   unclaimed context bit of the source claims.
+3. An OR2 adds the wait flop to the bridge's hold, and an AND2 with the open
+   hold gates ``psel``, the synchronized acknowledge and the synchronized
+   core reset where they enter the bridge's transfer control, which gives
+   the RTL's gating of its issue, answer and refusal terms.
+4. An inverter of the nearest branch of the core reset and an AND2 gate the
+   input of ``req_ready``'s port buffer and the enable of the read return's
+   clock gate and of its clones.
+
+The synthesized logic of the scheduler and the bridge is kept, so sign-off's
+equivalence check with the new synthesis judges the edits. The new cells
+are legalized into the gaps nearest their places with every start cell
+locked, the new flops join the clock leaf of the nearest flop of their
+level, and repair runs on the changed nets alone, with a changed net held
+where a held cell loads it. Fill, routing and timing repair then follow the
+exit change (section 11).

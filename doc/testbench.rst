@@ -815,7 +815,14 @@ RTL                               Verdict   Detail
 Release 1.5, ``mau`` and          Pass      Every case at S = 2 and S = 1
 ``mau_eco``
 Release 1.4, ``mau`` and          Fail      Every fault case on its own tag at S = 2
-``mau_eco``                                 and S = 1, the other cases pass
+``mau_eco``                                 and S = 1, the other cases pass. The ADD
+                                            waits past the bound in the first trial,
+                                            a word is taken at edge 3 of the core
+                                            reset and edge 1 of the exit reset at all
+                                            16 phases, 48 of 96 reads and 49 of 120
+                                            writes end with PSLVERR, 15 writes started
+                                            before the fall are taken more than once,
+                                            and 21 of 25 cut READs change ``rsp_data``
 Wait flop cleared after a shift   Fail      ``apb_reset_after_shift`` alone, ``held``
 ================================= ========= =============================================
 

@@ -141,6 +141,14 @@ signoff-56  ba18468 (exit-3)   release run    +45.8    0        +10.0     --    
 signoff-57  ba18468 (exit-4)   release run    +41.4    0        +9.9      --        0   7,281
 signoff-58  ba18468 (exit-3)   whole sign-off +45.8    0        +10.0     --        0   7,276
 signoff-59  ba18468 (exit-4)   whole sign-off +41.4    0        +9.9      --        0   7,281
+route-19    3a8fd50, dev build GDS, extracted --       --       --        --        --  --
+late-13     3a8fd50, dev build GDS, extracted --       --       --        --        --  --
+metal-15    3a8fd50, dev build GDS, extracted --       --       --        --        --  --
+metal-16    3a8fd50, dev build GDS, extracted --       --       --        --        --  --
+exit-5      3a8fd50, dev build GDS, extracted +45.8    0        +10.0 FF  0         0   7,276
+exit-6      3a8fd50, dev build GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,281
+port-1      bb67b0e (exit-5)   not finished   --       --       --        --        --  --
+port-2      bb67b0e (exit-6)   not finished   --       --       --        --        --  --
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -275,6 +283,15 @@ in release-8's clone. Both gave SIGNOFF PASS with 31 checks, and the
 runs/signoff.csv that they wrote equals the committed one figure for figure.
 The layout picture of release 1.4 is mau_eco_routed_1_4.png, the
 final layout of exit-4 (commit ba18468).
+
+route-19, late-13, metal-15, metal-16, exit-5 and exit-6 rebuilt releases
+1.1 to 1.4 in the development build folder on a new build machine, from
+commit 3a8fd50. exit-5 and exit-6 equal exit-3 and exit-4 byte for byte
+(sha256 of the final database de1116ad2c3ca857... and bad39d817abfb9fe...),
+so their figures are those of exit-3 and exit-4. The figures of the four
+earlier stages were not read. port-1 and port-2 are the
+layout stage of release 1.5 (Release 1.5 port change) on exit-5 and exit-6.
+Neither had finished its detailed route when this table was written.
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3

@@ -25,14 +25,32 @@ interface specification, section 7.5). 102 cells are added and 8 gates of
 the old reset synchronizers removed, and no other cell moves or changes
 master.
 
-**Status: release 1.4 is not released.** Its release run, release-8, one
+Release 1.5 mends four faults at the ports of release 1.4, in both
+configurations: a thread whose command waits on a streaming source context
+could wait for ever, `req_ready` took a word at an edge at which the core
+reset acts, an APB access held over the end of the exit reset after a shift
+could end with PSLVERR, and a reset that cut a READ loaded its next word into
+`rsp_data` (Backing-MAU interface specification, sections 3.3, 4.3, 7.1 and
+7.5). Its RTL is release 1.4's with port_eco/rtl.patch. The locked bench and
+the late change's bench pass on it, and the port bench fails on release
+1.4's RTL in every fault case and passes on release 1.5's (Backing-MAU
+testbench plan, section 11). Its layout stage (`port_eco/`) adds the new
+cells to release 1.4's final layouts with every other cell in place.
+
+**Status: release 1.5 has no signed-off layout yet.** The layout stage was
+started on both configurations at commit bb67b0e, and the detailed route of
+its changed nets had not converged when this commit was made (Release 1.5
+port change, section 2). Neither configuration has been through sign-off,
+and no release run of release 1.5 has been made. The figures below are those
+of release 1.4.
+
+**Status of release 1.4: not released.** Its release run, release-8, one
 `make signoff` of ba18468 from an empty build folder with the locked copy
 beside it, rebuilt releases 1.1 and 1.3 byte for byte, made the change on
 both configurations, gave SIGNOFF PASS for both with the release bars and
 passed every project check but one: the clock insertion of `mau_eco` at SS
 is 300.6 ps against the plan's 300 ps, so it exited 2 (Release 1.4 exit
-change, section 6). Release 1.3 (383949b) stays the released version. The
-commits after ba18468 add bench cases and records, and no layout.
+change, section 6). Release 1.3 (383949b) stays the released version.
 
 ## Targets
 
@@ -87,10 +105,22 @@ Closed:
   mask and net by net against it.
 - Review row T1: leaving test mode can no longer open the banks, in either
   configuration.
+- The four port faults of release 1.4 in the RTL of both configurations,
+  each with a port bench case that fails on release 1.4 and passes on
+  release 1.5, in CI.
 - Hand-off views of each release under views/, compared with every earlier
   release by `make check-release`, and the integration notes for the core.
 
 Open:
+- Release 1.5's layout and sign-off (above). Until they are made, release
+  1.4's views and figures describe the layouts.
+- The port bench runs in zero-delay simulation, so the bridge's two
+  synchronizers always see the shift flag and the core reset fall at the
+  same pclk edge. The other orders, which the bridge's wait flop covers by
+  design, are not exercised by a committed case.
+- Sign-off's mutation run, limited to the locked bench, leaves the bridge's
+  wait flop cleared by the bridge reset only after a shift alive. The port
+  bench kills it (`make ports-wait-fault`).
 - Release 1.4's release run exited 2: the clock insertion of `mau_eco` at SS
   is 300.6 ps, 0.6 ps over the plan's aim, because a rerouted net now runs
   beside the top clock trunk, which the layout stage holds at the
@@ -103,9 +133,6 @@ Open:
   because the timing models take in the path from the exit flag, and setup
   at TT and FF is lower than release 1.3's on that output path
   (Backing-MAU integration notes, section 11).
-- After a shift, an APB write that the master holds while `pready` is held
-  can reach its register more than once (Backing-MAU interface
-  specification, section 7.5).
 - Three mutants of the bridge survive sign-off's mutation run, which runs
   the locked bench only. The test-mode bench kills two of them (`make
   testmode-shift-fault`, `make apb-start-fault`). The third, the bridge's
@@ -132,10 +159,12 @@ are listed below. The plan and the record of each release give the rest.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench data, release checks, function sign-off with coverage and mutants, late change, test-mode bench with its planted faults, bank clock gates, flow to placement, early sign-off, floorplan check |
-| `make signoff` | Everything from an empty build folder: release 1.1's layouts, the metal change of release 1.3 and the exit change of release 1.4 on both configurations, hand-off views, release comparison, sign-off runs with the release bars and every project check |
+| `bash .ci/run` | The test command: model self-test, bench data, release checks, function sign-off of the 1.5 RTL with coverage and mutants, late change, test-mode bench with its planted faults, port bench with release 1.4's faults and a planted fault, bank clock gates, flow to placement, early sign-off, floorplan check |
+| `make signoff` | Everything from an empty build folder: release 1.1's layouts, the metal change of release 1.3, the exit change of release 1.4 and the port change of release 1.5 on both configurations, hand-off views, release comparison, sign-off runs with the release bars and every project check |
 | `make final` | Release 1.1's layout of `mau`, from synthesis to GDS and timing reports |
 | `make exit-rtl`, `make exit-synth`, `make exit-final` (`EXIT_DESIGN=mau` or `mau_eco`) | The 1.4 RTL under build/exit, its synthesis, and the exit change on release 1.3's final layout |
+| `make port-rtl`, `make port-synth`, `make port-final`, `make port-checks` (`PORT_DESIGN=mau` or `mau_eco`) | The 1.5 RTL under build/port, its synthesis, the port change on release 1.4's final layout, and its sign-off run and project checks |
+| `make ports-rtl`, `make ports-fails`, `make ports-wait-fault` | The port bench on an RTL folder, on release 1.4's RTL where every fault case must fail, and on a planted fault of the bridge's wait flop |
 | `make exit-check-masks`, `make exit-check-nets`, `make exit-check-slack`, `make exit-timing`, `make exit-scan-map` (`EXIT_DESIGN`) | Masks, nets and endpoint slacks against release 1.3, timing of the exit flops, and the scan map |
 | `make handoff`, `make check-release` | Hand-off views of a final layout, and their comparison with releases 1.0 to 1.3 |
 | `make testmode-rtl`, `make testmode-gates` | The test-mode bench on an RTL folder or in gate simulation of a final database |
@@ -165,4 +194,4 @@ redone when the content of its inputs changes.
 - [Run table](runs/runs.rst): every run, the release history and the
   figures of releases 1.0 to 1.3.
 - Release records: [1.2](runs/release_1_2.rst), [1.3](runs/release_1_3.rst)
-  and [1.4](runs/release_1_4.rst).
+  [1.4](runs/release_1_4.rst) and [1.5](runs/release_1_5.rst).
