@@ -79,10 +79,24 @@ scheduler inputs that no old cell holds in the layout, and the resizer's
 refusal to buffer ahead of a held load). On port-1 the repair added 245
 buffers on 88 nets, 3,574 fill cells were left out under new cells, and
 1,499 changed nets and 637 nets that lost their wires were routed with every
-other wire held. The detailed router reported 6,263 markers after its first
-pass, against under 30 in the exit change, and had not converged when this
-record was written. The cause is not yet read. The new cells sit in the
-scheduler's area, where 497 held nets have wires over them.
+other wire held. The detailed router's markers after its passes are listed
+below, against 20 and 11 left by the first routes of the exit change.
+
+========== ======== ======== ======== ========
+Layout     Pass 0   Pass 1   Pass 2   Later
+========== ======== ======== ======== ========
+port-1     6,662    4,747    4,667    running
+port-2     7,001    running  --       --
+========== ======== ======== ======== ========
+
+Most markers are shorts and end-of-line keep-outs on M2 and M3 (926 and
+828 shorts, 1,098 and 691 keep-outs after pass 0 of port-1). The new cells
+fill the gaps around the scheduler, where 3,574 fill cells were left out and
+497 held nets have wires over them, so the changed nets' pin access there
+is crowded by held wires. The cause is not yet proven. Ways to try are to
+start each new cell at the centre of its own connections rather than at one
+point, so that the claims spread over more gaps, and to route again every
+net with wires in that area.
 
 3. Not run
 ==========
