@@ -82,12 +82,15 @@ buffers on 88 nets, 3,574 fill cells were left out under new cells, and
 other wire held. The detailed router's markers after its passes are listed
 below, against 20 and 11 left by the first routes of the exit change.
 
-========== ======== ======== ======== ========
-Layout     Pass 0   Pass 1   Pass 2   Later
-========== ======== ======== ======== ========
-port-1     6,662    4,747    4,667    running
-port-2     7,001    running  --       --
-========== ======== ======== ======== ========
+========== ======== ======== ======== ======== ========
+Layout     Pass 0   Pass 1   Pass 2   Pass 3   Later
+========== ======== ======== ======== ======== ========
+port-1     6,662    4,747    4,667    4,449    running
+port-2     7,001    4,860    4,864    running  --
+========== ======== ======== ======== ======== ========
+
+The markers fall by a few percent a pass, so the router is not on course to
+clear them in this form.
 
 Most markers are shorts and end-of-line keep-outs on M2 and M3 (926 and
 828 shorts, 1,098 and 691 keep-outs after pass 0 of port-1). The new cells
