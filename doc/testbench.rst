@@ -786,6 +786,13 @@ Case                       Stimulus and check
 ``apb_exit_write``         The same with a write of IRQ_ENABLE, also started
                            before the fall. It must end OKAY, keep its value
                            and be taken by the register file exactly once
+``apb_exit_shift_first``   The reads and writes of the two cases above, with
+                           the bridge's core reset synchronizer one pclk edge
+                           late, so that the shift flag is seen to fall first.
+                           The same checks
+``apb_exit_reset_first``   The same with the shift flag's synchronizer one pclk
+                           edge late, so that the core reset is seen to fall
+                           first
 ``apb_reset_after_shift``  A shift under both resets, then ``presetn``
                            released with ``rst_n`` low. A read of ID must be
                            refused with PSLVERR within 16 pclk cycles
@@ -796,15 +803,16 @@ Case                       Stimulus and check
                            and its thread (``loaded``)
 ========================== =====================================================
 
-The write case is the bench's one look inside the design: it counts the
-register file's write accesses, since a repeated write of one value cannot
-be told at the ports. ``make ports-rtl PORTS_RTL=DIR`` runs every case on an
-RTL folder, and ``make ports-fails`` runs them on release 1.4's RTL, where
-every fault case must fail on its own tag at both stage counts and the other
-three must pass. ``make ports-wait-fault`` plants the bridge's wait flop
+The write cases count the register file's write accesses, since a repeated
+write of one value cannot be told at the ports, and the order cases force a
+synchronizer of the bridge. These are the bench's only looks inside the
+design. ``make ports-rtl PORTS_RTL=DIR`` runs every case on an RTL folder,
+and ``make ports-fails`` runs them on release 1.4's RTL, where every fault
+case must fail on its own tag at both stage counts and the other three must
+pass. ``make ports-wait-fault`` plants the bridge's wait flop
 cleared by the bridge reset only after a shift, in place of only without
 one, which sign-off's mutation run leaves alive, and the reset case must
-then fail with ``held``. A build takes about 50 s and the cases about 5 s
+then fail with ``held``. A build takes about 50 s and the cases about 10 s
 at each stage count.
 
 The results are listed below.
@@ -822,11 +830,20 @@ Release 1.4, ``mau`` and          Fail      Every fault case on its own tag at S
                                             16 phases, 48 of 96 reads and 49 of 120
                                             writes end with PSLVERR, 15 writes started
                                             before the fall are taken more than once,
-                                            and 21 of 25 cut READs change ``rsp_data``
+                                            and 21 of 25 cut READs change ``rsp_data``.
+                                            With the shift flag seen first every read
+                                            and write ends with PSLVERR. With the core
+                                            reset seen first every read passes and 16
+                                            writes started before the fall are taken
+                                            more than once
 Wait flop cleared after a shift   Fail      ``apb_reset_after_shift`` alone, ``held``
 ================================= ========= =============================================
 
 The cases run in zero-delay simulation, so the two synchronizers of the
 bridge always see the shift flag and the core reset fall at the same pclk
-edge. The other order of the two, which the bridge's wait flop covers by
-design (section 7.5), is not exercised.
+edge. In silicon they can resolve one pclk edge apart in either order
+(section 7.5). The two order cases therefore force the first stage of one
+synchronizer (``u_core_rst_sync`` or ``u_shifted_sync`` in the bridge) to
+keep its 1 over the first pclk edge after its input falls, as a flop that
+resolves late would, and each trial must see that copy fall one edge after
+the other.

@@ -24,7 +24,8 @@ for tool in verilator python3 timeout; do
 done
 
 all_cases="source_a source_b source_n source_both mutual_sources disabled_waiter
-           ready_reset ready_exit apb_exit_read apb_exit_write apb_reset_after_shift rsp_hold"
+           ready_reset ready_exit apb_exit_read apb_exit_write apb_exit_shift_first
+           apb_exit_reset_first apb_reset_after_shift rsp_hold"
 cases="${PORTS_CASES:-$all_cases}"
 stage_counts="${PORTS_STAGES:-2 1}"
 for stages in $stage_counts; do

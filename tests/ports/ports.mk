@@ -9,7 +9,8 @@ PORTS_WORK    ?= build/ports
 PORTS_FAILS   := $(PORTS_WORK)/fails
 
 PORTS_FAULT_CASES := source_a source_b source_n source_both ready_reset ready_exit \
-                     apb_exit_read apb_exit_write rsp_hold
+                     apb_exit_read apb_exit_write apb_exit_shift_first apb_exit_reset_first \
+                     rsp_hold
 PORTS_SOUND_CASES := mutual_sources disabled_waiter apb_reset_after_shift
 
 .PHONY: ports-rtl ports-fails ports-wait-fault
@@ -30,11 +31,13 @@ ports-fails:
 	for stages in 2 1; do \
 	  for name in $(PORTS_FAULT_CASES); do \
 	    case $$name in \
-	      source_*)       tag=starved ;; \
-	      ready_*)        tag=ready ;; \
-	      apb_exit_read)  tag=refused ;; \
-	      apb_exit_write) tag='(refused|taken [0-9]+ times)' ;; \
-	      *)              tag=loaded ;; \
+	      source_*)             tag=starved ;; \
+	      ready_*)              tag=ready ;; \
+	      apb_exit_read)        tag=refused ;; \
+	      apb_exit_write)       tag='(refused|taken [0-9]+ times)' ;; \
+	      apb_exit_shift_first) tag=refused ;; \
+	      apb_exit_reset_first) tag='taken [0-9]+ times' ;; \
+	      *)                    tag=loaded ;; \
 	    esac; \
 	    grep -Eq "^FAIL  ports_$${name}_s$$stages: $$tag: " $(PORTS_FAILS)/sim.log \
 	      || { echo "FAIL  ports-fails: ports_$${name}_s$$stages does not fail its own check on $(PORTS_OLD_RTL)"; exit 1; }; \

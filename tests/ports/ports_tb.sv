@@ -915,13 +915,58 @@ module ports_tb #(
 
   // Register writes taken by the register file, counted while
   // count_writes is set. A duplicate of a write cannot be told at the ports,
-  // so this is the bench's one look inside the design.
+  // so the bench looks inside the design here.
   bit count_writes = 1'b0;
   int writes_seen  = 0;
 
   always @(negedge clk)
     if (count_writes && dut.u_regfile.write_access === 1'b1 && dut.u_regfile.access_word == IRQ_ENABLE_WORD)
       writes_seen++;
+
+  // Order of the bridge's two synchronizers
+  localparam int ORDER_SAME        = 0;
+  localparam int ORDER_SHIFT_FIRST = 1;
+  localparam int ORDER_RESET_FIRST = 2;
+
+  int          order      = ORDER_SAME;
+  bit          hold_armed = 1'b0;
+  int unsigned shift_fell = 0;
+  int unsigned reset_fell = 0;
+
+  function automatic string order_text();
+    case (order)
+      ORDER_SHIFT_FIRST: return ", shift flag seen first";
+      ORDER_RESET_FIRST: return ", core reset seen first";
+      default:           return "";
+    endcase
+  endfunction
+
+  // pclk edges at which the two copies fall
+  always @(negedge dut.u_apb_bridge.u_shifted_sync.q)
+    shift_fell = pclk_count;
+
+  always @(negedge dut.u_apb_bridge.u_core_rst_sync.q)
+    reset_fell = pclk_count;
+
+  // In zero-delay simulation both synchronizers see their inputs fall at
+  // the same pclk edge. To get either order, the first stage of one of them
+  // is forced to keep its 1 over the first pclk edge after its input falls,
+  // as a flop that resolved late would, so its output falls one edge later.
+  always @(negedge dut.u_apb_bridge.u_core_rst_sync.d)
+    if (hold_armed && order == ORDER_SHIFT_FIRST) begin
+      force dut.u_apb_bridge.u_core_rst_sync.stage1 = 1'b1;
+      @(posedge pclk);
+      @(negedge pclk);
+      release dut.u_apb_bridge.u_core_rst_sync.stage1;
+    end
+
+  always @(negedge dut.u_apb_bridge.u_shifted_sync.d)
+    if (hold_armed && order == ORDER_RESET_FIRST) begin
+      force dut.u_apb_bridge.u_shifted_sync.stage1 = 1'b1;
+      @(posedge pclk);
+      @(negedge pclk);
+      release dut.u_apb_bridge.u_shifted_sync.stage1;
+    end
 
   // Test mode by the entry steps, 20 shift cycles, a capture, and test_mode
   // falling at the given phase of pclk with both resets high. The access
@@ -955,8 +1000,11 @@ module ports_tb #(
     end
     @(posedge pclk);
     #((p + 0.5) / APB_PHASES * PCLK_PERIOD_NS);
-    test_mode = 1'b0;
-    fall_pclk = pclk_count;
+    shift_fell = 0;
+    reset_fell = 0;
+    hold_armed = 1'b1;
+    test_mode  = 1'b0;
+    fall_pclk  = pclk_count;
 
     if (start > 0) begin
       do
@@ -983,6 +1031,13 @@ module ports_tb #(
     penable = 1'b0;
     repeat (8) @(negedge pclk);
     count_writes = 1'b0;
+    hold_armed   = 1'b0;
+
+    // Forced order seen
+    if (order == ORDER_SHIFT_FIRST && (shift_fell == 0 || reset_fell != shift_fell + 1)
+        || order == ORDER_RESET_FIRST && (reset_fell == 0 || shift_fell != reset_fell + 1))
+      fail($sformatf("%s: shift flag copy fell at pclk edge %0d and core reset copy at %0d, not one edge apart in the forced order",
+                     phase, int'(shift_fell) - int'(fall_pclk), int'(reset_fell) - int'(fall_pclk)));
   endtask
 
   // A read of ID held until pready must end OKAY with the ID
@@ -993,8 +1048,8 @@ module ports_tb #(
     int          refused = 0;
     for (int p = 0; p < APB_PHASES; p++)
       for (int start = FIRST_START; start <= LAST_START; start++) begin
-        phase = $sformatf("read after shift: fall at phase %0d of %0d of pclk, read from pclk edge %0d", p,
-                          APB_PHASES, start);
+        phase = $sformatf("read after shift%s: fall at phase %0d of %0d of pclk, read from pclk edge %0d",
+                          order_text(), p, APB_PHASES, start);
         exit_after_shift(p, start, 1'b0, '0, data, error, ended);
         if (error !== 1'b0 || data !== ID_VALUE) begin
           refused++;
@@ -1022,10 +1077,10 @@ module ports_tb #(
           continue;
         trials++;
         phase = (start == 0)
-              ? $sformatf("write after shift: fall at phase %0d of %0d of pclk, write started before the fall", p,
-                          APB_PHASES)
-              : $sformatf("write after shift: fall at phase %0d of %0d of pclk, write from pclk edge %0d", p,
-                          APB_PHASES, start);
+              ? $sformatf("write after shift%s: fall at phase %0d of %0d of pclk, write started before the fall",
+                          order_text(), p, APB_PHASES)
+              : $sformatf("write after shift%s: fall at phase %0d of %0d of pclk, write from pclk edge %0d",
+                          order_text(), p, APB_PHASES, start);
         value = {24'h0, 8'(1 + (p * 5 + start) % 255)};
         exit_after_shift(p, start, 1'b1, value, data, error, ended);
         if (error !== 1'b0) begin
@@ -1248,6 +1303,16 @@ module ports_tb #(
       "ready_exit":     ready_exit_case();
       "apb_exit_read":  apb_exit_read_case();
       "apb_exit_write": apb_exit_write_case();
+      "apb_exit_shift_first": begin
+        order = ORDER_SHIFT_FIRST;
+        apb_exit_read_case();
+        apb_exit_write_case();
+      end
+      "apb_exit_reset_first": begin
+        order = ORDER_RESET_FIRST;
+        apb_exit_read_case();
+        apb_exit_write_case();
+      end
       "apb_reset_after_shift": apb_reset_after_shift_case();
       "rsp_hold":       rsp_hold_case();
       default:          abort($sformatf("unknown case %s", case_name));
