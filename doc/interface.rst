@@ -426,11 +426,9 @@ functional mode, except that no macro is enabled (below). ``scan_out`` is 0
 whenever ``test_mode`` is 0.
 
 ``scan_en`` drives the scan enable of all scan flops and clock gates through
-a gate with ``test_mode``, from release 1.4 on. While both are high, all
-clock gates are enabled and each flop on a chain takes the value of its
-predecessor in the chain. While ``test_mode`` is 0, ``scan_en`` has no
-effect. Up to release 1.3 there was no such gate, and a rise of ``scan_en``
-with ``test_mode`` at 0 shifted the chains in functional mode.
+a gate with ``test_mode``. While both are high, all clock gates are enabled
+and each flop on a chain takes the value of its predecessor in the chain.
+While ``test_mode`` is 0, ``scan_en`` has no effect.
 
 The chains set and read all flip-flops except the synchronizers and the
 exit logic of section 7.5. Among them
@@ -440,16 +438,13 @@ core port's input register and skid entries, the result return registers
 array, so a shift after functional use reads out the words that these
 registers hold. The integration notes map them to chain positions.
 
-While ``test_mode`` is 1, and from release 1.4 on until the exit reset of
-section 7.5 has ended, no macro is enabled in either configuration.
-``ce_in`` of every operand bank and ``ren_in`` and ``wen_in`` of every
-working bank are held at 0, in shift and in capture, whatever the flops that
-drive them hold. The banks therefore keep their contents through test mode,
-and the shifted flops can neither write nor read a bank. The term is a gate
-on each enable pin, from release 1.2 on, whose side input is ``test_mode``
-in releases 1.2 and 1.3 and the hold of section 7.5 from release 1.4 on. Up
-to release 1.1 the macro pins followed the shifted flops, and a shift cycle
-could write any bank.
+While ``test_mode`` is 1, and until the exit reset of section 7.5 has
+ended, no macro is enabled in either configuration. ``ce_in`` of every
+operand bank and ``ren_in`` and ``wen_in`` of every working bank are held at
+0, in shift and in capture, whatever the flops that drive them hold. The
+banks therefore keep their contents through test mode, and the shifted
+flops can neither write nor read a bank. The term is a gate on each enable
+pin whose side input is the hold of section 7.5.
 
 The macro clocks still run in test mode, because the clock gates take
 their enables ahead of the ``test_mode`` gate and are all open in shift. Each
@@ -485,12 +480,9 @@ Test mode is entered as follows:
 2. Raise ``test_mode``, with ``scan_en`` still 0. The resets can then be
    released for the test.
 
-From release 1.4 on, test mode may be left in any state: the block resets
-itself as section 7.5 gives, and no flop that a shift or a capture loaded
-can reach a macro pin. The banks then hold the words that they held when
-test mode began. Up to release 1.3 the gate protected the banks only while
-``test_mode`` was 1, and test mode had to end with ``rst_n`` and ``presetn``
-asserted while ``test_mode`` was still 1 (review row T1).
+Test mode may be left in any state: the block resets itself as section 7.5
+gives, and no flop that a shift or a capture loaded can reach a macro pin.
+The banks then hold the words that they held when test mode began.
 
 The integration keeps these duties: the entry steps above; ``test_mode``
 free of glitches, since a pulse on it in functional mode holds the macro

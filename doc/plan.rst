@@ -595,8 +595,17 @@ makes these edits on the final database:
 
 The synthesized logic of the scheduler and the bridge is kept, so sign-off's
 equivalence check with the new synthesis judges the edits. The new cells
-are legalized into the gaps nearest their places with every start cell
-locked, the new flops join the clock leaf of the nearest flop of their
-level, and repair runs on the changed nets alone, with a changed net held
-where a held cell loads it. Fill, routing and timing repair then follow the
-exit change (section 11).
+start at their module's centre and move, a few times over, to the centre of
+the cells that share their signal nets, so that they spread over the gaps
+of the logic that they read. They are legalized into the nearest gaps with
+every start cell locked, the new flops join the clock leaf of the nearest
+flop of their level, and repair runs on the changed nets alone, with a
+changed net held where a held cell loads it. Fill comes back where no new
+cell landed.
+
+A route of the changed nets among the held wires of every other net, as in
+the exit change, did not converge here, because the new cells fill gaps
+under wires of every layer. Every signal and clock net is therefore routed
+again along its global route on M2 to M7, the global routes of unchanged
+nets kept. V7 and every mask above it keep release 1.4's shapes, and every
+mask from the base layers to M7 is new.

@@ -81,7 +81,7 @@ endef
 
 PORT_LAYOUT_INPUTS := $(PORT_START) $(basename $(PORT_START)).spef $(PORT_BUILD)/flow/mau/1_synth.v $(PORT_OLD_SYNTH) \
                       $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/,port_eco/port_layout.tcl port_eco/port_patch.py \
-                        metal_eco/held_route.tcl metal_eco/wires.tcl \
+                        metal_eco/wires.tcl \
                         eco/eco_extract.tcl flow/corners.tcl)
 PORT_FINAL_INPUTS  := $(PORT_RESULTS)/5_eco.odb $(addprefix $(FLOW_ROOT)/flow/,finish.tcl corners.tcl density.tcl)
 

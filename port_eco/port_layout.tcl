@@ -19,7 +19,8 @@ source $root/metal_eco/wires.tcl
 read_db $start
 
 setup_back_end
-set_routing_layers -signal M2-M6 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -93,29 +94,42 @@ proc unrouted {label} {
 }
 unrouted "start"
 
-# Nets with shapes above M6 keep their wires where they can, so that V6
-# and M7 stay as release 1.4 left them
-set top_layer M6
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-set high_nets [dict create]
+# A wire as a sorted list of its shapes, each via by the boxes of its
+# definition, since the router names the vias that it makes anew. The
+# release 1.4 wire of every net is kept before any is taken up, so that a
+# net routed again into the same shapes is not recorded as changed.
+set via_boxes [dict create]
+proc wire_key {wire} {
+  set key {}
+  foreach shape [::metal_wires::shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      if {![dict exists $::via_boxes $via]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict set ::via_boxes $via [lsort $boxes]
+      }
+      lappend key [list via [dict get $::via_boxes $via] $x $y]
+    } else {
+      lassign $shape kind layer x0 y0 x1 y1
+      lappend key [list rect [$layer getName] $x0 $y0 $x1 $y1]
+    }
+  }
+  return [lsort -unique $key]
+}
+
+set start_shapes [dict create]
+set began [clock seconds]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [::metal_wires::shapes $wire] {
-    if {[lindex $shape 0] eq "via"} {
-      set layer [[lindex $shape 1] getTopLayer]
-    } else {
-      set layer [lindex $shape 1]
-    }
-    if {[$layer getRoutingLevel] > $top_level} {
-      dict set high_nets [$net getName] [$layer getName]
-      break
-    }
+  if {$wire ne "NULL"} {
+    dict set start_shapes [$net getName] [wire_key $wire]
   }
 }
-puts "port: [dict size $high_nets] nets reach above $top_layer"
+puts "port: wires of [dict size $start_shapes] nets kept for comparison, [expr {[clock seconds] - $began}] s"
 
 # --------------------------------------------------------------------------
 # Fill
@@ -580,9 +594,63 @@ proc legalize {} {
   check_placement -verbose
 }
 
-# The new cells start stacked at their module's centre, so they are
-# legalized before the repair sees their wires, and once more for its
-# buffers
+# The new cells of a module start at its centre. Each new cell then moves,
+# a few times over, to the centre of the cells that share its signal nets,
+# so that the claims spread over the gaps of the logic they read rather
+# than fill every gap around one point. Clock nets and nets of more than 12
+# pins do not pull. The cells are legalized before the repair sees their
+# wires, and once more for its buffers.
+proc spread_new {rounds} {
+  global block added
+  set core [$block getCoreArea]
+  set cells {}
+  foreach item $added {
+    set inst [$block findInst [lindex $item 0]]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set places {}
+    foreach inst $cells {
+      set sx 0.0
+      set sy 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 12} continue
+        foreach other $pins {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          lassign [centre_of $other_inst] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          incr count
+        }
+      }
+      if {$count} {
+        lappend places [list $inst [expr {$sx / $count}] [expr {$sy / $count}]]
+      }
+    }
+    foreach place $places {
+      lassign $place inst x y
+      set master [$inst getMaster]
+      set lx [expr {round($x * $::dbu - [$master getWidth] / 2.0)}]
+      set ly [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
+      set lx [expr {max([$core xMin], min($lx, [$core xMax] - [$master getWidth]))}]
+      set ly [expr {max([$core yMin], min($ly, [$core yMax] - [$master getHeight]))}]
+      $inst setLocation $lx $ly
+    }
+  }
+  set xs [lmap inst $cells {lindex [centre_of $inst] 0}]
+  set ys [lmap inst $cells {lindex [centre_of $inst] 1}]
+  puts [format "port: %d new cells spread over x %.1f to %.1f um, y %.1f to %.1f um" [llength $cells] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+spread_new 8
 legalize
 set sinks [join_leaves]
 estimate_parasitics -placement
@@ -676,89 +744,14 @@ set fill_serial 0
 # Routing
 # --------------------------------------------------------------------------
 
-# Held wires on M1 to M2 over a new cell leave its pins no access, so the
-# nets that own them are routed again as well
-proc crowded_nets {changed} {
-  global block start_cells
-  set skip [dict create]
-  foreach name $changed {
-    dict set skip $name 1
-  }
-  set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set boxes [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] || [regexp {^FILLER} [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    dict lappend boxes [expr {[$box yMin] / $height}] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set hit 0
-    foreach shape [::metal_wires::shapes $wire] {
-      if {[lindex $shape 0] eq "via"} {
-        set via [lindex $shape 1]
-        if {[[$via getBottomLayer] getName] ne "M1"} continue
-        lassign [lrange $shape 2 3] x0 y0
-        set x1 $x0
-        set y1 $y0
-      } else {
-        if {[[lindex $shape 1] getName] ni {M1 M2}} continue
-        lassign [lrange $shape 2 5] x0 y0 x1 y1
-      }
-      for {set base [expr {$y0 / $height - 1}]} {$base <= $y1 / $height} {incr base} {
-        if {![dict exists $boxes $base]} continue
-        foreach box [dict get $boxes $base] {
-          lassign $box bx0 by0 bx1 by1
-          if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            set hit 1
-            break
-          }
-        }
-        if {$hit} break
-      }
-      if {$hit} break
-    }
-    if {$hit} {
-      lappend found [$net getName]
-    }
-  }
-  puts "port: [llength $found] held nets have wires over new cells"
-  return $found
-}
-
-# Changed nets lose their wires and are routed in a scratch session in
-# which every other net is held, as in the metal change of release 1.3.
-# A wire as a sorted list of its shapes, each via by the boxes of its
-# definition, since the router names the vias that it makes anew. The
-# release 1.4 wire of a net is kept before it is taken up, so that a net
-# routed again into the same shapes is not recorded as changed.
-set via_boxes [dict create]
-proc wire_key {wire} {
-  set key {}
-  foreach shape [::metal_wires::shapes $wire] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      if {![dict exists $::via_boxes $via]} {
-        set boxes {}
-        foreach box [$via getBoxes] {
-          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        dict set ::via_boxes $via [lsort $boxes]
-      }
-      lappend key [list via [dict get $::via_boxes $via] $x $y]
-    } else {
-      lassign $shape kind layer x0 y0 x1 y1
-      lappend key [list rect [$layer getName] $x0 $y0 $x1 $y1]
-    }
-  }
-  return [lsort -unique $key]
-}
-
+# The new cells fill gaps among wires of every layer, and a route of the
+# changed nets alone among the kept wires of the rest left thousands of
+# markers that its passes could not clear. Every signal wire is therefore
+# taken up after the incremental global route, and the design is routed
+# again along its global routes, kept for the nets that did not change, on
+# the layers of the frozen flow. Nothing is routed on V7 or above.
 proc route_changes {round} {
-  global block reports results root high_nets routed_high rerouted
+  global block reports rerouted
   set states [net_states]
   set changed_nets {}
   dict for {name pins} $states {
@@ -767,104 +760,50 @@ proc route_changes {round} {
     }
   }
   set ::routed_states $states
-  foreach name [crowded_nets $changed_nets] {
-    lappend changed_nets $name
-    dict set ::crowded $name $round
-  }
-  foreach name $changed_nets {
-    set net [$block findNet $name]
-    if {[dict exists $high_nets $name]} {
-      dict set routed_high $name [dict get $high_nets $name]
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      if {![dict exists $::start_shapes $name]} {
-        dict set ::start_shapes $name [wire_key $wire]
-      }
-      odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      set inst [$iterm getInst]
-      set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
-      $net setDoNotTouch 0
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $net
-      $net setDoNotTouch [lindex $held 0]
-      $inst setDoNotTouch [lindex $held 1]
-    }
-    dict set rerouted $name 1
-  }
-  puts "port: round $round, [llength $changed_nets] nets to route"
+  puts "port: round $round, [llength $changed_nets] nets with changed pins"
   global_route -end_incremental -congestion_report_file $reports/5_port_congestion_$round.rpt
 
-  # The incremental global route takes up the wires of nets on the cells
-  # that it found changed, and those are routed with the rest
-  foreach name [unrouted "round $round"] {
-    if {[lsearch -exact $changed_nets $name] < 0} {
-      lappend changed_nets $name
-      dict set ::lost_wires $name $round
-      dict set rerouted $name 1
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set rerouted [$net getName] 1
     }
   }
+  puts "port: round $round, wires of $taken nets taken up"
 
-  # Guides of the changed nets only, kept below M7
-  write_guides $results/5_port_all.guide
-  set input  [open $results/5_port_all.guide r]
-  set output [open $results/5_metal.guide w]
-  set keep [dict create]
-  foreach name $changed_nets {
-    dict set keep $name 1
-  }
-  set guided 0
-  while {[gets $input name] >= 0} {
-    set lines {}
-    while {[gets $input line] >= 0 && $line ne ")"} {
-      if {[lindex $line 4] eq "M7"} {
-        set line [lreplace $line 4 4 M5]
-      } elseif {[lindex $line 4] in {M8 M9}} {
-        error "port: guide of $name on [lindex $line 4]"
-      }
-      lappend lines $line
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net ne "NULL" && [dict exists $keep [$net getName]]} {
-      puts $output $name
-      puts $output [join $lines "\n"]
-      puts $output ")"
-      incr guided
-    }
-  }
-  close $input
-  close $output
-  file delete $results/5_port_all.guide
-  set file [open $results/5_metal_changed.txt w]
-  puts $file [join [lsort $changed_nets] "\n"]
-  close $file
-  write_def $results/5_metal_patched.def
+  set report $reports/5_port_drc_$round.rpt
+  set ::last_drc $report
+  file delete $report
+  detailed_route -output_drc $report -or_seed 7 -verbose 1
 
-  set libraries {}
-  foreach library [[ord::get_db] getLibs] {
-    lappend libraries [$library getName]
-  }
-  exec env HELD_LIBRARIES=$libraries openroad -exit -no_init -threads $::env(ECO_THREADS) \
-    $root/metal_eco/held_route.tcl >@ stdout 2>@ stderr
-  set count [::metal_wires::read $results/5_metal_wires.txt]
-  file copy -force $reports/5_metal_drc.rpt $reports/5_port_drc_$round.rpt
-
+  # The router writes its report only when it ends with markers
   set violations 0
-  set file [open $reports/5_metal_drc.rpt r]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+  if {[file exists $report]} {
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $file
+  }
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open_nets [$net getName]
     }
   }
-  close $file
-  puts "port: round $round, $count nets routed, $violations markers"
+  if {[llength $open_nets]} {
+    error "port: [llength $open_nets] nets left without wires: [lrange $open_nets 0 9]"
+  }
+  puts "port: round $round, every signal net routed, $violations markers"
   global_route -start_incremental
   return $violations
 }
@@ -880,10 +819,6 @@ proc extract_routed {} {
 set dropped_fill [restore_fill]
 set routed_states $start_states
 set rerouted    [dict create]
-set start_shapes [dict create]
-set routed_high [dict create]
-set lost_wires  [dict create]
-set crowded     [dict create]
 set violations  [route_changes 1]
 extract_routed
 report_corners "round 1, extracted"
@@ -904,7 +839,7 @@ for {set round 2} {$round <= 3} {incr round} {
       }
     }
   }
-  if {!$misses && !$violations} break
+  if {!$misses} break
 
   # Fill comes out again, so that repair can place buffers
   foreach inst [$block getInsts] {
@@ -926,7 +861,7 @@ for {set round 2} {$round <= 3} {incr round} {
   report_corners "round $round, extracted"
 }
 if {$violations} {
-  error "port: the detailed router left $violations markers, see $reports/5_metal_drc.rpt"
+  error "port: the detailed router left $violations markers, see $::last_drc"
 }
 write_db $results/5_eco.odb
 
@@ -977,8 +912,6 @@ puts $file [format "%-40s %8d" "Cells moved"                    [llength $moved]
 puts $file [format "%-40s %8d" "Fill cells left out"            [llength $dropped_fill]]
 puts $file [format "%-40s %8d" "Fill cells added"               $new_fill]
 puts $file [format "%-40s %8d" "Nets rerouted"                  [dict size $rerouted]]
-puts $file [format "%-40s %8d" "  of them above M6 before"      [dict size $routed_high]]
-puts $file [format "%-40s %8d" "  with wires over new cells"    [dict size $crowded]]
 puts $file [format "%-40s %8d" "  routed again into the same wires" [dict size $same_wires]]
 puts $file [format "%-40s %8d" "Nets removed with their wires"  [dict size $deleted_wired]]
 puts $file [format "%-40s %8d" "Nets with new wires"            [dict size $new_wires]]
@@ -997,12 +930,6 @@ puts $file "\n# Fill cell left out"
 foreach name [lsort $dropped_fill] { puts $file $name }
 puts $file "\n# New clock sink, leaf net, nearest flop of the start"
 foreach item $sinks { puts $file [join $item "  "] }
-puts $file "\n# Net with wires over a new cell, round"
-dict for {name round} $crowded { puts $file "$name  $round" }
-puts $file "\n# Net of the start found without wires before routing, round"
-dict for {name round} $lost_wires { puts $file "$name  $round" }
-puts $file "\n# Net rerouted that reached above M6, layer"
-dict for {name layer} $routed_high { puts $file "$name  $layer" }
 puts $file "\n# Net rerouted into the same wires"
 foreach name [lsort [dict keys $same_wires]] { puts $file $name }
 puts $file "\n# Net removed with its wires"

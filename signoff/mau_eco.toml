@@ -52,14 +52,14 @@ built     = "$port/layout/handoff/mau_eco/mau_eco_pin_order.txt"
 # --------------------------------------------------------------------------
 
 # Every cell of release 1.4 keeps its place, master and orientation, but the
-# fill under the new cells. The new flops join existing clock leaves. Nets
-# that the change touches, and nets with wires over a new cell, are routed
-# again on M2 to M6, so V7 and every mask above it stay whole.
+# fill under the new cells. The new flops join existing clock leaves. Every
+# signal and clock net is routed again along its global route, on M2 to M7,
+# so V7 and every mask above it stay whole.
 [frozen]
 start  = "$exit/layout/mau/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.5 adds the port fixes to release 1.4 with new cells, every other cell in place and every other wire held"
+reason = "release 1.5 adds the port fixes to release 1.4 with new cells, every other cell in place, and routes the nets again below V7"
 # The new flops of the source claims and of the bridge's wait, which join
 # existing clock leaves
 except = [
@@ -124,8 +124,7 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The changed nets and the held nets with wires over a new cell are routed
-# again.
+# Every signal and clock net is routed again along its global route.
 [[goal]]
 figure = "nets_rerouted"
 max    = 2000
