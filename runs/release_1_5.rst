@@ -108,5 +108,7 @@ net with wires in that area.
   no timing, drop, masks, nets or slack figure, and no gate simulation of
   release 1.5.
 - No release run of release 1.5 was made.
-- The port bench runs in zero-delay simulation, so the other orders of the
-  bridge's two synchronizers are not exercised by a committed case.
+- The port bench runs in zero-delay simulation. The two orders of the
+  bridge's exit synchronizers are exercised by forcing one of them a pclk
+  edge late (Backing-MAU testbench plan, section 11), not by a timed
+  simulation of the synchronizers.

@@ -107,17 +107,15 @@ Closed:
   configuration.
 - The four port faults of release 1.4 in the RTL of both configurations,
   each with a port bench case that fails on release 1.4 and passes on
-  release 1.5, in CI.
+  release 1.5, in CI. Two of the cases force one of the bridge's two exit
+  synchronizers to resolve a pclk edge late, in each order (Backing-MAU
+  testbench plan, section 11).
 - Hand-off views of each release under views/, compared with every earlier
   release by `make check-release`, and the integration notes for the core.
 
 Open:
 - Release 1.5's layout and sign-off (above). Until they are made, release
   1.4's views and figures describe the layouts.
-- The port bench runs in zero-delay simulation, so the bridge's two
-  synchronizers always see the shift flag and the core reset fall at the
-  same pclk edge. The other orders, which the bridge's wait flop covers by
-  design, are not exercised by a committed case.
 - Sign-off's mutation run, limited to the locked bench, leaves the bridge's
   wait flop cleared by the bridge reset only after a shift alive. The port
   bench kills it (`make ports-wait-fault`).
