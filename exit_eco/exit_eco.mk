@@ -82,6 +82,11 @@ $(EXIT_DIGESTS)/$(1).sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
+# The layout rules apply to the exit change's own folder only. The port
+# change runs this file's checks with EXIT_BUILD set to its own folder,
+# whose layout its own rules build.
+ifeq ($(EXIT_BUILD),$(FLOW_ROOT)/build/exit/$(EXIT_DESIGN))
+
 EXIT_LAYOUT_INPUTS := $(EXIT_START) $(basename $(EXIT_START)).spef $(EXIT_BUILD)/flow/mau/1_synth.v $(EXIT_OLD_SYNTH) \
                       $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/,exit_eco/exit_layout.tcl exit_eco/exit_patch.py \
                         metal_eco/held_route.tcl metal_eco/wires.tcl \
@@ -123,6 +128,8 @@ $(addprefix $(EXIT_RESULTS)/6_final.,def gds spef png): $(EXIT_RESULTS)/6_final.
 
 $(EXIT_REPORTS)/6_final_%.rpt: $(EXIT_DIGESTS)/6_report_%.sha256
 	$(call exit_run,6_report_$*,env MAU_MODE=$* $(EXIT_OPENROAD) flow/finish.tcl)
+
+endif
 
 # --------------------------------------------------------------------------
 # Timing of the exit logic
