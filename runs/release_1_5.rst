@@ -72,42 +72,144 @@ bridge stays as it is: the gates at the eligibility flops and at the
 bridge's inputs give the new RTL's next-state functions, which sign-off's
 equivalence check is to prove.
 
+The new cells start at their module's centre and move eight times to the
+centre of the cells on their signal nets before they are legalized, so the
+claims spread over x = 125.7 to 184.0 um and the whole height of the core.
+After the repair of the changed nets, the incremental global route is
+closed, every signal and clock wire is taken up, and the detailed router
+routes the whole design again along the global routes on M2 to M7, those
+of the unchanged nets kept from release 1.4. V7 and the masks above it are
+not touched.
+
+2.1 Held route (port-1, port-2)
+-------------------------------
+
 port-1 (``mau``, on exit-5) and port-2 (``mau_eco``, on exit-6) were
 started at commit bb67b0e, after three starts of port-1 that stopped on
 faults of the stage itself (a return clock gate cloned by the clock tree,
 scheduler inputs that no old cell holds in the layout, and the resizer's
-refusal to buffer ahead of a held load). On port-1 the repair added 245
-buffers on 88 nets, 3,574 fill cells were left out under new cells, and
-1,499 changed nets and 637 nets that lost their wires were routed with every
-other wire held. The detailed router's markers after its passes are listed
-below, against 20 and 11 left by the first routes of the exit change.
+refusal to buffer ahead of a held load). They routed only the changed nets
+and the nets that lost their wires, with every other wire held, and all new
+cells started at one point. On port-1 the repair added 245 buffers on 88
+nets, 3,574 fill cells were left out under new cells, and 1,499 changed
+nets and 637 nets that lost their wires were routed among the held wires.
+The detailed router's markers after its passes are listed below, against
+20 and 11 left by the first routes of the exit change.
 
 ========== ======== ======== ======== ======== ========
 Layout     Pass 0   Pass 1   Pass 2   Pass 3   Later
 ========== ======== ======== ======== ======== ========
-port-1     6,662    4,747    4,667    4,449    running
-port-2     7,001    4,860    4,864    running  --
+port-1     6,662    4,747    4,667    4,449    stopped
+port-2     7,001    4,860    4,864    stopped  --
 ========== ======== ======== ======== ======== ========
 
-The markers fall by a few percent a pass, so the router is not on course to
-clear them in this form.
+Most markers were shorts and end-of-line keep-outs on M2 and M3 (926 and
+828 shorts, 1,098 and 691 keep-outs after pass 0 of port-1), around the
+scheduler, where the new cells filled the gaps under held wires of every
+layer. The markers fell by a few percent a pass, so both runs were stopped,
+and the stage was changed to the spread and the whole route above.
 
-Most markers are shorts and end-of-line keep-outs on M2 and M3 (926 and
-828 shorts, 1,098 and 691 keep-outs after pass 0 of port-1). The new cells
-fill the gaps around the scheduler, where 3,574 fill cells were left out and
-497 held nets have wires over them, so the changed nets' pin access there
-is crowded by held wires. The cause is not yet proven. Ways to try are to
-start each new cell at the centre of its own connections rather than at one
-point, so that the claims spread over more gaps, and to route again every
-net with wires in that area.
+2.2 Whole route (port-3, port-4)
+--------------------------------
+
+port-3 (``mau``, on exit-7) and port-4 (``mau_eco``, on exit-8) are the
+changed stage at commit 7edf803, 8 threads, on a build machine of 15 cores
+and 47 GB. exit-7 and exit-8 were rebuilt from an empty build folder in the
+same session and equal exit-3 and exit-4 of release 1.4 byte for byte.
+
+================================ ============== ==============
+Figure                           port-3         port-4
+================================ ============== ==============
+Cells added                      633            --
+of them repair buffers           15             --
+Cells removed, moved, resized    0, 0, 0        0, 0, 0
+Fill cells left out, added       2,468, 368     2,621, 401
+Nets with changed pins           772            793
+Signal nets routed again         54,319         --
+Nets with new wires (sign-off)   24,166         --
+Router markers by pass           6,716, 1,012,  10,529, 992,
+                                 485, 12, 0     6, 0
+Timing repair rounds             1 of 3         --
+Layout stage, peak memory        3,398 s, 25 GB --
+Setup SS, hold FF, func          +18.2, +9.8 ps --
+================================ ============== ==============
+
+port-4 had routed to 0 markers and was in its extraction when this
+record was written; its other figures were not read. The timing line is
+the stage's own report after extraction; release 1.4
+started at +45.8 ps setup at SS and +10.0 ps hold at FF. The setup slack
+at SS falls by 27.6 ps, since every wire is new and the new gates sit on
+paths of the scheduler and the bridge. No round of timing repair was
+needed.
+
+2.3 Deleted stage results of port-3
+-----------------------------------
+
+``make port-checks`` runs the exit change's checks with the exit build
+folder set to the port folder. There the exit change's layout rules also
+applied to the port folder, and a new digest file of the exit rules made
+make start the port layout stage of ``mau`` again. It was stopped 13
+minutes later, before its detailed route, but the stage had deleted port-3's intermediate
+database (5_eco.odb), its change report, its list of nets with new wires
+and its log. The final database, GDS, parasitics and final timing reports
+of port-3 were not touched (sha256 of the final database 085f990cdf057da7...).
+The figures of port-3 above were read from its log before it was
+overwritten. Commit 3e3d0e0 limits the exit change's layout rules to the
+exit folder. port-3's checks were then run on a linked copy of its final
+files (build/port3), with the same commands as ``make port-checks``, and
+the check of the nets with new wires, which reads the deleted list, could
+not run on it.
+
+2.4 Sign-off of port-3 (signoff-60)
+-----------------------------------
+
+signoff-60, ``signoff run signoff/mau.toml`` on the linked copy of port-3
+with release 1.5's views built from it, did not pass. lock, rebuilt, size,
+structure, design, bench, coverage, placement, grid, frozen (633 cells
+added, 24,166 nets rerouted, nothing moved, removed or resized), crossings,
+parasitics, corners, lvs, macros, constrained, exceptions and sdc passed.
+These failed:
+
+- equiv: the next state of 56 flops of the source claims
+  (``u_scheduler/u_claim/waiting_on``) differs from the new synthesis, and
+  two registers of the load and store engine were left undecided.
+- gatesim: 10 of 22 runs of the final netlist fail, each with READs or
+  commands that wait for ever (``READ job 24 not returned in 30000
+  cycles`` in addsub), and power and ir stop because their workload run
+  fails in the same way.
+- clocks and electrical: the clock pins of the 56 new flops have a slew of
+  410 ps at TT and 431 ps at FF (limit 60 ps for a clock, 320 ps for data),
+  and 138 data pins of the claims exceed 320 ps at SS.
+- slack: hold misses at TT (15 endpoints, -11.7 ps) and FF (56 endpoints,
+  -49.2 ps), all from flops of the contexts' queue entries to the claim
+  flops.
+
+The layout of port-3 is therefore not release 1.5. The failing hold paths
+start at the QN pins of the queue-entry flops (for example
+``g_context[6].u_context/g_entry[0].entry_command[19]``), so the claims'
+command inputs were probably bound to the complement of the command bits:
+port_eco/port_patch.py takes the layout net of each parent net by name
+from release 1.4's synthesis, and behind a QN output that net carries the
+inverted register. This is not yet proven. The clock slew shows that the
+new flops were put on clock leaves that cannot drive them at their places
+after the spread. Both are faults of the layout stage, to be mended there
+and the stage run again on both configurations.
 
 3. Not run
 ==========
 
-- Neither layout of release 1.5 was finished, so there is no sign-off run,
-  no timing, drop, masks, nets or slack figure, and no gate simulation of
-  release 1.5.
-- No release run of release 1.5 was made.
+- port-4 was not finished, and no sign-off run was made on it.
+- The project checks of ``make port-checks`` on port-3 (build/port3,
+  section 2.3) exited 2. The port bench's fault cases fail on release
+  1.4's RTL as they must, and the release comparison, exit timing, scan
+  map, scan shift, clock report (insertion 295.6 ps at SS), utilization,
+  SLVT share, enable paths, macro window, test-mode RTL bench and the mask
+  comparison (14 masks changed) passed. The test-mode bench in gate
+  simulation of the final netlist failed (READ words still outstanding),
+  as signoff-60's gate simulation did, and the net and slack comparisons
+  could not run without the deleted list of nets with new wires. The
+  drop check was not read.
+- No gate simulation of the port bench, and no release run of release 1.5.
 - The port bench runs in zero-delay simulation. The two orders of the
   bridge's exit synchronizers are exercised by forcing one of them a pclk
   edge late (Backing-MAU testbench plan, section 11), not by a timed

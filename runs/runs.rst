@@ -149,6 +149,15 @@ exit-5      3a8fd50, dev build GDS, extracted +45.8    0        +10.0 FF  0     
 exit-6      3a8fd50, dev build GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,281
 port-1      bb67b0e (exit-5)   not finished   --       --       --        --        --  --
 port-2      bb67b0e (exit-6)   not finished   --       --       --        --        --  --
+route-20    9e1b3ea, dev build GDS, extracted --       --       --        --        --  --
+late-14     9e1b3ea, dev build GDS, extracted --       --       --        --        --  --
+metal-17    9e1b3ea, dev build GDS, extracted --       --       --        --        --  --
+metal-18    9e1b3ea, dev build GDS, extracted --       --       --        --        --  --
+exit-7      9e1b3ea, dev build GDS, extracted +45.8    0        +10.0 FF  0         0   7,276
+exit-8      9e1b3ea, dev build GDS, extracted +41.4    0        +9.9 (FF) 0         0   7,281
+port-3      7edf803 (exit-7)   GDS, extracted +37.6    0        +9.8 (FF) 0         0   --, fails sign-off
+port-4      7edf803 (exit-8)   not finished   --       --       --        --        0   --
+signoff-60  3e3d0e0 (port-3)   whole sign-off --       --       -49.2     --        --  --, equiv and gatesim fail
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -291,15 +300,31 @@ commit 3a8fd50. exit-5 and exit-6 equal exit-3 and exit-4 byte for byte
 so their figures are those of exit-3 and exit-4. The figures of the four
 earlier stages were not read. port-1 and port-2 are the
 layout stage of release 1.5 (Release 1.5 port change) on exit-5 and exit-6.
-Neither had finished its detailed route when this table was written.
+Both were stopped after their detailed routes had stalled at 4,449 and
+4,864 markers.
+
+route-20, late-14, metal-17, metal-18, exit-7 and exit-8 rebuilt releases
+1.1 to 1.4 once more in the development build folder, on another new build
+machine, from commit 9e1b3ea. exit-7 and exit-8 again equal exit-3 and
+exit-4 byte for byte, so their figures are those of exit-3 and exit-4, and
+the figures of the four earlier stages were not read. port-3 and port-4
+are the layout stage of release 1.5 with the whole route (Release 1.5 port
+change, section 2.2) on exit-7 and exit-8. port-3's intermediate database
+and change report were deleted by a fault of ``make port-checks`` (same
+record, section 2.3). signoff-60 is ``signoff run`` on a linked copy of
+port-3's final files, with the views of release 1.5 under views/mau in the
+working tree. Its equivalence check and gate simulation fail, and it was
+not waited for past its timing checks (same record, section 2.4). port-3's
+timing entries are those of its own final report.
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
 (mau_routed.png, commit a25e719), the final layout of late-2
 (mau_eco_routed.png), the final layout of route-12, release 1.1
 (mau_routed_1_1.png, commit 9a43167), the final layout of late-8 of
-release-4 (mau_eco_routed_1_1.png, commit d122093), and the final layout of
-metal-4 of release-5 (mau_eco_routed_1_2.png, commit b2c5e15).
+release-4 (mau_eco_routed_1_1.png, commit d122093), the final layout of
+metal-4 of release-5 (mau_eco_routed_1_2.png, commit b2c5e15), and the
+final layout of port-3 of release 1.5 (mau_routed_1_5.png, commit 7edf803).
 
 The run records in this folder are listed below by title.
 

@@ -37,12 +37,15 @@ the late change's bench pass on it, and the port bench fails on release
 testbench plan, section 11). Its layout stage (`port_eco/`) adds the new
 cells to release 1.4's final layouts with every other cell in place.
 
-**Status: release 1.5 has no signed-off layout yet.** The layout stage was
-started on both configurations at commit bb67b0e, and the detailed route of
-its changed nets had not converged when this commit was made (Release 1.5
-port change, section 2). Neither configuration has been through sign-off,
-and no release run of release 1.5 has been made. The figures below are those
-of release 1.4.
+**Status: release 1.5 has no signed-off layout yet.** Its layout stage now
+spreads the new cells and routes the whole design again below V7. Its
+layout of `mau` (port-3, commit 7edf803) routed with 0 router markers, but
+fails sign-off (signoff-60): the new source claims differ from the new
+synthesis in the equivalence check, the final netlist stalls in gate
+simulation, and the new flops' clock pins exceed the slew limit (Release
+1.5 port change, section 2.4). The layout of `mau_eco` (port-4) was not
+finished, and no release run of release 1.5 has been made. The figures
+below are those of release 1.4, and views/ holds release 1.4's views.
 
 **Status of release 1.4: not released.** Its release run, release-8, one
 `make signoff` of ba18468 from an empty build folder with the locked copy
@@ -114,8 +117,12 @@ Closed:
   release by `make check-release`, and the integration notes for the core.
 
 Open:
-- Release 1.5's layout and sign-off (above). Until they are made, release
-  1.4's views and figures describe the layouts.
+- Release 1.5's layout and sign-off (above). The layout stage binds the
+  source claims' inputs wrongly, probably to the complement of the queue
+  entries' command bits, and leaves the 56 new flops on clock leaves that
+  cannot drive them; both configurations must be laid out again once the
+  stage is mended. Until then release 1.4's views and figures describe the
+  layouts.
 - Sign-off's mutation run, limited to the locked bench, leaves the bridge's
   wait flop cleared by the bridge reset only after a shift alive. The port
   bench kills it (`make ports-wait-fault`).
