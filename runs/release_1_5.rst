@@ -184,15 +184,16 @@ These failed:
   -49.2 ps), all from flops of the contexts' queue entries to the claim
   flops.
 
-The layout of port-3 is therefore not release 1.5. The failing hold paths
-start at the QN pins of the queue-entry flops (for example
-``g_context[6].u_context/g_entry[0].entry_command[19]``), so the claims'
-command inputs were probably bound to the complement of the command bits:
-port_eco/port_patch.py takes the layout net of each parent net by name
-from release 1.4's synthesis, and behind a QN output that net carries the
-inverted register. This is not yet proven. The clock slew shows that the
-new flops were put on clock leaves that cannot drive them at their places
-after the spread. Both are faults of the layout stage, to be mended there
+The layout of port-3 is therefore not release 1.5. The cause of the
+equivalence failure is not yet found. The claims' 146 input bits are bound
+by port_eco/port_patch.py to the layout net that carries the same
+scheduler net in release 1.4's synthesis, found through the pins of the
+scheduler's old cells, and that binding is the first thing to check bit by
+bit against the new synthesis. The failing hold paths run from the
+queue-entry flops (for example
+``g_context[6].u_context/g_entry[0].entry_command[19]``) into the claim
+flops. The clock slew shows that the new flops were put on clock leaves
+that cannot drive them at their places after the spread. Both are faults of the layout stage, to be mended there
 and the stage run again on both configurations.
 
 3. Not run

@@ -117,11 +117,11 @@ Closed:
   release by `make check-release`, and the integration notes for the core.
 
 Open:
-- Release 1.5's layout and sign-off (above). The layout stage binds the
-  source claims' inputs wrongly, probably to the complement of the queue
-  entries' command bits, and leaves the 56 new flops on clock leaves that
-  cannot drive them; both configurations must be laid out again once the
-  stage is mended. Until then release 1.4's views and figures describe the
+- Release 1.5's layout and sign-off (above). In port-3 the next state of
+  the source claims' flops differs from the new synthesis, for a cause not
+  yet found, and the 56 new flops sit on clock leaves that cannot drive
+  them; both configurations must be laid out again once the stage is
+  mended. Until then release 1.4's views and figures describe the
   layouts.
 - Sign-off's mutation run, limited to the locked bench, leaves the bridge's
   wait flop cleared by the bridge reset only after a shift alive. The port
