@@ -831,9 +831,9 @@ with the mends of release 1.5.
      - Medium
      - The bridge keeps its hold until it has seen both fall, and takes no
        access, answer or refusal under it (section 7.5).
-     - The port bench's ``apb_exit_read``, ``apb_exit_write`` and
-       ``apb_reset_after_shift``, and ``make ports-wait-fault``. The other
-       orders of the two synchronizers are not simulated.
+     - The port bench's ``apb_exit_read``, ``apb_exit_write``,
+       ``apb_reset_after_shift``, ``apb_exit_shift_first`` and
+       ``apb_exit_reset_first``, and ``make ports-wait-fault``.
    * - P4
      - A core reset that cut a READ loaded the READ's next word into
        ``rsp_data`` at the edge at which ``rsp_valid`` fell, because the
