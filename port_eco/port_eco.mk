@@ -8,9 +8,12 @@ PORT_BUILD  := $(FLOW_ROOT)/build/port/$(PORT_DESIGN)
 PORT_PATCH  := $(FLOW_ROOT)/port_eco/rtl.patch
 
 # Each configuration starts from its own final layout of release 1.4, and
-# its RTL is that release's RTL with the port patch on top
+# its RTL is that release's RTL with the port patch on top. The start's
+# cells carry the names of the synthesis of the first layout, which every
+# later change kept, so the parent nets of the new modules are looked up
+# through that synthesis.
 PORT_START     := $(FLOW_ROOT)/build/exit/$(PORT_DESIGN)/layout/mau/6_final.odb
-PORT_OLD_SYNTH := $(FLOW_ROOT)/build/exit/$(PORT_DESIGN)/flow/mau/1_synth.v
+PORT_OLD_SYNTH := $(FLOW_ROOT)/build/flow/mau/1_synth.v
 ifeq ($(PORT_DESIGN),mau)
 PORT_RTL_PARTS := $(FLOW_ROOT)/metal_eco/rtl.patch $(EXIT_PATCH) $(PORT_PATCH)
 PORT_TB_PARTS  := $(EXIT_TB)
@@ -99,7 +102,7 @@ $(foreach mode,$(PORT_MODES),$(PORT_DIGESTS)/6_report_$(mode).sha256): | $(PORT_
 
 port-start:
 	@for file in $(PORT_START) $(basename $(PORT_START)).spef $(PORT_OLD_SYNTH); do \
-	  test -f $$file || { echo "port: $$file is missing, release 1.4 is built by make exit-final"; exit 1; }; \
+	  test -f $$file || { echo "port: $$file is missing, release 1.4 is built by make final and make exit-final"; exit 1; }; \
 	done
 
 port-layout: $(PORT_RESULTS)/5_eco.odb
@@ -120,6 +123,23 @@ $(addprefix $(PORT_RESULTS)/6_final.,def gds spef png): $(PORT_RESULTS)/6_final.
 
 $(PORT_REPORTS)/6_final_%.rpt: $(PORT_DIGESTS)/6_report_%.sha256
 	$(call port_run,6_report_$*,env MAU_MODE=$* $(PORT_OPENROAD) flow/finish.tcl)
+
+# The layout stage up to legalization, without routing, in a folder of its
+# own laid out as sign-off's [vars] port expects, so that the edited
+# netlist can be judged in minutes with
+#   signoff run signoff/$(PORT_DESIGN).toml --only equiv,rtl -D port=$(PORT_BUILD)/placed --out DIR
+PORT_PLACED := $(PORT_BUILD)/placed
+
+.PHONY: port-placed
+port-placed: port-start $(PORT_BUILD)/flow/mau/1_synth.v
+	@mkdir -p $(PORT_PLACED)/layout/mau $(PORT_PLACED)/layout/logs $(PORT_PLACED)/layout/reports $(PORT_PLACED)/flow/mau
+	@echo "port: $(PORT_DESIGN) placed"
+	@cd $(FLOW_ROOT) && $(PORT_ENV) MAU_RESULTS=$(PORT_PLACED)/layout/mau MAU_REPORTS=$(PORT_PLACED)/layout/reports \
+		PORT_STOP=placed TMPDIR=/tmp $(PORT_OPENROAD) port_eco/port_layout.tcl > $(PORT_PLACED)/layout/logs/5_port.log 2>&1 \
+		|| { tail -40 $(PORT_PLACED)/layout/logs/5_port.log; exit 1; }
+	@ln -sfn 5_port_placed.odb $(PORT_PLACED)/layout/mau/6_final.odb
+	@ln -sfn $(PORT_BUILD)/flow/mau/1_synth.v $(PORT_PLACED)/flow/mau/1_synth.v
+	@grep '^port:' $(PORT_PLACED)/layout/logs/5_port.log
 
 # --------------------------------------------------------------------------
 # Checks of the port change

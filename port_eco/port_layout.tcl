@@ -477,11 +477,43 @@ global_connect
 # Clock sinks
 # --------------------------------------------------------------------------
 
-# Each new flop joins the clock leaf of the nearest flop of its level that
-# the start holds, once the new cells have their places. Each leaf is
-# reported with its new sinks.
+# Each new flop joins a clock leaf of the tree that clocks the nearest flop
+# of its level in the start: the leaf whose buffer is nearest to it among
+# those that reach the same root through buffers alone, and so pass no
+# clock gate. A leaf takes at most four new sinks, and no more sinks than
+# the fullest leaf of that tree had in the start, so that the new flops
+# spread over the leaves around them. Each leaf is reported with its new
+# sinks.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc join_leaves {} {
   global block added start_cells
+  # Leaves of the start: the nets on the clock pins of its flops
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} continue
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    dict incr leaves $net
+  }
+  set roots [dict create]
+  dict for {net count} $leaves {
+    dict lappend roots [clock_root $net] $net
+  }
+  set taken [dict create]
   set sinks {}
   foreach item $added {
     set inst [$block findInst [lindex $item 0]]
@@ -505,12 +537,29 @@ proc join_leaves {} {
     if {$best eq ""} {
       error "port: no flop of $level for [$inst getName]"
     }
-    set leaf [[$best findITerm CLK] getNet]
+    set tree [dict get $roots [clock_root [[$best findITerm CLK] getNet]]]
+    set fullest [tcl::mathfunc::max {*}[lmap net $tree {dict get $leaves $net}]]
+    set leaf ""
+    set leaf_distance 1e12
+    foreach net $tree {
+      set new [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
+      if {$new >= 4 || [dict get $leaves $net] + $new >= $fullest} continue
+      lassign [centre_of [[$net getFirstOutput] getInst]] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $leaf_distance} {
+        set leaf $net
+        set leaf_distance $distance
+      }
+    }
+    if {$leaf eq ""} {
+      error "port: no leaf of the tree of [[[$best findITerm CLK] getNet] getName] can take [$inst getName]"
+    }
+    dict incr taken $leaf
     $clock disconnect
     $clock connect $leaf
-    lappend sinks [list [$inst getName] [$leaf getName] [$best getName]]
+    lappend sinks [list [$inst getName] [$leaf getName] [format "%.1f um" $leaf_distance]]
   }
-  puts "port: [llength $sinks] new clock sinks"
+  puts "port: [llength $sinks] new clock sinks on [dict size $taken] leaves"
   return $sinks
 }
 
@@ -660,6 +709,14 @@ repair_changes {
 unrouted "repair"
 legalize
 unrouted "legalization"
+
+# make port-placed stops here, before routing, so that the edited netlist
+# can be judged in minutes
+if {[info exists ::env(PORT_STOP)] && $::env(PORT_STOP) eq "placed"} {
+  write_db $results/5_port_placed.odb
+  puts "port: stopped before routing with $results/5_port_placed.odb"
+  exit
+}
 
 # --------------------------------------------------------------------------
 # Fill restored
@@ -928,7 +985,7 @@ puts $file "\n# Moved cell"
 foreach name $moved { puts $file $name }
 puts $file "\n# Fill cell left out"
 foreach name [lsort $dropped_fill] { puts $file $name }
-puts $file "\n# New clock sink, leaf net, nearest flop of the start"
+puts $file "\n# New clock sink, leaf net, distance to its leaf buffer"
 foreach item $sinks { puts $file [join $item "  "] }
 puts $file "\n# Net rerouted into the same wires"
 foreach name [lsort [dict keys $same_wires]] { puts $file $name }

@@ -127,6 +127,32 @@ def parent_nets(old_synth, parent, layout, counts=None):
     return {net: counter.most_common(1)[0][0] for net, counter in found.items()}
 
 
+# Share of a level's cells in the old synthesis that the layout holds under
+# the same name with the same function. The layout's names are those of the
+# synthesis of its first layout, so a parent net looked up through another
+# synthesis, whose generated names differ, would land on an unrelated net.
+# A cell is compared by its master without drive strength and flavour. The
+# flow removes the synthesis buffers and ties, and its scan insertion swaps
+# each DFFHQN for an SDFH, so those are left out or taken as equal.
+def family(master):
+    found = re.match(r'(.*?)x(p\d+|\d+)', master)
+    name = found.group(1) if found else master
+    return 'DFFHQN' if name == 'SDFH' else name
+
+
+def check_names(old_synth, parent, layout, least=0.9):
+    ports, cells = read_module(old_synth, parent)
+    mapped = [(master, layout.get(layout_name(parent, name))) for name, master, pins in cells
+              if master.endswith(('_ASAP7_75t_L', '_ASAP7_75t_R', '_ASAP7_75t_SL'))
+              and family(master) != 'BUF' and not family(master).startswith('TIE')]
+    same = sum(1 for master, cell in mapped if cell is not None and family(cell['master']) == family(master))
+    share = same / len(mapped) if mapped else 0.0
+    print(f'port_patch: {parent}: {same} of {len(mapped)} cells of {old_synth} have their name and function in the layout')
+    if share < least:
+        sys.exit(f'port_patch: {parent}: only {share:.0%} of the cells of {old_synth} match the layout by name and '
+                 f'function (at least {least:.0%}), so its nets cannot be looked up through that synthesis')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Patch new module instances into a layout from a new synthesis.')
     parser.add_argument('--synth', required=True)
@@ -149,6 +175,9 @@ def main():
         instance, port = key.split(':')
         binds[(instance, port)] = net
     parents = dict(item.split('=') for item in args.parent)
+
+    for parent in sorted(set(parents.values()) | {item.split(':')[0] for item in args.lookup}):
+        check_names(args.old_synth, parent, layout)
 
     lines = []
     for item in args.lookup:

@@ -62,7 +62,7 @@ reason = "release 1.5 adds the port fixes to release 1.4 with new cells, every o
 # The new flops of the source claims and of the bridge's wait, which join
 # existing clock leaves
 except = [
-  "u_scheduler.u_claim.waiting_on*",
+  "u_scheduler.u_claim.g_waiting*",
   "u_apb_bridge.u_core_wait.waiting*",
 ]
 
