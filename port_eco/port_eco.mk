@@ -141,6 +141,18 @@ port-placed: port-start $(PORT_BUILD)/flow/mau/1_synth.v
 	@ln -sfn $(PORT_BUILD)/flow/mau/1_synth.v $(PORT_PLACED)/flow/mau/1_synth.v
 	@grep '^port:' $(PORT_PLACED)/layout/logs/5_port.log
 
+# The name check of the patch must refuse release 1.4's own synthesis, whose
+# generated names differ from the layout's
+.PHONY: port-names-fails
+port-names-fails:
+	@test -f $(PORT_RESULTS)/5_port_start.netlist || { echo "port: no start netlist, make port-layout writes it"; exit 1; }
+	@if python3 $(FLOW_ROOT)/port_eco/port_names.py u_scheduler u_apb_bridge \
+	     --old-synth $(FLOW_ROOT)/build/exit/$(PORT_DESIGN)/flow/mau/1_synth.v --layout $(PORT_RESULTS)/5_port_start.netlist; then \
+	  echo "port-names-fails: FAIL, release 1.4's synthesis was taken"; exit 1; \
+	else \
+	  echo "port-names-fails: PASS, release 1.4's synthesis is refused"; \
+	fi
+
 # --------------------------------------------------------------------------
 # Checks of the port change
 # --------------------------------------------------------------------------
@@ -164,4 +176,5 @@ signoff-port:
 	$(MAKE) --no-print-directory port-checks
 
 port-checks:
+	$(MAKE) --no-print-directory port-names-fails
 	$(MAKE) --no-print-directory signoff-exit-checks $(PORT_CHECK_VARS)
