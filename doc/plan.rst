@@ -582,7 +582,11 @@ synthesis keeps them whole. The layout stage (port_eco/port_layout.tcl)
 makes these edits on the final database:
 
 1. The two new modules are placed from their new synthesis, their ports
-   bound to the layout nets that their parent's cells hold.
+   bound to the layout nets that their parent's cells hold. The layout's
+   cells carry the names of the synthesis of the first layout, which every
+   later change kept, so a parent net is looked up through that synthesis,
+   and the stage stops if under 90% of the parent's cells match the layout
+   by name and function.
 2. An AND2 at the D pin of each of the 8 eligibility flops takes the
    unclaimed context bit of the source claims.
 3. An OR2 adds the wait flop to the bridge's hold, and an AND2 with the open
@@ -598,8 +602,10 @@ equivalence check with the new synthesis judges the edits. The new cells
 start at their module's centre and move, a few times over, to the centre of
 the cells that share their signal nets, so that they spread over the gaps
 of the logic that they read. They are legalized into the nearest gaps with
-every start cell locked, the new flops join the clock leaf of the nearest
-flop of their level, and repair runs on the changed nets alone, with a
+every start cell locked. Each new flop joins the leaf whose buffer is
+nearest to it among the leaves of the tree that clocks the nearest flop of
+its level, at most four new flops a leaf and no more sinks than the fullest
+leaf of that tree had. Repair then runs on the changed nets alone, with a
 changed net held where a held cell loads it. Fill comes back where no new
 cell landed.
 

@@ -482,8 +482,9 @@ global_connect
 # those that reach the same root through buffers alone, and so pass no
 # clock gate. A leaf takes at most four new sinks, and no more sinks than
 # the fullest leaf of that tree had in the start, so that the new flops
-# spread over the leaves around them. Each leaf is reported with its new
-# sinks.
+# spread over the leaves around them. The flop then moves to its leaf's
+# buffer, since the logic that it reads can lie where no register leaf
+# runs, and legalization puts it in the nearest gap.
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -557,10 +558,30 @@ proc join_leaves {} {
     dict incr taken $leaf
     $clock disconnect
     $clock connect $leaf
-    lappend sinks [list [$inst getName] [$leaf getName] [format "%.1f um" $leaf_distance]]
+    set buffer [[$leaf getFirstOutput] getInst]
+    set box [$buffer getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    lappend sinks [list [$inst getName] [$leaf getName] $buffer]
   }
   puts "port: [llength $sinks] new clock sinks on [dict size $taken] leaves"
   return $sinks
+}
+
+# The distance of each new sink from its leaf's buffer, once legalized
+proc sink_distances {sinks} {
+  global block
+  set result {}
+  set worst 0.0
+  foreach item $sinks {
+    lassign $item name leaf buffer
+    lassign [centre_of [$block findInst $name]] x y
+    lassign [centre_of $buffer] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    set worst [expr {max($worst, $distance)}]
+    lappend result [list $name $leaf [format "%.1f um" $distance]]
+  }
+  puts [format "port: new sinks lie at most %.1f um from their leaf's buffer" $worst]
+  return $result
 }
 
 global_connect
@@ -647,17 +668,19 @@ proc legalize {} {
 # a few times over, to the centre of the cells that share its signal nets,
 # so that the claims spread over the gaps of the logic they read rather
 # than fill every gap around one point. Clock nets and nets of more than 12
-# pins do not pull. The cells are legalized before the repair sees their
-# wires, and once more for its buffers.
-proc spread_new {rounds} {
+# pins do not pull. The new flops then join their clock leaves and move to
+# them, the other new cells spread four times more around them, and all are
+# legalized before the repair sees their wires, and once more for its
+# buffers.
+proc spread_new {rounds {keep_flops 0}} {
   global block added
   set core [$block getCoreArea]
   set cells {}
   foreach item $added {
     set inst [$block findInst [lindex $item 0]]
-    if {$inst ne "NULL"} {
-      lappend cells $inst
-    }
+    if {$inst eq "NULL"} continue
+    if {$keep_flops && [string match DFF* [[$inst getMaster] getName]]} continue
+    lappend cells $inst
   }
   for {set round 0} {$round < $rounds} {incr round} {
     set places {}
@@ -700,8 +723,10 @@ proc spread_new {rounds} {
     [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
 spread_new 8
-legalize
 set sinks [join_leaves]
+spread_new 4 1
+legalize
+set sinks [sink_distances $sinks]
 estimate_parasitics -placement
 repair_changes {
   repair_design -slew_margin 10 -cap_margin 10
@@ -985,7 +1010,7 @@ puts $file "\n# Moved cell"
 foreach name $moved { puts $file $name }
 puts $file "\n# Fill cell left out"
 foreach name [lsort $dropped_fill] { puts $file $name }
-puts $file "\n# New clock sink, leaf net, distance to its leaf buffer"
+puts $file "\n# New clock sink, leaf net, distance to its leaf's buffer"
 foreach item $sinks { puts $file [join $item "  "] }
 puts $file "\n# Net rerouted into the same wires"
 foreach name [lsort [dict keys $same_wires]] { puts $file $name }

@@ -90,14 +90,14 @@ says    = "in the exit reset"
 # Goals of the port change
 # --------------------------------------------------------------------------
 
-# The port change adds 633 cells: 602 of the source claims of the scheduler
-# and the bridge's wait flop from their new synthesis, 16 gates ahead of
+# The port change adds 631 cells: 615 of the source claims of the scheduler
+# and the bridge's wait flop from their new synthesis, and 16 gates ahead of
 # the eligibility flops, the bridge's transfer control, the port buffer of
-# req_ready and the clock gate of the read return, and 15 repair buffers of
-# the changed nets. It removes, moves or resizes no cell of release 1.4.
+# req_ready and the clock gate of the read return. The repair of the changed
+# nets adds no buffer. It removes, moves or resizes no cell of release 1.4.
 [[goal]]
 figure = "cells_added"
-max    = 633
+max    = 631
 
 [[goal]]
 figure = "cells_removed"
@@ -112,10 +112,11 @@ figure = "cells_resized"
 max    = 0
 
 # Every signal and clock net is routed again along its global route, and
-# 24,166 of them come out with wires other than release 1.4's.
+# 24,454 of them come out with wires other than release 1.4's, by
+# sign-off's count.
 [[goal]]
 figure = "nets_rerouted"
-max    = 24166
+max    = 24454
 
 
 # The SRAM clock gates take the workload's power at TT from 97.7 mW to
