@@ -601,11 +601,13 @@ The synthesized logic of the scheduler and the bridge is kept, so sign-off's
 equivalence check with the new synthesis judges the edits. The new cells
 start at their module's centre and move, a few times over, to the centre of
 the cells that share their signal nets, so that they spread over the gaps
-of the logic that they read. They are legalized into the nearest gaps with
-every start cell locked. Each new flop joins the leaf whose buffer is
-nearest to it among the leaves of the tree that clocks the nearest flop of
-its level, at most four new flops a leaf and no more sinks than the fullest
-leaf of that tree had. Repair then runs on the changed nets alone, with a
+of the logic that they read. Each new flop then joins the leaf whose buffer
+is nearest to it among the leaves of the tree that clocks the nearest flop
+of its level, at most four new flops a leaf and no more sinks than the
+fullest leaf of that tree had, and moves beside that buffer, since the
+logic that it reads can lie where no register leaf runs. The other new
+cells spread around the flops once more, and all are legalized into the
+nearest gaps with every start cell locked. Repair then runs on the changed nets alone, with a
 changed net held where a held cell loads it. Fill comes back where no new
 cell landed.
 
