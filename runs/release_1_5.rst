@@ -37,6 +37,11 @@ sections 3.3, 4.3, 7.1 and 7.5):
    loaded the READ's next word at the edge at which ``rsp_valid`` fell. No
    other register behind an output port loads through a clock gate.
 
+The claim register of each context lies in a generate block of its own
+(``g_waiting[i].waiting_on``), so that the synthesized registers carry the
+RTL's names; as one unpacked array they were named by 32-bit words of the
+flattened array, which sign-off's comparison with the RTL pairs by name.
+
 The RTL is release 1.4's with port_eco/rtl.patch, applied by ``make
 port-rtl`` to a copy under build/port. The locked bench passes on the 1.5
 RTL of ``mau`` (15 of 15 runs, with coverage and mutants) and the late
@@ -53,10 +58,11 @@ new netlist edit. It reads release 1.4's final database and adds these cells
 (Backing-MAU implementation, section 12):
 
 1. The source claims, ``u_scheduler/u_claim``, from the new synthesis of
-   their module (598 cells, 56 of them flops), started at the centre of the
+   their module (611 cells, 56 of them flops), started at the centre of the
    scheduler's cells. Their inputs take the scheduler's nets in the layout,
-   and an AND2 at the D pin of each of the 8 eligibility flops takes their
-   output.
+   looked up through the synthesis of the first layout, whose names the
+   layout's cells carry, and an AND2 at the D pin of each of the 8
+   eligibility flops takes their output.
 2. The bridge's wait flop, ``u_apb_bridge/u_core_wait`` (4 cells), beside
    the bridge's reset synchronizer, an OR2 that adds it to the bridge's
    hold, and an AND2 with the open hold on each of ``psel``, the
@@ -66,8 +72,9 @@ new netlist edit. It reads release 1.4's final database and adds these cells
    the port buffer of ``req_ready``, and the same ahead of the enable of the
    read return's clock gate and its 6 clones.
 
-The new flops join the clock leaf of the nearest flop of their level once
-the new cells are legalized. The synthesized logic of the scheduler and the
+Each new flop joins the nearest leaf of the register tree that has room
+(at most four new flops a leaf) and moves beside its buffer before the new
+cells are legalized. The synthesized logic of the scheduler and the
 bridge stays as it is: the gates at the eligibility flops and at the
 bridge's inputs give the new RTL's next-state functions, which sign-off's
 equivalence check is to prove.
@@ -184,17 +191,92 @@ These failed:
   -49.2 ps), all from flops of the contexts' queue entries to the claim
   flops.
 
-The layout of port-3 is therefore not release 1.5. The cause of the
-equivalence failure is not yet found. The claims' 146 input bits are bound
-by port_eco/port_patch.py to the layout net that carries the same
-scheduler net in release 1.4's synthesis, found through the pins of the
-scheduler's old cells, and that binding is the first thing to check bit by
-bit against the new synthesis. The failing hold paths run from the
-queue-entry flops (for example
-``g_context[6].u_context/g_entry[0].entry_command[19]``) into the claim
-flops. The clock slew shows that the new flops were put on clock leaves
-that cannot drive them at their places after the spread. Both are faults of the layout stage, to be mended there
-and the stage run again on both configurations.
+The layout of port-3 is therefore not release 1.5. Section 2.5 gives the
+causes.
+
+2.5 Causes of port-3's failures
+-------------------------------
+
+- Binding. port_eco/port_patch.py found the layout net of each scheduler
+  net through the pins of the scheduler's cells in release 1.4's
+  synthesis. The layout's cells carry the names of the synthesis of the
+  first layout, which the metal and exit changes kept, while release 1.4's
+  own synthesis gave the scheduler's generated nets and cells other names:
+  only 131 of its 1,361 scheduler cells (scan flops taken as their plain
+  flops, synthesis buffers and ties left out) lie in the layout under their
+  name with their function, against 1,456 of 1,456 for the first layout's
+  synthesis. The claims' inputs were therefore bound to unrelated nets,
+  which is the equivalence failure and the stalls in gate simulation. The
+  stage now looks the nets up through the first layout's synthesis, and
+  port_patch stops where under 90% of a parent's cells match by name and
+  function; ``make port-names-fails`` shows it refusing release 1.4's
+  synthesis. The bridge's cells match in both syntheses (284 of 287 and 286
+  of 286), so its lookups were right.
+- Names. With the claim registers as one unpacked array, synthesis named
+  them by 32-bit words of the flattened array (``waiting_on[1][4]`` for
+  context 4, bit 4), so sign-off's comparison with the RTL would have paired
+  them with the wrong bits even with a right binding. The generate block of
+  section 1 gives them the RTL's names.
+- Clock. The new flops joined the leaf of the nearest scheduler flop of the
+  start, which was one leaf for all 56, hence the 410 ps slew and the late
+  capture clock behind the hold misses.
+
+``make port-placed`` runs the stage up to legalization without routing.
+On it, with the binding and the names mended, sign-off's equiv and rtl
+checks passed on both configurations in about five minutes, before any
+layout was routed.
+
+2.6 port-5 and signoff-61
+-------------------------
+
+port-5 (``mau``, on exit-7, commit 5944054) put the 57 new flops on 16
+leaves, at most four a leaf, each joined by its place after the spread.
+It added 631 cells (615 of the two modules, 16 gates, no repair buffer),
+moved, removed and resized none, left out 2,676 fill cells and added 423,
+and routed every signal net again with 0 markers after five passes
+(10,630, 883, 427, 26, 0). The stage took 3,328 s and 25.2 GB. Its own
+report after extraction read setup +19.5 ps at SS and hold +8.8 ps at FF,
+and its final report in func +41.5 ps and +8.8 ps.
+
+signoff-61 is ``make port-checks`` on port-5, with port-5's views under
+views/mau in the working tree. Every project check passed: the port
+bench's fault cases fail on release 1.4's RTL, the name check refuses
+release 1.4's synthesis, the release comparison, scan map and shift, exit
+timing, clock report (insertion 293.7 ps at SS, skew at the port registers
+18.3 ps), utilization, SLVT share, enable paths, macro window, test-mode
+benches in RTL and in gate simulation, mask and net comparisons (24,462
+signal nets changed), slack comparison and drop by layer. The sign-off run
+passed every check but two:
+
+- clocks: 19 clock pins of new claim flops have 89.1 ps of slew at TT
+  (limit 60 ps). The flops lay 42 to 84 um from their leaf buffers: the
+  logic that they read was spread where no leaf of the register tree runs,
+  and the flops kept those places.
+- record: the wire length, 404,127 um, is 6% over release 1.4's figure in
+  runs/signoff.csv (380,150 um), since every net was routed again. The
+  figures are renewed with ``signoff run --record`` once a layout of
+  release 1.5 passes.
+
+equiv, rtl, gatesim (22 of 22), slack (setup +41.5 ps at SS, hold +9.8 ps
+at FF), electrical, frozen (631 cells added, 24,454 nets with new wires),
+power (53.2 mW at TT), ir (1.40%), drc, lvs and the goals passed.
+
+The stage now moves each new flop beside the buffer of the leaf that it
+joins, and spreads the other new cells around the flops before
+legalization: on ``make port-placed`` every new sink then lies within
+2.2 um of its leaf's buffer.
+
+2.7 port-6, not finished
+------------------------
+
+port-6 (``mau_eco``, on exit-8) ran beside port-5 and was stopped during
+its first detailed routing pass, when the two routes together left under
+1.5 GB of memory free. Started again after port-5 (commit 4560320, same
+stage), it routed with 0 markers in 4,003 s (peak 25.5 GB) and read setup
++26.0 ps at SS and hold +6.4 ps at FF after extraction, but the stage then
+stopped on a Tcl error (``invalid command name "}"``) at a line that an
+edit of its script, made on disk while it ran, had moved. No database of
+port-6 was written.
 
 3. Not run
 ==========

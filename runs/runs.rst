@@ -158,6 +158,9 @@ exit-8      9e1b3ea, dev build GDS, extracted +41.4    0        +9.9 (FF) 0     
 port-3      7edf803 (exit-7)   GDS, extracted +37.6    0        +9.8 (FF) 0         0   --, fails sign-off
 port-4      7edf803 (exit-8)   not finished   --       --       --        --        0   --
 signoff-60  3e3d0e0 (port-3)   whole sign-off --       --       -49.2     --        --  --, equiv and gatesim fail
+port-5      5944054 (exit-7)   GDS, extracted +41.5    0        +8.8 (FF) 0         0   7,347, fails sign-off
+port-6      4560320 (exit-8)   not finished   --       --       --        --        0   --
+signoff-61  4560320 (port-5)   whole sign-off +41.5    0        +9.8 (FF) --        0   7,347, clocks and record fail
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -316,6 +319,13 @@ port-3's final files, with the views of release 1.5 under views/mau in the
 working tree. Its equivalence check and gate simulation fail, and it was
 not waited for past its timing checks (same record, section 2.4). port-3's
 timing entries are those of its own final report.
+
+port-5 and port-6 are the stage with the binding and names mended (Release
+1.5 port change, sections 2.5 to 2.7) on exit-7 and exit-8. port-6 routed
+but stopped before writing its database. signoff-61 is ``make
+port-checks`` on port-5, with port-5's views under views/mau in the working
+tree; only the clock slew of 19 new flops and the record of the wire
+length failed. port-5's timing entries are those of its own final report.
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
