@@ -169,6 +169,7 @@ are listed below. The plan and the record of each release give the rest.
 | `make final` | Release 1.1's layout of `mau`, from synthesis to GDS and timing reports |
 | `make exit-rtl`, `make exit-synth`, `make exit-final` (`EXIT_DESIGN=mau` or `mau_eco`) | The 1.4 RTL under build/exit, its synthesis, and the exit change on release 1.3's final layout |
 | `make port-rtl`, `make port-synth`, `make port-final`, `make port-checks` (`PORT_DESIGN=mau` or `mau_eco`) | The 1.5 RTL under build/port, its synthesis, the port change on release 1.4's final layout, and its sign-off run and project checks |
+| `make port-placed`, `make port-names-fails` (`PORT_DESIGN`) | The port layout stage up to legalization without routing, for sign-off's equiv and rtl checks in minutes (`signoff run signoff/mau.toml --only equiv,rtl -D port=build/port/mau/placed --out DIR`), and the stage's name check, which must refuse release 1.4's synthesis |
 | `make ports-rtl`, `make ports-fails`, `make ports-wait-fault` | The port bench on an RTL folder, on release 1.4's RTL where every fault case must fail, and on a planted fault of the bridge's wait flop |
 | `make exit-check-masks`, `make exit-check-nets`, `make exit-check-slack`, `make exit-timing`, `make exit-scan-map` (`EXIT_DESIGN`) | Masks, nets and endpoint slacks against release 1.3, timing of the exit flops, and the scan map |
 | `make handoff`, `make check-release` | Hand-off views of a final layout, and their comparison with releases 1.0 to 1.3 |
