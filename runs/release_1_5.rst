@@ -278,22 +278,66 @@ stopped on a Tcl error (``invalid command name "}"``) at a line that an
 edit of its script, made on disk while it ran, had moved. No database of
 port-6 was written.
 
+2.8 port-7 and signoff-62
+-------------------------
+
+port-7 (``mau``, on exit-7, commit fec8b1e) is the stage with the new flops
+moved to their leaves. It put the 57 new flops on 15 leaves, each within
+2.2 um of its leaf's buffer, added 631 cells (none a repair buffer), moved,
+removed and resized none, left out 2,664 fill cells and added 411, and
+routed every signal net again with 0 markers. The stage took 3,550 s and
+25.6 GB, beside a CI run on the same machine. Its own report after
+extraction read setup +25.0 ps at SS and hold +6.3 ps at FF, and its final
+report in func +47.4 ps and +6.3 ps. The stage's timing could not place
+the parasitics of the new cells' pins in its own extraction (1,000 and more
+STA-1648 warnings, ``instance u_scheduler/u_claim/... not found``), so its
+slack is not that of the routed claims; sign-off extracts and times the
+layout itself. The final database's sha256 begins e0321cf6b25f69c6.
+
+signoff-62 is ``make port-checks SIGNOFF_FLAGS=--record`` on port-7, with
+port-7's views under views/mau and the goals of the port change in
+signoff/mau.toml set from port-7's figures. The sign-off run gave SIGNOFF PASS for
+``mau``: 31 checks passed, antenna and levels have nothing to judge, and
+record renewed runs/signoff.csv with port-7's figures. Its main figures:
+
+================================ ===================================
+Figure                           signoff-62 (port-7)
+================================ ===================================
+Setup, func, SS / TT / FF        +47.4 / +292.2 / +369.4 ps
+Hold, func, SS / TT / FF         +34.2 / +17.8 / +9.9 ps
+Setup SS and hold FF, shift      +3.51 ns, +9.9 ps
+Added, removed, moved, resized   631, 0, 0, 0
+Nets with new wires              23,803
+Cells, synthesized and placed    48,800 and 53,218
+Standard-cell area               7,347 um2
+Wire length                      396,079 um
+Workload power, TT               53.06 mW
+Static drop                      1.39%
+================================ ===================================
+
+Every project check of ``make port-checks`` passed: the port bench's fault
+cases fail on release 1.4's RTL, the name check refuses release 1.4's
+synthesis, the release comparison (outline, pins, pin order, macros), scan
+map and shift, exit timing at SS, TT and FF, clock report (insertion 292.0
+ps at SS and 210.8 ps at FF, skew at the port registers 20.2 and 21.8 ps,
+SRAM lead 48.1 ps at least), utilization, SLVT share (1.35%), enable
+paths, macro window, reset X-propagation, bank gate, test-mode benches in
+RTL and in gate simulation, masks (14 changed), nets (23,808 changed as
+listed by the stage), endpoint slacks and drop by layer. The layout of
+``mau`` in release 1.5 is port-7.
+
 3. Not run
 ==========
 
-- port-4 was not finished, and no sign-off run was made on it.
-- The project checks of ``make port-checks`` on port-3 (build/port3,
-  section 2.3) exited 2. The port bench's fault cases fail on release
-  1.4's RTL as they must, and the release comparison, exit timing, scan
-  map, scan shift, clock report (insertion 295.6 ps at SS), utilization,
-  SLVT share, enable paths, macro window, test-mode RTL bench and the mask
-  comparison (14 masks changed) passed. The test-mode bench in gate
-  simulation of the final netlist failed (READ words still outstanding),
-  as signoff-60's gate simulation did, and the net and slack comparisons
-  could not run without the deleted list of nets with new wires. The
-  drop check was not read.
-- No gate simulation of the port bench, and no release run of release 1.5.
-- The port bench runs in zero-delay simulation. The two orders of the
-  bridge's exit synchronizers are exercised by forcing one of them a pclk
-  edge late (Backing-MAU testbench plan, section 11), not by a timed
-  simulation of the synchronizers.
+- ``mau_eco`` has no layout of release 1.5: port-6 stopped before writing
+  its database (section 2.7), and the stage of commit fec8b1e has not run
+  on it. Its goals in signoff/mau_eco.toml (700 cells added, 2,000 nets
+  with new wires) are not yet set from a run of it.
+- No release run of release 1.5, so no ``make signoff`` from an empty
+  build folder has rebuilt it.
+- No gate simulation of the port bench. The port bench runs in zero-delay
+  simulation, and the two orders of the bridge's exit synchronizers are
+  exercised by forcing one of them a pclk edge late (Backing-MAU testbench
+  plan, section 11), not by a timed simulation of the synchronizers.
+- The project checks that could not run on port-3 (section 2.3) were not
+  repeated on it, since port-7 supersedes it.

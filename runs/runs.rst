@@ -161,6 +161,8 @@ signoff-60  3e3d0e0 (port-3)   whole sign-off --       --       -49.2     --    
 port-5      5944054 (exit-7)   GDS, extracted +41.5    0        +8.8 (FF) 0         0   7,347, fails sign-off
 port-6      4560320 (exit-8)   not finished   --       --       --        --        0   --
 signoff-61  4560320 (port-5)   whole sign-off +41.5    0        +9.8 (FF) --        0   7,347, clocks and record fail
+port-7      fec8b1e (exit-7)   GDS, extracted +47.4    0        +6.3 (FF) 0         0   7,347
+signoff-62  fec8b1e (port-7)   whole sign-off +47.4    0        +9.9 (FF) --        0   7,347, SIGNOFF PASS
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -326,6 +328,10 @@ but stopped before writing its database. signoff-61 is ``make
 port-checks`` on port-5, with port-5's views under views/mau in the working
 tree; only the clock slew of 19 new flops and the record of the wire
 length failed. port-5's timing entries are those of its own final report.
+port-7 is the stage with the new flops moved to their leaves, on exit-7,
+and signoff-62 is ``make port-checks SIGNOFF_FLAGS=--record`` on it, which
+signed ``mau`` of release 1.5 off and renewed its figures in signoff.csv
+(Release 1.5 port change, section 2.8).
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
@@ -334,7 +340,7 @@ The pictures in this folder are the placed layout of place-2
 (mau_routed_1_1.png, commit 9a43167), the final layout of late-8 of
 release-4 (mau_eco_routed_1_1.png, commit d122093), the final layout of
 metal-4 of release-5 (mau_eco_routed_1_2.png, commit b2c5e15), and the
-final layout of port-3 of release 1.5 (mau_routed_1_5.png, commit 7edf803).
+final layout of port-7 of release 1.5 (mau_routed_1_5.png, commit fec8b1e).
 
 The run records in this folder are listed below by title.
 

@@ -9,21 +9,21 @@ mau,bench_workload_cycles,44348
 mau,bench_workload_end_ns,71684
 mau,bench_workload_operations,88
 mau,bench_workload_start_ns,16249
-mau,cell_area_um2,7276
+mau,cell_area_um2,7346.56
 mau,core_area_um2,26840.3
 mau,die_area_um2,28282.9
 mau,excepted_endpoints,298
 mau,exceptions,18
-mau,hold_slack_ns,0.009958
+mau,hold_slack_ns,0.009863
 mau,max_delays_ns,11.25
 mau,mul1024_stage_cycles,1210
 mau,mul2048_stage_cycles,4426
 mau,period_ns,1.25
-mau,power_mw,52.9848
-mau,setup_slack_ns,0.04578
-mau,synth_cells,48255
-mau,timed_endpoints,29003
-mau,wire_length_um,380150
+mau,power_mw,53.0598
+mau,setup_slack_ns,0.04738
+mau,synth_cells,48800
+mau,timed_endpoints,29117
+mau,wire_length_um,396079
 mau_eco,bench_cycle_spread,0
 mau_eco,bench_digit_stages,2
 mau_eco,bench_grant_cycle_delta,0

@@ -112,11 +112,11 @@ figure = "cells_resized"
 max    = 0
 
 # Every signal and clock net is routed again along its global route, and
-# 24,454 of them come out with wires other than release 1.4's, by
+# 23,803 of them come out with wires other than release 1.4's, by
 # sign-off's count.
 [[goal]]
 figure = "nets_rerouted"
-max    = 24454
+max    = 23803
 
 
 # The SRAM clock gates take the workload's power at TT from 97.7 mW to

@@ -37,15 +37,17 @@ the late change's bench pass on it, and the port bench fails on release
 testbench plan, section 11). Its layout stage (`port_eco/`) adds the new
 cells to release 1.4's final layouts with every other cell in place.
 
-**Status: release 1.5 has no signed-off layout yet.** Its layout stage now
-spreads the new cells and routes the whole design again below V7. Its
-layout of `mau` (port-3, commit 7edf803) routed with 0 router markers, but
-fails sign-off (signoff-60): the new source claims differ from the new
-synthesis in the equivalence check, the final netlist stalls in gate
-simulation, and the new flops' clock pins exceed the slew limit (Release
-1.5 port change, section 2.4). The layout of `mau_eco` (port-4) was not
-finished, and no release run of release 1.5 has been made. The figures
-below are those of release 1.4, and views/ holds release 1.4's views.
+**Status: release 1.5 is signed off for `mau`, not yet laid out for
+`mau_eco`.** port-7 (commit fec8b1e), the port change on release 1.4's
+final layout of `mau`, gave SIGNOFF PASS in signoff-62 (`make port-checks`)
+and passed every project check: setup +47.4 ps at SS, hold +9.9 ps at FF,
+53.06 mW of workload power at TT, 631 cells added and none removed, moved
+or resized, 23,803 nets with new wires and 0 router markers (Release 1.5
+port change, section 2.8). views/mau holds its views, and
+runs/mau_routed_1_5.png is its picture. The layout of `mau_eco` (port-6)
+routed but stopped before writing its database, so views/mau_eco still
+holds release 1.4's views, and no release run of release 1.5 has been
+made. The figures below are those of release 1.4.
 
 **Status of release 1.4: not released.** Its release run, release-8, one
 `make signoff` of ba18468 from an empty build folder with the locked copy
@@ -113,16 +115,19 @@ Closed:
   release 1.5, in CI. Two of the cases force one of the bridge's two exit
   synchronizers to resolve a pclk edge late, in each order (Backing-MAU
   testbench plan, section 11).
+- Release 1.5's layout of `mau` (port-7): the port change on release 1.4's
+  final layout, signed off by signoff-62 with every project check passed.
 - Hand-off views of each release under views/, compared with every earlier
   release by `make check-release`, and the integration notes for the core.
 
 Open:
-- Release 1.5's layout and sign-off (above). In port-3 the next state of
-  the source claims' flops differs from the new synthesis, for a cause not
-  yet found, and the 56 new flops sit on clock leaves that cannot drive
-  them; both configurations must be laid out again once the stage is
-  mended. Until then release 1.4's views and figures describe the
-  layouts.
+- Release 1.5's layout and sign-off of `mau_eco`, and the release run of
+  release 1.5 (above). Its goals in signoff/mau_eco.toml are not yet set
+  from a run of it.
+- The port layout stage's own timing does not place the parasitics of the
+  new cells' pins from its extraction (STA-1648), so its slack after
+  routing is not that of the routed claims; sign-off extracts and times the
+  layout itself.
 - Sign-off's mutation run, limited to the locked bench, leaves the bridge's
   wait flop cleared by the bridge reset only after a shift alive. The port
   bench kills it (`make ports-wait-fault`).
