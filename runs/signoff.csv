@@ -36,18 +36,18 @@ mau_eco,bench_workload_cycles,44348
 mau_eco,bench_workload_end_ns,71684
 mau_eco,bench_workload_operations,88
 mau_eco,bench_workload_start_ns,16249
-mau_eco,cell_area_um2,7281.43
+mau_eco,cell_area_um2,7351.98
 mau_eco,core_area_um2,26840.3
 mau_eco,die_area_um2,28282.9
 mau_eco,excepted_endpoints,298
 mau_eco,exceptions,18
-mau_eco,hold_slack_ns,0.009875
+mau_eco,hold_slack_ns,0.00981
 mau_eco,max_delays_ns,11.25
 mau_eco,mul1024_stage_cycles,1210
 mau_eco,mul2048_stage_cycles,4426
 mau_eco,period_ns,1.25
-mau_eco,power_mw,52.9856
-mau_eco,setup_slack_ns,0.041386
-mau_eco,synth_cells,48115
-mau_eco,timed_endpoints,29003
-mau_eco,wire_length_um,382937
+mau_eco,power_mw,53.0799
+mau_eco,setup_slack_ns,0.042983
+mau_eco,synth_cells,48883
+mau_eco,timed_endpoints,29117
+mau_eco,wire_length_um,398909
