@@ -326,13 +326,64 @@ RTL and in gate simulation, masks (14 changed), nets (23,808 changed as
 listed by the stage), endpoint slacks and drop by layer. The layout of
 ``mau`` in release 1.5 is port-7.
 
+2.9 port-8 and signoff-63
+-------------------------
+
+port-8 (``mau_eco``, on exit-8) is the stage of commit fec8b1e, run at
+commit 77edcab, which changes no stage file. It put the 57 new flops on 15
+leaves, each within 2.2 um of its leaf's buffer, added 631 cells (615 of
+the two modules, 16 gates, no repair buffer), moved, removed and resized
+none, left out 2,656 fill cells and added 391, and routed every signal net
+again with 0 markers after seven passes (10,600, 1,015, 410, 13, 1, 1, 0).
+The stage took 3,703 s and 25.7 GB, alone on the machine. Its own report
+after extraction read setup +33.9 ps at SS and hold +4.5 ps at FF, and its
+final report in func +43.0 ps and +4.5 ps, with the same 1,000 and more
+STA-1648 warnings as port-7, so the stage's hold figure is not that of the
+routed claims. The final database's sha256 begins a5ee9ab8c9318c1b.
+
+signoff-63 is ``make port-checks PORT_DESIGN=mau_eco
+SIGNOFF_FLAGS=--record`` on port-8, with port-8's views under views/mau_eco
+and the goals of the port change in signoff/mau_eco.toml set from
+port-8's figures (a run of sign-off's frozen check alone read them first).
+The sign-off run gave SIGNOFF PASS for ``mau_eco``: 31 checks passed,
+antenna and levels have nothing to judge, and record renewed
+runs/signoff.csv with port-8's figures. Its main figures:
+
+================================ ===================================
+Figure                           signoff-63 (port-8)
+================================ ===================================
+Setup, func, SS / TT / FF        +43.0 / +293.8 / +368.7 ps
+Hold, func, SS / TT / FF         +34.0 / +17.7 / +9.8 ps
+Setup SS and hold FF, shift      +3.52 ns, +9.8 ps
+Added, removed, moved, resized   631, 0, 0, 0
+Nets with new wires              23,574
+Cells, synthesized and placed    48,883 and 53,238
+Standard-cell area               7,352 um2
+Wire length                      398,909 um
+Workload power, TT               53.08 mW
+Static drop                      1.39%
+================================ ===================================
+
+Every project check of ``make port-checks`` passed: the port bench's fault
+cases fail on release 1.4's RTL (22 of 28 runs, each on its own check;
+the six other runs, which include the no-deadlock cases, pass there), the name check refuses release
+1.4's synthesis, the release comparison (outline, 260 pins, pin order, 20
+macros), scan map (4,329 of 6,246 positions with bank data) and shift,
+exit timing at SS, TT and FF, clock report (insertion 293.9 ps at SS and
+213.8 ps at FF, skew at the port registers 21.1 and 22.6 ps, SRAM lead 49.3
+ps at least and 78.9 ps on average at SS), utilization, SLVT share
+(1.35%), enable paths, macro window, reset X-propagation, bank gate,
+test-mode benches in RTL and in gate simulation, masks (14 changed), nets
+(23,577 changed as listed by the stage), endpoint slacks and drop by layer
+(VDD 0.45% and VSS 0.51% from M7 down). The clock insertion of
+``mau_eco`` at SS, 300.6 ps in release 1.4, is 293.9 ps after every
+signal and clock net was routed again; which nets gave the fall was not
+read.
+The layout of ``mau_eco`` in release 1.5 is port-8.
+
 3. Not run
 ==========
 
-- ``mau_eco`` has no layout of release 1.5: port-6 stopped before writing
-  its database (section 2.7), and the stage of commit fec8b1e has not run
-  on it. Its goals in signoff/mau_eco.toml (700 cells added, 2,000 nets
-  with new wires) are not yet set from a run of it.
 - No release run of release 1.5, so no ``make signoff`` from an empty
   build folder has rebuilt it.
 - No gate simulation of the port bench. The port bench runs in zero-delay

@@ -163,6 +163,8 @@ port-6      4560320 (exit-8)   not finished   --       --       --        --    
 signoff-61  4560320 (port-5)   whole sign-off +41.5    0        +9.8 (FF) --        0   7,347, clocks and record fail
 port-7      fec8b1e (exit-7)   GDS, extracted +47.4    0        +6.3 (FF) 0         0   7,347
 signoff-62  fec8b1e (port-7)   whole sign-off +47.4    0        +9.9 (FF) --        0   7,347, SIGNOFF PASS
+port-8      77edcab (exit-8)   GDS, extracted +43.0    0        +4.5 (FF) 0         0   7,352
+signoff-63  77edcab (port-8)   whole sign-off +43.0    0        +9.8 (FF) --        0   7,352, SIGNOFF PASS
 =========== ================== ============== ======== ======== ========= ========= === ===================
 
 2. Notes
@@ -332,6 +334,13 @@ port-7 is the stage with the new flops moved to their leaves, on exit-7,
 and signoff-62 is ``make port-checks SIGNOFF_FLAGS=--record`` on it, which
 signed ``mau`` of release 1.5 off and renewed its figures in signoff.csv
 (Release 1.5 port change, section 2.8).
+port-8 is the same stage on exit-8, run at commit 77edcab, which changes
+no stage file of fec8b1e, and signoff-63 is ``make port-checks
+PORT_DESIGN=mau_eco SIGNOFF_FLAGS=--record`` on it, which signed
+``mau_eco`` of release 1.5 off and renewed its figures in signoff.csv
+(same record, section 2.9). The timing entries of port-7 and port-8 are
+those of their own final reports, which leave the new cells' parasitics
+unread.
 
 The pictures in this folder are the placed layout of place-2
 (mau_placed.png, commit e40f993), the final layout of route-3
@@ -339,8 +348,10 @@ The pictures in this folder are the placed layout of place-2
 (mau_eco_routed.png), the final layout of route-12, release 1.1
 (mau_routed_1_1.png, commit 9a43167), the final layout of late-8 of
 release-4 (mau_eco_routed_1_1.png, commit d122093), the final layout of
-metal-4 of release-5 (mau_eco_routed_1_2.png, commit b2c5e15), and the
-final layout of port-7 of release 1.5 (mau_routed_1_5.png, commit fec8b1e).
+metal-4 of release-5 (mau_eco_routed_1_2.png, commit b2c5e15), the
+final layout of port-7 of release 1.5 (mau_routed_1_5.png, commit fec8b1e)
+and the final layout of port-8 of release 1.5 (mau_eco_routed_1_5.png,
+commit 77edcab).
 
 The run records in this folder are listed below by title.
 
